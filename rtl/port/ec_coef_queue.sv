@@ -1,0 +1,65 @@
+module ec_coef_queue #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 2
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             clear,
+  input  logic             push,
+  input  logic [WIDTH-1:0] push_data,
+  input  logic             pop,
+  output logic             head_valid,
+  output logic [WIDTH-1:0] head_data,
+  output logic             overflow
+);
+
+  logic [DEPTH-1:0] valid;
+  logic [WIDTH-1:0] data [DEPTH];
+  logic             advance;
+  logic [DEPTH-1:0] kept_valid;
+  logic [DEPTH-1:0] fill;
+
+  // a push into a full queue pushes the oldest entry out
+  assign overflow = push && valid[DEPTH-1] && !pop;
+  assign advance = pop || overflow;
+
+  // entry 0 is the oldest
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (i == DEPTH - 1) begin
+        kept_valid[i] = valid[i] && !advance;
+      end else begin
+        kept_valid[i] = advance ? valid[i+1] : valid[i];
+      end
+    end
+    for (int i = 0; i < DEPTH; i++) begin
+      if (i == 0) begin
+        fill[i] = push && !kept_valid[i];
+      end else begin
+        fill[i] = push && !kept_valid[i] && kept_valid[i-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      valid <= '0;
+    end else begin
+      valid <= kept_valid | fill;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (fill[i]) begin
+        data[i] <= push_data;
+      end else if (advance && i < DEPTH - 1) begin
+        data[i] <= data[(i < DEPTH - 1) ? i + 1 : i];
+      end
+    end
+  end
+
+  assign head_valid = valid[0];
+  assign head_data = data[0];
+
+endmodule

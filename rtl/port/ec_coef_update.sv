@@ -1,0 +1,314 @@
+module ec_coef_update
+  import ec_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  output logic         init_done,
+  input  logic         prefetch_valid,
+  input  logic [8:0]   prefetch_subband,
+  output logic         coef_valid,
+  output logic [127:0] coef_data,
+  input  logic         error_valid,
+  input  logic [8:0]   error_subband,
+  input  logic [23:0]  error_i,
+  input  logic [23:0]  error_q,
+  input  logic         commit_valid,
+  input  logic [8:0]   commit_subband,
+  input  logic         gain_valid,
+  input  logic [8:0]   gain_subband,
+  input  logic [1:0]   gain_beat,
+  input  logic [47:0]  gain_data,
+  input  logic         adapt,
+  input  logic         flush,
+  output logic         busy,
+  output logic         stat_update,
+  output logic         stat_gain_drop,
+  output logic         stat_error_drop
+);
+
+  localparam int SHIFT = 33 - COEF_FRAC;
+  localparam int SUM_WIDTH = COEF_WIDTH + 4;
+  localparam int GAIN_ENTRY = 9 + 4 * 48;
+  localparam int ERROR_ENTRY = 9 + 48;
+  localparam int WORD_WIDTH = 8 * COEF_WIDTH;
+  localparam logic [COEF_WIDTH-1:0] COEF_MAX = COEF_WIDTH'((1 << (COEF_WIDTH - 1)) - 1);
+  localparam logic [COEF_WIDTH-1:0] COEF_MIN = ~COEF_MAX;
+
+  logic                          gain_valid_q;
+  logic                          gain_adapt_q;
+  logic [8:0]                    gain_subband_q;
+  logic [1:0]                    gain_beat_q;
+  logic [47:0]                   gain_data_q;
+  logic [1:0]                    next_beat;
+  logic [8:0]                    assembly_subband;
+  logic [143:0]                  assembly_data;
+  logic                          beat_accepted;
+  logic                          gain_push;
+  logic                          error_push;
+  logic                          gain_ready;
+  logic [GAIN_ENTRY-1:0]         gain_head;
+  logic                          gain_overflow;
+  logic                          error_ready;
+  logic [ERROR_ENTRY-1:0]        error_head;
+  logic                          error_overflow;
+  logic [8:0]                    subband_distance;
+  logic                          paired;
+  logic                          heads_moved;
+  logic                          verdict_match;
+  logic                          verdict_gain_stale;
+  logic                          verdict_error_stale;
+  logic                          start;
+  logic                          gain_stale;
+  logic                          error_stale;
+  logic                          active;
+  logic                          read_pending;
+  logic                          write_pending;
+  logic [2:0]                    step;
+  logic [8:0]                    subband;
+  logic [191:0]                  gain_terms;
+  logic [47:0]                   error_term;
+  logic                          commit_seen;
+  logic [8:0]                    commit_last;
+  logic                          commit_hold;
+  logic                          write_request;
+  logic [WORD_WIDTH-1:0]         word;
+  logic                          bank_grant;
+  logic [WORD_WIDTH-1:0]         bank_read_data;
+  logic                          issue;
+  logic [48:0]                   product_i;
+  logic [48:0]                   product_q;
+  logic [2*COEF_WIDTH-1:0]       field;
+
+  // gain pins
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gain_valid_q <= 1'b0;
+    end else begin
+      gain_valid_q <= gain_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    gain_adapt_q <= adapt;
+    gain_subband_q <= gain_subband;
+    gain_beat_q <= gain_beat;
+    gain_data_q <= gain_data;
+  end
+
+  // gain assembly, beats 0 to 3 on consecutive cycles
+  assign beat_accepted = gain_valid_q
+                      && (gain_beat_q == 2'd0
+                          || (gain_beat_q == next_beat && gain_subband_q == assembly_subband));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      next_beat <= 2'd0;
+    end else if (beat_accepted) begin
+      next_beat <= gain_beat_q + 2'd1;
+    end else begin
+      next_beat <= 2'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_accepted && gain_beat_q == 2'd0) begin
+      assembly_subband <= gain_subband_q;
+    end
+    for (int j = 0; j < 3; j++) begin
+      if (beat_accepted && gain_beat_q == 2'(j)) begin
+        assembly_data[48*j +: 48] <= gain_data_q;
+      end
+    end
+  end
+
+  // queues
+  // Flush reaches only the valid bits, the stats and the start of a sequence. Keeping it off
+  // the push and pop terms keeps it off the wide data enables.
+  assign gain_push = beat_accepted && gain_beat_q == 2'd3 && gain_adapt_q && init_done;
+  assign error_push = error_valid && init_done;
+
+  ec_coef_queue #(
+    .WIDTH (GAIN_ENTRY),
+    .DEPTH (2)
+  ) u_gain_queue (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .clear      (flush),
+    .push       (gain_push),
+    .push_data  ({gain_subband_q, gain_data_q, assembly_data}),
+    .pop        (start || gain_stale),
+    .head_valid (gain_ready),
+    .head_data  (gain_head),
+    .overflow   (gain_overflow)
+  );
+
+  ec_coef_queue #(
+    .WIDTH (ERROR_ENTRY),
+    .DEPTH (4)
+  ) u_error_queue (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .clear      (flush),
+    .push       (error_push),
+    .push_data  ({error_subband, error_q, error_i}),
+    .pop        (start || error_stale),
+    .head_valid (error_ready),
+    .head_data  (error_head),
+    .overflow   (error_overflow)
+  );
+
+  // matching by subband, the older of two different subbands is dropped
+  assign subband_distance = error_head[56:48] - gain_head[200:192];
+  assign paired = gain_ready && error_ready;
+  assign heads_moved = start || gain_stale || error_stale || gain_overflow || error_overflow;
+
+  // the verdict on the two heads is registered and holds only while both stay in place
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush || heads_moved || !paired) begin
+      verdict_match <= 1'b0;
+      verdict_gain_stale <= 1'b0;
+      verdict_error_stale <= 1'b0;
+    end else begin
+      verdict_match <= subband_distance == 9'd0;
+      verdict_gain_stale <= subband_distance != 9'd0 && !subband_distance[8];
+      verdict_error_stale <= subband_distance[8];
+    end
+  end
+
+  assign start = verdict_match && !active;
+  assign gain_stale = verdict_gain_stale;
+  assign error_stale = verdict_error_stale;
+
+  // read-modify-write sequence
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      read_pending <= 1'b0;
+      write_pending <= 1'b0;
+      step <= 3'd0;
+    end else if (start && !flush) begin
+      active <= 1'b1;
+      read_pending <= 1'b1;
+    end else begin
+      if (read_pending && bank_grant) begin
+        read_pending <= 1'b0;
+        step <= 3'd1;
+      end else if (step == 3'd6) begin
+        step <= 3'd0;
+        write_pending <= 1'b1;
+      end else if (step != 3'd0) begin
+        step <= step + 3'd1;
+      end
+      if (write_pending && bank_grant) begin
+        write_pending <= 1'b0;
+        active <= 1'b0;
+      end
+    end
+  end
+
+  // Term j enters the multiplier in step j+1 and is added to the word in step j+3. The issue
+  // starts a cycle after the grant, which keeps the prefetch pins off the wide operand enables.
+  assign issue = step == 3'd1 || step == 3'd2 || step == 3'd3;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      subband <= gain_head[200:192];
+      gain_terms <= gain_head[191:0];
+      error_term <= error_head[47:0];
+    end else if (issue) begin
+      gain_terms <= {gain_terms[47:0], gain_terms[191:48]};
+    end
+  end
+
+  ec_coef_multiplier u_multiplier (
+    .clk       (clk),
+    .gain_i    (gain_terms[23:0]),
+    .gain_q    (gain_terms[47:24]),
+    .error_i   (error_term[23:0]),
+    .error_q   (error_term[47:24]),
+    .product_i (product_i),
+    .product_q (product_q)
+  );
+
+  // round, add and saturate
+  function automatic logic [COEF_WIDTH-1:0] accumulate(input logic [COEF_WIDTH-1:0] coef,
+                                                       input logic [48:0] product);
+    logic signed [SUM_WIDTH-1:0] sum;
+    sum = SUM_WIDTH'($signed(coef))
+        + SUM_WIDTH'($signed(product[48:SHIFT]))
+        + SUM_WIDTH'($signed({1'b0, product[SHIFT-1]}));
+    if (sum > $signed(SUM_WIDTH'($signed(COEF_MAX)))) begin
+      return COEF_MAX;
+    end else if (sum < $signed(SUM_WIDTH'($signed(COEF_MIN)))) begin
+      return COEF_MIN;
+    end else begin
+      return sum[COEF_WIDTH-1:0];
+    end
+  endfunction
+
+  assign field = {accumulate(word[2*COEF_WIDTH-1:COEF_WIDTH], product_q),
+                   accumulate(word[COEF_WIDTH-1:0], product_i)};
+
+  // the word turns by one term at a time, so the term being updated is always the lowest
+  always_ff @(posedge clk) begin
+    if (step == 3'd1) begin
+      word <= bank_read_data;
+    end else if (step >= 3'd3) begin
+      word <= {field, word[WORD_WIDTH-1:2*COEF_WIDTH]};
+    end
+  end
+
+  // last committed tone
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      commit_seen <= 1'b0;
+    end else if (commit_valid) begin
+      commit_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (commit_valid) begin
+      commit_last <= commit_subband;
+    end
+  end
+
+  // The write of w(s) waits while the last committed tone is of subband s, because later
+  // tones of s in this symbol, and replays of them, must still see the old word.
+  assign commit_hold = !flush
+                    && (commit_valid ? commit_subband == subband
+                                     : commit_seen && commit_last == subband);
+  assign write_request = write_pending && !commit_hold;
+
+  ec_coef_bank u_bank (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .init_done         (init_done),
+    .prefetch_valid    (prefetch_valid),
+    .prefetch_subband  (prefetch_subband),
+    .coef_valid        (coef_valid),
+    .coef_data         (coef_data),
+    .update_read       (read_pending),
+    .update_write      (write_request),
+    .update_subband    (subband),
+    .update_write_data (word),
+    .update_grant      (bank_grant),
+    .update_read_data  (bank_read_data)
+  );
+
+  // status
+  assign busy = active || gain_ready || error_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stat_update <= 1'b0;
+      stat_gain_drop <= 1'b0;
+      stat_error_drop <= 1'b0;
+    end else begin
+      stat_update <= write_pending && bank_grant;
+      stat_gain_drop <= (gain_stale || gain_overflow) && !flush;
+      stat_error_drop <= (error_stale || error_overflow) && !flush;
+    end
+  end
+
+endmodule
