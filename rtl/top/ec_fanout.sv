@@ -27,14 +27,15 @@ module ec_fanout (
   logic       next_offset_zero;
   logic       update;
 
-  // offset of the next symbol, a cycle ahead, so the pin path is a compare and a mux
+  // offset of the next symbol from registers only, so the pin path is a compare and a mux;
+  // index-0 references are a symbol apart, so the value is always a cycle old at most
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       next_offset <= '0;
       next_offset_zero <= 1'b1;
     end else begin
-      next_offset <= update_offset + symbol_count + {2'b00, symbol_start};
-      next_offset_zero <= (update_offset + symbol_count + {2'b00, symbol_start}) == 3'd0;
+      next_offset <= update_offset + symbol_count;
+      next_offset_zero <= (update_offset + symbol_count) == 3'd0;
     end
   end
 
