@@ -4,7 +4,7 @@ package ec_pkg;
   localparam int TONE_WIDTH = 24;
   localparam int INDEX_WIDTH = 12;
   localparam int REF_WIDTH = 12;
-  localparam int COEF_WIDTH = 16;
+  localparam int COEF_WIDTH = 14;
   localparam int COEF_FRAC = COEF_WIDTH - 13;
   localparam int GAIN_WIDTH = 24;
   localparam int COV_WIDTH = 24;
