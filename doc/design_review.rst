@@ -1,0 +1,173 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by reviewers who had no part
+in it and who worked concrete cases through it. Every finding below was shown with a failing case, and
+the plan was changed. No requirement was eased. Findings DR-12 to DR-16 come from the review of the
+changes that followed the first round. The specification and the interface specification carry the
+resulting rules, and the last column names the run or test that covers each row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 7 27 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-01
+     - The cancel sum ``y - sum w x`` has no conjugate on ``w``, but the plan's step was
+       ``w += k conj(e)``. For one coupling ``h = j`` and ``x = 1`` that step gives ``w = -j, -2j, -3j``
+       over three symbols, and the residual grows. A model written from the same formula could not
+       catch it.
+     - high
+     - The step is ``w += conj(k) e``. The reference model is checked against a floating-point RLS.
+     - Model tests test_fixed_point_converges_with_float_rls, test_wrong_sign_step_fails_check and
+       test_single_coupling_wrong_sign_grows. Testbench run test=converge.
+   * - DR-02
+     - Regional gates could not reopen. With the engine idle, its enable came only from its empty
+       queue, so the next update reference, which has no ready, met a shut gate and was lost, and every
+       later one too. A drained port's write-pointer synchronizer sat behind its own gate and never saw
+       new tones. Enables that reset closed left synchronously reset logic without clock edges.
+     - high
+     - Enables open for arrivals seen one stage early (the engine from the update-flag match at the
+       reference pins). A port's gate stays open while the port is enabled and until its flush is
+       complete. Enable registers reset open and stay open through reset and SRAM initialization, and
+       they and the ``cfg_enable`` capture are ungated.
+     - test=idle (gaps in references and tones, a port disabled and enabled again, every update
+       count and tone checked). The four-state reset simulation.
+   * - DR-03
+     - References leading a tone by ``D`` tones and ``clean_ready`` low for ``(16 - D) x 5`` cycles let
+       the tone's buffer entry be overwritten. The tone then waited 20,480 cycles for the next
+       symbol's index, and the port ran one symbol late for good without a flag. A core reset with a
+       tone held on the input and a port enabled again did the same. Lag from back-pressure was never
+       recovered, because the datapath ran at exactly the input rate.
+     - high
+     - The index is compared modulo 4096 over half a symbol, and a tone whose reference was
+       overwritten passes uncancelled, counted and without an error. The datapath takes a tone every 4
+       cycles while a backlog drains. The interface specification states the accepted reference lead
+       and the longest ``clean_ready`` low time.
+     - test=backpressure, test=references (late and missing references), test=resets (core reset with
+       a tone held on the input), test=idle (enable in mid-symbol).
+   * - DR-04
+     - One-sided resets broke the configuration handshake. After ``core_rst_n`` alone the core
+       reloaded only if the toggle happened to have the right parity, so two writes of ENABLE left the
+       ports disabled while ENABLE read 0xF. ``presetn`` alone had the same fault, and an APB write
+       during a core reset never got its acknowledge. The rx side left reset 5 to 10 ns after the core
+       but 250 ns before SRAM initialization ended, so up to 8 tones were accepted during it.
+     - high
+     - Every held word is sent again when either side leaves reset. APB writes complete at once, also
+       during a core reset. Each rx side receives a synchronized level for core in reset or
+       initializing, which holds ``tone_ready`` low. Both crossings are constrained.
+     - test=resets (each reset alone in mid-traffic at its minimum length, ``tone_ready`` low through
+       initialization, an access in the first cycle after release), test=config, test=apb.
+   * - DR-05
+     - ``UPDATE_OFFSET`` changed in mid-traffic reached the engine and each port at different times, so
+       a subband got two gains and its neighbour two errors, and the second read of ``P(s)`` came
+       before the first write. A ``LAMBDA_SHIFT`` change between two slots mixed two lambdas in one
+       update. A fixed offset on a tone without energy never adapted that subband, and ``P`` wound up
+       and overflowed after about 158 symbols.
+     - medium
+     - The update tone is flagged once at the fan-out and travels with the reference. Offset and lambda
+       are taken at tone 0, the offset advances each symbol, and lambda travels with each engine
+       request. A read waits for a pending write of the same ``P(s)``. ``P`` saturates and its diagonal
+       is bounded by the hold rule.
+     - test=config (offset and lambda changed in mid-symbol, every update against the model). Model
+       tests test_null_tones_hold_initial_cov and test_hold_rule_keeps_cov_bounded.
+   * - DR-06
+     - The 14-cycle bound from FIFO read to cleaned tone did not hold under back-pressure. A tone read 5
+       cycles after one held at the output reached ``clean_valid`` 18 to 22 cycles after its read, or
+       overwrote it.
+     - medium
+     - A tone was read only when a 3-entry output queue had room for every tone in flight, and the
+       bound counts to the tone's first ``clean_valid``. DR-14 replaced this fix.
+     - The RTL assertion on the bound, active in every testbench run, and test=backpressure.
+   * - DR-07
+     - The kit's ``fakeram_256x128`` model ORs each write into the old word and drives unknown read
+       data after a cycle without a read, so cleared banks stayed unknown and coefficients could only
+       gain bits.
+     - medium
+     - The project uses its own model with a plain write and read data held until the next read.
+     - Every testbench run, whose file list holds the project's model, with cleared banks checked in
+       test=resets.
+   * - DR-08
+     - Both throughput goals equal the input rate exactly. Timescale rounding of the 976.5625 ps
+       period gave 5.002 cycles a tone, and counting from reset gave 40.66 cycles an update over one
+       symbol, so a correct design would fail the goals.
+     - medium
+     - Both figures are ``(last - first) / (count - 1)`` over a steady window after the first symbol,
+       with every ``rx_clk`` at ``core_clk / 5`` in that run.
+     - test=workload, which prints ``FIGURE tone_cycles`` and ``FIGURE update_cycles``.
+   * - DR-09
+     - Ungated sinks (reference input register, crossing registers, enable registers, reset
+       synchronizers) were outside every built tree, at 100 to 275 ps instead of 480 to 580 ps. The
+       reference input then missed setup by 15 ps, and 545 fan-out endpoints needed about 100 ps of
+       hold delay each.
+     - high
+     - Ungated sinks get their own branches of the trunk, built to the same insertion window.
+     - The first routed sign-off run: the clock report lists the insertion of every ``core_clk``
+       sink, ungated ones included.
+   * - DR-10
+     - Skew did not add up across levels. 80 ps inside a partition plus 25 ps between gates gave
+       105 ps, over the 100 ps block-wide limit, and the trunk had no target latency.
+     - medium
+     - Every sink at 530 +/- 40 ps nominal at SS, 60 ps of skew inside a partition and a fixed
+       partition pin-to-sink latency. The worst case of 85 ps stays within 480 to 580 ps.
+     - The first routed sign-off run (per-sink insertion, skew per partition and block-wide, gate
+       spread).
+   * - DR-11
+     - If the top's IR run held the partitions as abstracts without current, the drop that partition
+       current causes in the top's grid would be counted at neither level.
+     - medium
+     - The top's IR run counts each partition at its own run's power, drawn through its M5 pins, and
+       the two levels' drops are added against 2.5%.
+     - The first routed sign-off run of the top: its power report shows each partition's power.
+   * - DR-12
+     - After a core reset the tone source kept offering the tone it held, and the port resumed from
+       that index while the references ran on at the live index. Each tone then waited for a reference
+       that had already passed or would come a symbol later, and the tones stayed behind the
+       references and were never cancelled again.
+     - high
+     - The tone source is specified as live: a tone not taken may be dropped, and the source resumes
+       at the current index. A tone whose reference was overwritten passes uncancelled instead of
+       waiting, by the modular compare over half a symbol.
+     - test=resets (core reset with a tone held on the input, outputs after it checked against the
+       model), test=references.
+   * - DR-13
+     - Clamping only the diagonal of ``P`` made it indefinite. With correlated references
+       ``x = (a, a, 0, 0)`` the diagonal stays pinned at ``DELTA`` while ``P01`` grows by
+       ``1 + 2^-L`` per symbol. In the model the smallest eigenvalue reached -1.41 against a diagonal of 0.5,
+       first indefinite after 45 symbols, and every gain of the following correlated symbols had the
+       wrong sign.
+     - high
+     - The hold rule: a row whose divided diagonal would pass ``DELTA`` is left undivided with its
+       whole row and column, which keeps ``P`` positive semidefinite.
+     - Model tests test_hold_rule_keeps_cov_bounded and test_diagonal_clamp_alone_fails.
+       test=converge.
+   * - DR-14
+     - With the 3-entry output queue of DR-06 a tone could still be held behind two older tones while
+       ``clean_ready`` stayed low, so its first ``clean_valid`` came more than 14 cycles after its read.
+     - medium
+     - One output register. A tone that reaches it while it is occupied is squashed with every younger
+       tone and read again from a 4-entry replay buffer that holds the tones in flight, so every pass
+       takes 12 cycles and the bound counts from the last read.
+     - The RTL assertion on the bound in every run, test=backpressure.
+   * - DR-15
+     - Disabling a port left old tones in its FIFO. After the port was enabled again they came out with
+       indices of an earlier symbol, ahead of the current tones.
+     - medium
+     - Disable runs a flush. References stop at once, ``tone_ready`` falls, tones already read finish,
+       tones still in the FIFO are discarded, pending updates finish, and then the FIFO on both sides,
+       the reference buffer and the gain and error queues are cleared with the gate held open. Enable
+       raises ``tone_ready`` only after the flush.
+     - test=idle and test=config (port disabled and enabled again in mid-symbol with tones queued).
+   * - DR-16
+     - An rx reset while the port was disabled did not reach the FIFO's read side, which sat behind the
+       shut port gate. After the next enable the read side kept its old pointers against a write side
+       that had restarted from zero.
+     - medium
+     - The core side sees the rx reset through a 3-stage synchronizer on the ungated clock, and the
+       port gate opens for it so that the read side is flushed.
+     - test=resets (rx reset alone while the port is disabled, then enable).

@@ -1,0 +1,572 @@
+===================================
+Soldotna-EC interface specification
+===================================
+
+``soldotna_ec`` takes four streams of upstream tones, each in its own ``rx_clk``, and one stream of
+downstream references in ``core_clk``, and returns four streams of cleaned tones in ``core_clk``. An APB3
+slave on ``pclk`` holds the configuration, status, counters and interrupt. The arithmetic, the update
+schedule and the internal structure are given in the Soldotna-EC specification. This document gives what
+is seen at the pins and registers, including the outcome wherever two requests can meet.
+
+Pins
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 8 12 46
+
+   * - pin
+     - dir
+     - width
+     - clock
+     - function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 1,024 MHz
+   * - ``rx_clk0`` to ``rx_clk3``
+     - in
+     - 1
+     -
+     - port clocks, 204.8 MHz, asynchronous to every other clock
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 100 MHz, asynchronous
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``rx_rst_n0`` to ``rx_rst_n3``
+     - in
+     - 1
+     - async
+     - reset of port ``p``'s rx side, active low
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - APB reset, active low
+   * - ``tone<p>_valid``
+     - in
+     - 1
+     - ``rx_clk<p>``
+     - a tone is offered
+   * - ``tone<p>_ready``
+     - out
+     - 1
+     - ``rx_clk<p>``
+     - the port takes the offered tone
+   * - ``tone<p>_i``, ``tone<p>_q``
+     - in
+     - 24 each
+     - ``rx_clk<p>``
+     - tone ``y``, two's complement
+   * - ``tone<p>_index``
+     - in
+     - 12
+     - ``rx_clk<p>``
+     - tone index 0 to 4095
+   * - ``clean<p>_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - a cleaned tone is offered
+   * - ``clean<p>_ready``
+     - in
+     - 1
+     - ``core_clk``
+     - the demodulator takes it
+   * - ``clean<p>_i``, ``clean<p>_q``
+     - out
+     - 24 each
+     - ``core_clk``
+     - cleaned tone, two's complement
+   * - ``clean<p>_index``
+     - out
+     - 12
+     - ``core_clk``
+     - index of the cleaned tone
+   * - ``ref_valid``
+     - in
+     - 1
+     - ``core_clk``
+     - a reference is present
+   * - ``ref_data``
+     - in
+     - 96
+     - ``core_clk``
+     - the four ports' downstream symbols for one tone
+   * - ``ref_index``
+     - in
+     - 12
+     - ``core_clk``
+     - tone index of the reference
+   * - ``paddr``
+     - in
+     - 12
+     - ``pclk``
+     - byte address
+   * - ``psel``, ``penable``, ``pwrite``
+     - in
+     - 1 each
+     - ``pclk``
+     - APB3 control
+   * - ``pwdata``
+     - in
+     - 32
+     - ``pclk``
+     - write data
+   * - ``prdata``
+     - out
+     - 32
+     - ``pclk``
+     - read data
+   * - ``pready``
+     - out
+     - 1
+     - ``pclk``
+     - always 1
+   * - ``pslverr``
+     - out
+     - 1
+     - ``pclk``
+     - unmapped address
+   * - ``irq``
+     - out
+     - 1
+     - ``pclk``
+     - interrupt, active high, from a register
+   * - ``scan_en``
+     - in
+     - 1
+     - all
+     - scan shift, also opens every regional clock gate
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 20 each
+     - see Scan
+     - scan chains
+
+Every output comes from a flip-flop. The timing budgets below count from the mean clock arrival, with a
+BUFx4_ASAP7_75t_R driver on every input and a 4 fF load on every output.
+
+.. table:: Port budgets, functional mode
+
+   ============================== ============= ==================================
+   pins                           clock         budget outside the block
+   ============================== ============= ==================================
+   ``tone<p>_*``                  ``rx_clk<p>`` 2.2 ns in, 2.2 ns on ``tone<p>_ready``
+   ``clean<p>_*``                 ``core_clk``  0.39 ns out, 0.39 ns on ``clean<p>_ready``
+   ``ref_*``                      ``core_clk``  0.49 ns in
+   APB3 and ``irq``               ``pclk``      5 ns in and out
+   scan, shift mode               each chain's  4 ns in and out at a 10 ns period
+                                  clock
+   ============================== ============= ==================================
+
+Tones
+=====
+
+A tone transfers at a rising edge of ``rx_clk<p>`` at which ``tone<p>_valid`` and ``tone<p>_ready`` are
+both 1. Tones arrive in index order modulo 4096, and indices may be skipped. The tone's subband is
+``tone<p>_index[11:3]``.
+
+The tone source is live. It may drop a tone that is not taken, and it then offers the tone of the current
+index, never an older one. It may also withdraw ``tone<p>_valid`` at any time. A port never relies on a
+tone being offered again.
+
+``tone<p>_ready`` is 0 while any of the following holds:
+
+- ``rx_rst_n<p>`` is asserted or its synchronized release is pending,
+- the core side is in reset or is initializing its SRAMs, as seen through a 2-stage synchronizer,
+- the port is disabled or its disable flush is in progress, as seen through a 2-stage synchronizer,
+- the FIFO is full as seen from the rx side.
+
+When ``tone<p>_ready`` is 1 the port takes one tone per ``rx_clk<p>`` cycle until the FIFO is full.
+The core side cleans one tone per 5 core cycles sustained, which equals the tone rate, and one per 4 while
+a backlog drains.
+
+References
+==========
+
+References have no ready and are taken in every cycle in which ``ref_valid`` is 1. There is one reference
+per tone index, in index order modulo 4096. Indices may be skipped, and a reference may arrive in any
+cycle, at most one per cycle.
+
+.. table:: ``ref_data`` layout, ``j`` = 0 to 3
+
+   ======================== ===================================================
+   bits                     content
+   ======================== ===================================================
+   ``24j + 11 : 24j``       I of port ``j``'s downstream symbol, Q1.11
+   ``24j + 23 : 24j + 12``  Q of port ``j``'s downstream symbol, Q1.11
+   ======================== ===================================================
+
+The update reference of each subband is chosen at the pins. After core reset, the first reference with
+index 0 starts the symbol count. At every index-0 reference the block latches the offset
+``(UPDATE_OFFSET + n) mod 8``, where ``n`` counts the index-0 references since core reset before this one
+(so the first symbol uses ``UPDATE_OFFSET`` itself), and ``LAMBDA_SHIFT``, both as held in the core at
+that cycle. A reference with index ``t`` is an update reference when a symbol has started and
+``t[2:0]`` equals the latched offset. No reference before the first index-0 reference is an update
+reference.
+
+Each update reference becomes a request to the RLS engine. The engine completes one subband every 40
+core cycles and queues two requests. An update reference that finds the queue full is dropped, pulses the
+REQ_DROP event and increments ENGINE_REQ_DROP. Update references that arrive before the covariance store
+is initialized are dropped without a count. At the tone rate, one reference every 5 core cycles and one
+update reference per 8, the queue also absorbs the closer spacing at a symbol start when UPDATE_OFFSET
+moves back, and the backlog this leaves drains by 5 cycles per symbol.
+
+A port writes a reference into its buffer of 16 entries only while it is enabled and initialized. A
+reference that arrives while the port is disabled, in reset, initializing or flushing is lost to that
+port, and its tone is later treated as overwritten.
+
+Reference rule
+--------------
+
+When a port issues tone ``t`` it looks up buffer entry ``t[3:0]``.
+
+.. table:: Reference rule
+
+   ========================================================= =============================================
+   state at issue                                            outcome
+   ========================================================= =============================================
+   entry holds the reference with index ``t``                cancelled with it, error produced if it is
+                                                             the update reference and ADAPT is 1
+   entry does not hold ``t``, a reference was written since  uncancelled: cleaned tone equals the input,
+   the buffer was cleared, and ``(latest - t) mod 4096`` is   UNCANCELLED event once, no error
+   in 1 to 2047 (``latest`` = index of the last reference
+   written)
+   otherwise                                                 the tone waits, and every tone behind it
+   ========================================================= =============================================
+
+A tone that waits is issued in the cycle after its reference is written. A reference written in the same
+cycle as a lookup of the same entry is seen by the lookup in the next cycle. A tone that is replayed after
+a squash is looked up again, so a tone cancelled on its first pass passes uncancelled when its entry was
+overwritten before the replay.
+
+Reference lead
+--------------
+
+The lead ``D`` is the time from the cycle in which reference ``t`` is at the partition's pins to the
+``rx_clk`` edge that transfers tone ``t``, in tone periods of 5 core cycles, negative when the reference
+comes later. A reference is at the partition's pins one core cycle after it is at the top's pins. With
+references and tones at the full rate and ``clean<p>_ready`` at 1, every tone is cancelled for
+``-4 <= D <= 15``. At the top's pins that is from 76 core cycles before to 19 core cycles after the tone's
+transfer.
+
+The upper bound follows from the buffer. Reference ``t + 16`` is sampled ``5 (16 - D)`` cycles after
+tone ``t``'s transfer and written one cycle later, while tone ``t`` is read 3 to 5 cycles after its
+transfer, so ``D <= 15.2``. Beyond it the tones pass uncancelled and are counted. The lower bound follows
+from the FIFO. A tone that waits for its reference holds its entry, and with a lag of ``L`` tone periods
+about ``L + 3.4`` entries count as used from the rx side, so the FIFO is full near ``L = 4.6``. Beyond it
+``tone<p>_ready`` falls and the live source drops tones.
+
+Cleaned tones
+=============
+
+``clean<p>_valid`` rises with a cleaned tone and stays 1, with the tone's data and index unchanged, until
+a rising ``core_clk`` edge at which ``clean<p>_ready`` is 1. ``clean<p>_ready`` may change in any cycle
+and may be 1 while ``clean<p>_valid`` is 0.
+
+Every tone taken at the tone pins leaves the port exactly once, in the order taken, either cleaned with
+the coefficients as updated through the previous symbol or unchanged when its reference was missing. The
+exceptions are the tones still in the FIFO when the port is disabled or ``rx_rst_n<p>`` is asserted, and
+every tone in the port when ``core_rst_n`` is asserted, which are discarded.
+
+From a tone's last read to its first ``clean<p>_valid`` at most 14 core cycles pass, and every pass
+takes 12. A tone that reaches the output register while it is still occupied by an earlier tone is read
+again from the port's replay buffer, and the bound counts from that last read. Without a backlog a tone's
+``clean<p>_valid`` comes 15 to 17 core cycles after the ``rx_clk`` edge that transferred it.
+
+Back-pressure
+-------------
+
+While ``clean<p>_ready`` is 0 with a tone waiting, the next tone is squashed and returns every 13
+cycles, the replay buffer holds the tones in flight, and the FIFO fills at one tone per 5 cycles. After
+``clean<p>_ready`` returns, the squashed tone needs up to 13 cycles to reach the output register, and the
+backlog drains by one tone per 20 cycles. A stall that is too long makes ``tone<p>_ready`` fall, and the
+source drops tones. A stall that delays a tone past its reference's overwrite makes it pass uncancelled.
+
+.. table:: Longest run of ``clean<p>_ready`` at 0, from a random point of the tone period, full rate
+
+   ====================== =========================================== =====================================
+   lead ``D`` (tone       longest run without a tone dropped at the   longest run with every tone
+   periods)               input (cycles)                              cancelled (cycles)
+   ====================== =========================================== =====================================
+   -4, -3                 3                                           22 or more
+   0, 2                   16                                          68
+   4                      16                                          56
+   6                      16                                          42
+   8, 10                  16                                          30
+   12                     16                                          16
+   13 to 15               16                                          2
+   ====================== =========================================== =====================================
+
+With the lead between -2 and 12 tone periods, ``clean<p>_ready`` may be 0 for up to 16 consecutive core
+cycles without a tone being lost or passed uncancelled, and a lead of 0 to 4 leaves the largest margin
+after longer stalls. These figures come from simulation of the partition over 16 ``rx_clk`` phases for
+each case. With ``clean<p>_ready`` at 1 in 85% of cycles at random no tone was lost or passed uncancelled
+there, and at 50% tones were lost now and then. A tone lost at the source never disturbs the order or
+the values of the tones taken.
+
+Adaptation
+==========
+
+A port produces an error when a cancelled tone whose reference is the update reference enters its output
+register while ADAPT of the port is 1, once even when the tone is replayed. The engine broadcasts the gain
+of each updated subband to the four ports. A port keeps a gain only when its ADAPT is 1 as the gain's last
+beat arrives, and ignores other gains without a count. A port queues up to 2 gains and 4 errors and pairs
+them by subband. A pair applies ``w(s) += conj(k) e``, increments PORTp_UPDATES, and is seen by the port's
+tones of subband ``s`` from the next symbol on. When the oldest gain and the oldest error are for
+different subbands, the older of the two, compared modulo 512 over half the range, is dropped and
+increments PORTp_GAIN_DROP or PORTp_ERROR_DROP with its event bit. A gain or error that arrives at a full
+queue pushes out the oldest entry, which is counted the same way.
+
+Registers
+=========
+
+The register file is an APB3 slave with zero wait states (``pready`` is always 1). ``paddr`` is a byte
+address. An access with ``paddr[1:0]`` not 0 or to an address not in the map returns ``pslverr`` 1 and
+``prdata`` 0, and writes nothing. Writes to read-only registers and to unused bits are ignored without an
+error, and unused bits read 0. Read data is taken in the setup phase of the access.
+
+.. table:: Register map
+
+   =========================== ================== ======== =======================================
+   offset                      name               access   reset
+   =========================== ================== ======== =======================================
+   0x000                       ID                 RO       0x5EC4_0100
+   0x004                       CTRL               RW       0x0000_0000
+   0x008                       UPDATE             RW       0x0000_0600
+   0x00C                       DELTA              RW       0x0040_0000
+   0x010                       STATUS             RO       0x0000_0100 after ``presetn``
+   0x014                       IRQ_STATUS         W1C      0x0000_0000
+   0x018                       IRQ_ENABLE         RW       0x0000_0000
+   0x020 + 0x10 p              PORTp_UPDATES      RO       0
+   0x024 + 0x10 p              PORTp_UNCANCELLED  RO       0
+   0x028 + 0x10 p              PORTp_GAIN_DROP    RO       0
+   0x02C + 0x10 p              PORTp_ERROR_DROP   RO       0
+   0x060                       ENGINE_UPDATES     RO       0
+   0x064                       ENGINE_REQ_DROP    RO       0
+   =========================== ================== ======== =======================================
+
+.. table:: Register fields
+
+   ================= ========= ================ =========================================================
+   register          bits      field            function
+   ================= ========= ================ =========================================================
+   CTRL              3:0       ENABLE           port ``p`` enabled (bit ``p``)
+   CTRL              7:4       ADAPT            port ``p`` adapts its coefficients (bit ``4 + p``)
+   UPDATE            2:0       UPDATE_OFFSET    update offset of the next symbol after core reset
+   UPDATE            11:8      LAMBDA_SHIFT     ``lambda = 1 - 2^-LAMBDA_SHIFT``, a write below 2 stores 2
+   DELTA             22:0      DELTA            initial and largest diagonal of ``P``, Q1.23, a write of
+                                                0 stores 1
+   STATUS            0         CORE_READY       core out of reset, ``P`` and every bank initialized
+   STATUS            7:4       PORT_READY       port ``p``'s core side out of reset and its banks cleared
+   STATUS            8         CFG_BUSY         a configuration transfer is pending or in flight
+   IRQ_STATUS        3:0       UNCANCELLED      port ``p`` passed a tone uncancelled
+   IRQ_STATUS        7:4       GAIN_DROP        port ``p`` dropped a gain
+   IRQ_STATUS        11:8      ERROR_DROP       port ``p`` dropped an error
+   IRQ_STATUS        12        REQ_DROP         the engine dropped an update request
+   IRQ_ENABLE        12:0      same as IRQ      enables of the IRQ_STATUS bits
+                               STATUS
+   counters          15:0      count            events since core reset, wrapping at 2^16
+   ================= ========= ================ =========================================================
+
+``irq`` is the registered OR of ``IRQ_STATUS & IRQ_ENABLE`` and follows a change of either one cycle
+later. A 1 written to an IRQ_STATUS bit clears it, and a 0 leaves it.
+
+Configuration
+-------------
+
+CTRL, UPDATE and DELTA are held on ``pclk`` and copied to the core by a handshake. An APB write completes
+at once, also while the core is in reset. A transfer of all three words starts whenever one was written
+since the last transfer began, and whenever the core reports that it holds no valid copy, which it does
+from core reset until the first transfer arrives. CFG_BUSY reads 1 while a written word has not been sent,
+while a transfer is in flight and while the core reports no valid copy, so the core holds the last
+values written when a later read of STATUS shows CFG_BUSY at 0. With both clocks running and neither
+side in reset a write is in the core copy at most 1 ``pclk`` cycle and 5 core cycles after the edge that
+ends its access phase (about 15 ns), or 3 ``pclk`` cycles and 5 core cycles (about 35 ns) when a
+transfer started on that edge. Of several writes made while a transfer is in flight only the last values
+are sure to reach the core, and intermediate values may never appear there. A read of CTRL, UPDATE or
+DELTA returns the value written, also before it reaches the core.
+
+The core copy starts at the reset values after core reset. ENABLE and ADAPT act in the core as soon as
+the copy arrives. UPDATE_OFFSET and LAMBDA_SHIFT act at the next index-0 reference. DELTA acts at the next
+engine update and at the next initialization of ``P``. A smaller DELTA written while updates run clamps
+the held diagonals of ``P`` alone and can leave ``P`` indefinite, so DELTA must be changed with every
+port disabled and followed by a core reset.
+
+Status and counters
+-------------------
+
+The counters and the ready bits live in the core and reset with ``core_rst_n``. The core sends a snapshot
+of them continuously, one every 36 to 46 ns, and STATUS and the counters read the last snapshot
+received. CORE_READY is the engine's ready ANDed with the four PORT_READY bits. Events (UNCANCELLED,
+GAIN_DROP, ERROR_DROP and REQ_DROP) are collected in the core since the previous snapshot, sent with the
+next one and ORed into IRQ_STATUS on the ``pclk`` edge after it arrives. Every event increments its
+counter and sets its bit, however many occur between two snapshots.
+
+.. table:: Status latencies, both clocks running
+
+   ============================================== ===========================================
+   path                                           bound
+   ============================================== ===========================================
+   counter event to the value read                about 65 ns, 86 ns with metastable stages
+   event to ``irq`` with its enable set           about 106 ns
+   ============================================== ===========================================
+
+CFG_BUSY is produced on ``pclk`` and is current. ``prdata`` is 0 outside a read transfer.
+
+Resets and initialization
+=========================
+
+Each reset pin is asynchronous and active low. Every level synchronizes it into each clock that uses it.
+
+.. list-table:: Each reset alone
+   :header-rows: 1
+   :widths: 14 12 74
+
+   * - reset
+     - minimum
+     - effect and return to operation
+   * - ``core_rst_n``
+     - 8 core cycles
+     - Resets the engine, the fan-out and symbol count, the counters, the core copy of the configuration
+       and the core side of every port. Tones in the FIFOs, in flight and in the output registers are
+       discarded, and ``clean<p>_valid`` falls within 3 core cycles. ``tone<p>_ready`` falls 2 to 3
+       ``rx_clk`` cycles after the assertion, and tones taken before the rx side saw it are discarded.
+       The banks are cleared in 256 core cycles after the release, and ``tone<p>_ready`` of an enabled
+       port rises again about 270 ns after the release. The covariance store writes ``P = DELTA * I`` in
+       256 core cycles once the first configuration transfer after the release has arrived, and
+       CORE_READY then rises. The APB registers keep their values and are sent to the core again without
+       a new write, arriving about 130 ns after the release. CFG_BUSY reads 1 and CORE_READY and
+       PORT_READY read 0 from at most 3 ``pclk`` cycles after the assertion. The counters read their old
+       values until the first snapshot, 150 to 170 ns after the release, and then 0 and the new counts.
+       With ``pclk`` running CORE_READY reads 1 at most 1 us after the release.
+   * - ``rx_rst_n<p>``
+     - 4 ``rx_clk`` cycles
+     - Resets port ``p``'s rx side and flushes both sides of its FIFO. Tones already read by the core
+       side finish normally, and tones still in the FIFO are discarded. ``tone<p>_ready`` is 0 from the
+       first ``rx_clk`` edge after the assertion until the core side has seen the release for 3 core
+       edges and has cleared its read pointer, about 22 ns after a reset of 4 ``rx_clk`` cycles ends. The
+       port's coefficients, reference buffer and queues are kept, and the port's gate opens for the
+       flush also when the port is disabled.
+   * - ``presetn``
+     - 4 ``pclk`` cycles
+     - Resets CTRL, UPDATE, DELTA, IRQ_STATUS, IRQ_ENABLE, ``irq``, ``prdata`` and ``pslverr`` to their
+       reset values. The core keeps its configuration during the reset, so enabled ports stay enabled,
+       and receives the reset configuration (every port disabled, offset 0, LAMBDA_SHIFT 6, DELTA
+       0x400000) by the transfer that starts at the release. The counters keep counting in the core. They
+       read 0 until the first snapshot after the release (at most about 90 ns) and then their current
+       values. Events collected in the core before the release can be lost, as can the interrupt state
+       they would have set.
+   * - all together
+     - the longest
+     - The core starts from the reset configuration. Each side leaves reset on its own synchronized
+       release, in any order.
+
+An APB access that ends while the register file is in reset (``presetn`` low, or fewer than 2 rising
+``pclk`` edges after its release) writes nothing and returns ``prdata`` 0 and ``pslverr`` 0. The first
+access whose setup phase starts at the second rising ``pclk`` edge after the release or later is served
+normally. A tone offered in the first ``rx_clk`` cycle after ``rx_rst_n<p>`` or ``core_rst_n`` ends is
+not taken, because ``tone<p>_ready`` is 0 then. A reference in the first core cycle after ``core_rst_n``
+ends is not written by any port, because no port is initialized yet.
+
+Port enable and disable
+=======================
+
+ENABLE of port ``p`` going to 0 in the core starts the disable. In the next core cycle no new tone is
+read and no reference is written. ``tone<p>_ready`` falls at most about 17 ns after the core copy of
+ENABLE changes. Tones already read from the FIFO finish normally, cleaned or uncancelled, and pending
+coefficient updates finish. Tones still in the FIFO are discarded, including a tone transferred in the
+``rx_clk`` cycle in which the rx side sees the disable. Then both sides of the FIFO, the reference buffer
+and the gain and error queues are cleared, and the port's clock gate stays open until this is complete.
+The coefficients are kept. Gains that arrive while the port is disabled are not seen.
+
+ENABLE going to 1 raises ``tone<p>_ready`` after the flush is complete and the rx side has seen the
+enable, at most about 28 ns after the core copy of ENABLE changes. A disable and an enable in quick
+succession always complete the drain and flush before the port opens again. References are written only
+from the first enabled cycle, so the first tones after an enable may pass uncancelled and are counted.
+
+The core copy of ENABLE changes 15 to 35 ns after the APB write (see Configuration).
+
+Ordering and collisions
+=======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - W1C write of an IRQ_STATUS bit and a new event for the same bit arriving with a snapshot in the
+       same ``pclk`` cycle
+     - The bit stays set.
+   * - W1C write of a bit and an event in the core not yet sent
+     - The bit is cleared and set again when the snapshot carrying the event arrives.
+   * - W1C write and new events for other bits on the same edge
+     - Both take effect.
+   * - Read of IRQ_STATUS while an event arrives in the access cycle
+     - The read shows the bit as it was in the setup phase, and the bit is set afterwards.
+   * - Core reset shortly after an event was sent and cleared
+     - The last snapshot before the reset can be taken a second time, so an event that occurred within
+       about 50 ns before the reset and was cleared in that time can be set again. An event whose
+       snapshot was sent less than one ``pclk`` period before the reset can be lost.
+   * - Write of IRQ_ENABLE and a change of IRQ_STATUS in the same cycle
+     - ``irq`` follows both one cycle later.
+   * - Several writes of configuration words while a transfer is in flight
+     - Every write completes, and the last values reach the core in one further transfer. The core
+       never sees a mixture of words from different transfers, and intermediate values may never
+       appear there.
+   * - Configuration write during a core reset or during SRAM initialization
+     - The write completes at once. The core receives it with the transfer that follows its release or
+       the write. ENABLE acts when the port's initialization is complete.
+   * - UPDATE_OFFSET or LAMBDA_SHIFT written in mid-symbol
+     - Takes effect at the next index-0 reference for the engine and every port together. Updates of
+       the current symbol keep the latched offset and lambda.
+   * - ENABLE or ADAPT written in mid-symbol
+     - ENABLE to 0 runs the disable flush. ENABLE to 1 resumes after the flush with tones uncancelled
+       until their references are written. ADAPT to 0 stops new errors and ignores new gains. Gains or
+       errors already queued wait and may later be dropped and counted when the partner of a newer
+       subband arrives.
+   * - DELTA written while updates run
+     - Acts at the next engine update. Not allowed to be lowered in operation (see Configuration).
+   * - A tone at the tone pins and its reference at the reference pins in the same cycle
+     - Order free. The reference reaches the buffer before the tone can be issued, and the tone is
+       cancelled.
+   * - A reference written into the entry that a tone looks up in the same cycle
+     - The lookup sees the entry's previous content and the tone waits one cycle if that was older.
+   * - Update reference with the engine's queue full
+     - The request is dropped and counted (REQ_DROP). The errors of the adapting ports for that subband
+       are later dropped and counted (ERROR_DROP).
+   * - Update request for a subband whose ``P`` write is pending
+     - The request waits for the write.
+   * - Tone offered while ``core_rst_n`` is asserted
+     - A tone taken in the 2 to 3 ``rx_clk`` cycles before ``tone<p>_ready`` falls is discarded. After
+       that no tone is taken.
+   * - Tone held on ``tone<p>_valid`` through a core reset
+     - Not taken until the banks are clear. The live source then offers the current index, and tones
+       whose references were missed pass uncancelled and are counted.
+   * - rx reset while tones of the port are in flight in the core
+     - Tones already read finish and leave. Tones in the FIFO are discarded.
+   * - ``clean<p>_ready`` low for longer than the back-pressure limit
+     - ``tone<p>_ready`` falls and the source drops tones. No tone inside the port is lost or reordered.
+   * - References leading tones by more than the accepted lead
+     - The affected tones pass uncancelled and are counted.
+   * - Tone squashed, and its reference overwritten before the replay
+     - The replay passes the tone uncancelled and counts it once.
+   * - APB access to an unmapped or unaligned address
+     - ``pslverr`` 1, ``prdata`` 0, nothing written.
+
+Scan
+====
+
+In shift mode ``scan_en`` is 1, every clock runs at 100 MHz and every regional clock gate is open. Chains
+``4p`` to ``4p + 2`` run through partition ``p`` on ``core_clk`` and chain ``4p + 3`` on ``rx_clk<p>``.
+Chains 16 to 18 run through the top on ``core_clk`` and chain 19 on ``pclk``. ``scan_out`` is 0 until the
+chains are stitched after placement.

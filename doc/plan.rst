@@ -1,0 +1,897 @@
+=========================
+Soldotna-EC specification
+=========================
+
+Soldotna-EC is the four-port full-duplex echo and crosstalk canceller of the DOCSIS 4.0 FDX fiber node
+chip, built in ASAP7 for a core clock of 1,024 MHz. Each port receives the tones of its upstream FFT,
+which still carry the port's own downstream echo and the crosstalk of the other three ports. For every
+tone the block subtracts a four-term complex combination of the four ports' downstream symbols. The
+coefficients are held per subband of 8 tones and adapted by exponentially weighted RLS. All four ports see
+the same references, so one inverse covariance matrix per subband yields one gain vector that serves every
+port.
+
+The block has two hardened levels. The partition ``ec_port`` is placed four times (``u_port0`` to
+``u_port3``) and holds a port's tone crossing, cancel datapath, coefficient update and coefficient bank.
+The top ``soldotna_ec`` holds the RLS engine, the covariance store, the reference fan-out, the register
+file and the four partitions. What is seen at the pins and registers is specified in the Soldotna-EC
+interface specification. The bit-exact reference model (model/) implements the arithmetic below and is
+the reference for every testbench check of data.
+
+Signal processing
+=================
+
+A symbol has 4096 tones (index 0 to 4095) in 512 subbands. Subband ``s`` holds tones ``8s`` to
+``8s + 7``, so ``s`` is bits 11 to 3 of the tone index. At the tone rate of 204.8 MHz a symbol lasts
+20,480 core cycles (20 us).
+
+For tone ``t`` of subband ``s`` on port ``p`` the cleaned tone is ``e = y - sum_j w_p,j(s) x_j(t)``, where
+``x_j(t)`` is port ``j``'s downstream symbol on tone ``t``. The cancel sum carries no conjugate on ``w``,
+so RLS adapts with ``w += conj(k) e``. Once per symbol and subband, at the update tone ``8s + o``, the
+engine computes the gain ``k(s)`` from ``x`` and ``P(s)``, and every port adds ``conj(k) e`` with its own a
+priori error on that tone. The offset ``o`` is ``UPDATE_OFFSET`` plus the number of symbols since core
+reset, modulo 8, so every tone of a subband serves as update tone within eight symbols. Tone ``t`` of
+symbol ``n`` is cancelled with the coefficients as updated through symbol ``n - 1``. An update of
+``w(s)`` made in symbol ``n`` must not be seen by any tone of subband ``s`` of the same symbol, including
+a tone that is replayed after a squash.
+
+Number formats
+--------------
+
+All arithmetic is on exact integers. ``rsh(v, n)`` is ``floor(v / 2^n)``, ``rnd(v, n)`` is
+``floor((v + 2^(n-1)) / 2^n)`` (round half up) and ``satN(v)`` clamps ``v`` to
+``[-2^(N-1), 2^(N-1) - 1]``. ``COEF_WIDTH`` is 16 and may be set to 14 or 15 after trial synthesis, and
+``COEF_FRAC = COEF_WIDTH - 13``.
+
+.. table:: Word formats
+
+   ============================ ============================ ===================================
+   quantity                     width                        format and value
+   ============================ ============================ ===================================
+   tone ``y``, cleaned tone     24-bit I and Q               integer, full scale 1 at 2^23
+   reference ``x_j``            12-bit I and Q per port      Q1.11
+   coefficient ``w_p,j``        ``COEF_WIDTH``-bit I and Q   Q1.(COEF_WIDTH - 1), Q1.15 at 16
+   covariance ``P`` entry       24 bits                      Q1.23
+   ``pi = P x``                 24-bit I and Q               Q4.20
+   ``alpha``                    24 bits unsigned             Q6.18
+   reciprocal ``r``             24 bits unsigned             Q2.22
+   gain ``k_j``                 24-bit I and Q               Q2.22
+   ``DELTA``                    23 bits unsigned             Q1.23, reset 0x400000 (0.5)
+   ``LAMBDA_SHIFT`` ``L``       4 bits                       2 to 15, ``lambda = 1 - 2^-L``
+   ============================ ============================ ===================================
+
+Cancel
+------
+
+For the four terms ``j`` of port ``p`` and a tone with reference ``x``::
+
+   accI    = sum_j (wI_j * xI_j - wQ_j * xQ_j)
+   accQ    = sum_j (wI_j * xQ_j + wQ_j * xI_j)
+   clean_i = sat24(y_i - rnd(accI, COEF_FRAC))
+   clean_q = sat24(y_q - rnd(accQ, COEF_FRAC))
+
+The product ``w x`` has ``(COEF_WIDTH - 1) + 11`` fraction bits against the tone's 23, which gives the
+shift of ``COEF_WIDTH - 13`` (3 at 16 bits). A coefficient of magnitude 1 maps a full-scale reference to a
+full-scale tone, so ``|w| < 1`` covers every coupling that does not already saturate the tone. The error
+used for adaptation is exactly ``(clean_i, clean_q)`` of the update tone. A tone whose reference is no
+longer available passes unchanged and gives no error (see the interface specification, section Tones).
+
+Coefficient update
+------------------
+
+With gain ``k`` and error ``e``, for ``j = 0..3``::
+
+   reI   = kI_j * eI + kQ_j * eQ            (conj(k_j) e)
+   reQ   = kI_j * eQ - kQ_j * eI
+   wI_j' = sat_COEF_WIDTH(wI_j + rnd(reI, 33 - COEF_FRAC))
+   wQ_j' = sat_COEF_WIDTH(wQ_j + rnd(reQ, 33 - COEF_FRAC))
+
+``k`` has 22 fraction bits and ``e`` 23, against ``COEF_WIDTH - 1`` for ``w``, so the shift is
+``46 - COEF_WIDTH``, which is 30 at 16 bits.
+
+RLS engine
+----------
+
+For subband ``s`` with reference ``x`` of its update tone, shift ``L`` and ``P = P(s)``, where
+``P_ji = conj(P_ij)`` and the diagonal is real:
+
+1. ``pi_i = sum_j P_ij x_j``. The exact sum has 34 fraction bits, and
+   ``piI_i = sat24(rnd(sumI, 14))``, ``piQ_i = sat24(rnd(sumQ, 14))``.
+2. ``a = sum_i (xI_i * piI_i + xQ_i * piQ_i)`` (31 fraction bits), ``lam = 2^18 - 2^(18 - L)`` and
+   ``alpha = min(2^24 - 1, max(lam, lam + rnd(a, 13)))``.
+3. ``r = floor(2^40 / alpha)``.
+4. ``kI_i = sat24(rnd(r * piI_i, 20))``, ``kQ_i = sat24(rnd(r * piQ_i, 20))``.
+5. For ``i <= j``, ``tI = kI_i * piI_j + kQ_i * piQ_j`` and ``tQ = kQ_i * piI_j - kI_i * piQ_j``
+   (``k_i conj(pi_j)``, 42 fraction bits), and ``M_ij = P_ij - rnd(t, 19)`` per component. On the
+   diagonal only the real part is formed.
+6. ``D(v) = v + rsh(v, L)`` divides by ``lambda``. ``hold_j = D(M_jj) > DELTA``. A diagonal entry becomes
+   ``M_jj`` if ``hold_j`` and ``D(M_jj)`` otherwise, then is clamped to ``[0, DELTA]``. An off-diagonal
+   component becomes ``M_ij`` if ``hold_i`` or ``hold_j`` and ``D(M_ij)`` otherwise, then ``sat24``.
+7. ``P(s)`` is replaced, and ``k`` is broadcast to the four ports.
+
+After core reset every ``P(s)`` is ``DELTA * I``.
+
+Word lengths of the engine
+--------------------------
+
+``P`` stays positive semidefinite with its diagonal at most ``DELTA < 1``, so every entry fits Q1.23.
+Each component of ``pi_i`` is at most 7 in magnitude (a diagonal of at most 1 and three off-diagonal
+entries of at most 1 per component, with ``|x| <= 1`` per component), which Q4.20 holds with its range of
+8. The saturation of step 1 therefore never acts, and no test can reach it. The sum in step 1 is rounded
+from 34 to 20 fraction bits.
+
+``x^H P x`` is at most the largest eigenvalue of ``P`` times ``|x|^2``. For any Hermitian ``P`` whose
+components fit Q1.23 that eigenvalue is below ``1 + 3 sqrt(2)``, and ``|x|^2 <= 8``, so ``alpha`` stays
+below 43. Q6.18 holds 64, and the upper clamp of step 2 cannot act. The lower clamp acts when rounding
+leaves ``P`` slightly indefinite and ``a`` negative, and keeps ``r`` at or below ``1 / lam``.
+
+``lambda`` is exact in Q6.18 for ``L`` up to 15. ``L >= 2``, which the register enforces, keeps
+``alpha >= 0.75``, so ``r`` lies between 1/43 and 4/3. In Q2.22 that is below 2^23 (at most 5,592,405),
+and a restoring divider produces it in 23 quotient bits, one per cycle. At ``L = 1`` ``r`` could reach
+2^23 and overflow the signed operand of step 4.
+
+``|k_i|`` is at most ``sqrt(P_ii x^H P x) / (lambda + x^H P x)``, below 0.58 for positive semidefinite
+``P``, so Q2.22 has ample range. The products of step 4 and step 5 have 42 fraction bits and are rounded
+to 22 and 23. ``M`` and ``D(M)`` are not saturated before step 6. For any input they stay below 2^29 in
+magnitude, so at least 30 bits are needed to be exact. The engine takes them from its 49-bit
+accumulator.
+
+Covariance bound and the hold rule
+----------------------------------
+
+A subband whose update tone carries no energy has ``k = 0``, and each symbol divides its ``P`` by
+``lambda``. Starting from the steady-state diagonal near ``2^-L / E|x_j|^2`` (0.018 at ``L = 6`` with
+the references of the model tests), an unbounded ``P`` would reach 0.5 after about 210 symbols and
+overflow Q1.23 soon after, and the first update with energy would then produce a gain from a meaningless
+``P``.
+
+The hold rule bounds the diagonal at ``DELTA`` without losing positive semidefiniteness. The division of
+step 6 multiplies ``M`` entry by entry with ``S = 1 1^T + 2^-L u u^T``, where ``u_j`` is 1 for a row that
+is not held and 0 otherwise. ``S`` is positive semidefinite, so by the Schur product theorem ``S`` times
+``M`` entry by entry is positive semidefinite whenever ``M`` is. Clamping only the diagonal instead
+multiplies with ``(1 + 2^-L) 1 1^T - 2^-L I``, which has a negative eigenvalue. Repeated over null
+symbols the off-diagonal entries then grow by ``1 + 2^-L`` per symbol while the diagonal stays pinned,
+``|P_ij|`` passes ``sqrt(P_ii P_jj)`` and ``P`` becomes indefinite. With ``x = (a, a, 0, 0)`` afterwards
+``x^H P x`` is negative and the gain has the wrong sign.
+
+``M_jj <= P_jj`` because ``rnd(tI, 19) >= 0`` on the diagonal, so the clamp to ``DELTA`` acts only when
+``DELTA`` has been lowered since ``P`` was written. It then pins a diagonal whose row is held and can
+leave ``P`` indefinite, which is why the interface specification requires a core reset after ``DELTA``
+is changed.
+
+Residual floor
+--------------
+
+A coefficient step is lost when ``rnd(re, 30)`` is zero, that is when ``|conj(k) e| < 2^29`` in the
+integer units above. In steady state the gain magnitude is near ``2^-L / sigma_x``, where ``sigma_x`` is
+the rms magnitude of one port's reference, which is ``2^(22-L) / sigma_x`` in the integer units of ``k``.
+Steps therefore stop once ``|e|`` falls below about ``2^(7+L) sigma_x`` LSB of the tone. Errors below
+that bound still move the coefficients when the gain of a given tone is large, so the floor reached lies
+under it. Coefficient quantization alone (2^-15) gives a floor near -93 dBFS and does not matter.
+
+.. table:: Floor of the reference model (``python3 -m model.floor``), 400 symbols of 64-QAM references
+   (rms magnitude 0.925) over a random smooth channel without noise, echo at -12.4 dBFS, mean of the
+   last 20 symbols
+
+   ============ ================ =============================== ==============================
+   ``L``        bound (LSB)      model                           floating-point RLS
+   ============ ================ =============================== ==============================
+   4            1,895            -81.1 dBFS (521 LSB rms)        -145.7 dBFS
+   6            7,580            -67.6 dBFS (2,459 LSB rms)      -94.1 dBFS, still falling
+   8            30,320           -57.7 dBFS (7,742 LSB rms)      -64.3 dBFS, still falling
+   ============ ================ =============================== ==============================
+
+Convergence is set by ``lambda`` and by the prior ``DELTA * I``. At ``L = 6`` and ``DELTA = 0.5`` the
+residual of the model falls by 30 dB in 52 symbols and by 35.8 dB over symbols 76 to 79, within 0.2 dB of
+floating-point RLS. Three symbols give only 2 dB, because a four-term RLS gets two updates in that time.
+
+Data flow
+=========
+
+References enter at the top's mid-north pins as one stream (``ref_valid``, ``ref_data``,
+``ref_index``), one per tone, without a ready. The fan-out registers them at the pins, decides whether
+the reference is its subband's update reference, and broadcasts data, index and this update flag (109
+bits) to the four partitions and to the engine. Each partition writes the reference into a 16-entry
+buffer indexed by ``ref_index[3:0]``. The engine queues every flagged reference as an update request.
+
+Tones enter each partition at its south edge in the port's own ``rx_clk``. They cross to ``core_clk``
+through an 8-entry FIFO, are matched with their reference and the subband's prefetched coefficients, and
+are cleaned by one complex multiply-accumulate per cycle over four cycles. A cleaned tone leaves through
+one output register on the ``clean`` interface. When the tone was the update tone and the port adapts,
+its cleaned value is queued as the error.
+
+The engine computes ``k(s)`` and ``P(s)`` in a 40-cycle slot, reading and writing ``P(s)`` in the
+covariance store, and broadcasts ``k(s)`` in four beats. Each partition pairs the gain with its own error
+for the same subband, applies ``w(s) += conj(k) e`` by read-modify-write of its coefficient bank, and
+counts the update. The register file on ``pclk`` sends the configuration to the core and shows the
+core's counters and status through two handshake crossings.
+
+Units
+=====
+
+.. table:: Units
+
+   ============= ======================= =========================================================
+   level         unit (instance)         content
+   ============= ======================= =========================================================
+   soldotna_ec   fan-out (u_fanout)      ungated 109-bit input register at the pins with the
+                                         update flag, offset and lambda latch
+   soldotna_ec   engine (u_engine)       request queue of two, 24 x 24 complex MAC, serial
+                                         reciprocal, two subbands in flight, gain broadcast
+   soldotna_ec   covariance store        six 256 x 128 SRAMs as two banks of three words,
+                 (u_cov)                 initialization to ``DELTA * I``
+   soldotna_ec   register file (u_regs)  APB3 slave on ``pclk``, configuration and status
+                                         crossings, counters and interrupt
+   ec_port       tone FIFO               8 x 60 bits, Gray pointers, ``rx_clk`` to ``core_clk``
+   ec_port       replay buffer           4 x 60 bits, the tones in flight
+   ec_port       reference buffer        16 entries of 109 bits and a valid bit, ``latest`` index
+   ec_port       cancel datapath         one complex MAC per cycle, speculative issue, one output
+                                         register, squash and replay
+   ec_port       coefficient update      gain and error queues, match by subband, one complex
+                 (u_update)              multiplier, read-modify-write of the bank
+   ec_port       coefficient bank        two 256 x 128 SRAMs, even subbands in bank 0
+   every region  clock gate              one ``ec_clock_gate`` and one enable register per region
+   ============= ======================= =========================================================
+
+Fan-out
+-------
+
+The input register takes ``ref_valid``, ``ref_data``, ``ref_index`` and the update flag (109 bits and the
+valid bit) on the ungated clock and drives the four partitions and the engine directly, so a reference is
+at every partition's pins one core cycle after it is at the top's pins. Data and index are captured in
+every cycle without an enable, which keeps a high-fanout enable off the 490 ps input path. The symbol
+state counts references with index 0 in a 3-bit ``symbol_count`` since core reset, and ``started`` is set
+by the first of them. On each index-0 reference the fan-out latches the offset ``(UPDATE_OFFSET +
+symbol_count) mod 8``, using the count before its increment, and ``LAMBDA_SHIFT``, both from the core
+copy of the configuration in that cycle. A reference with index ``t`` is flagged when ``started`` is set
+and ``t[2:0]`` equals the latched offset, the index-0 reference using the offset latched with it. The
+engine and the partitions use this flag and never compare offsets themselves, so a configuration change
+in mid-symbol takes effect for all of them at the same next symbol. The engine's gate enable sees the
+same match computed from the pins, one cycle ahead of the registered request. After a core reset the
+configuration copy holds the reset values until the resend arrives, about 130 ns after the release, and a
+symbol that starts in that window uses offset 0 and shift 6. The engine accepts no request then, because
+the store is not yet initialized.
+
+Gains pass one register stage at the top on their way from the engine to the partitions, and
+``cfg_enable`` and ``cfg_adapt`` come straight from the core copy of the configuration.
+
+RLS engine and covariance store
+-------------------------------
+
+The engine performs one complex 24 x 24 multiply-accumulate per cycle and runs two subbands in a
+40-cycle slot. The newer subband forms ``pi`` and ``alpha``, and the older one, whose ``pi`` was formed in
+the previous slot, forms ``k`` and its new ``P``. At the end of cycle 39 the newer subband becomes the
+older one, and the subband chosen in cycle 35 becomes the newer one. A MAC cycle is the cycle in which
+the operands of one product are in the operand registers.
+
+.. table:: Engine slot
+
+   ============ ============================================== ===============================================
+   cycle        MAC operation                                  other events
+   ============ ============================================== ===============================================
+   0 to 15      ``pi_i`` term ``j`` of the newer subband,      ``pi_i`` formed at the end of cycle
+                ``i = c / 4``, ``j = c mod 4``                 ``4i + 6``
+   16 to 19     ``alpha`` term ``i`` of the newer subband
+   20 to 23     ``k_i = r pi_i`` of the older subband          older ``P`` read again in cycle 20, valid from
+                                                               cycle 22
+   24 to 27     ``t_jj`` of the older subband                  newer ``alpha`` formed and reciprocal started
+                                                               in cycle 22, gain beats 0 to 3 in cycles 24
+                                                               to 27
+   28 to 33     ``t_ij`` of the older subband, pairs 01, 02,   ``hold_j`` known from cycle ``29 + j``
+                03, 12, 13, 23
+   34 to 39     none                                           next subband chosen in 35 and its ``P`` read
+                                                               in 37, older ``P`` written and
+                                                               ``update_done`` in 38
+   ============ ============================================== ===============================================
+
+The store sees at most three accesses per slot, each in its own cycle (reads in cycles 20 and 37, the
+write in cycle 38), so bank parity never causes a conflict, also for requests ``s`` and ``s + 2`` back to
+back after a gap in the references. The engine keeps no copy of ``P`` and selects its fields from the
+store's read register.
+
+The restoring divider loads ``alpha`` at the end of cycle 22 and produces one quotient bit per cycle in
+cycles 23 to 39 and 0 to 6 of the next slot (24 steps). The quotient is first needed in cycle 19 of the
+next slot, so it is ready 12 cycles early, 25 cycles after ``alpha`` against the 37 available.
+
+.. table:: Engine pipeline
+
+   ============== ===============================================================================
+   stage          content
+   ============== ===============================================================================
+   select         operand multiplexers, radix-4 Booth coding with conjugation and negation in the
+                  digit signs
+   multiply       four 24 x 24 Booth multipliers, each left as a carry-save pair
+   product        complex combine and one 49-bit carry-propagate add per component
+   accumulate     49-bit add to the running sum or to a start value
+   capture        ``pi`` and ``k`` rounded and saturated, ``alpha`` formed, ``M`` and ``D(M)``
+                  registered
+   result         hold rule, diagonal clamp or off-diagonal saturation into the write-back register
+   ============== ===============================================================================
+
+The start value of each accumulation carries the rounding offset (2^13 for ``pi``, 2^12 for ``alpha``,
+2^19 for ``k``), so rounding needs no adder. For the ``P`` update the multiplier forms ``-t`` and the start
+value is ``P 2^19 + 2^18 - 1``, which gives ``P - rnd(t, 19)`` after the shift. A result is usable as an
+operand four MAC cycles after its last term through a forwarding path from the capture stage.
+
+From ``req_valid`` to the first gain beat 70 cycles pass when the request is taken at the next decision,
+and the write-back and ``update_done`` follow 14 cycles after the first beat. The request queue holds two
+entries of subband, ``x`` and lambda shift. A flagged reference that finds it full, with no entry leaving
+in the same cycle, is dropped, and ``req_drop`` pulses in the next cycle. In cycle 35 the head of the
+queue starts if its subband differs from both subbands in flight, whose writes are still ahead.
+Otherwise the slot runs without a newer subband and the queue keeps its order, so a subband requested
+twice in a row starts about two slots later. With no subband in flight the sequencer rests at cycle 35,
+and a request is decided in the cycle after it arrives. The engine applies ``DELTA`` through one
+register, so a change acts from the result stage of the next update.
+
+The store keeps ``P(s)`` as a 384-bit vector of 16 fields of 24 bits (P00, P11, P22, P33, then the real
+and imaginary parts of P01, P02, P03, P12, P13 and P23), word ``k`` in SRAM ``k`` of bank ``s[0]`` at
+address ``s[8:1]``. Read data is registered, valid 2 cycles after the read and held until the next
+read. After core reset the store waits for ``cfg_valid``, latches ``DELTA`` in that cycle and writes
+``P = DELTA * I`` at all 256 addresses of both banks in 256 cycles before it reports ready.
+
+Register file
+-------------
+
+The register file is an APB3 slave with zero wait states. Its registers, the counters and the interrupt
+are specified in the interface specification (section Registers). The configuration words CTRL, UPDATE
+and DELTA reach the core through a held register of 38 bits and a toggle handshake. A transfer starts
+when none is in flight and either a word was written since the last transfer began or the synchronized
+``cfg_valid`` is 0. It loads all three words into the held register and flips the request toggle. The
+core loads its copy when the synchronized toggle differs from the last value taken, sets ``cfg_valid``
+and returns the toggle as the acknowledge one cycle later, so ``pclk`` never sees the acknowledge ahead of
+the valid level. After its reset is released the core ignores the request toggle for 127 core cycles,
+because ``pclk`` may still start a transfer on an acknowledge from before the reset, and the held word
+must not be sampled while it changes.
+
+The counters live in the core and reset with ``core_rst_n``. The core takes a snapshot of the 18
+counters, the ready bits and the event bits collected since the previous snapshot, flips a second
+toggle, and takes the next snapshot as soon as the acknowledge returns. The status side also waits 127
+core cycles after a core reset before its first snapshot. The held registers of both crossings are not
+reset, so a toggle that a reset forces low can only make the far side take an unchanged word again.
+
+.. table:: Crossing latencies of the register file
+
+   ========================================================== ==========================================
+   path                                                       bound
+   ========================================================== ==========================================
+   APB write to core copy, no transfer in flight              1 pclk cycle and 5 core cycles (15 ns)
+   APB write to core copy, a transfer started on that edge    3 pclk cycles and 5 core cycles (35 ns)
+   snapshot refresh period                                    3 to 4 pclk cycles and 6 core cycles
+                                                              (36 to 46 ns)
+   counter event to the ``pclk`` copy                         about 65 ns, 86 ns with metastable first
+                                                              stages
+   counter event to ``irq``, enabled                          at most about 106 ns
+   configuration back in the core after ``core_rst_n`` rises  about 130 ns
+   first snapshot after ``core_rst_n`` rises                  150 to 170 ns
+   ========================================================== ==========================================
+
+The bounds include one extra cycle for a metastable first synchronizer stage.
+
+Port partition
+--------------
+
+.. table:: Port units
+
+   ============= ================= ===========================================================
+   instance      clock             content
+   ============= ================= ===========================================================
+   u_control     ungated, gated,   reset synchronizers, ``cfg_enable`` capture, rx reset
+                 ``rx_clk``        request, gate and enable register, port state, status
+                                   registers
+   u_fifo        ``rx_clk`` and    8 x 60 bits ``{index, q, i}``, Gray pointers, crossings
+                 gated             of ``write_open`` and of the write side closed
+   u_replay      gated             4 x 60 bits of tones in flight, issue, commit and limit
+                                   slots, head register
+   u_refs        gated             input register, 16 entries (96 bits, ``index[11:4]``,
+                                   update flag, valid), ``latest`` and a written flag
+   u_cancel      gated             issue rule, prefetch, MAC pipeline, subtract and
+                                   saturate, output register, commit and error pulses
+   u_update      gated             coefficient bank, gain and error queues, update
+   ============= ================= ===========================================================
+
+The ungated ``core_clk`` flip-flops of a partition are its two 3-stage reset synchronizers (core reset,
+and rx reset seen in the core), the ``cfg_enable`` capture, the rx reset request and the gate enable
+register, 9 in all. Every input pin goes to a flip-flop, through at most a write enable or a 2:1 select,
+and ``clean_ready`` reaches only the ``clean_valid`` register.
+
+The FIFO releases an entry as soon as its tone is read into the replay buffer, which keeps every tone in
+flight for a squash and replay. New tones are read only while fewer than 4 tones are in flight, which at
+one tone per 4 cycles and a 12-cycle pipeline leaves one spare slot. The rx side counts an entry as used
+until it has seen the release through its 2-stage synchronizer.
+
+The reference buffer has 16 entries, written one cycle after the fan-out presents a reference, only in
+the enabled state and while the captured ``cfg_enable`` is 1. It keeps ``latest``, the index of the last
+reference written, and a flag that a reference has been written since the buffer was cleared, which
+happens during initialization and every flush. For the tone ``t`` at the head, in the cycle it could be
+read, entry ``t[3:0]`` valid with index ``t`` gives a read and a cancelled tone. Otherwise, with a
+reference written and ``(latest - t) mod 4096`` in 1 to 2047, the tone is read and passes uncancelled,
+pulsing ``stat_uncancelled`` once and giving no error. Otherwise it waits at the head. A reference
+written in the cycle of the decision is seen in the next cycle.
+
+The cancel datapath decides the issue from registered state only, at most once every 4 cycles and also
+after a squash, so prefetches stay at least 4 cycles apart and each context register is moved on before
+the next tone can overwrite it. An uncancelled tone runs the same pipeline with ``x`` and ``w`` forced to
+zero and leaves as ``y`` with the same latency. The MAC operands and the sum use ``COEF_WIDTH`` bits (the
+low bits of each 16-bit bank field), so a narrower coefficient shrinks the multipliers.
+
+.. table:: Cancel pipeline, read in cycle ``I``
+
+   ============== ==================================================================================
+   cycle          action
+   ============== ==================================================================================
+   ``I - 1``      head register loaded from the replay slot or the FIFO read pointer
+   ``I``          reference lookup and rule, issue, FIFO entry released and tone copied to the
+                  replay buffer
+   ``I + 1``      ``prefetch_valid`` and ``prefetch_subband`` from registers
+   ``I + 2``      bank read
+   ``I + 3``      ``coef_valid``, term 0 operands registered, terms 1 to 3 kept
+   ``I + 4 + j``  the four 16 x 12 products of term ``j`` registered
+   ``I + 5 + j``  combined to ``wI xI - wQ xQ`` and ``wI xQ + wQ xI``
+   ``I + 6 + j``  accumulated, term 0 seeding the sum with ``2^(COEF_FRAC - 1)``
+   ``I + 10``     ``y - (sum >> COEF_FRAC)``
+   ``I + 11``     saturated to 24 bits, the tone enters the output register or is squashed
+   ``I + 12``     ``clean_valid`` high, commit, error and ``stat_uncancelled`` pulses
+   ============== ==================================================================================
+
+No stage waits, so every pass takes exactly 12 cycles from read to first ``clean_valid``, 2 within the
+bound of 14. Without a backlog a tone is read 3 to 5 core cycles after its ``rx_clk`` transfer edge and
+reaches ``clean_valid`` 15 to 17 core cycles after it. The RTL assertion checks at each rising
+``clean_valid`` that the slot just committed was read within the last 14 cycles.
+
+A tone that reaches the output register while ``clean_valid`` is 1 is squashed with every younger tone,
+including the cycle in which the consumer takes the previous tone. The squashed tones are read again in
+order from the replay buffer, one every 4 cycles, and the squashed tone reaches the output register again
+13 cycles after its squash. Each replay resolves its reference again, so a tone cancelled on its first
+pass passes uncancelled on a replay if its entry was overwritten meanwhile. The commit, the error push and
+``stat_uncancelled`` happen when the tone enters the output register, exactly once per tone. The error is
+``(clean_i, clean_q)`` in the output register, pushed in the next cycle with ``commit_valid`` when the
+tone was cancelled with an update reference and the registered ``cfg_adapt`` is 1.
+
+.. table:: Port states
+
+   ========== ============================================= ============= =========== ===========
+   state      meaning                                       write_open    references  new tones
+                                                                          written     read
+   ========== ============================================= ============= =========== ===========
+   INIT       core reset released, banks being cleared      0             no          no
+   FLUSH      FIFO read side, reference buffer and queues   0             no          no
+              cleared, ``flush`` to ``u_update``
+   ENABLED    normal operation                              1 unless an   yes         yes
+                                                            rx reset
+                                                            flush is
+                                                            pending
+   DRAIN      disable seen, tones already read finishing    0             no          replays only
+   DISABLED   idle, ``flush`` held, the gate may shut       0             no          no
+   ========== ============================================= ============= =========== ===========
+
+A disable moves ENABLED to DRAIN in the cycle after the capture. DRAIN ends when the replay buffer is
+empty, the output register has been taken, the pulses are over and ``u_update`` is not busy, or after 255
+quiet cycles, because a queued gain or error can wait for a partner that never comes. FLUSH lasts at least
+4 cycles and ends when 32 cycles have passed since ``write_open`` fell with the pipeline quiet, the write
+side is seen closed with its pointer at zero, and ``u_update`` is not busy. The gate shuts 2 cycles after
+DISABLED is reached. An enable goes through FLUSH again, which also discards a gain cut short when the gate
+opened, before ENABLED.
+
+The gate enable register is set by the synchronized core reset and otherwise takes the captured
+``cfg_enable``, the rx reset seen through its synchronizer, the rx reset request, or ``active``, a gated
+register that is 1 unless the state is DISABLED and the pipeline, replay buffer, output register, pulses
+and ``u_update`` are all quiet. A core reset sets it at the first ungated edge, so the gated registers
+see at least two reset edges even when the gate was shut. An rx reset sets the request at the next core
+edge, which opens the gate of a disabled port. While the request is set no new tone is read,
+``write_open`` is low and the FIFO read pointer is held at zero, and tones in the replay buffer finish.
+The request clears when the rx reset has been released for 3 core edges, the read pointer is clear and
+the write side is seen closed with its pointer at zero.
+
+The coefficient update (``u_update``) owns the two bank SRAMs and serves the cancel datapath's prefetch
+with a fixed latency of 2 cycles. The four gain beats go straight into flip-flops. Beat 0 starts a gain,
+and beat ``j`` is accepted only when beat ``j - 1`` of the same subband was accepted in the cycle before,
+so a gain cut short, for example by a gate that opened in mid-broadcast, is never assembled. A complete
+gain is queued when ``adapt`` was 1 as its last beat was at the pins and the banks are initialized.
+Other gains are ignored without a count. An error is queued when the cancel datapath reports one.
+
+.. table:: Gain and error queues
+
+   ============================================= ==============================================================
+   item                                          rule
+   ============================================= ==============================================================
+   depth                                         2 gains (subband and four complex gains), 4 errors (subband
+                                                 and error)
+   heads equal                                   match, both popped, the update starts once no update is in
+                                                 progress
+   ``(e - g) mod 512`` in 1 to 255               the gain is older and is dropped, ``stat_gain_drop``
+   ``(e - g) mod 512`` in 256 to 511             the error is older and is dropped, ``stat_error_drop``
+   push into a full queue, no pop in that cycle  the oldest entry is dropped and counted the same way
+   verdict timing                                registered, acted on in the next cycle, so each queue drops
+                                                 at most one entry every two cycles by mismatch
+   ============================================= ==============================================================
+
+One complex multiplier updates the four terms of the word in turn between a read and a write of the same
+SRAM word. With the matched pair at the heads in cycle ``H`` the word is written at the end of cycle
+``H + 9``, or by ``H + 11`` when a prefetch to the same bank delays the read and the write by a cycle each.
+A pair that waits for an earlier update is written by ``H + 20``. The write of a pair for subband ``s`` is
+also held while the tone last committed to the output register belongs to subband ``s``, and is made
+once a tone of another subband has been committed, or at once during a disable flush. Every tone of
+subband ``s`` of the same symbol, a replayed one included, therefore reads the old word, and gains and
+errors keep queueing meanwhile. The SRAM priority is clear, then prefetch, then update. A prefetch in a
+cycle after the write sees the new word, and a prefetch while the write waits gets the old word.
+
+After core reset both banks write zero at all 256 addresses in parallel, one a cycle, and ``init_done``
+rises 256 cycles after the reset release. A prefetch before that returns zero. ``flush`` clears both
+queues, the partial gain and the record of the last commit. An update already started finishes.
+
+The trial synthesis of the coefficient update alone at SS with regular-threshold cells gives 12,412 cells
+and 1,720 registers at ``COEF_WIDTH`` 16 (timing met with 3 ps left), 11,937 at 15 and 12,225 at 14
+(missed by 5 ps), with the two SRAMs 2,752 um2 of its 4,486 um2. The multiplier is about half of its
+cells, and its first stage needs low-threshold cells in the mix for an 850 ps stage budget. The unit
+takes about 12,400 of the port's planned 22,000 cells.
+
+Throughput and fixed latencies
+==============================
+
+A port's datapath takes a tone every 4 cycles, against one tone every 5 cycles at the input, so a
+backlog of ``B`` tones drains in ``20 B`` cycles. The engine completes one subband per 40 cycles, so the
+512 updates of a symbol take all 20,480 cycles. The advancing offset leaves 9 tones between the last
+update reference of a symbol and the first of the next, which gives 5 cycles of slack per symbol, and the
+queue of two absorbs the burst when ``UPDATE_OFFSET`` moves back.
+
+From a tone's last read to its first ``clean_valid`` at most 14 core cycles pass, which the
+demodulator's timing loop assumes. Every pass through the cancel pipeline takes 12. The testbench's sustained workload
+prints ``FIGURE tone_cycles`` (slowest port) and ``FIGURE update_cycles``, each computed as
+``(last completion - first completion) / (count - 1)`` over a steady window after the first symbol, with
+every ``rx_clk`` at ``core_clk / 5``. The goals are 5.0 and 40.0.
+
+Clocks and resets
+=================
+
+.. table:: Clocks
+
+   ============================ =========================== =========================================
+   clock                        frequency                   domain
+   ============================ =========================== =========================================
+   ``core_clk``                 1,024 MHz (976.5625 ps)     fan-out, engine, store, core side of each
+                                                            partition, core side of the crossings
+   ``rx_clk0`` to ``rx_clk3``   204.8 MHz, asynchronous     write side of each port's tone FIFO
+   ``pclk``                     100 MHz, asynchronous       APB register file
+   ============================ =========================== =========================================
+
+The modes are functional and scan shift. In scan shift every clock pin runs at 100 MHz, ``scan_en`` is 1
+and the resets are held inactive.
+
+Every clock has its own active-low reset pin. Each level that uses a reset has its own synchronizer,
+which asserts at once and releases after 3 edges into ``core_clk`` and 2 edges into ``rx_clk`` and
+``pclk``. Only the synchronizers have an asynchronous reset, because ASAP7 has no scan flip-flop with one.
+Every other register uses a synchronous active-low reset.
+
+.. table:: Resets
+
+   ================= ================== =================================================================
+   reset             minimum length     effect of this reset alone
+   ================= ================== =================================================================
+   ``core_rst_n``    8 core cycles      Resets the core side of every partition (FIFO read side, reference
+                     (8 ns)             buffer, queues, datapath), the engine, the fan-out, the counters and
+                                        the core copy of the configuration. Afterwards the banks are cleared
+                                        and ``P = DELTA * I`` is written once the first configuration
+                                        transfer has arrived. ``tone_ready`` stays low and the rx side
+                                        flushes its FIFO write side until the banks are clear.
+   ``rx_rst_n<p>``   4 rx cycles        Resets port ``p``'s rx side and flushes the read side of its FIFO
+                     (20 ns)            through a 3-stage synchronizer on the ungated ``core_clk``, the port
+                                        gate opening for it. Tones already read finish normally.
+   ``presetn``       4 pclk cycles      Resets the APB registers and the interrupt state. The core then
+                     (40 ns)            receives the reset values (ports disabled) by the next transfer.
+   ================= ================== =================================================================
+
+Every reset is caught at any width by the asynchronous set of its synchronizers, and every effect that
+must follow it is held afterwards by a synchronizer output or by a latched request, not by the pin. The
+synchronizer keeps its output asserted for 3 core edges or 2 ``rx_clk`` or ``pclk`` edges after the pin
+is released. A gated register needs 2 of those edges, one for its enable register to reset open and one
+through the gate. The minimum lengths are the specification's margin over the longest internal need.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+   :widths: 16 64 20
+
+   * - reset
+     - longest internal need
+     - specified
+   * - ``core_rst_n``
+     - 2 edges for the gated registers, 3 for the synchronizer release
+     - 8 core cycles
+   * - ``rx_rst_n<p>``
+     - 2 ``rx_clk`` edges on the rx side. The core side latches a flush request from its own
+       synchronizer, which is set asynchronously.
+     - 4 ``rx_clk`` cycles
+   * - ``presetn``
+     - 2 ``pclk`` edges. The core answers a toggle within 6 core cycles, well inside them.
+     - 4 ``pclk`` cycles
+
+Crossings
+=========
+
+.. table:: Clock-domain crossings
+
+   ================================== ================ =================================================
+   crossing                           direction        method
+   ================================== ================ =================================================
+   tone FIFO, per port                rx to core       8 x 60-bit FIFO, Gray pointers, 3 stages into
+                                                       ``core_clk``, 2 into ``rx_clk``
+   ``write_open`` per port (core      core to rx       level, 2-stage synchronizer
+   initialized, port enabled, no
+   flush)
+   write side open, per port          rx to core       level, 3-stage synchronizer
+   rx reset, per port                 rx to core       ``ec_reset_sync``, 3 stages on the ungated clock
+   configuration request              pclk to core     toggle, 3 stages
+   configuration word, 38 bits        pclk to core     held register, taken when the synchronized toggle
+                                                       changes
+   configuration acknowledge          core to pclk     toggle, 2 stages
+   configuration valid                core to pclk     level (``cfg_valid``), 2 stages
+   status request                     core to pclk     toggle, 2 stages
+   status snapshot, 293 status and    core to pclk     held register, taken when the synchronized toggle
+   13 event bits                                       changes
+   status acknowledge                 pclk to core     toggle, 3 stages
+   resets                             pin to clock     ``ec_reset_sync`` per level and clock
+   ================================== ================ =================================================
+
+Every crossing path is constrained by a maximum delay of at most 0.9 ns that ignores clock latency, and
+hold is not checked on it. A held word changes only together with its toggle, and the receiving side
+samples it at least two of its own cycles after the toggle changes, so the 0.9 ns leaves margin on both
+crossings.
+
+SRAMs and initialization
+========================
+
+All 14 SRAMs are ``fakeram_256x128`` behind the ``ec_sram_256x128`` wrapper. Read data appears after the
+edge that performs the read and is held until the next read. The kit's model ORs each write into the old
+word and drives unknown read data after a cycle without a read, so simulation uses the project's own
+model with a plain write and held read data. The macro has a typical timing view only, so its paths carry
+a 10% derate and every figure that rests on it is an estimate.
+
+.. table:: SRAM use
+
+   ================ ========= ================================================= ======================
+   instance group   count     content                                           initialization
+   ================ ========= ================================================= ======================
+   coefficient      2 per     word per subband: four terms, I in bits 32j+15    cleared to zero after
+   bank             port (8)  to 32j, Q in 32j+31 to 32j+16, bank ``s[0]``,     core reset, 256 cycles
+                              address ``s[8:1]``                                both banks in parallel
+   covariance       6         word ``k`` of ``P(s)`` in SRAM ``k`` of bank      ``DELTA * I`` written
+   store                      ``s[0]``, address ``s[8:1]``                      after the first
+                                                                                configuration transfer,
+                                                                                256 cycles
+   ================ ========= ================================================= ======================
+
+No port accepts a tone and the engine accepts no request until its SRAMs are initialized. Requests that
+arrive during initialization are dropped without a count. At 14, 15 or 16 bits the coefficient is
+sign-extended into its 16-bit field.
+
+Clock structure and gating
+==========================
+
+``core_clk`` enters at mid-north. A placed trunk of clock buffers on M6 and M7, at double width and
+spacing, carries it to six regional gates: one just inside each partition's ``core_clk`` pin, one for the
+engine and one for the covariance store. Clock tree synthesis builds only the trees below each gate. A
+delay section near the root sets every sink to the insertion window, with no useful skew. The SRAM clock
+pins hang on the register trees of their region.
+
+.. table:: Clock budgets at SS, nominal
+
+   ========================================= ===================== =================================
+   figure                                    budget                specification limit
+   ========================================= ===================== =================================
+   ``core_clk`` insertion, every sink        530 ps +/- 40 ps      480 to 580 ps
+   arrival spread at the six gates' clock    25 ps                 25 ps
+   pins
+   skew below a partition's gate             60 ps                 80 ps within a partition
+   block-wide skew                           80 ps aimed, 85 ps    100 ps
+                                             worst case
+   ``rx_clk`` insertion and skew             under 350 ps, 80 ps   350 ps, 80 ps
+   gated share of ``core_clk`` sinks         about 96.5%           at least 95%
+   ========================================= ===================== =================================
+
+The window of 530 +/- 40 ps leaves 10 ps on either side of the specification's window, and 80 ps of skew
+block-wide against 100 ps. In the worst case the gate arrival spread and the partition skew add to 85 ps,
+so a sink may land at 530 +/- 42.5 ps, which still meets both limits. Each partition keeps a fixed
+latency from its ``core_clk`` pin to its sinks, which the trunk is balanced against. In the routed
+partition it is 266.7 to 277.4 ps at SS (mean 272.4 ps for the gated sinks, 267.8 to 268.7 ps for the
+ungated ones, extracted and nominal), so the trunk delivers about 258 ps to each partition pin. The
+partition's ``rx_clk`` tree measures 96.6 to 100.5 ps. The clock report
+gives the figures with and without the 5% OCV derate.
+
+A regional gate sits about 300 ps up the trunk from its leaves, so its clock edge arrives about 300 ps
+early, and the enable must be valid at the gate's latch before that early edge. Each gate's enable is
+therefore one register, placed beside the gate and clocked from the ungated clock at leaf latency, whose
+next-state logic looks one cycle ahead. The gate's enable pin then sees only this register and a short
+wire, and the path has about 976 - 300 = 676 ps, of which the register's clock-to-output delay and the
+wire use a small part.
+
+.. table:: Gate enables
+
+   ================== ==========================================================================
+   region             enable register next state
+   ================== ==========================================================================
+   ``ec_port``        captured ``cfg_enable``, the rx reset seen or its request, or ``active``
+                      (not DISABLED, or work left in the partition)
+   engine             update-flag match at the reference pins (``wake``), ``req_valid``, a queue
+                      entry, a subband chosen or in flight, ``cfg_valid`` low or the store not ready
+   covariance store   ``cov_wake`` (the cycle before each access and the cycle of each read, whose
+                      read register loads in the next cycle), or the store not ready
+   ================== ==========================================================================
+
+Every enable register resets to open and stays open through its synchronized reset and SRAM
+initialization, so synchronous resets see clock edges. ``test_enable`` of every gate is ``scan_en``.
+The only ungated ``core_clk`` sinks are the reference input register, the configuration and status
+crossing registers, the enable registers, the reset synchronizers, and in each partition the
+``cfg_enable`` capture and the rx reset request. They sit on their own branches of the trunk, built to the
+same insertion window as the gated sinks. At the top they are about 850 flip-flops, most of them the 288
+counter bits and the 306-bit held status snapshot, and in each partition 9. Against the 25,434 registers
+of the trial syntheses (4 x 5,312 and 4,186 at the top) about 886 are ungated, so the gated share is
+estimated at 96.5%. The first synthesis of the whole block gives the figure.
+
+``rx_clk<p>`` enters at the south edge under partition ``p`` and stays inside it. ``pclk`` serves only the
+register file at mid-north.
+
+Floorplan
+=========
+
+Partition
+---------
+
+``ec_port`` is a 1:2 rectangle (width to height), because the 84 um tall SRAM must stand upright for its
+M4 pins, which needs orientation R0 or MY.
+
+.. table:: Partition outline
+
+   ========================================= ===================================
+   item                                      value
+   ========================================= ===================================
+   standard cells, planned                   22,000 at about 0.16 um2 = 3,520 um2
+   SRAMs                                     2 x 16.72 x 84 um = 2,809 um2
+   utilization (cells and macros over core)  54%
+   core area                                 6,329 / 0.54 = 11,720 um2
+   outline at 1:2                            76.6 x 153.1 um, about 77 x 154 um
+   ========================================= ===================================
+
+The trial synthesis of the whole partition at SS gives the figures below. At ``COEF_WIDTH`` 16 the
+partition needs 6,318 / 0.54 = 11,700 um2 at 54%, inside the planned outline of 77 x 154 um
+(11,858 um2). The outline is set from the first synthesis and frozen at RTL freeze.
+
+.. table:: Trial synthesis at SS (cells and SRAMs)
+
+   =============================== ========= =========== ============== ========
+   level                           cells     registers   area (um2)     SLVT
+   =============================== ========= =========== ============== ========
+   ``ec_port``, ``COEF_WIDTH`` 16  24,526    5,312       6,318          5.8%
+   ``ec_port``, ``COEF_WIDTH`` 15  23,394    5,278       6,242          5.2%
+   ``ec_port``, ``COEF_WIDTH`` 14  23,234    5,244       6,208          4.0%
+   ``soldotna_ec`` own cells       20,895    4,186       11,293         1.4%
+   =============================== ========= =========== ============== ========
+
+At 16 bits the block has 4 x 24,526 + 20,895 = 118,999 cells. A coefficient of 14 bits would save 5.3% of
+the partition's cells and 1.7% of its area with the SRAMs. Its quantization floor, near -81 dBFS, would
+still lie below the residual floor of the update at ``L = 6``.
+
+Bank 0 stands at the west edge in MY with its pins facing east, and bank 1 at the east edge in R0 with
+its pins facing west, so both face the datapath in the 43 um column between them. The FIFO and the output
+stage sit in the south band beside the tone pins, and the reference buffer, gain queue and update unit
+sit in the north band beside the pins from the top. Pins are placed by interface: the tones, cleaned
+tones, ``rx_clk`` and ``rx_rst_n`` on the south edge, and the references, gains, configuration, status,
+``core_clk``, ``core_rst_n`` and scan on the north edge. About 190 north pins at a 0.192 um pitch (four
+M5 tracks) take 37 um of the 77 um edge. The partition routes on M1 to M5.
+
+Top
+---
+
+.. table:: Top die, 354.24 x 270.00 um with a core inset of 2.16 um
+
+   ======================================== ============================================
+   item                                     value
+   ======================================== ============================================
+   width                                    4 x 77 um partitions + 3 channels of at most
+                                            12 um + 2 x 5 um margin = 354 um
+   height, south to north                   6 um margin and port buffer strip, 154 um
+                                            partitions, 12 um channel, 88 um for the
+                                            SRAM row with halos, 10 um margin and pins
+                                            = 270 um
+   top cells, planned                       18,000 at about 0.16 um2 = 2,880 um2
+                                            (trial synthesis 20,895 cells, 2,866 um2)
+   covariance SRAMs                         6 x 1,404 um2 = 8,427 um2
+   partitions                               4 x 11,858 um2 = 47,432 um2
+   ======================================== ============================================
+
+The four partitions stand in one row along the south edge in R0, port 0 at the west, with channels of at
+most 12 um between them and a strip under them for the port buffers. Each partition's tone and
+cleaned-tone pins lie directly below it. The engine sits at mid-north beside the reference, APB,
+``core_clk`` and scan pins, with the fan-out's input register at the pins. The six covariance SRAMs stand
+in two groups of three on either side of the engine, pins facing it (MY on the west, R0 on the east). The
+top routes to M7, and the 96-bit reference stream runs from the fan-out down the channels to the north
+edges of the partitions alongside the trunk.
+
+Every partition pin is registered inside the partition, and the partition's own port budgets leave 60% of
+the cycle to the wires between levels.
+
+Power grid
+==========
+
+Each partition has its followpin rails and a strap mesh up to M5, and its M5 straps are its power pins.
+The top's mesh runs from M5 up to M9 and is fed at the chip's bumps, modeled as power sources on the M9
+straps at a 50 um pitch for each rail. The M9 straps are vertical and 1.6 um wide over the full core
+height, VSS at ``x = 7.16 + 50 k`` um and VDD at ``x = 32.16 + 50 k`` um (``k`` = 0 to 6), and the M8
+straps are horizontal, 1.6 um wide, at the same pitch per rail. The sources sit on every M9 strap at
+``y = 10.16 + 50 j`` um (``j`` = 0 to 5). The SRAMs' M4 supply pins are strapped from M5 in both levels.
+
+.. table:: Static IR drop
+
+   ================ =========== ================== ============================================
+   level            limit       at 0.63 V          basis
+   ================ =========== ================== ============================================
+   ``ec_port``      0.8%        5.0 mV             own power at the workload's activity, 2.5 mW
+                                                   per SRAM, fed through its M5 pins
+   ``soldotna_ec``  1.7%        10.7 mV            own power plus each partition at its own
+                                                   run's power, drawn through its M5 pins
+   sum              2.5%        15.8 mV            specification limit per rail
+   ================ =========== ================== ============================================
+
+The partition's drop is measured from its pins, and the top's drop to those pins includes the current of
+the partitions, so the two figures add and their sum is held to the 2.5% limit.
+
+Scan
+====
+
+Scan uses 20 chains, stitched after placement by location. Chains ``4p`` to ``4p + 3`` run through
+partition ``p``, three on ``core_clk`` and one on ``rx_clk``, and chains 16 to 19 run through the top,
+three on ``core_clk`` and one on ``pclk``, so no chain changes clock. In shift every clock runs at 100 MHz,
+``scan_en`` holds every regional gate open through its ``test_enable``, and the scan ports have 4 ns in
+and out of the 10 ns period. The reset synchronizers' flip-flops have an asynchronous reset and are not on
+a chain. ``scan_out`` is tied low in the RTL until the chains are stitched.
+
+Verification
+============
+
+The reference model (model/) is written from the arithmetic above with integers only, beside a
+floating-point RLS and a symbol-level runner of the whole block without stalls. It also writes the stored
+vectors that the top testbench compares bit for bit (3 symbols, ``UPDATE_OFFSET`` 0, ``LAMBDA_SHIFT`` 6,
+``DELTA`` 0x400000, every port enabled and adapting). The testbench is written from this specification
+and the interface specification, independently of the RTL, and checks every cleaned tone, counter and
+status bit. The model tests below run with pytest in about 3 s.
+
+.. table:: Model tests (model/tests)
+
+   ============================================== ============================================= ==========
+   test                                           check                                         result
+   ============================================== ============================================= ==========
+   test_fixed_point_converges_with_float_rls      random complex channel, 80 symbols at L 6:    pass
+                                                  last 4 symbols at least 30 dB below the
+                                                  first (35.8 dB), coefficients within 16 LSB
+                                                  of floating point (7.8), rms within 4 (2.1)
+   test_wrong_sign_step_fails_check               ``w += k conj(e)`` fails the same check, the   pass
+                                                  residual grows
+   test_single_coupling_wrong_sign_grows          ``h = j``, the wrong step grows the residual   pass
+                                                  over three symbols
+   test_hold_rule_keeps_cov_bounded               correlated, 400 null, correlated symbols:      pass
+                                                  ``P`` semidefinite, entries at most
+                                                  ``DELTA``, ``alpha >= lam``, gain sign as
+                                                  floating point
+   test_diagonal_clamp_alone_fails                clamping only the diagonal fails the same      pass
+                                                  check (indefinite, wrong gain sign)
+   test_random_references_keep_cov_semidefinite   300 symbols, random and null references,       pass
+                                                  every ``L``
+   test_arithmetic (38 cases)                     hand-worked rounding, saturation at both       pass
+                                                  ends, alpha clamp, reciprocal, hold
+                                                  threshold, word packing
+   test_stored_vectors_are_current                the stored vectors equal a fresh run           pass
+   ============================================== ============================================= ==========
+
+.. table:: Testbench runs
+
+   =================== ============================================================================
+   run                 content
+   =================== ============================================================================
+   test=workload       sustained traffic at full rate on every port, vectors of the model, prints
+                       ``FIGURE tone_cycles`` and ``FIGURE update_cycles``
+   test=backpressure   ``clean_ready`` held low for long and random periods on each port
+   test=resets         each reset alone and together, in mid-traffic, at its minimum length, an
+                       access in the first cycle after release
+   test=references     late, missing and early references, reference lead at its limit
+   test=config         offset, lambda, enable and adapt changed in mid-symbol, writes during resets
+   test=idle           gaps in references and tones, a port disabled and enabled again
+   test=converge       random complex channel over many symbols, residual against the model
+   test=apb            every register, unmapped addresses, W1C against new events, interrupt
+   =================== ============================================================================
