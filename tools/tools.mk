@@ -1,0 +1,82 @@
+# commands
+SYNTH = gatesyn
+ROUTER = laypnr
+ROUTER_THREADS ?= 4
+ROUTER_FLAGS = -exit -no_init -no_splash -threads $(ROUTER_THREADS)
+SIM = poppy
+EQUIV = eqcheck
+OPENROAD = openroad
+SYNTH_VERSION = $(shell $(SYNTH) --version)
+EQUIV_VERSION = $(shell $(SYNTH) --version; $(EQUIV) --version)
+
+# slow-corner libraries, three thresholds, the SRAM last
+NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SS_LIBS = $(foreach vt,RVT LVT SLVT,\
+  $(NLDM)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(NLDM)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(NLDM)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(NLDM)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(NLDM)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+  $(NLDM)/fakeram_256x128.lib
+
+# synthesis
+$(eval $(call content_stamp,build/ec_port/synth/inputs.sha,tools/synth.tcl constraints/ec_port_func.sdc $(PORT_RTL),$(SYNTH_VERSION)))
+build/ec_port/synth/ec_port.v: build/ec_port/synth/inputs.sha
+	$(SYNTH) tools/synth.tcl ec_port build/ec_port/synth $(PORT_RTL) > build/ec_port/synth/synth.log 2>&1
+
+$(eval $(call content_stamp,build/soldotna_ec/synth/inputs.sha,tools/synth.tcl constraints/soldotna_ec_func.sdc $(TOP_RTL),$(SYNTH_VERSION)))
+build/soldotna_ec/synth/soldotna_ec.v: build/soldotna_ec/synth/inputs.sha
+	$(SYNTH) tools/synth.tcl soldotna_ec build/soldotna_ec/synth $(TOP_RTL) > build/soldotna_ec/synth/synth.log 2>&1
+
+# trial word lengths on a scratch copy of the package
+build/trial/coef%/ec_port.v: $(PORT_RTL) tools/synth.tcl constraints/ec_port_func.sdc
+	mkdir -p $(@D)
+	sed 's/COEF_WIDTH = 16;/COEF_WIDTH = $*;/' rtl/common/ec_pkg.sv > $(@D)/ec_pkg.sv
+	grep -q 'COEF_WIDTH = $*;' $(@D)/ec_pkg.sv
+	$(SYNTH) tools/synth.tcl ec_port $(@D) $(patsubst rtl/common/ec_pkg.sv,$(@D)/ec_pkg.sv,$(PORT_RTL)) > $(@D)/synth.log 2>&1
+
+# Equivalence with the RTL. The synthesized netlist is proved against the RTL
+# with the synthesis stages as hints. A later netlist is proved against the
+# synthesized one, register by register, which with the first proof makes it
+# equal to the RTL; a direct proof without hints ran past ten minutes.
+# eqcheck refuses paths through links and inputs in its own folder, so it runs
+# in the real folder with its inputs one level below.
+EQUIV_LIBS = $(addprefix --lib ,$(SS_LIBS))
+EQUIV_IGNORE = --ignore 'TAPCELL*' --ignore 'FILLER*' --ignore 'DECAP*'
+equiv_run = (cd -P $(1) && $(EQUIV) --config job.yaml > equiv.log 2>&1) \
+  || { tail -n 5 $(1)/equiv.log; echo "$(1): not proved"; exit 1; }; grep -o 'Verdict: [A-Z-]*' $(1)/equiv.log
+
+# $(call equiv_rtl,LEVEL,RTL,CLOCKS,REFERENCE FLAGS)
+define equiv_rtl
+$(eval $(call content_stamp,build/$(1)/equiv/synth.sha,build/$(1)/synth/$(1).v $(2) tools/equiv.py,$(EQUIV_VERSION) $(3) $(4)))
+build/$(1)/equiv/synth.sha: build/$(1)/synth/$(1).v
+build/$(1)/equiv/synth/pass: build/$(1)/equiv/synth.sha
+	@rm -rf $$(@D) && mkdir -p $$(@D)/in
+	@echo "$(1): synthesized netlist against the RTL"
+	@$(SYNTH) ref --top $(1) $(EQUIV_LIBS) $(4) --remove-port scan_out \
+	  --findings $$(@D)/in/ref.found -o $$(@D)/in/ref.v $(2) > $$(@D)/ref.log 2>&1
+	@python3 tools/equiv.py --top $(1) --netlist build/$(1)/synth/$(1).v --work $$(@D) \
+	  $(addprefix --clock ,$(3)) $(EQUIV_LIBS) --hints build/$(1)/synth/stages $(EQUIV_IGNORE)
+	@$(call equiv_run,$$(@D))
+	@touch $$@
+endef
+
+# $(call equiv_stage,LEVEL,STAGE,CLOCKS)
+define equiv_stage
+$(eval $(call content_stamp,build/$(1)/equiv/$(2).sha,build/$(1)/$(2).v build/$(1)/synth/$(1).v tools/equiv.py,$(EQUIV_VERSION) $(3)))
+build/$(1)/equiv/$(2).sha: build/$(1)/$(2).v build/$(1)/equiv/synth/pass
+build/$(1)/equiv/$(2)/pass: build/$(1)/equiv/$(2).sha
+	@rm -rf $$(@D) && mkdir -p $$(@D)/in
+	@echo "$(1): $(2) netlist against the synthesized one"
+	@python3 tools/equiv.py --top $(1) --netlist build/$(1)/$(2).v --golden build/$(1)/synth/$(1).v \
+	  --work $$(@D) $(addprefix --clock ,$(3)) $(EQUIV_LIBS) $(EQUIV_IGNORE)
+	@$(call equiv_run,$$(@D))
+	@touch $$@
+endef
+
+PORT_CLOCKS = core_clk rx_clk
+TOP_CLOCKS = core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 pclk
+$(eval $(call equiv_rtl,ec_port,$(PORT_RTL),$(PORT_CLOCKS),))
+$(eval $(call equiv_rtl,soldotna_ec,$(TOP_RTL),$(TOP_CLOCKS),--blackbox ec_port))
+$(foreach stage,place final,$(eval $(call equiv_stage,ec_port,$(stage),$(PORT_CLOCKS))))
+$(foreach stage,place final,$(eval $(call equiv_stage,soldotna_ec,$(stage),$(TOP_CLOCKS))))
