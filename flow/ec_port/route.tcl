@@ -1,0 +1,29 @@
+source [file dirname [info script]]/setup.tcl
+
+load_stage cts {ss ff}
+set ::clock_tree_built 1
+read_constraints $sdc_func
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# global route
+# Detailed routing starts only from a global route without overflow, so a
+# congested route stops the stage here with its report.
+file mkdir $build/reports
+global_route -congestion_report_file $build/reports/route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_clock_sinks route_global {ss ff}
+report_stage route_global
+
+# detailed route
+detailed_route -output_drc $build/reports/route_drc.rpt -top_routing_layer $max_routing_layer
+set violations [finish_route]
+puts "route: $violations violations"
+if {$violations > 0} {
+  error "detailed route left $violations violations, see $build/reports/route_drc.rpt"
+}
+set faults [check_wiring]
+if {$faults > 0} {
+  error "$faults wiring faults"
+}
+
+save_stage route

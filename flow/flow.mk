@@ -1,0 +1,170 @@
+BUILD ?= build
+FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
+
+ifndef ROUTER
+$(error ROUTER, the router's command, comes from tools/tools.mk)
+endif
+
+# level inputs
+ec_port_NETLIST ?= $(BUILD)/ec_port/synth/ec_port.v
+ec_port_SDC_FUNC ?= constraints/ec_port_func.sdc
+ec_port_SDC_SHIFT ?= constraints/ec_port_shift.sdc
+soldotna_ec_NETLIST ?= $(BUILD)/soldotna_ec/synth/soldotna_ec.v
+soldotna_ec_SDC_FUNC ?= constraints/soldotna_ec_func.sdc
+soldotna_ec_SDC_SHIFT ?= constraints/soldotna_ec_shift.sdc
+
+# The top is placed with the partition's abstract and slow timing view.
+VIEW_STAGE ?= final
+PARTITION_VIEWS := $(BUILD)/ec_port/views/ec_port.lef $(BUILD)/ec_port/views/ec_port_slow.lib
+
+# stage inputs, besides the level's setup and the shared procedures
+ec_port_floorplan_INPUTS = $(ec_port_NETLIST) $(ec_port_SDC_FUNC) flow/ec_port/floorplan.tcl flow/ec_port/pdn.tcl
+ec_port_place_INPUTS = $(BUILD)/ec_port/floorplan.odb $(ec_port_SDC_FUNC) flow/ec_port/place.tcl
+ec_port_cts_INPUTS = $(BUILD)/ec_port/place.odb $(ec_port_SDC_FUNC) flow/ec_port/cts.tcl
+ec_port_route_INPUTS = $(BUILD)/ec_port/cts.odb $(ec_port_SDC_FUNC) flow/ec_port/route.tcl
+ec_port_eco_INPUTS = $(BUILD)/ec_port/route.odb $(ec_port_SDC_FUNC) $(ec_port_SDC_SHIFT) flow/ec_port/eco.tcl
+ec_port_final_INPUTS = $(BUILD)/ec_port/eco.odb flow/ec_port/final.tcl flow/lib/merge_gds.py
+soldotna_ec_floorplan_INPUTS = $(soldotna_ec_NETLIST) $(soldotna_ec_SDC_FUNC) $(PARTITION_VIEWS) \
+  flow/soldotna_ec/floorplan.tcl flow/soldotna_ec/pdn.tcl
+soldotna_ec_place_INPUTS = $(BUILD)/soldotna_ec/floorplan.odb $(soldotna_ec_SDC_FUNC) $(PARTITION_VIEWS) \
+  flow/soldotna_ec/place.tcl
+
+# A stage runs again only when the content of its inputs changes.
+define stage
+$$(eval $$(call content_stamp,$(BUILD)/$(1)/stamps/$(2).sha,$$($(1)_$(2)_INPUTS) flow/$(1)/setup.tcl $(FLOW_LIB),threads $(ROUTER_THREADS)))
+$(BUILD)/$(1)/stamps/$(2).sha: $$($(1)_$(2)_INPUTS)
+
+$(BUILD)/$(1)/$(2).odb $(BUILD)/$(1)/$(2).def $(BUILD)/$(1)/$(2).v &: $(BUILD)/$(1)/stamps/$(2).sha
+	@mkdir -p $(BUILD)/$(1)/logs
+	@rm -f $(BUILD)/$(1)/$(2).odb $(BUILD)/$(1)/$(2).def $(BUILD)/$(1)/$(2).v
+	@echo "$(1): $(2)"
+	@FLOW_BUILD=$(BUILD)/$(1) FLOW_NETLIST=$$($(1)_NETLIST) FLOW_SDC_FUNC=$$($(1)_SDC_FUNC) FLOW_SDC_SHIFT=$$($(1)_SDC_SHIFT) \
+	  FLOW_THREADS=$(ROUTER_THREADS) FLOW_VIEWS="$(PARTITION_VIEWS)" \
+	  $(ROUTER) $(ROUTER_FLAGS) flow/$(1)/$(2).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
+	  || { tail -n 40 $(BUILD)/$(1)/logs/$(2).log; echo "$(1): $(2) failed, see $(BUILD)/$(1)/logs/$(2).log"; exit 1; }
+	@grep -E '^(outline|$(2):|worst slack|tns|scan:|clock:|timing:|gds:)' $(BUILD)/$(1)/logs/$(2).log || true
+
+$(2)-$(1): $(BUILD)/$(1)/$(2).odb
+.PHONY: $(2)-$(1)
+endef
+
+$(foreach level,ec_port soldotna_ec,$(foreach step,floorplan place,$(eval $(call stage,$(level),$(step)))))
+
+# partition: clock trees, routing, repair on the extracted routes, fill and GDS
+$(foreach step,cts route eco final,$(eval $(call stage,ec_port,$(step))))
+$(BUILD)/ec_port/final.gds: $(BUILD)/ec_port/final.odb ;
+
+# top: trunk and trees, routing, repair on the extracted routes, fill and the
+# GDS with the partitions merged in; timing on every corner's partition view
+TOP_VIEWS = $(PARTITION_VIEWS) $(BUILD)/ec_port/views/ec_port_fast.lib
+soldotna_ec_cts_INPUTS = $(BUILD)/soldotna_ec/place.odb $(soldotna_ec_SDC_FUNC) $(soldotna_ec_SDC_SHIFT) \
+  $(TOP_VIEWS) $(CLOCK_REPORT)/ec_port_sinks.txt flow/soldotna_ec/cts.tcl
+soldotna_ec_route_INPUTS = $(BUILD)/soldotna_ec/cts.odb $(soldotna_ec_SDC_FUNC) $(soldotna_ec_SDC_SHIFT) \
+  $(TOP_VIEWS) flow/soldotna_ec/route.tcl
+soldotna_ec_eco_INPUTS = $(BUILD)/soldotna_ec/route.odb $(soldotna_ec_SDC_FUNC) $(soldotna_ec_SDC_SHIFT) \
+  $(TOP_VIEWS) flow/soldotna_ec/eco.tcl
+soldotna_ec_final_INPUTS = $(BUILD)/soldotna_ec/eco.odb $(TOP_VIEWS) $(BUILD)/ec_port/final.gds \
+  flow/soldotna_ec/final.tcl flow/soldotna_ec/merge_gds.py
+$(foreach step,cts route eco final,$(eval $(call stage,soldotna_ec,$(step))))
+$(BUILD)/soldotna_ec/final.gds: $(BUILD)/soldotna_ec/final.odb ;
+
+# clock report: the partition's pin-to-sink latencies from its routed
+# database, then every sink of the block from the routed top
+CLOCK_REPORT = $(BUILD)/clock_report
+CLOCK_REPORT_RUN = $(ROUTER) $(ROUTER_FLAGS) scripts/clock_report.tcl
+TOP_CLOCK_REPORT = CLOCK_REPORT_LEVEL=top CLOCK_REPORT_DB=$(BUILD)/soldotna_ec/final.odb \
+  CLOCK_REPORT_SDC=$(soldotna_ec_SDC_FUNC) CLOCK_REPORT_VIEWS="$(PARTITION_VIEWS)"
+
+$(CLOCK_REPORT)/ec_port_sinks.txt: $(BUILD)/ec_port/final.odb $(ec_port_SDC_FUNC) scripts/clock_report.tcl flow/lib/kit.tcl
+	@mkdir -p $(@D)
+	CLOCK_REPORT_LEVEL=partition CLOCK_REPORT_DB=$< CLOCK_REPORT_SDC=$(ec_port_SDC_FUNC) CLOCK_REPORT_OUT=$@.new \
+	  $(CLOCK_REPORT_RUN) > $(CLOCK_REPORT)/ec_port.log 2>&1 || { tail -n 20 $(CLOCK_REPORT)/ec_port.log; exit 1; }
+	mv $@.new $@
+
+clock-report: $(BUILD)/soldotna_ec/final.odb $(CLOCK_REPORT)/ec_port_sinks.txt $(PARTITION_VIEWS)
+	$(TOP_CLOCK_REPORT) CLOCK_REPORT_SINKS=$(CLOCK_REPORT)/ec_port_sinks.txt CLOCK_REPORT_OUT=$(CLOCK_REPORT)/clock_report.txt \
+	  $(CLOCK_REPORT_RUN) > $(CLOCK_REPORT)/soldotna_ec.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL) ' $(CLOCK_REPORT)/soldotna_ec.log; \
+	  test $$status -eq 0 || { tail -n 5 $(CLOCK_REPORT)/soldotna_ec.log; exit 1; }
+
+# The report must refuse a partition file with a garbled line, a missing
+# section and no end.
+BAD_CLOCK_SINKS = tests/cases/bad_clock_sinks.txt
+clock-report-bad:
+	@mkdir -p $(CLOCK_REPORT)
+	@$(TOP_CLOCK_REPORT) CLOCK_REPORT_SINKS=$(BAD_CLOCK_SINKS) CLOCK_REPORT_OUT=$(CLOCK_REPORT)/bad.txt \
+	  $(CLOCK_REPORT_RUN) > $(CLOCK_REPORT)/bad.log 2>&1; status=$$?; grep '^FAIL' $(CLOCK_REPORT)/bad.log; \
+	  test $$status -ne 0 || { echo "expected the clock report to fail"; exit 1; }; \
+	  for fault in 'line 5 not parsed' 'section rx_clk missing' 'no end line'; do \
+	    grep -q "^FAIL .*$$fault" $(CLOCK_REPORT)/bad.log || { echo "no failure on $$fault"; exit 1; }; \
+	  done; echo "clock-report-bad: every fault was found"
+
+.PHONY: clock-report clock-report-bad
+
+# partition views, one session for each corner
+ec_port_views_INPUTS = $(BUILD)/ec_port/$(VIEW_STAGE).odb $(ec_port_SDC_FUNC) flow/ec_port/views.tcl
+
+$(eval $(call content_stamp,$(BUILD)/ec_port/stamps/views.sha,$(ec_port_views_INPUTS) flow/ec_port/setup.tcl $(FLOW_LIB),stage $(VIEW_STAGE)))
+$(BUILD)/ec_port/stamps/views.sha: $(ec_port_views_INPUTS)
+
+$(PARTITION_VIEWS) &: $(BUILD)/ec_port/stamps/views.sha
+	@mkdir -p $(BUILD)/ec_port/logs $(BUILD)/ec_port/views
+	@for corner in slow typical fast; do \
+	  echo "ec_port: $$corner view of $(VIEW_STAGE)"; \
+	  FLOW_BUILD=$(BUILD)/ec_port FLOW_SDC_FUNC=$(ec_port_SDC_FUNC) FLOW_NETLIST= FLOW_THREADS=$(ROUTER_THREADS) \
+	    FLOW_STAGE=$(VIEW_STAGE) FLOW_CORNER=$$corner \
+	    $(ROUTER) $(ROUTER_FLAGS) flow/ec_port/views.tcl > $(BUILD)/ec_port/logs/views_$$corner.log 2>&1 \
+	    || { tail -n 40 $(BUILD)/ec_port/logs/views_$$corner.log; exit 1; }; \
+	done
+
+views-ec_port: $(PARTITION_VIEWS)
+.PHONY: views-ec_port
+
+# floorplan and scan targets
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py
+
+check-floorplan-ec_port: $(BUILD)/ec_port/floorplan.odb $(BUILD)/ec_port/place.odb
+	$(CHECK_FLOORPLAN) --level ec_port --setup flow/ec_port/setup.tcl \
+	  --floorplan $(BUILD)/ec_port/floorplan.def --placed $(BUILD)/ec_port/place.def
+
+check-floorplan-soldotna_ec: $(BUILD)/soldotna_ec/floorplan.odb $(BUILD)/soldotna_ec/place.odb
+	$(CHECK_FLOORPLAN) --level soldotna_ec --setup flow/soldotna_ec/setup.tcl --lef $(BUILD)/ec_port/views/ec_port.lef \
+	  --floorplan $(BUILD)/soldotna_ec/floorplan.def --placed $(BUILD)/soldotna_ec/place.def
+
+# The check must fail on this partition, each fault for its own reason.
+BAD_FLOORPLAN = tests/cases/bad_floorplan
+check-floorplan-bad:
+	@mkdir -p $(BUILD)
+	@$(CHECK_FLOORPLAN) --level ec_port --setup $(BAD_FLOORPLAN)/setup.tcl \
+	  --floorplan $(BAD_FLOORPLAN)/ec_port.def --placed $(BAD_FLOORPLAN)/ec_port.def > $(BUILD)/check_floorplan_bad.log; \
+	  status=$$?; cat $(BUILD)/check_floorplan_bad.log; \
+	  test $$status -eq 1 || { echo "expected the check to fail with 1, got $$status"; exit 1; }; \
+	  for item in outline utilization 'coefficient banks' 'macro keep-outs' 'pin sides' 'routing layers' 'pin layers' \
+	    'chain 0' 'chain 3' 'registers on chains' 'synchronizer stages' 'scan enable tree'; do \
+	    grep -q "^FAIL $$item " $(BUILD)/check_floorplan_bad.log || { echo "no failure on $$item"; exit 1; }; \
+	  done; echo "check-floorplan-bad: every fault was found"
+
+.PHONY: check-floorplan-ec_port check-floorplan-soldotna_ec check-floorplan-bad
+
+# pictures for the README
+$(BUILD)/pictures/%.png: $(BUILD)/%/place.odb scripts/layout_picture.tcl
+	@mkdir -p $(@D)
+	PICTURE_DEF=$(BUILD)/$*/place.def PICTURE_LEF="$(if $(filter soldotna_ec,$*),$(BUILD)/ec_port/views/ec_port.lef)" \
+	  PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init scripts/layout_picture.tcl > $(BUILD)/pictures/$*.log 2>&1
+
+# the routed partition
+$(BUILD)/pictures/ec_port_routed.png: $(BUILD)/ec_port/final.odb scripts/layout_picture.tcl
+	@mkdir -p $(@D)
+	PICTURE_DEF=$(BUILD)/ec_port/final.def PICTURE_LEF= PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_init scripts/layout_picture.tcl > $(BUILD)/pictures/ec_port_routed.log 2>&1
+
+# the routed top with its partitions
+$(BUILD)/pictures/soldotna_ec_routed.png: $(BUILD)/soldotna_ec/final.odb $(PARTITION_VIEWS) scripts/layout_picture.tcl
+	@mkdir -p $(@D)
+	PICTURE_DEF=$(BUILD)/soldotna_ec/final.def PICTURE_LEF=$(BUILD)/ec_port/views/ec_port.lef PICTURE_PNG=$@ \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init scripts/layout_picture.tcl > $(BUILD)/pictures/soldotna_ec_routed.log 2>&1
+
+layout-pictures: $(BUILD)/pictures/ec_port.png $(BUILD)/pictures/soldotna_ec.png $(BUILD)/pictures/ec_port_routed.png \
+  $(BUILD)/pictures/soldotna_ec_routed.png
+.PHONY: layout-pictures
+

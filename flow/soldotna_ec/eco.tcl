@@ -1,0 +1,71 @@
+source [file dirname [info script]]/setup.tcl
+
+# both modes at both corners, the partitions by their views
+load_top route {ss ff}
+set ::clock_tree_built 1
+read_modes {ss ff}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# timing on the extracted routes
+set extraction [list -ext_model_file $kit/rcx_patterns.rules]
+extract_parasitics {*}$extraction -for_timing
+report_top_clock route {ss ff}
+lassign [report_scene_slacks route] setup hold
+report_stage route
+
+# repair of what misses
+# The margins leave room for the few picoseconds by which the sign-off
+# extraction, in one session a corner, may read otherwise. Cells that the
+# repair adds, resizes or moves take their nets' wires with them, and only
+# those nets are routed again.
+set setup_margin 10
+set hold_margin 5
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+        list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$iterm getAvgXY]}]]
+    }
+  }
+  return $pins
+}
+
+if {$setup < $setup_margin || $hold < $hold_margin} {
+  set before [net_pins]
+  global_route -start_incremental
+  if {$setup < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin
+  }
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  set touched 0
+  dict for {name pins} [net_pins] {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr touched
+    }
+  }
+  global_route -end_incremental
+  puts "eco: $touched nets routed again"
+  detailed_route -output_drc $build/reports/eco_drc.rpt \
+    -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer $max_routing_layer
+  extract_parasitics {*}$extraction -for_timing
+  report_top_clock eco {ss ff}
+  report_scene_slacks eco
+} else {
+  puts "eco: setup and hold within their margins, nothing to repair"
+}
+
+set violations [routing_violations $build/reports/eco_check.rpt]
+puts "eco: $violations routing violations"
+if {$violations > 0} {
+  error "routing violations after the ECO: $violations, see $build/reports/eco_check.rpt"
+}
+check_top_constraints
+save_stage eco
+report_stage eco

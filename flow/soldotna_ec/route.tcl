@@ -1,0 +1,47 @@
+source [file dirname [info script]]/setup.tcl
+
+load_top cts {ss ff}
+set ::clock_tree_built 1
+read_modes {ss ff}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# global route
+# Detailed routing starts only from a global route without overflow, and
+# with setup and hold within a few picoseconds of met, so either miss stops
+# the stage here with its reports.
+file mkdir $build/reports
+global_route -congestion_report_file $build/reports/route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_top_clock route_global {ss ff}
+lassign [report_scene_slacks route_global] setup hold
+
+# repair on the global routes
+# Hold is repaired with the same margin as after the tree, since the global
+# routes read about as long as the extracted ones.
+set hold_margin 20
+if {$setup < 0 || $hold < $hold_margin} {
+  global_route -start_incremental
+  repair_timing -setup
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  lassign [report_scene_slacks route_repaired] setup hold
+}
+report_stage route_global
+set setup_floor -5
+set hold_floor 0
+if {$setup < $setup_floor || $hold < $hold_floor} {
+  error [format "global route: setup %.1f ps, hold %.1f ps, short of %d and %d" $setup $hold $setup_floor $hold_floor]
+}
+
+# detailed route
+detailed_route -output_drc $build/reports/route_drc.rpt \
+  -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer $max_routing_layer
+set violations [detailed_route_num_drvs]
+puts "route: $violations violations"
+if {$violations > 0} {
+  error "detailed route left $violations violations, see $build/reports/route_drc.rpt"
+}
+
+save_stage route

@@ -1,0 +1,91 @@
+Trial synthesis
+===============
+
+Both levels were synthesized at the slow corner (SS, 0.63 V, 100 C) with the
+LVT, RVT and SLVT libraries together, registers kept as the RTL writes them,
+and the functional constraints of each level. The top was built with
+``ec_port`` as a black box, so its counts are the top's own cells. The
+partition was also built with the coefficient word length cut to 15 and 14
+bits, in a copy of the package under ``build/trial``. The worst paths below
+were then read in OpenSTA on the netlists, with the functional SDC and its
+derates, ideal clocks and no wires. All figures are estimates: nothing is
+placed, hold is not meaningful before the clock tree, and the SRAM timing rests
+on its typical view.
+
+Cell counts
+-----------
+
+The first run took the RTL as it stood when the partition first elaborated;
+the second followed the change that sizes the cancel multipliers by
+``COEF_WIDTH``. Area counts standard cells and SRAMs (1,376 um2 each in the
+Liberty view).
+
+====================  ========  =========  ==========  ========  =====
+Level                 Run       Cells      Registers   Area um2  SLVT
+====================  ========  =========  ==========  ========  =====
+ec_port, 16 bits      first     23,421     5,114       6,204     5.7%
+ec_port, 15 bits      first     23,391     5,112       6,203     5.5%
+ec_port, 14 bits      first     23,627     5,108       6,187     4.9%
+soldotna_ec (own)     first     20,956     4,242       11,315    1.4%
+ec_port, 16 bits      second    24,526     5,312       6,318     5.8%
+ec_port, 15 bits      second    23,394     5,278       6,242     5.2%
+ec_port, 14 bits      second    23,234     5,244       6,208     4.0%
+soldotna_ec (own)     second    20,895     4,186       11,293    1.4%
+====================  ========  =========  ==========  ========  =====
+
+In the first run the word length moved nothing, because the cancel
+multiply-accumulate and the update multiplier took the full 16-bit field and
+used ``COEF_WIDTH`` only for rounding and the saturation bound. Once the
+cancel operands followed the word length, 14 bits saved 5.3% of the
+partition's cells and 1.7% of its area with the SRAMs. At 16 bits the four
+partitions and the top come to 118,999 cells against the planned 106,000, and
+each level stays well inside its size limit (44,000 and 36,000 cells).
+
+SLVT is allowed only for logic gates, never for registers, clock gates,
+buffers or inverters, and took 1.4% to 5.8% of the cells against the 35%
+allowed.
+
+Worst paths
+-----------
+
+The partition meets the core clock with room: its worst path is the update
+multiplier's partial product, 106 ps positive in the second run. The tone
+FIFO's words into the core side take 190 ps of the 900 ps crossing bound.
+
+::
+
+    u_update.u_multiplier.lower[1][35]$_DFF_P_/D  required 917.71  arrival 811.59  slack 106.12
+    u_cancel.product_ii[22]$_DFF_P_/D             required 919.01  arrival 804.83  slack 114.18
+
+The top's worst paths start at the reference pins, which arrive 490 ps into
+the cycle. In the first run the update flag (zero detection of the index,
+offset select and compare) reached ``u_fanout.out_update`` 21.7 ps late, and
+the engine's wake register 13.1 ps late. The RTL then moved the offset into a
+register, but computed that register from the pins, so the adder came behind
+them and the second run is worse:
+
+::
+
+    first   ref_valid -> u_fanout.out_update$_SDFF_PP0_/D           arrival 938.30  slack -21.69
+    second  ref_index[7] -> u_fanout.next_offset_zero$_SDFF_PP1_/D  arrival 995.26  slack -76.98
+    second  ref_index -> u_fanout.next_offset[2]$_SDFF_PP0_/D       arrival 945.27  slack -29.43
+
+The fix proposed to the RTL is to compute the next offset and its zero flag
+from registers only, one cycle after each index-0 reference, so that the pins
+select between two registered results. The other miss is the covariance
+store's initialization flag, which drives 169 loads on its way to the six SRAM
+enables and arrives 16 ps late before buffering; layout repair is expected to
+mend it. The engine's multiplier and reciprocal paths have 86 to 93 ps to
+spare.
+
+Checks
+------
+
+Both synthesized netlists were proved equal to the RTL by the equivalence
+checker (about 9 s and 6 s), and a copy of the partition netlist with one AND
+gate changed to an OR failed the same job. The early sign-off run passed lock,
+sdc, constrained and exceptions at both levels on the synthesized netlists,
+and the crossing check passed on them with the listed crossings (the top
+without the partition's timing view). The scan ports and the unused APB data
+bits were the only structural findings, as expected before the chains are
+stitched.

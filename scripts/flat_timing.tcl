@@ -1,0 +1,245 @@
+set root [file normalize [file dirname [info script]]/..]
+source $root/flow/lib/kit.tcl
+
+set build $::env(FLAT_BUILD)
+set work $::env(FLAT_WORK)
+set corners {ss ff}
+set partitions {u_port0 u_port1 u_port2 u_port3}
+set stages {final eco route cts place}
+
+proc need_file {path} {
+  if {![file exists $path]} {
+    error "missing input: $path"
+  }
+  return $path
+}
+
+# latest stage whose database, DEF and netlist are all written
+proc latest_stage {level} {
+  global build stages
+  foreach stage $stages {
+    set base $build/$level/$stage
+    if {[file exists $base.odb] && [file exists $base.def] && [file exists $base.v]} {
+      return $stage
+    }
+  }
+  error "no stage database of $level under $build"
+}
+
+proc routed {stage} {
+  return [expr {$stage in {route eco final}}]
+}
+
+# Parasitics of one level. A sign-off run newer than the final database
+# gives its own SPEF for each corner. Otherwise the routed DEF is extracted
+# with the kit's rules, and a level that is not routed yet gets estimates
+# from its placement.
+proc level_parasitics {level signoff_run} {
+  global build work corners kit
+  set stage [latest_stage $level]
+  if {$level eq "ec_port" && $stage ne "final"} {
+    error "ec_port is not routed: its latest stage is $stage"
+  }
+  set database $build/$level/$stage.odb
+  set listing [list stage $stage]
+  set views {}
+  if {$level eq "soldotna_ec"} {
+    set views [list [need_file $build/ec_port/views/ec_port.lef] [need_file $build/ec_port/views/ec_port_slow.lib]]
+  }
+
+  set signoff {}
+  set spef $signoff_run/parasitics/SS.spef
+  if {$stage eq "final" && [file exists $spef] && [file exists $signoff_run/parasitics/FF.spef]
+      && [file mtime $spef] >= [file mtime $database]} {
+    set signoff $signoff_run
+  }
+
+  if {$signoff ne ""} {
+    lappend listing source "sign-off parasitics of $signoff"
+    foreach corner $corners {
+      lappend listing $corner $signoff/parasitics/[string toupper $corner].spef
+    }
+  } elseif {[routed $stage]} {
+    read_kit ss $views
+    read_def $build/$level/$stage.def
+    extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+    write_spef $work/$level.spef
+    lappend listing source "extracted from $stage.def with the kit's rules"
+    foreach corner $corners {
+      lappend listing $corner $work/$level.spef
+    }
+  } else {
+    read_kit ss $views
+    read_db $database
+    kit_settings
+    set_extraction_rules_file $kit/rcx_patterns.rules
+    estimate_parasitics -placement -spef_file $work/$level.spef
+    lappend listing source "estimated from the placement of $stage.odb"
+    foreach corner $corners {
+      lappend listing $corner $work/$level.spef
+    }
+  }
+
+  foreach corner $corners {
+    need_file [dict get $listing $corner]
+  }
+  set channel [open $work/$level.parasitics w]
+  puts $channel $listing
+  close $channel
+}
+
+proc read_listing {level} {
+  global work
+  set channel [open [need_file $work/$level.parasitics]]
+  set listing [read $channel]
+  close $channel
+  return $listing
+}
+
+if {$::env(FLAT_STEP) eq "parasitics"} {
+  level_parasitics $::env(FLAT_LEVEL) $::env(FLAT_SIGNOFF)
+  exit 0
+}
+
+# Flat design from both levels' netlists. The constraints set global
+# variables of their own (port, top and more), so names here stay apart.
+set port_parasitics [read_listing ec_port]
+set top_parasitics [read_listing soldotna_ec]
+set top_stage [dict get $top_parasitics stage]
+set port_netlist [need_file $build/ec_port/[dict get $port_parasitics stage].v]
+set top_netlist [need_file $build/soldotna_ec/$top_stage.v]
+set sdc_func [need_file $::env(FLAT_SDC_FUNC)]
+set sdc_shift [need_file $::env(FLAT_SDC_SHIFT)]
+
+read_kit $corners
+read_verilog $port_netlist
+read_verilog $top_netlist
+link_design -hier soldotna_ec
+
+foreach corner $corners {
+  read_spef -corner $corner [dict get $top_parasitics $corner]
+  foreach instance $partitions {
+    read_spef -corner $corner -path $instance [dict get $port_parasitics $corner]
+  }
+}
+
+# Before the top's tree is built its clocks stay ideal, and the
+# partitions' own trees are then left out as well.
+set ::clock_tree_built [expr {$top_stage ne "place"}]
+
+# func on the corners, shift as scenes of its own
+set_mode func
+read_sdc $sdc_func
+set_mode shift
+foreach corner $corners {
+  define_scene shift_$corner -mode shift -liberty [kit_liberty $corner]
+}
+read_sdc $sdc_shift
+set_mode func
+
+# report
+set lines {}
+set failures {}
+lappend lines "top: soldotna_ec $top_stage ($top_netlist), [dict get $top_parasitics source]"
+lappend lines "partition: ec_port [dict get $port_parasitics stage] ($port_netlist), [dict get $port_parasitics source], read for [join $partitions {, }]"
+lappend lines "clocks: [expr {$::clock_tree_built ? "propagated" : "ideal, since the top has no clock tree yet"}]"
+lappend lines "sdc: $sdc_func, $sdc_shift"
+
+# Nets that a tie cell drives to its neighbour may carry no parasitics.
+# Any other loaded net without them means a level's SPEF did not fit.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set unannotated {}
+foreach line [split $annotation \n] {
+  set name [string trim $line]
+  set pin [get_pins -quiet $name]
+  if {$pin eq "" || [llength [get_pins -of_objects [get_nets -of_objects $pin]]] < 2} {
+    continue
+  }
+  if {![string match TIE* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend unannotated $name
+  }
+}
+lappend lines "parasitics: [llength $unannotated] loaded nets without parasitics, tie cells aside"
+if {[llength $unannotated] > 0} {
+  lappend failures "parasitics: [llength $unannotated] loaded nets unannotated, such as [lindex $unannotated 0]"
+}
+
+lappend lines ""
+lappend lines [format "%-6s %-9s %10s %12s %10s %12s" mode scene setup_wns setup_tns hold_wns hold_tns]
+set scenes [sta::scenes]
+if {[llength $scenes] != 4} {
+  lappend failures "scenes: [llength $scenes] timed, not 4"
+}
+foreach scene $scenes {
+  set figures {}
+  foreach side {max min} {
+    lappend figures [expr {[sta::worst_slack_scene $scene $side] * 1e12}] \
+      [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]
+  }
+  lassign $figures setup setup_tns hold hold_tns
+  set mode [sta::scene_mode_name $scene]
+  lappend lines [format "%-6s %-9s %10.1f %12.1f %10.1f %12.1f" $mode [$scene name] {*}$figures]
+  if {$setup < 0} {
+    lappend failures [format "setup %s %s: WNS %.1f ps, TNS %.1f ps" $mode [$scene name] $setup $setup_tns]
+  }
+  if {$hold < 0} {
+    lappend failures [format "hold %s %s: WNS %.1f ps, TNS %.1f ps" $mode [$scene name] $hold $hold_tns]
+  }
+}
+
+# {slack startpoint endpoint} of the worst paths, in ps
+proc worst_paths {scene side count args} {
+  set ends [find_timing_paths -path_delay $side -group_path_count $count -endpoint_path_count 1 \
+    -sort_by_slack -scenes [$scene name] {*}$args]
+  set ranked [lsort -real -index 0 [lmap end $ends {
+    list [expr {[get_property $end slack] * 1.0}] [get_full_name [get_property $end startpoint]] \
+      [get_full_name [get_property $end endpoint]]
+  }]]
+  return [lrange $ranked 0 [expr {$count - 1}]]
+}
+
+proc path_line {scene check path} {
+  lassign $path slack from to
+  return [format "%-9s %-5s %9.1f  %s -> %s" [$scene name] $check $slack $from $to]
+}
+
+lappend lines ""
+lappend lines "worst path of each scene, in ps"
+foreach scene $scenes {
+  foreach {side check} {max setup min hold} {
+    foreach path [worst_paths $scene $side 1] {
+      lappend lines [path_line $scene $check $path]
+    }
+  }
+}
+
+# paths through the partitions' pins
+set boundary [get_pins -of_objects [get_cells $partitions]]
+lappend lines ""
+lappend lines "worst paths through the partition pins ([llength $boundary] pins), in ps"
+foreach scene $scenes {
+  foreach {side check} {max setup min hold} {
+    set paths [worst_paths $scene $side 3 -through $boundary]
+    if {[llength $paths] == 0} {
+      lappend failures "boundary $check [$scene name]: no path found"
+    }
+    foreach path $paths {
+      lappend lines [path_line $scene $check $path]
+    }
+  }
+}
+
+lappend lines ""
+foreach failure $failures {
+  lappend lines "FAIL $failure"
+}
+lappend lines [expr {[llength $failures] ? "flat-timing: FAIL" : "flat-timing: PASS"}]
+set channel [open $::env(FLAT_REPORT) w]
+puts $channel [join $lines \n]
+close $channel
+puts [join $lines \n]
+if {[llength $failures] > 0} {
+  exit 1
+}
