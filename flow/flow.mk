@@ -57,6 +57,7 @@ $(BUILD)/ec_port/final.gds: $(BUILD)/ec_port/final.odb ;
 # top: trunk and trees, routing, repair on the extracted routes, fill and the
 # GDS with the partitions merged in; timing on every corner's partition view
 TOP_VIEWS = $(PARTITION_VIEWS) $(BUILD)/ec_port/views/ec_port_fast.lib
+CLOCK_REPORT = $(BUILD)/clock_report
 soldotna_ec_cts_INPUTS = $(BUILD)/soldotna_ec/place.odb $(soldotna_ec_SDC_FUNC) $(soldotna_ec_SDC_SHIFT) \
   $(TOP_VIEWS) $(CLOCK_REPORT)/ec_port_sinks.txt flow/soldotna_ec/cts.tcl
 soldotna_ec_route_INPUTS = $(BUILD)/soldotna_ec/cts.odb $(soldotna_ec_SDC_FUNC) $(soldotna_ec_SDC_SHIFT) \
@@ -70,7 +71,6 @@ $(BUILD)/soldotna_ec/final.gds: $(BUILD)/soldotna_ec/final.odb ;
 
 # clock report: the partition's pin-to-sink latencies from its routed
 # database, then every sink of the block from the routed top
-CLOCK_REPORT = $(BUILD)/clock_report
 CLOCK_REPORT_RUN = $(ROUTER) $(ROUTER_FLAGS) scripts/clock_report.tcl
 TOP_CLOCK_REPORT = CLOCK_REPORT_LEVEL=top CLOCK_REPORT_DB=$(BUILD)/soldotna_ec/final.odb \
   CLOCK_REPORT_SDC=$(soldotna_ec_SDC_FUNC) CLOCK_REPORT_VIEWS="$(PARTITION_VIEWS)"
