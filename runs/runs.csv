@@ -3,6 +3,8 @@ first trial,ec_port,synthesis,+107.0,0,-20.3,n/a,n/a,6204,synthesis.rst
 first trial,soldotna_ec,synthesis,-21.7,-162.5,-20.3,n/a,n/a,11315,synthesis.rst
 second trial,ec_port,synthesis,+106.1,0,-20.3,n/a,n/a,6318,synthesis.rst
 second trial,soldotna_ec,synthesis,-77.0,-202.3,-20.3,n/a,n/a,11293,synthesis.rst
+third trial,ec_port,synthesis,+75.2,0,-20.3,n/a,n/a,6208,synthesis.rst
+third trial,soldotna_ec,synthesis,+69.9,0,-20.3,n/a,n/a,11329,synthesis.rst
 first layout,ec_port,place,+53.4,0,n/a,n/a,n/a,6845,ec_port_place.rst
 first layout,soldotna_ec,place,+58.4,0,n/a,n/a,n/a,n/a,soldotna_ec_place.rst
 first route,ec_port,final,+48.5,0,+5.7,0,0,6911,ec_port_route.rst

@@ -17,8 +17,9 @@ Cell counts
 
 The first run took the RTL as it stood when the partition first elaborated;
 the second followed the change that sizes the cancel multipliers by
-``COEF_WIDTH``. Area counts standard cells and SRAMs (1,376 um2 each in the
-Liberty view).
+``COEF_WIDTH``; the third is the RTL with the word length set to 14 bits and
+the fan-out's offset taken off the pin path. Area counts standard cells and
+SRAMs (1,376 um2 each in the Liberty view).
 
 ====================  ========  =========  ==========  ========  =====
 Level                 Run       Cells      Registers   Area um2  SLVT
@@ -31,15 +32,18 @@ ec_port, 16 bits      second    24,526     5,312       6,318     5.8%
 ec_port, 15 bits      second    23,394     5,278       6,242     5.2%
 ec_port, 14 bits      second    23,234     5,244       6,208     4.0%
 soldotna_ec (own)     second    20,895     4,186       11,293    1.4%
+ec_port, 14 bits      third     23,234     5,244       6,208     4.0%
+soldotna_ec (own)     third     21,385     4,186       11,329    2.8%
 ====================  ========  =========  ==========  ========  =====
 
 In the first run the word length moved nothing, because the cancel
 multiply-accumulate and the update multiplier took the full 16-bit field and
 used ``COEF_WIDTH`` only for rounding and the saturation bound. Once the
 cancel operands followed the word length, 14 bits saved 5.3% of the
-partition's cells and 1.7% of its area with the SRAMs. At 16 bits the four
-partitions and the top come to 118,999 cells against the planned 106,000, and
-each level stays well inside its size limit (44,000 and 36,000 cells).
+partition's cells and 1.7% of its area with the SRAMs, and the package now
+holds 14 bits. The four partitions and the top then come to 114,321 cells
+against the planned 106,000, and each level stays well inside its size limit
+(44,000 and 36,000 cells).
 
 SLVT is allowed only for logic gates, never for registers, clock gates,
 buffers or inverters, and took 1.4% to 5.8% of the cells against the 35%
@@ -70,13 +74,21 @@ them and the second run is worse:
     second  ref_index[7] -> u_fanout.next_offset_zero$_SDFF_PP1_/D  arrival 995.26  slack -76.98
     second  ref_index -> u_fanout.next_offset[2]$_SDFF_PP0_/D       arrival 945.27  slack -29.43
 
-The fix proposed to the RTL is to compute the next offset and its zero flag
-from registers only, one cycle after each index-0 reference, so that the pins
-select between two registered results. The other miss is the covariance
-store's initialization flag, which drives 169 loads on its way to the six SRAM
-enables and arrives 16 ps late before buffering; layout repair is expected to
-mend it. The engine's multiplier and reciprocal paths have 86 to 93 ps to
-spare.
+The fix was to compute the next offset and its zero flag from registers only,
+one cycle after each index-0 reference, so that the pins only select between
+two registered results. The second run also showed the covariance store's
+initialization flag driving 169 loads on its way to the six SRAM enables, 16
+ps late before buffering. In the third run both are gone and every path meets
+the clock without wires:
+
+::
+
+    third   u_fanout.symbol_count[2]$_SDFFE_PP0P_/D            arrival 865.83  slack  69.88
+    third   u_engine.u_cmac.start_re[42]$_DFF_P_/D              arrival 823.27  slack  91.23
+    third   u_update.u_multiplier.upper[3][27]$_DFF_P_/D (port) arrival 843.65  slack  75.18
+
+At 14 bits the partition's worst path is still the update multiplier, now
+75 ps positive, because its gain operand stays 24 bits wide.
 
 Checks
 ------
