@@ -4,6 +4,7 @@ ROUTER = laypnr
 ROUTER_THREADS ?= 4
 ROUTER_FLAGS = -exit -no_init -no_splash -threads $(ROUTER_THREADS)
 SIM = poppy
+SIM_FLAGS = -nospecify --threads 4
 EQUIV = eqcheck
 OPENROAD = openroad
 SYNTH_VERSION = $(shell $(SYNTH) --version)
