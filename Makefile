@@ -20,6 +20,7 @@ endef
 
 include tools/tools.mk
 -include flow/flow.mk
+include scripts/checks.mk
 
 SIGNOFF = signoff
 SIGNOFF_CORES = 4

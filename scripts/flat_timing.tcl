@@ -215,6 +215,38 @@ foreach scene $scenes {
   }
 }
 
+# failing endpoints by launch and capture clock
+set pairs {}
+foreach scene $scenes {
+  foreach {side check} {max setup min hold} {
+    set ends [find_timing_paths -path_delay $side -slack_max 0 -group_path_count 100000 \
+      -endpoint_path_count 1 -scenes [$scene name]]
+    foreach end $ends {
+      set launch [get_property $end startpoint_clock]
+      set capture [get_property $end endpoint_clock]
+      set key [list [$scene name] $check \
+        [expr {$launch eq "" ? "none" : [get_full_name $launch]}] \
+        [expr {$capture eq "" ? "none" : [get_full_name $capture]}]]
+      set slack [get_property $end slack]
+      if {[dict exists $pairs $key]} {
+        lassign [dict get $pairs $key] count worst
+        dict set pairs $key [list [incr count] [expr {min($worst, $slack)}]]
+      } else {
+        dict set pairs $key [list 1 $slack]
+      }
+    }
+  }
+}
+if {[dict size $pairs] > 0} {
+  lappend lines ""
+  lappend lines "failing endpoints by launch and capture clock, worst slack in ps"
+  dict for {key figures} $pairs {
+    lassign $key scene check launch capture
+    lassign $figures count worst
+    lappend lines [format "%-9s %-5s %-10s -> %-10s %6d %9.1f" $scene $check $launch $capture $count $worst]
+  }
+}
+
 # paths through the partitions' pins
 set boundary [get_pins -of_objects [get_cells $partitions]]
 lappend lines ""

@@ -10,7 +10,8 @@ COPIES = 4
 FLAVOURS = ("SL", "L", "R")
 CELL = re.compile(r"_ASAP7_75t_(SL|L|R)$")
 PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
-MACROS = ("fakeram_256x128", "ec_port")
+PARTITION = "ec_port"
+SRAM = "fakeram_256x128"
 
 
 class InputError(Exception):
@@ -29,7 +30,7 @@ def count_cells(path):
         raise InputError("%s: no COMPONENTS section" % path)
     declared = int(section.group(1))
     statements = [s.strip() for s in section.group(2).split(";") if s.strip()]
-    counts = dict.fromkeys(FLAVOURS + ("physical", "macro"), 0)
+    counts = dict.fromkeys(FLAVOURS + ("physical", "sram", "partition"), 0)
     for statement in statements:
         words = statement.split()
         if len(words) < 3 or words[0] != "-":
@@ -38,8 +39,10 @@ def count_cells(path):
         flavour = CELL.search(master)
         if PHYSICAL.match(master):
             counts["physical"] += 1
-        elif master in MACROS:
-            counts["macro"] += 1
+        elif master == SRAM:
+            counts["sram"] += 1
+        elif master == PARTITION:
+            counts["partition"] += 1
         elif flavour:
             counts[flavour.group(1)] += 1
         else:
@@ -68,8 +71,8 @@ def main():
     try:
         partition = count_cells(args.partition)
         top = count_cells(args.top)
-        if top["macro"] < COPIES:
-            raise InputError("%s: %d macros, fewer than the %d partitions" % (args.top, top["macro"], COPIES))
+        if top["partition"] != COPIES or partition["partition"] != 0:
+            raise InputError("%s: %d partitions, not %d" % (args.top, top["partition"], COPIES))
     except InputError as error:
         failures.append("input: %s" % error)
     else:

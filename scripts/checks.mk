@@ -1,0 +1,200 @@
+BUILD ?= build
+CHECKS = $(BUILD)/checks
+CHECK_THREADS ?= 4
+SIM_FLAGS ?= -nospecify --threads $(CHECK_THREADS)
+CHECK_SIM = $(SIM) sim $(SIM_FLAGS)
+CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+ifndef PORT_RTL
+$(error PORT_RTL, the partition's sources, comes from the root Makefile)
+endif
+
+# The top is taken at its latest stage until it is routed.
+CHECK_STAGES = place cts route eco final
+TOP_STAGE = $(lastword $(foreach stage,$(CHECK_STAGES),$(if $(wildcard $(BUILD)/soldotna_ec/$(stage).def),$(stage))))
+TOP_DEF = $(BUILD)/soldotna_ec/$(TOP_STAGE).def
+TOP_NETLIST = $(BUILD)/soldotna_ec/$(TOP_STAGE).v
+PORT_DEF = $(BUILD)/ec_port/final.def
+PORT_NETLIST = $(BUILD)/ec_port/final.v
+PORT_LEF = $(BUILD)/ec_port/views/ec_port.lef
+SRAM_MODEL = rtl/sram/fakeram_256x128.sv
+CELL_MODELS = $(CHECKS)/cells/kit_cells.v
+
+# A check on a bad input must fail and name every fault: $(call expect_failure,NAME,COMMAND,PATTERNS)
+define expect_failure
+	@mkdir -p $(CHECKS)
+	@$(2) > $(CHECKS)/$(1).log 2>&1; status=$$?; cat $(CHECKS)/$(1).log; \
+	  test $$status -ne 0 || { echo "$(1): the check passed on a bad input"; exit 1; }; \
+	  for pattern in $(3); do \
+	    grep -q -- "$$pattern" $(CHECKS)/$(1).log || { echo "$(1): no failure on '$$pattern'"; exit 1; }; \
+	  done; echo "$(1): failed as expected"
+endef
+
+.PHONY: checks checks-bad flat-timing vt-share outline-check ir-sum reset-sim scan-sim \
+  flat-timing-bad vt-share-bad outline-check-bad ir-sum-bad reset-sim-bad scan-sim-bad
+
+# every check runs, and the count decides
+CHECK_TARGETS = flat-timing vt-share outline-check ir-sum reset-sim scan-sim
+checks checks-bad:
+	@passed=0; failed=0; \
+	for target in $(if $(filter checks-bad,$@),$(addsuffix -bad,$(CHECK_TARGETS)),$(CHECK_TARGETS)); do \
+	  if $(CHECK_MAKE) $$target; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "FAIL $$target"; fi; \
+	done; \
+	echo "$@: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# flat timing: parasitics of each level, then both netlists timed as one
+FLAT_SDC_FUNC ?= constraints/soldotna_ec_func.sdc
+FLAT_SDC_SHIFT ?= constraints/soldotna_ec_shift.sdc
+FLAT_BUILD ?= $(BUILD)
+FLAT_WORK ?= $(CHECKS)/flat_timing
+FLAT_REPORT ?= $(CHECKS)/flat_timing.txt
+
+flat-timing:
+	@mkdir -p $(FLAT_WORK) $(dir $(FLAT_REPORT))
+	@rm -f $(FLAT_WORK)/*.parasitics $(FLAT_REPORT)
+	@for level in ec_port soldotna_ec; do \
+	  FLAT_STEP=parasitics FLAT_LEVEL=$$level FLAT_BUILD=$(FLAT_BUILD) FLAT_WORK=$(FLAT_WORK) \
+	    FLAT_SIGNOFF=$(FLAT_BUILD)/signoff/$$level \
+	    $(ROUTER) $(ROUTER_FLAGS) scripts/flat_timing.tcl > $(FLAT_WORK)/$$level.log 2>&1 \
+	  || { tail -n 3 $(FLAT_WORK)/$$level.log; \
+	       echo "flat-timing: FAIL, no parasitics of $$level" | tee $(FLAT_REPORT); exit 1; }; \
+	done
+	@FLAT_STEP=timing FLAT_BUILD=$(FLAT_BUILD) FLAT_WORK=$(FLAT_WORK) FLAT_REPORT=$(FLAT_REPORT) \
+	  FLAT_SDC_FUNC=$(FLAT_SDC_FUNC) FLAT_SDC_SHIFT=$(FLAT_SDC_SHIFT) \
+	  $(ROUTER) $(ROUTER_FLAGS) scripts/flat_timing.tcl > $(FLAT_WORK)/timing.log 2>&1; status=$$?; \
+	  if [ ! -s $(FLAT_REPORT) ]; then tail -n 3 $(FLAT_WORK)/timing.log; \
+	    echo "flat-timing: FAIL, the timing run stopped" | tee $(FLAT_REPORT); exit 1; fi; \
+	  cat $(FLAT_REPORT); exit $$status
+
+flat-timing-bad:
+	$(call expect_failure,flat_timing_bad_slack,\
+	  $(CHECK_MAKE) flat-timing FLAT_SDC_FUNC=tests/cases/flat_timing_bad_slack/soldotna_ec_func.sdc \
+	    FLAT_WORK=$(CHECKS)/flat_timing_bad_slack FLAT_REPORT=$(CHECKS)/flat_timing_bad_slack.txt,\
+	  "FAIL setup func ss" "FAIL setup func ff")
+	$(call expect_failure,flat_timing_bad_missing,\
+	  $(CHECK_MAKE) flat-timing FLAT_BUILD=$(CHECKS)/flat_timing_bad_missing \
+	    FLAT_WORK=$(CHECKS)/flat_timing_bad_missing FLAT_REPORT=$(CHECKS)/flat_timing_bad_missing.txt,\
+	  "no parasitics of ec_port")
+
+# SLVT share of each level and of the design
+VT_SHARE = python3 scripts/vt_share.py
+
+vt-share:
+	@mkdir -p $(CHECKS)
+	$(VT_SHARE) --partition $(PORT_DEF) --top $(TOP_DEF) --top-stage "$(TOP_STAGE)" --out $(CHECKS)/vt_share.txt
+
+vt-share-bad:
+	$(call expect_failure,vt_share_bad_slvt,\
+	  $(VT_SHARE) --partition tests/cases/vt_share_bad_slvt/ec_port.def --top tests/cases/vt_share_bad_slvt/soldotna_ec.def \
+	    --top-stage case --out $(CHECKS)/vt_share_bad_slvt.txt,\
+	  "FAIL ec_port: SLVT" "FAIL design")
+	$(call expect_failure,vt_share_bad_parse,\
+	  $(VT_SHARE) --partition tests/cases/vt_share_bad_parse/ec_port.def --top tests/cases/vt_share_bad_parse/soldotna_ec.def \
+	    --top-stage case --out $(CHECKS)/vt_share_bad_parse.txt,\
+	  "FAIL input: .*no threshold flavour")
+
+# routed partition outline and utilization, the top's channels
+OUTLINE_CHECK = python3 scripts/outline_check.py
+
+outline-check:
+	@mkdir -p $(CHECKS)
+	$(OUTLINE_CHECK) --partition $(PORT_DEF) --partition-setup flow/ec_port/setup.tcl --top $(TOP_DEF) \
+	  --top-stage "$(TOP_STAGE)" --lef $(PORT_LEF) --out $(CHECKS)/outline_check.txt
+
+outline-check-bad:
+	$(call expect_failure,outline_check_bad,\
+	  $(OUTLINE_CHECK) --partition tests/cases/outline_bad/ec_port.def --partition-setup flow/ec_port/setup.tcl \
+	    --top tests/cases/outline_bad/soldotna_ec.def --top-stage case --lef tests/cases/outline_bad/ec_port.lef \
+	    --out $(CHECKS)/outline_check_bad.txt,\
+	  "FAIL partition outline" "FAIL partition utilization" "FAIL channel u_port1 to u_port2")
+
+# static IR drop of both levels from their sign-off reports
+IR_SUM = python3 scripts/ir_sum.py --partition-limits signoff/ec_port.limits.toml --top-limits signoff/soldotna_ec.limits.toml
+IR_PARTITION_REPORT ?= $(BUILD)/signoff/ec_port
+IR_TOP_REPORT ?= $(BUILD)/signoff/soldotna_ec
+
+ir-sum:
+	@mkdir -p $(CHECKS)
+	$(IR_SUM) --partition $(IR_PARTITION_REPORT) --top $(IR_TOP_REPORT) --out $(CHECKS)/ir_sum.txt
+
+ir-sum-bad:
+	$(call expect_failure,ir_sum_bad_drop,\
+	  $(IR_SUM) --partition tests/cases/ir_sum_bad_drop/ec_port.json --top tests/cases/ir_sum_bad_drop/soldotna_ec.json \
+	    --out $(CHECKS)/ir_sum_bad_drop.txt,\
+	  "FAIL VDD: top" "FAIL VDD: sum")
+	$(call expect_failure,ir_sum_bad_power,\
+	  $(IR_SUM) --partition tests/cases/ir_sum_bad_power/ec_port.json --top tests/cases/ir_sum_bad_power/soldotna_ec.json \
+	    --out $(CHECKS)/ir_sum_bad_power.txt,\
+	  "FAIL input: .*own power out")
+	$(call expect_failure,ir_sum_bad_missing,\
+	  $(IR_SUM) --partition $(CHECKS)/ir_sum_bad_missing --top tests/cases/ir_sum_bad_drop/soldotna_ec.json \
+	    --out $(CHECKS)/ir_sum_bad_missing.txt,\
+	  "FAIL input")
+
+# kit cell models in all three threshold flavours, outside the repository
+$(CELL_MODELS): tests/scan_sim/kit_cells.py
+	@mkdir -p $(@D)
+	python3 tests/scan_sim/kit_cells.py $@
+
+# reset in four states: the RTL top, then the routed partition
+RESET_RTL = $(PORT_RTL) $(sort $(wildcard rtl/top/*.sv)) $(SRAM_MODEL)
+RESET_BAD_PATCH = tests/cases/reset_sim_bad/irq_status_reset.patch
+RESET_BAD = $(CHECKS)/reset_sim_bad
+
+reset-sim: $(CELL_MODELS)
+	@mkdir -p $(CHECKS)/reset_sim
+	@status=0; \
+	$(CHECK_SIM) --top reset_top_tb tests/reset_sim/reset_top_tb.sv $(RESET_RTL) $(CELL_MODELS) \
+	  > $(CHECKS)/reset_sim/rtl.log 2>&1 || status=1; \
+	$(CHECK_SIM) --top reset_port_tb tests/reset_sim/reset_port_tb.sv $(PORT_NETLIST) $(SRAM_MODEL) $(CELL_MODELS) \
+	  > $(CHECKS)/reset_sim/ec_port.log 2>&1 || status=1; \
+	{ echo "RTL top (soldotna_ec)"; grep -E '^[0-9]+ ps: |^reset: | unknown in |ERROR' $(CHECKS)/reset_sim/rtl.log; \
+	  echo; echo "routed partition ($(PORT_NETLIST))"; \
+	  grep -E '^[0-9]+ ps: |^reset: | unknown in |ERROR' $(CHECKS)/reset_sim/ec_port.log; \
+	  echo; if [ $$status -eq 0 ]; then echo "reset-sim: PASS"; else echo "reset-sim: FAIL"; fi; \
+	} | tee $(CHECKS)/reset_sim.txt; exit $$status
+
+# a copy of the RTL with the reset of the interrupt status taken out
+reset-sim-bad: $(CELL_MODELS)
+	@rm -rf $(RESET_BAD) && mkdir -p $(RESET_BAD)
+	@cp -r rtl $(RESET_BAD)/rtl && patch -s -p1 -d $(RESET_BAD) < $(RESET_BAD_PATCH)
+	$(call expect_failure,reset_sim_bad,\
+	  $(CHECK_SIM) --top reset_top_tb tests/reset_sim/reset_top_tb.sv $(addprefix $(RESET_BAD)/,$(RESET_RTL)) $(CELL_MODELS),\
+	  "irq\[0\] unknown in")
+
+# scan shift through every chain: the routed partition, then the top with it
+SCAN_BAD_FAULT = tests/cases/scan_sim_bad/rewire.txt
+SCAN_TB = tests/scan_sim/scan_chain_check.sv
+
+scan-sim: $(CELL_MODELS)
+	@mkdir -p $(CHECKS)/scan_sim/ec_port $(CHECKS)/scan_sim/soldotna_ec
+	@status=0; \
+	python3 tests/scan_sim/chains.py --partition-def $(PORT_DEF) --partition-log $(BUILD)/ec_port/logs/place.log \
+	  --out $(CHECKS)/scan_sim/ec_port/scan_chains.svh > $(CHECKS)/scan_sim/ec_port/chains.txt 2>&1 \
+	&& $(CHECK_SIM) --top scan_port_tb -I $(CHECKS)/scan_sim/ec_port $(SCAN_TB) tests/scan_sim/scan_port_tb.sv \
+	  $(PORT_NETLIST) $(SRAM_MODEL) $(CELL_MODELS) > $(CHECKS)/scan_sim/ec_port/sim.log 2>&1 || status=1; \
+	python3 tests/scan_sim/chains.py --partition-def $(PORT_DEF) --partition-log $(BUILD)/ec_port/logs/place.log \
+	  --top-def $(TOP_DEF) --top-log $(BUILD)/soldotna_ec/logs/place.log --lef $(PORT_LEF) \
+	  --out $(CHECKS)/scan_sim/soldotna_ec/scan_chains.svh > $(CHECKS)/scan_sim/soldotna_ec/chains.txt 2>&1 \
+	&& $(CHECK_SIM) --top scan_top_tb -I $(CHECKS)/scan_sim/soldotna_ec $(SCAN_TB) tests/scan_sim/scan_top_tb.sv \
+	  $(TOP_NETLIST) $(PORT_NETLIST) $(SRAM_MODEL) $(CELL_MODELS) > $(CHECKS)/scan_sim/soldotna_ec/sim.log 2>&1 || status=1; \
+	{ for level in ec_port soldotna_ec; do \
+	    if [ $$level = ec_port ]; then echo "partition: $(PORT_NETLIST)"; \
+	    else echo; echo "top: $(TOP_NETLIST) ($(TOP_STAGE) stage) with $(PORT_NETLIST)"; fi; \
+	    grep -E '^(ERROR|chain)' $(CHECKS)/scan_sim/$$level/chains.txt; \
+	    grep -E '^chain |^scan shift|ERROR' $(CHECKS)/scan_sim/$$level/sim.log 2>/dev/null; \
+	  done; \
+	  echo; if [ $$status -eq 0 ]; then echo "scan-sim: PASS"; else echo "scan-sim: FAIL"; fi; \
+	} | tee $(CHECKS)/scan_sim.txt; exit $$status
+
+scan-sim-bad: $(CELL_MODELS)
+	@mkdir -p $(CHECKS)/scan_sim_bad
+	@python3 tests/scan_sim/chains.py --partition-def $(PORT_DEF) --partition-log $(BUILD)/ec_port/logs/place.log \
+	  --rewire $(PORT_NETLIST) $(CHECKS)/scan_sim_bad/ec_port.v $$(cat $(SCAN_BAD_FAULT)) \
+	  --out $(CHECKS)/scan_sim_bad/scan_chains.svh
+	$(call expect_failure,scan_sim_bad,\
+	  $(CHECK_SIM) --top scan_port_tb -I $(CHECKS)/scan_sim_bad $(SCAN_TB) tests/scan_sim/scan_port_tb.sv \
+	    $(CHECKS)/scan_sim_bad/ec_port.v $(SRAM_MODEL) $(CELL_MODELS),\
+	  "chain 1: .* FAIL")
