@@ -14,6 +14,26 @@ report_top_clock route {ss ff}
 lassign [report_scene_slacks route] setup hold
 report_stage route
 
+# enables of the top's gates
+# Each enable register is clocked at leaf latency and each gate about 270 ps
+# earlier, which the enable path gives up from its cycle.
+proc report_gating {stage} {
+  global build
+  set channel [open $build/reports/${stage}_gating.rpt w]
+  foreach gate [dict values [top_gates]] {
+    set pin [sta_pin [$gate findITerm ENA]]
+    set path [lindex [find_timing_paths -to $pin -path_delay max] 0]
+    set line [format "%s slack %.1f ps from %s" [get_full_name $pin] [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]]]
+    puts "gating: $line"
+    puts $channel $line
+    with_output_to_variable text [list report_checks -to $pin -path_delay max -format full_clock_expanded -digits 1]
+    puts $channel $text
+  }
+  close $channel
+}
+report_gating route
+
 # repair of what misses
 # The margins leave room for the few picoseconds by which the sign-off
 # extraction, in one session a corner, may read otherwise. Cells that the
@@ -57,6 +77,7 @@ if {$setup < $setup_margin || $hold < $hold_margin} {
   extract_parasitics {*}$extraction -for_timing
   report_top_clock eco {ss ff}
   report_scene_slacks eco
+  report_gating eco
 } else {
   puts "eco: setup and hold within their margins, nothing to repair"
 }
