@@ -181,11 +181,15 @@ tone being offered again.
 ``tone<p>_ready`` is 0 while any of the following holds:
 
 - ``rx_rst_n<p>`` is asserted or its synchronized release is pending,
-- the core side is in reset or is initializing its SRAMs, as seen through a 2-stage synchronizer,
+- ``core_rst_n`` is asserted, or the core side is in reset or is initializing its SRAMs as seen
+  through a 2-stage synchronizer,
 - the port is disabled or its disable flush is in progress, as seen through a 2-stage synchronizer,
 - the FIFO is full as seen from the rx side.
 
-When ``tone<p>_ready`` is 1 the port takes one tone per ``rx_clk<p>`` cycle until the FIFO is full.
+``tone<p>_ready`` is the AND of two flip-flop outputs, the FIFO's ready register and a reset
+synchronizer in ``rx_clk<p>`` that either reset clears asynchronously, so it falls as soon as
+``core_rst_n`` or ``rx_rst_n<p>`` is asserted. When ``tone<p>_ready`` is 1 the port takes one tone per
+``rx_clk<p>`` cycle until the FIFO is full.
 The core side cleans one tone per 5 core cycles sustained, which equals the tone rate, and one per 4 while
 a backlog drains.
 
@@ -287,9 +291,10 @@ Back-pressure
 
 While ``clean<p>_ready`` is 0 with a tone waiting, the next tone is squashed and returns every 13
 cycles, the replay buffer holds the tones in flight, and the FIFO fills at one tone per 5 cycles. After
-``clean<p>_ready`` returns, the squashed tone needs up to 13 cycles to reach the output register, and the
-backlog drains by one tone per 20 cycles. A stall that is too long makes ``tone<p>_ready`` fall, and the
-source drops tones. A stall that delays a tone past its reference's overwrite makes it pass uncancelled.
+``clean<p>_ready`` returns, the squashed tone needs up to 13 cycles to reach the output register. Tones
+then leave one every 4 cycles, against one arriving every 5, so the backlog shrinks by one tone per 20
+cycles. A stall that is too long makes ``tone<p>_ready`` fall, and the source drops tones. A stall that
+delays a tone past its reference's overwrite makes it pass uncancelled.
 
 .. table:: Longest run of ``clean<p>_ready`` at 0, from a random point of the tone period, full rate
 
@@ -438,8 +443,8 @@ Each reset pin is asynchronous and active low. Every level synchronizes it into 
      - 8 core cycles
      - Resets the engine, the fan-out and symbol count, the counters, the core copy of the configuration
        and the core side of every port. Tones in the FIFOs, in flight and in the output registers are
-       discarded, and ``clean<p>_valid`` falls within 3 core cycles. ``tone<p>_ready`` falls 2 to 3
-       ``rx_clk`` cycles after the assertion, and tones taken before the rx side saw it are discarded.
+       discarded, and ``clean<p>_valid`` falls within 3 core cycles. ``tone<p>_ready`` falls at the
+       assertion, so no tone is taken during the reset.
        The banks are cleared in 256 core cycles after the release, and ``tone<p>_ready`` of an enabled
        port rises again about 270 ns after the release. The covariance store writes ``P = DELTA * I`` in
        256 core cycles once the first configuration transfer after the release has arrived, and
@@ -452,7 +457,7 @@ Each reset pin is asynchronous and active low. Every level synchronizes it into 
      - 4 ``rx_clk`` cycles
      - Resets port ``p``'s rx side and flushes both sides of its FIFO. Tones already read by the core
        side finish normally, and tones still in the FIFO are discarded. ``tone<p>_ready`` is 0 from the
-       first ``rx_clk`` edge after the assertion until the core side has seen the release for 3 core
+       assertion until the core side has seen the release for 3 core
        edges and has cleared its read pointer, about 22 ns after a reset of 4 ``rx_clk`` cycles ends. The
        port's coefficients, reference buffer and queues are kept, and the port's gate opens for the
        flush also when the port is disabled.
@@ -547,8 +552,7 @@ Ordering and collisions
    * - Update request for a subband whose ``P`` write is pending
      - The request waits for the write.
    * - Tone offered while ``core_rst_n`` is asserted
-     - A tone taken in the 2 to 3 ``rx_clk`` cycles before ``tone<p>_ready`` falls is discarded. After
-       that no tone is taken.
+     - Not taken, because ``tone<p>_ready`` falls at the assertion.
    * - Tone held on ``tone<p>_valid`` through a core reset
      - Not taken until the banks are clear. The live source then offers the current index, and tones
        whose references were missed pass uncancelled and are counted.

@@ -4,6 +4,7 @@ module ec_cdc_fifo #(
   // write side, rx_clk
   input  logic             write_clk,
   input  logic             write_rst_n,
+  input  logic             write_allow,
   input  logic             write_open,
   input  logic             tone_valid,
   output logic             tone_ready,
@@ -38,6 +39,7 @@ module ec_cdc_fifo #(
 
   // write side
   logic       open;
+  logic       ready;
   logic       write;
   logic       write_opened;
   logic [3:0] write_address;
@@ -62,6 +64,9 @@ module ec_cdc_fifo #(
   );
 
   assign read_seen = from_gray(read_gray_sync);
+  // write_allow is cleared asynchronously by either reset, so the pin falls
+  // at once while the registered part waits for an rx edge
+  assign tone_ready = ready && write_allow;
   assign write = tone_valid && tone_ready;
 
   // eight or more in use also covers a read pointer that jumped back to
@@ -74,10 +79,10 @@ module ec_cdc_fifo #(
       write_address <= '0;
       write_gray <= '0;
       write_opened <= 1'b0;
-      tone_ready <= 1'b0;
+      ready <= 1'b0;
     end else begin
       write_opened <= open;
-      tone_ready <= open && (write ? (used_after_write < 4'd8) : (used < 4'd8));
+      ready <= write_allow && open && (write ? (used_after_write < 4'd8) : (used < 4'd8));
       if (!open) begin
         write_address <= '0;
         write_gray <= '0;

@@ -14,6 +14,7 @@ module ec_coef_update
   input  logic [23:0]  error_q,
   input  logic         commit_valid,
   input  logic [8:0]   commit_subband,
+  input  logic [2:0]   commit_offset,
   input  logic         gain_valid,
   input  logic [8:0]   gain_subband,
   input  logic [1:0]   gain_beat,
@@ -29,7 +30,7 @@ module ec_coef_update
   localparam int SHIFT = 33 - COEF_FRAC;
   localparam int SUM_WIDTH = COEF_WIDTH + 4;
   localparam int GAIN_ENTRY = 9 + 4 * 48;
-  localparam int ERROR_ENTRY = 9 + 48;
+  localparam int ERROR_ENTRY = 4 + 9 + 48;
   localparam int WORD_WIDTH = 8 * COEF_WIDTH;
   localparam logic [COEF_WIDTH-1:0] COEF_MAX = COEF_WIDTH'((1 << (COEF_WIDTH - 1)) - 1);
   localparam logic [COEF_WIDTH-1:0] COEF_MIN = ~COEF_MAX;
@@ -69,6 +70,11 @@ module ec_coef_update
   logic [47:0]                   error_term;
   logic                          commit_seen;
   logic [8:0]                    commit_last;
+  logic [2:0]                    commit_last_offset;
+  logic                          visit_start;
+  logic [3:0]                    visit;
+  logic [3:0]                    visit_next;
+  logic [3:0]                    pair_visit;
   logic                          commit_hold;
   logic                          write_request;
   logic [WORD_WIDTH-1:0]         word;
@@ -150,7 +156,7 @@ module ec_coef_update
     .rst_n      (rst_n),
     .clear      (flush),
     .push       (error_push),
-    .push_data  ({error_subband, error_q, error_i}),
+    .push_data  ({visit_next, error_subband, error_q, error_i}),
     .pop        (start || error_stale),
     .head_valid (error_ready),
     .head_data  (error_head),
@@ -215,6 +221,7 @@ module ec_coef_update
       subband <= gain_head[200:192];
       gain_terms <= gain_head[191:0];
       error_term <= error_head[47:0];
+      pair_visit <= error_head[60:57];
     end else if (issue) begin
       gain_terms <= {gain_terms[47:0], gain_terms[191:48]};
     end
@@ -258,26 +265,37 @@ module ec_coef_update
     end
   end
 
-  // last committed tone
+  // visits of a subband by the committed tones
+  // A visit ends with a tone of another subband, or with a tone of the same
+  // subband whose offset is not above the last one, which belongs to a later
+  // symbol. Each error carries the number of its visit.
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       commit_seen <= 1'b0;
-    end else if (commit_valid) begin
-      commit_seen <= 1'b1;
+      visit <= '0;
+    end else begin
+      visit <= visit_next;
+      if (commit_valid) begin
+        commit_seen <= 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (commit_valid) begin
       commit_last <= commit_subband;
+      commit_last_offset <= commit_offset;
     end
   end
 
-  // The write of w(s) waits while the last committed tone is of subband s, because later
-  // tones of s in this symbol, and replays of them, must still see the old word.
-  assign commit_hold = !flush
-                    && (commit_valid ? commit_subband == subband
-                                     : commit_seen && commit_last == subband);
+  assign visit_start = commit_valid
+                    && (!commit_seen || commit_subband != commit_last || commit_offset <= commit_last_offset);
+  assign visit_next = visit + 4'(visit_start);
+
+  // The write of w(s) waits while its error's visit of s goes on, because
+  // later tones of that visit, and replays of them, must still see the old
+  // word. A wrapped visit number only holds it until the next visit starts.
+  assign commit_hold = !flush && (pair_visit == visit_next);
   assign write_request = write_pending && !commit_hold;
 
   ec_coef_bank u_bank (

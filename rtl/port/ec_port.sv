@@ -50,6 +50,7 @@ module ec_port
   logic         gated_clk;
   logic         rst_n;
   logic         rx_rst_sync_n;
+  logic         write_allow;
 
   logic         write_open;
   logic         ref_write_enable;
@@ -92,6 +93,7 @@ module ec_port
 
   logic         commit_valid;
   logic [8:0]   commit_subband;
+  logic [2:0]   commit_offset;
   logic         error_valid;
   logic [8:0]   error_subband;
   logic [23:0]  error_i;
@@ -109,6 +111,7 @@ module ec_port
     .gated_clk        (gated_clk),
     .rst_n            (rst_n),
     .rx_rst_sync_n    (rx_rst_sync_n),
+    .write_allow      (write_allow),
     .write_open       (write_open),
     .ref_write_enable (ref_write_enable),
     .ref_clear        (ref_clear),
@@ -134,6 +137,7 @@ module ec_port
   ec_cdc_fifo #(.WIDTH(60)) u_fifo (
     .write_clk      (rx_clk),
     .write_rst_n    (rx_rst_sync_n),
+    .write_allow    (write_allow),
     .write_open     (write_open),
     .tone_valid     (tone_valid),
     .tone_ready     (tone_ready),
@@ -204,6 +208,7 @@ module ec_port
     .adapt            (adapt),
     .commit_valid     (commit_valid),
     .commit_subband   (commit_subband),
+    .commit_offset    (commit_offset),
     .error_valid      (error_valid),
     .error_subband    (error_subband),
     .error_i          (error_i),
@@ -232,6 +237,7 @@ module ec_port
     .error_q          (error_q),
     .commit_valid     (commit_valid),
     .commit_subband   (commit_subband),
+    .commit_offset    (commit_offset),
     .gain_valid       (gain_valid),
     .gain_subband     (gain_subband),
     .gain_beat        (gain_beat),

@@ -13,6 +13,7 @@ module ec_port_control (
   output logic gated_clk,
   output logic rst_n,
   output logic rx_rst_sync_n,
+  output logic write_allow,
 
   // port state
   output logic write_open,
@@ -84,6 +85,14 @@ module ec_port_control (
     .clk         (rx_clk),
     .async_rst_n (rx_rst_n),
     .sync_rst_n  (rx_rst_sync_n)
+  );
+
+  // tone_ready must fall as soon as either reset is asserted, well before the
+  // core's write_open reaches the rx side, so both raw resets clear this one
+  ec_reset_sync #(.STAGES(2)) u_write_allow (
+    .clk         (rx_clk),
+    .async_rst_n (core_rst_n && rx_rst_n),
+    .sync_rst_n  (write_allow)
   );
 
   // ungated: enable capture, rx reset request, gate enable

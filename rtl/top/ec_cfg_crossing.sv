@@ -20,8 +20,10 @@ module ec_cfg_crossing #(
   logic             pending;
   logic             request;
   logic [WIDTH-1:0] hold;
+  logic             hold_fresh;
   logic             acknowledge_sync;
   logic             valid_sync;
+  logic             wanted_sync;
   logic             in_flight;
   logic             start;
 
@@ -30,10 +32,11 @@ module ec_cfg_crossing #(
   logic             request_sync;
   logic             seen;
   logic             acknowledge;
+  logic             wanted;
 
-  // send when a word was written or the core has no valid copy
+  // send when a word was written or the core asks for a fresh copy
   assign in_flight = request != acknowledge_sync;
-  assign start = !in_flight && (pending || !valid_sync);
+  assign start = !in_flight && (pending || wanted_sync);
   assign apb_busy = pending || in_flight || !valid_sync;
   assign apb_core_valid = valid_sync;
 
@@ -58,6 +61,7 @@ module ec_cfg_crossing #(
   always_ff @(posedge pclk) begin
     if (start) begin
       hold <= apb_word;
+      hold_fresh <= wanted_sync;
     end
   end
 
@@ -81,6 +85,16 @@ module ec_cfg_crossing #(
     .sync_out (valid_sync)
   );
 
+  ec_sync #(
+    .WIDTH  (1),
+    .STAGES (2)
+  ) u_wanted_sync (
+    .clk      (pclk),
+    .rst_n    (pclk_rst_n),
+    .async_in (wanted),
+    .sync_out (wanted_sync)
+  );
+
   // copy in the core
   ec_sync #(
     .WIDTH  (1),
@@ -92,10 +106,13 @@ module ec_cfg_crossing #(
     .sync_out (request_sync)
   );
 
-  // After a core reset pclk may still start a transfer on the acknowledge
-  // it saw before the reset, so the toggle is ignored for 127 cycles, which
-  // cover that acknowledge's way through pclk. The acknowledge follows the
-  // copy by one cycle, so pclk never sees it ahead of the valid level.
+  // A transfer that pclk started before the core reset, or before it saw the
+  // request below, can carry words older than a write made during the reset.
+  // The core therefore waits 127 cycles for such a toggle to arrive, adopts
+  // it without loading the word, and then raises wanted. Until it holds a
+  // valid copy it loads only a transfer started while pclk saw wanted. The
+  // acknowledge follows the copy by one cycle, so pclk never sees it ahead of
+  // the valid level.
   assign core_settled = &core_settle;
 
   always_ff @(posedge core_clk) begin
@@ -103,17 +120,24 @@ module ec_cfg_crossing #(
       core_settle <= '0;
       seen <= 1'b0;
       acknowledge <= 1'b0;
+      wanted <= 1'b0;
       core_valid <= 1'b0;
       core_word <= RESET_WORD;
     end else begin
+      acknowledge <= seen;
       if (!core_settled) begin
         core_settle <= core_settle + 7'd1;
-      end
-      acknowledge <= seen;
-      if (core_settled && (request_sync != seen)) begin
+        if (core_settle == 7'd126) begin
+          seen <= request_sync;
+          wanted <= 1'b1;
+        end
+      end else if (request_sync != seen) begin
         seen <= request_sync;
-        core_valid <= 1'b1;
-        core_word <= hold;
+        if (core_valid || hold_fresh) begin
+          wanted <= 1'b0;
+          core_valid <= 1'b1;
+          core_word <= hold;
+        end
       end
     end
   end
