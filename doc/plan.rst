@@ -506,13 +506,14 @@ Other gains are ignored without a count. An error is queued when the cancel data
 
 One complex multiplier updates the four terms of the word in turn between a read and a write of the same
 SRAM word. With the matched pair at the heads in cycle ``H`` the word is written at the end of cycle
-``H + 9``, or by ``H + 11`` when a prefetch to the same bank delays the read and the write by a cycle each.
-A pair that waits for an earlier update is written by ``H + 20``. The write of a pair for subband ``s`` is
-also held while the tone last committed to the output register belongs to subband ``s``, and is made
-once a tone of another subband has been committed, or at once during a disable flush. Every tone of
-subband ``s`` of the same symbol, a replayed one included, therefore reads the old word, and gains and
-errors keep queueing meanwhile. The SRAM priority is clear, then prefetch, then update. A prefetch in a
-cycle after the write sees the new word, and a prefetch while the write waits gets the old word.
+``H + 9``, or by ``H + 11`` when a prefetch to the same bank delays the read and the write by a cycle
+each. A pair that waits for an earlier update is written by ``H + 20``. The write of a pair for subband
+``s`` is also held while the visit of subband ``s`` that produced its error goes on. That visit ends when
+the output register takes a tone of another subband, or a tone of ``s`` whose index is not above the one
+committed before it (a later visit), and the write is then made, or at once during a disable flush. Every
+tone of subband ``s`` of the same symbol, a replayed one included, therefore reads the old word, and gains
+and errors keep queueing meanwhile. The SRAM priority is clear, then prefetch, then update. A prefetch in
+a cycle after the write sees the new word, and a prefetch while the write waits gets the old word.
 
 After core reset both banks write zero at all 256 addresses in parallel, one a cycle, and ``init_done``
 rises 256 cycles after the reset release. A prefetch before that returns zero. ``flush`` clears both
@@ -665,11 +666,13 @@ sign-extended into its 16-bit field.
 Clock structure and gating
 ==========================
 
-``core_clk`` enters at mid-north. A placed trunk of clock buffers on M6 and M7, at double width and
-spacing, carries it to six regional gates: one just inside each partition's ``core_clk`` pin, one for the
-engine and one for the covariance store. Clock tree synthesis builds only the trees below each gate. A
-delay section near the root sets every sink to the insertion window, with no useful skew. The SRAM clock
-pins hang on the register trees of their region.
+``core_clk`` enters at mid-north. A placed trunk of clock buffers on M6 and M7, at minimum width and
+double spacing, carries it to six regional gates: one just inside each partition's ``core_clk`` pin, one for
+the engine and one for the covariance store. The trunk keeps the minimum width because the kit defines no
+legal double width on M6 and M7 (its width table steps from 0.032 um to 0.16 um, for which no via
+exists). Clock tree synthesis builds only the trees below each gate. A delay section near the root sets
+every sink to the insertion window, with no useful skew. The SRAM clock pins hang on the register trees of
+their region.
 
 .. table:: Clock budgets at SS, nominal
 
