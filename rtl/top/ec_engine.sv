@@ -640,10 +640,20 @@ module ec_engine (
   always_ff @(posedge gated_clk) begin
     if (result_valid && (result_kind == KIND_DIAGONAL)) begin
       hold[result_column] <= hold_now;
-      cov_write_data[24*result_field +: 24] <= diagonal_value;
-    end else if (result_valid) begin
-      cov_write_data[24*result_field +: 24] <= cross_re;
-      cov_write_data[24*(result_field + 4'd1) +: 24] <= cross_im;
+    end
+  end
+
+  // write-back word by constant field selects; a variable part-select of the
+  // 384-bit word became a wide shift that the mutant simulation got wrong
+  always_ff @(posedge gated_clk) begin
+    for (int f = 0; f < 16; f++) begin
+      if (result_valid && (result_kind == KIND_DIAGONAL) && (result_field == 4'(f))) begin
+        cov_write_data[24*f +: 24] <= diagonal_value;
+      end else if (result_valid && (result_kind != KIND_DIAGONAL) && (result_field == 4'(f))) begin
+        cov_write_data[24*f +: 24] <= cross_re;
+      end else if (result_valid && (result_kind != KIND_DIAGONAL) && (result_field + 4'd1 == 4'(f))) begin
+        cov_write_data[24*f +: 24] <= cross_im;
+      end
     end
   end
 
