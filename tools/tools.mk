@@ -3,6 +3,7 @@ SYNTH = gatesyn
 ROUTER = laypnr
 ROUTER_THREADS ?= 4
 ROUTER_FLAGS = -exit -no_init -no_splash -threads $(ROUTER_THREADS)
+ROUTER_HOOKS = tools/router_hooks.tcl
 SIM = poppy
 SIM_FLAGS = -nospecify --threads 4
 EQUIV = eqcheck
