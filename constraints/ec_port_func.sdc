@@ -31,9 +31,16 @@ set rx [at_mean_arrival rx_clk]
 
 # Pins from the top on core_clk get 60% of the period outside the partition
 # (585.9 ps), because the top keeps that much for its wires between levels.
+# Their least delay is what the top's registers give at FF. These switch at
+# least 36 ps after a clock that runs at most 13 ps ahead of this
+# partition's mean arrival, and with the inverter, buffers and wire behind
+# them the earliest data reach the pins 54 ps after that mean on the routed
+# top (gain_data; references 67 ps, configuration 80 ps). Counting 50 ps
+# keeps hold buffers at these inputs out of the partition, and the top's
+# hold check against the partition's timing view covers any shortfall.
 set from_top [get_ports {ref_valid ref_data[*] ref_index[*] ref_update gain_valid gain_subband[*] gain_beat[*] gain_data[*] cfg_enable cfg_adapt}]
 set_input_delay {*}$core -max 585.9375 $from_top
-set_input_delay {*}$core -min 0 $from_top
+set_input_delay {*}$core -min 50 $from_top
 set to_top [get_ports {stat_ready stat_uncancelled stat_update stat_gain_drop stat_error_drop}]
 set_output_delay {*}$core -max 585.9375 $to_top
 set_output_delay {*}$core -min 0 $to_top

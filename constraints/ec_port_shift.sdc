@@ -31,9 +31,16 @@ set core [at_mean_arrival core_clk]
 set rx [at_mean_arrival rx_clk]
 
 # every port 4 ns outside, on the clock of its interface
-set core_inputs [get_ports {ref_valid ref_data[*] ref_index[*] ref_update gain_valid gain_subband[*] gain_beat[*] gain_data[*] cfg_enable cfg_adapt clean_ready scan_in[0] scan_in[1] scan_in[2]}]
+set core_inputs [get_ports {clean_ready scan_in[0] scan_in[1] scan_in[2]}]
 set_input_delay {*}$core -max 4000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
+
+# Pins from the top's registers keep the least delay of the functional mode
+# (50 ps), since the same registers and clock tree drive them in shift.
+set from_top [get_ports {ref_valid ref_data[*] ref_index[*] ref_update gain_valid gain_subband[*] gain_beat[*] gain_data[*] cfg_enable cfg_adapt}]
+set_input_delay {*}$core -max 4000 $from_top
+set_input_delay {*}$core -min 50 $from_top
+
 set core_outputs [get_ports {stat_ready stat_uncancelled stat_update stat_gain_drop stat_error_drop clean_valid clean_i[*] clean_q[*] clean_index[*] scan_out[0] scan_out[1] scan_out[2]}]
 set_output_delay {*}$core -max 4000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs

@@ -5,6 +5,12 @@ ifndef ROUTER
 $(error ROUTER, the router's command, comes from tools/tools.mk)
 endif
 
+# the router's own commands, which the stages and checks source
+ifndef ROUTER_HOOKS
+$(error ROUTER_HOOKS, the router's hook file, comes from tools/tools.mk)
+endif
+export ROUTER_HOOKS
+
 # level inputs
 ec_port_NETLIST ?= $(BUILD)/ec_port/synth/ec_port.v
 ec_port_SDC_FUNC ?= constraints/ec_port_func.sdc
@@ -31,7 +37,7 @@ soldotna_ec_place_INPUTS = $(BUILD)/soldotna_ec/floorplan.odb $(soldotna_ec_SDC_
 
 # A stage runs again only when the content of its inputs changes.
 define stage
-$$(eval $$(call content_stamp,$(BUILD)/$(1)/stamps/$(2).sha,$$($(1)_$(2)_INPUTS) flow/$(1)/setup.tcl $(FLOW_LIB),threads $(ROUTER_THREADS)))
+$$(eval $$(call content_stamp,$(BUILD)/$(1)/stamps/$(2).sha,$$($(1)_$(2)_INPUTS) flow/$(1)/setup.tcl $(FLOW_LIB) $(ROUTER_HOOKS),threads $(ROUTER_THREADS)))
 $(BUILD)/$(1)/stamps/$(2).sha: $$($(1)_$(2)_INPUTS)
 
 $(BUILD)/$(1)/$(2).odb $(BUILD)/$(1)/$(2).def $(BUILD)/$(1)/$(2).v &: $(BUILD)/$(1)/stamps/$(2).sha
@@ -42,7 +48,7 @@ $(BUILD)/$(1)/$(2).odb $(BUILD)/$(1)/$(2).def $(BUILD)/$(1)/$(2).v &: $(BUILD)/$
 	  FLOW_THREADS=$(ROUTER_THREADS) FLOW_VIEWS="$(PARTITION_VIEWS)" \
 	  $(ROUTER) $(ROUTER_FLAGS) flow/$(1)/$(2).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
 	  || { tail -n 40 $(BUILD)/$(1)/logs/$(2).log; echo "$(1): $(2) failed, see $(BUILD)/$(1)/logs/$(2).log"; exit 1; }
-	@grep -E '^(outline|$(2):|worst slack|tns|scan:|clock:|timing:|gds:)' $(BUILD)/$(1)/logs/$(2).log || true
+	@grep -E '^(outline|$(2):|worst slack|tns|scan:|clock:|timing:|reset:|gds:)' $(BUILD)/$(1)/logs/$(2).log || true
 
 $(2)-$(1): $(BUILD)/$(1)/$(2).odb
 .PHONY: $(2)-$(1)
@@ -75,7 +81,8 @@ CLOCK_REPORT_RUN = $(ROUTER) $(ROUTER_FLAGS) scripts/clock_report.tcl
 TOP_CLOCK_REPORT = CLOCK_REPORT_LEVEL=top CLOCK_REPORT_DB=$(BUILD)/soldotna_ec/final.odb \
   CLOCK_REPORT_SDC=$(soldotna_ec_SDC_FUNC) CLOCK_REPORT_VIEWS="$(PARTITION_VIEWS)"
 
-$(CLOCK_REPORT)/ec_port_sinks.txt: $(BUILD)/ec_port/final.odb $(ec_port_SDC_FUNC) scripts/clock_report.tcl flow/lib/kit.tcl
+$(CLOCK_REPORT)/ec_port_sinks.txt: $(BUILD)/ec_port/final.odb $(ec_port_SDC_FUNC) scripts/clock_report.tcl flow/lib/kit.tcl \
+  $(ROUTER_HOOKS)
 	@mkdir -p $(@D)
 	CLOCK_REPORT_LEVEL=partition CLOCK_REPORT_DB=$< CLOCK_REPORT_SDC=$(ec_port_SDC_FUNC) CLOCK_REPORT_OUT=$@.new \
 	  $(CLOCK_REPORT_RUN) > $(CLOCK_REPORT)/ec_port.log 2>&1 || { tail -n 20 $(CLOCK_REPORT)/ec_port.log; exit 1; }
@@ -104,7 +111,7 @@ clock-report-bad:
 # partition views, one session for each corner
 ec_port_views_INPUTS = $(BUILD)/ec_port/$(VIEW_STAGE).odb $(ec_port_SDC_FUNC) flow/ec_port/views.tcl
 
-$(eval $(call content_stamp,$(BUILD)/ec_port/stamps/views.sha,$(ec_port_views_INPUTS) flow/ec_port/setup.tcl $(FLOW_LIB),stage $(VIEW_STAGE)))
+$(eval $(call content_stamp,$(BUILD)/ec_port/stamps/views.sha,$(ec_port_views_INPUTS) flow/ec_port/setup.tcl $(FLOW_LIB) $(ROUTER_HOOKS),stage $(VIEW_STAGE)))
 $(BUILD)/ec_port/stamps/views.sha: $(ec_port_views_INPUTS)
 
 $(PARTITION_VIEWS) &: $(BUILD)/ec_port/stamps/views.sha

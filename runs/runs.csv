@@ -8,3 +8,5 @@ third trial,soldotna_ec,synthesis,+69.9,0,-20.3,n/a,n/a,11329,synthesis.rst
 first layout,ec_port,place,+53.4,0,n/a,n/a,n/a,6845,ec_port_place.rst
 first layout,soldotna_ec,place,+58.4,0,n/a,n/a,n/a,n/a,soldotna_ec_place.rst
 first route,ec_port,final,+48.5,0,+5.7,0,0,6911,ec_port_route.rst
+layout round 2,ec_port,final,+47.5,0,+15.0,0,0,6980,layout_round2.rst
+layout round 2,soldotna_ec,final,+16.8,0,+17.5,0,0,12705,layout_round2.rst

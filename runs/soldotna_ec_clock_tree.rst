@@ -40,7 +40,8 @@ behind one buffer for each bank. The trunk's non-default rule asked for
 double width on M6 and M7, which the kit's width table does not hold (0.032
 then 0.16 um, with no via for the latter), so the router wrote 678 um of
 trunk at the least width without the rule's spacing. The rule now asks for
-double spacing only, and 8 um remain tapered at pins.
+double spacing at the minimum width of 0.032 um, the only legal width below
+0.16 um there, and 8 um remain tapered at pins.
 
 Result
 ------

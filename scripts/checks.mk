@@ -47,6 +47,8 @@ checks checks-bad:
 # flat timing: parasitics of each level, then both netlists timed as one
 FLAT_SDC_FUNC ?= constraints/soldotna_ec_func.sdc
 FLAT_SDC_SHIFT ?= constraints/soldotna_ec_shift.sdc
+FLAT_PORT_SDC_FUNC ?= constraints/ec_port_func.sdc
+FLAT_PORT_SDC_SHIFT ?= constraints/ec_port_shift.sdc
 FLAT_BUILD ?= $(BUILD)
 FLAT_WORK ?= $(CHECKS)/flat_timing
 FLAT_REPORT ?= $(CHECKS)/flat_timing.txt
@@ -63,6 +65,7 @@ flat-timing:
 	done
 	@FLAT_STEP=timing FLAT_BUILD=$(FLAT_BUILD) FLAT_WORK=$(FLAT_WORK) FLAT_REPORT=$(FLAT_REPORT) \
 	  FLAT_SDC_FUNC=$(FLAT_SDC_FUNC) FLAT_SDC_SHIFT=$(FLAT_SDC_SHIFT) \
+	  FLAT_PORT_SDC_FUNC=$(FLAT_PORT_SDC_FUNC) FLAT_PORT_SDC_SHIFT=$(FLAT_PORT_SDC_SHIFT) \
 	  $(ROUTER) $(ROUTER_FLAGS) scripts/flat_timing.tcl > $(FLAT_WORK)/timing.log 2>&1; status=$$?; \
 	  if [ ! -s $(FLAT_REPORT) ]; then tail -n 3 $(FLAT_WORK)/timing.log; \
 	    echo "flat-timing: FAIL, the timing run stopped" | tee $(FLAT_REPORT); exit 1; fi; \

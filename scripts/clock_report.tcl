@@ -35,7 +35,7 @@ proc load_routed {views} {
   kit_settings
   set ::clock_tree_built 1
   read_sdc [setting CLOCK_REPORT_SDC]
-  extract_parasitics -ext_model_file $kit/rcx_patterns.rules -for_timing
+  flow_extract_parasitics $kit/rcx_patterns.rules
 }
 
 # early and late arrival of the rising edge of a clock at a pin or port

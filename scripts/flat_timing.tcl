@@ -72,7 +72,7 @@ proc level_parasitics {level signoff_run} {
     read_kit ss $views
     read_db $database
     kit_settings
-    set_extraction_rules_file $kit/rcx_patterns.rules
+    flow_estimate_rules $kit/rcx_patterns.rules
     estimate_parasitics -placement -spef_file $work/$level.spef
     lappend listing source "estimated from the placement of $stage.odb"
     foreach corner $corners {
@@ -116,26 +116,86 @@ read_verilog $port_netlist
 read_verilog $top_netlist
 link_design -hier soldotna_ec
 
-foreach corner $corners {
-  read_spef -corner $corner [dict get $top_parasitics $corner]
-  foreach instance $partitions {
-    read_spef -corner $corner -path $instance [dict get $port_parasitics $corner]
-  }
-}
-
 # Before the top's tree is built its clocks stay ideal, and the
 # partitions' own trees are then left out as well.
 set ::clock_tree_built [expr {$top_stage ne "place"}]
 
+# The partition's crossings between its own clocks are exceptions of its
+# SDC, which the top's SDC cannot hold, since the partition is a macro there.
+# Each copy gets them again on the top's clocks that reach its clock pins.
+# An rx clock of the top reaches only its own partition, so a clock to clock
+# exception covers that copy's crossings and nothing else.
+proc partition_clock_map {instance} {
+  set map {}
+  foreach port {core_clk rx_clk} {
+    set clocks [get_property [get_pins $instance/$port] clocks]
+    if {[llength $clocks] != 1} {
+      error "$instance/$port is reached by [llength $clocks] clocks, not one"
+    }
+    dict set map $port [get_full_name [lindex $clocks 0]]
+  }
+  return $map
+}
+
+proc partition_exceptions {sdc instances} {
+  set channel [open $sdc]
+  set text [read $channel]
+  close $channel
+  set exceptions {}
+  foreach line [split [string map [list "\\\n" " "] $text] \n] {
+    if {[regexp {^\s*set_(max_delay|min_delay|false_path|multicycle_path)\M} $line]
+        && [regexp {get_clocks} $line] && ![regexp {get_(ports|pins|cells|nets)} $line]} {
+      lappend exceptions [string trim $line]
+    }
+  }
+  if {[llength $exceptions] == 0} {
+    error "$sdc holds no exception between clocks"
+  }
+  foreach instance $instances {
+    set map [partition_clock_map $instance]
+    foreach exception $exceptions {
+      set mapped {}
+      set rest $exception
+      while {[regexp -indices {get_clocks\s+(\w+)\]} $rest whole inner]} {
+        set clock [string range $rest {*}$inner]
+        if {![dict exists $map $clock]} {
+          error "$instance: clock $clock of $sdc reaches no clock pin of the partition"
+        }
+        append mapped [string range $rest 0 [expr {[lindex $whole 0] - 1}]] "get_clocks [dict get $map $clock]\]"
+        set rest [string range $rest [expr {[lindex $whole 1] + 1}] end]
+      }
+      append mapped $rest
+      uplevel #0 $mapped
+    }
+  }
+  return [llength $exceptions]
+}
+
 # func on the corners, shift as scenes of its own
+set port_sdc_func [need_file $::env(FLAT_PORT_SDC_FUNC)]
+set port_sdc_shift [need_file $::env(FLAT_PORT_SDC_SHIFT)]
 set_mode func
 read_sdc $sdc_func
+set func_exceptions [partition_exceptions $port_sdc_func $partitions]
 set_mode shift
 foreach corner $corners {
   define_scene shift_$corner -mode shift -liberty [kit_liberty $corner]
 }
 read_sdc $sdc_shift
+set shift_exceptions [partition_exceptions $port_sdc_shift $partitions]
 set_mode func
+
+# Parasitics go to every scene of a corner, the shift scenes included,
+# which take none from a file read for the corner before they were defined.
+set scenes [flow_scenes]
+foreach entry $scenes {
+  lassign $entry scene name mode
+  set corner [string map {shift_ {}} $name]
+  read_spef -corner $name [dict get $top_parasitics $corner]
+  foreach instance $partitions {
+    read_spef -corner $name -path $instance [dict get $port_parasitics $corner]
+  }
+}
 
 # report
 set lines {}
@@ -144,55 +204,61 @@ lappend lines "top: soldotna_ec $top_stage ($top_netlist), [dict get $top_parasi
 lappend lines "partition: ec_port [dict get $port_parasitics stage] ($port_netlist), [dict get $port_parasitics source], read for [join $partitions {, }]"
 lappend lines "clocks: [expr {$::clock_tree_built ? "propagated" : "ideal, since the top has no clock tree yet"}]"
 lappend lines "sdc: $sdc_func, $sdc_shift"
+lappend lines [format "partition exceptions: %d of %s and %d of %s, for each of %s" \
+  $func_exceptions $port_sdc_func $shift_exceptions $port_sdc_shift [join $partitions {, }]]
 
 # Nets that a tie cell drives to its neighbour may carry no parasitics.
 # Any other loaded net without them means a level's SPEF did not fit.
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
-set unannotated {}
-foreach line [split $annotation \n] {
-  set name [string trim $line]
-  set pin [get_pins -quiet $name]
-  if {$pin eq "" || [llength [get_pins -of_objects [get_nets -of_objects $pin]]] < 2} {
-    continue
+foreach entry $scenes {
+  lassign $entry scene name mode
+  set_scene $name
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  set unannotated {}
+  foreach line [split $annotation \n] {
+    set pin_name [string trim $line]
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq "" || [llength [get_pins -of_objects [get_nets -of_objects $pin]]] < 2} {
+      continue
+    }
+    if {![string match TIE* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend unannotated $pin_name
+    }
   }
-  if {![string match TIE* [get_property [get_cells -of_objects $pin] ref_name]]} {
-    lappend unannotated $name
+  lappend lines "parasitics in $name: [llength $unannotated] loaded nets without parasitics, tie cells aside"
+  if {[llength $unannotated] > 0} {
+    lappend failures "parasitics in $name: [llength $unannotated] loaded nets unannotated, such as [lindex $unannotated 0]"
   }
 }
-lappend lines "parasitics: [llength $unannotated] loaded nets without parasitics, tie cells aside"
-if {[llength $unannotated] > 0} {
-  lappend failures "parasitics: [llength $unannotated] loaded nets unannotated, such as [lindex $unannotated 0]"
-}
+set_scene [lindex $scenes 0 1]
 
 lappend lines ""
 lappend lines [format "%-6s %-9s %10s %12s %10s %12s" mode scene setup_wns setup_tns hold_wns hold_tns]
-set scenes [sta::scenes]
 if {[llength $scenes] != 4} {
   lappend failures "scenes: [llength $scenes] timed, not 4"
 }
-foreach scene $scenes {
+foreach entry $scenes {
+  lassign $entry scene name mode
   set figures {}
   foreach side {max min} {
     lappend figures [expr {[sta::worst_slack_scene $scene $side] * 1e12}] \
       [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]
   }
   lassign $figures setup setup_tns hold hold_tns
-  set mode [sta::scene_mode_name $scene]
-  lappend lines [format "%-6s %-9s %10.1f %12.1f %10.1f %12.1f" $mode [$scene name] {*}$figures]
+  lappend lines [format "%-6s %-9s %10.1f %12.1f %10.1f %12.1f" $mode $name {*}$figures]
   if {$setup < 0} {
-    lappend failures [format "setup %s %s: WNS %.1f ps, TNS %.1f ps" $mode [$scene name] $setup $setup_tns]
+    lappend failures [format "setup %s %s: WNS %.1f ps, TNS %.1f ps" $mode $name $setup $setup_tns]
   }
   if {$hold < 0} {
-    lappend failures [format "hold %s %s: WNS %.1f ps, TNS %.1f ps" $mode [$scene name] $hold $hold_tns]
+    lappend failures [format "hold %s %s: WNS %.1f ps, TNS %.1f ps" $mode $name $hold $hold_tns]
   }
 }
 
 # {slack startpoint endpoint} of the worst paths, in ps
-proc worst_paths {scene side count args} {
+proc worst_paths {name side count args} {
   set ends [find_timing_paths -path_delay $side -group_path_count $count -endpoint_path_count 1 \
-    -sort_by_slack -scenes [$scene name] {*}$args]
+    -sort_by_slack -scenes $name {*}$args]
   set ranked [lsort -real -index 0 [lmap end $ends {
     list [expr {[get_property $end slack] * 1.0}] [get_full_name [get_property $end startpoint]] \
       [get_full_name [get_property $end endpoint]]
@@ -200,31 +266,33 @@ proc worst_paths {scene side count args} {
   return [lrange $ranked 0 [expr {$count - 1}]]
 }
 
-proc path_line {scene check path} {
+proc path_line {name check path} {
   lassign $path slack from to
-  return [format "%-9s %-5s %9.1f  %s -> %s" [$scene name] $check $slack $from $to]
+  return [format "%-9s %-5s %9.1f  %s -> %s" $name $check $slack $from $to]
 }
 
 lappend lines ""
 lappend lines "worst path of each scene, in ps"
-foreach scene $scenes {
+foreach entry $scenes {
+  set name [lindex $entry 1]
   foreach {side check} {max setup min hold} {
-    foreach path [worst_paths $scene $side 1] {
-      lappend lines [path_line $scene $check $path]
+    foreach path [worst_paths $name $side 1] {
+      lappend lines [path_line $name $check $path]
     }
   }
 }
 
 # failing endpoints by launch and capture clock
 set pairs {}
-foreach scene $scenes {
+foreach entry $scenes {
+  set name [lindex $entry 1]
   foreach {side check} {max setup min hold} {
     set ends [find_timing_paths -path_delay $side -slack_max 0 -group_path_count 100000 \
-      -endpoint_path_count 1 -scenes [$scene name]]
+      -endpoint_path_count 1 -scenes $name]
     foreach end $ends {
       set launch [get_property $end startpoint_clock]
       set capture [get_property $end endpoint_clock]
-      set key [list [$scene name] $check \
+      set key [list $name $check \
         [expr {$launch eq "" ? "none" : [get_full_name $launch]}] \
         [expr {$capture eq "" ? "none" : [get_full_name $capture]}]]
       set slack [get_property $end slack]
@@ -251,14 +319,15 @@ if {[dict size $pairs] > 0} {
 set boundary [get_pins -of_objects [get_cells $partitions]]
 lappend lines ""
 lappend lines "worst paths through the partition pins ([llength $boundary] pins), in ps"
-foreach scene $scenes {
+foreach entry $scenes {
+  set name [lindex $entry 1]
   foreach {side check} {max setup min hold} {
-    set paths [worst_paths $scene $side 3 -through $boundary]
+    set paths [worst_paths $name $side 3 -through $boundary]
     if {[llength $paths] == 0} {
-      lappend failures "boundary $check [$scene name]: no path found"
+      lappend failures "boundary $check $name: no path found"
     }
     foreach path $paths {
-      lappend lines [path_line $scene $check $path]
+      lappend lines [path_line $name $check $path]
     }
   }
 }

@@ -20,7 +20,7 @@ sdc = ["constraints/ec_port_shift.sdc"]
 [[timing.port]]
 name = ["ref_*", "gain_*", "cfg_*"]
 modes = ["func"]
-input_ns = [0.0, 0.5859375]
+input_ns = [0.05, 0.5859375]
 
 [[timing.port]]
 name = "stat_*"
@@ -45,6 +45,12 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
+
+# pins driven from the top's registers: their data come at least 50 ps after the clock
+[[timing.port]]
+name = ["ref_*", "gain_*", "cfg_*"]
+modes = ["shift"]
+input_ns = [0.05, 4.0]
 
 # scan shift at 100 MHz: 40% of the period outside the partition each way
 [[timing.port]]

@@ -91,8 +91,8 @@ set clock_slew 60
 set gated_net [[$gate findITerm GCLK] getNet]
 set ungated_net [[$ungated_root findITerm Y] getNet]
 set rx_net [[$block findBTerm rx_clk] getNet]
-clock_tree_synthesis -clk_nets [list [$gated_net getName] [$ungated_net getName] [$rx_net getName]] \
-  -buf_list $clock_buffers -max_skew $clock_skew -max_slew $clock_slew
+flow_clock_trees [list [$gated_net getName] [$ungated_net getName] [$rx_net getName]] \
+  $clock_buffers $clock_skew $clock_slew
 
 # SRAM clock pins on the register tree
 # Each SRAM gets a buffer of its own beside its clock pin, a copy of the
@@ -154,7 +154,10 @@ proc branch_mean {branch} {
   set latencies [dict get [clock_sink_latencies ss] $branch]
   return [lindex [latency_figures $latencies] 3]
 }
+# A delay buffer that takes the mean no closer to the target comes out
+# again, its loads back on its input net.
 proc pad_branch {driver branch target} {
+  global block
   set pads {}
   set mean [branch_mean $branch]
   set step 30.0
@@ -164,11 +167,27 @@ proc pad_branch {driver branch target} {
     set pad [insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name ${branch}_delay -net_name ${branch}_delay]
+    estimate_parasitics -placement
+    set next [branch_mean $branch]
+    if {abs($target - $next) >= abs($target - $mean)} {
+      set pad [$block findInst [get_full_name $pad]]
+      set input [[$pad findITerm A] getNet]
+      set output [[$pad findITerm Y] getNet]
+      foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $pad} {
+          $iterm disconnect
+          $iterm connect $input
+        }
+      }
+      odb::dbInst_destroy $pad
+      odb::dbNet_destroy $output
+      estimate_parasitics -placement
+      break
+    }
     set_dont_touch $pad
     lappend pads [get_full_name $pad]
-    estimate_parasitics -placement
-    set step [expr {[branch_mean $branch] - $mean}]
-    set mean [expr {$mean + $step}]
+    set step [expr {$next - $mean}]
+    set mean $next
   }
   puts "clock: [llength $pads] delay buffers on the $branch branch, mean [format %.1f $mean] ps"
 }

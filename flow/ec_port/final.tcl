@@ -15,7 +15,7 @@ global_connect
 check_placement -verbose
 check_supplies
 
-set violations [finish_route]
+set violations [flow_finish_route]
 puts "final: $violations routing violations"
 if {$violations > 0} {
   error "routing violations after fill: $violations"

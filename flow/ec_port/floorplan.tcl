@@ -19,11 +19,12 @@ foreach inst [$block getInsts] {
 }
 
 # The width solves (width - 2 margin) (aspect width - 2 margin) = core area.
-# A 0.54 um step keeps both core edges on the site and row grid.
+# A 0.54 um step keeps both core edges on the site and row grid. The width is
+# rounded down to it, so that the utilization never falls below its aim.
 set core_area [expr {$area / $utilization}]
 set margin $core_margin
 set width [expr {($margin * (1 + $aspect) + sqrt(pow($margin * (1 + $aspect), 2) - $aspect * (4 * $margin * $margin - $core_area))) / $aspect}]
-set width [expr {round($width / 0.54) * 0.54}]
+set width [expr {floor($width / 0.54 + 1e-6) * 0.54}]
 set height [expr {$aspect * $width}]
 initialize_floorplan -site $kit_site \
   -die_area [list 0 0 $width $height] \

@@ -16,12 +16,12 @@ report_stage route_global
 
 # detailed route
 detailed_route -output_drc $build/reports/route_drc.rpt -top_routing_layer $max_routing_layer
-set violations [finish_route]
+set violations [flow_finish_route]
 puts "route: $violations violations"
 if {$violations > 0} {
   error "detailed route left $violations violations, see $build/reports/route_drc.rpt"
 }
-set faults [check_wiring]
+set faults [flow_check_wiring]
 if {$faults > 0} {
   error "$faults wiring faults"
 }

@@ -11,7 +11,11 @@ foreach part {kit stage checks reports scan} {
 set_thread_count $::env(FLOW_THREADS)
 
 # floorplan
-set utilization 0.54
+# The routed partition holds about 3.6% more cell area than the scan netlist
+# that sizes the outline (port, clock and hold buffers and setup repair; 3.5%
+# and 3.7% on two routed runs), so the outline aims that much under the 54%
+# of the routed layout.
+set utilization [expr {0.54 / 1.036}]
 set aspect 2.0
 set core_margin 1.08
 set macro_halo 2.16

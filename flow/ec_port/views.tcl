@@ -12,7 +12,7 @@ if {$stage ni {floorplan place}} {
 }
 read_constraints $sdc_func 1
 if {$stage in {route eco final}} {
-  extract_parasitics -ext_model_file $kit/rcx_patterns.rules -for_timing
+  flow_extract_parasitics $kit/rcx_patterns.rules
 } else {
   estimate_parasitics -placement
 }

@@ -5,6 +5,12 @@ set kit_site asap7sc7p5t
 set kit_tap TAPCELL_ASAP7_75t_R
 set kit_buffer BUFx4_ASAP7_75t_R
 
+# the router's own commands, behind the names that the flow calls
+if {![info exists ::env(ROUTER_HOOKS)] || $::env(ROUTER_HOOKS) eq ""} {
+  error "ROUTER_HOOKS, the router's hook file, is not set"
+}
+source $::env(ROUTER_HOOKS)
+
 # liberty files by corner, one set per threshold flavour
 proc kit_liberty {corner} {
   global kit_libs kit_vts

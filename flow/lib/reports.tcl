@@ -111,14 +111,15 @@ proc report_scene_slacks {stage} {
   set worst_setup {}
   set worst_hold {}
   puts $channel [format "%-6s %-8s %9s %10s %9s %10s" mode scene setup_wns setup_tns hold_wns hold_tns]
-  foreach scene [sta::scenes] {
+  foreach entry [flow_scenes] {
+    lassign $entry scene name mode
     set figures {}
     foreach side {max min} {
       lappend figures [expr {[sta::worst_slack_scene $scene $side] * 1e12}] \
         [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]
     }
     lassign $figures setup setup_tns hold hold_tns
-    set line [format "%-6s %-8s %9.1f %10.1f %9.1f %10.1f" [sta::scene_mode_name $scene] [$scene name] {*}$figures]
+    set line [format "%-6s %-8s %9.1f %10.1f %9.1f %10.1f" $mode $name {*}$figures]
     puts $channel $line
     puts "timing: $line"
     if {$worst_setup eq "" || $setup < $worst_setup} {

@@ -201,6 +201,96 @@ proc serpentine {units band down} {
   return $order
 }
 
+# Registers that the design's reset sets directly: with every reset
+# synchronizer held in reset, their D input is a constant. The timer's
+# constant propagation finds them from case analysis on the synchronizers'
+# outputs, which is taken away again afterwards.
+proc reset_registers {registers} {
+  set block [ord::get_db_block]
+  set asserted {}
+  foreach inst [$block getInsts] {
+    foreach {pin output} {RESETN 1 SETN 0} {
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set driver [net_driver [$iterm getNet]]
+      if {$driver eq "NULL" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
+        lappend asserted [get_pins "[$inst getName]/QN"] $output
+      }
+    }
+  }
+  if {[llength $asserted] == 0} {
+    error "no reset synchronizer found"
+  }
+  foreach {pin value} $asserted {
+    set_case_analysis $value $pin
+  }
+  set reset {}
+  foreach inst $registers {
+    if {[sta::pin_sim_logic_value [get_pins "[$inst getName]/D"]] in {0 1}} {
+      dict set reset $inst 1
+    }
+  }
+  foreach {pin value} $asserted {
+    unset_case_analysis $pin
+  }
+  puts "scan: [dict size $reset] registers set by the reset, [expr {[llength $asserted] / 2}] synchronizer stages"
+  return $reset
+}
+
+# A chain whose last register has no reset leaves its scan output unknown
+# after reset in functional mode. Such a chain takes the register with a
+# reset that lies nearest its end, of any chain on its clock, as its last.
+proc end_on_reset {orders reset} {
+  set ends [lmap order $orders {lindex $order end}]
+  set chosen {}
+  set index -1
+  foreach order $orders {
+    incr index
+    set last [lindex $order end]
+    if {[llength [lindex $last 1]] == 1 && [dict exists $reset [lindex $last 1 0]]} {
+      continue
+    }
+    set best {}
+    foreach candidate [concat {*}$orders] {
+      if {[llength [lindex $candidate 1]] != 1 || ![dict exists $reset [lindex $candidate 1 0]]
+          || $candidate in $ends || $candidate in [dict values $chosen]} {
+        continue
+      }
+      set distance [expr {abs([unit_x $candidate] - [unit_x $last]) + abs([unit_y $candidate] - [unit_y $last])}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $candidate
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "no register with a reset to end the chain after [[lindex $last 1 end] getName]"
+    }
+    dict set chosen $index $best
+    puts [format "scan: %s ends a chain, %.1f um from its last register" [[lindex $best 1 0] getName] \
+      [ord::dbu_to_microns $best_distance]]
+  }
+
+  set taken [dict values $chosen]
+  set result {}
+  set index -1
+  foreach order $orders {
+    incr index
+    set kept {}
+    foreach unit $order {
+      if {$unit ni $taken} {
+        lappend kept $unit
+      }
+    }
+    if {[dict exists $chosen $index]} {
+      lappend kept [dict get $chosen $index]
+    }
+    lappend result $kept
+  }
+  return $result
+}
+
 # Chains share a clock's registers in vertical strips of equal count. Each
 # runs down the west half of its strip and back up the east half, so it starts
 # and ends at the north edge beside the scan ports.
@@ -212,6 +302,7 @@ proc stitch_scan_chains {chains band} {
       lappend registers $inst
     }
   }
+  set reset [reset_registers $registers]
   set by_clock {}
   foreach unit [scan_units $registers] {
     dict lappend by_clock [lindex $unit 0] $unit
@@ -231,10 +322,13 @@ proc stitch_scan_chains {chains band} {
       error "no scan registers on $clock"
     }
     set units [lsort -command {apply {{a b} {expr {[unit_x $a] - [unit_x $b]}}}} [dict get $by_clock $clock]]
-    foreach index $indexes strip [split_units $units [llength $indexes]] {
+    set orders {}
+    foreach strip [split_units $units [llength $indexes]] {
       lassign [split_units $strip 2] west east
-      set order [concat [serpentine $west $band 1] [serpentine $east $band 0]]
+      lappend orders [concat [serpentine $west $band 1] [serpentine $east $band 0]]
+    }
 
+    foreach index $indexes order [end_on_reset $orders $reset] {
       set port [$block findBTerm "scan_in\[$index\]"]
       set net [$port getNet]
       if {$net eq "NULL"} {

@@ -180,7 +180,7 @@ foreach inst [list $engine_gate $store_gate] {
   lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
 }
 lappend tree_nets [[output_net $ungated_root] getName] [[[$block findBTerm pclk] getNet] getName]
-clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -max_skew $clock_skew -max_slew $clock_slew
+flow_clock_trees $tree_nets $clock_buffers $clock_skew $clock_slew
 
 # the one buffer that a gate drives after the tree is built
 proc tree_root {gate} {

@@ -8,8 +8,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
 # timing on the extracted routes
-set extraction [list -ext_model_file $kit/rcx_patterns.rules]
-extract_parasitics {*}$extraction -for_timing
+set rules $kit/rcx_patterns.rules
+flow_extract_parasitics $rules
 report_top_clock route {ss ff}
 lassign [report_scene_slacks route] setup hold
 report_stage route
@@ -74,7 +74,7 @@ if {$setup < $setup_margin || $hold < $hold_margin} {
   puts "eco: $touched nets routed again"
   detailed_route -output_drc $build/reports/eco_drc.rpt \
     -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer $max_routing_layer
-  extract_parasitics {*}$extraction -for_timing
+  flow_extract_parasitics $rules
   report_top_clock eco {ss ff}
   report_scene_slacks eco
   report_gating eco

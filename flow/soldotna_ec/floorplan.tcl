@@ -14,12 +14,14 @@ proc snap {value} {
 # One row along the south edge, port 0 at the west, above a strip for the
 # port buffers. The die is as wide as the row, its channels and a halo at
 # each end. Origins sit on a 2.16 um step, where rows and M4 and M5 tracks of
-# both levels meet.
+# both levels meet, so the partitions stand at a pitch of whole steps, with
+# the channel rounded up to it, and all three channels come out equal.
 set master [[ord::get_db] findMaster ec_port]
 set partition_width [ord::dbu_to_microns [$master getWidth]]
 set partition_height [ord::dbu_to_microns [$master getHeight]]
 set margin $core_margin
-set die_width [expr {ceil((4 * $partition_width + 3 * $channel + 2 * ($margin + $macro_halo)) / 2.16 - 1e-6) * 2.16}]
+set pitch [expr {ceil(($partition_width + $channel) / 2.16 - 1e-6) * 2.16}]
+set die_width [expr {ceil((3 * $pitch + $partition_width + 2 * ($margin + $macro_halo)) / 2.16 - 1e-6) * 2.16}]
 initialize_floorplan -site $kit_site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
@@ -30,7 +32,7 @@ set block [ord::get_db_block]
 set west [expr {$margin + $macro_halo}]
 set partition_y [snap [expr {$margin + $buffer_strip}]]
 foreach port {0 1 2 3} {
-  set x [snap [expr {$west + $port * ($partition_width + $channel)}]]
+  set x [snap [expr {$west + $port * $pitch}]]
   place_macro -macro_name u_port$port -location [list $x $partition_y] -orientation R0 -exact
 }
 
@@ -83,8 +85,13 @@ proc mid_north {from to} {
   return [format "top:%.2f-%.2f" [expr {$from * $die_width}] [expr {$to * $die_width}]]
 }
 set_io_pin_constraint -region [mid_north 0.34 0.40] \
-  -pin_names [get_ports {core_clk core_rst_n scan_en scan_in* scan_out*}]
+  -pin_names [get_ports {core_clk scan_en scan_in* scan_out*}]
 set_io_pin_constraint -region [mid_north 0.40 0.60] -pin_names [get_ports {ref_*}]
+
+# The core reset enters right above the middle of the partitions' pins,
+# where its tree branches, since its bound leaves little time for the wire
+# to the outer partitions.
+set_io_pin_constraint -region [mid_north 0.49 0.51] -pin_names [get_ports core_rst_n]
 set_io_pin_constraint -region [mid_north 0.60 0.66] \
   -pin_names [get_ports {pclk presetn paddr* psel penable pwrite pwdata* prdata* pready pslverr irq}]
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2

@@ -34,6 +34,9 @@ set place_density 0.55
 set max_fanout 24
 set scan_chains {16 core_clk 17 core_clk 18 core_clk 19 pclk}
 set scan_band 5.4
+set reset_buffer BUFx12f_ASAP7_75t_R
+set reset_span 60.0
+set reset_layers M6-M7
 
 # clock tree
 # Every core_clk sink is aimed at the middle of its insertion window at SS.
@@ -76,7 +79,7 @@ proc load_top {stage corners} {
   kit_settings
 
   # estimates from the extraction rules
-  set_extraction_rules_file $::kit/rcx_patterns.rules
+  flow_estimate_rules $::kit/rcx_patterns.rules
 }
 
 # func on the corners, shift as scenes of its own
@@ -85,7 +88,7 @@ proc read_modes {corners} {
   set_mode func
   read_constraints $sdc_func
   set_mode shift
-  set scenes [lmap scene [sta::scenes] {$scene name}]
+  set scenes [lmap scene [flow_scenes] {lindex $scene 1}]
   foreach corner $corners {
     if {"shift_$corner" ni $scenes} {
       define_scene shift_$corner -mode shift \

@@ -96,7 +96,7 @@ def rewire(netlist_in, netlist_out, design_def, lefs, index, position, source):
     if not qn:
         raise ChainError("QN of %s not found" % driver)
     found = statement(target)
-    body, count = re.subn(r"\.SI\([^()]*\)", ".SI(%s)" % qn.group(1), found.group(1))
+    body, count = re.subn(r"\.SI\([^()]*\)", lambda _: ".SI(%s)" % qn.group(1), found.group(1))
     if count != 1:
         raise ChainError("SI of %s not found" % target)
     with open(netlist_out, "w") as handle:
