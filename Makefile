@@ -24,7 +24,7 @@ include scripts/checks.mk
 
 SIGNOFF = signoff
 SIGNOFF_CORES = 4
-BENCH_CHECKS = lock,design,bench
+BENCH_CHECKS = lock,design,bench,mutants
 
 .PHONY: all synth floorplan place cts route final equiv equiv-final bench early check-floorplan signoff clean ci model-test FORCE
 FORCE:
@@ -64,7 +64,7 @@ signoff: final equiv-final check-floorplan check-floorplan-soldotna_ec
 	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/soldotna_ec.toml
 
 model-test:
-	python3 -m pytest -q model/tests
+	python3 -m pytest -q -p no:cacheprovider model/tests
 
 # continuous integration: every step runs, and the count decides
 CI_STEPS = bench-ec_port bench-soldotna_ec place-ec_port build/ec_port/equiv/place/pass early-ec_port early-soldotna_ec model-test check-floorplan
