@@ -175,3 +175,10 @@ layout-pictures: $(BUILD)/pictures/ec_port.png $(BUILD)/pictures/soldotna_ec.png
   $(BUILD)/pictures/soldotna_ec_routed.png
 .PHONY: layout-pictures
 
+
+# the README's picture of the routed top, committed with this rule as its generator
+doc/soldotna_ec.png: $(BUILD)/soldotna_ec/final.odb $(PARTITION_VIEWS) scripts/layout_picture.tcl
+	@mkdir -p $(BUILD)/pictures
+	PICTURE_DEF=$(BUILD)/soldotna_ec/final.def PICTURE_LEF=$(BUILD)/ec_port/views/ec_port.lef PICTURE_PNG=$@ \
+	  PICTURE_RESOLUTION=0.6 QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init scripts/layout_picture.tcl \
+	  > $(BUILD)/pictures/readme.log 2>&1

@@ -11,5 +11,9 @@ read_def $::env(PICTURE_DEF)
 
 # Cells, macros and pins without the supply straps. At a coarser scale than
 # 0.25 um a pixel the standard cells are no longer drawn.
-save_image -resolution 0.25 \
+set resolution 0.25
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+  set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)
