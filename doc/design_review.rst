@@ -107,23 +107,24 @@ resulting rules, and the last column names the run or test that covers each row.
        hold delay each.
      - high
      - Ungated sinks get their own branches of the trunk, built to the same insertion window.
-     - The first routed sign-off run: the clock report lists the insertion of every ``core_clk``
-       sink, ungated ones included.
+     - The clock report on the routed databases (``make clock-report``), which lists the insertion of
+       every ``core_clk`` sink, ungated ones included, and fails outside 480 to 580 ps.
    * - DR-10
      - Skew did not add up across levels. 80 ps inside a partition plus 25 ps between gates gave
        105 ps, over the 100 ps block-wide limit, and the trunk had no target latency.
      - medium
      - Every sink at 530 +/- 40 ps nominal at SS, 60 ps of skew inside a partition and a fixed
        partition pin-to-sink latency. The worst case of 85 ps stays within 480 to 580 ps.
-     - The first routed sign-off run (per-sink insertion, skew per partition and block-wide, gate
-       spread).
+     - The clock report on the routed databases (``make clock-report``: per-sink insertion, skew per
+       partition and block-wide, gate spread).
    * - DR-11
      - If the top's IR run held the partitions as abstracts without current, the drop that partition
        current causes in the top's grid would be counted at neither level.
      - medium
      - The top's IR run counts each partition at its own run's power, drawn through its M5 pins, and
        the two levels' drops are added against 2.5%.
-     - The first routed sign-off run of the top: its power report shows each partition's power.
+     - The whole sign-off run of the top, whose power report counts each partition at its own run's
+       power, and ``make ir-sum``, which adds the two levels' drops and fails above 2.5%.
    * - DR-12
      - After a core reset the tone source kept offering the tone it held, and the port resumed from
        that index while the references ran on at the live index. Each tone then waited for a reference

@@ -63,14 +63,14 @@ reason = "toggles of the configuration and status handshakes"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.u_cfg_crossing.core_valid"]
-reason = "level: the core holds a valid configuration"
+from = ["u_regs.u_cfg_crossing.core_valid", "u_regs.u_cfg_crossing.wanted"]
+reason = "levels: the core holds a valid configuration, and the core asks for one after its reset"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.u_cfg_crossing.hold"]
-to = ["u_regs.u_cfg_crossing.core_word"]
-reason = "held configuration words, loaded when the synchronized request toggle changes"
+from = ["u_regs.u_cfg_crossing.hold", "u_regs.u_cfg_crossing.hold_fresh"]
+to = ["u_regs.u_cfg_crossing.core_word", "u_regs.u_cfg_crossing.core_valid", "u_regs.u_cfg_crossing.wanted"]
+reason = "held configuration words and their fresh bit, loaded when the synchronized request toggle changes"
 
 [[crossing]]
 scheme = "qualified"
