@@ -10,3 +10,5 @@ first layout,soldotna_ec,place,+58.4,0,n/a,n/a,n/a,n/a,soldotna_ec_place.rst
 first route,ec_port,final,+48.5,0,+5.7,0,0,6911,ec_port_route.rst
 layout round 2,ec_port,final,+47.5,0,+15.0,0,0,6980,layout_round2.rst
 layout round 2,soldotna_ec,final,+16.8,0,+17.5,0,0,12705,layout_round2.rst
+first whole sign-off,ec_port,final,+47.5,0,+13.4,0,0,6980,signoff_first.rst
+first whole sign-off,soldotna_ec,final,+16.8,0,+17.5,0,0,12705,signoff_first.rst
