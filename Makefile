@@ -24,7 +24,7 @@ include scripts/checks.mk
 
 SIGNOFF = signoff
 SIGNOFF_CORES = 4
-BENCH_CHECKS = lock,design,bench,mutants
+BENCH_CHECKS = lock,design,bench,mutants,coverage
 
 .PHONY: all synth floorplan place cts route final equiv equiv-final bench early check-floorplan signoff clean ci model-test FORCE
 FORCE:
