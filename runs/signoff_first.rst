@@ -39,7 +39,8 @@ DRC                         0 judged, 11,379 stock markers
 placed cells, utilization   26,826, 55.0% (taps counted)
 ==========================  ===========================
 
-A run with ``--record`` followed, in a folder of its own, to write the row.
+A run with ``--record`` followed, in a folder of its own, wrote the row to
+``runs/signoff.csv`` and gave ``SIGNOFF PASS ec_port: 28 passed``.
 The DRC deck ran on 36 of the die's 153 windows, as the command draws them,
 and the LVS traced metal to the cells' pins, since the kit has no LVS deck.
 Power and IR drop rest on the SRAM's typical view and its stated 2.5 mW, so
@@ -67,6 +68,13 @@ the top's grid. The fix is a denser M8 and M9 mesh over the engine and the
 covariance store and more M6 and M7 straps down to their rows; it was not
 made in this round. The partition's own drop is 0.59%, so the sum is also
 over the 2.5% that the two levels share.
+
+The top's DRC and mutants passed too. Its ``levels`` check read the
+partition's first run, which had failed on ``record``, and its ``record``
+check found no row for the top, so the top's verdict was ``SIGNOFF FAIL: 26
+passed; failed: crossings, ir, levels, record``. The power check counted the
+partitions only at what their Liberty states, not at their own runs' power,
+so the top's IR figure leaves their current out.
 
 The first top run also found 41 crossings of the configuration crossing's
 new request level and fresh bit that no [[crossing]] entry named; with the

@@ -10,7 +10,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 The figures below come from the build of commit 2c3162e, whose RTL is unchanged since ce3256b: the whole sign-off runs of both levels, the layout round 2 sign-off timing runs, and the project's own checks on the same routed databases.
 
-Both levels are built at full size from RTL to routed, filled GDS: the four `ec_port` partitions and the top, with scan chains, the planned clock trunk, six regional gates and extracted timing at every corner and mode. The testbench passes at both levels with the mutant bars met, and the reference model's tests pass. The design is **not signed off**: no whole `signoff run` has yet given SIGNOFF PASS at either level, and the open items stand in [signoff/pending](signoff/pending) with their figures. The partition's whole run passed 28 checks, DRC, LVS, coverage, mutants, gate simulation and IR drop among them, and failed only `record`, because no run with `--record` had written its row in runs/signoff.csv. The top's whole run fails its static IR drop (3.2% on VDD and 3.5% on VSS against 1.7%) and, with it, the project's sum of the two levels' drops. The RTL is frozen at commit ce3256b, so coverage runs in CI from here on, and a later RTL change needs a reason from a report, a review or a failing test.
+Both levels are built at full size from RTL to routed, filled GDS: the four `ec_port` partitions and the top, with scan chains, the planned clock trunk, six regional gates and extracted timing at every corner and mode. The testbench passes at both levels with the mutant bars met, and the reference model's tests pass. The design is **not signed off**: the partition `ec_port` gives SIGNOFF PASS (28 checks, DRC, LVS, coverage, mutants, gate simulation and IR drop among them, in its run with `--record`), but the top does not, and the open items stand in [signoff/pending](signoff/pending) with their figures. The top's whole run passes 26 checks and fails its static IR drop (3.2% on VDD and 3.5% on VSS against 1.7%), its `levels` and `record` checks, and with the IR drop the project's sum of the two levels' drops. The RTL is frozen at commit ce3256b, so coverage runs in CI from here on, and a later RTL change needs a reason from a report, a review or a failing test.
 
 | RTL freeze figures | ec_port | soldotna_ec (own) |
 |---|---|---|
@@ -24,7 +24,7 @@ These come from the whole sign-off runs; the partition's outline is the 1:2 rect
 Open items, in short:
 
 - The top's power grid: its M8 and M9 mesh and the straps down to the engine and the covariance store are too sparse, so the top's static drop is about twice its share.
-- Neither level has a row in runs/signoff.csv yet, so the `record` check fails at both, and the top's `levels` check with it.
+- The top has no row in runs/signoff.csv yet, and its `levels` check read the partition's first run, which had failed on `record` alone; the top must run again after the partition's passing run. That top run left the partitions' own power out of its IR analysis, so the top's drop will read higher with it.
 - `make signoff` has not been run from a clean checkout in one go; the stages and both whole runs were made one after the other on one build.
 - The design is larger than the plan's estimate: 23,831 cells a partition at synthesis against 22,000, and 20,669 at the top against 18,000; 139,022 placed cells in all against about 106,000, because hold buffers, clock trees and repair add 13% in the partition and half again at the top.
 - The port absorbs a single run of up to 16 core cycles with `clean_ready` at 0, and random back-pressure with `clean_ready` at 1 in 85% of cycles, but not a repeated pattern of 10 low cycles in every 20, because a tone that meets a full output register is replayed to keep the 14-cycle bound.
@@ -56,6 +56,7 @@ Measured on the routed databases of both levels; each figure names the run that 
 | static IR drop, partition / top | 0.8 / 1.7% | 0.59% / 3.21% VDD, 3.47% VSS (missed) | whole sign-off runs |
 | DRC, partition | no class beyond a stock block's | 0 judged, 11,379 stock markers | whole sign-off run |
 | line and branch coverage, partition / top | 90% | 99.5% and 99.4% / passed | whole sign-off runs |
+| DRC, top | no class beyond a stock block's | passed | whole sign-off run |
 | FIFO read to first clean_valid | <= 14 cycles | 12 cycles, asserted in every run | testbench |
 | core cycles per cleaned tone (slowest port) | <= 5.0 | 5.000 | testbench, test=workload |
 | core cycles per subband update | <= 40.0 | 40.000 | testbench, test=workload |
