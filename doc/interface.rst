@@ -362,7 +362,7 @@ Adaptation
 A port produces an error when a cancelled tone whose reference is the update reference enters its output
 register while ADAPT of the port is 1, once even when the tone is replayed. The engine broadcasts the gain
 of each updated subband to the four ports. A port keeps a gain only when its ADAPT is 1 as the gain's last
-beat arrives, and ignores other gains without a count. A port queues up to 2 gains and 4 errors and pairs
+beat arrives, and ignores other gains without a count. A port queues up to 2 gains and 8 errors and pairs
 them by subband. A pair applies ``w(s) += conj(k) e``, increments PORTp_UPDATES, and is seen by the port's
 tones of subband ``s`` from the next symbol on. When the oldest gain and the oldest error are for
 different subbands, the older of the two, compared modulo 512 over half the range, is dropped and
@@ -373,51 +373,60 @@ Error queue drops
 -----------------
 
 An error cannot come before its update reference, and its gain follows the same reference through the
-engine, so the errors that wait are those whose requests the engine holds. The occupancy of the error
-queue therefore follows the engine's backlog and not the timing of the tones. Gaps in the tone stream, an
-rx reset, back-pressure within the contract and every lead from -4 to 12 tone periods leave at most four
-errors waiting, and no error is dropped. Four wait only at the symbol start where the offset wraps from
-7 to 0, with the lead at 0 or below, and the oldest then leaves at least 28 cycles before the next
-error comes.
+engine, so the errors that wait are those whose requests the engine holds, and those of requests that it
+dropped. The engine holds at most four requests and drops the newest request that finds its queue full.
+The error of a dropped request waits until the gain of a newer subband reaches the head of the gain
+queue, and is then dropped and counted. Gaps in the tone stream, an rx reset, back-pressure within the
+contract and every lead from -4 to 12 tone periods leave at most four errors waiting in ordinary
+operation, and a burst of update references as in the table below leaves at most six. The queue holds
+eight, so every error that is dropped belongs to a request that the engine dropped, and a dropped request
+costs each port exactly the update of its own subband.
 
-A fifth error pushes out the oldest when update references come faster than the engine takes them, which
-takes index gaps in the reference stream and always also drops an engine request.
+The engine decides once in each 40-cycle slot whether to start its oldest queued request (References).
+A burst of four update references in four consecutive tone periods (the streams go from each update index
+straight to the next) brings four requests within 15 cycles. The engine keeps two of them, and a third
+when one of its decisions falls within the burst, and drops the rest. A request that already waits as the
+burst begins, which ordinary operation leaves only between an offset wrap from 7 to 0 and the next slot
+without a request, takes one more place. Over the eight phases of the slot against the burst, one request
+is dropped at three phases and two at the other five, with no request waiting.
 
 .. list-table:: Error drops
    :header-rows: 1
-   :widths: 40 36 24
+   :widths: 36 30 34
 
    * - case
-     - errors dropped
-     - counted
-   * - tones and references at the tone rate, with gaps, rx resets and back-pressure within the contract
-     - none
-     - none
-   * - update reference dropped by the engine
-     - the error of that subband, when the next gain arrives
-     - ENGINE_REQ_DROP and PORTp_ERROR_DROP
-   * - four update references in four consecutive tone periods (the streams go from each update index
-       straight to the next), or three while the engine still holds the backlog of an earlier burst or
-       of the offset's wrap
-     - the engine drops the fourth request, and a port with a lead of -1 or below pushes out the four
-       errors before it, whose gains then arrive to no partner
-     - ENGINE_REQ_DROP 1, and at such a port PORTp_ERROR_DROP 5 and PORTp_GAIN_DROP 4, at other ports
-       PORTp_ERROR_DROP 1
+     - engine
+     - each port
+   * - tones and references at the tone rate, with gaps, rx resets, back-pressure within the contract and
+       leads from -4 to 12 tone periods
+     - no request dropped
+     - no error or gain dropped
+   * - one update reference dropped by the engine
+     - ENGINE_REQ_DROP 1, REQ_DROP
+     - PORTp_ERROR_DROP 1 when the next gain arrives, PORTp_GAIN_DROP 0, the subband's update lost
+   * - four update references in four consecutive tone periods
+     - ENGINE_REQ_DROP 1 when a decision falls within the burst, else 2, and one more with a request
+       waiting as the burst begins
+     - PORTp_ERROR_DROP equal to the requests dropped, PORTp_GAIN_DROP 0, every other update applied
+   * - the first offset wrap from 7 to 0 after such a burst, when it comes before the next slot without a
+       request
+     - ENGINE_REQ_DROP 1 (the wrap's second request)
+     - PORTp_ERROR_DROP 1, PORTp_GAIN_DROP 0
    * - ADAPT cleared with errors queued
-     - the queued errors, when a gain of a newer subband arrives
-     - PORTp_ERROR_DROP
+     - none
+     - the queued errors, when a gain of a newer subband arrives (PORTp_ERROR_DROP)
 
-Note that the testbench run test=drops found the table above short in two places, and the table is still
-to be corrected with it. The burst of four update references drops two engine requests at five of the
-eight phases of the engine's 40-cycle slot, not one, and a port at a lead of up to about 1.5 tone periods
-drops as a port at -1 or below does (PORTp_ERROR_DROP 5 and PORTp_GAIN_DROP 4).
+A burst leaves one request waiting after each decision of the engine until the next slot in which no
+request arrives, which ordinary operation brings once in every eight symbols as the update index moves by
+one tone period a symbol. The wrap of the offset from 7 to 0 can come first, and its second request is
+then dropped, once. Ordinary operation after that drops nothing. Every drop sets the port's ERROR_DROP or
+GAIN_DROP bit in IRQ_STATUS with the count. A dropped error costs its subband one update. The next
+symbol's update tone of that subband gives a new error, which pairs with that symbol's gain, so
+adaptation of the subband resumes in the next symbol.
 
-Every drop sets the port's ERROR_DROP or GAIN_DROP bit in IRQ_STATUS with the count. The backlog that a
-burst of three update references leaves in the engine shrinks by only 5 cycles per symbol, so the next
-wrap of the offset from 7 to 0 drops a request and the errors before it in the same way, also when it
-comes several symbols after the burst. A dropped error costs its subband one update. The next symbol's update tone of that
-subband gives a new error, which pairs with that symbol's gain, so adaptation of the subband resumes in
-the next symbol.
+Update references that come closer than the burst above over more than four tone periods can fill the
+error queue. The oldest entry is then pushed out and counted as PORTp_ERROR_DROP, and its gain, when it
+arrives to no partner, as PORTp_GAIN_DROP.
 
 Registers
 =========
@@ -498,7 +507,10 @@ Status and counters
 -------------------
 
 The counters and the ready bits live in the core and reset with ``core_rst_n``. The core sends a snapshot
-of them continuously, one every 36 to 46 ns, and STATUS and the counters read the last snapshot
+of them continuously. Each snapshot is taken 22.9 to 33.9 ns after the previous one (2 to 3 ``pclk``
+cycles and 3 to 4 core cycles), and the ``pclk`` copy is renewed on every third ``pclk`` edge, since the
+core's part of the handshake is shorter than one ``pclk`` period. A metastable first synchronizer stage
+adds one cycle on its side, up to 44.9 ns between snapshots and four ``pclk`` cycles between renewals. STATUS and the counters read the last snapshot
 received. CORE_READY is the engine's ready ANDed with the four PORT_READY bits. Events (UNCANCELLED,
 GAIN_DROP, ERROR_DROP and REQ_DROP) are collected in the core since the previous snapshot, sent with the
 next one and ORed into IRQ_STATUS on the ``pclk`` edge after it arrives. Every event increments its

@@ -355,8 +355,11 @@ reset, so a toggle that a reset forces low can only make the far side take an un
    ========================================================== ==========================================
    APB write to core copy, no transfer in flight              1 pclk cycle and 5 core cycles (15 ns)
    APB write to core copy, a transfer started on that edge    3 pclk cycles and 5 core cycles (35 ns)
-   snapshot refresh period                                    3 to 4 pclk cycles and 6 core cycles
-                                                              (36 to 46 ns)
+   snapshot to snapshot in the core                           2 to 3 pclk cycles and 3 to 4 core cycles
+                                                              (22.9 to 33.9 ns), 44.9 ns with metastable
+                                                              first stages
+   renewal of the ``pclk`` copy                               every 3 pclk cycles (30 ns), 4 after a
+                                                              metastable first stage
    counter event to the ``pclk`` copy                         about 65 ns, 86 ns with metastable first
                                                               stages
    counter event to ``irq``, enabled                          at most about 106 ns
@@ -510,7 +513,7 @@ Other gains are ignored without a count. An error is queued when the cancel data
    ============================================= ==============================================================
    item                                          rule
    ============================================= ==============================================================
-   depth                                         2 gains (subband and four complex gains), 4 errors (subband
+   depth                                         2 gains (subband and four complex gains), 8 errors (subband
                                                  and error)
    heads equal                                   match, both popped, the update starts once no update is in
                                                  progress
@@ -523,12 +526,19 @@ Other gains are ignored without a count. An error is queued when the cancel data
 
 An error is pushed about 15 cycles after its update reference is at the partition's pins at the
 earliest, and the gain of the same subband arrives about 70 to 110 cycles after the reference, 40 more
-for every request ahead of it
-in the engine. With references at the tone rate update references are 40 cycles apart, so the oldest
-error leaves before a fifth is pushed as long as the engine's backlog stays under about 62 cycles. The
-largest backlog of ordinary operation is the 35 cycles left by the offset's wrap from 7 to 0, where four
-errors wait. A larger backlog takes update references closer than 40 cycles over several subbands, which
-also fills the engine's request queue, so an error is pushed out only together with a dropped request.
+for every request ahead of it in the engine. With references at the tone rate update references are 40
+cycles apart, and the largest backlog of ordinary operation is the 35 cycles left by the offset's wrap from
+7 to 0, where four errors wait.
+
+The engine holds at most four requests (two in its slots and two queued) and drops the newest request that
+finds its queue full, so every error beyond those four belongs to a dropped request and waits only until
+the gain of a newer subband reaches the head, which drops it. A burst of up to four update references
+in four consecutive tone periods therefore leaves at most six errors waiting at any lead from -4 to 12 tone
+periods, and the error queue is sized at eight so that a dropped request costs each port only the error of
+its own subband. With four errors, the depth of release 1.0, a port with a lead up to about 1.5 tone
+periods pushed out the oldest error, whose gain was on its way, and lost four more updates to the
+mismatches that followed. Update references that come closer than the burst, over more than four
+tone periods, can still fill the queue, and the oldest entry is then pushed out and counted.
 
 One complex multiplier updates the four terms of the word in turn between a read and a write of the same
 SRAM word. With the matched pair at the heads in cycle ``H`` the word is written at the end of cycle
