@@ -18,8 +18,14 @@ $(1): FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
+# release 1.1: a functional ECO on release 1.0's layouts
+ECO = build/eco
+ECO_SRC = $(ECO)/src
+ECO_PATCHES = eco/rtl.patch eco/tb.patch
+
 include tools/tools.mk
 -include flow/flow.mk
+include eco/eco.mk
 include scripts/checks.mk
 include scripts/hold.mk
 include flow/handoff.mk
@@ -28,7 +34,7 @@ SIGNOFF = signoff
 SIGNOFF_CORES = 4
 BENCH_CHECKS = lock,design,bench,mutants,coverage
 
-.PHONY: all synth floorplan place cts route final equiv equiv-final bench early check-floorplan signoff clean ci model-test FORCE bump-sources
+.PHONY: all synth floorplan place cts route final equiv equiv-final bench early check-floorplan signoff signoff-1.0 clean ci model-test FORCE bump-sources
 FORCE:
 
 all: synth equiv final signoff
@@ -50,6 +56,10 @@ equiv-final: build/ec_port/equiv/final/pass build/soldotna_ec/equiv/final/pass
 bench: $(addprefix bench-,$(LEVELS))
 bench-%: FORCE
 	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/$*.toml --only $(BENCH_CHECKS) --out build/signoff-$*-bench
+
+# release 1.1's testbench and RTL, from the patched copy
+bench-%_eco: FORCE $(ECO_SRC)/done
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/$*_eco.toml --only $(BENCH_CHECKS) --out build/signoff-$*_eco-bench
 
 # constraints and taps before routing: the placed partition and the top's synthesized netlist
 early: early-ec_port early-soldotna_ec
@@ -77,18 +87,18 @@ define signoff_part
 { $(2); } > $(SIGNOFF_STATUS)/$(1).log 2>&1; echo $$? > $(SIGNOFF_STATUS)/$(1)
 endef
 
-# The layout and its equivalence and floorplan checks come first. Then the
-# two sign-off runs go in order beside the clock report and the hand-off,
+# One release's sign-off: $(call signoff_release,PARTITION CONFIG,TOP CONFIG,LAYOUT VARIABLES).
+# The two sign-off runs go in order beside the clock report and the hand-off,
 # which flat timing reads. The project's checks come last, since the IR sum
 # reads both runs.
-signoff: final views-ec_port equiv-final check-floorplan-ec_port check-floorplan-soldotna_ec
+define signoff_release
 	@rm -rf $(SIGNOFF_STATUS) && mkdir -p $(SIGNOFF_STATUS)
-	@{ $(call signoff_part,ec_port,$(SIGNOFF) run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/ec_port.toml); \
-	   $(call signoff_part,soldotna_ec,$(SIGNOFF) run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/soldotna_ec.toml); } & \
-	{ $(call signoff_part,clock-report,$(SIGNOFF_SUBMAKE) clock-report); \
-	  $(call signoff_part,handoff,$(SIGNOFF_SUBMAKE) handoff); } & \
+	@{ $(call signoff_part,ec_port,$(SIGNOFF) run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) $(1)); \
+	   $(call signoff_part,soldotna_ec,$(SIGNOFF) run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) $(2)); } & \
+	{ $(call signoff_part,clock-report,$(SIGNOFF_SUBMAKE) $(3) clock-report); \
+	  $(call signoff_part,handoff,$(SIGNOFF_SUBMAKE) $(3) handoff); } & \
 	wait
-	@$(call signoff_part,checks,$(SIGNOFF_SUBMAKE) checks)
+	@$(call signoff_part,checks,$(SIGNOFF_SUBMAKE) $(3) checks)
 	@$(SIGNOFF_VERDICT) $(SIGNOFF_STATUS)/ec_port.log $(SIGNOFF_STATUS)/soldotna_ec.log || true
 	@grep -hE '^(PASS|FAIL) ' $(SIGNOFF_STATUS)/clock-report.log || true
 	@grep -hE '^(handoff|manifest): ' $(SIGNOFF_STATUS)/handoff.log || true
@@ -98,6 +108,17 @@ signoff: final views-ec_port equiv-final check-floorplan-ec_port check-floorplan
 	  if [ "$$status" = 0 ]; then echo "PASS $$part"; else echo "FAIL $$part (status $$status)"; failed=$$((failed + 1)); fi; \
 	done; \
 	echo "signoff: $$failed of $(words $(SIGNOFF_PARTS)) parts failed"; test $$failed -eq 0
+endef
+
+# Release 1.1: release 1.0's layouts are built and checked first, then the
+# ECO stages change them, and the ECO'd layouts are signed off.
+signoff: final views-ec_port equiv-final check-floorplan-ec_port check-floorplan-soldotna_ec \
+  eco-final eco-equiv check-floorplan-eco
+	$(call signoff_release,signoff/ec_port_eco.toml,signoff/soldotna_ec_eco.toml,$(ECO_LAYOUTS))
+
+# Release 1.0 alone, as its layouts and configurations stand.
+signoff-1.0: final views-ec_port equiv-final check-floorplan-ec_port check-floorplan-soldotna_ec
+	$(call signoff_release,signoff/ec_port.toml,signoff/soldotna_ec.toml,)
 
 # power sources at the top's bump pads, generated from its bump plan
 bump-sources:

@@ -75,6 +75,11 @@ soldotna_ec_final_INPUTS = $(BUILD)/soldotna_ec/eco.odb $(TOP_VIEWS) $(BUILD)/ec
 $(foreach step,cts route eco final,$(eval $(call stage,soldotna_ec,$(step))))
 $(BUILD)/soldotna_ec/final.gds: $(BUILD)/soldotna_ec/final.odb ;
 
+# The routed layouts that the clock report, the hand-off, the checks and the
+# pictures read: release 1.0's by default, the ECO's for a later release.
+PORT_LAYOUT ?= $(BUILD)/ec_port
+TOP_LAYOUT ?= $(BUILD)/soldotna_ec
+
 # clock report: the partition's pin-to-sink latencies from its routed
 # database, then every sink of the block from the routed top
 CLOCK_REPORT_RUN = $(ROUTER) $(ROUTER_FLAGS) scripts/clock_report.tcl
@@ -92,7 +97,7 @@ $(CLOCK_REPORT)/ec_port_sinks.txt: $(BUILD)/ec_port/final.odb $(ec_port_SDC_FUNC
 # for information. It reads the routed databases as they stand and stops on
 # a missing one, so that it never rebuilds a signed-off layout.
 CLOCK_REPORT_CASES = ss_func ff_func ss_shift
-CLOCK_REPORT_INPUTS = $(BUILD)/ec_port/final.odb $(BUILD)/soldotna_ec/final.odb $(TOP_VIEWS) \
+CLOCK_REPORT_INPUTS = $(PORT_LAYOUT)/final.odb $(TOP_LAYOUT)/final.odb $(PORT_LAYOUT)/views/ec_port.lef $(PORT_LAYOUT)/views/ec_port_slow.lib $(PORT_LAYOUT)/views/ec_port_fast.lib \
   $(ec_port_SDC_FUNC) $(ec_port_SDC_SHIFT) $(soldotna_ec_SDC_FUNC) $(soldotna_ec_SDC_SHIFT)
 
 clock-report:
@@ -107,14 +112,14 @@ clock-report:
 	  if [ $$mode = func ]; then port_sdc=$(ec_port_SDC_FUNC); top_sdc=$(soldotna_ec_SDC_FUNC); \
 	  else port_sdc=$(ec_port_SDC_SHIFT); top_sdc=$(soldotna_ec_SDC_SHIFT); fi; \
 	  if [ $$corner = ff ]; then view=fast; else view=slow; fi; \
-	  CLOCK_REPORT_LEVEL=partition CLOCK_REPORT_CORNER=$$corner CLOCK_REPORT_DB=$(BUILD)/ec_port/final.odb \
+	  CLOCK_REPORT_LEVEL=partition CLOCK_REPORT_CORNER=$$corner CLOCK_REPORT_DB=$(PORT_LAYOUT)/final.odb \
 	    CLOCK_REPORT_SDC=$$port_sdc CLOCK_REPORT_OUT=$(CLOCK_REPORT)/ec_port_$$case.txt \
 	    $(CLOCK_REPORT_RUN) > $(CLOCK_REPORT)/ec_port_$$case.log 2>&1 \
 	    || { tail -n 5 $(CLOCK_REPORT)/ec_port_$$case.log; echo "FAIL clock report: partition latencies, $$case"; exit 1; }; \
 	  CLOCK_REPORT_LEVEL=top CLOCK_REPORT_CORNER=$$corner CLOCK_REPORT_MODE=$$mode \
 	    CLOCK_REPORT_JUDGED=$$([ $$case = ss_func ] && echo 1 || echo 0) \
-	    CLOCK_REPORT_DB=$(BUILD)/soldotna_ec/final.odb CLOCK_REPORT_SDC=$$top_sdc \
-	    CLOCK_REPORT_VIEWS="$(firstword $(PARTITION_VIEWS)) $(BUILD)/ec_port/views/ec_port_$$view.lib" \
+	    CLOCK_REPORT_DB=$(TOP_LAYOUT)/final.odb CLOCK_REPORT_SDC=$$top_sdc \
+	    CLOCK_REPORT_VIEWS="$(PORT_LAYOUT)/views/ec_port.lef $(PORT_LAYOUT)/views/ec_port_$$view.lib" \
 	    CLOCK_REPORT_SINKS=$(CLOCK_REPORT)/ec_port_$$case.txt CLOCK_REPORT_OUT=$(CLOCK_REPORT)/soldotna_ec_$$case.txt \
 	    $(CLOCK_REPORT_RUN) > $(CLOCK_REPORT)/soldotna_ec_$$case.log 2>&1 || status=1; \
 	  test -s $(CLOCK_REPORT)/soldotna_ec_$$case.txt \
@@ -193,15 +198,15 @@ $(BUILD)/pictures/%.png: $(BUILD)/%/place.odb scripts/layout_picture.tcl
 	  PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init scripts/layout_picture.tcl > $(BUILD)/pictures/$*.log 2>&1
 
 # the routed partition
-$(BUILD)/pictures/ec_port_routed.png: $(BUILD)/ec_port/final.odb scripts/layout_picture.tcl
+$(BUILD)/pictures/ec_port_routed.png: $(PORT_LAYOUT)/final.odb scripts/layout_picture.tcl
 	@mkdir -p $(@D)
-	PICTURE_DEF=$(BUILD)/ec_port/final.def PICTURE_LEF= PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(PORT_LAYOUT)/final.def PICTURE_LEF= PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit -no_init scripts/layout_picture.tcl > $(BUILD)/pictures/ec_port_routed.log 2>&1
 
 # the routed top with its partitions
-$(BUILD)/pictures/soldotna_ec_routed.png: $(BUILD)/soldotna_ec/final.odb $(PARTITION_VIEWS) scripts/layout_picture.tcl
+$(BUILD)/pictures/soldotna_ec_routed.png: $(TOP_LAYOUT)/final.odb $(PORT_LAYOUT)/views/ec_port.lef $(PORT_LAYOUT)/views/ec_port_slow.lib scripts/layout_picture.tcl
 	@mkdir -p $(@D)
-	PICTURE_DEF=$(BUILD)/soldotna_ec/final.def PICTURE_LEF=$(BUILD)/ec_port/views/ec_port.lef PICTURE_PNG=$@ \
+	PICTURE_DEF=$(TOP_LAYOUT)/final.def PICTURE_LEF=$(PORT_LAYOUT)/views/ec_port.lef PICTURE_PNG=$@ \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init scripts/layout_picture.tcl > $(BUILD)/pictures/soldotna_ec_routed.log 2>&1
 
 layout-pictures: $(BUILD)/pictures/ec_port.png $(BUILD)/pictures/soldotna_ec.png $(BUILD)/pictures/ec_port_routed.png \
@@ -210,8 +215,8 @@ layout-pictures: $(BUILD)/pictures/ec_port.png $(BUILD)/pictures/soldotna_ec.png
 
 
 # the README's picture of the routed top, committed with this rule as its generator
-doc/soldotna_ec.png: $(BUILD)/soldotna_ec/final.odb $(PARTITION_VIEWS) scripts/layout_picture.tcl
+doc/soldotna_ec.png: $(TOP_LAYOUT)/final.odb $(PORT_LAYOUT)/views/ec_port.lef $(PORT_LAYOUT)/views/ec_port_slow.lib scripts/layout_picture.tcl
 	@mkdir -p $(BUILD)/pictures
-	PICTURE_DEF=$(BUILD)/soldotna_ec/final.def PICTURE_LEF=$(BUILD)/ec_port/views/ec_port.lef PICTURE_PNG=$@ \
+	PICTURE_DEF=$(TOP_LAYOUT)/final.def PICTURE_LEF=$(PORT_LAYOUT)/views/ec_port.lef PICTURE_PNG=$@ \
 	  PICTURE_RESOLUTION=0.6 QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init scripts/layout_picture.tcl \
 	  > $(BUILD)/pictures/readme.log 2>&1

@@ -10,14 +10,14 @@ MANIFEST = python3 scripts/manifest.py
 HANDOFF_PHYSICAL_ONLY ?= ^(FILLER|TAPCELL|DECAP)
 
 # signed-off files, copied as they are, each with its place in the hand-off
-HANDOFF_LAYOUTS = $(BUILD)/ec_port/final.def $(BUILD)/soldotna_ec/final.def
+HANDOFF_LAYOUTS = $(PORT_LAYOUT)/final.def $(TOP_LAYOUT)/final.def
 HANDOFF_COPIES = \
-  $(BUILD)/ec_port/final.gds gds/ec_port.gds \
-  $(BUILD)/soldotna_ec/final.gds gds/soldotna_ec.gds \
-  $(BUILD)/ec_port/views/ec_port.lef lef/ec_port.lef \
-  $(BUILD)/ec_port/views/ec_port_slow.lib lib/ec_port_slow.lib \
-  $(BUILD)/ec_port/views/ec_port_typical.lib lib/ec_port_typical.lib \
-  $(BUILD)/ec_port/views/ec_port_fast.lib lib/ec_port_fast.lib \
+  $(PORT_LAYOUT)/final.gds gds/ec_port.gds \
+  $(TOP_LAYOUT)/final.gds gds/soldotna_ec.gds \
+  $(PORT_LAYOUT)/views/ec_port.lef lef/ec_port.lef \
+  $(PORT_LAYOUT)/views/ec_port_slow.lib lib/ec_port_slow.lib \
+  $(PORT_LAYOUT)/views/ec_port_typical.lib lib/ec_port_typical.lib \
+  $(PORT_LAYOUT)/views/ec_port_fast.lib lib/ec_port_fast.lib \
   constraints/ec_port_func.sdc sdc/ec_port_func.sdc \
   constraints/ec_port_shift.sdc sdc/ec_port_shift.sdc \
   constraints/soldotna_ec_func.sdc sdc/soldotna_ec_func.sdc \
@@ -28,14 +28,14 @@ HANDOFF_COPIES = \
 # origin}. An older one would hand over a layout other than the one whose
 # netlist and parasitics go with it.
 HANDOFF_MADE_FROM = \
-  $(BUILD)/ec_port/final.def $(BUILD)/ec_port/final.odb \
-  $(BUILD)/soldotna_ec/final.def $(BUILD)/soldotna_ec/final.odb \
-  $(BUILD)/ec_port/final.gds $(BUILD)/ec_port/final.def \
-  $(BUILD)/soldotna_ec/final.gds $(BUILD)/soldotna_ec/final.def \
-  $(BUILD)/ec_port/views/ec_port.lef $(BUILD)/ec_port/final.odb \
-  $(BUILD)/ec_port/views/ec_port_slow.lib $(BUILD)/ec_port/final.odb \
-  $(BUILD)/ec_port/views/ec_port_typical.lib $(BUILD)/ec_port/final.odb \
-  $(BUILD)/ec_port/views/ec_port_fast.lib $(BUILD)/ec_port/final.odb
+  $(PORT_LAYOUT)/final.def $(PORT_LAYOUT)/final.odb \
+  $(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/final.odb \
+  $(PORT_LAYOUT)/final.gds $(PORT_LAYOUT)/final.def \
+  $(TOP_LAYOUT)/final.gds $(TOP_LAYOUT)/final.def \
+  $(PORT_LAYOUT)/views/ec_port.lef $(PORT_LAYOUT)/final.odb \
+  $(PORT_LAYOUT)/views/ec_port_slow.lib $(PORT_LAYOUT)/final.odb \
+  $(PORT_LAYOUT)/views/ec_port_typical.lib $(PORT_LAYOUT)/final.odb \
+  $(PORT_LAYOUT)/views/ec_port_fast.lib $(PORT_LAYOUT)/final.odb
 
 # The hand-off takes the databases as they stand and never builds one, so
 # that it holds the layout that was signed off. It is put together beside
@@ -59,9 +59,9 @@ handoff: clock-report
 	  || exit 1; shift 2; \
 	done
 	@for level in ec_port soldotna_ec; do \
-	  HANDOFF_LEVEL=$$level HANDOFF_DEF=$(BUILD)/$$level/final.def HANDOFF_OUT=$(HANDOFF_STAGE) \
+	  HANDOFF_LEVEL=$$level HANDOFF_DEF=$$([ $$level = soldotna_ec ] && echo $(TOP_LAYOUT) || echo $(PORT_LAYOUT))/final.def HANDOFF_OUT=$(HANDOFF_STAGE) \
 	    HANDOFF_SOURCES=$(HANDOFF_SOURCES) HANDOFF_PHYSICAL_ONLY='$(HANDOFF_PHYSICAL_ONLY)' \
-	    HANDOFF_VIEWS="$$([ $$level = soldotna_ec ] && echo $(PARTITION_VIEWS))" \
+	    HANDOFF_VIEWS="$$([ $$level = soldotna_ec ] && echo $(PORT_LAYOUT)/views/ec_port.lef $(PORT_LAYOUT)/views/ec_port_slow.lib)" \
 	    $(HANDOFF_RUN) > $(HANDOFF_WORK)/$$level.log 2>&1 \
 	  || { tail -n 5 $(HANDOFF_WORK)/$$level.log; echo "handoff: FAIL, views of $$level"; exit 1; }; \
 	  grep '^handoff: ' $(HANDOFF_WORK)/$$level.log; \

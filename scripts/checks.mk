@@ -11,12 +11,19 @@ endif
 
 # The top is taken at its latest stage until it is routed.
 CHECK_STAGES = place cts route eco final
-TOP_STAGE = $(lastword $(foreach stage,$(CHECK_STAGES),$(if $(wildcard $(BUILD)/soldotna_ec/$(stage).def),$(stage))))
-TOP_DEF = $(BUILD)/soldotna_ec/$(TOP_STAGE).def
-TOP_NETLIST = $(BUILD)/soldotna_ec/$(TOP_STAGE).v
-PORT_DEF = $(BUILD)/ec_port/final.def
-PORT_NETLIST = $(BUILD)/ec_port/final.v
-PORT_LEF = $(BUILD)/ec_port/views/ec_port.lef
+PORT_LAYOUT ?= $(BUILD)/ec_port
+TOP_LAYOUT ?= $(BUILD)/soldotna_ec
+TOP_STAGE = $(lastword $(foreach stage,$(CHECK_STAGES),$(if $(wildcard $(TOP_LAYOUT)/$(stage).def),$(stage))))
+TOP_DEF = $(TOP_LAYOUT)/$(TOP_STAGE).def
+TOP_NETLIST = $(TOP_LAYOUT)/$(TOP_STAGE).v
+PORT_DEF = $(PORT_LAYOUT)/final.def
+PORT_NETLIST = $(PORT_LAYOUT)/final.v
+PORT_LEF = $(PORT_LAYOUT)/views/ec_port.lef
+
+# the logs whose stitching report gives each chain's length, and the RTL
+PORT_SCAN_LOG ?= $(PORT_LAYOUT)/logs/place.log
+TOP_SCAN_LOG ?= $(TOP_LAYOUT)/logs/place.log
+SOURCE_PREFIX ?=
 SRAM_MODEL = rtl/sram/fakeram_256x128.sv
 CELL_MODELS = $(CHECKS)/cells/kit_cells.v
 
@@ -150,7 +157,8 @@ $(CELL_MODELS): tests/scan_sim/kit_cells.py
 	python3 tests/scan_sim/kit_cells.py $@
 
 # reset in four states: the RTL top, then the routed partition
-RESET_RTL = $(PORT_RTL) $(sort $(wildcard rtl/top/*.sv)) $(SRAM_MODEL)
+RESET_SOURCES = $(PORT_RTL) $(sort $(wildcard rtl/top/*.sv))
+RESET_RTL = $(addprefix $(SOURCE_PREFIX),$(RESET_SOURCES)) $(SRAM_MODEL)
 RESET_BAD_PATCH = tests/cases/reset_sim_bad/irq_status_reset.patch
 RESET_BAD = $(CHECKS)/reset_sim_bad
 
@@ -172,7 +180,7 @@ reset-sim-bad: $(CELL_MODELS)
 	@rm -rf $(RESET_BAD) && mkdir -p $(RESET_BAD)
 	@cp -r rtl $(RESET_BAD)/rtl && patch -s -p1 -d $(RESET_BAD) < $(RESET_BAD_PATCH)
 	$(call expect_failure,reset_sim_bad,\
-	  $(CHECK_SIM) --top reset_top_tb tests/reset_sim/reset_top_tb.sv $(addprefix $(RESET_BAD)/,$(RESET_RTL)) $(CELL_MODELS),\
+	  $(CHECK_SIM) --top reset_top_tb tests/reset_sim/reset_top_tb.sv $(addprefix $(RESET_BAD)/,$(RESET_SOURCES) $(SRAM_MODEL)) $(CELL_MODELS),\
 	  "irq\[0\] unknown in")
 
 # scan shift through every chain: the routed partition, then the top with it
@@ -182,12 +190,12 @@ SCAN_TB = tests/scan_sim/scan_chain_check.sv
 scan-sim: $(CELL_MODELS)
 	@mkdir -p $(CHECKS)/scan_sim/ec_port $(CHECKS)/scan_sim/soldotna_ec
 	@status=0; \
-	python3 tests/scan_sim/chains.py --partition-def $(PORT_DEF) --partition-log $(BUILD)/ec_port/logs/place.log \
+	python3 tests/scan_sim/chains.py --partition-def $(PORT_DEF) --partition-log $(PORT_SCAN_LOG) \
 	  --out $(CHECKS)/scan_sim/ec_port/scan_chains.svh > $(CHECKS)/scan_sim/ec_port/chains.txt 2>&1 \
 	&& $(CHECK_SIM) --top scan_port_tb -I $(CHECKS)/scan_sim/ec_port $(SCAN_TB) tests/scan_sim/scan_port_tb.sv \
 	  $(PORT_NETLIST) $(SRAM_MODEL) $(CELL_MODELS) > $(CHECKS)/scan_sim/ec_port/sim.log 2>&1 || status=1; \
-	python3 tests/scan_sim/chains.py --partition-def $(PORT_DEF) --partition-log $(BUILD)/ec_port/logs/place.log \
-	  --top-def $(TOP_DEF) --top-log $(BUILD)/soldotna_ec/logs/place.log --lef $(PORT_LEF) \
+	python3 tests/scan_sim/chains.py --partition-def $(PORT_DEF) --partition-log $(PORT_SCAN_LOG) \
+	  --top-def $(TOP_DEF) --top-log $(TOP_SCAN_LOG) --lef $(PORT_LEF) \
 	  --out $(CHECKS)/scan_sim/soldotna_ec/scan_chains.svh > $(CHECKS)/scan_sim/soldotna_ec/chains.txt 2>&1 \
 	&& $(CHECK_SIM) --top scan_top_tb -I $(CHECKS)/scan_sim/soldotna_ec $(SCAN_TB) tests/scan_sim/scan_top_tb.sv \
 	  $(TOP_NETLIST) $(PORT_NETLIST) $(SRAM_MODEL) $(CELL_MODELS) > $(CHECKS)/scan_sim/soldotna_ec/sim.log 2>&1 || status=1; \
@@ -202,7 +210,7 @@ scan-sim: $(CELL_MODELS)
 
 scan-sim-bad: $(CELL_MODELS)
 	@mkdir -p $(CHECKS)/scan_sim_bad
-	@python3 tests/scan_sim/chains.py --partition-def $(PORT_DEF) --partition-log $(BUILD)/ec_port/logs/place.log \
+	@python3 tests/scan_sim/chains.py --partition-def $(PORT_DEF) --partition-log $(PORT_SCAN_LOG) \
 	  --rewire $(PORT_NETLIST) $(CHECKS)/scan_sim_bad/ec_port.v $$(cat $(SCAN_BAD_FAULT)) \
 	  --out $(CHECKS)/scan_sim_bad/scan_chains.svh
 	$(call expect_failure,scan_sim_bad,\
