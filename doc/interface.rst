@@ -407,9 +407,10 @@ is dropped at three phases and two at the other five, with no request waiting.
    * - four update references in four consecutive tone periods
      - ENGINE_REQ_DROP 1 when a decision falls within the burst, else 2, and one more with a request
        waiting as the burst begins
-     - PORTp_ERROR_DROP equal to the requests dropped, PORTp_GAIN_DROP 0, every other update applied
+     - up to a lead of 1.5 tone periods: PORTp_ERROR_DROP equal to the requests dropped,
+       PORTp_GAIN_DROP 0, every other update applied. From a lead of 2 tone periods: as below
    * - the first offset wrap from 7 to 0 after such a burst, when it comes before the next slot without a
-       request
+       request and no decision falls between the wrap's two requests
      - ENGINE_REQ_DROP 1 (the wrap's second request)
      - PORTp_ERROR_DROP 1, PORTp_GAIN_DROP 0
    * - ADAPT cleared with errors queued
@@ -419,10 +420,23 @@ is dropped at three phases and two at the other five, with no request waiting.
 A burst leaves one request waiting after each decision of the engine until the next slot in which no
 request arrives, which ordinary operation brings once in every eight symbols as the update index moves by
 one tone period a symbol. The wrap of the offset from 7 to 0 can come first, and its second request is
-then dropped, once. Ordinary operation after that drops nothing. Every drop sets the port's ERROR_DROP or
+then dropped, once, unless a decision of the engine falls between the wrap's two requests and takes the
+waiting one. Ordinary operation after that drops nothing. Every drop sets the port's ERROR_DROP or
 GAIN_DROP bit in IRQ_STATUS with the count. A dropped error costs its subband one update. The next
 symbol's update tone of that subband gives a new error, which pairs with that symbol's gain, so
 adaptation of the subband resumes in the next symbol.
+
+The burst's streams skip indices, so the references of subbands ``s`` and ``s + 2``, which share a buffer
+entry, arrive two tone periods apart, and a lead of ``D`` tone periods reaches ``8 D`` indices ahead
+within the burst. From a lead of 2 tone periods the later reference overwrites the entry before the port
+reads the earlier update tone (between 1.5 and 2 the outcome rests on the cycle in which the lookup
+falls), and the larger the lead, the more tones of the burst's symbol find their
+entry overwritten. Each such tone passes uncancelled and is counted (Reference rule), and an update tone
+among them gives no error. At such a port the gain of an uncancelled update tone whose request the engine
+kept arrives to no partner and is dropped (PORTp_GAIN_DROP), and PORTp_ERROR_DROP counts the dropped
+requests whose update tones were cancelled. These updates are lost to the reference buffer, as for any
+reference that is overwritten before its tone (Reference lead), and not to the error queue, and no error or
+gain of another subband is dropped.
 
 Update references that come closer than the burst above over more than four tone periods can fill the
 error queue. The oldest entry is then pushed out and counted as PORTp_ERROR_DROP, and its gain, when it
