@@ -92,7 +92,9 @@
       "+test=config",
       "+test=idle",
       "+test=converge",
-      "+test=apb"
+      "+test=apb",
+      "+test=drops",
+      "+test=wrap"
     ]
   },
   "spec": "doc/plan.rst",
