@@ -132,9 +132,11 @@ model-test:
 # sign-off runs of SIGNOFF_CORES and the router at ROUTER_THREADS); the steps
 # inside a group share a database and run in order.
 CI_LOG = build/ci
-CI_GROUPS = "bench-soldotna_ec" "bench-ec_port" \
-  "place-ec_port build/ec_port/equiv/place/pass early-ec_port check-floorplan" "early-soldotna_ec model-test"
-CI_STEPS = bench-ec_port bench-soldotna_ec place-ec_port build/ec_port/equiv/place/pass early-ec_port early-soldotna_ec model-test check-floorplan
+CI_GROUPS = "bench-soldotna_ec_eco" "bench-ec_port_eco" \
+  "place-ec_port build/ec_port/equiv/place/pass early-ec_port check-floorplan" \
+  "early-soldotna_ec model-test build/eco/ec_port/equiv/synth/pass"
+CI_STEPS = bench-ec_port_eco bench-soldotna_ec_eco place-ec_port build/ec_port/equiv/place/pass early-ec_port \
+  early-soldotna_ec model-test check-floorplan build/eco/ec_port/equiv/synth/pass
 ci:
 	@mkdir -p $(CI_LOG); rm -f $(CI_LOG)/*.status $(CI_LOG)/*.log; \
 	for group in $(CI_GROUPS); do \
