@@ -960,6 +960,46 @@ three on ``core_clk`` and one on ``pclk``, so no chain changes clock. In shift e
 and out of the 10 ns period. The reset synchronizers' flip-flops have an asynchronous reset and are not on
 a chain. ``scan_out`` is tied low in the RTL until the chains are stitched.
 
+Engineering change orders
+=========================
+
+A change after release is made as an engineering change order on the released layouts, which stay as
+they were built. The released sources and layout scripts are kept unchanged, so that make rebuilds the
+released databases, and the change lives in eco/: the RTL and testbench changes as patches that make
+applies to a copy of the sources, and the ECO stages that take the released databases further. Each ECO
+release is signed off with its own configurations, which share the specification's limits and add a
+frozen table against the released layout and the ECO's own targets.
+
+Release 1.1 changes the depth of the port's error queue from four to eight (section Port partition). Its
+ECO runs as follows.
+
+.. list-table:: Release 1.1 ECO stages
+   :header-rows: 1
+   :widths: 24 76
+
+   * - stage
+     - what it does
+   * - sources
+     - The patches are applied to a copy of the RTL and the testbench, and the partition is synthesized
+       from the copy with the release's synthesis script and proved equal to it.
+   * - target netlist
+     - The new netlist takes the released scan masters and chain order for every register that both
+       netlists have. The new registers join chain 1 behind bit 60 of the queue's fourth entry, since the
+       routed layout's chains must stay whole.
+   * - partition
+     - The released layout, its fill removed, takes on the target netlist. Cells that still compute a signal
+       of the target stay, the others go, and the new ones are legalized beside the logic they serve
+       with every released cell locked. New registers get leaf clock buffers of their own (copies of the
+       leaf that took them, on the same branch, at most 48 registers each) and scan enable buffers (at most
+       24 each). The changed logic is repaired on global routes with the released cells untouched, and a
+       released cell that repair shifts is put back. The changed nets are routed, and timing is repaired on
+       the extracted routes with the release's margins. The fill and the GDS follow as in the release.
+   * - top
+     - The top's RTL does not change. Its released routed and repaired database is timed and repaired with
+       the ECO'd partition's views, then filled and merged with the new partition GDS.
+   * - proofs
+     - Each ECO'd final netlist is proved equal to the netlist it was derived for, register by register.
+
 Verification
 ============
 
