@@ -1,334 +1,3 @@
-diff --git a/tb/README.rst b/tb/README.rst
-index ac77f5a..327982b 100644
---- a/tb/README.rst
-+++ b/tb/README.rst
-@@ -5,7 +5,8 @@ Top-level testbench
- ``soldotna_ec_tb`` drives ``soldotna_ec`` at its pins only and checks every cleaned tone, counter, status
- bit and interrupt against a bit-exact model written from the Soldotna-EC specification (section Signal
- processing) and the Soldotna-EC interface specification. It is self-checking: each run ends with exactly
--one line ``BENCH PASS`` or ``BENCH FAIL``, and a watchdog ends a run that hangs.
-+one line ``BENCH PASS`` or ``BENCH FAIL``, and a watchdog ends a run that hangs. Before that line every run
-+measures the status renewal period at the pins (see Status period check).
- 
- Structure
- =========
-@@ -26,6 +27,8 @@ Structure
-    ``ec_tb_flow.svh``       ``clean_ready`` patterns of the back-pressure contract and their
-                             monitor, tone sources started at a lead per port, the error-drop
-                             run; included in the body of ``soldotna_ec_tb``
-+   ``ec_tb_counters.svh``   status period check, counter wrap run; included after
-+                            ``ec_tb_flow.svh``
-    ======================== ==================================================================
- 
- The stimulus is a schedule of (symbol, index) positions that the reference source and the four tone
-@@ -48,75 +51,72 @@ Runs
- 
- .. table:: Runs (each also gets ``+period_ns=0.9765625``)
- 
--   ==================== ========================================================================
--   plusargs             checks
--   ==================== ========================================================================
--   ``+test=workload``   three full symbols at full rate on every port, every ``rx_clk`` at
--                        ``core_clk / 5`` with its own phase; every cleaned tone against the stored
--                        vectors (``tests/cases/vectors_*.hex``) and the model; no tone lost;
--                        receive-edge to ``clean_valid`` latency at most 22 cycles; counters;
--                        prints ``FIGURE tone_cycles`` and ``FIGURE update_cycles``
-+   ====================== ========================================================================
-+   plusargs               checks
-+   ====================== ========================================================================
-+   ``+test=workload``     three full symbols at full rate on every port, every ``rx_clk`` at
-+                          ``core_clk / 5`` with its own phase; every cleaned tone against the stored
-+                          vectors (``tests/cases/vectors_*.hex``) and the model; no tone lost;
-+                          receive-edge to ``clean_valid`` latency at most 22 cycles; counters;
-+                          prints ``FIGURE tone_cycles`` and ``FIGURE update_cycles``
-    ``+test=backpressure`` receive clocks 100, -100, 60 and -40 ppm off ``core_clk / 5``; a
--                        holding source with gaps under random ``clean_ready`` and long stalls, and
--                        long stalls on a live source (tones lost at the source or uncancelled, order
--                        and values kept); ``clean_ready`` at 1 in 85% of cycles and single 16-cycle
--                        stalls, which must lose no tone and leave none uncancelled; then three
--                        phases of live sources with every port at the same end of the lead range
--                        (-2, 10 and -4 tone periods, each lead measured on every tone), where
--                        each port repeats its own pattern: 2 cycles at 0 in every 3, or a long
--                        run (16 cycles, 3 at lead -4) every 200 or 201 cycles with that pattern
--                        around it; within the contract every offered tone is taken, cleaned as
--                        the model has it and counted in no UNCANCELLED; one port per phase runs
--                        outside it (20, 32 or 16 cycles every 201), where tones are lost only at
--                        the source, and PORTp_UNCANCELLED and its IRQ_STATUS bit follow the model
--   ``+test=resets``     each reset alone in mid-traffic at its minimum length, all together,
--                        an access in the first cycle after each; ``tone_ready`` low 1 ps after
--                        each assertion, at every receive edge inside either reset and through
--                        initialization; cancellation back afterwards; core reset released and
--                        presetn asserted across a configuration transfer, and rx and core resets
--                        across a FIFO transfer, in steps of 0.4 ns or less; receive resets of
--                        every port with five tones between them, so that each finds the FIFO
--                        pointers at another value
--   ``+test=references`` late, early and too early references, missing references, single tones
--                        missing on one port, index gaps on both streams and per port, the wrap, no
--                        tone lost where the stream keeps the rate; port 0 missing one update tone
--                        just before the stream stops (one gain drop more and one update less than
--                        the other ports); a burst that makes the engine drop requests
--                        (ENGINE_UPDATES + ENGINE_REQ_DROP against the requests)
--   ``+test=config``     UPDATE_OFFSET and LAMBDA_SHIFT in mid-symbol, DELTA raised in operation
--                        and lowered with the ports disabled and a core reset, ADAPT and ENABLE in
--                        mid-symbol, null update tones at LAMBDA_SHIFT 2, correlated references
--   ``+test=idle``       the whole stream idle, one port idle, a port disabled with tones in its
--                        FIFO and enabled again, an rx reset while disabled, every port disabled and
--                        enabled by back-to-back writes at seven phases; every count
--   ``+test=converge``   random complex channel per port at LAMBDA_SHIFT 2 and DELTA 0x7FFFFF: every
--                        port at least 12 dB under its first symbol from symbol 10 of 12; then 15
--                        symbols of full-scale references along rows 0, 2 and 3 of the 4-point DFT
--                        and 2 along row 1, which leave off-diagonal parts of ``P`` near -DELTA and
--                        ``alpha`` near 31 at the first update along row 1
--   ``+test=apb``        reset values, field widths and stored minimums, read-only and unmapped
--                        addresses, first access after presetn ignored, writes during core reset
--                        and initialization, interrupt pin, W1C against events around the write;
--                        16,400 uncancelled tones on port 0, which take PORT0_UNCANCELLED past
--                        2^14, with reads 60 ns apart that never return the same count meanwhile;
--                        core resets released at eight phases of ``pclk``, each with the old count
--                        read at the last ``pclk`` edge before 150 ns and 0 after 170 ns
--   ``+test=drops``      five short symbols with ports 0 to 3 at leads of -2.5 to -1.5, -4 to -3,
--                        0.65 to 1.65 and 0 to 1; symbol 2 goes from the update index of
--                        subband 4 straight to those of 5, 6 and 7, at the engine slot phase that
--                        drops the fourth request alone; ENGINE_REQ_DROP 1, PORTp_ERROR_DROP 5 and
--                        PORTp_GAIN_DROP 4 at a lead of -1 or below and 1 and 0 elsewhere, the
--                        matching IRQ_STATUS bits, and subbands 0 to 7 of every port updated again
--                        in symbol 3 and seen so by the model in symbol 4
--   ==================== ========================================================================
--
--``+test=drops`` fails on the present RTL and is not in the run lists of the design files, since a failing
--run stops the coverage and mutant checks as well. Port 3, at a lead of about 0.9 tone periods, shows
--PORT3_ERROR_DROP 5 and PORT3_GAIN_DROP 4, which the interface specification (section Error queue drops)
--gives only for a lead of -1 or below. Port 2, at about 1.6 with the default seed, shows 1 and 0 as stated. The same burst at
--five of the eight phases of the engine's 40-cycle slot drops two requests, as the model predicts, where
--the table of error drops gives one. The run therefore places the burst six positions later, at a phase
--that drops the fourth request alone.
-+                          holding source with gaps under random ``clean_ready`` and long stalls, and
-+                          long stalls on a live source (tones lost at the source or uncancelled, order
-+                          and values kept); ``clean_ready`` at 1 in 85% of cycles and single 16-cycle
-+                          stalls, which must lose no tone and leave none uncancelled; then three
-+                          phases of live sources with every port at the same end of the lead range
-+                          (-2, 10 and -4 tone periods, each lead measured on every tone), where
-+                          each port repeats its own pattern: 2 cycles at 0 in every 3, or a long
-+                          run (16 cycles, 3 at lead -4) every 200 or 201 cycles with that pattern
-+                          around it; within the contract every offered tone is taken, cleaned as
-+                          the model has it and counted in no UNCANCELLED; one port per phase runs
-+                          outside it (20, 32 or 16 cycles every 201), where tones are lost only at
-+                          the source, and PORTp_UNCANCELLED and its IRQ_STATUS bit follow the model
-+   ``+test=resets``       each reset alone in mid-traffic at its minimum length, all together,
-+                          an access in the first cycle after each; ``tone_ready`` low 1 ps after
-+                          each assertion, at every receive edge inside either reset and through
-+                          initialization; cancellation back afterwards; core reset released and
-+                          presetn asserted across a configuration transfer, and rx and core resets
-+                          across a FIFO transfer, in steps of 0.4 ns or less; receive resets of
-+                          every port with five tones between them, so that each finds the FIFO
-+                          pointers at another value
-+   ``+test=references``   late, early and too early references, missing references, single tones
-+                          missing on one port, index gaps on both streams and per port, the wrap, no
-+                          tone lost where the stream keeps the rate; port 0 missing one update tone
-+                          just before the stream stops (one gain drop more and one update less than
-+                          the other ports); a burst that makes the engine drop requests
-+                          (ENGINE_UPDATES + ENGINE_REQ_DROP against the requests)
-+   ``+test=config``       UPDATE_OFFSET and LAMBDA_SHIFT in mid-symbol, DELTA raised in operation
-+                          and lowered with the ports disabled and a core reset, ADAPT and ENABLE in
-+                          mid-symbol, null update tones at LAMBDA_SHIFT 2, correlated references
-+   ``+test=idle``         the whole stream idle, one port idle, a port disabled with tones in its
-+                          FIFO and enabled again, an rx reset while disabled, every port disabled and
-+                          enabled by back-to-back writes at seven phases; every count
-+   ``+test=converge``     random complex channel per port at LAMBDA_SHIFT 2 and DELTA 0x7FFFFF: every
-+                          port at least 12 dB under its first symbol from symbol 10 of 12; then 15
-+                          symbols of full-scale references along rows 0, 2 and 3 of the 4-point DFT
-+                          and 2 along row 1, which leave off-diagonal parts of ``P`` near -DELTA and
-+                          ``alpha`` near 31 at the first update along row 1
-+   ``+test=apb``          reset values, field widths and stored minimums, read-only and unmapped
-+                          addresses, first access after presetn ignored, writes during core reset
-+                          and initialization, interrupt pin, W1C against events around the write;
-+                          16,400 uncancelled tones on port 0, which take PORT0_UNCANCELLED past
-+                          2^14, with reads 60 ns apart that never return the same count meanwhile;
-+                          core resets released at eight phases of ``pclk``, each with the old count
-+                          read at the last ``pclk`` edge before 150 ns and 0 after 170 ns
-+   ``+test=drops``        32 cases, each from power-on: a burst of the update references of subbands
-+                          4 to 7 in four consecutive tone periods at each of the eight phases of the
-+                          engine slot, at port leads of -4, -1, 0 and 1.5 and of 1, 4, 12 and -2.5
-+                          tone periods; the same eight phases with a request waiting as the burst
-+                          begins, and with the offset's wrap from 7 to 0 right after the burst's
-+                          symbol, at leads below 2; each port's counts exactly as the table of
-+                          error drops gives them for the tones that the bench's record shows
-+                          uncancelled and the requests that the model drops, one line a case (see
-+                          Error-drop run)
-+   ``+test=wrap``         PORTp_UNCANCELLED of every port, then ENGINE_REQ_DROP, taken through 2^16
-+                          and read at 0xFFF0, 0xFFFF, 0x0000, 0x0001 and 0x0010; the snapshot period
-+                          in the core from successive reads of ENGINE_REQ_DROP (see Counter wrap run)
-+   ====================== ========================================================================
- 
- ``+seed=N`` changes the stimulus, the receive-clock phases and the random stalls. The counters are
- compared at the end of each run within the range the model allows. The interrupt bits follow the counters
-@@ -127,13 +127,133 @@ printed as their interval only when ENGINE_UPDATES shows every request completed
- none dropped, because completions are not visible at the pins. Otherwise the interval is scaled by the
- completed share.
- 
-+Error-drop run
-+--------------
-+
-+Every receive clock of ``+test=drops`` runs at exactly ``core_clk / 5`` with its rising edges 0.1 ns after
-+core edges, port 3 half a tone period later than the others, and the first reference is placed on the grid
-+of these edges. Each port's lead is then its target plus 0.02 tone periods, which the run measures on every
-+tone. A case starts from power-on and walks a short schedule. Symbols ahead of the burst's symbol carry
-+subbands 0 and 1 only, the burst's symbol and the next one subbands 0 to 9, and the last symbol subbands 0
-+to 8, each but the last with 16 tones past half a symbol and the last 16. The update reference of subband 4
-+comes 0 to 7 positions late (positions without tone or reference), which sets the phase of the burst
-+against the engine slot, and goes straight on to those of subbands 5, 6 and 7. UPDATE_OFFSET is 0 for the
-+burst alone, 6 for a request waiting (the offset wraps from 7 to 0 as the burst's symbol begins) and 7 for
-+the wrap that follows the burst's symbol.
-+
-+The expected ENGINE_REQ_DROP is the count of the table of error drops in the interface specification
-+(section Error queue drops). Whether a decision falls within the burst, whether a request waits as it
-+begins, whether a slot without a request comes between the burst and the wrap, and whether a decision
-+falls between the wrap's two requests are found by applying the engine's slot rule of that specification
-+to the schedule (the first request decided in the cycle after it arrives, then one decision every 40
-+cycles). A decision in the cycle of the wrap's second request counts as between them, as the slot rule
-+takes a decision ahead of a request in the same cycle. The scoreboard's engine model must give the same
-+count exactly, and the requests that it drops are the ones from which the ports' counts are derived.
-+
-+Each port's counts follow from the fate of its update tones and their requests:
-+
-+.. table:: Counts of one update reference at one port
-+
-+   ==================== ============== ======================
-+   update tone          request        count
-+   ==================== ============== ======================
-+   cancelled            kept           PORTp_UPDATES
-+   cancelled            dropped        PORTp_ERROR_DROP
-+   uncancelled          kept           PORTp_GAIN_DROP
-+   uncancelled          dropped        none
-+   ==================== ============== ======================
-+
-+Every tone that passes uncancelled also counts in PORTp_UNCANCELLED. The bench records the core edge at
-+which each reference is at the pins and the last core edge before each tone's transfer. A tone passes
-+uncancelled when the next reference to its buffer entry is at the pins no later than the first core edge
-+after the tone's transfer, or than its own reference when that comes later. That reference is written two
-+cycles after the pins, and the tone is looked up three or four cycles after that edge (Reference lead), so
-+the entry is overwritten before the lookup. From two cycles after that edge the write comes with or after
-+the lookup and the tone is cancelled. A reference one cycle after the edge is written in the cycle of the
-+earliest lookup, which only port 3 gives, at a lead of 1.5 in the burst. The table of error drops puts
-+that lead on the cancelled side, and the bench does the same. No other tone of the run has that reference
-+one cycle after the edge.
-+
-+Each count must match exactly, PORTp_UPDATES being one less while the last pair waits for its visit to end,
-+and so must the IRQ_STATUS bits and ENGINE_UPDATES, which is the update references less the dropped
-+requests. The uncancelled tones must lie within the scoreboard's range, and no scheduled tone may be lost
-+at the source. The derivation is also held to the table itself: no tone passes uncancelled at a port with
-+a lead of 1.5 or less, and the update tones of subbands 4 and 5 of the burst pass uncancelled at a lead of
-+2 or more.
-+
-+.. table:: Tones of the burst's symbol that pass uncancelled
-+
-+   ====== ======== ===================== ============= =============================================
-+   lead   phases   update tones of       UNCANCELLED   overwritten by
-+                   subbands
-+   ====== ======== ===================== ============= =============================================
-+   4      0 to 7   4, 5                  2             the burst's references of subbands 6 and 7
-+   12     0, 1     3, 4, 5, 6            11            also subband 8's update reference (index 64)
-+                                                       over subband 6, the burst's second over
-+                                                       subband 3, and indices 57 to 63 over 25 to 31
-+   12     2, 3     3, 4, 5, 6            4             as above, without indices 25 to 31
-+   12     4 to 7   4, 5, 6               3             as above, without subband 3
-+   ====== ======== ===================== ============= =============================================
-+
-+Leads from -4 to 1.5 leave every tone cancelled. The coefficients of subbands 0 to 7, as the model holds
-+them from the cleaned tones, must differ between the views of the symbol after the burst and the symbol
-+after that, so the update made in the symbol after a drop is applied and seen. In the wrap cases subband 0
-+is checked one symbol later, as the wrap drops its request. Each case prints one line with its phase, the
-+next decision after the burst's first request, the leads, the uncancelled update tones and every count,
-+and ``+drops_case=N`` runs case N alone. With the error queue of 4 entries of release 1.0 every case fails,
-+with PORTp_ERROR_DROP and PORTp_GAIN_DROP up to 8 above these counts at ports with a lead of 1.5 or less,
-+while the ports at leads of 4 and 12 count as they do with 8 entries.
-+
-+Status period check
-+-------------------
-+
-+At the end of every run, after a core reset with port 0 alone enabled, port 0 passes a tone uncancelled in
-+every tone period behind a single reference, so every snapshot carries its UNCANCELLED event. IRQ_ENABLE
-+holds bit 0 alone, and IRQ_STATUS bit 0 is cleared by 16 writes on every second ``pclk`` edge, one of them
-+three edges long so that the clears fall on edges of both parities. An event is ORed into IRQ_STATUS on
-+the edge after its snapshot arrives and wins over a clear on that edge, so ``irq`` shows for every edge
-+whether a snapshot arrived on the edge before. Every interval between renewals must be exactly 3 ``pclk``
-+edges and lie within 22.9 to 33.9 ns (interface specification, section Status and counters), over at least
-+8 intervals. The check adds about 1.5 us of simulated time to a run. With the request synchronizer of the
-+status crossing lengthened to three stages, the copy is renewed on every fourth edge and the check fails
-+on every interval (40 ns).
-+
-+Counter wrap run
-+----------------
-+
-+``+test=wrap`` enables every port without ADAPT and writes the single reference 4095. Each port then takes
-+65,552 tones whose indices walk 2048 to 4094 over and over, each 1 to 2047 behind the reference, so every
-+tone passes uncancelled. The tone sources stop after 65,520, 65,535, 65,536, 65,537 and 65,552 tones, and
-+each time all four PORTp_UNCANCELLED must read that count modulo 2^16, as the model has it, with no tone
-+lost at the source. This takes 320 us of the run's 393 us. The ports are then disabled, so that their
-+buffers stay out of it, and after one index-0 reference, which starts the symbol count at offset 0, update
-+references of subbands 1 to 511 arrive in a loop, one a cycle. The engine takes one every 40 cycles and
-+drops the rest. The reference source stops when the model's count of dropped requests reaches each of the
-+same five values, and ENGINE_REQ_DROP must read it once the engine has drained its queue.
-+
-+Meanwhile 40 reads of ENGINE_REQ_DROP, three ``pclk`` cycles apart, see successive snapshots, between
-+which the count rises by one a core cycle, less one for each request the engine takes. Each step must lie
-+within 23 to 34, which is 22.9 to 33.9 ns between snapshots in the core. The RTL gives 29 to 31.
-+
-+.. table:: 16-bit counters not taken through the wrap
-+
-+   ============================================ ============================================================
-+   counters                                     reason
-+   ============================================ ============================================================
-+   PORTp_UPDATES, PORTp_GAIN_DROP,              at most one event per engine slot of 40 cycles, which takes
-+   ENGINE_UPDATES                               2.7 ms of simulated time to wrap
-+   PORTp_ERROR_DROP                             at most one event per tone period, like PORTp_UNCANCELLED,
-+                                                but a tone that passes uncancelled gives no error, so the
-+                                                wrap would need 320 us of its own and double the run
-+   ============================================ ============================================================
-+
- Running
- =======
- 
- The sign-off command builds the bench with Verilator (``--binary --timing``) and runs it from the project
- root once per run. By hand::
- 
--   verilator --binary --timing -j 4 --top-module soldotna_ec_tb -Mdir build/bench \
-+   verilator --binary --timing -Wno-fatal -j 4 --top-module soldotna_ec_tb -Mdir build/bench \
-        rtl/common/ec_pkg.sv rtl/common/ec_clock_gate.sv rtl/common/ec_reset_sync.sv \
-        rtl/common/ec_sram_256x128.sv rtl/common/ec_sync.sv rtl/sram/fakeram_256x128.sv \
-        rtl/port/*.sv rtl/top/*.sv \
-@@ -141,8 +261,26 @@ root once per run. By hand::
-        $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-    build/bench/Vsoldotna_ec_tb +test=workload +period_ns=0.9765625
- 
--The build takes about 2 minutes with 4 jobs. The eight runs in the sign-off's lists simulate for 8.9 s
--together at the top and 5.3 s at the partition (``rtl_simulation_s`` of the whole sign-off runs of
--release 1.0), against the limit of 40 s. The four-state
--simulator runs the same file list (its command is in tools/), also from a random start state of the
--design.
-+The build takes 2 to 4 minutes with 4 to 6 jobs. The four-state simulator runs the same file list (its
-+command is in tools/), also from a random start state of the design.
-+
-+.. table:: Run times on the RTL, Verilator 5.046 on one thread, median of three runs on a shared machine
-+
-+   ================ =============== =========== ========
-+   run              simulated (us)  wall (s)    result
-+   ================ =============== =========== ========
-+   workload         64              1.1         pass
-+   backpressure     53              1.5         pass
-+   resets           70              1.5         pass
-+   references       41              1.1         pass
-+   config           35              0.7         pass
-+   idle             44              1.4         pass
-+   converge         34              1.0         pass
-+   apb              119             1.4         pass
-+   drops            108             1.6         pass
-+   wrap             392             5.0         pass
-+   ================ =============== =========== ========
-+
-+The eight runs of the design files' run lists take about 9 s together, and all ten about 16 s, against
-+the limit of 40 s. Each includes the status period check. The package's functions with wide arguments are
-+kept out of line, which roughly halved the time of every run (``+test=wrap`` went from 9.4 s to 4.7 s).
 diff --git a/tb/ec_tb_counters.svh b/tb/ec_tb_counters.svh
 new file mode 100644
 index 0000000..3a38c3c
