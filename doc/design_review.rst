@@ -5,8 +5,8 @@ Design review
 The plan was reviewed against the requirements before design work began, by reviewers who had no part
 in it and who worked concrete cases through it. Every finding below was shown with a failing case, and
 the plan was changed. No requirement was eased. Findings DR-12 to DR-16 come from the review of the
-changes that followed the first round, and CR-1 to CR-8 from the review of the first complete layout and
-sign-off of both levels. The specification and the interface specification carry the
+changes that followed the first round, CR-1 to CR-8 from the review of the first complete layout and
+sign-off of both levels, and ECO-1 to ECO-5 from the review of release 1.0, which release 1.1 answers. The specification and the interface specification carry the
 resulting rules, and the last column names the run or test that covers each row.
 
 .. list-table::
@@ -237,3 +237,41 @@ resulting rules, and the last column names the run or test that covers each row.
        endpoint they protect and the budget that causes each group. No budget changed, since the
        specification gives no reason to.
      - ``make hold-breakdown``. Run record Hold buffers and repair cells of the top.
+   * - ECO-1
+     - A burst of four update references in four consecutive tone periods made the engine drop one
+       request, or two at five of the eight phases of its slot. A port at a lead up to about 1.5 tone
+       periods then pushed out its oldest error, whose gain was on its way, and lost five errors and four
+       gains (``+test=drops``, release 1.0 RTL: 0 of 32 cases pass).
+     - high
+     - The error queue holds eight errors (release 1.1, as an ECO). The engine holds at most four requests
+       and drops the newest, so the errors beyond four belong to dropped requests and leave when the next
+       gain of a newer subband reaches the head. The burst leaves at most six errors waiting at any lead
+       and phase. The backlog that a burst leaves costs at most one more request, at the next wrap of the
+       offset, and ordinary operation after it drops nothing.
+     - ``+test=drops`` (32 cases: eight slot phases, leads from -4 to 12, a waiting request, the next wrap),
+       in both run lists. Run record Release 1.1 ECO.
+   * - ECO-2
+     - The table of error drops gave the wrong counts in two places: the port's lead at which it dropped
+       as a lagging port, and the requests that the burst drops at five of eight phases.
+     - medium
+     - The table is rewritten for release 1.1 case by case: the engine's count by the slot phase and a
+       waiting request, each port's by the lead, the burst's own references at leads from 2 tone periods,
+       and the next wrap, which the run showed to keep its second request when a decision falls between.
+     - ``+test=drops`` checks every count exactly against the table and the testbench's engine model.
+   * - ECO-3
+     - A diagnostic build saw the status snapshot renewed in under 34.2 ns against the stated 36 to
+       46 ns.
+     - low
+     - The specification was wrong and the RTL is unchanged: the handshake takes 2 to 3 ``pclk`` and 3 to 4
+       core cycles between snapshots (22.9 to 33.9 ns), and the ``pclk`` copy is renewed on every third
+       ``pclk`` edge.
+     - Every run times the renewal at ``irq`` against the stated range; ``+test=wrap`` measures the core's
+       snapshot interval from ENGINE_REQ_DROP. A synchronizer of three stages fails both.
+   * - ECO-4
+     - The 16-bit counters were checked past 2^14 only.
+     - low
+     - No design change.
+     - ``+test=wrap`` reads PORTp_UNCANCELLED of all four ports and ENGINE_REQ_DROP at 0xFFF0, 0xFFFF,
+       0x0000, 0x0001 and 0x0010. The counters that move at most once per engine slot are not taken through
+       the wrap (testbench README).
+
