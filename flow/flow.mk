@@ -220,3 +220,9 @@ doc/soldotna_ec.png: $(TOP_LAYOUT)/final.odb $(PORT_LAYOUT)/views/ec_port.lef $(
 	PICTURE_DEF=$(TOP_LAYOUT)/final.def PICTURE_LEF=$(PORT_LAYOUT)/views/ec_port.lef PICTURE_PNG=$@ \
 	  PICTURE_RESOLUTION=0.6 QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init scripts/layout_picture.tcl \
 	  > $(BUILD)/pictures/readme.log 2>&1
+
+# the routed partition's picture, committed with this rule as its generator
+doc/ec_port.png: $(PORT_LAYOUT)/final.odb scripts/layout_picture.tcl
+	@mkdir -p $(BUILD)/pictures
+	PICTURE_DEF=$(PORT_LAYOUT)/final.def PICTURE_LEF= PICTURE_PNG=$@ PICTURE_RESOLUTION=0.3 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_init scripts/layout_picture.tcl > $(BUILD)/pictures/partition.log 2>&1
