@@ -33,3 +33,37 @@ check-floorplan                      2 s
 
 The top's bench step (bench, mutants and coverage of the whole design) sets
 the time; the other groups end within 7 minutes.
+
+Release 1.1
+-----------
+
+CI now runs the benches of release 1.1 (the ECO configurations, on the
+patched copy of the sources) in place of release 1.0's, and the top's early
+group also synthesizes the changed partition and proves it equal to its RTL.
+A clean clone of commit f13a599 with an empty HOME ran ``.ci/run`` in
+1,254 s, beside the clean release build of the same commit, which held four
+to eight cores throughout:
+
+=====================================  ======
+step                                   time
+=====================================  ======
+bench-soldotna_ec_eco                  1247 s
+bench-ec_port_eco                      1073 s
+early-ec_port                          132 s
+early-soldotna_ec                      83 s
+build/eco/ec_port/equiv/synth/pass     20 s
+build/ec_port/equiv/place/pass         17 s
+place-ec_port                          15 s
+model-test                             5 s
+check-floorplan                        4 s
+=====================================  ======
+
+::
+
+    9 passed, 0 failed
+    ci exit 0 after 1254 s
+
+The two bench steps grew with the drops and wrap runs, whose mutants and
+coverage the sign-off command repeats; on an idle machine they are expected
+nearer the 806 s of release 1.0's CI than the 21 minutes measured here,
+which is not shown by a run.
