@@ -63,7 +63,6 @@ check-floorplan                        4 s
     9 passed, 0 failed
     ci exit 0 after 1254 s
 
-The two bench steps grew with the drops and wrap runs, whose mutants and
-coverage the sign-off command repeats; on an idle machine they are expected
-nearer the 806 s of release 1.0's CI than the 21 minutes measured here,
-which is not shown by a run.
+The two bench steps grew with the drops and wrap runs, which the mutant and
+coverage checks repeat. The run missed the aim of 20 minutes by 54 s on the
+loaded machine; no run on an idle machine was made.
