@@ -197,9 +197,10 @@ mutant 110 over the whole partition, with both clocks as inputs, the SRAMs
 cut to ports and a latch model of the clock gate, gave no answer after
 1,083 s of dprove; its script was not kept. Mutant 25 needs the engine around
 the store, whose multipliers such a proof would carry, and was not tried
-there. Undecided proofs are not passes: mutants 11, 17, 25 and 110 stay
+there. Undecided proofs are not passes: mutants 11, 17, 25 and 110 stayed
 survivors with only the arguments above, and so do 6 and 91 in the sign-off
-draw, whose proofs were made outside it.
+draw, whose proofs were made outside it. Release 1.1 below decides 11, 17
+(now 18) and 110.
 
 The patches and scripts are in tests/mutants. ``prepare.sh PATCH OUT`` writes
 the mutant copy of rtl/ and its source list, and ``prove.sh PATCH OUT TOP
@@ -207,3 +208,173 @@ FILE..`` runs the Yosys and ABC proof of one unit. The equivalence checker's
 runs took the copy from ``prepare.sh``, synthesis with the project's script,
 and a job written by ``tools/equiv.py`` with the mode and the resets added by
 hand, since that script has no option for them.
+
+Release 1.1
+-----------
+
+Release 1.1 changes only the depth of the port's error queue, from 4 to 8,
+and adds the drops and wrap runs to the bench and the status period check to
+every run. The sign-off command's mutant runs (default draw, 4 jobs) gave,
+with the release 1.1 bench (CI of commit f13a599, ``bench-*_eco``):
+
+.. table:: Mutants caught, release 1.1
+
+   ============ ========= ======================= ==============================
+   level        draw      caught                  survivors
+   ============ ========= ======================= ==============================
+   soldotna_ec  all       28 of 30 (93.3%)        6, 25
+   soldotna_ec  control   20 of 20 (100%)
+   ec_port      all       27 of 30 (90.0%)        11, 14, 18
+   ec_port      control   17 of 20 (85.0%)        91, 98, 110
+   ============ ========= ======================= ==============================
+
+The queue's fill logic brings one new mutant into each draw, which moves the
+numbers behind it. At the partition the new one is 14 (``!kept_valid[i]``
+stuck at 0 in ``fill``), so the ``issue_x`` mutant that was 17 is now 18. At
+the top it is 98 (``push`` inverted in ``fill`` of port 2), and the
+``settle`` mutant that was 108 is now 109. Mutants 11, 25 and 110 keep their
+numbers and their changes. With release 1.0's bench the top's control draw
+caught 18 of 20, and 98 and 109 survived; the drops run and the status
+period check of release 1.1 catch both.
+
+Mutant 14 keeps the queue's last entry from filling, so the queue holds
+seven errors. The stated cases leave at most six waiting (interface
+specification, section Error queue drops), and the drops run gives the same
+results on scratch copies with depths of 6, 7 and 8, so no stated case
+separates it. Only update references denser than the burst, which the
+specification leaves to push-out, would show it, and no run drives them, so
+mutant 14 stays a survivor.
+
+.. table:: The four mutants on release 1.1
+
+   ======= ====== ================================================= ======================
+   level   number change (from the sign-off's ``mutants.csv``)      verdict
+   ======= ====== ================================================= ======================
+   ec_port 11     ``u_update.u_bank.g_bank[0].u_sram.enable`` stuck invisible, proved on
+                  at 1 at pin ``ce_in`` of the bank 0 SRAM          ``ec_coef_update``
+   ec_port 18     bit 25 of the constant inverted in                invisible, proved on
+                  ``lookup_hit ? lookup_data : '0``, in the logic   ``ec_cancel``
+                  of ``issue_x``
+   ec_port 110    ``!rst_n`` stuck at 0 in the logic of             invisible, proved on
+                  ``u_update.commit_seen``                          ``ec_coef_update`` and
+                                                                    ``ec_port``
+   top     25     ``u_cov.gate_enable`` stuck at 1 at pin ``ENA``   survives, see below
+                  of the covariance store's clock gate
+   ======= ====== ================================================= ======================
+
+No stated behaviour separates any of the four from the RTL, so no bench
+check was added. Mutant 11 adds a read of bank 0 in every idle cycle, whose
+data nothing takes: the update and the prefetch take read data only in the
+cycle after their own read. Mutant 18 sets a reference bit of a tone that
+passes uncancelled, and the coefficients it meets in the MAC are forced to
+zero. Mutant 110 keeps the record of the last commit through a core reset,
+but no tone commits before the FLUSH that follows INIT clears it.
+
+Pair proofs
+^^^^^^^^^^^
+
+``tests/mutants/prove_pair.py`` proves a mutant unit against the same unit of
+rtl/ with Yosys and ABC. Both copies are flattened with every register
+brought out, and a wrapper asserts in every cycle, from a start of zeros and
+for every input sequence, that each output and each register of the unit is
+equal in the two copies. The register bits that the mutant really changes are
+left out (``--apart``), and a few lemmas, also proved, say why they never
+reach anything else. ABC's ``&scorr`` then ``dprove`` run on the result,
+with ``pdr`` after them if ``dprove`` gives no answer.
+
+Two proof models stand in for cells. ``fakeram_256x128_free.sv`` returns on
+a read a word that is a free input shared by the two copies, and brings the
+write strobe, the address and the written data out to be compared. Both
+copies then hold the same memory and read the same address, so one free
+word per cycle covers every content of the 32,768 bits without carrying
+them. ``icg_latch.sv`` is the kit's clock gate, a latch open while the clock
+is low. Runs with it use Yosys's ``clk2fflogic``, so every clock and the
+scan enable are free inputs.
+
+.. table:: Pair proofs, ``tests/mutants/survivors.sh``
+
+   ====== ======================== ======================================== ======================
+   mutant unit                     apart, and the lemma                     result
+   ====== ======================== ======================================== ======================
+   18     ``ec_cancel``            ``issue_x[25]``, ``mac_x[1]``,           proved (dprove), 12 s
+                                   ``operand_x_i[1]``; each differs only
+                                   where the ``w`` operand it meets is zero
+   11     ``ec_coef_update``, SRAM bank 0's read data; equal in the cycle   proved (dprove), 103 s
+          model                    after a prefetch or update read of
+                                   bank 0
+   110    ``ec_coef_update``, SRAM ``commit_seen``; equal outside the       proved (dprove), 90 s
+          model                    window from a core reset to the next
+                                   flush, with ``commit_valid`` held at 0
+                                   in that window
+   110    ``ec_port`` alone, both  no commit in that window                 proved (dprove), 10 s
+          models, all clocks free
+   ====== ======================== ======================================== ======================
+
+Mutant 110 is proved in two parts. The first holds ``commit_valid`` of both
+copies at 0 from a core reset to the next flush (``--drive``), and proves
+the unit equal under that input. The second proves on the RTL of the whole
+partition, with ``rst_n``, ``queue_flush`` and the gated clock of the update
+unit, that its ``commit_valid`` is 0 in that window. Together they hold for
+every input of the partition. A proof at the whole partition in one step,
+both copies with all clocks free, gave no answer: ``dprove`` was stopped at
+its limit of 660 s and ``pdr`` after 600 s. There ``&scorr`` could pair
+almost none of the copies' registers without the lemma, and removed 76 of
+23,197 latches.
+
+Every proof was checked against a bad patch, on which a bounded search
+(``--search``) with the same settings must find a difference.
+
+.. table:: Bad patches
+
+   ============================================ ======================== =======================
+   patch                                        against                  found
+   ============================================ ======================== =======================
+   ``port_issue_x_bit25_with_reference.patch``, mutant 18's proof        frame 1
+   the bit set for a tone with a reference
+   ``port_bank0_prefetch_read_lost.patch``, no  mutant 11's proof        frame 257, after the
+   read of bank 0 for a prefetch                                         256 cycles of the clear
+   ``port_commit_seen_never_cleared.patch``,    mutant 110's first part  frame 1
+   ``commit_seen`` cleared by neither reset nor
+   flush
+   ``port_commit_valid_set_in_reset.patch``,    mutant 110's second part frame 1
+   ``commit_valid`` set by the core reset
+   ============================================ ======================== =======================
+
+The first version of the SRAM model let Yosys tie its undriven word to
+undefined bits, which later became zero. The proof of mutant 11 then passed
+with read data that was always zero, and so did the bank 0 bad patch, which
+the bounded search showed to be a fault of the model. The word now comes
+from an empty black box that the script removes before it makes the word an
+input. Yosys's optimization also replaced a register with no start value
+by a constant in the first bad patch of mutant 110, so the script now sets
+every start to zero before it optimizes. Without the lemmas, the proof of
+mutant 18 gave no answer after 120 s of ``pdr``.
+
+Mutant 25
+^^^^^^^^^
+
+Mutant 25 keeps the covariance store's gate open. Its registers load only
+on an access or during initialization, and the engine wakes the store
+before every access and in the cycle of every read, so in normal operation
+the extra edges change nothing but the power. One difference remains: a core
+reset that is asserted while the gate is shut resets the store's registers
+one edge earlier than the RTL, so the store's ``ready`` falls one cycle
+earlier. That cycle lies inside the core reset, where the engine's
+registers take their reset values at the next edge, its request queue gets
+no push because the fan-out has already cleared ``out_valid``, and the
+register file takes no status snapshot until 127 cycles after the release.
+That last step rests on this argument and no proof: a pair proof must carry
+the engine and the register file around the store, or prove at the store
+with the access rule and the reset length as inputs and then prove the
+engine's access rule, which the RTL only asserts in simulation
+(``wake_before_access``, ``wake_after_read``). Neither was tried, so mutant
+25 stays a survivor.
+
+Running
+^^^^^^^
+
+``tests/mutants/survivors.sh OUT`` runs the four proofs and the four bad
+patches and fails on any other result. It took 8.5 minutes on one
+thread of a loaded machine, 3.3 of them the bounded search of the bank 0 bad
+patch, and every result was the expected one.
+
