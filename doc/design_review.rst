@@ -275,3 +275,11 @@ resulting rules, and the last column names the run or test that covers each row.
        0x0000, 0x0001 and 0x0010. The counters that move at most once per engine slot are not taken through
        the wrap (testbench README).
 
+   * - ECO-5
+     - Mutants 11, 17, 25 and 110 survived with proofs that stayed undecided.
+     - low
+     - No design change. None of the four changes what the pins show, so no test can kill it: 11, 17 (18
+       in release 1.1's draw) and 110 are proved invisible by pair proofs of their units, each shown to
+       find a difference on a bad patch. Mutant 25 stays a survivor: its one difference, a store reset one
+       edge earlier inside a core reset, rests on an argument and no proof.
+     - ``tests/mutants/survivors.sh``. Run record Surviving mutants, section Release 1.1.
