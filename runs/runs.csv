@@ -18,3 +18,9 @@ new grid whole sign-off,ec_port,final,+47.5,0,+13.4,0,0,6980,timing_after_grid.r
 new grid whole sign-off,soldotna_ec,final,+27.3,0,+15.0,0,0,12737,timing_after_grid.rst
 release 1.0,ec_port,final,+47.5,0,+13.4,0,0,6980,release.rst
 release 1.0,soldotna_ec,final,+27.3,0,+15.0,0,0,12737,release.rst
+release 1.1 ECO first whole sign-off,ec_port,final,+50.2,0,+6.0,0,0,7145,eco.rst
+release 1.1 ECO first whole sign-off,soldotna_ec,final,+27.3,0,+10.7,0,0,12737,eco.rst
+full rebuild of the release 1.1 RTL (flow figures),ec_port,final,+39.1,0,+17.0,0,0,n/a,eco.rst
+full rebuild of the release 1.1 RTL (flow figures),soldotna_ec,final,+11.6,0,+18.5,0,0,n/a,eco.rst
+release 1.1,ec_port,final,+50.2,0,+6.0,0,0,7145,release.rst
+release 1.1,soldotna_ec,final,+27.3,0,+10.7,0,0,12737,release.rst
