@@ -1,3 +1,154 @@
+Release 1.1
+===========
+
+Release 1.1 is commit f13a599, an ECO on release 1.0's routed layouts that
+deepens the port's error queue from four to eight entries (run record
+Release 1.1 ECO). It was built and signed off by one
+``make -j2 signoff SIGNOFF_FLAGS=--record`` from a clean clone of that
+commit, with ``build/`` an empty link under /var/cache, the sign-off command
+at 4 cores and the router at 4 threads, started at 16:10 and ended at
+18:15 (7,491 s, 125 minutes, exit status 0). The run built release 1.0's layouts from
+the committed sources first, then the ECO stages, then signed off the ECO'd
+layouts with their own configurations. The CI run of the same commit and,
+once the partition's whole run had passed, both ``--release`` runs shared
+the machine with it.
+
+What changed from 1.0 and why
+-----------------------------
+
+``+test=drops`` showed a burst of four update references making a port with
+a lead up to about 1.5 tone periods push out queued errors whose gains were
+on their way (five errors and four gains lost for one dropped request). The
+queue now holds eight, and the interface specification's table of error
+drops is rewritten for it case by case. The status snapshot's period was
+misstated in the specification and is corrected there; the RTL is
+unchanged. The bench gained the 32-case drops run, a renewal check of the
+status snapshot in every run and the counters' wrap run.
+
+Verdicts
+--------
+
+::
+
+    figures: bench_tone_cycles=5 bench_update_cycles=40 synth_cells=24046 die_area_um2=13298 core_area_um2=12774 cell_area_um2=4336.5 wire_length_um=1.8412e+05 power_mw=21.587 period_ns=0.97656 setup_slack_ns=0.050236 hold_slack_ns=0.006042 timed_endpoints=22762 exceptions=13 excepted_endpoints=310 max_delays_ns=0.9
+    SIGNOFF PASS ec_port: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    figures: bench_tone_cycles=5 bench_update_cycles=40 synth_cells=20795 die_area_um2=97978 core_area_um2=95262 cell_area_um2=4311.5 wire_length_um=3.4459e+05 power_mw=114.36 period_ns=0.97656 setup_slack_ns=0.027283 hold_slack_ns=0.010729 timed_endpoints=20872 exceptions=13 excepted_endpoints=1440 max_delays_ns=0.9
+    SIGNOFF PASS soldotna_ec: 30 passed; not applicable: antenna, rebuilt, faults, record
+    PASS ec_port
+    PASS soldotna_ec
+    PASS clock-report
+    PASS handoff
+    PASS checks
+    signoff: 0 of 5 parts failed
+    make signoff exit 0 after 7491 s
+
+Both levels were also run with ``signoff run --release`` on the same build,
+each with its own output folder (build/release-ec_port and
+build/release-soldotna_ec), beside the top's whole run:
+
+::
+
+    SIGNOFF PASS ec_port: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS soldotna_ec: 31 passed; not applicable: antenna, rebuilt, faults
+
+ECO footprint
+-------------
+
+From the sign-off's frozen check against release 1.0's layouts:
+
+=================== ============ ===========
+figure              ec_port      soldotna_ec
+=================== ============ ===========
+cells added         1,189        0
+cells removed       68           0
+cells resized       0            0
+cells moved         0            0
+nets rerouted       2,118        0
+=================== ============ ===========
+
+Clock report
+------------
+
+::
+
+    == summary ==
+    figure                                    SS func    FF func   SS shift       target
+    core_clk sinks                              23816      23816      23816
+    core_clk insertion, least (ps)              518.0      271.5      518.0       >= 480
+    core_clk insertion, most (ps)               544.7      301.6      544.7       <= 580
+    block-wide skew (ps)                         26.7       30.1       26.7       <= 100
+    skew within a partition, worst (ps)          20.8       14.8       20.8        <= 80
+    regional gates                                  6          6          6            6
+    gate arrival spread (ps)                      2.4        5.8        2.4        <= 25
+    gated share of core_clk sinks (%)           96.48      96.48      96.48        >= 95
+    ungated core_clk sinks                        839        839        839
+    ungated sinks of no listed kind                 0          0          0
+    rx clocks reaching a partition                  4          4          4            4
+    rx_clk insertion, most (ps)                 184.2      104.2      184.2        < 350
+    rx_clk skew, worst (ps)                       5.5        9.4        5.5        <= 80
+
+Project checks
+--------------
+
+::
+
+    mode   scene      setup_wns    setup_tns   hold_wns     hold_tns
+    func   ss              16.6          0.0       35.6          0.0
+    func   ff             221.8          0.0        9.3          0.0
+    shift  shift_ss       446.3          0.0       35.6          0.0
+    shift  shift_ff       678.1          0.0        9.3          0.0
+    flat-timing: PASS
+    design, 4 x ec_port and top      143322     6460    22586   114276      4.5%
+    vt-share: PASS
+    outline-check: PASS
+    rail        ec_port        top        sum
+    VDD          0.247%     0.794%     1.041%
+    VSS          0.586%     0.914%     1.499%
+    limits: ec_port 0.8%, top 1.7%, sum 2.5%
+    ir-sum: PASS
+    reset: no unknown control output or gated clock in 8392 samples
+    reset: no unknown control output or gated clock in 3071 samples
+    reset-sim: PASS
+    scan shift: 4 chains passed
+    scan shift: 20 chains passed
+    scan-sim: PASS
+
+Hand-off
+--------
+
+``make handoff`` in that run wrote build/handoff/ from the ECO'd layouts,
+with this manifest (sizes in bytes, sha256 shortened to 12 digits):
+
+::
+
+    commit f13a599faff719e9fcb54e3ab60b947815695f5b
+    tree clean
+    5afc727260a8   51,577,090  gds/ec_port.gds
+    4d7ccfaaa438  152,804,666  gds/soldotna_ec.gds
+    922ac946763d       52,248  lef/ec_port.lef
+    9c99f75c6b97      875,925  lib/ec_port_fast.lib
+    603c7d56ddb2      871,923  lib/ec_port_slow.lib
+    6cfd4e11dca2      871,924  lib/ec_port_typical.lib
+    719744216dac    5,140,948  netlist/ec_port.v
+    7462b4c6f55d   17,295,366  netlist/ec_port_physical.v
+    8d0526648e7b    5,110,204  netlist/soldotna_ec.v
+    ace70cf66b08   55,680,418  netlist/soldotna_ec_physical.v
+    a5001eba2385   10,975,213  reports/clock_report.txt
+    310e92989dec        4,487  sdc/ec_port_func.sdc
+    c1c5e85cfd66        2,775  sdc/ec_port_shift.sdc
+    5ca47ac98052        4,655  sdc/soldotna_ec_func.sdc
+    6c5e20073931        3,192  sdc/soldotna_ec_shift.sdc
+    bb5a4dea1314   42,284,460  spef/ec_port_rc0.spef
+    4391e5a31e69   51,537,700  spef/soldotna_ec_rc0.spef
+
+What stays open
+---------------
+
+Nothing stands in signoff/pending. The open items of the README remain,
+among them the back-pressure contract, the burst's own references at leads
+from 2 tone periods, the partition's hold margin of +6.0 ps, and the
+surviving mutants with their reasons in the run record Surviving mutants.
+
 Release 1.0
 ===========
 
