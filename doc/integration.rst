@@ -7,9 +7,38 @@ partition ``ec_port`` and is instantiated once on the chip. Its ports, registers
 given in the interface specification, and its internal organisation in the specification. These notes
 give what the chip needs to place, clock, reset, test and supply the block.
 
-Unless a table says otherwise, layout figures come from the routed databases of layout round 2, clock
-figures from ``make clock-report`` on those databases, and power and IR figures from the whole sign-off
-runs of each level (the partition's run with ``--record``).
+These notes describe release 1.1, an ECO on the layouts of release 1.0 (section Changes in release 1.1).
+Unless a table says otherwise, clock figures come from ``make clock-report`` and power and IR figures
+from the whole sign-off runs of each level, all in the clean ``make signoff`` of release 1.1
+(runs/release.rst).
+
+Changes in release 1.1
+======================
+
+Release 1.1 changes the function of the partition in one place: the port's error queue holds eight
+errors instead of four, so that an update request that the engine drops costs each port only its own
+subband's update (interface specification, section Error queue drops). The change was made as an ECO
+on the routed layouts of release 1.0.
+
+.. table:: What release 1.1 changes for the chip
+
+   =============================== ===========================================================================
+   item                            change
+   =============================== ===========================================================================
+   pins, outline, pin placement    none, at both levels (the sign-off's frozen check against release 1.0)
+   register map                    none
+   counters                        PORTp_ERROR_DROP and PORTp_GAIN_DROP count fewer drops after bursts of
+                                   update references, as the table of error drops now gives; every other
+                                   count is unchanged
+   status snapshot                 the RTL is unchanged; the specification now gives the period that it
+                                   always had: the ``pclk`` copy is renewed every 3 ``pclk`` cycles (30 ns),
+                                   and a counter event reaches it within about 65 ns as before
+   partition layout                1,189 cells added, 68 removed, none moved; the partition's GDS, LEF
+                                   (unchanged in pins) and its three timing views are new
+   top layout                      unchanged; the top's GDS holds the new partition
+   power                           21.59 mW a partition at the workload (21.12 in release 1.0)
+   =============================== ===========================================================================
+
 
 Outline and pins
 ================
@@ -75,22 +104,22 @@ Every core sink sits inside the specification's insertion window of 480 to 580 p
 behaves at its pins as one register bank whose clock arrives a fixed time after the pin. The chip's
 tree must deliver ``core_clk`` to the clock pins of the modulator and demodulator registers that face
 the block that much later than to the block's pin. Treated as a sink of the chip's tree, the pin takes
-an insertion of 527.5 ps at SS and 291.0 ps at FF, which is the mean of the block's core sinks.
+an insertion of 530.2 ps at SS and 290.7 ps at FF, which is the mean of the block's core sinks.
 
-.. table:: Insertion from each clock pin to the block's sinks, nominal (``make clock-report``, layout
-   round 2)
+.. table:: Insertion from each clock pin to the block's sinks, nominal (``make clock-report``, release
+   1.1)
 
    ====================================== ========== ============= ===========================
    figure                                 SS         FF            specification limit at SS
    ====================================== ========== ============= ===========================
-   ``core_clk``, every sink (22,824)      520.0 to   272.5 to      480 to 580 ps
-                                          544.4 ps   300.9 ps
-   ``core_clk``, mean of the sinks        527.5 ps   291.0 ps
-   ``core_clk`` skew, block-wide          24.4 ps    28.4 ps       100 ps
-   ``core_clk`` skew, within a partition  21.8 ps    12.3 ps       80 ps
-   arrival spread at the six gates        2.7 ps     5.3 ps        25 ps
-   gated share of ``core_clk`` sinks      96.32%     96.32%        at least 95%
-   ``rx_clk<p>``, every sink (504 each)   178.5 to   94.6 to       under 350 ps
+   ``core_clk``, every sink (23,816)      518.0 to   271.5 to      480 to 580 ps
+                                          544.7 ps   301.6 ps
+   ``core_clk``, mean of the sinks        530.2 ps   290.7 ps
+   ``core_clk`` skew, block-wide          26.7 ps    30.1 ps       100 ps
+   ``core_clk`` skew, within a partition  20.8 ps    14.8 ps       80 ps
+   arrival spread at the six gates        2.4 ps     5.8 ps        25 ps
+   gated share of ``core_clk`` sinks      96.48%     96.48%        at least 95%
+   ``rx_clk<p>``, every sink (504 each)   178.6 to   94.6 to       under 350 ps
                                           184.2 ps   104.2 ps
    ``rx_clk<p>`` skew                     5.5 ps     9.4 ps        80 ps
    ====================================== ========== ============= ===========================
@@ -235,13 +264,14 @@ chain changes clock and each shifts on the clock of its own interface. The scan 
 inverting output, so a chain with an odd count of registers delivers the complement of what was shifted
 in. The reset synchronizers' flip-flops, which have an asynchronous reset, are on no chain.
 
-.. table:: Scan chains (placement logs of layout round 2, confirmed by ``make scan-sim``)
+.. table:: Scan chains (the placement logs of release 1.0 and the ECO's stitching report, confirmed by
+   ``make scan-sim``)
 
    ====================== ================ ============= =========== ===============
    chains                 through          clock         registers   output
    ====================== ================ ============= =========== ===============
    4p                     partition p      ``core_clk``  1,589       inverted
-   4p + 1                 partition p      ``core_clk``  1,586       as shifted in
+   4p + 1                 partition p      ``core_clk``  1,834       as shifted in
    4p + 2                 partition p      ``core_clk``  1,588       as shifted in
    4p + 3                 partition p      ``rx_clk<p>`` 500         as shifted in
    16, 17                 top              ``core_clk``  1,244 each  as shifted in
@@ -249,7 +279,8 @@ in. The reset synchronizers' flip-flops, which have an asynchronous reset, are o
    19                     top              ``pclk``      454         as shifted in
    ====================== ================ ============= =========== ===============
 
-A full load takes 1,589 shift cycles, 15.9 us at 100 MHz.
+A full load takes 1,834 shift cycles, 18.3 us at 100 MHz. Release 1.1 stitched the 248 new registers of
+each partition into chain ``4p + 1``.
 
 Power
 =====
@@ -275,15 +306,15 @@ block's grid, and the chip's bump map must put a bump on every pad.
    * - static IR drop of ``ec_port``, ``VDD`` / ``VSS``
      - 0.8%
      - 0.25% / 0.59%
-     - the partition's whole sign-off run of release 1.0
-   * - static IR drop of ``soldotna_ec``, ``VDD`` / ``VSS``, each partition at its own run's 21.12 mW
+     - the partition's whole sign-off run of release 1.1
+   * - static IR drop of ``soldotna_ec``, ``VDD`` / ``VSS``, each partition at its own run's 21.59 mW
      - 1.7%
-     - 0.78% / 0.92%
-     - the top's whole sign-off run of release 1.0
+     - 0.79% / 0.91%
+     - the top's whole sign-off run of release 1.1
    * - static IR drop, sum of both levels
      - 2.5%
-     - 1.03% / 1.51%
-     - ``make ir-sum`` in the ``make signoff`` run of release 1.0
+     - 1.04% / 1.50%
+     - ``make ir-sum`` in the ``make signoff`` run of release 1.1
 
 .. table:: Power at the workload at TT, in mW, over a 62.8 us workload
 
@@ -291,13 +322,13 @@ block's grid, and the chip's bump map must put a bump on every pad.
    level                total   clock   registers  combinational SRAMs,       of which
                                                                  estimated    leakage
    ==================== ======= ======= ========== ============= ============ ===========
-   ``ec_port``, each    21.12   2.40    6.04       1.90          10.78        0.28
-   ``soldotna_ec``, own 28.00   1.80    4.50       4.20          17.53        0.78
-   block                112.5                                    60.6
+   ``ec_port``, each    21.59   2.56    6.34       1.91          10.78        0.28
+   ``soldotna_ec``, own 28.01   1.79    4.47       4.14          17.61        0.78
+   block                114.4                                    60.7
    ==================== ======= ======= ========== ============= ============ ===========
 
-The rows come from the whole sign-off runs of release 1.0. The top's run counts each partition at its
-own run's 21.12 mW, so the block's total is its figure, and the top's own row is that total less the four
+The rows come from the whole sign-off runs of release 1.1. The top's run counts each partition at its
+own run's 21.59 mW, so the block's total is its figure, and the top's own row is that total less the four
 partitions. The SRAM figures are estimates, because the SRAM has a typical view only and its power
 is taken as the view's figure plus a stated 2.5 mW a macro.
 
@@ -361,11 +392,12 @@ as one design, after checking them against the manifest. Nothing of ``build/hand
 Open items
 ==========
 
-Both levels are signed off in release 1.0, and the sign-off's pending list (``signoff/pending``) is
+Both levels are signed off in release 1.1, and the sign-off's pending list (``signoff/pending``) is
 empty. The items that stay open are listed in the README. Those that concern the chip are the port's
 back-pressure contract (interface specification, section Back-pressure contract), which asks the
 demodulator for ``clean_ready`` in one of any 3 cycles with one longer run of up to 16 cycles in 200, and
-the table of error drops, which the testbench found short and which is still to be corrected.
+the burst of update references at a lead of 2 tone periods or more, which overwrites the buffer entries
+of its own update tones (interface specification, section Error queue drops).
 
 The hand-off's SPEF is the router's extraction of the routed DEF, which flat timing reads, and the
 sign-off extracts the same layout with its own tool. The sign-off's extraction reads 7% less total net

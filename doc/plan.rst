@@ -1052,4 +1052,12 @@ status bit. The model tests below run with pytest in about 3 s.
    test=idle           gaps in references and tones, a port disabled and enabled again
    test=converge       random complex channel over many symbols, residual against the model
    test=apb            every register, unmapped addresses, W1C against new events, interrupt
+   test=drops          (release 1.1) bursts of update references at every slot phase and at leads
+                       from -4 to 12, with a waiting request and the next offset wrap, every count
+                       of the table of error drops exact
+   test=wrap           (release 1.1) PORTp_UNCANCELLED and ENGINE_REQ_DROP through 2^16, and the
+                       core's snapshot interval
    =================== ============================================================================
+
+In release 1.1 every run also times the renewal of the status snapshot at ``irq`` against its stated
+range before it ends.
