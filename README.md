@@ -23,7 +23,9 @@ The design is **signed off at both levels** in release 1.1: that run gave SIGNOF
 | project checks | all pass | flat timing, SLVT share, outline, IR sum, reset simulation, scan shift simulation | `make checks` in `make signoff` |
 | clock report | PASS | every SS target | `make clock-report` in `make signoff` |
 
-Nothing stands in [signoff/pending](signoff/pending). What remains open or weak is listed under Open items below. Release 1.0 alone is rebuilt and signed off by `make signoff-1.0`.
+Nothing stands in [signoff/pending](signoff/pending). What remains open or weak is listed under Open items below.
+
+Release 1.0 stays buildable: `make final` builds its layouts from inputs unchanged since its commit 288d368, and the release run's release 1.0 DEFs equal, byte for byte, those of a build of 288d368 itself. `make signoff-1.0` signs release 1.0 off alone with its own configurations; it was not run after it was split out of `make signoff`.
 
 ## Targets and results
 
