@@ -12,7 +12,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 The current release is 1.1, a functional ECO on the routed layouts of release 1.0: the port's error queue holds eight errors instead of four, so that an update request that the engine drops costs each port only its own subband's update. Release 1.0's sources and layout scripts are unchanged, so `make` rebuilds its databases; the RTL and testbench changes are patches in [eco/](eco/) that make applies to a copy, and the ECO stages take release 1.0's routed databases further ([doc/plan.rst](doc/plan.rst), Engineering change orders; [runs/eco.rst](runs/eco.rst)).
 
-The figures below come from one `make signoff SIGNOFF_FLAGS=--record` run from a clean clone of commit f13a599, with `build/` an empty link under /var/cache, at pinned thread counts (sign-off at 4 cores, the router at 4 threads); its record is [runs/release.rst](runs/release.rst), which also keeps release 1.0's. Later commits add records, documents, the mutant proofs in tests/mutants and the rule of the partition's picture, and change nothing that the build reads.
+The figures below come from one `make signoff SIGNOFF_FLAGS=--record` run from a clean clone of commit f13a599, with `build/` an empty link under /var/cache, at pinned thread counts (sign-off at 4 cores, the router at 4 threads); its record is [runs/release.rst](runs/release.rst), which also keeps release 1.0's. Later commits add runs/signoff.csv as that run recorded it, records, documents, the mutant proofs in tests/mutants and the rule of the partition's picture, and change nothing else that the build reads.
 
 The design is **signed off at both levels** in release 1.1: that run gave SIGNOFF PASS for the partition `ec_port` and for the top `soldotna_ec` on the ECO'd layouts, the clock report, the hand-off and every project check passed, and `signoff run --release` passed at both levels on the same build.
 
