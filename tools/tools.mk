@@ -4,7 +4,6 @@ ROUTER = laypnr
 ROUTER_THREADS ?= 4
 ROUTER_FLAGS = -exit -no_init -no_splash -threads $(ROUTER_THREADS)
 ROUTER_HOOKS = tools/router_hooks.tcl
-ECO_HOOKS = tools/eco_hooks.tcl
 SIM = poppy
 SIM_FLAGS = -nospecify --threads 4
 EQUIV = eqcheck
@@ -86,44 +85,3 @@ $(foreach stage,place final,$(eval $(call equiv_stage,ec_port,$(stage),$(PORT_CL
 # black box that the proof against the RTL wrote.
 $(foreach stage,place final,$(eval $(call equiv_stage,soldotna_ec,$(stage),$(TOP_CLOCKS),\
   --boxes build/soldotna_ec/equiv/synth/in/ref.v.boxes)))
-
-# Release 1.1, a functional ECO on release 1.0's layouts (eco/eco.mk). The
-# changed partition is synthesized from the patched copy of its sources with
-# the same script, proved against that copy, and its ECO'd layout is proved
-# against the new netlist register by register. The top's RTL is unchanged,
-# so its ECO'd layout is proved against release 1.0's synthesized netlist.
-ECO_PORT_RTL = $(addprefix $(ECO_SRC)/,$(PORT_RTL))
-ECO_TOP_RTL = $(addprefix $(ECO_SRC)/,$(TOP_RTL))
-
-$(eval $(call content_stamp,$(ECO)/ec_port/synth/inputs.sha,tools/synth.tcl constraints/ec_port_func.sdc $(PORT_RTL) $(ECO_PATCHES),$(SYNTH_VERSION)))
-$(ECO)/ec_port/synth/ec_port.v: $(ECO)/ec_port/synth/inputs.sha $(ECO_SRC)/done
-	$(SYNTH) tools/synth.tcl ec_port $(ECO)/ec_port/synth $(ECO_PORT_RTL) > $(ECO)/ec_port/synth/synth.log 2>&1
-
-$(eval $(call content_stamp,$(ECO)/ec_port/equiv/synth.sha,$(ECO)/ec_port/synth/ec_port.v tools/equiv.py,$(EQUIV_VERSION) $(PORT_CLOCKS)))
-$(ECO)/ec_port/equiv/synth.sha: $(ECO)/ec_port/synth/ec_port.v
-$(ECO)/ec_port/equiv/synth/pass: $(ECO)/ec_port/equiv/synth.sha
-	@rm -rf $(@D) && mkdir -p $(@D)/in
-	@echo "ec_port 1.1: synthesized netlist against the patched RTL"
-	@$(SYNTH) ref --top ec_port $(EQUIV_LIBS) --remove-port scan_out \
-	  --findings $(@D)/in/ref.found -o $(@D)/in/ref.v $(ECO_PORT_RTL) > $(@D)/ref.log 2>&1
-	@python3 tools/equiv.py --top ec_port --netlist $(ECO)/ec_port/synth/ec_port.v --work $(@D) \
-	  $(addprefix --clock ,$(PORT_CLOCKS)) $(EQUIV_LIBS) --hints $(ECO)/ec_port/synth/stages $(EQUIV_IGNORE)
-	@$(call equiv_run,$(@D))
-	@touch $@
-
-# $(call eco_equiv,LEVEL,GOLDEN,CLOCKS,FLAGS)
-define eco_equiv
-$(eval $(call content_stamp,$(ECO)/$(1)/equiv/final.sha,$(ECO)/$(1)/final.v $(2) tools/equiv.py,$(EQUIV_VERSION) $(3) $(4)))
-$(ECO)/$(1)/equiv/final.sha: $(ECO)/$(1)/final.v $(2)
-$(ECO)/$(1)/equiv/final/pass: $(ECO)/$(1)/equiv/final.sha
-	@rm -rf $$(@D) && mkdir -p $$(@D)/in
-	@echo "$(1) 1.1: ECO'd final netlist against $(2)"
-	@python3 tools/equiv.py --top $(1) --netlist $(ECO)/$(1)/final.v --golden $(2) \
-	  --work $$(@D) $(addprefix --clock ,$(3)) $(EQUIV_LIBS) $(EQUIV_IGNORE) $(4)
-	@$$(call equiv_run,$$(@D))
-	@touch $$@
-endef
-$(eval $(call eco_equiv,ec_port,$(ECO)/ec_port/synth/ec_port.v,$(PORT_CLOCKS),))
-$(eval $(call eco_equiv,soldotna_ec,build/soldotna_ec/synth/soldotna_ec.v,$(TOP_CLOCKS),\
-  --boxes build/soldotna_ec/equiv/synth/in/ref.v.boxes))
-$(ECO)/soldotna_ec/equiv/final.sha: build/soldotna_ec/equiv/synth/pass
