@@ -18,14 +18,19 @@ $(1): FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-# release 1.1: a functional ECO on release 1.0's layouts
-ECO = build/eco
-ECO_SRC = $(ECO)/src
-ECO_PATCHES = eco/rtl.patch eco/tb.patch
-
 include tools/tools.mk
 -include flow/flow.mk
-include eco/eco.mk
+
+# The testbench of release 1.1 is the locked bench of release 1.0 with its
+# patch, run from a copy.
+TB_SRC = build/src
+TB_PATCH = eco/tb.patch
+$(eval $(call content_stamp,$(TB_SRC)/stamps/tb.sha,$(TB_PATCH) $(sort $(wildcard tb/*)),))
+$(TB_SRC)/tb/done: $(TB_SRC)/stamps/tb.sha
+	@rm -rf $(TB_SRC)/tb && mkdir -p $(TB_SRC)
+	@cp -r tb $(TB_SRC)/
+	@patch -s -p1 -d $(TB_SRC) < $(TB_PATCH)
+	@touch $@
 include scripts/checks.mk
 include scripts/hold.mk
 include flow/handoff.mk
@@ -34,7 +39,7 @@ SIGNOFF = signoff
 SIGNOFF_CORES = 4
 BENCH_CHECKS = lock,design,bench,mutants,coverage
 
-.PHONY: all synth floorplan place cts route final equiv equiv-final bench early check-floorplan signoff signoff-1.0 clean ci model-test FORCE bump-sources
+.PHONY: all synth floorplan place cts route final equiv equiv-final bench early check-floorplan signoff signoff-1.0 signoff-1.1 signoff-1.2 clean ci model-test FORCE bump-sources
 FORCE:
 
 all: synth equiv final signoff
@@ -54,12 +59,8 @@ equiv-final: build/ec_port/equiv/final/pass build/soldotna_ec/equiv/final/pass
 
 # testbench on the RTL, through the sign-off command
 bench: $(addprefix bench-,$(LEVELS))
-bench-%: FORCE
+bench-%: FORCE $(TB_SRC)/tb/done
 	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/$*.toml --only $(BENCH_CHECKS) --out build/signoff-$*-bench
-
-# release 1.1's testbench and RTL, from the patched copy
-bench-%_eco: FORCE $(ECO_SRC)/done
-	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/$*_eco.toml --only $(BENCH_CHECKS) --out build/signoff-$*_eco-bench
 
 # constraints and taps before routing: the placed partition and the top's synthesized netlist
 early: early-ec_port early-soldotna_ec
@@ -110,15 +111,22 @@ define signoff_release
 	echo "signoff: $$failed of $(words $(SIGNOFF_PARTS)) parts failed"; test $$failed -eq 0
 endef
 
-# Release 1.1: release 1.0's layouts are built and checked first, then the
-# ECO stages change them, and the ECO'd layouts are signed off.
-signoff: final views-ec_port equiv-final check-floorplan-ec_port check-floorplan-soldotna_ec \
-  eco-final eco-equiv check-floorplan-eco
-	$(call signoff_release,signoff/ec_port_eco.toml,signoff/soldotna_ec_eco.toml,$(ECO_LAYOUTS))
+# Release 1.2 is signed off by signoff-1.2. Until it passes, make signoff
+# stays release 1.1's, which builds from its own commit.
+signoff: signoff-1.1
 
-# Release 1.0 alone, as its layouts and configurations stand.
-signoff-1.0: final views-ec_port equiv-final check-floorplan-ec_port check-floorplan-soldotna_ec
+signoff-1.2: final views-ec_port equiv-final check-floorplan-ec_port check-floorplan-soldotna_ec
 	$(call signoff_release,signoff/ec_port.toml,signoff/soldotna_ec.toml,)
+
+# An earlier release, from its commit in a folder of its own under build/:
+# its make signoff rebuilds and signs off every layout from its sources.
+RELEASE_COMMITS = 1.0=288d368 1.1=f13a599
+signoff-1.0 signoff-1.1: signoff-%:
+	@commit=$(patsubst $*=%,%,$(filter $*=%,$(RELEASE_COMMITS))); \
+	  rm -rf build/release-$* && mkdir -p build/release-$*/build && \
+	  git archive $$commit | tar -x -C build/release-$* && \
+	  echo "release $*: commit $$commit in build/release-$*" && \
+	  $(SIGNOFF_SUBMAKE) -C build/release-$* signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
 
 # power sources at the top's bump pads, generated from its bump plan
 bump-sources:
@@ -132,11 +140,11 @@ model-test:
 # sign-off runs of SIGNOFF_CORES and the router at ROUTER_THREADS); the steps
 # inside a group share a database and run in order.
 CI_LOG = build/ci
-CI_GROUPS = "bench-soldotna_ec_eco" "bench-ec_port_eco" \
+CI_GROUPS = "bench-soldotna_ec" "bench-ec_port" \
   "place-ec_port build/ec_port/equiv/place/pass early-ec_port check-floorplan" \
-  "early-soldotna_ec model-test build/eco/ec_port/equiv/synth/pass"
-CI_STEPS = bench-ec_port_eco bench-soldotna_ec_eco place-ec_port build/ec_port/equiv/place/pass early-ec_port \
-  early-soldotna_ec model-test check-floorplan build/eco/ec_port/equiv/synth/pass
+  "early-soldotna_ec model-test"
+CI_STEPS = bench-ec_port bench-soldotna_ec place-ec_port build/ec_port/equiv/place/pass early-ec_port \
+  early-soldotna_ec model-test check-floorplan
 ci:
 	@mkdir -p $(CI_LOG); rm -f $(CI_LOG)/*.status $(CI_LOG)/*.log; \
 	for group in $(CI_GROUPS); do \

@@ -20,7 +20,7 @@
   "bench": {
     "top": "soldotna_ec_tb",
     "instance": "dut.u_port0",
-    "files": ["rtl/top/*.sv", "tb/*.sv"],
+    "files": ["rtl/top/*.sv", "build/src/tb/*.sv"],
     "inc": [],
     "data": ["tests/cases/vectors_*.hex"],
     "seconds": 40,
@@ -32,7 +32,9 @@
       "+test=config",
       "+test=idle",
       "+test=converge",
-      "+test=apb"
+      "+test=apb",
+      "+test=drops",
+      "+test=wrap"
     ]
   },
   "spec": "doc/plan.rst",

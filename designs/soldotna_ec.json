@@ -28,7 +28,7 @@
   ],
   "bench": {
     "top": "soldotna_ec_tb",
-    "files": ["tb/*.sv"],
+    "files": ["build/src/tb/*.sv"],
     "inc": [],
     "data": ["tests/cases/vectors_*.hex"],
     "seconds": 40,
@@ -40,7 +40,9 @@
       "+test=config",
       "+test=idle",
       "+test=converge",
-      "+test=apb"
+      "+test=apb",
+      "+test=drops",
+      "+test=wrap"
     ]
   },
   "spec": "doc/plan.rst",
