@@ -37,11 +37,11 @@ define expect_failure
 	  done; echo "$(1): failed as expected"
 endef
 
-.PHONY: checks checks-bad flat-timing vt-share outline-check ir-sum reset-sim scan-sim \
-  flat-timing-bad vt-share-bad outline-check-bad ir-sum-bad reset-sim-bad scan-sim-bad
+.PHONY: checks checks-bad flat-timing vt-share outline-check ir-sum block-cells reset-sim scan-sim \
+  flat-timing-bad vt-share-bad outline-check-bad ir-sum-bad block-cells-bad reset-sim-bad scan-sim-bad
 
 # every check runs, and the count decides
-CHECK_TARGETS = flat-timing vt-share outline-check ir-sum reset-sim scan-sim
+CHECK_TARGETS = flat-timing vt-share outline-check ir-sum block-cells reset-sim scan-sim
 checks checks-bad:
 	@passed=0; failed=0; \
 	for target in $(if $(filter checks-bad,$@),$(addsuffix -bad,$(CHECK_TARGETS)),$(CHECK_TARGETS)); do \
@@ -136,6 +136,23 @@ IR_TOP_REPORT ?= $(BUILD)/signoff/soldotna_ec
 ir-sum:
 	@mkdir -p $(CHECKS)
 	$(IR_SUM) --partition $(IR_PARTITION_REPORT) --top $(IR_TOP_REPORT) --out $(CHECKS)/ir_sum.txt
+
+# placed cells of the block: four partitions and the top, from their sign-off runs
+BLOCK_CELLS = python3 scripts/block_cells.py --instances 4 --max 135000
+
+block-cells:
+	@mkdir -p $(CHECKS)
+	$(BLOCK_CELLS) --partition $(IR_PARTITION_REPORT) --top $(IR_TOP_REPORT) --out $(CHECKS)/block_cells.txt
+
+block-cells-bad:
+	$(call expect_failure,block_cells_bad_count,\
+	  $(BLOCK_CELLS) --partition tests/cases/block_cells_over/ec_port.json --top tests/cases/block_cells_over/soldotna_ec.json \
+	    --out $(CHECKS)/block_cells_bad_count.txt,\
+	  "FAIL block")
+	$(call expect_failure,block_cells_bad_missing,\
+	  $(BLOCK_CELLS) --partition $(CHECKS)/block_cells_bad_missing --top tests/cases/block_cells_over/soldotna_ec.json \
+	    --out $(CHECKS)/block_cells_bad_missing.txt,\
+	  "FAIL input")
 
 ir-sum-bad:
 	$(call expect_failure,ir_sum_bad_drop,\
