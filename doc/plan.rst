@@ -767,6 +767,80 @@ estimated at 96.5%. The first synthesis of the whole block gives the figure.
 ``rx_clk<p>`` enters at the south edge under partition ``p`` and stays inside it. ``pclk`` serves only the
 register file at mid-north.
 
+Leaf clock gates
+----------------
+
+Below its regional gate, each partition clocks the register banks that load in few cycles through clock
+gates of their own (``ec_clock_gate``). A leaf-gated register takes its data on every edge of its gate's
+clock and has no other load enable, so the gate's enable is exactly the bank's load enable. Every
+register therefore loads in the same cycles as with an enabled flip-flop, and the function at every
+port and register is unchanged. ASAP7 has no flip-flop with an enable, so an enabled register is a
+plain flip-flop with a multiplexer on its data, and its clock pin draws power in every cycle that the
+regional gate is open. In the power report of release 1.1 (workload, TT) a register draws 1.14 uW on
+average, of which 97% is internal power at its clock pin, and the registers draw 6.34 mW of a
+partition's 10.81 mW of standard cells.
+
+Banks that hold a reset or a clear, or that load in most cycles, stay on the regional gate's clock. The
+gated banks have neither, so a reset never needs an edge through a leaf gate. Their content after a
+reset is undefined as before, and the valid bits beside them, which stay on the regional clock, mark
+it.
+
+.. table:: Leaf-gated banks of a partition
+
+   ======================= ======= ============ =============================================== =========
+   bank                    gates   registers    enable                                          enabled
+                                   per gate                                                     cycles
+   ======================= ======= ============ =============================================== =========
+   reference buffer entry  16      105          ``store`` and ``input_index[3:0] == n``          1.18%
+   ``n`` (index, data,
+   update bit)
+   error queue entry ``i`` 8       61           ``fill[i]``, or ``advance`` for ``i`` below 7    0 to 4.1%
+   gain queue entry ``i``  2       201          ``fill[i]``, or ``advance`` for ``i = 0``        0 to 4.7%
+   gain assembly beat      3       48 (57 for   ``beat_accepted`` and ``gain_beat_q == j``       2.35%
+   ``j``                           beat 0 with
+                                   its subband)
+   update operands         1       61           ``start``                                        2.35%
+   (subband, error term,
+   pair visit)
+   update gain terms       1       192          ``start`` or ``issue``                           9.40%
+   replay entry ``k``      4       60           ``fifo_take`` and ``limit[1:0] == k``            4.71%
+   ======================= ======= ============ =============================================== =========
+
+The enabled cycles are the share of ``core_clk`` cycles with the enable high in the workload run of
+release 1.1's RTL. Together the 35 gates take 3,216 of a partition's 5,513 registers
+off the regional clock. By the power report these registers draw 3.8 mW a partition, so about 3.6 mW
+a partition and 14 mW for the block are expected to be saved, less the leaf buffers' own power. The
+canceller's pipeline contexts, the update's word and the bank's prefetch register load in 12% to 19% of
+cycles and the top's banks in at most 10%, and they stay as they are.
+
+Each leaf gate's ``test_enable`` is ``scan_en``, so in scan shift every bank is clocked and the chains
+shift through it. The chains are stitched by location as before, and a leaf-gated register shares
+``core_clk`` with its neighbours, so no chain changes clock. In capture the gates follow their
+functional enables.
+
+The leaf gate sits one level above its bank's leaf buffers, and the layout balances each leaf branch
+against the regional gate's other sinks. A leaf-gated register therefore sees the same insertion delay
+as any gated register, 480 to 580 ps at SS from the block's pin, within the partition's skew budget of
+60 ps, and it counts as a sink behind its regional gate in the gated share. The gate's own clock pin sees
+the edge earlier by the delay of its gate and its bank's tree, about 100 ps at SS at most. Every enable
+is computed from registers of the same regional clock, so its path has the period less that early
+arrival, the launching register's clock-to-output delay and the gate's setup.
+
+.. table:: Enable timing at SS
+
+   ============================================== ============
+   item                                           ps
+   ============================================== ============
+   period                                         976.6
+   leaf gate's early clock (gate and bank tree)   -100
+   clock-to-output of the launching register      -60
+   setup of the gate's enable latch               -70
+   left for the enable's logic and wire           747
+   ============================================== ============
+
+The longest enable is the error queue's, which goes from the push and pop terms through the queue's
+occupancy logic to its eight gates.
+
 Floorplan
 =========
 
