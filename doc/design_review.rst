@@ -6,7 +6,9 @@ The plan was reviewed against the requirements before design work began, by revi
 in it and who worked concrete cases through it. Every finding below was shown with a failing case, and
 the plan was changed. No requirement was eased. Findings DR-12 to DR-16 come from the review of the
 changes that followed the first round, CR-1 to CR-8 from the review of the first complete layout and
-sign-off of both levels, and ECO-1 to ECO-5 from the review of release 1.0, which release 1.1 answers. The specification and the interface specification carry the
+sign-off of both levels, ECO-1 to ECO-5 from the review of release 1.0, which release 1.1 answers, PR-1 to PR-8 from the review of
+the leaf clock gates planned for release 1.2 before their RTL, and REL-1 and REL-2 from the review of
+release 1.1. The specification and the interface specification carry the
 resulting rules, and the last column names the run or test that covers each row.
 
 .. list-table::
@@ -283,3 +285,83 @@ resulting rules, and the last column names the run or test that covers each row.
        find a difference on a bad patch. Mutant 25 stays a survivor: its one difference, a store reset one
        edge earlier inside a core reset, rests on an argument and no proof.
      - ``tests/mutants/survivors.sh``. Run record Surviving mutants, section Release 1.1.
+   * - PR-1
+     - The partition's tree stage stops on any second clock gate, and builds trees only below the
+       regional gate, on the ungated branch and on ``rx_clk``. A gain queue entry's gate would drive its
+       201 clock pins directly, about 312 ps with a 657 ps edge at SS, against a 60 ps slew limit.
+     - high
+     - The stage finds the regional gate by its place beside the pin, lists every leaf gate's output for
+       the tree builder, and pads and reports leaf branches apart from the regional sinks.
+     - The partition's tree stage and ``make clock-report`` on release 1.2's layouts. Run record Power and
+       area recovery.
+   * - PR-2
+     - The clock report counts every gate as regional, so the top would read 130 gates against six
+       planned, and the leaf gates' clock pins, 150 to 180 ps after the regional gate, would break the
+       gates' 25 ps arrival spread.
+     - high
+     - Only the first gate below a clock pin counts as regional. Leaf gates are reported apart, and their
+       registers count behind their regional gate in the gated share.
+     - ``make clock-report`` on release 1.2's layouts.
+   * - PR-3
+     - The enable budget took 60 ps of clock-to-output, below the Liberty's smallest entry (70.9 ps), and
+       100 ps for the gate's early clock, and it left out the 30 ps setup uncertainty and the derate. At
+       40 ps of clock slew and 3 to 6 fF the launch takes 103 to 125 ps, and the gate and one leaf level
+       130 to 150 ps, which leaves about 600 ps where the plan gave 747.
+     - high
+     - The table is rebuilt from the Liberty with the uncertainty and the derate (597 ps left).
+     - Setup at SS into every leaf gate's enable, in the partition's sign-off timing.
+   * - PR-4
+     - The plan named the error queue's enable as the longest. The replay entries' enable runs from
+       ``issue`` through the reference lookup (a 16-to-1 selection of high fan-out, an 8-bit compare and a
+       12-bit subtract), 13 to 16 levels or 520 to 700 ps against about 600. The plan also said every
+       enable comes from the regional clock, where 16 of them start at the port's ungated enable
+       register.
+     - medium
+     - The replay entries stay on the regional clock (0.26 mW a partition not saved). The plan says that
+       the enables start on the regional or the ungated branch, which are balanced to one window.
+     - The partition's sign-off timing (setup at SS into every leaf gate's enable).
+   * - PR-5
+     - Chains stitched by location put leaf-gated and regional registers side by side. With unbalanced
+       leaf trees each such shift path needs hold repair, where scan shift already took 681 hold buffers
+       at the top.
+     - medium
+     - Every leaf branch is balanced to the regional sinks (PR-1), so shift paths between them are
+       ordinary paths of one clock.
+     - Hold at FF in shift mode in both levels' sign-off runs, and ``make scan-sim`` through every chain.
+   * - PR-6
+     - In all ten runs of the locked testbench at most six error queue entries are ever valid. Entry 7's
+       enable never rises and entry 6 never holds a valid error, so a stuck, inverted or misplaced enable
+       on those two gates changes no output.
+     - medium
+     - No design change, and the testbench is locked for release 1.2. Such a mutant is listed as a
+       weakness, as the queue's last entry was in release 1.1.
+     - The partition's mutant run, which draws its own mutants. Run record Surviving mutants.
+   * - PR-7
+     - The duty table gave error queue entries at most 4.1%, where entry 1 is clocked in 4.70% of
+       cycles, and entries 2 to 6 are clocked at every pop although at most two entries are valid.
+     - low
+     - The table is corrected. The enables stay the load enables of release 1.1, register for register,
+       rather than adding the valid bits, which would save some pops but change which registers load.
+     - The workload run that measured the duty, recorded in the run record Power and area recovery.
+   * - PR-8
+     - 3,216 registers at 1.14 uW draw 3.67 mW, where the plan said 3.8 mW.
+     - low
+     - The figures are recomputed for the 31 gates and 2,976 registers that remain after PR-4.
+     - Power at the workload in both levels' sign-off runs.
+   * - REL-1
+     - The partition's hold fell from +13.4 to +6.0 ps in release 1.1, on a scan path between two new
+       registers that the ECO's target netlist chained by name, and the stage's 5 ps repair margin did not
+       act on it.
+     - medium
+     - Release 1.2 is laid out again from synthesis, and every chain is stitched by location after global
+       placement. The hold repair's margin comes from the measured difference between the flow's hold
+       and sign-off's.
+     - Worst hold per level and mode at FF, and what sets it, in the run record Power and area recovery.
+   * - REL-2
+     - ``make signoff-1.0`` was not run after it was split out of ``make signoff``.
+     - low
+     - An earlier release is now rebuilt only from its own commit: ``make signoff-1.0`` and ``make
+       signoff-1.1`` unpack commit 288d368 or f13a599 into ``build/release-1.0`` or ``build/release-1.1``
+       and run its ``make signoff``, the command that each release run ran from a clean clone. The README
+       says whether the targets themselves were run.
+     - Release runs 1.0 and 1.1 (run record Releases). The README names the commands.

@@ -794,7 +794,7 @@ it.
    reference buffer entry  16      105          ``store`` and ``input_index[3:0] == n``          1.18%
    ``n`` (index, data,
    update bit)
-   error queue entry ``i`` 8       61           ``fill[i]``, or ``advance`` for ``i`` below 7    0 to 4.1%
+   error queue entry ``i`` 8       61           ``fill[i]``, or ``advance`` for ``i`` below 7    0 to 4.7%
    gain queue entry ``i``  2       201          ``fill[i]``, or ``advance`` for ``i = 0``        0 to 4.7%
    gain assembly beat      3       48 (57 for   ``beat_accepted`` and ``gain_beat_q == j``       2.35%
    ``j``                           beat 0 with
@@ -803,28 +803,34 @@ it.
    (subband, error term,
    pair visit)
    update gain terms       1       192          ``start`` or ``issue``                           9.40%
-   replay entry ``k``      4       60           ``fifo_take`` and ``limit[1:0] == k``            4.71%
    ======================= ======= ============ =============================================== =========
 
 The enabled cycles are the share of ``core_clk`` cycles with the enable high in the workload run of
-release 1.1's RTL. Together the 35 gates take 3,216 of a partition's 5,513 registers
-off the regional clock. By the power report these registers draw 3.8 mW a partition, so about 3.6 mW
-a partition and 14 mW for the block are expected to be saved, less the leaf buffers' own power. The
-canceller's pipeline contexts, the update's word and the bank's prefetch register load in 12% to 19% of
-cycles and the top's banks in at most 10%, and they stay as they are.
+release 1.1's RTL. An error queue entry is clocked at every pop, whether or not the entries above it
+are valid, because its enable is the load enable of release 1.1 register for register. Together the 31
+gates take 2,976 of a partition's 5,521 registers off the regional clock. By the power report these
+registers draw 3.5 mW a partition, so about 3.35 mW a partition and 13.4 mW for the block are expected
+to be saved, less the power of the gates and their leaf buffers. The replay entries (4.7%) stay on the
+regional clock because their enable runs through the reference lookup and would leave no margin at SS.
+The canceller's pipeline contexts, the update's word and the bank's prefetch register load in 12% to
+19% of cycles and the top's banks in at most 10%, and they stay as they are too.
 
 Each leaf gate's ``test_enable`` is ``scan_en``, so in scan shift every bank is clocked and the chains
 shift through it. The chains are stitched by location as before, and a leaf-gated register shares
 ``core_clk`` with its neighbours, so no chain changes clock. In capture the gates follow their
 functional enables.
 
-The leaf gate sits one level above its bank's leaf buffers, and the layout balances each leaf branch
-against the regional gate's other sinks. A leaf-gated register therefore sees the same insertion delay
-as any gated register, 480 to 580 ps at SS from the block's pin, within the partition's skew budget of
-60 ps, and it counts as a sink behind its regional gate in the gated share. The gate's own clock pin sees
-the edge earlier by the delay of its gate and its bank's tree, about 100 ps at SS at most. Every enable
-is computed from registers of the same regional clock, so its path has the period less that early
-arrival, the launching register's clock-to-output delay and the gate's setup.
+The leaf gate sits one level above its bank's leaf buffers. The layout builds a tree on every leaf
+gate's output and balances each leaf branch against the regional gate's other sinks, and the clock
+report takes only the first gate below each clock pin as regional and reports the leaf gates apart. A
+leaf-gated register therefore sees the same insertion delay as any gated register, 480 to 580 ps at SS
+from the block's pin, within the partition's skew budget of 60 ps, and it counts as a sink behind its
+regional gate in the gated share. Scan shift paths between leaf-gated and other registers are then
+ordinary paths of one clock. The gate's own clock pin sees the edge earlier by the delay of its gate and
+its bank's tree, about 150 ps at SS. Every enable is computed from registers on the regional or the
+ungated branch, which are balanced to the same window, so its path has the period less that early
+arrival, the launching register's clock-to-output delay, the gate's setup, the setup uncertainty and
+the derate on the clock paths that are not shared.
 
 .. table:: Enable timing at SS
 
@@ -832,14 +838,19 @@ arrival, the launching register's clock-to-output delay and the gate's setup.
    item                                           ps
    ============================================== ============
    period                                         976.6
-   leaf gate's early clock (gate and bank tree)   -100
-   clock-to-output of the launching register      -60
+   leaf gate's early clock (gate and bank tree)   -150
+   clock-to-output of the launching register      -115
    setup of the gate's enable latch               -70
-   left for the enable's logic and wire           747
+   setup uncertainty                              -30
+   5% derate on the unshared clock paths          -15
+   left for the enable's logic and wire           597
    ============================================== ============
 
-The longest enable is the error queue's, which goes from the push and pop terms through the queue's
-occupancy logic to its eight gates.
+The clock-to-output delay is the Liberty's at 40 ps of clock slew and 3 to 6 fF of load, and the
+gate's delay is ICGx2's into one leaf buffer. The longest enables are the reference entries' (the
+port's enable register through the store term and a 4-to-16 decode) and the error queue's (the match
+verdict through start, pop, overflow and the occupancy terms, about eight levels), well within the
+597 ps.
 
 Floorplan
 =========
