@@ -99,3 +99,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# release 1.2's recovery targets: a partition's share of the block's
+# 135,000 placed cells, four partitions beside a top of at most 33,000
+[[goal]]
+figure = "placed_cells"
+max = 25500

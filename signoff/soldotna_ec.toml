@@ -91,3 +91,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# release 1.2's recovery targets: block power at the workload (TT), each
+# partition at its own run's power, and the top's share of the block's
+# 135,000 placed cells
+[[goal]]
+figure = "power_mw"
+max = 108.0
+
+[[goal]]
+figure = "placed_cells"
+max = 33000

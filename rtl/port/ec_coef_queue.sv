@@ -4,6 +4,7 @@ module ec_coef_queue #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             clear,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
@@ -49,13 +50,19 @@ module ec_coef_queue #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (fill[i]) begin
-        data[i] <= push_data;
-      end else if (advance && i < DEPTH - 1) begin
-        data[i] <= data[(i < DEPTH - 1) ? i + 1 : i];
-      end
+  // each entry on a clock gate of its own, open for a fill or a shift
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_clk;
+
+    ec_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (fill[i] || (advance && i < DEPTH - 1)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data[i] <= fill[i] ? push_data : data[(i < DEPTH - 1) ? i + 1 : i];
     end
   end
 

@@ -3,6 +3,7 @@ module ec_coef_update
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   output logic         init_done,
   input  logic         prefetch_valid,
   input  logic [8:0]   prefetch_subband,
@@ -116,13 +117,24 @@ module ec_coef_update
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_accepted && gain_beat_q == 2'd0) begin
-      assembly_subband <= gain_subband_q;
+  // each beat on a clock gate of its own
+  for (genvar j = 0; j < 3; j++) begin : g_beat
+    logic beat_clk;
+
+    ec_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (beat_accepted && gain_beat_q == 2'(j)),
+      .test_enable (scan_en),
+      .gated_clk   (beat_clk)
+    );
+
+    always_ff @(posedge beat_clk) begin
+      assembly_data[48*j +: 48] <= gain_data_q;
     end
-    for (int j = 0; j < 3; j++) begin
-      if (beat_accepted && gain_beat_q == 2'(j)) begin
-        assembly_data[48*j +: 48] <= gain_data_q;
+
+    if (j == 0) begin : g_subband
+      always_ff @(posedge beat_clk) begin
+        assembly_subband <= gain_subband_q;
       end
     end
   end
@@ -139,6 +151,7 @@ module ec_coef_update
   ) u_gain_queue (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .clear      (flush),
     .push       (gain_push),
     .push_data  ({gain_subband_q, gain_data_q, assembly_data}),
@@ -154,6 +167,7 @@ module ec_coef_update
   ) u_error_queue (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .clear      (flush),
     .push       (error_push),
     .push_data  ({visit_next, error_subband, error_q, error_i}),
@@ -216,15 +230,32 @@ module ec_coef_update
   // starts a cycle after the grant, which keeps the prefetch pins off the wide operand enables.
   assign issue = step == 3'd1 || step == 3'd2 || step == 3'd3;
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      subband <= gain_head[200:192];
-      gain_terms <= gain_head[191:0];
-      error_term <= error_head[47:0];
-      pair_visit <= error_head[60:57];
-    end else if (issue) begin
-      gain_terms <= {gain_terms[47:0], gain_terms[191:48]};
-    end
+  // operands on a clock gate open at the start, gain terms also while they rotate
+  logic operand_clk;
+  logic terms_clk;
+
+  ec_clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
+  ec_clock_gate u_terms_gate (
+    .clk         (clk),
+    .enable      (start || issue),
+    .test_enable (scan_en),
+    .gated_clk   (terms_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    subband <= gain_head[200:192];
+    error_term <= error_head[47:0];
+    pair_visit <= error_head[60:57];
+  end
+
+  always_ff @(posedge terms_clk) begin
+    gain_terms <= start ? gain_head[191:0] : {gain_terms[47:0], gain_terms[191:48]};
   end
 
   ec_coef_multiplier u_multiplier (

@@ -175,6 +175,7 @@ module ec_port
   ec_ref_buffer u_refs (
     .clk           (gated_clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .clear         (ref_clear),
     .write_enable  (ref_write_enable),
     .ref_valid     (ref_valid),
@@ -226,6 +227,7 @@ module ec_port
   ec_coef_update u_update (
     .clk              (gated_clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .init_done        (init_done),
     .prefetch_valid   (prefetch_valid),
     .prefetch_subband (prefetch_subband),

@@ -1,6 +1,7 @@
 module ec_ref_buffer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        clear,
   input  logic        write_enable,
 
@@ -59,11 +60,26 @@ module ec_ref_buffer (
     end
   end
 
+  // each entry on a clock gate of its own, open only for its store
+  for (genvar n = 0; n < 16; n++) begin : g_entry
+    logic entry_clk;
+
+    ec_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (store && input_index[3:0] == 4'(n)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_index[n] <= input_index[11:4];
+      entry_data[n] <= input_data;
+      entry_update[n] <= input_update;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (store) begin
-      entry_index[input_index[3:0]] <= input_index[11:4];
-      entry_data[input_index[3:0]] <= input_data;
-      entry_update[input_index[3:0]] <= input_update;
       latest <= input_index;
     end
   end
