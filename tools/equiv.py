@@ -34,6 +34,8 @@ def main():
     parser.add_argument("--golden", help="a netlist already proved equal to the RTL, compared register by register")
     parser.add_argument("--ignore", action="append", default=[], help="cells that carry no logic")
     parser.add_argument("--boxes", help="black-box stubs for the modules that both netlists leave undefined")
+    parser.add_argument("--gates-as-enables", action="store_true",
+                        help="a library clock gate may stand for the load enable of its registers")
     args = parser.parse_args()
 
     work = pathlib.Path(args.work)
@@ -77,6 +79,8 @@ def main():
         lines.append(f"ignored_cells: {quoted(args.ignore)}")
     if args.hints:
         lines.append("hints: ['in/stages']")
+    if args.gates_as_enables:
+        lines.append("clock_gates: as_enables")
     (work / "job.yaml").write_text("\n".join(lines) + "\n")
 
 

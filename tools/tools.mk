@@ -85,3 +85,28 @@ $(foreach stage,place final,$(eval $(call equiv_stage,ec_port,$(stage),$(PORT_CL
 # black box that the proof against the RTL wrote.
 $(foreach stage,place final,$(eval $(call equiv_stage,soldotna_ec,$(stage),$(TOP_CLOCKS),\
   --boxes build/soldotna_ec/equiv/synth/in/ref.v.boxes)))
+
+# Release 1.2 changes only how the partition's banks are clocked. Its
+# synthesized partition is proved against release 1.1's, synthesized by the
+# same script from release 1.1's commit, register by register, with each leaf
+# clock gate standing for the load enable of its bank.
+RELEASE_1_1 = f13a599
+RELEASE_1_1_SRC = build/release-1.1-src
+$(eval $(call content_stamp,$(RELEASE_1_1_SRC)/stamp.sha,tools/synth.tcl constraints/ec_port_func.sdc,$(RELEASE_1_1) $(SYNTH_VERSION)))
+$(RELEASE_1_1_SRC)/ec_port.v: $(RELEASE_1_1_SRC)/stamp.sha
+	@rm -rf $(RELEASE_1_1_SRC)/rtl $(RELEASE_1_1_SRC)/eco $(RELEASE_1_1_SRC)/synth && mkdir -p $(RELEASE_1_1_SRC)/synth
+	@git archive $(RELEASE_1_1) rtl eco/rtl.patch | tar -x -C $(RELEASE_1_1_SRC)
+	@patch -s -p1 -d $(RELEASE_1_1_SRC) < $(RELEASE_1_1_SRC)/eco/rtl.patch
+	$(SYNTH) tools/synth.tcl ec_port $(RELEASE_1_1_SRC)/synth $(addprefix $(RELEASE_1_1_SRC)/,$(PORT_RTL)) \
+	  > $(RELEASE_1_1_SRC)/synth/synth.log 2>&1
+	@cp $(RELEASE_1_1_SRC)/synth/ec_port.v $@
+
+$(eval $(call content_stamp,build/ec_port/equiv/release-1.1.sha,build/ec_port/synth/ec_port.v $(RELEASE_1_1_SRC)/ec_port.v tools/equiv.py,$(EQUIV_VERSION) $(PORT_CLOCKS)))
+build/ec_port/equiv/release-1.1.sha: build/ec_port/synth/ec_port.v $(RELEASE_1_1_SRC)/ec_port.v
+build/ec_port/equiv/release-1.1/pass: build/ec_port/equiv/release-1.1.sha
+	@rm -rf $(@D) && mkdir -p $(@D)/in
+	@echo "ec_port: synthesized netlist against release 1.1's"
+	@python3 tools/equiv.py --top ec_port --netlist build/ec_port/synth/ec_port.v --golden $(RELEASE_1_1_SRC)/ec_port.v \
+	  --work $(@D) $(addprefix --clock ,$(PORT_CLOCKS)) $(EQUIV_LIBS) $(EQUIV_IGNORE) --gates-as-enables
+	@$(call equiv_run,$(@D))
+	@touch $@
