@@ -60,7 +60,9 @@ module ec_ref_buffer (
     end
   end
 
-  // each entry on a clock gate of its own, open only for its store
+  // Each entry is on a clock gate of its own, open only for its store. The
+  // entries are registers of their generate block, since an array written
+  // under sixteen clocks reads as a memory that the proof tools cannot map.
   for (genvar n = 0; n < 16; n++) begin : g_entry
     logic entry_clk;
 
@@ -71,11 +73,19 @@ module ec_ref_buffer (
       .gated_clk   (entry_clk)
     );
 
+    logic [7:0]  index;
+    logic [95:0] data;
+    logic        update;
+
     always_ff @(posedge entry_clk) begin
-      entry_index[n] <= input_index[11:4];
-      entry_data[n] <= input_data;
-      entry_update[n] <= input_update;
+      index <= input_index[11:4];
+      data <= input_data;
+      update <= input_update;
     end
+
+    assign entry_index[n] = index;
+    assign entry_data[n] = data;
+    assign entry_update[n] = update;
   end
 
   always_ff @(posedge clk) begin
