@@ -54,7 +54,8 @@ route: $(addprefix route-,$(LEVELS))
 final: $(addprefix final-,$(LEVELS))
 
 # equivalence with the RTL: both synthesized netlists and the placed partition
-equiv: build/ec_port/equiv/synth/pass build/soldotna_ec/equiv/synth/pass build/ec_port/equiv/place/pass
+equiv: build/ec_port/equiv/synth/pass build/soldotna_ec/equiv/synth/pass build/ec_port/equiv/place/pass \
+  build/ec_port/equiv/release-1.1/pass
 equiv-final: build/ec_port/equiv/final/pass build/soldotna_ec/equiv/final/pass
 
 # testbench on the RTL, through the sign-off command
