@@ -11,7 +11,9 @@ import sys
 TARGETS = {
     "ec_port": {
         "aspect": 2.0,
-        "utilization": (52.0, 56.0),
+        # release 1.2 keeps release 1.0's outline, so its netlist without the
+        # enable multiplexers fills less of it; only the upper bound binds
+        "utilization": (45.0, 56.0),
         "top_layer": "M5",
         "supply_layer": "M5",
         "keep_out_um": 2.0,

@@ -87,34 +87,40 @@ proc output_net {inst} {
 }
 
 # Clock network below a port: the clock pins of the gates, the partition
-# pins and every other clock pin (a sink), each sink with the gate it is
-# behind, or none.
+# pins and every other clock pin (a sink), each sink with the regional gate
+# it is behind, or none, and its leaf gate, or none. A gate behind another
+# gate is a leaf gate: its sinks count behind the regional gate above it,
+# and its clock pin is no gate arrival of the level.
 proc clock_network {port} {
   global partition_cell
   set gates {}
   set partitions {}
   set sinks {}
-  set queue [list [list [[[ord::get_db_block] findBTerm $port] getNet] {}]]
+  set queue [list [list [[[ord::get_db_block] findBTerm $port] getNet] {} {}]]
   while {[llength $queue] > 0} {
     set queue [lassign $queue item]
-    lassign $item net gate
+    lassign $item net gate leaf
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
       }
       set inst [$iterm getInst]
       if {[is_clock_buffer $inst]} {
-        lappend queue [list [output_net $inst] $gate]
+        lappend queue [list [output_net $inst] $gate $leaf]
       } elseif {[is_clock_gate $inst]} {
         if {[[$iterm getMTerm] getName] ne "CLK"} {
           error "[plain [$inst getName]] takes $port on [[$iterm getMTerm] getName]"
         }
-        lappend gates $iterm
-        lappend queue [list [output_net $inst] [plain [$inst getName]]]
+        if {$gate eq ""} {
+          lappend gates $iterm
+          lappend queue [list [output_net $inst] [plain [$inst getName]] {}]
+        } else {
+          lappend queue [list [output_net $inst] $gate [plain [$inst getName]]]
+        }
       } elseif {[[$inst getMaster] getName] eq $partition_cell} {
         lappend partitions $iterm
       } else {
-        lappend sinks [list $iterm $gate]
+        lappend sinks [list $iterm $gate $leaf]
       }
     }
   }
@@ -149,8 +155,9 @@ proc partition_latencies {} {
     set origin [arrival [get_ports $clock] $clock]
     lassign [clock_network $clock] gates partitions sinks
     foreach sink $sinks {
-      lassign $sink iterm gate
-      puts $channel [format "sink %s %s/%s %.2f %.2f %.2f" [expr {$gate eq "" ? "ungated" : "gated"}] \
+      lassign $sink iterm gate leaf
+      puts $channel [format "sink %s %s/%s %.2f %.2f %.2f" \
+        [expr {$gate eq "" ? "ungated" : ($leaf eq "" ? "gated" : "leaf")}] \
         [plain [[$iterm getInst] getName]] [[$iterm getMTerm] getName] \
         {*}[insertion [iterm_arrival $iterm $clock] $origin]]
     }
@@ -185,7 +192,7 @@ proc read_partition {file} {
     } elseif {$section eq "gates" && [regexp "^gate (\\S+) $number $number $number\$" $line -> name n e l]} {
       dict lappend sections gates [list $name $n $e $l]
     } elseif {$section in {core_clk rx_clk}
-              && [regexp "^sink (gated|ungated) (\\S+) $number $number $number\$" $line -> kind name n e l]} {
+              && [regexp "^sink (gated|leaf|ungated) (\\S+) $number $number $number\$" $line -> kind name n e l]} {
       dict lappend sections $section [list $name $kind $n $e $l]
     } elseif {$line eq "end"} {
       set ended 1
@@ -264,9 +271,10 @@ proc top_report {} {
   }
   set sinks {}
   foreach sink $top_sinks {
-    lassign $sink iterm gate
+    lassign $sink iterm gate leaf
     lappend sinks [list [plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName] top \
-      [expr {$gate eq "" ? "ungated" : $gate}] {*}[insertion [iterm_arrival $iterm core_clk] $origin]]
+      [expr {$gate eq "" ? "ungated" : ($leaf eq "" ? $gate : "$gate/leaf")}] \
+      {*}[insertion [iterm_arrival $iterm core_clk] $origin]]
   }
   set pins {}
   foreach iterm [lsort -command {apply {{a b} {string compare [[$a getInst] getName] [[$b getInst] getName]}}} \
@@ -372,7 +380,7 @@ proc top_report {} {
   set gated [llength [lsearch -all -inline -not -index 2 $sinks ungated]]
   set share [expr {100.0 * $gated / [llength $sinks]}]
   lappend lines "== gated share ==" \
-    [format "%d of %d core_clk sinks behind a regional gate (SRAM clock pins included): %.2f%%" \
+    [format "%d of %d core_clk sinks behind a regional gate (SRAM clock pins and leaf-gated sinks included): %.2f%%" \
       $gated [llength $sinks] $share] ""
   target [expr {$share >= $gated_share_limit}] [format "gated share: %.2f%%, at least %.0f%%" $share $gated_share_limit]
   lappend summary gated_share [format %.2f $share]

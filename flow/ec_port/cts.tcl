@@ -8,12 +8,31 @@ set block [ord::get_db_block]
 # port clock gate at the core_clk pin
 # The gate, the inverter after its enable register and the register itself
 # are fixed in the top row, beside the pin, so that the gate sees the top's
-# trunk at the pin and the enable path stays a short wire.
-set gates [get_cells -filter "ref_name =~ ICG*"]
-if {[llength $gates] != 1} {
-  error "the partition holds [llength $gates] clock gates, not one"
+# trunk at the pin and the enable path stays a short wire. The leaf gates
+# behind it stay where placement put them, beside their banks.
+set clock_net [[$block findBTerm core_clk] getNet]
+set regional {}
+set leaf_gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    if {[[$inst findITerm CLK] getNet] eq $clock_net} {
+      lappend regional $inst
+    } else {
+      lappend leaf_gates $inst
+    }
+  }
 }
-set gate [$block findInst [get_full_name [lindex $gates 0]]]
+if {[llength $regional] != 1} {
+  error "the partition holds [llength $regional] clock gates on core_clk, not one"
+}
+set gate [lindex $regional 0]
+set gated_net [[$gate findITerm GCLK] getNet]
+foreach leaf $leaf_gates {
+  if {[[$leaf findITerm CLK] getNet] ne $gated_net} {
+    error "leaf gate [$leaf getName] is not clocked by the port's gate"
+  }
+}
+puts "clock: [llength $leaf_gates] leaf gates behind [$gate getName]"
 set enable_path {}
 set net [[$gate findITerm ENA] getNet]
 while {1} {
@@ -59,7 +78,6 @@ foreach inst $enable_path {
 # The enable register, the cfg_enable capture, the reset synchronizers and
 # the flush request stay on core_clk ahead of the gate. They get a root
 # buffer of their own beside the gate, which the tree grows from.
-set clock_net [[$block findBTerm core_clk] getNet]
 set ungated {}
 foreach iterm [$clock_net getITerms] {
   if {[$iterm getInst] ne $gate} {
@@ -73,7 +91,7 @@ fix_in_row $ungated_root [expr {$x + $gate_width + $site}] $top_row $orient
 puts "ungated sinks: [llength $ungated]"
 detailed_placement
 
-# SRAM clock pins off the tree
+# SRAM and leaf gate clock pins off the tree
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -82,17 +100,30 @@ foreach inst [$block getInsts] {
     $iterm disconnect
   }
 }
+foreach leaf $leaf_gates {
+  [$leaf findITerm CLK] disconnect
+}
 
-# trees below the gate, on the ungated branch and on rx_clk
+# trees below the gates, on the ungated branch and on rx_clk
+# Every leaf gate's output is listed, since the tree builder grows no tree
+# behind a gate on its own.
 set_wire_rc -clock -layer M5
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_skew 40
 set clock_slew 60
-set gated_net [[$gate findITerm GCLK] getNet]
 set ungated_net [[$ungated_root findITerm Y] getNet]
 set rx_net [[$block findBTerm rx_clk] getNet]
 flow_clock_trees [list [$gated_net getName] [$ungated_net getName] [$rx_net getName]] \
   $clock_buffers $clock_skew $clock_slew
+
+# trees below the leaf gates
+# They are built from the largest buffer alone, which took about 25 ps off
+# the latest leaf branch against the mixed list.
+set leaf_nets {}
+foreach leaf $leaf_gates {
+  lappend leaf_nets [[[$leaf findITerm GCLK] getNet] getName]
+}
+flow_clock_trees $leaf_nets {BUFx16f_ASAP7_75t_R} $clock_skew $clock_slew
 
 # SRAM clock pins on the register tree
 # Each SRAM gets a buffer of its own beside its clock pin, a copy of the
@@ -107,7 +138,7 @@ foreach iterm $sram_clocks {
     if {![is_buffer $inst] || [[$inst findITerm A] getNet] eq "NULL"} {
       continue
     }
-    if {[clock_branch [$inst findITerm A]] ne "gated"} {
+    if {[clock_gate_of [$inst findITerm A]] ne $gate} {
       continue
     }
     set leaf 1
@@ -133,6 +164,87 @@ foreach iterm $sram_clocks {
     -buffer_name sram_clock -net_name sram_clock
   puts "sram clock [$sram getName] beside leaf [$nearest getName]"
 }
+
+# leaf gates on a buffer of their own
+# The leaf gates hang on a root buffer beside the port's gate, ahead of the
+# register tree, because a gate with its own tree adds about as much delay
+# as that tree's lower levels. Hung on the register tree, or with the root
+# among the gates, the wire to them slowed the register tree by 50 to 140 ps.
+set leaf_sinks {}
+set leaf_clocks {}
+foreach leaf $leaf_gates {
+  [$leaf findITerm CLK] connect $gated_net
+  lappend leaf_clocks [get_pins "[$leaf getName]/CLK"]
+  set pins {}
+  foreach inst [$block getInsts] {
+    set iterm [$inst findITerm CLK]
+    if {$iterm ne "NULL" && [is_register $inst] && [clock_gate_of $iterm] eq $leaf} {
+      lappend pins [get_pins "[$inst getName]/CLK"]
+    }
+  }
+  dict set leaf_sinks $leaf $pins
+}
+set leaf_root [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_R -load_pins $leaf_clocks \
+  -buffer_name leaf_clock_root -net_name leaf_clock]
+set leaf_root [$block findInst [get_full_name $leaf_root]]
+fix_in_row $leaf_root [expr {$x + $gate_width + [[$ungated_root getMaster] getWidth] + 2 * $site}] $top_row $orient
+
+# The gates lie in a few groups around the banks they clock. Each group
+# gets a buffer at its middle, found by a few rounds of nearest-center
+# grouping, so that the root drives a few long wires and not one to every
+# gate.
+set leaf_groups 4
+set centers {}
+foreach leaf [lrange $leaf_gates 0 [expr {$leaf_groups - 1}]] {
+  lappend centers [$leaf getLocation]
+}
+for {set round 0} {$round < 20} {incr round} {
+  set members [lrepeat $leaf_groups {}]
+  foreach leaf $leaf_gates {
+    lassign [$leaf getLocation] lx ly
+    set best 0
+    set best_distance {}
+    set index 0
+    foreach center $centers {
+      lassign $center cx cy
+      set distance [expr {abs($lx - $cx) + abs($ly - $cy)}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    lset members $best [concat [lindex $members $best] [list $leaf]]
+  }
+  set centers [lmap group $members center $centers {
+    if {[llength $group] == 0} {
+      set center
+    } else {
+      set sx 0
+      set sy 0
+      foreach leaf $group {
+        lassign [$leaf getLocation] lx ly
+        incr sx $lx
+        incr sy $ly
+      }
+      list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+    }
+  }]
+}
+foreach group $members center $centers {
+  if {[llength $group] == 0} {
+    continue
+  }
+  lassign $center cx cy
+  set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R \
+    -load_pins [lmap leaf $group {get_pins "[$leaf getName]/CLK"}] \
+    -location [list [ord::dbu_to_microns $cx] [ord::dbu_to_microns $cy]] \
+    -buffer_name leaf_clock_group -net_name leaf_clock_group]
+  set_dont_touch $buffer
+  puts [format "clock: %d leaf gates on %s at %.1f %.1f um" [llength $group] [get_full_name $buffer] \
+    [ord::dbu_to_microns $cx] [ord::dbu_to_microns $cy]]
+}
+set_dont_touch [get_cells [$leaf_root getName]]
 detailed_placement
 
 # constraints against the built tree
@@ -156,10 +268,10 @@ proc branch_mean {branch} {
 }
 # A delay buffer that takes the mean no closer to the target comes out
 # again, its loads back on its input net.
-proc pad_branch {driver branch target} {
+proc pad_branch {driver branch target measure} {
   global block
   set pads {}
-  set mean [branch_mean $branch]
+  set mean [{*}$measure]
   set step 30.0
   while {$target - $mean > $step / 2 && [llength $pads] < 12} {
     set net [[$driver findITerm [expr {[$driver findITerm GCLK] ne "NULL" ? "GCLK" : "Y"}]] getNet]
@@ -168,15 +280,19 @@ proc pad_branch {driver branch target} {
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name ${branch}_delay -net_name ${branch}_delay]
     estimate_parasitics -placement
-    set next [branch_mean $branch]
+    set next [{*}$measure]
     if {abs($target - $next) >= abs($target - $mean)} {
       set pad [$block findInst [get_full_name $pad]]
       set input [[$pad findITerm A] getNet]
       set output [[$pad findITerm Y] getNet]
       foreach iterm [$output getITerms] {
-        if {[$iterm getInst] ne $pad} {
+        set load [$iterm getInst]
+        if {$load ne $pad} {
+          set kept [$load isDoNotTouch]
+          $load setDoNotTouch 0
           $iterm disconnect
           $iterm connect $input
+          $load setDoNotTouch $kept
         }
       }
       odb::dbInst_destroy $pad
@@ -190,18 +306,67 @@ proc pad_branch {driver branch target} {
     set mean $next
   }
   puts "clock: [llength $pads] delay buffers on the $branch branch, mean [format %.1f $mean] ps"
+  return $mean
 }
-pad_branch $gate gated $latency_target
-pad_branch $ungated_root core_clk [branch_mean gated]
+proc leaf_latest {} {
+  global leaf_sinks
+  set latest 0.0
+  dict for {leaf pins} $leaf_sinks {
+    set latest [expr {max($latest, [sinks_mean $pins])}]
+  }
+  return $latest
+}
+
+# A leaf branch later than the register tree holds the register tree back
+# by the difference, with delay buffers at its root.
+set leaf_mean [leaf_latest]
+puts [format "clock: latest leaf branch %.1f ps, register tree %.1f ps" $leaf_mean [branch_mean gated]]
+if {$leaf_mean > [branch_mean gated] + 15.0} {
+  set loads {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $leaf_root} {
+      lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  lassign [$gate getLocation] gx gy
+  set tree_root [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $loads \
+    -location [list [ord::dbu_to_microns $gx] [ord::dbu_to_microns $gy]] \
+    -buffer_name register_clock_root -net_name register_clock]
+  set tree_root [$block findInst [get_full_name $tree_root]]
+  estimate_parasitics -placement
+  pad_branch $tree_root register $leaf_mean {branch_mean gated}
+  set_dont_touch [get_cells [$tree_root getName]]
+}
+set gated_mean [pad_branch $gate gated $latency_target {branch_mean gated}]
+pad_branch $ungated_root core_clk $gated_mean {branch_mean core_clk}
+
+# leaf branches
+# Each leaf branch is padded between its gate and its tree to the mean of
+# the register tree. A branch that ends up later than that stops the stage,
+# since its gate would need an earlier tap.
+set index 0
+dict for {leaf pins} $leaf_sinks {
+  set mean [pad_branch $leaf leaf$index $gated_mean [list sinks_mean $pins]]
+  if {$mean - $gated_mean > 20.0} {
+    error [format "leaf gate %s: its branch reaches %.1f ps, past the register tree's %.1f" \
+      [$leaf getName] $mean $gated_mean]
+  }
+  incr index
+}
 set_dont_touch [get_cells [$ungated_root getName]]
 detailed_placement
 estimate_parasitics -placement
 report_clock_sinks cts_padded {ss ff}
 
 # timing repair on the tree
-# Hold slack falls by about 15 ps from these estimates to the extracted
-# routes, so hold is repaired with that margin.
-set hold_margin 20
+# The port delays follow the mean clock arrival, which the delay buffers
+# moved, so the constraints are read again before the repair.
+read_constraints $sdc_func
+estimate_parasitics -placement
+# Hold slack fell by up to 13 ps from these estimates to the extracted
+# routes, and the sign-off timer read up to 3 ps less than the flow on the
+# same routes, so hold is repaired with the sum of the two.
+set hold_margin 16
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -209,6 +374,7 @@ check_placement -verbose
 
 estimate_parasitics -placement
 report_clock_sinks cts {ss ff}
+report_gate_enables cts
 check_supplies
 check_constraints
 save_stage cts

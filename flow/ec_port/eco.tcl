@@ -17,6 +17,7 @@ set rules $kit/rcx_patterns.rules
 flow_extract_parasitics $rules
 report_clock_sinks route {ss ff}
 lassign [report_scene_slacks route] setup hold
+report_gate_enables route
 report_stage route
 
 # SRAM inputs
@@ -48,9 +49,10 @@ puts [format "eco: hold at %d SRAM inputs %.1f ps" [llength $sram_inputs] $sram_
 
 # repair of what misses
 # The margins leave room for the few picoseconds by which the sign-off
-# extraction, in one session a corner, may read otherwise.
+# extraction, in one session a corner, may read otherwise. For hold that
+# was at most 3 ps below the flow's figure.
 set setup_margin 10
-set hold_margin 5
+set hold_margin 3
 set sram_hold_margin 18
 if {$setup < $setup_margin || $hold < $hold_margin || $sram_hold < $sram_hold_margin} {
   foreach mode {func shift} {
@@ -65,6 +67,7 @@ if {$setup < $setup_margin || $hold < $hold_margin || $sram_hold < $sram_hold_ma
   set_mode func
   report_clock_sinks eco {ss ff}
   report_scene_slacks eco
+  report_gate_enables eco
   set sram_hold [worst_hold $sram_inputs]
   puts [format "eco: hold at %d SRAM inputs %.1f ps" [llength $sram_inputs] $sram_hold]
 }

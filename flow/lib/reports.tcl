@@ -17,9 +17,36 @@ proc report_stage {stage} {
   report_tns -max -digits 1
 }
 
+# Nearest clock gate above a clock pin, through buffers and inverters, or
+# NULL where the walk reaches a port or other logic first.
+proc clock_gate_of {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set source [$driver getInst]
+    if {[string match ICG* [[$source getMaster] getName]]} {
+      return $source
+    }
+    if {![is_buffer $source]} {
+      break
+    }
+    set net [[$source findITerm A] getNet]
+  }
+  return NULL
+}
+
 # Branch of a clock sink: walk up through buffers and inverters to a clock
-# gate (gated), or to the clock port itself (the port's name).
+# gate, which is a leaf gate if another gate lies above it (leaf) and the
+# regional gate otherwise (gated), or to the clock port itself (the port's
+# name).
 proc clock_branch {iterm} {
+  set gate [clock_gate_of $iterm]
+  if {$gate ne "NULL"} {
+    return [expr {[clock_gate_of [$gate findITerm CLK]] ne "NULL" ? "leaf" : "gated"}]
+  }
   set net [$iterm getNet]
   while {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {
@@ -28,17 +55,10 @@ proc clock_branch {iterm} {
       }
     }
     set driver [net_driver $net]
-    if {$driver eq "NULL"} {
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
       break
     }
-    set source [$driver getInst]
-    if {[string match ICG* [[$source getMaster] getName]]} {
-      return gated
-    }
-    if {![is_buffer $source]} {
-      break
-    }
-    set net [[$source findITerm A] getNet]
+    set net [[[$driver getInst] findITerm A] getNet]
   }
   return none
 }
@@ -76,6 +96,37 @@ proc clock_sink_latencies {corner} {
     dict set found $branch $name [expr {$arrival - [dict get $origin $port]}]
   }
   return $found
+}
+
+# mean pin-to-sink latency at SS of the given core_clk sinks
+proc sinks_mean {pins} {
+  set origin [rise_arrival [get_ports core_clk] ss]
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [rise_arrival $pin ss] - $origin}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# worst setup slack into the enables of the leaf clock gates, in ps
+proc report_gate_enables {stage} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [clock_gate_of [$inst findITerm CLK]] ne "NULL"} {
+      lappend pins [get_pins "[$inst getName]/ENA"]
+    }
+  }
+  if {[llength $pins] == 0} {
+    return
+  }
+  set worst {}
+  foreach entry [flow_scenes] {
+    set path [lindex [find_timing_paths -path_delay max -to $pins -scenes [lindex $entry 1]] 0]
+    if {$path ne "" && ($worst eq "" || [get_property $path slack] < $worst)} {
+      set worst [get_property $path slack]
+    }
+  }
+  puts [format "clock: %s, %d leaf gates, worst enable setup slack %.1f ps" $stage [llength $pins] $worst]
 }
 
 proc latency_figures {latencies} {

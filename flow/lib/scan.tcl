@@ -65,6 +65,32 @@ proc clock_root {inst} {
   error "no clock port found behind [$inst getName]"
 }
 
+# the leaf gate that clocks a register, where a clock gate stands between
+# its clock pin and another gate, or none
+proc leaf_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set gate {}
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set source [$driver getInst]
+    if {[string match ICG* [[$source getMaster] getName]]} {
+      if {$gate ne ""} {
+        return $gate
+      }
+      set gate $source
+      set net [[$source findITerm CLK] getNet]
+    } elseif {[is_buffer $source]} {
+      set net [[$source findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
 # Plain flops become their scan twins in place. The swap keeps name, D, CLK
 # and QN, ties SE to the scan enable and leaves SI for the stitching.
 proc swap_scan_flops {enable_port} {
@@ -107,17 +133,30 @@ proc swap_scan_flops {enable_port} {
 # another clock. Its stages stay in order and together on a chain, so that
 # every stage but the last still drives only the next one and no chain ends
 # inside a synchronizer.
-proc scan_units {registers} {
+proc scan_units {registers band} {
   set groups {}
+  set banks {}
   set units {}
   foreach inst $registers {
     set name [string map {\\ {}} [$inst getName]]
+    set leaf [leaf_gate $inst]
     if {[regexp {^(.*)\.stage\[(\d+)\](.*)$} $name -> prefix stage rest]} {
       dict set groups "$prefix.stage\[*\]$rest" $stage $inst
+    } elseif {$leaf ne ""} {
+      dict lappend banks $leaf $inst
     } else {
       lappend units [list [clock_root $inst] [list $inst]]
     }
   }
+
+  # A bank behind a leaf gate is one unit, serpentine through its own
+  # registers, so that shift paths stay on its own tree but where the chain
+  # enters and leaves it.
+  dict for {leaf members} $banks {
+    set order [serpentine [lmap inst $members {list {} [list $inst]}] $band 1]
+    lappend units [list [clock_root [lindex $members 0]] [lmap unit $order {lindex $unit 1 0}]]
+  }
+  puts "scan: [dict size $banks] banks behind leaf gates kept together"
   set count 0
   dict for {group stages} $groups {
     set ordered {}
@@ -145,11 +184,19 @@ proc scan_units {registers} {
 }
 
 proc unit_x {unit} {
-  return [lindex [[lindex $unit 1 0] getLocation] 0]
+  set sum 0
+  foreach inst [lindex $unit 1] {
+    incr sum [lindex [$inst getLocation] 0]
+  }
+  return [expr {$sum / [llength [lindex $unit 1]]}]
 }
 
 proc unit_y {unit} {
-  return [lindex [[lindex $unit 1 0] getLocation] 1]
+  set sum 0
+  foreach inst [lindex $unit 1] {
+    incr sum [lindex [$inst getLocation] 1]
+  }
+  return [expr {$sum / [llength [lindex $unit 1]]}]
 }
 
 proc unit_size {units} {
@@ -304,7 +351,7 @@ proc stitch_scan_chains {chains band} {
   }
   set reset [reset_registers $registers]
   set by_clock {}
-  foreach unit [scan_units $registers] {
+  foreach unit [scan_units $registers $band] {
     dict lappend by_clock [lindex $unit 0] $unit
   }
   set chain_clocks {}
