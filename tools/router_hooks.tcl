@@ -17,6 +17,14 @@ proc flow_repair_routed_timing {setup_margin hold_margin rules top_layer} {
     -extract_args [list -ext_model_file $rules] -route_args [list -top_routing_layer $top_layer]
 }
 
+# Hold repair up to a margin and no further. Without -hold_missed_only the
+# router keeps slack in hand beyond the margin at every end it pads: on the
+# top's tree stage that left padded ends at a median of 32.6 ps against a
+# margin of 20 ps, and 643 more buffers.
+proc flow_repair_hold {margin} {
+  repair_timing -hold -hold_margin $margin -hold_missed_only
+}
+
 # parasitics of the routed wires, straight into the timer
 proc flow_extract_parasitics {rules} {
   extract_parasitics -ext_model_file $rules -for_timing
