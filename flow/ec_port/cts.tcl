@@ -104,6 +104,66 @@ foreach leaf $leaf_gates {
   [$leaf findITerm CLK] disconnect
 }
 
+# rx_clk tree
+# The tone FIFO's registers capture the top's tones straight from the pins,
+# and every picosecond of rx_clk latency adds to the hold that the tone pins
+# ask of the top. So the sinks within 60 um of the pin get two levels only:
+# a root buffer at the pin and a leaf buffer for each group of at most 32
+# sinks, the groups cut in halves along their longer side. The few sinks
+# beyond, at the north edge, get a buffer of their own at the pin and a tree.
+proc split_sinks {iterms size} {
+  if {[llength $iterms] <= $size} {
+    return [list $iterms]
+  }
+  set xs [lmap iterm $iterms {lindex [$iterm getAvgXY] 1}]
+  set ys [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -command [list apply {{axis a b} {
+    expr {[lindex [$a getAvgXY] $axis] - [lindex [$b getAvgXY] $axis]}}} $axis] $iterms]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [split_sinks [lrange $sorted $half end] $size]]
+}
+
+set rx_net [[$block findBTerm rx_clk] getNet]
+set rx_pin [[lindex [$rx_net getBTerms] 0] getBBox]
+set rx_sinks {}
+set rx_far {}
+foreach iterm [$rx_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lassign [$iterm getAvgXY] - x y
+    if {abs($x - [$rx_pin xCenter]) + abs($y - [$rx_pin yCenter]) <= [ord::microns_to_dbu 60]} {
+      lappend rx_sinks $iterm
+    } else {
+      lappend rx_far $iterm
+    }
+  }
+}
+set rx_buffers {}
+foreach group [split_sinks $rx_sinks 32] {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $group {
+    lassign [$iterm getAvgXY] - x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set location [list [ord::dbu_to_microns [expr {$sum_x / [llength $group]}]] \
+    [ord::dbu_to_microns [expr {$sum_y / [llength $group]}]]]
+  lappend rx_buffers [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -location $location \
+    -load_pins [lmap iterm $group {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}] \
+    -buffer_name rx_clk_leaf -net_name rx_clk_leaf]
+}
+set rx_location [list [ord::dbu_to_microns [$rx_pin xCenter]] [ord::dbu_to_microns [$rx_pin yMax]]]
+set rx_root [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_R -location $rx_location -load_pins [lmap inst $rx_buffers \
+  {get_pins [get_full_name $inst]/A}] -buffer_name rx_clk_root -net_name rx_clk_root]
+set_dont_touch [list $rx_root {*}$rx_buffers]
+set rx_far_root [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -location $rx_location -load_pins [lmap iterm $rx_far \
+  {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}] -buffer_name rx_clk_far -net_name rx_clk_far]
+set rx_far_net [[[$block findInst [get_full_name $rx_far_root]] findITerm Y] getNet]
+puts "rx_clk: [llength $rx_sinks] sinks under [llength $rx_buffers] leaf buffers, [llength $rx_far] beyond"
+
 # trees below the gates, on the ungated branch and on rx_clk
 # Every leaf gate's output is listed, since the tree builder grows no tree
 # behind a gate on its own.
@@ -112,8 +172,7 @@ set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_skew 40
 set clock_slew 60
 set ungated_net [[$ungated_root findITerm Y] getNet]
-set rx_net [[$block findBTerm rx_clk] getNet]
-flow_clock_trees [list [$gated_net getName] [$ungated_net getName] [$rx_net getName]] \
+flow_clock_trees [list [$gated_net getName] [$ungated_net getName] [$rx_far_net getName]] \
   $clock_buffers $clock_skew $clock_slew
 
 # trees below the leaf gates
@@ -368,7 +427,7 @@ estimate_parasitics -placement
 # same routes, so hold is repaired with the sum of the two.
 set hold_margin 16
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+flow_repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 
