@@ -8,7 +8,7 @@ set partition_cell ec_port
 set sram_cell fakeram_256x128
 
 # the margin of the hold repair after the tree and on the global routes
-set flow_hold_margin 20.0
+set flow_hold_margin $hold_margin
 
 proc need_file {path} {
   if {![file exists $path]} {
@@ -238,7 +238,7 @@ if {$step eq "whatif"} {
   switch $variant {
     flow {}
     eco_margin {
-      set margin 5.0
+      set margin 8.1
     }
     no_uncertainty {
       foreach mode {func shift} {
@@ -267,7 +267,7 @@ if {$step eq "whatif"} {
   estimate_parasitics -global_routing
   lassign [report_scene_slacks whatif_${variant}_before] setup_before hold_before
   global_route -start_incremental
-  repair_timing -hold -hold_margin $margin
+  flow_repair_hold $margin
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing

@@ -157,12 +157,14 @@ set hub_loads [list $middle [dict get $sides west] [dict get $sides east] $ungat
 set hub [add_trunk_buffer $hub_buffer clock_hub [list $hub_x $hub_y] \
   -load_pins [lmap inst $hub_loads {sta_pin [$inst findITerm A]}]]
 
-# rx clocks: one buffer at each pin, straight into the partition
+# rx clocks: one buffer at each pin, straight into the partition 13 um above
+# it. Its delay adds to the hold that every tone pin asks, so it is the
+# fastest buffer that the clock network may use.
 foreach cell [get_cells -filter "ref_name == ec_port"] {
   set net [[[odb_inst $cell] findITerm rx_clk] getNet]
   set port [lindex [$net getBTerms] 0]
   set box [$port getBBox]
-  add_buffer $trunk_buffer [$port getName]_input [list [$box xCenter] [$box yCenter]] -net [$net getName]
+  add_buffer $rx_buffer [$port getName]_input [list [$box xCenter] [$box yCenter]] -net [$net getName]
 }
 detailed_placement
 
@@ -365,10 +367,9 @@ puts "clock: [llength $clock_cells] cells in the clock network"
 report_top_clock cts_tree {ss ff}
 
 # timing repair on the tree
-set hold_margin 20
 global_route -start_incremental
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+flow_repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

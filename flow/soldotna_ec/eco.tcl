@@ -36,11 +36,12 @@ report_gating route
 
 # repair of what misses
 # The margins leave room for the few picoseconds by which the sign-off
-# extraction, in one session a corner, may read otherwise. Cells that the
-# repair adds, resizes or moves take their nets' wires with them, and only
-# those nets are routed again.
+# extraction, in one session a corner, may read otherwise: the extracted
+# routes read hold up to 8.1 ps above it (SRAM write data at FF). Cells that
+# the repair adds, resizes or moves take their nets' wires with them, and
+# only those nets are routed again.
 set setup_margin 10
-set hold_margin 5
+set hold_margin 8.1
 proc net_pins {} {
   set pins {}
   foreach net [[ord::get_db_block] getNets] {
@@ -58,7 +59,7 @@ if {$setup < $setup_margin || $hold < $hold_margin} {
   if {$setup < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin
   }
-  repair_timing -hold -hold_margin $hold_margin
+  flow_repair_hold $hold_margin
   detailed_placement
   set touched 0
   dict for {name pins} [net_pins] {

@@ -15,14 +15,11 @@ estimate_parasitics -global_routing
 report_top_clock route_global {ss ff}
 lassign [report_scene_slacks route_global] setup hold
 
-# repair on the global routes
-# Hold is repaired with the same margin as after the tree, since the global
-# routes read about as long as the extracted ones.
-set hold_margin 20
+# repair on the global routes, with the same hold margin as after the tree
 if {$setup < 0 || $hold < $hold_margin} {
   global_route -start_incremental
   repair_timing -setup
-  repair_timing -hold -hold_margin $hold_margin
+  flow_repair_hold $hold_margin
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing

@@ -57,9 +57,17 @@ set insertion_target 530.0
 set trunk_buffer BUFx12f_ASAP7_75t_R
 set hub_buffer BUFx16f_ASAP7_75t_R
 set delay_buffer BUFx4_ASAP7_75t_R
+set rx_buffer BUFx6f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_skew 40
 set clock_slew 60
+
+# timing repair
+# Against the sign-off timing of the worst hold paths, global routes read
+# hold up to 13.8 ps high (SRAM write data at FF, on a trial layout of
+# release 1.2) and 9.8 ps (clean_ready, release 1.1), within 1 ps at the
+# median. Repair on global routes aims that far and no further.
+set hold_margin 13.8
 
 # routing
 # Clock nets that reach no register or macro clock pin, the trunk among
