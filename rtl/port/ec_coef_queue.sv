@@ -50,7 +50,8 @@ module ec_coef_queue #(
     end
   end
 
-  // each entry on a clock gate of its own, open for a fill or a shift
+  // Each entry is on a clock gate of its own, open for a fill or a shift, and
+  // a register of its generate block, as in the reference buffer.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic entry_clk;
 
@@ -61,9 +62,13 @@ module ec_coef_queue #(
       .gated_clk   (entry_clk)
     );
 
+    logic [WIDTH-1:0] entry;
+
     always_ff @(posedge entry_clk) begin
-      data[i] <= fill[i] ? push_data : data[(i < DEPTH - 1) ? i + 1 : i];
+      entry <= fill[i] ? push_data : data[(i < DEPTH - 1) ? i + 1 : i];
     end
+
+    assign data[i] = entry;
   end
 
   assign head_valid = valid[0];
