@@ -112,9 +112,8 @@ define signoff_release
 	echo "signoff: $$failed of $(words $(SIGNOFF_PARTS)) parts failed"; test $$failed -eq 0
 endef
 
-# Release 1.2 is signed off by signoff-1.2. Until it passes, make signoff
-# stays release 1.1's, which builds from its own commit.
-signoff: signoff-1.1
+# release 1.2; earlier releases build from their commits below
+signoff: signoff-1.2
 
 signoff-1.2: final views-ec_port equiv-final check-floorplan-ec_port check-floorplan-soldotna_ec
 	$(call signoff_release,signoff/ec_port.toml,signoff/soldotna_ec.toml,)
