@@ -115,7 +115,8 @@ endef
 # release 1.2; earlier releases build from their commits below
 signoff: signoff-1.2
 
-signoff-1.2: final views-ec_port equiv-final check-floorplan-ec_port check-floorplan-soldotna_ec
+signoff-1.2: final views-ec_port equiv-final build/ec_port/equiv/release-1.1/pass \
+  check-floorplan-ec_port check-floorplan-soldotna_ec $(TB_SRC)/tb/done
 	$(call signoff_release,signoff/ec_port.toml,signoff/soldotna_ec.toml,)
 
 # An earlier release, from its commit in a folder of its own under build/:

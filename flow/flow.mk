@@ -76,7 +76,7 @@ $(foreach step,cts route eco final,$(eval $(call stage,soldotna_ec,$(step))))
 $(BUILD)/soldotna_ec/final.gds: $(BUILD)/soldotna_ec/final.odb ;
 
 # The routed layouts that the clock report, the hand-off, the checks and the
-# pictures read: release 1.0's by default, the ECO's for a later release.
+# pictures read.
 PORT_LAYOUT ?= $(BUILD)/ec_port
 TOP_LAYOUT ?= $(BUILD)/soldotna_ec
 
