@@ -66,3 +66,33 @@ check-floorplan                        4 s
 The two bench steps grew with the drops and wrap runs, which the mutant and
 coverage checks repeat. The run missed the aim of 20 minutes by 54 s on the
 loaded machine; no run on an idle machine was made.
+
+Release 1.2
+-----------
+
+CI runs release 1.1's testbench (the locked bench and its patch) on release 1.2's RTL at both levels, in
+place of the ECO configurations. A clean clone of commit 0792056 with an empty HOME ran ``.ci/run`` in
+918 s, beside the clean release build of the same commit (its partition's whole sign-off run) and a
+rebuild of the development layouts:
+
+=====================================  ======
+step                                   time
+=====================================  ======
+bench-soldotna_ec                      914 s
+bench-ec_port                          814 s
+early-ec_port                          68 s
+early-soldotna_ec                      54 s
+build/ec_port/equiv/place/pass         16 s
+place-ec_port                          14 s
+model-test                             3 s
+check-floorplan                        3 s
+=====================================  ======
+
+::
+
+    8 passed, 0 failed
+    ci exit 0 after 918 s
+
+The run is within the aim of 20 minutes on a loaded machine. The proof against release 1.1's
+synthesized partition (``make build/ec_port/equiv/release-1.1/pass``) is not in CI, because it unpacks
+release 1.1's commit from the repository's history, which a shallow checkout would not hold.

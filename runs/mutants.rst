@@ -378,3 +378,55 @@ patches and fails on any other result. It took 8.5 minutes on one
 thread of a loaded machine, 3.3 of them the bounded search of the bank 0 bad
 patch, and every result was the expected one.
 
+
+Release 1.2
+-----------
+
+Release 1.2 puts the partition's rarely loaded banks behind leaf clock gates and changes no function.
+The new gates, and the entries written as registers of their generate blocks, move the numbering of
+each draw. The sign-off command's mutant runs (default draw, 4 jobs) on release 1.2's RTL with the
+locked testbench of release 1.1 gave:
+
+.. table:: Mutants caught, release 1.2
+
+   ============ ========= ================================ ==============================
+   level        draw      caught                           survivors
+   ============ ========= ================================ ==============================
+   soldotna_ec  all       29 of 30 (96.7%), 3 proved       7
+                          equivalent
+   soldotna_ec  control   19 of 20 (95.0%), 1 proved       99
+                          equivalent
+   ec_port      all       26 of 30 (86.7%), 1 proved       11, 14, 16, 19
+                          equivalent
+   ec_port      control   17 of 20 (85.0%), 1 proved       91, 98, 110
+                          equivalent
+   ============ ========= ================================ ==============================
+
+These are the development runs of the release RTL (``make bench-ec_port`` and ``make
+bench-soldotna_ec`` at commits 6d0e988 and 0792056); the release run repeats them in its whole
+sign-off (runs/release.rst).
+
+A first draw, with the entry arrays still written under sixteen clocks, caught only 25 of 30 at the
+partition, because the prover read those arrays as memories with several write clocks that it cannot
+model, and so tried no survivor for equivalence. Written as registers of their generate blocks, which
+synthesize to the same registers, the arrays no longer stop the prover, and it proves one survivor
+equivalent (23, ``state == INIT`` stuck at 0 in ``ref_clear``, which a core reset makes redundant).
+
+At the partition, 11, 14, 91, 98 and 110 are release 1.1's survivors of the same name, and 19 is
+release 1.1's 18 (``issue_x`` bit 25), all with the reasons above. One is new:
+
+- 16, ``u_refs.store`` stuck at 1 as the condition of ``latest <= input_index``: the reference buffer
+  then takes the index register's value in every cycle. The index pins hold the last reference's index
+  between references in every run of the testbench, so ``latest`` keeps the same value, and the mutant
+  differs only when indices move without ``ref_valid`` or while the port is disabled. No stated case
+  drives that, and no proof was tried.
+
+At the top the survivors are new numbers:
+
+- 7, ``u_port2.u_cancel.mac_update`` inverted in ``if (stage[3])``: port 2's MAC context takes the
+  inverse of its update flag. It survives the ten runs; why no run shows it was not analysed.
+- 99 (control), ``count == 2'd2`` stuck at 1 in the engine queue's ``shift``: not analysed.
+
+The testbench is locked for release 1.2, so none of these gets a new test here; they are listed in the
+README. The review of the leaf gate plan also found (PR-6) that a mutant of the enable of error queue
+entry 6 or 7 would survive, since no run holds more than six errors; no such mutant was drawn.
