@@ -7,10 +7,39 @@ partition ``ec_port`` and is instantiated once on the chip. Its ports, registers
 given in the interface specification, and its internal organisation in the specification. These notes
 give what the chip needs to place, clock, reset, test and supply the block.
 
-These notes describe release 1.1, an ECO on the layouts of release 1.0 (section Changes in release 1.1).
-Unless a table says otherwise, clock figures come from ``make clock-report`` and power and IR figures
-from the whole sign-off runs of each level, all in the clean ``make signoff`` of release 1.1
-(runs/release.rst).
+These notes describe release 1.2, a new implementation of release 1.1's function that recovers power
+and area (section Changes in release 1.2). Unless a table says otherwise, clock figures come from ``make
+clock-report`` and power and IR figures from the whole sign-off runs of each level, all in the clean
+``make signoff`` of release 1.2 (runs/release.rst).
+
+Changes in release 1.2
+======================
+
+Release 1.2 changes no function at the pins or in any register. Each partition clocks its rarely loaded
+register banks through leaf clock gates below its regional gate (specification, section Leaf clock
+gates), and both levels are laid out again from synthesis in the same outlines, with scan chains that
+keep each gated bank whole, a two-level ``rx_clk`` tree at the partition's pin and hold repaired to
+measured margins (run record Release 1.2: power and area recovery).
+
+.. table:: What release 1.2 changes for the chip
+
+   =============================== ===========================================================================
+   item                            change
+   =============================== ===========================================================================
+   pins, outline, pin placement    none, at both levels
+   register map, counters          none
+   scan                            the same 20 chains and ports; the chains' lengths and order change, and
+                                   ``scan_en`` also opens the 124 leaf clock gates of the four partitions
+   clocks                          ``core_clk`` sinks at 504.8 to 544.2 ps at SS (518.0 to 544.7); the
+                                   partition's ``rx_clk`` sinks at 99.5 to 139.7 ps from its pin, 164.8 ps
+                                   at most from the block's (184.2)
+   layout                          both levels new: GDS, the partition's LEF (unchanged in pins) and its
+                                   three timing views
+   power                           17.05 mW a partition and 96.0 mW for the block at the workload (21.59 and
+                                   114.4 mW)
+   placed standard cells           120,234 for the block, 22,594 a partition and 29,858 at the top (143,322,
+                                   27,947 and 31,534)
+   =============================== ===========================================================================
 
 Changes in release 1.1
 ======================
@@ -104,29 +133,32 @@ Every core sink sits inside the specification's insertion window of 480 to 580 p
 behaves at its pins as one register bank whose clock arrives a fixed time after the pin. The chip's
 tree must deliver ``core_clk`` to the clock pins of the modulator and demodulator registers that face
 the block that much later than to the block's pin. Treated as a sink of the chip's tree, the pin takes
-an insertion of 530.2 ps at SS and 290.7 ps at FF, which is the mean of the block's core sinks.
+an insertion of 528.0 ps at SS and 289.7 ps at FF, which is the mean of the block's core sinks.
 
 .. table:: Insertion from each clock pin to the block's sinks, nominal (``make clock-report``, release
-   1.1)
+   1.2)
 
    ====================================== ========== ============= ===========================
    figure                                 SS         FF            specification limit at SS
    ====================================== ========== ============= ===========================
-   ``core_clk``, every sink (23,816)      518.0 to   271.5 to      480 to 580 ps
-                                          544.7 ps   301.6 ps
-   ``core_clk``, mean of the sinks        530.2 ps   290.7 ps
-   ``core_clk`` skew, block-wide          26.7 ps    30.1 ps       100 ps
-   ``core_clk`` skew, within a partition  20.8 ps    14.8 ps       80 ps
-   arrival spread at the six gates        2.4 ps     5.8 ps        25 ps
+   ``core_clk``, every sink (23,816)      504.8 to   268.0 to      480 to 580 ps
+                                          544.2 ps   305.9 ps
+   ``core_clk``, mean of the sinks        528.0 ps   289.7 ps
+   ``core_clk`` skew, block-wide          39.4 ps    37.9 ps       100 ps
+   ``core_clk`` skew, within a partition  37.4 ps    25.2 ps       80 ps
+   arrival spread at the six gates        2.0 ps     6.2 ps        25 ps
    gated share of ``core_clk`` sinks      96.48%     96.48%        at least 95%
-   ``rx_clk<p>``, every sink (504 each)   178.6 to   94.6 to       under 350 ps
-                                          184.2 ps   104.2 ps
-   ``rx_clk<p>`` skew                     5.5 ps     9.4 ps        80 ps
+   ``rx_clk<p>``, every sink (504 each)   124.4 to   65.2 to       under 350 ps
+                                          164.8 ps   96.3 ps
+   ``rx_clk<p>`` skew                     40.2 ps    31.1 ps       80 ps
    ====================================== ========== ============= ===========================
 
+Each partition's 2,976 leaf-gated sinks count behind its regional gate. They lie at 504.8 to 543.0 ps
+at SS, within the window like the regional gate's own sinks.
+
 In scan shift mode the trees are the same and the SS figures are unchanged. The ``pclk`` registers see
-their clock 115.3 ps after the pin at SS, 79.5 ps at TT and 59.8 ps at FF, and the top's own ``core_clk``
-registers 374.4 ps at TT (the top's whole sign-off run, means). The clock report lists every sink with
+their clock 114.4 ps after the pin at SS, 78.9 ps at TT and 59.3 ps at FF, and the top's own ``core_clk``
+registers 366.6 ps at TT (the top's whole sign-off run, means). The clock report lists every sink with
 its early and late arrival under the 5% derates, and the 839 ungated core sinks by kind (reset
 synchronizers, gate enable registers, the reference input register, the configuration and status
 crossings, the event counters, and in each partition the ``cfg_enable`` capture and the rx reset
@@ -270,17 +302,18 @@ in. The reset synchronizers' flip-flops, which have an asynchronous reset, are o
    ====================== ================ ============= =========== ===============
    chains                 through          clock         registers   output
    ====================== ================ ============= =========== ===============
-   4p                     partition p      ``core_clk``  1,589       inverted
-   4p + 1                 partition p      ``core_clk``  1,834       as shifted in
-   4p + 2                 partition p      ``core_clk``  1,588       as shifted in
+   4p                     partition p      ``core_clk``  1,749       inverted
+   4p + 1                 partition p      ``core_clk``  1,632       as shifted in
+   4p + 2                 partition p      ``core_clk``  1,630       as shifted in
    4p + 3                 partition p      ``rx_clk<p>`` 500         as shifted in
-   16, 17                 top              ``core_clk``  1,244 each  as shifted in
-   18                     top              ``core_clk``  1,240       as shifted in
+   16                     top              ``core_clk``  1,243       inverted
+   17                     top              ``core_clk``  1,244       as shifted in
+   18                     top              ``core_clk``  1,241       inverted
    19                     top              ``pclk``      454         as shifted in
    ====================== ================ ============= =========== ===============
 
-A full load takes 1,834 shift cycles, 18.3 us at 100 MHz. Release 1.1 stitched the 248 new registers of
-each partition into chain ``4p + 1``.
+A full load takes 1,749 shift cycles, 17.5 us at 100 MHz. In shift ``scan_en`` opens every clock gate,
+the leaf gates included, and each bank behind a leaf gate lies whole on one chain.
 
 Power
 =====
@@ -305,16 +338,16 @@ block's grid, and the chip's bump map must put a bump on every pad.
      - the grid script of the top
    * - static IR drop of ``ec_port``, ``VDD`` / ``VSS``
      - 0.8%
-     - 0.25% / 0.59%
-     - the partition's whole sign-off run of release 1.1
-   * - static IR drop of ``soldotna_ec``, ``VDD`` / ``VSS``, each partition at its own run's 21.59 mW
+     - 0.23% / 0.44%
+     - the partition's whole sign-off run of release 1.2
+   * - static IR drop of ``soldotna_ec``, ``VDD`` / ``VSS``, each partition at its own run's 17.04 mW
      - 1.7%
-     - 0.79% / 0.91%
-     - the top's whole sign-off run of release 1.1
+     - 0.69% / 1.10%
+     - the top's whole sign-off run of release 1.2
    * - static IR drop, sum of both levels
      - 2.5%
-     - 1.04% / 1.50%
-     - ``make ir-sum`` in the ``make signoff`` run of release 1.1
+     - 0.92% / 1.55%
+     - ``make ir-sum`` in the ``make signoff`` run of release 1.2
 
 .. table:: Power at the workload at TT, in mW, over a 62.8 us workload
 
@@ -322,13 +355,14 @@ block's grid, and the chip's bump map must put a bump on every pad.
    level                total   clock   registers  combinational SRAMs,       of which
                                                                  estimated    leakage
    ==================== ======= ======= ========== ============= ============ ===========
-   ``ec_port``, each    21.59   2.56    6.34       1.91          10.78        0.28
-   ``soldotna_ec``, own 28.01   1.79    4.47       4.14          17.61        0.78
-   block                114.4                                    60.7
+   ``ec_port``, each    17.05   1.36    3.08       1.83          10.78        0.28
+   ``soldotna_ec``, own 27.85   1.69    4.47       4.08          17.61        0.78
+   block                96.0                                     60.7
    ==================== ======= ======= ========== ============= ============ ===========
 
-The rows come from the whole sign-off runs of release 1.1. The top's run counts each partition at its
-own run's 21.59 mW, so the block's total is its figure, and the top's own row is that total less the four
+The rows come from the whole sign-off runs of release 1.2 (release 1.1: 21.59 mW a partition, 28.01 mW
+for the top's own cells and SRAMs, 114.4 mW for the block). The top's run counts each partition at its
+own run's 17.04 mW, so the block's total is its figure, and the top's own row is that total less the four
 partitions. The SRAM figures are estimates, because the SRAM has a typical view only and its power
 is taken as the view's figure plus a stated 2.5 mW a macro.
 
@@ -392,7 +426,7 @@ as one design, after checking them against the manifest. Nothing of ``build/hand
 Open items
 ==========
 
-Both levels are signed off in release 1.1, and the sign-off's pending list (``signoff/pending``) is
+Both levels are signed off in release 1.2, and the sign-off's pending list (``signoff/pending``) is
 empty. The items that stay open are listed in the README. Those that concern the chip are the port's
 back-pressure contract (interface specification, section Back-pressure contract), which asks the
 demodulator for ``clean_ready`` in one of any 3 cycles with one longer run of up to 16 cycles in 200, and
@@ -401,5 +435,5 @@ of its own update tones (interface specification, section Error queue drops).
 
 The hand-off's SPEF is the router's extraction of the routed DEF, which flat timing reads, and the
 sign-off extracts the same layout with its own tool. The sign-off's extraction reads 7% less total net
-capacitance at the top and 9% less in the partition (the whole sign-off runs against the hand-off), so a
+capacitance at the top and 9% less in the partition (release 1.1's whole sign-off runs against its hand-off), so a
 chip's timing should state which of the two it uses.

@@ -729,10 +729,12 @@ The window of 530 +/- 40 ps leaves 10 ps on either side of the specification's w
 block-wide against 100 ps. In the worst case the gate arrival spread and the partition skew add to 85 ps,
 so a sink may land at 530 +/- 42.5 ps, which still meets both limits. Each partition keeps a fixed
 latency from its ``core_clk`` pin to its sinks, which the trunk is balanced against. In the routed
-partition it is 266.7 to 277.4 ps at SS (mean 272.4 ps for the gated sinks, 267.8 to 268.7 ps for the
-ungated ones, extracted and nominal), so the trunk delivers about 258 ps to each partition pin. The
-partition's ``rx_clk`` tree measures 96.6 to 100.5 ps. The clock report
-gives the figures with and without the 5% OCV derate.
+partition of release 1.2 it is 296.8 to 334.2 ps at SS (mean 315.5 ps for the regional gate's own
+sinks, 321.4 ps for the leaf-gated ones, 308.8 to 311.2 ps for the ungated ones, extracted and
+nominal), so the trunk delivers about 209 ps to each partition pin. The partition's ``rx_clk`` tree
+measures 99.5 to 139.7 ps: the tone FIFO's registers near the pin hang on a root buffer at the pin and
+one leaf buffer for each 32 sinks, so that the tones' hold at the top's pins stays short. The clock
+report gives the figures with and without the 5% OCV derate.
 
 A regional gate sits about 300 ps up the trunk from its leaves, so its clock edge arrives about 300 ps
 early, and the enable must be valid at the gate's latch before that early edge. Each gate's enable is
@@ -1045,18 +1047,23 @@ three on ``core_clk`` and one on ``pclk``, so no chain changes clock. In shift e
 and out of the 10 ns period. The reset synchronizers' flip-flops have an asynchronous reset and are not on
 a chain. ``scan_out`` is tied low in the RTL until the chains are stitched.
 
-Engineering change orders
-=========================
+Releases
+========
 
-A change after release is made as an engineering change order on the released layouts, which stay as
-they were built. The released sources and layout scripts are kept unchanged, so that make rebuilds the
-released databases, and the change lives in eco/: the RTL and testbench changes as patches that make
-applies to a copy of the sources, and the ECO stages that take the released databases further. Each ECO
-release is signed off with its own configurations, which share the specification's limits and add a
-frozen table against the released layout and the ECO's own targets.
+Each release is signed off from a clean build of its commit, and an earlier release is rebuilt from its
+own commit (``make signoff-1.0``, ``make signoff-1.1``), which unpacks that commit into a folder under
+build/ and runs its own ``make signoff``. Release 1.0 is commit 288d368 and release 1.1 commit f13a599.
 
-Release 1.1 changes the depth of the port's error queue from four to eight (section Port partition). Its
-ECO runs as follows.
+Release 1.1 was an engineering change order on release 1.0's routed layouts, which stayed as they were
+built: the RTL change was a patch to a copy of the sources, and ECO stages took the released databases
+further, signed off with a frozen table against them. Release 1.2 is a new implementation of release
+1.1's function for power and area: release 1.1's RTL stands in rtl/, the testbench of release 1.1 is
+the locked bench and its patch (eco/tb.patch), and both levels are laid out again from synthesis in
+release 1.0's outlines with the leaf clock gates of section Leaf clock gates. The ECO stages below do
+not carry over to it.
+
+Release 1.1 changed the depth of the port's error queue from four to eight (section Port partition). Its
+ECO ran as follows.
 
 .. list-table:: Release 1.1 ECO stages
    :header-rows: 1
