@@ -292,8 +292,8 @@ resulting rules, and the last column names the run or test that covers each row.
      - high
      - The stage finds the regional gate by its place beside the pin, lists every leaf gate's output for
        the tree builder, and pads and reports leaf branches apart from the regional sinks.
-     - The partition's tree stage and ``make clock-report`` on release 1.2's layouts. Run record Power and
-       area recovery.
+     - The partition's tree stage and ``make clock-report`` on release 1.2's layouts. Run record Release 1.2:
+       power and area recovery.
    * - PR-2
      - The clock report counts every gate as regional, so the top would read 130 gates against six
        planned, and the leaf gates' clock pins, 150 to 180 ps after the regional gate, would break the
@@ -342,7 +342,7 @@ resulting rules, and the last column names the run or test that covers each row.
      - low
      - The table is corrected. The enables stay the load enables of release 1.1, register for register,
        rather than adding the valid bits, which would save some pops but change which registers load.
-     - The workload run that measured the duty, recorded in the run record Power and area recovery.
+     - The workload run that measured the duty, recorded in the run record Release 1.2: power and area recovery.
    * - PR-8
      - 3,216 registers at 1.14 uW draw 3.67 mW, where the plan said 3.8 mW.
      - low
@@ -356,7 +356,7 @@ resulting rules, and the last column names the run or test that covers each row.
      - Release 1.2 is laid out again from synthesis, and every chain is stitched by location after global
        placement. The hold repair's margin comes from the measured difference between the flow's hold
        and sign-off's.
-     - Worst hold per level and mode at FF, and what sets it, in the run record Power and area recovery.
+     - Worst hold per level and mode at FF, and what sets it, in the run record Release 1.2: power and area recovery.
    * - REL-2
      - ``make signoff-1.0`` was not run after it was split out of ``make signoff``.
      - low

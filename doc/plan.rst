@@ -880,8 +880,9 @@ The outline is derived once, from the synthesis at RTL freeze, and written into 
 fixed numbers, so a later netlist can't move it. The width solves
 ``(w - 2 x 1.08) (2 w - 2 x 1.08) = 6,703 / 0.521`` and is rounded down to the 0.54 um step on which both
 core edges meet the site and row grid, which gives 52.5% at the floorplan. The routed partition then holds
-54.6% of its core. The
-specification's limit on the outline is 13,300 um2.
+54.6% of its core. The specification's limit on the outline is 13,300 um2. Release 1.2 keeps the outline.
+Without the enable multiplexers its partition fills 50.7% of the core at the floorplan and 52.8% routed,
+so the floorplan check holds it to 45 to 56%.
 
 The first plan sized the partition from an estimate of 22,000 cells and the top from 18,000. Synthesis at
 ``COEF_WIDTH`` 14 gives 23,831 cells a partition and 20,669 at the top, and these are the sizes the
