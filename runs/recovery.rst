@@ -214,7 +214,9 @@ The worst hold of each level at FF is the same path in both modes, since shift c
 At SS the partition's worst hold is lower, +3.9 ps in both modes, on ``gain_data[34]`` into
 ``u_update.gain_data_q[34]``: the gain pins' minimum input delay of 50 ps counts from the mean clock
 arrival of the partition's registers, and the partition's pin-to-sink latency grew with the leaf
-branches. The top's worst hold at SS is +19.2 ps (``ref_valid`` into ``u_engine.gate_enable``).
+branches. The flow read +10.1 ps on it after routing, 6.2 ps above sign-off, where the routed stage's
+margin of 3 ps rests on a largest gap of 3.0 ps measured on release 1.1 and on development layouts, so
+that margin did not act. The gap on port paths at SS is larger than the sample showed. The top's worst hold at SS is +19.2 ps (``ref_valid`` into ``u_engine.gate_enable``).
 
 The worst setup path after is ``ref_valid`` into ``u_fanout.offset[1]`` at the top (+19.8 ps at SS at
 sign-off, +18.6 ps in flat timing), and in the partition the canceller's multiplier,

@@ -1,3 +1,148 @@
+Release 1.2
+===========
+
+Release 1.2 is commit eccab2c, a new implementation of release 1.1's function that recovers power and
+area (run record Release 1.2: power and area recovery). It was built and signed off by one
+``make -j2 signoff SIGNOFF_FLAGS=--record`` from a clean clone of that commit, with ``build/`` an empty
+link under /var/cache, the sign-off command at 4 cores and the router at 4 threads, started at 23:19 and
+ended at 01:02 UTC (6,150 s, exit status 0). The run built both levels from synthesis, proved the
+synthesized partition against release 1.1's, and signed off the routed layouts. Once the partition's
+whole run had passed, both ``--release`` runs shared the machine with it (build/release-ec_port,
+build/release-soldotna_ec). A first release run of commit 0792056 failed its bench, power and goals at
+both levels because ``make signoff`` did not make the testbench copy that the bench reads; commit
+eccab2c adds it, and no layout input changed between the two (the DEFs are byte for byte the same).
+
+What changed from 1.1 and why
+-----------------------------
+
+Release 1.1's power report put 6.34 mW of a partition's 10.81 mW of standard cells in register clock
+pins, since ASAP7 has no flip-flop with an enable. 31 leaf clock gates a partition now clock the
+rarely loaded banks, each opened by its bank's load enable, and the enable multiplexers are gone. Hold
+is repaired to margins measured against sign-off and no further, the tone FIFO's registers hang on a
+two-level ``rx_clk`` tree at the pin, and each gated bank lies whole on its scan chain. The function is
+unchanged: the synthesized partition is proved equal to release 1.1's register by register, and the
+locked testbench of release 1.1 passes at both levels.
+
+Verdicts
+--------
+
+::
+
+    figures: bench_tone_cycles=5 bench_update_cycles=40 synth_cells=20028 die_area_um2=13298 core_area_um2=12774 cell_area_um2=3931.1 wire_length_um=1.8668e+05 power_mw=17.045 period_ns=0.97656 setup_slack_ns=0.053308 hold_slack_ns=0.003919 timed_endpoints=22824 exceptions=13 excepted_endpoints=310 max_delays_ns=0.9
+    SIGNOFF PASS ec_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: bench_tone_cycles=5 bench_update_cycles=40 synth_cells=20795 die_area_um2=97978 core_area_um2=95262 cell_area_um2=4174.6 wire_length_um=3.4246e+05 power_mw=96.025 period_ns=0.97656 setup_slack_ns=0.019787 hold_slack_ns=0.007676 timed_endpoints=20872 exceptions=13 excepted_endpoints=1440 max_delays_ns=0.9
+    SIGNOFF PASS soldotna_ec: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    PASS ec_port
+    PASS soldotna_ec
+    PASS clock-report
+    PASS handoff
+    PASS checks
+    signoff: 0 of 5 parts failed
+    exit 0 after 6150 s
+
+``signoff run --release`` on the same build: SIGNOFF PASS ec_port (29 passed), SIGNOFF PASS soldotna_ec (30 passed).
+
+Against release 1.1
+-------------------
+
+==================================== ================== ==================
+figure                               release 1.1        release 1.2
+==================================== ================== ==================
+block power at the workload, TT      114.4 mW           96.0 mW
+partition power                      21.59 mW           17.05 mW
+placed standard cells, block         143,322            120,234
+placed standard cells, partition     27,947             22,594
+placed standard cells, top           31,534             29,858
+synthesized cells, partition         24,046             20,028
+setup at SS, partition / top         +50.2 / +27.3 ps   +53.3 / +19.8 ps
+hold, partition / top                +6.0 / +10.7 ps    +3.9 / +7.7 ps
+IR drop sum, VDD / VSS               1.04 / 1.50%       0.92 / 1.55%
+core_clk insertion at SS             518.0 to 544.7 ps  504.8 to 544.2 ps
+rx_clk insertion / skew              184.2 / 5.5 ps     164.8 / 40.2 ps
+==================================== ================== ==================
+
+Clock report
+------------
+
+::
+
+    == summary ==
+    figure                                    SS func    FF func   SS shift       target
+    core_clk sinks                              23816      23816      23816
+    core_clk insertion, least (ps)              504.8      268.0      504.8       >= 480
+    core_clk insertion, most (ps)               544.2      305.9      544.2       <= 580
+    block-wide skew (ps)                         39.4       37.9       39.4       <= 100
+    skew within a partition, worst (ps)          37.4       25.2       37.4        <= 80
+    regional gates                                  6          6          6            6
+    gate arrival spread (ps)                      2.0        6.2        2.0        <= 25
+    gated share of core_clk sinks (%)           96.48      96.48      96.48        >= 95
+    ungated core_clk sinks                        839        839        839
+    ungated sinks of no listed kind                 0          0          0
+    rx clocks reaching a partition                  4          4          4            4
+    rx_clk insertion, most (ps)                 164.8       96.3      164.8        < 350
+    rx_clk skew, worst (ps)                      40.2       31.1       40.2        <= 80
+
+Project checks
+--------------
+
+::
+
+    func   ss              18.6          0.0       21.7          0.0
+    func   ff             212.8          0.0       10.0          0.0
+    shift  shift_ss       493.0          0.0       21.7          0.0
+    shift  shift_ff       702.8          0.0       10.0          0.0
+    flat-timing: PASS
+    design, 4 x ec_port and top      120234     5920    24563    89751      4.9%
+    vt-share: PASS
+    outline-check: PASS
+    rail        ec_port        top        sum
+    VDD          0.234%     0.690%     0.924%
+    VSS          0.444%     1.102%     1.546%
+    limits: ec_port 0.8%, top 1.7%, sum 2.5%
+    ir-sum: PASS
+    PASS block: 4 x 22594 + 29858 = 120234 placed cells (at most 135000)
+    reset: no unknown control output or gated clock in 8392 samples
+    reset: no unknown control output or gated clock in 3073 samples
+    reset-sim: PASS
+    scan shift: 4 chains passed
+    scan shift: 20 chains passed
+    scan-sim: PASS
+
+Hand-off
+--------
+
+``make handoff`` in that run wrote build/handoff/ from the routed layouts, with this manifest (sizes in
+bytes, sha256 shortened to 12 digits):
+
+::
+
+    commit eccab2ca3ec2d495ee75272107e5defd7fbeee32
+    tree clean
+    7d164b3eddc8   49,627,438  gds/ec_port.gds
+    a0761343bfe3  149,969,386  gds/soldotna_ec.gds
+    1c1f5c453426       52,245  lef/ec_port.lef
+    5d63536aa9b7      874,755  lib/ec_port_fast.lib
+    bedd4e8e643f      876,974  lib/ec_port_slow.lib
+    b3a49bd26727      873,253  lib/ec_port_typical.lib
+    7a3c8c215604    4,404,026  netlist/ec_port.v
+    ff0613f972ed   17,223,381  netlist/ec_port_physical.v
+    83918a26e880    4,978,202  netlist/soldotna_ec.v
+    5e58bada8483   55,790,972  netlist/soldotna_ec_physical.v
+    3ec3432822b3   10,978,242  reports/clock_report.txt
+    310e92989dec        4,487  sdc/ec_port_func.sdc
+    c1c5e85cfd66        2,775  sdc/ec_port_shift.sdc
+    5ca47ac98052        4,655  sdc/soldotna_ec_func.sdc
+    6c5e20073931        3,192  sdc/soldotna_ec_shift.sdc
+    4c71bedb7253   41,275,363  spef/ec_port_rc0.spef
+    7ed20ad633a9   50,970,532  spef/soldotna_ec_rc0.spef
+
+What stays open
+---------------
+
+Nothing stands in signoff/pending. The open items of the README remain, among them the back-pressure
+contract, the burst's own references at leads from 2 tone periods, the references' hold buffers at the
+top, and the surviving mutants with their reasons in the run record Surviving mutants.
+
 Release 1.1
 ===========
 

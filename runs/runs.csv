@@ -24,3 +24,6 @@ full rebuild of the release 1.1 RTL (flow figures),ec_port,final,+39.1,0,+17.0,0
 full rebuild of the release 1.1 RTL (flow figures),soldotna_ec,final,+11.6,0,+18.5,0,0,n/a,eco.rst
 release 1.1,ec_port,final,+50.2,0,+6.0,0,0,7145,release.rst
 release 1.1,soldotna_ec,final,+27.3,0,+10.7,0,0,12737,release.rst
+first layout with leaf gates (development build),ec_port,final,+30.9,0,n/a,0,0,n/a,recovery.rst
+release 1.2,ec_port,final,+53.3,0,+11.4,0,0,6740,release.rst
+release 1.2,soldotna_ec,final,+19.8,0,+7.7,0,0,12601,release.rst
