@@ -10,76 +10,76 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The current release is 1.1, a functional ECO on the routed layouts of release 1.0: the port's error queue holds eight errors instead of four, so that an update request that the engine drops costs each port only its own subband's update. Release 1.0's sources and layout scripts are unchanged, so `make` rebuilds its databases; the RTL and testbench changes are patches in [eco/](eco/) that make applies to a copy, and the ECO stages take release 1.0's routed databases further ([doc/plan.rst](doc/plan.rst), Engineering change orders; [runs/eco.rst](runs/eco.rst)).
+The current release is 1.2, a new implementation of release 1.1's function that recovers power and area. Below each partition's regional gate, 31 leaf clock gates clock the register banks that load in few cycles (the reference buffer's entries, both queues, the gain assembly and the update's operands), each opened by its bank's own load enable, so every register loads in the cycles it did ([doc/plan.rst](doc/plan.rst), Leaf clock gates). Both levels are laid out again from synthesis in release 1.0's outlines, with each gated bank kept whole on its scan chain, a two-level `rx_clk` tree at the partition's pin and hold repaired to margins measured against sign-off. The causes, fixes and before-and-after tables are in [runs/recovery.rst](runs/recovery.rst).
 
-The figures below come from one `make signoff SIGNOFF_FLAGS=--record` run from a clean clone of commit f13a599, with `build/` an empty link under /var/cache, at pinned thread counts (sign-off at 4 cores, the router at 4 threads); its record is [runs/release.rst](runs/release.rst), which also keeps release 1.0's. Later commits add runs/signoff.csv as that run recorded it, records, documents, the mutant proofs in tests/mutants and the rule of the partition's picture, and change nothing else that the build reads.
+The figures below come from one `make -j2 signoff SIGNOFF_FLAGS=--record` run from a clean clone of commit eccab2c, with `build/` an empty link under /var/cache, at pinned thread counts (sign-off at 4 cores, the router at 4 threads), exit 0 in 6,150 s; its record is [runs/release.rst](runs/release.rst), which also keeps releases 1.0 and 1.1. Later commits add runs/signoff.csv as that run recorded it, records, documents and the layout pictures, and change nothing else that the build reads.
 
-The design is **signed off at both levels** in release 1.1: that run gave SIGNOFF PASS for the partition `ec_port` and for the top `soldotna_ec` on the ECO'd layouts, the clock report, the hand-off and every project check passed, and `signoff run --release` passed at both levels on the same build.
+The design is **signed off at both levels** in release 1.2: that run gave SIGNOFF PASS for the partition `ec_port` and for the top `soldotna_ec`, with the lock check passing, the clock report, the hand-off and every project check passed, and `signoff run --release` passed at both levels on the same build. Both recovery targets are met: the block draws 96.0 mW at the workload (at most 108.0, 114.4 in release 1.1), and it holds 120,234 placed standard cells (at most 135,000, 143,322 in release 1.1).
 
 | level | verdict | checks passed | run |
 |---|---|---|---|
-| ec_port | SIGNOFF PASS | 29 | whole sign-off run of the clean build, with its frozen table against release 1.0; `--release` passed as well |
-| soldotna_ec | SIGNOFF PASS | 30 | whole sign-off run of the clean build, after the partition's; `--release` passed as well |
-| project checks | all pass | flat timing, SLVT share, outline, IR sum, reset simulation, scan shift simulation | `make checks` in `make signoff` |
+| ec_port | SIGNOFF PASS | 28 | whole sign-off run of the clean build; `--release` passed as well (29) |
+| soldotna_ec | SIGNOFF PASS | 29 | whole sign-off run of the clean build, after the partition's; `--release` passed as well (30) |
+| project checks | all pass | flat timing, SLVT share, outline, IR sum, block cells, reset simulation, scan shift simulation | `make checks` in `make signoff` |
 | clock report | PASS | every SS target | `make clock-report` in `make signoff` |
 
 Nothing stands in [signoff/pending](signoff/pending). What remains open or weak is listed under Open items below.
 
-Release 1.0 stays buildable: `make final` builds its layouts from inputs unchanged since its commit 288d368, and the release run's release 1.0 DEFs equal, byte for byte, those of a build of 288d368 itself. `make signoff-1.0` signs release 1.0 off alone with its own configurations; it was not run after it was split out of `make signoff`.
+Earlier releases are rebuilt from their own commits: `make signoff-1.0` and `make signoff-1.1` unpack commit 288d368 or f13a599 into `build/release-1.0` or `build/release-1.1` and run that commit's `make signoff`, which is the command that each release run ran from a clean clone ([runs/release.rst](runs/release.rst)). The two targets themselves have not been run.
 
 ## Targets and results
 
-Every figure comes from the clean `make signoff` of release 1.1 named above, unless the last column names another run (records in [runs/](runs/)).
+Every figure comes from the clean `make signoff` of release 1.2 named above, unless the last column names another run (records in [runs/](runs/)).
 
-| target | limit | measured | run |
-|---|---|---|---|
-| core_clk setup at SS, 5% OCV, partition / top | >= 0 | +50.2 ps / +27.3 ps | sign-off slack |
-| hold at SS and FF, partition / top | >= 0 | +6.0 ps / +10.7 ps | sign-off slack |
-| flat timing across the hierarchy, func SS setup / FF hold | >= 0 | +16.6 ps / +9.3 ps | `make flat-timing` on the hand-off views |
-| core_clk insertion at every sink, SS | 480 to 580 ps | 518.0 to 544.7 ps (23,816 sinks) | `make clock-report` |
-| core_clk skew block-wide / within a partition | 100 / 80 ps | 26.7 / 20.8 ps | `make clock-report` |
-| arrival spread at the six regional gates | 25 ps | 2.4 ps | `make clock-report` |
-| core_clk sinks behind the six gates | >= 95% | 96.48% | `make clock-report` |
-| rx_clk insertion / skew | < 350 / 80 ps | 184.2 / 5.5 ps | `make clock-report` |
-| SLVT share of cells | <= 35% | 4.5% | `make vt-share` |
-| partition outline and utilization | 1:2 at 54% | 81.54 x 163.08 um, 55.9% routed | `make outline-check` |
-| die area, partition / top | 13,300 / 98,000 um2 | 13,298 / 97,978 um2 | sign-off goals |
-| top channels | <= 12 um | 9.18 um | `make outline-check` |
-| routing layers, partition / top | M1-M5 / M7 | met | sign-off routing |
-| static IR drop, partition (VDD / VSS) | 0.8% | 0.25% / 0.59% | sign-off ir |
-| static IR drop, top with the partitions' power (VDD / VSS) | 1.7% | 0.79% / 0.91% | sign-off ir |
-| static IR drop, both levels summed (VDD / VSS) | 2.5% | 1.04% / 1.50% | `make ir-sum` |
-| power at the workload, TT, partition / whole block | | 21.59 mW / 114.4 mW (SRAMs at 2.5 mW each, an estimate) | sign-off power |
-| DRC and LVS, both levels | no class beyond a stock block's | passed | sign-off drc, lvs |
-| line / branch coverage, partition | 90% | 99.5% / 99.4% | sign-off coverage |
-| line / branch coverage, top | 90% | 99.8% / 99.2% | sign-off coverage |
-| mutants caught, partition (all / control) | 85% / 70% | 90.0% / 85.0% | sign-off mutants |
-| mutants caught, top (all / control) | 85% / 70% | 93.3% / 100% | sign-off mutants |
-| FIFO read to first clean_valid | <= 14 cycles | 12 cycles, asserted in every run | testbench |
-| core cycles per cleaned tone (slowest port) | <= 5.0 | 5.000 | testbench, test=workload |
-| core cycles per subband update | <= 40.0 | 40.000 | testbench, test=workload |
-| error drops after a burst of update references | the interface specification's table | all 32 cases exact | testbench, test=drops |
-| status snapshot renewal | every 3 pclk cycles, 22.9 to 33.9 ns between snapshots | met in every run | testbench, every run and test=wrap |
-| ECO: released cells moved / cells added / nets rerouted (partition) | 0 / 2,000 / 3,000 | 0 / 1,189 / 2,118 | sign-off frozen and goals |
-| cells, partition / top own, at synthesis | | 24,046 / 20,795 | sign-off record |
-| placed cells, both levels | about 106,000 planned | 143,322 | `make vt-share` |
-| CI time from a clean clone | aim 20 min | 20.9 min on a loaded machine | [runs/ci.rst](runs/ci.rst) |
+| target | limit | release 1.1 | release 1.2 | run |
+|---|---|---|---|---|
+| block power at the workload, TT (recovery target) | <= 108.0 mW | 114.4 mW | 96.0 mW | sign-off power of the top, each partition at its own run's power |
+| placed standard cells of the block, 4 partitions and the top (recovery target) | <= 135,000 | 143,322 | 120,234 (4 x 22,594 + 29,858) | `make block-cells` |
+| power at the workload, TT, partition | | 21.59 mW | 17.05 mW | sign-off power |
+| core_clk setup at SS, 5% OCV, partition / top | >= 0 | +50.2 / +27.3 ps | +53.3 / +19.8 ps | sign-off slack |
+| hold, worst corner, partition / top | >= 0 | +6.0 / +10.7 ps | +3.9 (SS) / +7.7 (FF) ps | sign-off slack |
+| flat timing across the hierarchy, func SS setup / FF hold | >= 0 | +16.6 / +9.3 ps | +18.6 / +10.0 ps | `make flat-timing` on the hand-off views |
+| core_clk insertion at every sink, SS | 480 to 580 ps | 518.0 to 544.7 ps | 504.8 to 544.2 ps (23,816 sinks) | `make clock-report` |
+| core_clk skew block-wide / within a partition | 100 / 80 ps | 26.7 / 20.8 ps | 39.4 / 37.4 ps | `make clock-report` |
+| arrival spread at the six regional gates | 25 ps | 2.4 ps | 2.0 ps | `make clock-report` |
+| core_clk sinks behind the six gates | >= 95% | 96.48% | 96.48% | `make clock-report` |
+| rx_clk insertion / skew | < 350 / 80 ps | 184.2 / 5.5 ps | 164.8 / 40.2 ps | `make clock-report` |
+| SLVT share of cells | <= 35% | 4.5% | 4.9% | `make vt-share` |
+| partition outline and utilization | 1:2 | 81.54 x 163.08 um, 55.9% routed | the same outline, 52.8% routed | `make outline-check` |
+| die area, partition / top | 13,300 / 98,000 um2 | 13,298 / 97,978 um2 | 13,298 / 97,978 um2 | sign-off |
+| top channels | <= 12 um | 9.18 um | 9.18 um | `make outline-check` |
+| static IR drop, partition (VDD / VSS) | 0.8% | 0.25% / 0.59% | 0.23% / 0.44% | sign-off ir |
+| static IR drop, top with the partitions' power (VDD / VSS) | 1.7% | 0.79% / 0.91% | 0.69% / 1.10% | sign-off ir |
+| static IR drop, both levels summed (VDD / VSS) | 2.5% | 1.04% / 1.50% | 0.92% / 1.55% | `make ir-sum` |
+| DRC and LVS, both levels | no class beyond a stock block's | passed | passed | sign-off drc, lvs |
+| line / branch coverage, partition / top | 90% | 99.5 / 99.4%, 99.8 / 99.2% | 99.5 / 99.4%, 99.8 / 99.2% | sign-off coverage |
+| mutants caught, partition (all / control) | 85% / 70% | 90.0% / 85.0% | 86.7% / 85.0% | sign-off mutants |
+| mutants caught, top (all / control) | 85% / 70% | 93.3% / 100% | 96.7% / 95.0% | sign-off mutants |
+| FIFO read to first clean_valid | <= 14 cycles | 12 cycles | 12 cycles, asserted in every run | testbench |
+| core cycles per cleaned tone / per subband update | <= 5.0 / 40.0 | 5.000 / 40.000 | 5.000 / 40.000 | testbench, test=workload |
+| error drops after a burst of update references | the interface specification's table | all 32 cases exact | all 32 cases exact | testbench, test=drops |
+| function against release 1.1 | equal register by register | | EQUIVALENT | `make build/ec_port/equiv/release-1.1/pass` |
+| cells at synthesis, partition / top own | | 24,046 / 20,795 | 20,028 / 20,795 | sign-off |
+| hold buffers, partition / top | | 756 / 3,584 | 459 / 1,797 | [runs/recovery.rst](runs/recovery.rst) |
+| CI time from a clean clone | aim 20 min | 20.9 min | 15.3 min on a loaded machine | [runs/ci.rst](runs/ci.rst) |
 
-COEF_WIDTH is 14 bits, which came nearest the planned partition size of the three trial widths ([runs/synthesis.rst](runs/synthesis.rst)). The design is larger than the first plan's estimate: synthesis gives 24,046 cells a partition (23,829 in release 1.0) and 20,795 at the top, and hold buffers, clock trees and repair add about a third; [runs/hold_buffers.rst](runs/hold_buffers.rst) breaks the additions down by cause for release 1.0.
+COEF_WIDTH is 14 bits, which came nearest the planned partition size of the three trial widths ([runs/synthesis.rst](runs/synthesis.rst)). Synthesis gives 20,028 cells a partition (24,046 in release 1.1, whose enable multiplexers the leaf gates replace) and 20,795 at the top.
 
 ## Open items
 
 - The port's back-pressure contract is narrower than a consumer that is ready half of the time: `clean_ready` must be 1 in one of any 3 cycles, with one longer run of up to 16 cycles in 200 ([doc/interface.rst](doc/interface.rst), Back-pressure contract). The specification shows that no pipeline that keeps the 14-cycle bound from FIFO read to first `clean_valid` serves the wider case, so the RTL is unchanged ([runs/port_flow.rst](runs/port_flow.rst)).
 - A burst of update references at a lead of 2 tone periods or more overwrites the buffer entries of its own update tones, which pass uncancelled, so such a port loses those subbands' updates too; this is the reference buffer's reach, stated in the table of error drops, and not the error queue's. Between leads of 1.5 and 2 the outcome rests on the cycle of the lookup. Update references denser than the stated burst can still fill the error queue, whose oldest entry is then pushed out.
-- The partition's hold at FF is +6.0 ps at sign-off after the ECO (+13.4 in release 1.0), on the scan path between two new registers, which the ECO's target netlist chains in name order and not by place; the stage read +9.0 ps there, so its repair margin of 5 ps did not act.
+- The references into the fan-out still take 543 hold buffers at the top. Their budget counts from an engine register's early arrival while the fan-out's capture registers sit on the later ungated branch; a branch of their own cut the buffers to about half but failed setup at sign-off by 5.1 ps, because the flow and sign-off chose different registers as the reference, and was taken out ([runs/recovery.rst](runs/recovery.rst)).
+- The partition's worst hold is +3.9 ps at SS, on `gain_data` into its input register: the gain pins' minimum input delay of 50 ps counts from the mean arrival of the partition's registers, which the leaf branches moved later. The flow read +10.1 ps there after routing, 6.2 ps above sign-off and more than the 3 ps gap from which the routed stage's margin was derived, so that margin did not act on it ([runs/recovery.rst](runs/recovery.rst), Timing after).
+- The top's repair for the SRAM write data, the covariance read data and the reference and gain buses (about 3,300 cells) follows from the floorplan and from one register a bit; a floorplan with paired SRAMs saved about 180 cells net and was not taken.
+- The top's leaf-level banks (status snapshot, covariance write data, counters, engine queue, about 1.4 mW) load in under 10% of cycles and are not gated; release 1.2 gates the partitions only.
+- The locked testbench never holds more than six error queue entries, so a mutant of the enable of entry 6 or 7, like mutant 14 (the queue's last entry never filled), would survive (review finding PR-6).
 - IR drop and power rest on the SRAM's typical view with its stated 2.5 mW, and SRAM timing on that view with a 10% derate, so both are estimates. Sign-off draws a hardened partition's current into its pins near their middle row, and the top's grid has an M6 pair across that row.
 - The hand-off has one SPEF a level, since the kit's extraction rules hold one model for every corner, and its extraction carries about 7% more capacitance than the sign-off's.
-- The flow's hold repair pads 1,236 endpoints at the top that meet hold without a buffer, for its own 20 ps margin ([runs/hold_buffers.rst](runs/hold_buffers.rst)).
 - The workload's `update_cycles` figure is read from the update requests in the steady window, because engine completions are not visible at the pins; the engine's own unit test measured 40.0 cycles per completed update.
 - The trunk uses double spacing at the minimum width on M6 and M7, since the kit has no legal double width there.
-- Drawn mutants that survive are listed with their proofs or reasons in [runs/mutants.rst](runs/mutants.rst): at the partition 11, 18 and 110 (proved invisible by pair proofs of their units), 91 (proved invisible outside the draw), 98 (no stated behaviour separates it) and 14 (the error queue's eighth entry, which no stated case reaches); at the top 6 (proved invisible outside the draw) and 25 (its one difference rests on an argument, not a proof).
+- Drawn mutants that survive are listed with their proofs or reasons in [runs/mutants.rst](runs/mutants.rst): at the partition 11, 19 (release 1.1's 18) and 110 (proved invisible by pair proofs of their units in release 1.1), 91 (proved invisible outside the draw), 98 (no stated behaviour separates it), 14 (the error queue's eighth entry, which no stated case reaches) and 16 (`latest` loaded in every cycle, not separated by the stated cases, no proof tried); at the top 7 (port 2's MAC update flag inverted) and 99 (the engine queue's shift), neither analysed.
 - ENGINE_UPDATES, PORTp_UPDATES, PORTp_GAIN_DROP and PORTp_ERROR_DROP are not taken through their wrap at 2^16, since they move at most once per 40-cycle engine slot; `+test=wrap` takes PORTp_UNCANCELLED and ENGINE_REQ_DROP through it ([tb/README.rst](tb/README.rst)).
-- CI took 20.9 minutes from a clean clone beside the release build, against the aim of 20.
 
 ## Building and testing
 
@@ -87,9 +87,9 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs, in four groups side by side, release 1.1's testbench through the sign-off command at both levels with its mutants and line and branch coverage, the synthesis of the changed partition with its proof, the partition's flow through placement with its equivalence check, the early sign-off of both levels, the reference model's tests and the floorplan and scan check.
+It runs, in four groups side by side, the testbench of release 1.1 (the locked bench and its patch, from a copy in `build/src`) through the sign-off command at both levels with its mutants and line and branch coverage, the partition's flow through placement with its equivalence check, the early sign-off of both levels, the reference model's tests and the floorplan and scan check.
 
-`make signoff` rebuilds both levels of release 1.0 from the committed files to GDS (synthesis, equivalence, floorplan, power grid, placement with scan, clock trees, routing, the repair stage and fill), applies release 1.1's ECO to them (`make eco-final eco-equiv`: the patched copy of the sources, its synthesis and proof, the target netlist, the ECO stages of both levels and the partition's views, and the proofs of the ECO'd netlists), then runs the sign-off command on the ECO configurations of the partition and of the top, the clock report, the hand-off and the project's checks on the ECO'd layouts (`make checks`: flat timing, SLVT share, outline, IR sum, four-state reset simulation, scan shift simulation), and fails when any of them fails. `make checks-bad` shows each project check failing on its bad input. `make handoff` writes the hand-off views into `build/handoff/` with a manifest, `make clock-report` the per-sink clock report. Results go to `build/`, which may be a link to a cache folder.
+`make signoff` rebuilds both levels of release 1.2 from the committed files to GDS (synthesis, equivalence of the final netlists with the synthesized ones and of those with the RTL, floorplan, power grid, placement with scan, clock trees, routing, the repair stage and fill, the partition's views), then runs the sign-off command on the partition and on the top, the clock report, the hand-off and the project's checks (`make checks`: flat timing, SLVT share, outline, IR sum, the block's placed cells, four-state reset simulation, scan shift simulation), and fails when any of them fails. `make checks-bad` shows each project check failing on its bad input. `make handoff` writes the hand-off views into `build/handoff/` with a manifest, `make clock-report` the per-sink clock report, `make hold-breakdown` the top's added cells by kind and hold buffers by endpoint, and `make equiv` adds the proof of the synthesized partition against release 1.1's. Results go to `build/`, which may be a link to a cache folder.
 
 The project needs the `signoff` command installed on the machine, which is the project's sign-off, and the synthesis tool, the router, the simulator and the equivalence checker described in [tools/README.rst](tools/README.rst), together with OpenROAD, KLayout, Verilator and the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`). Python 3 with NumPy and pytest runs the reference model.
 
@@ -101,8 +101,8 @@ The project needs the `signoff` command installed on the machine, which is the p
 | tb/ | the self-checking top-level testbench and its runs |
 | model/ | the bit-exact reference model, a floating-point RLS and their tests |
 | constraints/ | SDC by level and mode |
-| flow/ | the layout flow: a small Tcl library and setup, floorplan, power grid, placement, clock, routing, ECO and final scripts per level |
-| eco/ | release 1.1: the RTL and testbench patches, the target netlist script, the partition's ECO stage and its make rules |
+| flow/ | the layout flow: a small Tcl library and setup, floorplan, power grid, placement, clock, routing, routed repair and final scripts per level |
+| eco/ | the testbench patch of release 1.1, locked with the testbench |
 | tools/ | everything that names the synthesis tool, the router, the simulator or the equivalence checker |
 | scripts/ | the project's own checks and reports |
 | signoff/, designs/ | sign-off configurations with the locked limits, and the design descriptions |
