@@ -423,6 +423,13 @@ as one design, after checking them against the manifest. Nothing of ``build/hand
                                                  commit and whether the work tree was clean
    ============================================= =================================================================
 
+The partition's three timing views are written each in a session of its own corner, so that the fast
+view carries the fast corner's clock-to-output and no other corner's, and from the constraints without
+their ``set_driving_cell`` lines, which would add the clock port's driver to every arc. In release 1.2
+the views also carry the partition's new clock latencies: ``core_clk`` sinks 296.8 to 334.2 ps and
+``rx_clk`` sinks 99.5 to 139.7 ps from the partition's pins at SS, so the tone pins ask the top for less
+hold than in release 1.1.
+
 Open items
 ==========
 
