@@ -423,8 +423,12 @@ release 1.1's 18 (``issue_x`` bit 25), all with the reasons above. One is new:
 
 At the top the survivors are new numbers:
 
-- 7, ``u_port2.u_cancel.mac_update`` inverted in ``if (stage[3])``: port 2's MAC context takes the
-  inverse of its update flag. It survives the ten runs; why no run shows it was not analysed.
+- 7, the enable ``stage[3]`` of ``u_port2.u_cancel.mac_update`` inverted: the flag then loads in every
+  cycle but the one in which the MAC context moves. The issue stage holds a tone's ``issue_update``
+  from its issue until the next issue, which the spacing counter keeps at least four cycles away, and
+  ``sum_update`` samples ``mac_update`` at stage 6, three cycles after stage 3, when the mutant's flag
+  has last loaded from the same tone. So the flag reaches the sum stage unchanged. This rests on that
+  argument and no proof.
 - 99 (control), ``count == 2'd2`` stuck at 1 in the engine queue's ``shift``: not analysed.
 
 The testbench is locked for release 1.2, so none of these gets a new test here; they are listed in the
