@@ -429,7 +429,11 @@ At the top the survivors are new numbers:
   ``sum_update`` samples ``mac_update`` at stage 6, three cycles after stage 3, when the mutant's flag
   has last loaded from the same tone. So the flag reaches the sum stage unchanged. This rests on that
   argument and no proof.
-- 99 (control), ``count == 2'd2`` stuck at 1 in the engine queue's ``shift``: not analysed.
+- 99 (control), ``count == 2'd2`` stuck at 1 in the engine queue's ``shift``: a pop from a queue of one
+  entry then also copies the second entry into the head. The queue is then empty, and the head is read
+  only through ``start`` and ``hazard``, which ``start`` takes only with ``queue_count`` above 0; a push
+  at that edge or later writes the head (``write_head`` wins over ``shift``). So no output sees the
+  stale head. This rests on that argument and no proof.
 
 The testbench is locked for release 1.2, so none of these gets a new test here; they are listed in the
 README. The review of the leaf gate plan also found (PR-6) that a mutant of the enable of error queue

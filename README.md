@@ -78,7 +78,7 @@ COEF_WIDTH is 14 bits, which came nearest the planned partition size of the thre
 - The hand-off has one SPEF a level, since the kit's extraction rules hold one model for every corner, and its extraction carries about 7% more capacitance than the sign-off's.
 - The workload's `update_cycles` figure is read from the update requests in the steady window, because engine completions are not visible at the pins; the engine's own unit test measured 40.0 cycles per completed update.
 - The trunk uses double spacing at the minimum width on M6 and M7, since the kit has no legal double width there.
-- Drawn mutants that survive are listed with their proofs or reasons in [runs/mutants.rst](runs/mutants.rst): at the partition 11, 19 (release 1.1's 18) and 110 (proved invisible by pair proofs of their units in release 1.1), 91 (proved invisible outside the draw), 98 (no stated behaviour separates it), 14 (the error queue's eighth entry, which no stated case reaches) and 16 (`latest` loaded in every cycle, not separated by the stated cases, no proof tried); at the top 7 (the enable of port 2's MAC update flag inverted, invisible by an argument from the tone spacing, not a proof) and 99 (the engine queue's shift, not analysed).
+- Drawn mutants that survive are listed with their proofs or reasons in [runs/mutants.rst](runs/mutants.rst): at the partition 11, 19 (release 1.1's 18) and 110 (proved invisible by pair proofs of their units in release 1.1), 91 (proved invisible outside the draw), 98 (no stated behaviour separates it), 14 (the error queue's eighth entry, which no stated case reaches) and 16 (`latest` loaded in every cycle, not separated by the stated cases, no proof tried); at the top 7 (the enable of port 2's MAC update flag inverted, invisible by an argument from the tone spacing, not a proof) and 99 (the engine queue's shift on a pop from one entry, invisible by an argument, not a proof).
 - ENGINE_UPDATES, PORTp_UPDATES, PORTp_GAIN_DROP and PORTp_ERROR_DROP are not taken through their wrap at 2^16, since they move at most once per 40-cycle engine slot; `+test=wrap` takes PORTp_UNCANCELLED and ENGINE_REQ_DROP through it ([tb/README.rst](tb/README.rst)).
 
 ## Building and testing
