@@ -364,4 +364,7 @@ resulting rules, and the last column names the run or test that covers each row.
        signoff-1.1`` unpack commit 288d368 or f13a599 into ``build/release-1.0`` or ``build/release-1.1``
        and run its ``make signoff``, the command that each release run ran from a clean clone. The README
        says whether the targets themselves were run.
-     - Release runs 1.0 and 1.1 (run record Releases). The README names the commands.
+     - Release runs 1.0 and 1.1 (run record Releases). ``make signoff-1.1`` from a clean clone reproduced
+       release 1.1's partition figures exactly and failed only the record check, since f13a599 carries
+       release 1.0's record; the target now takes release 1.1's record (commit 95ffdec). The README
+       says what was run.
