@@ -25,7 +25,7 @@ The design is **signed off at both levels** in release 1.2: that run gave SIGNOF
 
 Nothing stands in [signoff/pending](signoff/pending). What remains open or weak is listed under Open items below.
 
-Earlier releases are rebuilt from their own commits: `make signoff-1.0` and `make signoff-1.1` unpack commit 288d368 or f13a599 into `build/release-1.0` or `build/release-1.1` and run that commit's `make signoff`, which is the command that each release run ran from a clean clone ([runs/release.rst](runs/release.rst)). `make signoff-1.1` was run once, from a clean clone of commit 8011b81: it rebuilt release 1.1's layouts, and the partition's whole sign-off run gave exactly release 1.1's recorded figures (21.587 mW, setup +50.2 ps, hold +6.0 ps, 24,046 synthesized cells) but failed its record check, because commit f13a599 still carries release 1.0's recorded figures. The target now takes the record of commit 95ffdec, which holds release 1.1's; it was not run again after that change, and the top's part of that run is not recorded here. `make signoff-1.0` has not been run.
+Earlier releases are rebuilt from their own commits: `make signoff-1.0` and `make signoff-1.1` unpack commit 288d368 or f13a599 into `build/release-1.0` or `build/release-1.1` and run that commit's `make signoff`, which is the command that each release run ran from a clean clone ([runs/release.rst](runs/release.rst)). `make signoff-1.1` was run once, from a clean clone of commit 8011b81: it rebuilt release 1.1's layouts, and the partition's whole sign-off run gave exactly release 1.1's recorded figures (21.587 mW, setup +50.2 ps, hold +6.0 ps, 24,046 synthesized cells) but failed its record check, because commit f13a599 still carries release 1.0's recorded figures. The target now takes the record of commit 95ffdec, which holds release 1.1's; the top's run passed every check but levels, which reads the partition's failed run. The target was not run again after that change. `make signoff-1.0` has not been run.
 
 ## Targets and results
 
