@@ -6,6 +6,8 @@ ROUTER_FLAGS = -exit -no_init -no_splash -threads $(ROUTER_THREADS)
 ROUTER_HOOKS = tools/router_hooks.tcl
 SIM = poppy
 SIM_FLAGS = -nospecify --threads 4
+# the simulator's command line for the project's own simulations (scripts/checks.mk)
+CHECK_SIM = $(SIM) sim $(SIM_FLAGS)
 EQUIV = eqcheck
 OPENROAD = openroad
 SYNTH_VERSION = $(shell $(SYNTH) --version)
