@@ -1,8 +1,5 @@
 BUILD ?= build
 CHECKS = $(BUILD)/checks
-CHECK_THREADS ?= 4
-SIM_FLAGS ?= -nospecify --threads $(CHECK_THREADS)
-CHECK_SIM = $(SIM) sim $(SIM_FLAGS)
 CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 ifndef PORT_RTL
