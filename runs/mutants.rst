@@ -373,8 +373,8 @@ engine's access rule, which the RTL only asserts in simulation
 Running
 ^^^^^^^
 
-``tests/mutants/survivors.sh OUT`` runs the four proofs and the four bad
-patches and fails on any other result. It took 8.5 minutes on one
+``tests/mutants/survivors.sh OUT``, in its release 1.1 form, ran the four proofs and the four bad
+patches and failed on any other result. It took 8.5 minutes on one
 thread of a loaded machine, 3.3 of them the bounded search of the bank 0 bad
 patch, and every result was the expected one.
 
@@ -419,22 +419,80 @@ release 1.1's 18 (``issue_x`` bit 25), all with the reasons above. One is new:
   then takes the index register's value in every cycle. The index pins hold the last reference's index
   between references in every run of the testbench, so ``latest`` keeps the same value, and the mutant
   differs only when indices move without ``ref_valid`` or while the port is disabled. No stated case
-  drives that, and no proof was tried.
+  drives that. A bounded search below shows the difference at ``lookup_passed``.
 
 At the top the survivors are new numbers:
 
-- 7, the enable ``stage[3]`` of ``u_port2.u_cancel.mac_update`` inverted: the flag then loads in every
-  cycle but the one in which the MAC context moves. The issue stage holds a tone's ``issue_update``
-  from its issue until the next issue, which the spacing counter keeps at least four cycles away, and
-  ``sum_update`` samples ``mac_update`` at stage 6, three cycles after stage 3, when the mutant's flag
-  has last loaded from the same tone. So the flag reaches the sum stage unchanged. This rests on that
-  argument and no proof.
+- 7, ``u_port2.u_cancel.mac_update`` inverted in ``if (stage[3])``: in the mutated netlist the
+  inversion sits on the register's hold path, so the flag toggles in every cycle in which it is not
+  loaded. This is release 1.0's top mutant 6. The flag is read by ``sum_update`` at stage 6, three
+  cycles after its load at stage 3, with two inversions between, and no other tone loads it in that
+  time, because the spacing counter keeps issues at least four cycles apart. So the flag reaches the
+  sum stage unchanged. (This record first read the mutant as the enable inverted, which would let the
+  next tone's flag through when tones issue four cycles apart; the mutated netlist shows the hold path.)
+  Proved below.
 - 99 (control), ``count == 2'd2`` stuck at 1 in the engine queue's ``shift``: a pop from a queue of one
   entry then also copies the second entry into the head. The queue is then empty, and the head is read
   only through ``start`` and ``hazard``, which ``start`` takes only with ``queue_count`` above 0; a push
   at that edge or later writes the head (``write_head`` wins over ``shift``). So no output sees the
-  stale head. This rests on that argument and no proof.
+  stale head. Proved below.
 
 The testbench is locked for release 1.2, so none of these gets a new test here; they are listed in the
 README. The review of the leaf gate plan also found (PR-6) that a mutant of the enable of error queue
 entry 6 or 7 would survive, since no run holds more than six errors; no such mutant was drawn.
+
+Proofs on release 1.2's RTL
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The pair proofs of release 1.1 were run again on release 1.2's RTL, and the two top survivors whose
+record rested on an argument got proofs of their own (``tests/mutants/survivors.sh``, Yosys and ABC,
+every register from zero, as above). The sign-off draw is unchanged by them: a proof made outside the
+draw does not count as caught there, so the mutant figures of the release run stand.
+
+In release 1.2 the update's banks sit behind leaf clock gates. The proofs on ``ec_coef_update`` now
+read the gates as latches (``--multiclock``, with the clock as an input) and hold ``scan_en`` at 0. A
+first run with ``scan_en`` free found a difference for mutant 11 at frame 519: with the test enable
+high, the gated operand registers load in every cycle and take bank 0's read data while the mutant
+reads that bank in every cycle. That is shift mode, where the registers form chains and hold no
+function. The same run showed a fault of the proof script: a unit that Yosys could not build exited
+with the code of a difference, so the bad patch of mutant 11 passed for the wrong reason. The scripts
+now exit 3 on a tool or argument error, which no check expects.
+
+.. table:: Proofs on release 1.2's RTL, ``tests/mutants/survivors.sh``
+
+   ======= ====== ========================= ==================================== =====================
+   level   number unit                      what the proof shows                 result
+   ======= ====== ========================= ==================================== =====================
+   ec_port 19     ``ec_cancel``             release 1.1's proof of 18, unchanged proved (dprove), 7 s
+   ec_port 11     ``ec_coef_update``, gates bank 0's read data equal whenever    proved (dprove), 90 s
+                  as latches, ``scan_en`` 0 it is taken
+   ec_port 110    ``ec_coef_update``, gates first part, as in release 1.1        proved (dprove), 84 s
+                  as latches, ``scan_en`` 0
+   ec_port 110    ``ec_port`` alone         second part, as in release 1.1       proved (dprove), 6 s
+   ec_port 91     ``ec_issue_loop``         outputs equal (release 1.0's proof)  proved (dprove), 7 s
+   top     7      ``ec_cancel``             outputs equal (release 1.0's         proved (dprove), 3 s
+                                            proof of its 6)
+   top     99     ``ec_engine``, gate as a  queue heads equal whenever the       proved (dprove), 80 s
+                  latch, ``scan_en`` free   queue holds an entry, every other
+                                            register and output equal
+   ec_port 16     ``ec_ref_buffer``, gates  ``latest`` left out of the           differs, frame 5
+                  as latches                comparison                           (bounded search)
+   ======= ====== ========================= ==================================== =====================
+
+Each proof was checked against a bad patch with the same settings, which must give a difference:
+``port_issue_x_bit25_with_reference.patch`` (frame 1), ``port_bank0_prefetch_read_lost.patch``
+(dprove, frame 513, past the first flush; a bounded search of 300 frames does not reach it with the
+clock as an input, so the proof's own search is used), ``port_commit_seen_never_cleared.patch`` and
+``port_commit_valid_set_in_reset.patch`` (frame 1), ``port_replay_full_stuck1.patch`` (frame 0), ``port_mac_update_inverted_once.patch`` (the
+inversion skipped at stage 5, so the flag reaches the sum stage inverted; frame 189) and
+``top_queue_shift_while_held.patch`` (the head takes the second entry while one entry is held; frame
+5). The whole script took about 10 minutes on a machine running two sign-off builds, every result was
+the expected one, and it exited 0.
+
+So mutants 7 and 99 at the top and 11, 19, 91 and 110 at the partition are proved invisible at their
+units, with every input free but those the table names (``scan_en`` at 0 in the functional mode, and
+the first part of 110 as in release 1.1), so the proofs hold inside the block in that mode. Mutant 16 is not invisible:
+the search finds ``lookup_passed`` differing five frames in, once the reference index moves without a
+stored reference. The pins allow that (references are taken only in cycles with ``ref_valid``, and the
+fan-out passes the index on in every cycle), but the locked testbench holds the index between
+references, so 16 is a gap of the testbench, listed in the README for its next revision, with PR-6.

@@ -6,8 +6,9 @@ wrapper asserts in every cycle that each output and each register is equal in
 the two copies, except the register bits named with --apart. The lemma file
 adds assertions about those bits, which the proof must also show, and may
 define signals that --drive uses. Every register and latch starts at zero.
-Exit 0 only for a proof; a difference or a failed lemma exits 1, and no
-answer exits 2.
+Exit 0 only for a proof; a difference or a failed lemma exits 1, no answer
+exits 2, and a tool or argument error exits 3, so that a run that could not be
+made never reads as a difference.
 """
 
 import argparse
@@ -20,6 +21,11 @@ import time
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(os.path.dirname(HERE))
+
+
+def fail(message):
+    print(message, file=sys.stderr)
+    sys.exit(3)
 
 
 def run(command, log, cwd):
@@ -46,7 +52,7 @@ def build_copy(name, top, paths, shown, out):
               f"expose w:*compare_* {' '.join('w:' + wire for wire in shown)}; expose -dff; rename -unescape; "
               f"rename {top} {name}; write_rtlil {name}.il; write_json {name}.json")
     if run(["yosys", "-q", "-p", script], f"{name}.log", out) != 0:
-        sys.exit(f"{name}: yosys failed, see {out}/{name}.log")
+        fail(f"{name}: yosys failed, see {out}/{name}.log")
     with open(os.path.join(out, f"{name}.json")) as handle:
         module = json.load(handle)["modules"][name]
     ports = {port: (entry["direction"], len(entry["bits"])) for port, entry in module["ports"].items()}
@@ -60,7 +66,7 @@ def apart_masks(items, ports, outputs):
     for item in items:
         match = re.fullmatch(r"([A-Za-z0-9_]+)(?:\[(\d+)(?::(\d+))?\])?", item)
         if not match or match.group(1) not in ports or match.group(1) in outputs:
-            sys.exit(f"--apart {item}: not a register of the unit")
+            fail(f"--apart {item}: not a register of the unit")
         port = match.group(1)
         width = ports[port][1]
         if match.group(2) is None:
@@ -122,7 +128,7 @@ def write_model(out, copies, multiclock):
               f"{clocks}async2sync; opt -fast; techmap; opt -fast; dffunmap; aigmap; "
               "setundef -zero -init; setundef -zero; opt_clean; write_aiger -zinit -ywmap pair.ywa pair.aig")
     if run(["yosys", "-q", "-p", script], "model.log", out) != 0:
-        sys.exit(f"model: yosys failed, see {out}/model.log")
+        fail(f"model: yosys failed, see {out}/model.log")
 
 
 def abc(out, log, commands, seconds):
@@ -172,7 +178,7 @@ def main():
     else:
         prepare = subprocess.run([os.path.join(HERE, "prepare.sh"), os.path.abspath(args.patch), out], cwd=ROOT)
         if prepare.returncode != 0:
-            return 2
+            return 3
 
     # alone, the one copy is rtl/ or the patched copy
     gold_rtl = os.path.join(out if args.alone and args.patch != "-" else ROOT, "rtl")
@@ -180,13 +186,13 @@ def main():
     if len(copies) == 2:
         gate_ports, _ = build_copy("gate", args.top, source_paths(args.files, os.path.join(out, "rtl")), args.show, out)
         if gold_ports != gate_ports:
-            sys.exit("the two copies have different ports or registers")
+            fail("the two copies have different ports or registers")
 
     lemmas = os.path.abspath(args.lemmas) if args.lemmas else None
     drives = dict(item.split("=", 1) for item in args.drive)
     for port in drives:
         if gold_ports.get(port, ("", 0))[0] != "input":
-            sys.exit(f"--drive {port}: no such input")
+            fail(f"--drive {port}: no such input")
     write_wrapper(os.path.join(out, "pair.sv"), gold_ports, apart_masks(args.apart, gold_ports, outputs), lemmas, drives,
                   copies)
     write_model(out, copies, args.multiclock)

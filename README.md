@@ -78,7 +78,7 @@ COEF_WIDTH is 14 bits, which came nearest the planned partition size of the thre
 - The hand-off has one SPEF a level, since the kit's extraction rules hold one model for every corner, and its extraction carries about 7% more capacitance than the sign-off's.
 - The workload's `update_cycles` figure is read from the update requests in the steady window, because engine completions are not visible at the pins; the engine's own unit test measured 40.0 cycles per completed update.
 - The trunk uses double spacing at the minimum width on M6 and M7, since the kit has no legal double width there.
-- Drawn mutants that survive are listed with their proofs or reasons in [runs/mutants.rst](runs/mutants.rst): at the partition 11, 19 (release 1.1's 18) and 110 (proved invisible by pair proofs of their units in release 1.1), 91 (proved invisible outside the draw), 98 (no stated behaviour separates it), 14 (the error queue's eighth entry, which no stated case reaches) and 16 (`latest` loaded in every cycle, not separated by the stated cases, no proof tried); at the top 7 (the enable of port 2's MAC update flag inverted, invisible by an argument from the tone spacing, not a proof) and 99 (the engine queue's shift on a pop from one entry, invisible by an argument, not a proof).
+- Drawn mutants that survive are listed with their proofs or reasons in [runs/mutants.rst](runs/mutants.rst). Pair proofs on their units, run on release 1.2's RTL by `tests/mutants/survivors.sh` (each with a bad patch that must differ), show these invisible: at the partition 11, 19 (release 1.1's 18), 91 and 110, and at the top 7 (`mac_update` inverted on its hold path) and 99 (the engine queue's shift on a pop from one entry). The proofs on the update unit read the leaf gates as latches and hold `scan_en` at 0. They count as survivors in the sign-off's draw all the same. Still without a proof: 98 at the partition (no stated behaviour separates it) and 14 (the error queue's eighth entry, which no stated case reaches). Partition mutant 16 (`latest` loaded in every cycle) is not invisible: a bounded search shows `lookup_passed` differing once the reference index moves between references, which the pins allow and the locked testbench never drives. It is a gap of the testbench, kept for its next revision with PR-6.
 - ENGINE_UPDATES, PORTp_UPDATES, PORTp_GAIN_DROP and PORTp_ERROR_DROP are not taken through their wrap at 2^16, since they move at most once per 40-cycle engine slot; `+test=wrap` takes PORTp_UNCANCELLED and ENGINE_REQ_DROP through it ([tb/README.rst](tb/README.rst)).
 
 ## Building and testing
