@@ -121,16 +121,21 @@ signoff-1.2: final views-ec_port equiv-final build/ec_port/equiv/release-1.1/pas
 
 # An earlier release, from its commit in a folder of its own under build/:
 # its make signoff rebuilds and signs off every layout from its sources.
+# The folder is a clone checked out at that commit, since the hand-off's
+# manifest names the commit and the state of the tree it was built from.
 # Release 1.1's commit still carries release 1.0's recorded figures, since
 # its release run's record was committed after it, so the record check
-# takes runs/signoff.csv from that later commit.
+# takes runs/signoff.csv from that later commit, which the manifest then
+# lists as a change to the tree.
 RELEASE_COMMITS = 1.0=288d368 1.1=f13a599
 RELEASE_RECORDS = 1.1=95ffdec
 signoff-1.0 signoff-1.1: signoff-%:
 	@commit=$(patsubst $*=%,%,$(filter $*=%,$(RELEASE_COMMITS))); \
 	  record=$(patsubst $*=%,%,$(filter $*=%,$(RELEASE_RECORDS))); \
-	  rm -rf build/release-$* && mkdir -p build/release-$*/build && \
-	  git archive $$commit | tar -x -C build/release-$* && \
+	  rm -rf build/release-$* && \
+	  git clone -q --shared --no-checkout . build/release-$* && \
+	  git -C build/release-$* checkout -q --detach $$commit && \
+	  mkdir -p build/release-$*/build && \
 	  if [ -n "$$record" ]; then git show $$record:runs/signoff.csv > build/release-$*/runs/signoff.csv; fi && \
 	  echo "release $*: commit $$commit in build/release-$*$${record:+, record of $$record}" && \
 	  $(SIGNOFF_SUBMAKE) -C build/release-$* signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"

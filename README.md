@@ -106,6 +106,6 @@ The project needs the `signoff` command installed on the machine, which is the p
 | tools/ | everything that names the synthesis tool, the router, the simulator or the equivalence checker |
 | scripts/ | the project's own checks and reports |
 | signoff/, designs/ | sign-off configurations with the locked limits, and the design descriptions |
-| tests/ | test inputs written by the project (tests/cases) and the reset and scan simulations |
+| tests/ | test inputs written by the project (tests/cases), the reset and scan simulations, and the surviving mutants' proofs (tests/mutants) |
 | runs/ | the table of runs and a record of each run that decided something |
 | doc/ | specification, interface, review, integration notes |
