@@ -361,10 +361,11 @@ resulting rules, and the last column names the run or test that covers each row.
      - ``make signoff-1.0`` was not run after it was split out of ``make signoff``.
      - low
      - An earlier release is now rebuilt only from its own commit: ``make signoff-1.0`` and ``make
-       signoff-1.1`` unpack commit 288d368 or f13a599 into ``build/release-1.0`` or ``build/release-1.1``
-       and run its ``make signoff``, the command that each release run ran from a clean clone. The README
-       says whether the targets themselves were run.
-     - Release runs 1.0 and 1.1 (run record Releases). ``make signoff-1.1`` from a clean clone reproduced
-       release 1.1's partition figures exactly and failed only the record check, since f13a599 carries
-       release 1.0's record; the target now takes release 1.1's record (commit 95ffdec). The README
-       says what was run.
+       signoff-1.1`` clone commit 288d368 or f13a599 into ``build/release-1.0`` or ``build/release-1.1``
+       and run its ``make signoff``, the command that each release run ran from a clean clone. Release
+       1.1's rebuild takes its record from commit 95ffdec, since f13a599 carries release 1.0's. The
+       folder is a clone and not an archive, since the hand-off's manifest names the commit.
+     - Both targets run once from clean clones of commit e1ad242: SIGNOFF PASS at both levels, clock
+       report, hand-off and checks passing, every figure equal to its release's record (run record
+       Releases, Rebuilding releases 1.0 and 1.1). Earlier tries failed the record check (f13a599's
+       own record) and the hand-off (no commit in an unpacked archive), and led to both fixes.

@@ -1052,8 +1052,8 @@ Releases
 ========
 
 Each release is signed off from a clean build of its commit, and an earlier release is rebuilt from its
-own commit (``make signoff-1.0``, ``make signoff-1.1``), which unpacks that commit into a folder under
-build/ and runs its own ``make signoff``. Release 1.0 is commit 288d368 and release 1.1 commit f13a599.
+own commit (``make signoff-1.0``, ``make signoff-1.1``), which clones the repository at that commit
+into a folder under build/ and runs its own ``make signoff``. Release 1.0 is commit 288d368 and release 1.1 commit f13a599.
 
 Release 1.1 was an engineering change order on release 1.0's routed layouts, which stayed as they were
 built: the RTL change was a patch to a copy of the sources, and ECO stages took the released databases

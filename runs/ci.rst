@@ -96,3 +96,26 @@ check-floorplan                        3 s
 The run is within the aim of 20 minutes on a loaded machine. The proof against release 1.1's
 synthesized partition (``make build/ec_port/equiv/release-1.1/pass``) is not in CI, because it unpacks
 release 1.1's commit from the repository's history, which a shallow checkout would not hold.
+
+A second clean clone, of commit e1ad242 (release 1.2 with the survivors' proofs and the rebuild
+recipe of earlier releases, neither of which CI runs), with an empty HOME ran ``.ci/run`` at a lower
+scheduling priority (``nice -n 10``) beside two whole rebuilds of earlier releases (``make
+signoff-1.0`` and ``make signoff-1.1``, load average 12 to 13 on 15 cores). It passed in 1,279 s, 79 s
+over the aim, which this run does not meet on that load:
+
+=====================================  ======
+step                                   time
+=====================================  ======
+bench-soldotna_ec                      1,274 s
+bench-ec_port                          1,151 s
+early-ec_port                          101 s
+early-soldotna_ec                      82 s
+build/ec_port/equiv/place/pass         16 s
+place-ec_port                          12 s
+model-test                             4 s
+check-floorplan                        2 s
+=====================================  ======
+
+::
+
+    8 passed, 0 failed

@@ -136,6 +136,43 @@ bytes, sha256 shortened to 12 digits):
     4c71bedb7253   41,275,363  spef/ec_port_rc0.spef
     7ed20ad633a9   50,970,532  spef/soldotna_ec_rc0.spef
 
+Rebuilding releases 1.0 and 1.1
+-------------------------------
+
+``make signoff-1.0`` and ``make signoff-1.1`` rebuild an earlier release from its own commit (288d368
+or f13a599) in a folder of its own under ``build/``, and run that commit's ``make signoff``. Both were
+run once, side by side, each from its own clean clone of commit e1ad242 under /work, with ``build/``
+an empty link under /var/cache, an empty HOME, the sign-off command at 4 cores and the router at 4
+threads, started at 04:53 UTC. A CI run of the same commit shared the machine for its first 21 minutes.
+
+.. table:: Rebuilds of the earlier releases
+
+   ====================================== ============================== ==============================
+   figure                                 ``make signoff-1.0``           ``make signoff-1.1``
+   ====================================== ============================== ==============================
+   folder                                 clone at 288d368, tree clean   clone at f13a599, tree modified
+                                                                         (runs/signoff.csv of 95ffdec)
+   time, parts                            5,380 s, 0 of 5 parts failed   6,804 s, 0 of 5 parts failed
+   ec_port                                SIGNOFF PASS, 28 passed        SIGNOFF PASS, 29 passed
+   soldotna_ec                            SIGNOFF PASS, 29 passed        SIGNOFF PASS, 30 passed
+   clock report, hand-off, checks         PASS, PASS, PASS               PASS, PASS, PASS
+   partition power, setup SS, hold        21.116 mW, +47.5 ps, +13.4 ps  21.587 mW, +50.2 ps, +6.0 ps
+   (worst corner)                         (SS)                           (FF)
+   top power, setup SS, hold FF           112.49 mW, +27.3 ps, +15.0 ps  114.36 mW, +27.3 ps, +10.7 ps
+   flat timing, setup SS / hold FF        +16.0 / +15.9 ps               +16.6 / +9.3 ps
+   ====================================== ============================== ==============================
+
+Each figure equals its release run's record above. In both rebuilds the lock check is not applicable
+("there is no ../shared/lock, so nothing was compared"), because the release's folder lies under
+/var/cache; the releases' own runs compared it. In release 1.1's rebuild the record check reads the
+record of commit 95ffdec, which the hand-off's manifest lists as the one change to the tree.
+
+A first ``make signoff-1.0`` of commit d6991c5, with the release unpacked from an archive, signed
+off both levels and passed the clock report, but its hand-off failed, since the manifest found no
+commit to name, and the project's flat timing, which reads the hand-off, failed with it. The folder
+is now a clone checked out at the release commit (e1ad242). A ``make signoff-1.1`` of the same commit
+was stopped when that fault was found and run again.
+
 What stays open
 ---------------
 

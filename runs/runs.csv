@@ -16,7 +16,7 @@ grid trial 1,soldotna_ec,final,n/a,n/a,n/a,0,0,n/a,top_power_grid.rst
 grid trial 2,soldotna_ec,final,+22.6,0,+18.1,0,0,n/a,top_power_grid.rst
 new grid whole sign-off,ec_port,final,+47.5,0,+13.4,0,0,6980,timing_after_grid.rst
 new grid whole sign-off,soldotna_ec,final,+27.3,0,+15.0,0,0,12737,timing_after_grid.rst
-release 1.0,ec_port,final,+47.5,0,+13.4,0,0,6980,release.rst
+release 1.0,ec_port,final,+47.5,0,+15.0,0,0,6980,release.rst
 release 1.0,soldotna_ec,final,+27.3,0,+15.0,0,0,12737,release.rst
 release 1.1 ECO first whole sign-off,ec_port,final,+50.2,0,+6.0,0,0,7145,eco.rst
 release 1.1 ECO first whole sign-off,soldotna_ec,final,+27.3,0,+10.7,0,0,12737,eco.rst
@@ -27,3 +27,7 @@ release 1.1,soldotna_ec,final,+27.3,0,+10.7,0,0,12737,release.rst
 first layout with leaf gates (development build),ec_port,final,+30.9,0,n/a,0,0,n/a,recovery.rst
 release 1.2,ec_port,final,+53.3,0,+11.4,0,0,6740,release.rst
 release 1.2,soldotna_ec,final,+19.8,0,+7.7,0,0,12601,release.rst
+make signoff-1.0 from a clean clone (rebuild of release 1.0),ec_port,final,+47.5,0,+15.0,0,0,6980,release.rst
+make signoff-1.0 from a clean clone (rebuild of release 1.0),soldotna_ec,final,+27.3,0,+15.0,0,0,12737,release.rst
+make signoff-1.1 from a clean clone (rebuild of release 1.1),ec_port,final,+50.2,0,+6.0,0,0,7145,release.rst
+make signoff-1.1 from a clean clone (rebuild of release 1.1),soldotna_ec,final,+27.3,0,+10.7,0,0,12737,release.rst

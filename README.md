@@ -12,7 +12,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 The current release is 1.2, a new implementation of release 1.1's function that recovers power and area. Below each partition's regional gate, 31 leaf clock gates clock the register banks that load in few cycles (the reference buffer's entries, both queues, the gain assembly and the update's operands), each opened by its bank's own load enable, so every register loads in the cycles it did ([doc/plan.rst](doc/plan.rst), Leaf clock gates). Both levels are laid out again from synthesis in release 1.0's outlines, with each gated bank kept whole on its scan chain, a two-level `rx_clk` tree at the partition's pin and hold repaired to margins measured against sign-off. The causes, fixes and before-and-after tables are in [runs/recovery.rst](runs/recovery.rst).
 
-The figures below come from one `make -j2 signoff SIGNOFF_FLAGS=--record` run from a clean clone of commit eccab2c, with `build/` an empty link under /var/cache, at pinned thread counts (sign-off at 4 cores, the router at 4 threads), exit 0 in 6,150 s; its record is [runs/release.rst](runs/release.rst), which also keeps releases 1.0 and 1.1. Later commits add runs/signoff.csv as that run recorded it, records, documents and the layout pictures, and change nothing else that the build reads.
+The figures below come from one `make -j2 signoff SIGNOFF_FLAGS=--record` run from a clean clone of commit eccab2c, with `build/` an empty link under /var/cache, at pinned thread counts (sign-off at 4 cores, the router at 4 threads), exit 0 in 6,150 s; its record is [runs/release.rst](runs/release.rst), which also keeps releases 1.0 and 1.1. Later commits add runs/signoff.csv as that run recorded it, records, documents and the layout pictures, the surviving mutants' proofs (`tests/mutants/survivors.sh`) and the recipe that rebuilds earlier releases, and move the simulator's command line for the reset and scan simulations into tools/ unchanged; none of them changes a layout, a netlist or an input of release 1.2's sign-off.
 
 The design is **signed off at both levels** in release 1.2: that run gave SIGNOFF PASS for the partition `ec_port` and for the top `soldotna_ec`, with the lock check passing, the clock report, the hand-off and every project check passed, and `signoff run --release` passed at both levels on the same build. Both recovery targets are met: the block draws 96.0 mW at the workload (at most 108.0, 114.4 in release 1.1), and it holds 120,234 placed standard cells (at most 135,000, 143,322 in release 1.1).
 
@@ -25,7 +25,7 @@ The design is **signed off at both levels** in release 1.2: that run gave SIGNOF
 
 Nothing stands in [signoff/pending](signoff/pending). What remains open or weak is listed under Open items below.
 
-Earlier releases are rebuilt from their own commits: `make signoff-1.0` and `make signoff-1.1` unpack commit 288d368 or f13a599 into `build/release-1.0` or `build/release-1.1` and run that commit's `make signoff`, which is the command that each release run ran from a clean clone ([runs/release.rst](runs/release.rst)). `make signoff-1.1` was run once, from a clean clone of commit 8011b81: it rebuilt release 1.1's layouts, and the partition's whole sign-off run gave exactly release 1.1's recorded figures (21.587 mW, setup +50.2 ps, hold +6.0 ps, 24,046 synthesized cells) but failed its record check, because commit f13a599 still carries release 1.0's recorded figures. The target now takes the record of commit 95ffdec, which holds release 1.1's; the top's run passed every check but levels, which reads the partition's failed run. The target was not run again after that change. `make signoff-1.0` has not been run.
+Earlier releases are rebuilt from their own commits: `make signoff-1.0` and `make signoff-1.1` clone commit 288d368 or f13a599 into `build/release-1.0` or `build/release-1.1` and run that commit's `make signoff`, which is the command that each release run ran from a clean clone ([runs/release.rst](runs/release.rst)). Both were run once from clean clones of commit e1ad242, with `build/` an empty link under /var/cache: each gave SIGNOFF PASS at both levels, with the clock report, the hand-off and the project checks passing, and every recorded figure of its release (5,380 s and 6,804 s, run record Release 1.2, Rebuilding releases 1.0 and 1.1). The lock check is not applicable there, since the rebuilt folder lies under /var/cache; release 1.1's rebuild takes its record from commit 95ffdec.
 
 ## Targets and results
 
@@ -61,7 +61,7 @@ Every figure comes from the clean `make signoff` of release 1.2 named above, unl
 | function against release 1.1 | equal register by register | | EQUIVALENT | `make build/ec_port/equiv/release-1.1/pass` |
 | cells at synthesis, partition / top own | | 24,046 / 20,795 | 20,028 / 20,795 | sign-off |
 | hold buffers, partition / top | | 756 / 3,584 | 459 / 1,797 | [runs/recovery.rst](runs/recovery.rst) |
-| CI time from a clean clone | aim 20 min | 20.9 min | 15.3 min on a loaded machine | [runs/ci.rst](runs/ci.rst) |
+| CI time from a clean clone | aim 20 min | 20.9 min | 15.3 min on a loaded machine; 21.3 min at lower priority beside two release rebuilds | [runs/ci.rst](runs/ci.rst) |
 
 COEF_WIDTH is 14 bits, which came nearest the planned partition size of the three trial widths ([runs/synthesis.rst](runs/synthesis.rst)). Synthesis gives 20,028 cells a partition (24,046 in release 1.1, whose enable multiplexers the leaf gates replace) and 20,795 at the top.
 
