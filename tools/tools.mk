@@ -112,3 +112,26 @@ build/ec_port/equiv/release-1.1/pass: build/ec_port/equiv/release-1.1.sha
 	  --work $(@D) $(addprefix --clock ,$(PORT_CLOCKS)) $(EQUIV_LIBS) $(EQUIV_IGNORE) --gates-as-enables
 	@$(call equiv_run,$(@D))
 	@touch $@
+
+# Release 1.3 adds spares and straps after synthesis and in the top only, so
+# its synthesized partition is proved against release 1.2's, synthesized by
+# the same script from release 1.2's commit, register by register.
+RELEASE_1_2 = eccab2c
+RELEASE_1_2_SRC = build/release-1.2-src
+$(eval $(call content_stamp,$(RELEASE_1_2_SRC)/stamp.sha,tools/synth.tcl constraints/ec_port_func.sdc,$(RELEASE_1_2) $(SYNTH_VERSION)))
+$(RELEASE_1_2_SRC)/ec_port.v: $(RELEASE_1_2_SRC)/stamp.sha
+	@rm -rf $(RELEASE_1_2_SRC)/rtl $(RELEASE_1_2_SRC)/synth && mkdir -p $(RELEASE_1_2_SRC)/synth
+	@git archive $(RELEASE_1_2) rtl | tar -x -C $(RELEASE_1_2_SRC)
+	$(SYNTH) tools/synth.tcl ec_port $(RELEASE_1_2_SRC)/synth $(addprefix $(RELEASE_1_2_SRC)/,$(PORT_RTL)) \
+	  > $(RELEASE_1_2_SRC)/synth/synth.log 2>&1
+	@cp $(RELEASE_1_2_SRC)/synth/ec_port.v $@
+
+$(eval $(call content_stamp,build/ec_port/equiv/release-1.2.sha,build/ec_port/synth/ec_port.v $(RELEASE_1_2_SRC)/ec_port.v tools/equiv.py,$(EQUIV_VERSION) $(PORT_CLOCKS)))
+build/ec_port/equiv/release-1.2.sha: build/ec_port/synth/ec_port.v $(RELEASE_1_2_SRC)/ec_port.v
+build/ec_port/equiv/release-1.2/pass: build/ec_port/equiv/release-1.2.sha
+	@rm -rf $(@D) && mkdir -p $(@D)/in
+	@echo "ec_port: synthesized netlist against release 1.2's"
+	@python3 tools/equiv.py --top ec_port --netlist build/ec_port/synth/ec_port.v --golden $(RELEASE_1_2_SRC)/ec_port.v \
+	  --work $(@D) $(addprefix --clock ,$(PORT_CLOCKS)) $(EQUIV_LIBS) $(EQUIV_IGNORE)
+	@$(call equiv_run,$(@D))
+	@touch $@
