@@ -55,7 +55,7 @@ final: $(addprefix final-,$(LEVELS))
 
 # equivalence with the RTL: both synthesized netlists and the placed partition
 equiv: build/ec_port/equiv/synth/pass build/soldotna_ec/equiv/synth/pass build/ec_port/equiv/place/pass \
-  build/ec_port/equiv/release-1.1/pass
+  build/ec_port/equiv/release-1.1/pass build/ec_port/equiv/release-1.2/pass
 equiv-final: build/ec_port/equiv/final/pass build/soldotna_ec/equiv/final/pass
 
 # testbench on the RTL, through the sign-off command
@@ -115,7 +115,7 @@ endef
 # release 1.3; earlier releases build from their commits below
 signoff: signoff-1.3
 
-signoff-1.3: final views-ec_port equiv-final build/ec_port/equiv/release-1.1/pass \
+signoff-1.3: final views-ec_port equiv-final build/ec_port/equiv/release-1.1/pass build/ec_port/equiv/release-1.2/pass \
   check-floorplan-ec_port check-floorplan-soldotna_ec $(TB_SRC)/tb/done
 	$(call signoff_release,signoff/ec_port.toml,signoff/soldotna_ec.toml,)
 

@@ -475,6 +475,10 @@ error, and unused bits read 0. Read data is taken in the setup phase of the acce
    ================= ========= ================ =========================================================
    register          bits      field            function
    ================= ========= ================ =========================================================
+   ID                31:16     DEVICE           0x5EC4, the device
+   ID                15:8      BASE_REVISION    0x01, the revision of the base layers
+   ID                7:0       METAL_REVISION   0x00, the metal revision, strapped in metal (section Metal
+                                                revision)
    CTRL              3:0       ENABLE           port ``p`` enabled (bit ``p``)
    CTRL              7:4       ADAPT            port ``p`` adapts its coefficients (bit ``4 + p``)
    UPDATE            2:0       UPDATE_OFFSET    update offset of the next symbol after core reset
@@ -495,6 +499,14 @@ error, and unused bits read 0. Read data is taken in the setup phase of the acce
 
 ``irq`` is the registered OR of ``IRQ_STATUS & IRQ_ENABLE`` and follows a change of either one cycle
 later. A 1 written to an IRQ_STATUS bit clears it, and a 0 leaves it.
+
+Metal revision
+--------------
+
+ID[7:0] counts metal-only revisions of the block. Each bit is read from a pair of tie cells beside the
+register file's read logic, a TIEHI and a TIELO, and its net is strapped to one of them on the lowest
+metal layers. A revision changes only these straps, so it moves, adds or resizes no cell. Release 1.3
+reads 0x00, and ID reads 0x5EC4_0100 as before. The strap locations are listed in the hand-off.
 
 Configuration
 -------------

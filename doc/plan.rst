@@ -1048,12 +1048,75 @@ three on ``core_clk`` and one on ``pclk``, so no chain changes clock. In shift e
 and out of the 10 ns period. The reset synchronizers' flip-flops have an asynchronous reset and are not on
 a chain. ``scan_out`` is tied low in the RTL until the chains are stitched.
 
+Spare cells and metal revision
+==============================
+
+Both levels carry spare gates and flip-flops so that a fix after tape-out can be made in metal alone.
+They stand in modules on a grid over each level's standard-cell area. In the partition every standard
+cell lies within 20 um of a module, and at the top every cell of the top's own logic lies within 30 um,
+measured from the cell's centre to the module's centre. The grid's pitch is below the radius times the
+square root of two, a grid point gets a module where logic lies within the radius, and a module is
+added beside any cell still out of reach. The top has one module more beside the register file's read
+logic and one beside the status snapshot, where late changes most often fall.
+
+.. table:: Spare module
+
+   ===================== ======= ====================== ===========================================
+   kind                  count   cell                   inputs
+   ===================== ======= ====================== ===========================================
+   ``nand2``             2       NAND2x1_ASAP7_75t_R    low
+   ``nor2``              2       NOR2x1_ASAP7_75t_R     high
+   ``inv``               2       INVx1_ASAP7_75t_R      low
+   ``xor2``              1       XOR2x1_ASAP7_75t_R     low
+   ``aoi22``             1       AOI22x1_ASAP7_75t_R    low
+   ``oai22``             1       OAI22x1_ASAP7_75t_R    high
+   ``ao22``              1       AO22x1_ASAP7_75t_R     high
+   ``buf``               1       BUFx4_ASAP7_75t_R      low
+   ``sdfh``              2       SDFHx1_ASAP7_75t_R     CLK and D low, SE and SI high
+   ``tiehi``             1       TIEHIx1_ASAP7_75t_R    drives the net ``high``
+   ``tielo``             1       TIELOx1_ASAP7_75t_R    drives the net ``low``
+   ===================== ======= ====================== ===========================================
+
+A module's cells are named ``spare_NN_KIND_K`` (``spare_NN_tiehi`` and ``spare_NN_tielo`` for its ties),
+with ``NN`` the module's number in its level and ``K`` the copy, and its tie nets ``spare_NN_high`` and
+``spare_NN_low``. Every input is tied to the module's own tie cells and every output is open. The
+flip-flops are the registers' own kind, and their clock pins are tied low rather than hung on the tree.
+A tied flip-flop draws no clock power and leaves the tree, its skew and the gated share as they were
+built. An ECO that uses one moves its CLK pin from ``spare_NN_low`` to the nearest leaf clock net, the
+net behind a leaf clock gate or a clock buffer that already reaches registers within a few microns, which
+adds one sink to that leaf, and the ECO's timing run judges it. No spare is on a scan chain.
+
+The modules are inserted after the first global placement, once the scan chains are stitched, so that
+every rebuild from the committed files makes them, and the legalization that follows places them with
+the logic. Every spare cell and tie net is marked don't-touch, so repairs, resizing, the tree and fill
+leave them, and each stage checks that all are present and unchanged. Cell counts give logic and spares
+apart, and the bar of 135,000 placed standard cells for the block includes the spares.
+
+The metal revision (interface specification, section Metal revision) uses eight pairs of tie cells
+``u_regs.u_revision.g_bit[i].u_high`` and ``u_low``. Synthesis keeps both cells of a pair, the placement
+stage puts each pair beside the read logic of its bit, and both cells and the bit net are don't-touch.
+A bit changes by moving its net from one cell of its pair to the other.
+
+Metal-only ECO
+--------------
+
+A metal-only ECO starts from a release's routed database and a change list for each level
+(``eco/metal/LEVEL.changes``). A change joins a spare's pin to a net, takes it back to its tie net, or
+moves a revision strap. The stage applies the list, removes the wires of the touched nets only, routes
+them again, and checks that no cell was added, removed, moved or resized and that the fill is unchanged,
+before writing the GDS and, for the partition, its views. Its sign-off configuration freezes the base
+layers against the release's routed database (section frozen of the sign-off's logic checks), and timing,
+routing, antenna, DRC and LVS are judged as for a release. The change lists of release 1.3 are a trial on
+a scratch copy: the revision strapped to 0x01 at the top, and at each level one spare gate and one spare
+flip-flop joined in metal, the flip-flop on a leaf clock net.
+
 Releases
 ========
 
 Each release is signed off from a clean build of its commit, and an earlier release is rebuilt from its
-own commit (``make signoff-1.0``, ``make signoff-1.1``), which clones the repository at that commit
-into a folder under build/ and runs its own ``make signoff``. Release 1.0 is commit 288d368 and release 1.1 commit f13a599.
+own commit (``make signoff-1.0``, ``make signoff-1.1``, ``make signoff-1.2``), which clones the repository
+at that commit into a folder under build/ and runs its own ``make signoff``. Release 1.0 is commit
+288d368, release 1.1 commit f13a599 and release 1.2 commit eccab2c.
 
 Release 1.1 was an engineering change order on release 1.0's routed layouts, which stayed as they were
 built: the RTL change was a patch to a copy of the sources, and ECO stages took the released databases
@@ -1061,7 +1124,8 @@ further, signed off with a frozen table against them. Release 1.2 is a new imple
 1.1's function for power and area: release 1.1's RTL stands in rtl/, the testbench of release 1.1 is
 the locked bench and its patch (eco/tb.patch), and both levels are laid out again from synthesis in
 release 1.0's outlines with the leaf clock gates of section Leaf clock gates. The ECO stages below do
-not carry over to it.
+not carry over to it. Release 1.3 is release 1.2's function laid out again with the spare modules and
+the metal revision of section Spare cells and metal revision, and its metal-only ECO stage.
 
 Release 1.1 changed the depth of the port's error queue from four to eight (section Port partition). Its
 ECO ran as follows.

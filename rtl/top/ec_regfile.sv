@@ -31,7 +31,7 @@ module ec_regfile (
   input  logic        engine_req_drop
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5EC4_0100;
+  localparam logic [23:0] ID_DEVICE = 24'h5EC4_01;
   localparam logic [3:0]  LAMBDA_RESET = 4'd6;
   localparam logic [22:0] DELTA_RESET = 23'h40_0000;
   localparam int          COUNTERS = 18;
@@ -64,6 +64,7 @@ module ec_regfile (
   logic [4:0]              counter_select;
   logic                    mapped;
   logic [31:0]             read_word;
+  logic [7:0]              revision;
   logic                    write_access;
   logic                    cfg_write;
   logic [EVENTS-1:0]       irq_clear;
@@ -100,6 +101,13 @@ module ec_regfile (
     .sync_rst_n  (core_sync_rst_n)
   );
 
+  // metal revision
+  ec_revision_strap #(
+    .REVISION (8'h00)
+  ) u_revision (
+    .revision (revision)
+  );
+
   // address decode
   assign word_address = paddr[11:2];
   assign counter_hit = (word_address >= ADDR_COUNTER) && (word_address < ADDR_COUNTER + 10'(COUNTERS));
@@ -109,7 +117,7 @@ module ec_regfile (
     mapped = (paddr[1:0] == 2'b00);
     read_word = '0;
     case (word_address)
-      ADDR_ID: read_word = ID_VALUE;
+      ADDR_ID: read_word = {ID_DEVICE, revision};
       ADDR_CTRL: read_word[7:0] = ctrl;
       ADDR_UPDATE: begin
         read_word[2:0] = update_offset;
