@@ -185,7 +185,7 @@ check-floorplan-bad:
 	  status=$$?; cat $(BUILD)/check_floorplan_bad.log; \
 	  test $$status -eq 1 || { echo "expected the check to fail with 1, got $$status"; exit 1; }; \
 	  for item in outline utilization 'coefficient banks' 'macro keep-outs' 'pin sides' 'routing layers' 'pin layers' \
-	    'chain 0' 'chain 3' 'registers on chains' 'synchronizer stages' 'scan enable tree'; do \
+	    'chain 0' 'chain 3' 'registers on chains' 'spare flops' 'synchronizer stages' 'scan enable tree'; do \
 	    grep -q "^FAIL $$item " $(BUILD)/check_floorplan_bad.log || { echo "no failure on $$item"; exit 1; }; \
 	  done; echo "check-floorplan-bad: every fault was found"
 

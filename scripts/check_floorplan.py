@@ -42,6 +42,7 @@ BUFFER = re.compile(r"^(BUF|HB|INV|CKINV)")
 GATE = re.compile(r"^ICG")
 REGISTER = re.compile(r"^(DFF|SDF)")
 SCAN = re.compile(r"^SDFH")
+SPARE_FLOP = re.compile(r"^spare_(\d+)_sdfh_\d+$")
 SYNCHRONIZER = re.compile(r"^(.*)\.stage\[(\d+)\](.*)$")
 UPRIGHT = {"N": "R0", "FN": "MY"}
 ROW_HEIGHT = 0.27
@@ -379,6 +380,19 @@ def check_chains(report, targets, netlist, offset=0):
                       "scan_in[%d] to scan_out[%d]" % (index, index) if ended else "does not reach scan_out[%d]" % index))
         for inst in chain:
             on_chain[inst] = index
+    # spare flip-flops stay off the chains with SE on their module's own tie cells
+    spares = [r for r in scan if SPARE_FLOP.match(r)]
+    misplaced = []
+    for inst in spares:
+        module = SPARE_FLOP.match(inst).group(1)
+        driver = netlist.source(inst, "SE")
+        ties = ("spare_%s_tielo" % module, "spare_%s_tiehi" % module)
+        if inst in on_chain or driver is None or driver[0] not in ties:
+            misplaced.append(inst)
+    report.check("spare flops", not misplaced,
+                 "%d spare flops off the chains, %d on a chain or with SE not on their module's ties%s" %
+                 (len(spares) - len(misplaced), len(misplaced), (", such as " + misplaced[0]) if misplaced else ""))
+    scan = [r for r in scan if r not in spares or r in misplaced]
     missing = [r for r in scan if r not in on_chain]
     report.check("registers on chains", not missing,
                  "%d of %d scan registers on %d chains%s" %
