@@ -50,3 +50,10 @@ proc flow_clock_trees {nets buffers skew slew} {
 proc flow_scenes {} {
   return [lmap scene [sta::scenes] {list $scene [$scene name] [sta::scene_mode_name $scene]}]
 }
+
+# Detailed routing after small edits of a routed design, the given nets
+# first. Antennas are cured with metal bridges alone, since the router's own
+# cure may add cells.
+proc flow_route_nets_first {nets args} {
+  detailed_route -first_nets $nets -bridge_antennas {*}$args
+}
