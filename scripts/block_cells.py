@@ -4,6 +4,7 @@
 import argparse
 import json
 import os
+import re
 import sys
 
 
@@ -25,12 +26,27 @@ def placed_cells(path):
     return path, int(value)
 
 
+# the level's spare report from the final stage of the layout
+def spare_cells(path):
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        raise InputError("%s: %s" % (path, error))
+    found = re.findall(r"^spare cells (\d+)$", text, re.MULTILINE)
+    if len(found) != 1:
+        raise InputError("%s: no spare cells line" % path)
+    return int(found[0])
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--partition", required=True, help="the partition's sign-off folder or report")
     parser.add_argument("--top", required=True, help="the top's sign-off folder or report")
+    parser.add_argument("--partition-spares", required=True, help="the partition's spare report")
+    parser.add_argument("--top-spares", required=True, help="the top's spare report")
     parser.add_argument("--instances", type=int, required=True, help="partition instances in the top")
-    parser.add_argument("--max", type=int, required=True, help="most placed cells of the block")
+    parser.add_argument("--max", type=int, required=True, help="most placed cells of the block, spares included")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -38,15 +54,25 @@ def main():
     try:
         partition_path, partition = placed_cells(args.partition)
         top_path, top = placed_cells(args.top)
+        partition_spares = spare_cells(args.partition_spares)
+        top_spares = spare_cells(args.top_spares)
+        for name, cells, spares in (("partition", partition, partition_spares), ("top", top, top_spares)):
+            if spares > cells:
+                raise InputError("%s: %d spare cells, more than its %d placed cells" % (name, spares, cells))
     except InputError as error:
         lines.append("FAIL input: %s" % error)
         status = 1
     else:
         total = args.instances * partition + top
-        lines.append("partition %s: %d placed cells" % (partition_path, partition))
-        lines.append("top %s: %d placed cells" % (top_path, top))
+        spares = args.instances * partition_spares + top_spares
+        lines.append("partition %s: %d placed cells, %d of them spares (%s)"
+                     % (partition_path, partition, partition_spares, args.partition_spares))
+        lines.append("top %s: %d placed cells, %d of them spares (%s)" % (top_path, top, top_spares, args.top_spares))
+        lines.append("logic: %d x %d + %d = %d placed cells"
+                     % (args.instances, partition - partition_spares, top - top_spares, total - spares))
+        lines.append("spares: %d x %d + %d = %d placed cells" % (args.instances, partition_spares, top_spares, spares))
         verdict = "PASS" if total <= args.max else "FAIL"
-        lines.append("%s block: %d x %d + %d = %d placed cells (at most %d)"
+        lines.append("%s block: %d x %d + %d = %d placed cells with spares (at most %d)"
                      % (verdict, args.instances, partition, top, total, args.max))
         status = 0 if verdict == "PASS" else 1
 

@@ -134,22 +134,37 @@ ir-sum:
 	@mkdir -p $(CHECKS)
 	$(IR_SUM) --partition $(IR_PARTITION_REPORT) --top $(IR_TOP_REPORT) --out $(CHECKS)/ir_sum.txt
 
-# placed cells of the block: four partitions and the top, from their sign-off runs
+# placed cells of the block: four partitions and the top, from their sign-off
+# runs, with the spare cells that each level's final stage reports
 BLOCK_CELLS = python3 scripts/block_cells.py --instances 4 --max 135000
+PORT_SPARES ?= $(PORT_LAYOUT)/reports/spares.txt
+TOP_SPARES ?= $(TOP_LAYOUT)/reports/spares.txt
+BLOCK_CELLS_BAD = $(CHECKS)/block_cells_bad
 
 block-cells:
 	@mkdir -p $(CHECKS)
-	$(BLOCK_CELLS) --partition $(IR_PARTITION_REPORT) --top $(IR_TOP_REPORT) --out $(CHECKS)/block_cells.txt
+	$(BLOCK_CELLS) --partition $(IR_PARTITION_REPORT) --top $(IR_TOP_REPORT) \
+	  --partition-spares $(PORT_SPARES) --top-spares $(TOP_SPARES) --out $(CHECKS)/block_cells.txt
 
 block-cells-bad:
+	@mkdir -p $(BLOCK_CELLS_BAD)
+	@echo "spare cells 435" > $(BLOCK_CELLS_BAD)/ec_port_spares.txt
+	@echo "spare cells 420" > $(BLOCK_CELLS_BAD)/soldotna_ec_spares.txt
 	$(call expect_failure,block_cells_bad_count,\
 	  $(BLOCK_CELLS) --partition tests/cases/block_cells_over/ec_port.json --top tests/cases/block_cells_over/soldotna_ec.json \
+	    --partition-spares $(BLOCK_CELLS_BAD)/ec_port_spares.txt --top-spares $(BLOCK_CELLS_BAD)/soldotna_ec_spares.txt \
 	    --out $(CHECKS)/block_cells_bad_count.txt,\
 	  "FAIL block")
 	$(call expect_failure,block_cells_bad_missing,\
 	  $(BLOCK_CELLS) --partition $(CHECKS)/block_cells_bad_missing --top tests/cases/block_cells_over/soldotna_ec.json \
+	    --partition-spares $(BLOCK_CELLS_BAD)/ec_port_spares.txt --top-spares $(BLOCK_CELLS_BAD)/soldotna_ec_spares.txt \
 	    --out $(CHECKS)/block_cells_bad_missing.txt,\
 	  "FAIL input")
+	$(call expect_failure,block_cells_bad_spares,\
+	  $(BLOCK_CELLS) --partition tests/cases/block_cells_over/ec_port.json --top tests/cases/block_cells_over/soldotna_ec.json \
+	    --partition-spares $(BLOCK_CELLS_BAD)/ec_port_spares.txt --top-spares $(BLOCK_CELLS_BAD)/missing.txt \
+	    --out $(CHECKS)/block_cells_bad_spares.txt,\
+	  "FAIL input: .*missing.txt")
 
 ir-sum-bad:
 	$(call expect_failure,ir_sum_bad_drop,\

@@ -51,7 +51,76 @@ set instances [[ord::get_db_block] getInsts]
 set removed [llength [lmap inst $instances {
   expr {[[$inst getMaster] getName] in $physical_only ? 1 : [continue]}
 }]]
-puts "handoff: $level netlist of [expr {[llength $instances] - $removed}] cells, and $removed physical-only cells besides"
+set spare_count [llength [lmap inst $instances {expr {[string match spare_* [$inst getName]] ? 1 : [continue]}}]]
+puts "handoff: $level netlist of [expr {[llength $instances] - $removed - $spare_count}] logic cells and $spare_count\
+  spares, and $removed physical-only cells besides"
+
+# spare cells and revision straps
+# A metal-only change finds a spare by module and kind, and a revision bit by
+# its pair of tie cells. Places are the cells' origins.
+proc microns {value} {
+  return [format %.3f [ord::dbu_to_microns $value]]
+}
+
+file mkdir $out/spares
+set channel [open $out/spares/${level}_spares.csv w]
+puts $channel "instance,module,kind,master,x_um,y_um"
+set modules {}
+set spares 0
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [[ord::get_db_block] getInsts]] {
+  if {![regexp {^spare_(\d+)_(?:(nand2|nor2|inv|xor2|aoi22|oai22|ao22|buf|sdfh)_[01]|(tiehi|tielo))$} [$inst getName] \
+        -> module kind tie]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  puts $channel [join [list [$inst getName] $module $kind$tie [[$inst getMaster] getName] [microns $x] [microns $y]] ,]
+  dict set modules $module 1
+  incr spares
+}
+close $channel
+if {$spares == 0} {
+  error "$layout holds no spare cells"
+}
+puts $sources "spares/${level}_spares.csv $layout, spare cells by module and kind"
+puts "handoff: $level spare list of $spares cells in [dict size $modules] modules"
+
+if {$level eq "soldotna_ec"} {
+  set straps {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^u_regs\.u_revision\.g_bit\[(\d+)\]\.u_(high|low)$} [string map {\\ {}} [$inst getName]] -> bit side]} {
+      dict set straps $bit $side $inst
+    }
+  }
+  if {[dict size $straps] != 8} {
+    error "$layout holds [dict size $straps] revision bits, not 8"
+  }
+  set channel [open $out/spares/${level}_straps.csv w]
+  puts $channel "bit,value,strapped,other,x_um,y_um"
+  foreach bit [lsort -integer [dict keys $straps]] {
+    set strapped {}
+    foreach side {high low} pin {H L} value {1 0} {
+      if {![dict exists $straps $bit $side]} {
+        error "revision bit $bit has no u_$side cell"
+      }
+      set net [[[dict get $straps $bit $side] findITerm $pin] getNet]
+      if {$net ne "NULL" && [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]] > 0} {
+        lappend strapped $side $value
+      }
+    }
+    if {[llength $strapped] != 2} {
+      error "revision bit $bit is read from [expr {[llength $strapped] / 2}] of its tie cells, not one"
+    }
+    lassign $strapped side value
+    set other [dict get {high low low high} $side]
+    set inst [dict get $straps $bit $side]
+    lassign [$inst getLocation] x y
+    puts $channel [join [list $bit $value [string map {\\ {}} [$inst getName]] \
+      [string map {\\ {}} [[dict get $straps $bit $other] getName]] [microns $x] [microns $y]] ,]
+  }
+  close $channel
+  puts $sources "spares/${level}_straps.csv $layout, revision bits and their tie cells"
+  puts "handoff: $level strap list of [dict size $straps] revision bits"
+}
 
 # parasitics, one SPEF for each model of the kit's extraction rules
 set channel [open $rules]

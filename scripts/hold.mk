@@ -35,3 +35,55 @@ hold-whatif:
 	  || { tail -n 20 $(HOLD_OUT)/whatif_$$variant.log; echo "hold-whatif: FAIL in $$variant"; exit 1; }; \
 	  cat $(HOLD_OUT)/whatif_$$variant.txt; echo; \
 	done
+
+# Worst hold by path class: a level's database after the routed repair,
+# timed as the flow times it, against a sign-off run's timing of the same
+# level, each mode and corner of it in an OpenROAD session of its own. The
+# gap must stay within the routed repair's hold margin (flow/LEVEL/eco.tcl).
+# A run whose checkout is gone reads its SDC from HOLD_CLASSES_ROOT and its
+# build from HOLD_CLASSES_BUILD. HOLD_CLASSES_TIMING = joint times the
+# database as release 1.2's flow did, both corners in one mode and the SDC
+# read ahead of the extraction.
+HOLD_CLASSES_LEVEL ?= ec_port
+HOLD_CLASSES_DB ?= $(BUILD)/$(HOLD_CLASSES_LEVEL)/eco.odb
+HOLD_CLASSES_RUN ?= $(BUILD)/signoff/$(HOLD_CLASSES_LEVEL)
+HOLD_CLASSES_VIEWS ?= $(BUILD)/ec_port/views/ec_port.lef $(BUILD)/ec_port/views/ec_port_slow.lib
+HOLD_CLASSES_TIMING ?= corners
+HOLD_CLASSES_ROOT ?=
+HOLD_CLASSES_BUILD ?=
+HOLD_CLASSES_OUT ?= $(BUILD)/hold_classes/$(HOLD_CLASSES_LEVEL)
+HOLD_CLASSES_CASES = func:SS func:FF shift:SS shift:FF
+
+HOLD_CLASSES_ENV = HOLD_CLASSES_LEVEL=$(HOLD_CLASSES_LEVEL) HOLD_CLASSES_OUT=$(HOLD_CLASSES_OUT) \
+  HOLD_CLASSES_DB=$(HOLD_CLASSES_DB) HOLD_CLASSES_RUN=$(HOLD_CLASSES_RUN)
+
+.PHONY: hold-classes
+
+hold-classes: ROUTER_THREADS = $(HOLD_THREADS)
+hold-classes:
+	@rm -rf $(HOLD_CLASSES_OUT) && mkdir -p $(HOLD_CLASSES_OUT)
+	@for input in $(HOLD_CLASSES_DB) $(HOLD_CLASSES_RUN)/report.json \
+	  $(if $(filter soldotna_ec,$(HOLD_CLASSES_LEVEL)),$(HOLD_CLASSES_VIEWS)); do \
+	  test -f $$input || { echo "FAIL hold classes: missing input $$input"; exit 1; }; \
+	done
+	@margin=$$(sed -n 's/^set hold_margin \([0-9.]*\)$$/\1/p' flow/$(HOLD_CLASSES_LEVEL)/eco.tcl); \
+	  test -n "$$margin" || { echo "FAIL hold classes: no hold margin in flow/$(HOLD_CLASSES_LEVEL)/eco.tcl"; exit 1; }; \
+	  echo $$margin > $(HOLD_CLASSES_OUT)/margin
+	@$(HOLD_CLASSES_ENV) HOLD_CLASSES_STEP=flow HOLD_CLASSES_TIMING=$(HOLD_CLASSES_TIMING) \
+	  FLOW_BUILD=$(dir $(HOLD_CLASSES_DB)) FLOW_NETLIST= FLOW_SDC_FUNC=$($(HOLD_CLASSES_LEVEL)_SDC_FUNC) \
+	  FLOW_SDC_SHIFT=$($(HOLD_CLASSES_LEVEL)_SDC_SHIFT) FLOW_VIEWS="$(HOLD_CLASSES_VIEWS)" \
+	  FLOW_THREADS=$(HOLD_THREADS) ROUTER_HOOKS=$(ROUTER_HOOKS) \
+	  $(ROUTER) $(ROUTER_FLAGS) scripts/hold_classes.tcl > $(HOLD_CLASSES_OUT)/flow.log 2>&1 \
+	  || { tail -n 20 $(HOLD_CLASSES_OUT)/flow.log; echo "FAIL hold classes: the flow's timing"; exit 1; }
+	@pids=""; for case in $(HOLD_CLASSES_CASES); do \
+	  $(HOLD_CLASSES_ENV) HOLD_CLASSES_STEP=signoff HOLD_CLASSES_MODE=$${case%:*} HOLD_CLASSES_CORNER=$${case#*:} \
+	    HOLD_CLASSES_ROOT=$(HOLD_CLASSES_ROOT) HOLD_CLASSES_BUILD=$(HOLD_CLASSES_BUILD) \
+	    $(OPENROAD) -exit -no_init -no_splash -threads 1 scripts/hold_classes.tcl \
+	    > $(HOLD_CLASSES_OUT)/signoff_$${case%:*}_$${case#*:}.log 2>&1 & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for case in $(HOLD_CLASSES_CASES); do \
+	  log=$(HOLD_CLASSES_OUT)/signoff_$${case%:*}_$${case#*:}.log; \
+	  grep -q '^hold classes: sign-off' $$log || { tail -n 5 $$log; echo "FAIL hold classes: sign-off $$case"; status=1; }; \
+	done; exit $$status
+	@$(HOLD_CLASSES_ENV) HOLD_CLASSES_STEP=table HOLD_CLASSES_MARGIN=$$(cat $(HOLD_CLASSES_OUT)/margin) \
+	  tclsh scripts/hold_classes.tcl

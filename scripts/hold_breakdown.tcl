@@ -200,13 +200,14 @@ proc capture_figures {name scene} {
 # database is read.
 file mkdir $out
 set database_folder $build
-proc load_database {stage} {
-  global build database_folder out
+proc load_database {stage parasitics} {
+  global build database_folder out kit sdc_func sdc_shift
   need_file $database_folder/$stage.odb
-  load_top $stage {ss ff}
+  load_stage_corners $stage {ss ff} [dict create ss [partition_views ss] ff [partition_views ff]]
+  flow_estimate_rules $kit/rcx_patterns.rules
   set build $out
   set ::clock_tree_built 1
-  read_modes {ss ff}
+  read_corner_modes [list func $sdc_func shift $sdc_shift] $parasitics
 }
 
 # What-if: the hold buffers of the tree's stage taken out of its database in
@@ -214,7 +215,7 @@ proc load_database {stage} {
 # one setting changed. Nothing is written back.
 if {$step eq "whatif"} {
   set variant $::env(HOLD_VARIANT)
-  load_database cts
+  load_database cts {global_route; estimate_parasitics -global_routing}
   set block [ord::get_db_block]
   set removed 0
   foreach inst [hold_buffers] {
@@ -241,7 +242,7 @@ if {$step eq "whatif"} {
       set margin 8.1
     }
     no_uncertainty {
-      foreach mode {func shift} {
+      foreach mode [flow_modes] {
         set_mode $mode
         set_clock_uncertainty -hold 0 [all_clocks]
       }
@@ -249,7 +250,7 @@ if {$step eq "whatif"} {
     tone_registers {
       # tone inputs counted from the earliest rx_clk register of a
       # partition at FF, about 95 ps after the pin, less the 5% derate
-      foreach mode {func shift} {
+      foreach mode [flow_modes] {
         set_mode $mode
         foreach port {0 1 2 3} {
           set_input_delay -clock rx_clk$port -min 90 \
@@ -261,7 +262,7 @@ if {$step eq "whatif"} {
       error "no what-if named $variant"
     }
   }
-  set_mode func
+  set_mode [lindex [flow_modes] 0]
 
   global_route
   estimate_parasitics -global_routing
@@ -302,8 +303,7 @@ foreach earlier_stage $earlier {
   dict set stage_cells $earlier_stage [netlist_cells $database_folder/$earlier_stage.v]
 }
 
-load_database $stage
-flow_extract_parasitics $kit/rcx_patterns.rules
+load_database $stage [list flow_extract_parasitics $kit/rcx_patterns.rules]
 set block [ord::get_db_block]
 
 # buffers, inverters and clock gates below some ports

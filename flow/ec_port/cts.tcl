@@ -1,7 +1,7 @@
 source [file dirname [info script]]/setup.tcl
 
-load_stage place {ss ff}
-read_constraints $sdc_func
+load_stage_corners place {ss ff}
+read_corner_modes [list func $sdc_func]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
@@ -309,8 +309,7 @@ detailed_placement
 # constraints against the built tree
 # Port delays count from the mean clock arrival, which needs the tree.
 set ::clock_tree_built 1
-read_constraints $sdc_func
-estimate_parasitics -placement
+read_corner_modes [list func $sdc_func] {estimate_parasitics -placement}
 report_clock_sinks cts_tree {ss ff}
 
 # insertion delay
@@ -420,8 +419,7 @@ report_clock_sinks cts_padded {ss ff}
 # timing repair on the tree
 # The port delays follow the mean clock arrival, which the delay buffers
 # moved, so the constraints are read again before the repair.
-read_constraints $sdc_func
-estimate_parasitics -placement
+read_corner_modes [list func $sdc_func] {estimate_parasitics -placement}
 # Hold slack fell by up to 13 ps from these estimates to the extracted
 # routes, and the sign-off timer read up to 3 ps less than the flow on the
 # same routes, so hold is repaired with the sum of the two.
@@ -436,5 +434,6 @@ report_clock_sinks cts {ss ff}
 report_gate_enables cts
 check_supplies
 check_constraints
+check_spares cts
 save_stage cts
 report_stage cts

@@ -1,20 +1,12 @@
 source [file dirname [info script]]/setup.tcl
 
 # both modes at both corners
-load_stage route {ss ff}
+load_stage_corners route {ss ff}
 set ::clock_tree_built 1
-set_mode func
-read_constraints $sdc_func
-set_mode shift
-foreach corner {ss ff} {
-  define_scene shift_$corner -mode shift -liberty [kit_liberty $corner]
-}
-read_constraints $::env(FLOW_SDC_SHIFT)
-set_mode func
 
 # timing on the extracted routes
 set rules $kit/rcx_patterns.rules
-flow_extract_parasitics $rules
+read_corner_modes [list func $sdc_func shift $::env(FLOW_SDC_SHIFT)] [list flow_extract_parasitics $rules]
 report_clock_sinks route {ss ff}
 lassign [report_scene_slacks route] setup hold
 report_gate_enables route
@@ -22,8 +14,8 @@ report_stage route
 
 # SRAM inputs
 # The SRAM's hold time rests on its typical view, so its inputs keep 15 ps
-# of hold at sign-off, more than the registers. They are repaired to 18 ps,
-# because the sign-off extraction read up to 3 ps less at these pins. For
+# of hold at sign-off, more than the registers. They are repaired to 19 ps,
+# because the sign-off extraction read up to 3.8 ps less at these pins. For
 # the repair a minimum delay on them adds the difference to the registers'
 # margin.
 set sram_inputs {}
@@ -53,18 +45,18 @@ puts [format "eco: hold at %d SRAM inputs %.1f ps" [llength $sram_inputs] $sram_
 # was at most 3 ps below the flow's figure.
 set setup_margin 10
 set hold_margin 3
-set sram_hold_margin 18
+set sram_hold_margin 19
 if {$setup < $setup_margin || $hold < $hold_margin || $sram_hold < $sram_hold_margin} {
-  foreach mode {func shift} {
+  foreach mode [flow_modes] {
     set_mode $mode
     set_min_delay [expr {$sram_hold_margin - $hold_margin}] -to $sram_inputs
   }
   flow_repair_routed_timing $setup_margin $hold_margin $rules $max_routing_layer
-  foreach mode {func shift} {
+  foreach mode [flow_modes] {
     set_mode $mode
     unset_path_exceptions -hold -to $sram_inputs
   }
-  set_mode func
+  set_mode [lindex [flow_modes] 0]
   report_clock_sinks eco {ss ff}
   report_scene_slacks eco
   report_gate_enables eco
@@ -84,5 +76,6 @@ set faults [flow_check_wiring]
 if {$faults > 0} {
   error "$faults wiring faults"
 }
+check_spares eco
 save_stage eco
 report_stage eco

@@ -20,6 +20,10 @@ puts "final: $violations routing violations"
 if {$violations > 0} {
   error "routing violations after fill: $violations"
 }
+
+# spare modules and their reach
+report_spares $spare_radius
+check_spares final
 save_stage final
 
 # layout

@@ -62,6 +62,9 @@ set_dont_touch [get_nets [$reset_net getName]]
 detailed_placement
 puts "reset: [join [lmap inst [lrange $moved 1 end] {$inst getName}] {, }] under the core_rst_n pin"
 
+# spare cells
+add_spare_modules $spare_radius $spare_margin
+
 set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
 repair_design
@@ -76,5 +79,6 @@ check_placement -verbose
 check_macros $macro_orientations
 check_supplies
 check_constraints
+check_spares place
 save_stage place
 report_stage place

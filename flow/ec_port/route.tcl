@@ -1,8 +1,10 @@
 source [file dirname [info script]]/setup.tcl
 
-load_stage cts {ss ff}
+load_stage_corners cts {ss ff}
 set ::clock_tree_built 1
-read_constraints $sdc_func
+
+# The routing layers of clock nets hold only once the timing modes exist.
+read_corner_modes [list func $sdc_func]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # global route
@@ -10,7 +12,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # congested route stops the stage here with its report.
 file mkdir $build/reports
 global_route -congestion_report_file $build/reports/route_congestion.rpt -verbose
-estimate_parasitics -global_routing
+read_corner_modes [list func $sdc_func] {estimate_parasitics -global_routing}
 report_clock_sinks route_global {ss ff}
 report_stage route_global
 
@@ -26,4 +28,5 @@ if {$faults > 0} {
   error "$faults wiring faults"
 }
 
+check_spares route
 save_stage route

@@ -5,7 +5,7 @@ set netlist $::env(FLOW_NETLIST)
 set sdc_func $::env(FLOW_SDC_FUNC)
 set blocks {}
 
-foreach part {kit stage checks reports scan} {
+foreach part {kit stage checks reports scan spares} {
   source $root/flow/lib/$part.tcl
 }
 set_thread_count $::env(FLOW_THREADS)
@@ -30,6 +30,8 @@ set place_density 0.62
 set max_fanout 24
 set scan_chains {0 core_clk 1 core_clk 2 core_clk 3 rx_clk}
 set scan_band 5.4
+set spare_radius 20.0
+set spare_margin 3.0
 
 # routing
 set signal_layers M2-M5

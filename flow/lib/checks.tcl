@@ -1,9 +1,48 @@
+# The timer counts a spare flop's clock pin, tied to its module's low net, as
+# an unclocked register. That leaves no path untimed, so the constraint
+# checks pass over those pins, and only those.
+proc spare_clock_tied {pin} {
+  if {![regexp {^(spare_\d+)_sdfh_\d+/CLK$} $pin -> module]} {
+    return 0
+  }
+  set inst [[ord::get_db_block] findInst [lindex [split $pin /] 0]]
+  if {$inst eq "NULL"} {
+    return 0
+  }
+  set net [[$inst findITerm CLK] getNet]
+  return [expr {$net ne "NULL" && [$net getName] eq "${module}_low"}]
+}
+
+proc drop_spare_clock_pins {report} {
+  set kept {}
+  set listing 0
+  foreach line [concat [split $report \n] {{}}] {
+    if {[regexp {^Warning: There (is|are) \d+ unclocked register/latch pins?\.$} $line]} {
+      set listing 1
+      set pins {}
+      continue
+    }
+    if {$listing && [regexp {^\s+(\S+)$} $line -> pin]} {
+      if {![spare_clock_tied $pin]} {
+        lappend pins $line
+      }
+      continue
+    }
+    if {$listing && [llength $pins] > 0} {
+      lappend kept [format "Warning: There are %d unclocked register/latch pins." [llength $pins]] {*}$pins
+    }
+    set listing 0
+    lappend kept $line
+  }
+  return [string trim [join $kept \n]]
+}
+
 proc check_constraints {} {
   sta::redirect_string_begin
   check_setup -verbose -no_input_delay -no_output_delay -unconstrained_endpoints -no_clock \
     -multiple_clock -loops -generated_clocks
-  set report [sta::redirect_string_end]
-  if {[string trim $report] ne ""} {
+  set report [drop_spare_clock_pins [sta::redirect_string_end]]
+  if {$report ne ""} {
     puts $report
     error "timing constraints leave paths unchecked"
   }

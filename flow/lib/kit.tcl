@@ -60,6 +60,40 @@ proc read_kit {corners {blocks {}}} {
   }
 }
 
+# Every corner's libraries side by side, without timing corners, for scenes
+# of one corner each (read_corner_modes). Partition views come as
+# {corner {lef lib}}. Returns {corner {liberty files}}.
+proc read_kit_corners {corners {views {}}} {
+  global kit kit_vts
+  read_lef $kit/lef/asap7_tech_1x_201209.lef
+  foreach vt $kit_vts {
+    read_lef $kit/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  read_lef $kit/lef/fakeram_256x128.lef
+  set lefs {}
+  set read {}
+  set libraries {}
+  foreach corner $corners {
+    set files [kit_liberty $corner]
+    if {[dict exists $views $corner]} {
+      lassign [dict get $views $corner] lef lib
+      if {$lef ni $lefs} {
+        read_lef $lef
+        lappend lefs $lef
+      }
+      lappend files $lib
+    }
+    foreach file $files {
+      if {$file ni $read} {
+        read_liberty $file
+        lappend read $file
+      }
+    }
+    dict set libraries $corner $files
+  }
+  return $libraries
+}
+
 proc kit_settings {} {
   global kit
   source $kit/setRC.tcl

@@ -13,6 +13,77 @@ proc load_stage {stage corners} {
   kit_settings
 }
 
+# A stage timed at several corners, the scenes left to read_corner_modes
+proc load_stage_corners {stage corners {views {}}} {
+  global build scene_libraries
+  set scene_libraries [read_kit_corners $corners $views]
+  read_db $build/$stage.odb
+  kit_settings
+}
+
+# Each mode is timed at each corner in a timing mode of its own (func_ss,
+# shift_ff and so on) with one scene, named after the corner in func and
+# MODE_CORNER otherwise. The SDC's port budgets count from the register
+# nearest the mean clock arrival, which sign-off chooses at one corner a
+# session. The parasitics command runs ahead of the SDCs, since that choice
+# follows the wires, and again after them, because a load that an SDC sets
+# is timed wrongly until the parasitics are read again. Ends in the first
+# mode.
+proc read_corner_modes {files {parasitics {}}} {
+  global scene_libraries
+  set defined [lmap entry [flow_scenes] {lindex $entry 1}]
+  set modes {}
+  foreach {mode file} $files {
+    dict for {corner libraries} $scene_libraries {
+      set scene [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
+      set_mode ${mode}_$corner
+      if {$scene ni $defined} {
+        define_scene $scene -mode ${mode}_$corner -liberty $libraries
+      }
+      lappend modes ${mode}_$corner $file
+    }
+  }
+  if {$parasitics ne ""} {
+    uplevel #0 $parasitics
+  }
+
+  # The SDC helper ranks the registers over every scene of the session, so
+  # while the SDCs are read the scene list holds the current mode's alone.
+  rename ::sta::scenes ::flow_every_scene
+  proc ::sta::scenes {} {
+    set mode [sta::scene_mode_name [sta::cmd_scene]]
+    return [lmap scene [::flow_every_scene] {
+      expr {[sta::scene_mode_name $scene] eq $mode ? $scene : [continue]}}]
+  }
+  set failed [catch {
+    foreach {mode file} $modes {
+      set_mode $mode
+      read_constraints $file
+    }
+  } message options]
+  rename ::sta::scenes {}
+  rename ::flow_every_scene ::sta::scenes
+  if {$failed} {
+    return -options $options $message
+  }
+
+  if {$parasitics ne ""} {
+    uplevel #0 $parasitics
+  }
+  set_mode [lindex $modes 0]
+}
+
+# timing modes of the session, in the order of their scenes
+proc flow_modes {} {
+  set modes {}
+  foreach entry [flow_scenes] {
+    if {[lindex $entry 2] ni $modes} {
+      lappend modes [lindex $entry 2]
+    }
+  }
+  return $modes
+}
+
 # Every pattern of a constraint query must match, unless the query says
 # -quiet. A constraint that silently drops out leaves its paths untimed, so a
 # miss is an error here and not the reader's warning.

@@ -1,7 +1,8 @@
 source [file dirname [info script]]/setup.tcl
 
-load_top place {ss ff}
-read_modes {ss ff}
+load_stage_corners place {ss ff} [dict create ss [partition_views ss] ff [partition_views ff]]
+flow_estimate_rules $kit/rcx_patterns.rules
+read_corner_modes [list func $sdc_func shift $sdc_shift]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set site [ord::microns_to_dbu 0.054]
@@ -148,12 +149,43 @@ foreach iterm [[output_net $root] getITerms] {
     lappend ungated $iterm
   }
 }
+
+# The fan-out's input registers for ref_data and ref_index get a root of
+# their own from the hub, tuned ahead of the other sinks. The references' hold
+# budget counts from the mean arrival, and on the ungated branch these
+# registers capture late enough to need most of the references' hold buffers.
+set reference_sinks {}
+if {$reference_lead ne ""} {
+  set reference_registers [lmap cell [get_cells {u_fanout.out_data* u_fanout.out_index*}] {odb_inst $cell}]
+  set others {}
+  foreach iterm $ungated {
+    if {[$iterm getInst] in $reference_registers} {
+      lappend reference_sinks $iterm
+    } else {
+      lappend others $iterm
+    }
+  }
+  if {[llength $reference_sinks] != [llength $reference_registers]} {
+    error "[llength $reference_sinks] of [llength $reference_registers] reference registers hang on the clock root"
+  }
+  set ungated $others
+}
+
 set ungated_root [add_buffer $trunk_buffer clock_ungated [centroid $ungated] \
   -load_pins [lmap iterm $ungated {sta_pin $iterm}]]
 assign_ndr -ndr clock_trunk -net [[[$ungated_root findITerm A] getNet] getName]
 puts "clock: [llength $ungated] ungated sinks"
 
 set hub_loads [list $middle [dict get $sides west] [dict get $sides east] $ungated_root]
+
+if {[llength $reference_sinks] > 0} {
+  set reference_root [add_buffer $trunk_buffer clock_references [centroid $reference_sinks] \
+    -load_pins [lmap iterm $reference_sinks {sta_pin $iterm}]]
+  assign_ndr -ndr clock_trunk -net [[[$reference_root findITerm A] getNet] getName]
+  lappend hub_loads $reference_root
+  puts "clock: [llength $reference_sinks] reference registers on a branch of their own"
+}
+
 set hub [add_trunk_buffer $hub_buffer clock_hub [list $hub_x $hub_y] \
   -load_pins [lmap inst $hub_loads {sta_pin [$inst findITerm A]}]]
 
@@ -182,6 +214,9 @@ foreach inst [list $engine_gate $store_gate] {
   lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
 }
 lappend tree_nets [[output_net $ungated_root] getName] [[[$block findBTerm pclk] getNet] getName]
+if {[info exists reference_root]} {
+  lappend tree_nets [[output_net $reference_root] getName]
+}
 flow_clock_trees $tree_nets $clock_buffers $clock_skew $clock_slew
 
 # the one buffer that a gate drives after the tree is built
@@ -228,9 +263,8 @@ detailed_placement
 # within a few picoseconds of the extracted routes, where placement
 # estimates read some 30 ps long on the clock.
 set ::clock_tree_built 1
-read_modes {ss ff}
 global_route
-estimate_parasitics -global_routing
+read_corner_modes [list func $sdc_func shift $sdc_shift] {estimate_parasitics -global_routing}
 
 # insertion delay
 # The trunk and the trees are short of the window, so delay buffers go in
@@ -341,6 +375,10 @@ tune $engine_root engine_tree [list tree_mean $engine_root] $insertion_target 0
 tune $store_root store_tree [list tree_mean $store_root] $insertion_target 0
 tune $sram_root store_srams [list tree_mean $sram_root] $insertion_target 0
 tune $ungated_root ungated_branch [list tree_mean $ungated_root] $insertion_target 1
+if {[info exists reference_root]} {
+  tune $reference_root reference_branch [list tree_mean $reference_root] \
+    [expr {$insertion_target - $reference_lead}] 1
+}
 
 # clock network as built
 # Timing repair leaves every cell from the clock ports to the sinks as it
@@ -364,7 +402,22 @@ while {[llength $nets] > 0} {
 }
 set_dont_touch [get_cells $clock_cells]
 puts "clock: [llength $clock_cells] cells in the clock network"
+
+# the reference branch, which the top's clock table leaves out
+proc report_reference_branch {stage} {
+  global reference_root
+  if {![info exists reference_root]} {
+    return
+  }
+  foreach corner {ss ff} {
+    set values [insertions [tree_sinks $reference_root] $corner]
+    puts [format "clock: %s %s references %d sinks, %.1f to %.1f ps, mean %.1f" $stage $corner [llength $values] \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+      [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+  }
+}
 report_top_clock cts_tree {ss ff}
+report_reference_branch cts_tree
 
 # timing repair on the tree
 global_route -start_incremental
@@ -377,8 +430,10 @@ global_route
 
 estimate_parasitics -global_routing
 report_top_clock cts {ss ff}
+report_reference_branch cts
 report_scene_slacks cts
 check_supplies
 check_top_constraints
+check_spares cts
 save_stage cts
 report_stage cts

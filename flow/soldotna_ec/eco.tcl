@@ -1,15 +1,18 @@
 source [file dirname [info script]]/setup.tcl
 
 # both modes at both corners, the partitions by their views
-load_top route {ss ff}
+load_stage_corners route {ss ff} [dict create ss [partition_views ss] ff [partition_views ff]]
+flow_estimate_rules $kit/rcx_patterns.rules
 set ::clock_tree_built 1
-read_modes {ss ff}
+
+# The routing layers of clock nets hold only once the timing modes exist.
+read_corner_modes [list func $sdc_func shift $sdc_shift]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
 # timing on the extracted routes
 set rules $kit/rcx_patterns.rules
-flow_extract_parasitics $rules
+read_corner_modes [list func $sdc_func shift $sdc_shift] [list flow_extract_parasitics $rules]
 report_top_clock route {ss ff}
 lassign [report_scene_slacks route] setup hold
 report_stage route
@@ -42,6 +45,31 @@ report_gating route
 # only those nets are routed again.
 set setup_margin 10
 set hold_margin 8.1
+
+# Hold at the partitions' inputs read up to 12.1 ps above sign-off at SS,
+# where the flow sees the partitions' clock pins a few picoseconds early, so
+# for the repair a minimum delay on those pins raises their margin to 13 ps.
+set partition_hold_margin 13.0
+set partition_inputs {}
+foreach cell [get_cells -filter "ref_name == ec_port"] {
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {![string match *clk* [get_property $pin lib_pin_name]]} {
+      lappend partition_inputs $pin
+    }
+  }
+}
+proc worst_hold {pins} {
+  set worst {}
+  foreach entry [flow_scenes] {
+    set path [lindex [find_timing_paths -path_delay min -to $pins -scenes [lindex $entry 1]] 0]
+    if {$path ne "" && ($worst eq "" || [get_property $path slack] < $worst)} {
+      set worst [get_property $path slack]
+    }
+  }
+  return $worst
+}
+set partition_hold [worst_hold $partition_inputs]
+puts [format "eco: hold at %d partition inputs %.1f ps" [llength $partition_inputs] $partition_hold]
 proc net_pins {} {
   set pins {}
   foreach net [[ord::get_db_block] getNets] {
@@ -53,8 +81,13 @@ proc net_pins {} {
   return $pins
 }
 
-if {$setup < $setup_margin || $hold < $hold_margin} {
+if {$setup < $setup_margin || $hold < $hold_margin || $partition_hold < $partition_hold_margin} {
   set before [net_pins]
+  foreach mode [flow_modes] {
+    set_mode $mode
+    set_min_delay [expr {$partition_hold_margin - $hold_margin}] -to $partition_inputs
+  }
+  set_mode [lindex [flow_modes] 0]
   global_route -start_incremental
   if {$setup < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin
@@ -71,6 +104,11 @@ if {$setup < $setup_margin || $hold < $hold_margin} {
       incr touched
     }
   }
+  foreach mode [flow_modes] {
+    set_mode $mode
+    unset_path_exceptions -hold -to $partition_inputs
+  }
+  set_mode [lindex [flow_modes] 0]
   global_route -end_incremental
   puts "eco: $touched nets routed again"
   detailed_route -output_drc $build/reports/eco_drc.rpt \
@@ -79,6 +117,7 @@ if {$setup < $setup_margin || $hold < $hold_margin} {
   report_top_clock eco {ss ff}
   report_scene_slacks eco
   report_gating eco
+  puts [format "eco: hold at %d partition inputs %.1f ps" [llength $partition_inputs] [worst_hold $partition_inputs]]
 } else {
   puts "eco: setup and hold within their margins, nothing to repair"
 }
@@ -89,5 +128,6 @@ if {$violations > 0} {
   error "routing violations after the ECO: $violations, see $build/reports/eco_check.rpt"
 }
 check_top_constraints
+check_spares eco
 save_stage eco
 report_stage eco

@@ -106,6 +106,10 @@ set_dont_touch [get_nets $reset_nets]
 flow_net_layers [get_nets [lrange $reset_nets 1 end]] $reset_layers
 puts "reset: core_rst_n through [llength $reset_tree] buffers, hub at [format {%.1f %.1f} [microns $hub_x] [microns $hub_y]] um"
 
+# revision straps and spare cells
+place_revision_straps $revision_bits $revision
+add_spare_modules $spare_radius $spare_margin $spare_anchors
+
 set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
 repair_design
@@ -120,5 +124,6 @@ check_placement -verbose
 check_macros $macro_orientations
 check_supplies
 check_constraints
+check_spares place
 save_stage place
 report_stage place

@@ -1,8 +1,11 @@
 source [file dirname [info script]]/setup.tcl
 
-load_top cts {ss ff}
+load_stage_corners cts {ss ff} [dict create ss [partition_views ss] ff [partition_views ff]]
+flow_estimate_rules $kit/rcx_patterns.rules
 set ::clock_tree_built 1
-read_modes {ss ff}
+
+# The routing layers of clock nets hold only once the timing modes exist.
+read_corner_modes [list func $sdc_func shift $sdc_shift]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # global route
@@ -11,7 +14,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # the stage here with its reports.
 file mkdir $build/reports
 global_route -congestion_report_file $build/reports/route_congestion.rpt -verbose
-estimate_parasitics -global_routing
+read_corner_modes [list func $sdc_func shift $sdc_shift] {estimate_parasitics -global_routing}
 report_top_clock route_global {ss ff}
 lassign [report_scene_slacks route_global] setup hold
 
@@ -41,4 +44,5 @@ if {$violations > 0} {
   error "detailed route left $violations violations, see $build/reports/route_drc.rpt"
 }
 
+check_spares route
 save_stage route

@@ -6,7 +6,7 @@ set sdc_func $::env(FLOW_SDC_FUNC)
 set sdc_shift $::env(FLOW_SDC_SHIFT)
 set blocks $::env(FLOW_VIEWS)
 
-foreach part {kit stage checks reports scan} {
+foreach part {kit stage checks reports scan spares} {
   source $root/flow/lib/$part.tcl
 }
 set_thread_count $::env(FLOW_THREADS)
@@ -50,6 +50,15 @@ set scan_band 5.4
 set reset_buffer BUFx12f_ASAP7_75t_R
 set reset_span 60.0
 set reset_layers M6-M7
+set revision_bits 8
+# the REVISION parameter of the register file's straps
+set revision 0x00
+
+# One spare module stands beside the register file's read logic and one
+# beside the status snapshot, besides those of the grid.
+set spare_radius 30.0
+set spare_margin 3.0
+set spare_anchors {{^u_regs\.[^.]+$} {^u_regs\.u_status_crossing\.(held|apb)_status\[}}
 
 # clock tree
 # Every core_clk sink is aimed at the middle of its insertion window at SS.
@@ -61,6 +70,9 @@ set rx_buffer BUFx6f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_skew 40
 set clock_slew 60
+# The fan-out's reference registers hang on a branch of their own, this far
+# ahead of the target, and on the ungated branch when it is empty.
+set reference_lead 30.0
 
 # timing repair
 # Against the sign-off timing of the worst hold paths, global routes read
@@ -128,7 +140,7 @@ proc check_top_constraints {} {
   sta::redirect_string_begin
   check_setup -verbose -no_input_delay -no_output_delay -unconstrained_endpoints -no_clock \
     -multiple_clock -loops -generated_clocks
-  set report [sta::redirect_string_end]
+  set report [drop_spare_clock_pins [sta::redirect_string_end]]
   set faults {}
   foreach line [split $report \n] {
     set name [string trim $line]
