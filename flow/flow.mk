@@ -226,3 +226,59 @@ doc/ec_port.png: $(PORT_LAYOUT)/final.odb scripts/layout_picture.tcl
 	@mkdir -p $(BUILD)/pictures
 	PICTURE_DEF=$(PORT_LAYOUT)/final.def PICTURE_LEF= PICTURE_PNG=$@ PICTURE_RESOLUTION=0.3 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit -no_init scripts/layout_picture.tcl > $(BUILD)/pictures/partition.log 2>&1
+
+# Metal-only ECO on a level's routed release. The level's change list
+# rewires spare and tie cells, and only the nets it touches are routed again.
+# It copies the release's database as it stands, with its sha256, and never
+# builds one, so that the change lands on the layout that was signed off and
+# the frozen check compares with that copy. The top takes the release
+# partition unless METAL_ECO_PARTITION names the ECO'd one.
+METAL_ECO = $(BUILD)/metal-eco
+METAL_ECO_PARTITION ?= $(BUILD)/ec_port
+METAL_ECO_CORNERS = slow typical fast
+ec_port_CHANGES ?= eco/metal/ec_port.changes
+soldotna_ec_CHANGES ?= eco/metal/soldotna_ec.changes
+ec_port_metal_eco_VIEWS =
+soldotna_ec_metal_eco_VIEWS = $(METAL_ECO_PARTITION)/views/ec_port.lef $(METAL_ECO_PARTITION)/views/ec_port_slow.lib
+ec_port_metal_eco_INPUTS = $(BUILD)/ec_port/final.odb $(ec_port_CHANGES) $(ec_port_SDC_FUNC) $(ec_port_SDC_SHIFT) \
+  flow/ec_port/setup.tcl flow/ec_port/views.tcl flow/lib/merge_gds.py
+soldotna_ec_metal_eco_INPUTS = $(BUILD)/soldotna_ec/final.odb $(soldotna_ec_CHANGES) \
+  $(soldotna_ec_SDC_FUNC) $(soldotna_ec_SDC_SHIFT) $(soldotna_ec_metal_eco_VIEWS) \
+  $(METAL_ECO_PARTITION)/views/ec_port_fast.lib $(METAL_ECO_PARTITION)/final.gds \
+  flow/soldotna_ec/setup.tcl flow/soldotna_ec/merge_gds.py
+
+# The partition's views are written from the ECO'd database, one session a corner.
+define metal_eco
+$$(eval $$(call content_stamp,$(METAL_ECO)/$(1)/stamps/metal_eco.sha,$$($(1)_metal_eco_INPUTS) flow/eco/metal_eco.tcl $(FLOW_LIB) $(ROUTER_HOOKS),threads $(ROUTER_THREADS)))
+
+$(METAL_ECO)/$(1)/final.odb $(METAL_ECO)/$(1)/final.def $(METAL_ECO)/$(1)/final.v $(METAL_ECO)/$(1)/final.gds &: \
+  $(METAL_ECO)/$(1)/stamps/metal_eco.sha
+	@mkdir -p $(METAL_ECO)/$(1)/logs
+	@rm -f $(METAL_ECO)/$(1)/final.* $(METAL_ECO)/$(1)/start.*
+	@echo "$(1): metal ECO of $(BUILD)/$(1)/final.odb"
+	@cp $(BUILD)/$(1)/final.odb $(METAL_ECO)/$(1)/start.odb
+	@cp $(BUILD)/$(1)/final.def $(METAL_ECO)/$(1)/start.def
+	@cd $(METAL_ECO)/$(1) && sha256sum start.odb start.def | tee start.sha256
+	@started=$$$$(date +%s); \
+	FLOW_LEVEL=$(1) FLOW_BUILD=$(METAL_ECO)/$(1) FLOW_START=$(METAL_ECO)/$(1)/start.odb FLOW_CHANGES=$$($(1)_CHANGES) \
+	  FLOW_NETLIST= FLOW_SDC_FUNC=$$($(1)_SDC_FUNC) FLOW_SDC_SHIFT=$$($(1)_SDC_SHIFT) \
+	  FLOW_THREADS=$(ROUTER_THREADS) FLOW_VIEWS="$$($(1)_metal_eco_VIEWS)" \
+	  $(ROUTER) $(ROUTER_FLAGS) flow/eco/metal_eco.tcl > $(METAL_ECO)/$(1)/logs/metal_eco.log 2>&1 \
+	  || { tail -n 40 $(METAL_ECO)/$(1)/logs/metal_eco.log; echo "$(1): metal ECO failed, see $(METAL_ECO)/$(1)/logs/metal_eco.log"; exit 1; }; \
+	grep -E '^(metal eco:|timing:|gds:)' $(METAL_ECO)/$(1)/logs/metal_eco.log; \
+	if [ $(1) = ec_port ]; then \
+	  for corner in $(METAL_ECO_CORNERS); do \
+	    echo "$(1): $$$$corner view of the metal ECO"; \
+	    FLOW_BUILD=$(METAL_ECO)/$(1) FLOW_SDC_FUNC=$$($(1)_SDC_FUNC) FLOW_NETLIST= FLOW_THREADS=$(ROUTER_THREADS) \
+	      FLOW_STAGE=final FLOW_CORNER=$$$$corner \
+	      $(ROUTER) $(ROUTER_FLAGS) flow/ec_port/views.tcl > $(METAL_ECO)/$(1)/logs/views_$$$$corner.log 2>&1 \
+	      || { tail -n 40 $(METAL_ECO)/$(1)/logs/views_$$$$corner.log; rm -f $(METAL_ECO)/$(1)/final.*; exit 1; }; \
+	  done; \
+	fi; \
+	echo "$(1): metal ECO stage $$$$(( $$$$(date +%s) - started )) s"
+
+metal-eco-$(1): $(METAL_ECO)/$(1)/final.odb
+.PHONY: metal-eco-$(1)
+endef
+
+$(foreach level,ec_port soldotna_ec,$(eval $(call metal_eco,$(level))))

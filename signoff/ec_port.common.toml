@@ -1,0 +1,102 @@
+include = "signoff/ec_port.limits.toml"
+design = "designs/ec_port.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ec_port_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ec_port_shift.sdc"]
+
+# Port budgets of the partition. The top keeps 60% of the core period for its
+# wires between levels, and the strip under the partition adds 0.1 ns to the
+# top's own budgets on the tone and cleaned-tone pins.
+[[timing.port]]
+name = ["ref_*", "gain_*", "cfg_*"]
+modes = ["func"]
+input_ns = [0.05, 0.5859375]
+
+[[timing.port]]
+name = "stat_*"
+modes = ["func"]
+output_ns = [0.0, 0.5859375]
+
+[[timing.port]]
+name = "clean*"
+modes = ["func"]
+input_ns = [0.0, 0.49]
+output_ns = [0.0, 0.49]
+
+[[timing.port]]
+name = "tone*"
+modes = ["func"]
+input_ns = [0.0, 2.3]
+output_ns = [0.0, 2.3]
+
+# scan ports in functional mode keep the shift share: 40% of their chain's clock outside
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# pins driven from the top's registers: their data come at least 50 ps after the clock
+[[timing.port]]
+name = ["ref_*", "gain_*", "cfg_*"]
+modes = ["shift"]
+input_ns = [0.05, 4.0]
+
+# scan shift at 100 MHz: 40% of the period outside the partition each way
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# drive and load of every port, clocks included
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# the coefficient banks, with the project's own model
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/sram/fakeram_256x128.sv"]
+
+# crossings between rx_clk and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.write_gray", "u_fifo.read_gray"]
+reason = "Gray-coded FIFO pointers: one bit changes per write or read"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.write_opened", "u_control.write_open"]
+reason = "levels: the rx side is open, and the core side takes tones (out of reset, initialized, enabled, not flushing)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.memory"]
+to = ["u_replay.head_data"]
+reason = "FIFO words, written before the synchronized write pointer shows them and read only below it"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "rx_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, released by the partition's own reset synchronizers (rx_rst_n also into core_clk)"
+
+# scan chains are stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# release 1.2's recovery targets: a partition's share of the block's
+# 135,000 placed cells, four partitions beside a top of at most 33,000
+[[goal]]
+figure = "placed_cells"
+max = 25500
