@@ -7,8 +7,9 @@ in it and who worked concrete cases through it. Every finding below was shown wi
 the plan was changed. No requirement was eased. Findings DR-12 to DR-16 come from the review of the
 changes that followed the first round, CR-1 to CR-8 from the review of the first complete layout and
 sign-off of both levels, ECO-1 to ECO-5 from the review of release 1.0, which release 1.1 answers, PR-1 to PR-8 from the review of
-the leaf clock gates planned for release 1.2 before their RTL, and REL-1 and REL-2 from the review of
-release 1.1. The specification and the interface specification carry the
+the leaf clock gates planned for release 1.2 before their RTL, REL-1 and REL-2 from the review of
+release 1.1, R12-1 to R12-5 from the review of release 1.2, and SP-1 to SP-9 from the review of the
+spare-cell plan and the metal-only ECO stage of release 1.3 before their layout. The specification and the interface specification carry the
 resulting rules, and the last column names the run or test that covers each row.
 
 .. list-table::
@@ -369,3 +370,101 @@ resulting rules, and the last column names the run or test that covers each row.
        report, hand-off and checks passing, every figure equal to its release's record (run record
        Releases, Rebuilding releases 1.0 and 1.1). Earlier tries failed the record check (f13a599's
        own record) and the hand-off (no commit in an unpacked archive), and led to both fixes.
+   * - R12-1
+     - No spare cells and no metal revision: a fix after tape-out, a revision bump included, needs every
+       layer, since the ID register's value is folded into the read logic.
+     - high
+     - Release 1.3 places spare modules in both levels and reads ID[7:0] from strap pairs (specification,
+       Spare cells and metal revision), and the metal-only ECO stage applies a change list on the routed
+       database.
+     - The metal-only trial of each level with ``base_layers`` frozen, judged by frozen, routing,
+       antenna, drc, lvs and timing (run record Release 1.3: spare cells and metal revision).
+   * - R12-2
+     - The partition's worst hold was +3.9 ps at SS on ``gain_data[34]`` where the flow read +10.1 ps.
+       The flow read the SDC before any parasitics and with SS and FF in one session, so its port
+       budgets counted from a register 5.1 ps later than sign-off's reference at SS.
+     - medium
+     - The flow gives each corner a timing mode of its own and reads each mode's SDC with only that
+       corner in view, after the parasitics. The routed repair keeps per-class margins where a class
+       reads further from sign-off: 19 ps at the partition's SRAM inputs and 13 ps at the top's
+       partition inputs.
+     - ``make hold-classes``: flow against sign-off hold per path class and corner on release 1.3's
+       layouts (run record Release 1.3, Hold by path class).
+   * - R12-3
+     - The references took 543 hold buffers at the top. A capture branch of their own failed sign-off
+       setup by 5.1 ps in release 1.2, since the flow and sign-off took different registers as the
+       budgets' reference.
+     - medium
+     - With R12-2's fix the branch is tried again: the fan-out's 108 capture registers hang on a root of
+       their own from the hub, tuned 30 ps early at SS (``reference_lead``).
+     - Reference hold buffers (``make hold-breakdown``) and sign-off setup and hold at the top in the
+       release run (run record Release 1.3).
+   * - R12-4
+     - The top's leaf-level banks (status snapshot, covariance write data, counters, engine queue, about
+       1.4 mW) are not gated.
+     - low
+     - Open. The top's RTL stays as it is in release 1.3, but for the revision straps.
+     - Listed in the README's open items.
+   * - R12-5
+     - The locked testbench never fills error queue entries 6 and 7 (PR-6) and never moves the reference
+       index between references (partition mutant 16).
+     - medium
+     - Open until the next functional release's testbench.
+     - Listed in the README's open items and in the run record Surviving mutants.
+   * - SP-1
+     - The floorplan check counted every SDFH as a scan register, so the 58 spare flops of a partition
+       failed "registers on chains" and "scan enable tree".
+     - high
+     - A flop named ``spare_NN_sdfh_K`` is set aside only when it is on no chain and its SE comes from its
+       own module's tie cell; it is counted under its own item "spare flops".
+     - ``make check-floorplan-ec_port`` and ``check-floorplan-soldotna_ec`` pass on release 1.3, and
+       ``make check-floorplan-bad`` fails the item on a spare flop whose SE is on ``scan_en``.
+   * - SP-2
+     - With SE and SI tied high a joined spare flop shifts SI forever and never takes D, while timing
+       still passes on its D pin.
+     - high
+     - SE is tied low with CLK and D; only SI is tied high. The ECO's change list parser refuses a flop
+       join that leaves SE on anything but its low net.
+     - The trial's flop joins CLK and D with SE low; the parser's bad case.
+   * - SP-3
+     - The ECO stage's script in the flow's library and its hook enter every stage's content stamp, so an
+       edit of either rebuilds the release's layouts underneath the ECO's start.
+     - medium
+     - The stage's script stands outside the flow's library, and the stage copies its start into its own
+       folder and writes the start's sha256 into its report.
+     - The ECO report's sha256 of the start equals the hand-off manifest's.
+   * - SP-4
+     - Once the RTL's REVISION follows a metal revision, the strap check, which wanted every bit on its
+       TIELO, stops placement; equivalence can't tell a live strap from a dead one.
+     - medium
+     - The strap check takes each bit's value from the RTL's REVISION, carried into the flow's setup.
+     - The strap check at every stage of release 1.3.
+   * - SP-5
+     - The interface specification promised straps on the lowest layers, which nothing bounded, and a
+       pair could be split by legalization.
+     - medium
+     - The pairs are placed beside their reader and kept don't-touch; the ECO's report lists the layers
+       whose shapes changed.
+     - The top's trial: layers changed and nets rerouted in its report.
+   * - SP-6
+     - The ECO's sign-off configurations repeated every setting of the release's, so a later change of one
+       would leave the ECO judged by old settings.
+     - medium
+     - Shared settings stand once and are included by both.
+     - ``signoff validate`` on all four configurations.
+   * - SP-7
+     - The top's trial reads the release partition, not the ECO'd one.
+     - low
+     - Stated in the run record; a release carrying both ECOs runs the top's with the ECO'd partition.
+     - Run record Release 1.3.
+   * - SP-8
+     - The block's cell count had no spare count to set apart, and its bad case no spare file.
+     - low
+     - ``make block-cells`` reads each level's spare report and gives logic and spares apart; the bar
+       holds for the total. Its bad cases include a missing spare file.
+     - ``make block-cells`` and ``make checks-bad``.
+   * - SP-9
+     - The flow's constraint check passed over any spare flop's clock pin by name.
+     - low
+     - Only a spare flop's CLK pin on its own module's low net is passed over.
+     - The flow's constraint check at every stage.

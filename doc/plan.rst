@@ -1054,9 +1054,11 @@ Spare cells and metal revision
 Both levels carry spare gates and flip-flops so that a fix after tape-out can be made in metal alone.
 They stand in modules on a grid over each level's standard-cell area. In the partition every standard
 cell lies within 20 um of a module, and at the top every cell of the top's own logic lies within 30 um,
-measured from the cell's centre to the module's centre. The grid's pitch is below the radius times the
-square root of two, a grid point gets a module where logic lies within the radius, and a module is
-added beside any cell still out of reach. The top has one module more beside the register file's read
+measured from the cell's centre to the module's centre. The grid's pitch is the radius less 3 um times
+the square root of two (24.0 um in the partition, 38.2 um at the top). A grid point gets a module where
+standard cells or free rows lie within the radius, since the repairs after placement put buffers into
+rows that were empty at placement, and a module is added beside any cell or row still out of reach. A
+module's cells stand in three rows at the nearest free place in the rows. The top has one module more beside the register file's read
 logic and one beside the status snapshot, where late changes most often fall.
 
 .. table:: Spare module
@@ -1072,7 +1074,7 @@ logic and one beside the status snapshot, where late changes most often fall.
    ``oai22``             1       OAI22x1_ASAP7_75t_R    high
    ``ao22``              1       AO22x1_ASAP7_75t_R     high
    ``buf``               1       BUFx4_ASAP7_75t_R      low
-   ``sdfh``              2       SDFHx1_ASAP7_75t_R     CLK and D low, SE and SI high
+   ``sdfh``              2       SDFHx1_ASAP7_75t_R     CLK, D and SE low, SI high
    ``tiehi``             1       TIEHIx1_ASAP7_75t_R    drives the net ``high``
    ``tielo``             1       TIELOx1_ASAP7_75t_R    drives the net ``low``
    ===================== ======= ====================== ===========================================
@@ -1082,7 +1084,8 @@ with ``NN`` the module's number in its level and ``K`` the copy, and its tie net
 ``spare_NN_low``. Every input is tied to the module's own tie cells and every output is open. The
 flip-flops are the registers' own kind, and their clock pins are tied low rather than hung on the tree.
 A tied flip-flop draws no clock power and leaves the tree, its skew and the gated share as they were
-built. An ECO that uses one moves its CLK pin from ``spare_NN_low`` to the nearest leaf clock net, the
+built. SE is tied low, so a joined flip-flop takes D, as the registers do in functional mode. An ECO
+that uses one moves its CLK pin from ``spare_NN_low`` to the nearest leaf clock net, the
 net behind a leaf clock gate or a clock buffer that already reaches registers within a few microns, which
 adds one sink to that leaf, and the ECO's timing run judges it. No spare is on a scan chain.
 
