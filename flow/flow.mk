@@ -282,3 +282,19 @@ metal-eco-$(1): $(METAL_ECO)/$(1)/final.odb
 endef
 
 $(foreach level,ec_port soldotna_ec,$(eval $(call metal_eco,$(level))))
+
+# The stage refuses a change list that clocks a spare flop with its scan
+# enable off the low tie, since the flop would then never take D.
+metal-eco-bad:
+	@test -f $(BUILD)/ec_port/final.odb || { echo "metal-eco-bad: no $(BUILD)/ec_port/final.odb"; exit 1; }
+	@rm -rf $(METAL_ECO)-bad && mkdir -p $(METAL_ECO)-bad
+	@FLOW_LEVEL=ec_port FLOW_BUILD=$(METAL_ECO)-bad FLOW_START=$(BUILD)/ec_port/final.odb \
+	  FLOW_CHANGES=eco/metal/bad/ec_port_scan_enable.changes FLOW_NETLIST= FLOW_SDC_FUNC=$(ec_port_SDC_FUNC) \
+	  FLOW_SDC_SHIFT=$(ec_port_SDC_SHIFT) FLOW_THREADS=$(ROUTER_THREADS) FLOW_VIEWS= \
+	  $(ROUTER) $(ROUTER_FLAGS) flow/eco/metal_eco.tcl > $(METAL_ECO)-bad/metal_eco.log 2>&1; \
+	  status=$$?; grep -h 'would never take D' $(METAL_ECO)-bad/metal_eco.log; \
+	  if [ $$status -ne 0 ] && grep -q 'would never take D' $(METAL_ECO)-bad/metal_eco.log; then \
+	    echo "metal-eco-bad: the change list was refused"; \
+	  else echo "metal-eco-bad: the change list was not refused (status $$status)"; exit 1; fi
+.PHONY: metal-eco-bad
+

@@ -232,6 +232,7 @@ set touched_cells {}
 set new_nets {}
 set applied {}
 set straps {}
+set strap_nets {}
 
 global_route -start_incremental
 set channel [open $change_list]
@@ -351,6 +352,9 @@ foreach line $lines {
       move_pin $to_pin $bit_net
       move_pin $from_pin $free_net
       touch $bit_net $free_net
+
+      # A strap stays on the lowest routing layers.
+      lappend strap_nets [$bit_net getName]
       dict set touched_cells [$to getName] $to
       dict set touched_cells [$from getName] $from
     }
@@ -373,6 +377,18 @@ dict for {name inst} $touched_cells {
     }
   }
 }
+# A joined spare flop takes D only with SE on its module's low tie net.
+dict for {name inst} $touched_cells {
+  if {[regexp {^(spare_\d+)_sdfh_\d+$} [plain $name] -> module]} {
+    set clock [[$inst findITerm CLK] getNet]
+    set enable [[$inst findITerm SE] getNet]
+    if {$clock ne "NULL" && [$clock getName] ne "${module}_low"
+        && ($enable eq "NULL" || [$enable getName] ne "${module}_low")} {
+      error "the changes would clock [plain $name] with SE off ${module}_low, so it would never take D"
+    }
+  }
+}
+
 dict for {name net} $touched_nets {
   set drivers [net_drivers $net]
   set loads [net_loads $net]
@@ -399,6 +415,9 @@ foreach name [dict keys $touched_nets] {
     dict unset touched_nets $name
     puts "metal eco: [plain $name] keeps no pin and is removed"
   }
+}
+if {[llength $strap_nets] > 0} {
+  flow_net_layers [get_nets $strap_nets] M2-M3
 }
 global_route -end_incremental
 
@@ -456,7 +475,25 @@ foreach name [lsort -unique [concat [dict keys $wires_before] [dict keys $wires_
     }
   }
 }
+
+# layers and vias whose shapes changed
+set changed_layers {}
+set net_layers {}
+foreach name $rerouted {
+  set was [expr {[dict exists $wires_before $name] ? [dict get $wires_before $name] : {}}]
+  set now [expr {[dict exists $wires_after $name] ? [dict get $wires_after $name] : {}}]
+  set layers {}
+  foreach shape [concat $was $now] {
+    if {($shape in $was) != ($shape in $now)} {
+      dict incr changed_layers [lindex $shape 0]
+      dict incr layers [lindex $shape 0]
+    }
+  }
+  dict set net_layers $name [lsort -dictionary [dict keys $layers]]
+}
+set changed_layers [lsort -dictionary [dict keys $changed_layers]]
 puts "metal eco: [dict size $touched_nets] nets touched by the changes"
+puts "metal eco: shapes changed on [join $changed_layers {, }]"
 puts "metal eco: [llength $rerouted] nets rerouted, [llength $neighbours] of them untouched neighbours"
 
 # timing on the extracted routes, both modes at both corners
@@ -470,6 +507,10 @@ puts $channel [join $applied \n]
 puts $channel "\ntouched nets [dict size $touched_nets]"
 foreach name [lsort [dict keys $touched_nets]] {
   puts $channel "  [plain $name]"
+}
+puts $channel "\nshapes changed on [join $changed_layers {, }]"
+dict for {name layers} $net_layers {
+  puts $channel "  [plain $name]: [join $layers {, }]"
 }
 puts $channel "\nrerouted nets [llength $rerouted], of which neighbours [llength $neighbours]"
 foreach name $neighbours {
