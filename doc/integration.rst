@@ -7,10 +7,49 @@ partition ``ec_port`` and is instantiated once on the chip. Its ports, registers
 given in the interface specification, and its internal organisation in the specification. These notes
 give what the chip needs to place, clock, reset, test and supply the block.
 
-These notes describe release 1.2, a new implementation of release 1.1's function that recovers power
-and area (section Changes in release 1.2). Unless a table says otherwise, clock figures come from ``make
-clock-report`` and power and IR figures from the whole sign-off runs of each level, all in the clean
-``make signoff`` of release 1.2 (runs/release.rst).
+These notes describe release 1.3, release 1.2's function laid out again with spare cells and a metal
+revision field (section Changes in release 1.3). Unless a table says otherwise, clock figures come from
+``make clock-report`` and power and IR figures from the whole sign-off runs of each level, all in the
+clean ``make signoff`` of release 1.3 (runs/release.rst).
+
+Changes in release 1.3
+======================
+
+Release 1.3 changes no function at the pins or in any register. Both levels carry spare modules, and
+ID[7:0] is read from strap pairs of tie cells, so a later fix or revision can be made in metal alone
+(specification, section Spare cells and metal revision; interface specification, section Metal
+revision). ID still reads 0x5EC4_0100.
+
+.. table:: What release 1.3 changes for the chip
+
+   =============================== ===========================================================================
+   item                            change
+   =============================== ===========================================================================
+   pins, outline, pin placement    none, at both levels
+   register map                    ID[7:0] is now the metal revision, 0x00; the value read is unchanged
+   spares                          29 modules of 15 cells in each partition and 57 at the top, 2,595 cells
+                                   in the block; every partition cell within 20 um of a module and every
+                                   cell of the top's own logic within 30 um
+   layout                          both levels new: GDS, the partition's LEF (unchanged in pins) and its
+                                   three timing views
+   hand-off                        the spare list of each level and the strap list of the top
+   =============================== ===========================================================================
+
+Metal-only changes
+------------------
+
+A fix after tape-out starts from the released routed databases. Its change list names, one line a
+change, which spare pin joins which net (``join``), which spare input goes back to its module's tie net
+or which output is left open (``leave``), which revision bit is strapped to which value (``strap``), and
+any new net (``new``). ``make metal-eco-LEVEL`` applies ``eco/metal/LEVEL.changes`` to a copy of the
+level's routed release, routes only the touched nets again, and fails if a cell was added, removed, moved
+or resized or if the fill changed. It writes the GDS and, for the partition, its three views into
+``build/metal-eco/LEVEL``. ``signoff/LEVEL_metal_eco.toml`` judges the result with the release's
+settings and a frozen check of the base layers against that copy. A spare flip-flop's CLK joins the
+nearest leaf clock net (a net that a clock buffer or leaf gate drives into register clock pins) and its
+SE stays on its module's low tie, so that it takes D. A change of the partition reaches the top through
+``METAL_ECO_PARTITION``, which the top's stage then reads for its views and GDS. The RTL's ``REVISION``
+parameter of ``ec_revision_strap`` follows a revision strap, so that the next rebuild matches it.
 
 Changes in release 1.2
 ======================
@@ -419,6 +458,9 @@ as one design, after checking them against the manifest. Nothing of ``build/hand
                                                  SS, TT and FF)
    ``sdc/<level>_{func,shift}.sdc``              the constraints of each mode, as the sign-off reads them
    ``reports/clock_report.txt``                  the clock report, judged at SS and given at FF and in shift
+   ``spares/<level>_spares.csv``                 every spare cell: instance, module, kind, master and place
+   ``spares/soldotna_ec_straps.csv``             every revision bit: its value, the strapped and the idle tie
+                                                 cell, and their place
    ``MANIFEST``                                  every file with its size and SHA-256, the layouts read, the
                                                  commit and whether the work tree was clean
    ============================================= =================================================================

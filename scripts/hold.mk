@@ -59,6 +59,17 @@ HOLD_CLASSES_ENV = HOLD_CLASSES_LEVEL=$(HOLD_CLASSES_LEVEL) HOLD_CLASSES_OUT=$(H
 
 .PHONY: hold-classes
 
+# Classes that the routed repair holds to a margin of their own: the
+# partition's SRAM inputs, repaired to sram_hold_margin against the 15 ps that
+# they keep at sign-off, and the top's partition inputs.
+SRAM_HOLD_FLOOR = 15
+hold_class_margins_ec_port = margin=$$(sed -n 's/^set sram_hold_margin \([0-9.]*\)$$/\1/p' flow/ec_port/eco.tcl); \
+  test -n "$$margin" || { echo "FAIL hold classes: no SRAM margin in flow/ec_port/eco.tcl" >&2; exit 1; }; \
+  echo "SRAM inputs=$$(awk "BEGIN { print $$margin - $(SRAM_HOLD_FLOOR) }")"
+hold_class_margins_soldotna_ec = margin=$$(sed -n 's/^set partition_hold_margin \([0-9.]*\)$$/\1/p' flow/soldotna_ec/eco.tcl); \
+  test -n "$$margin" || { echo "FAIL hold classes: no partition margin in flow/soldotna_ec/eco.tcl" >&2; exit 1; }; \
+  echo "partition inputs=$$margin"
+
 hold-classes: ROUTER_THREADS = $(HOLD_THREADS)
 hold-classes:
 	@rm -rf $(HOLD_CLASSES_OUT) && mkdir -p $(HOLD_CLASSES_OUT)
@@ -69,6 +80,7 @@ hold-classes:
 	@margin=$$(sed -n 's/^set hold_margin \([0-9.]*\)$$/\1/p' flow/$(HOLD_CLASSES_LEVEL)/eco.tcl); \
 	  test -n "$$margin" || { echo "FAIL hold classes: no hold margin in flow/$(HOLD_CLASSES_LEVEL)/eco.tcl"; exit 1; }; \
 	  echo $$margin > $(HOLD_CLASSES_OUT)/margin
+	@$(call hold_class_margins_$(HOLD_CLASSES_LEVEL)) > $(HOLD_CLASSES_OUT)/class_margins
 	@$(HOLD_CLASSES_ENV) HOLD_CLASSES_STEP=flow HOLD_CLASSES_TIMING=$(HOLD_CLASSES_TIMING) \
 	  FLOW_BUILD=$(dir $(HOLD_CLASSES_DB)) FLOW_NETLIST= FLOW_SDC_FUNC=$($(HOLD_CLASSES_LEVEL)_SDC_FUNC) \
 	  FLOW_SDC_SHIFT=$($(HOLD_CLASSES_LEVEL)_SDC_SHIFT) FLOW_VIEWS="$(HOLD_CLASSES_VIEWS)" \
@@ -86,4 +98,4 @@ hold-classes:
 	  grep -q '^hold classes: sign-off' $$log || { tail -n 5 $$log; echo "FAIL hold classes: sign-off $$case"; status=1; }; \
 	done; exit $$status
 	@$(HOLD_CLASSES_ENV) HOLD_CLASSES_STEP=table HOLD_CLASSES_MARGIN=$$(cat $(HOLD_CLASSES_OUT)/margin) \
-	  tclsh scripts/hold_classes.tcl
+	  HOLD_CLASSES_CLASS_MARGINS="$$(cat $(HOLD_CLASSES_OUT)/class_margins)" tclsh scripts/hold_classes.tcl

@@ -367,6 +367,8 @@ proc cell_kind {name master} {
     return decap
   } elseif {[string match TAPCELL* $master]} {
     return taps
+  } elseif {[regexp {^spare_\d+_} [plain $name]]} {
+    return spares
   } elseif {[dict exists $synthesized [plain $name]]} {
     if {[dict get $synthesized [plain $name]] eq $master} {
       return "synthesis, as mapped"
@@ -445,7 +447,7 @@ set order {
   "setup repair: buffers" "setup repair: rebuilt logic" "setup repair: cloned gates" "port buffers"
   "clock: trunk and branch buffers" "clock: insertion delay buffers" "clock: tree buffers"
   "reset distribution" "scan-enable tree" "tie cells" "other, added"
-  taps fill decap partitions SRAMs
+  spares taps fill decap partitions SRAMs
 }
 foreach kind [dict keys $kinds] {
   if {$kind ni $order} {
@@ -454,6 +456,7 @@ foreach kind [dict keys $kinds] {
 }
 set standard 0
 set added 0
+set spare_count 0
 foreach kind $order {
   set row {}
   set total 0
@@ -466,7 +469,9 @@ foreach kind $order {
     continue
   }
   puts $report [format "%-40s %s %7d" $kind [join $row " "] $total]
-  if {$kind ni {taps fill decap partitions SRAMs}} {
+  if {$kind eq "spares"} {
+    set spare_count $total
+  } elseif {$kind ni {taps fill decap partitions SRAMs}} {
     incr standard $total
     if {![string match synthesis* $kind]} {
       incr added $total
@@ -474,7 +479,7 @@ foreach kind $order {
   }
 }
 puts $report ""
-puts $report "standard cells, taps and fill aside: $standard, of which added after synthesis: $added"
+puts $report "standard cells, taps, fill and spares aside: $standard, of which added after synthesis: $added; spares: $spare_count"
 puts $report "synthesized standard cells: [expr {[dict size $synthesized] - $macros}], removed since: $removed"
 foreach line [lrange $others 0 19] {
   puts $report "other, added: $line"

@@ -328,6 +328,16 @@ if {$step eq "signoff"} {
 # sign-off's and the gap, which must stay within the routed repair's margin.
 if {$step eq "table"} {
   set margin $::env(HOLD_CLASSES_MARGIN)
+  set class_margins {}
+  foreach entry [split [expr {[info exists ::env(HOLD_CLASSES_CLASS_MARGINS)] ? $::env(HOLD_CLASSES_CLASS_MARGINS) : ""}] ";"] {
+    if {$entry eq ""} {
+      continue
+    }
+    if {![regexp {^([^=]+)=([0-9.]+)$} $entry -> name value]} {
+      error "class margin not parsed: $entry"
+    }
+    dict set class_margins $name $value
+  }
   set rows {}
   foreach file [concat [list $out/flow.tsv] [lmap {scene mode corner} $cases {
       format %s/signoff_%s_%s.tsv $out $mode $corner}]] {
@@ -347,8 +357,9 @@ if {$step eq "table"} {
   set over 0
   set worst_gap {}
   set table [open $out/hold_classes.txt w]
-  puts $table [format "%s: worst hold by class (ps), flow %s against sign-off %s; routed repair margin %.1f ps" \
-    $level $::env(HOLD_CLASSES_DB) $::env(HOLD_CLASSES_RUN) $margin]
+  puts $table [format "%s: worst hold by class (ps), flow %s against sign-off %s; routed repair margin %.1f ps%s" \
+    $level $::env(HOLD_CLASSES_DB) $::env(HOLD_CLASSES_RUN) $margin \
+    [join [lmap {name value} $class_margins {format ", %s %.1f ps" $name $value}] ""]]
   puts $table [format "%-20s %-6s %-6s %8s %8s %7s  %s" class mode corner flow signoff gap "sign-off's worst path"]
   foreach class [classes $level] {
     foreach {scene mode corner} $cases {
@@ -367,8 +378,9 @@ if {$step eq "table"} {
       lassign [dict get $sides signoff] signoff endpoint startpoint
       set gap [expr {$flow - $signoff}]
       set verdict ""
-      if {$gap > $margin} {
-        set verdict " over the margin"
+      set limit [expr {[dict exists $class_margins $class] ? [dict get $class_margins $class] : $margin}]
+      if {$gap > $limit} {
+        set verdict [format " over the class's margin of %.1f ps" $limit]
         incr over
       }
       if {$worst_gap eq "" || $gap > $worst_gap} {
@@ -387,11 +399,11 @@ if {$step eq "table"} {
     exit 1
   }
   if {$over > 0} {
-    puts [format "FAIL hold classes: %d class cases read above sign-off by more than %.1f ps, worst gap %.2f ps" \
-      $over $margin $worst_gap]
+    puts [format "FAIL hold classes: %d class cases read above sign-off by more than their margin, worst gap %.2f ps" \
+      $over $worst_gap]
     exit 1
   }
-  puts [format "PASS hold classes: worst gap %.2f ps within the margin of %.1f ps" $worst_gap $margin]
+  puts [format "PASS hold classes: every gap within its class's margin, worst gap %.2f ps" $worst_gap]
   exit
 }
 
