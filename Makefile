@@ -150,7 +150,8 @@ model-test:
 # continuous integration: every step runs, and the count decides
 # Independent groups run side by side, each at its pinned thread count (two
 # sign-off runs of SIGNOFF_CORES and the router at ROUTER_THREADS); the steps
-# inside a group share a database and run in order.
+# inside a group share a database and run in order. The testbench copy is made
+# first, since both bench groups read it and would otherwise both rebuild it.
 CI_LOG = build/ci
 CI_GROUPS = "bench-soldotna_ec" "bench-ec_port" \
   "place-ec_port build/ec_port/equiv/place/pass early-ec_port check-floorplan" \
@@ -159,6 +160,8 @@ CI_STEPS = bench-ec_port bench-soldotna_ec place-ec_port build/ec_port/equiv/pla
   early-soldotna_ec model-test check-floorplan
 ci:
 	@mkdir -p $(CI_LOG); rm -f $(CI_LOG)/*.status $(CI_LOG)/*.log; \
+	$(MAKE) --no-print-directory $(TB_SRC)/tb/done > $(CI_LOG)/testbench_copy.log 2>&1 \
+	  || { cat $(CI_LOG)/testbench_copy.log; echo "the testbench copy failed"; echo "0 passed, 1 failed"; exit 1; }; \
 	for group in $(CI_GROUPS); do \
 	  ( for step in $$group; do \
 	      name=$${step//\//_}; start=$$(date +%s); \
