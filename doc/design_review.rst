@@ -432,20 +432,22 @@ resulting rules, and the last column names the run or test that covers each row.
      - medium
      - The stage's script stands outside the flow's library, and the stage copies its start into its own
        folder and writes the start's sha256 into its report.
-     - The ECO report's sha256 of the start equals the hand-off manifest's.
+     - The trial's start.sha256 of each DEF equals the release run's hand-off manifest entry.
    * - SP-4
      - Once the RTL's REVISION follows a metal revision, the strap check, which wanted every bit on its
        TIELO, stops placement; equivalence can't tell a live strap from a dead one.
      - medium
      - The strap check takes each bit's value from the RTL's REVISION, carried into the flow's setup.
-     - The strap check at every stage of release 1.3.
+     - The strap check at every stage of release 1.3 ("revision 0x00"); the ECO stage, which changes a
+       strap on purpose, does not run it.
    * - SP-5
      - The interface specification promised straps on the lowest layers, which nothing bounded, and a
        pair could be split by legalization.
      - medium
-     - The pairs are placed beside their reader and kept don't-touch; the ECO's report lists the layers
-       whose shapes changed.
-     - The top's trial: layers changed and nets rerouted in its report.
+     - The pairs are placed beside their reader and kept don't-touch. The ECO stage gives a strap's net
+       the layers M2 and M3, and its report lists the layers whose shapes changed on each net.
+     - The top's trial: the strap net ``u_regs._0774_`` changed on M2, M3 and their vias only (run record
+       Release 1.3: spare cells and metal revision).
    * - SP-6
      - The ECO's sign-off configurations repeated every setting of the release's, so a later change of one
        would leave the ECO judged by old settings.

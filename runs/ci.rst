@@ -119,3 +119,29 @@ check-floorplan                        2 s
 ::
 
     8 passed, 0 failed
+
+Release 1.3
+-----------
+
+A clean clone of commit 90c3d0a failed both bench steps in 116 s: both bench groups made the testbench
+copy in ``build/src`` at once, and one removed the folder while the other filled it. ``make ci`` now
+makes the copy before the groups start (commit d524dce). A clean clone of that commit, with an empty
+HOME, ran ``make ci`` at ``nice -n 10`` beside the release run of release 1.3 and a sign-off run of the
+metal-only trial (load average about 14 on 15 cores). It passed in 1,138 s, within the aim:
+
+=====================================  ======
+step                                   time
+=====================================  ======
+bench-soldotna_ec                      1,136 s
+bench-ec_port                          988 s
+early-ec_port                          107 s
+early-soldotna_ec                      102 s
+build/ec_port/equiv/place/pass         27 s
+place-ec_port                          19 s
+model-test                             5 s
+check-floorplan                        5 s
+=====================================  ======
+
+::
+
+    8 passed, 0 failed
