@@ -172,28 +172,28 @@ Every core sink sits inside the specification's insertion window of 480 to 580 p
 behaves at its pins as one register bank whose clock arrives a fixed time after the pin. The chip's
 tree must deliver ``core_clk`` to the clock pins of the modulator and demodulator registers that face
 the block that much later than to the block's pin. Treated as a sink of the chip's tree, the pin takes
-an insertion of 528.0 ps at SS and 289.7 ps at FF, which is the mean of the block's core sinks.
+an insertion of 523.7 ps at SS and 285.8 ps at FF, which is the mean of the block's core sinks.
 
 .. table:: Insertion from each clock pin to the block's sinks, nominal (``make clock-report``, release
-   1.2)
+   1.3)
 
    ====================================== ========== ============= ===========================
    figure                                 SS         FF            specification limit at SS
    ====================================== ========== ============= ===========================
-   ``core_clk``, every sink (23,816)      504.8 to   268.0 to      480 to 580 ps
-                                          544.2 ps   305.9 ps
-   ``core_clk``, mean of the sinks        528.0 ps   289.7 ps
-   ``core_clk`` skew, block-wide          39.4 ps    37.9 ps       100 ps
-   ``core_clk`` skew, within a partition  37.4 ps    25.2 ps       80 ps
-   arrival spread at the six gates        2.0 ps     6.2 ps        25 ps
+   ``core_clk``, every sink (23,816)      496.5 to   264.5 to      480 to 580 ps
+                                          544.1 ps   302.7 ps
+   ``core_clk``, mean of the sinks        523.7 ps   285.8 ps
+   ``core_clk`` skew, block-wide          47.7 ps    38.3 ps       100 ps
+   ``core_clk`` skew, within a partition  41.3 ps    28.1 ps       80 ps
+   arrival spread at the six gates        2.4 ps     3.9 ps        25 ps
    gated share of ``core_clk`` sinks      96.48%     96.48%        at least 95%
-   ``rx_clk<p>``, every sink (504 each)   124.4 to   65.2 to       under 350 ps
-                                          164.8 ps   96.3 ps
-   ``rx_clk<p>`` skew                     40.2 ps    31.1 ps       80 ps
+   ``rx_clk<p>``, every sink (504 each)   125.1 to   65.9 to       under 350 ps
+                                          166.4 ps   97.4 ps
+   ``rx_clk<p>`` skew                     41.1 ps    31.4 ps       80 ps
    ====================================== ========== ============= ===========================
 
-Each partition's 2,976 leaf-gated sinks count behind its regional gate. They lie at 504.8 to 543.0 ps
-at SS, within the window like the regional gate's own sinks.
+Each partition's 2,976 leaf-gated sinks count behind its regional gate, and every partition sink lies
+within the window at SS (501.7 to 544.1 ps). The top's own sinks lie at 496.5 to 526.8 ps.
 
 In scan shift mode the trees are the same and the SS figures are unchanged. The ``pclk`` registers see
 their clock 114.4 ps after the pin at SS, 78.9 ps at TT and 59.3 ps at FF, and the top's own ``core_clk``
@@ -377,16 +377,16 @@ block's grid, and the chip's bump map must put a bump on every pad.
      - the grid script of the top
    * - static IR drop of ``ec_port``, ``VDD`` / ``VSS``
      - 0.8%
-     - 0.23% / 0.44%
-     - the partition's whole sign-off run of release 1.2
-   * - static IR drop of ``soldotna_ec``, ``VDD`` / ``VSS``, each partition at its own run's 17.04 mW
+     - 0.24% / 0.54%
+     - the partition's whole sign-off run of release 1.3
+   * - static IR drop of ``soldotna_ec``, ``VDD`` / ``VSS``, each partition at its own run's 17.10 mW
      - 1.7%
-     - 0.69% / 1.10%
-     - the top's whole sign-off run of release 1.2
+     - 0.69% / 0.80%
+     - the top's whole sign-off run of release 1.3
    * - static IR drop, sum of both levels
      - 2.5%
-     - 0.92% / 1.55%
-     - ``make ir-sum`` in the ``make signoff`` run of release 1.2
+     - 0.93% / 1.35%
+     - ``make ir-sum`` in the ``make signoff`` run of release 1.3
 
 .. table:: Power at the workload at TT, in mW, over a 62.8 us workload
 
@@ -394,14 +394,14 @@ block's grid, and the chip's bump map must put a bump on every pad.
    level                total   clock   registers  combinational SRAMs,       of which
                                                                  estimated    leakage
    ==================== ======= ======= ========== ============= ============ ===========
-   ``ec_port``, each    17.05   1.36    3.08       1.83          10.78        0.28
-   ``soldotna_ec``, own 27.85   1.69    4.47       4.08          17.61        0.78
-   block                96.0                                     60.7
+   ``ec_port``, each    17.10   1.38    3.08       1.87          10.78        0.28
+   ``soldotna_ec``, own 28.02   1.77    4.47       4.17          17.61        0.79
+   block                96.4                                     60.7
    ==================== ======= ======= ========== ============= ============ ===========
 
-The rows come from the whole sign-off runs of release 1.2 (release 1.1: 21.59 mW a partition, 28.01 mW
-for the top's own cells and SRAMs, 114.4 mW for the block). The top's run counts each partition at its
-own run's 17.04 mW, so the block's total is its figure, and the top's own row is that total less the four
+The rows come from the whole sign-off runs of release 1.3 (release 1.2: 17.05 mW a partition, 27.85 mW
+for the top's own cells and SRAMs, 96.0 mW for the block). The top's run counts each partition at its
+own run's 17.10 mW, so the block's total is its figure, and the top's own row is that total less the four
 partitions. The SRAM figures are estimates, because the SRAM has a typical view only and its power
 is taken as the view's figure plus a stated 2.5 mW a macro.
 
@@ -475,7 +475,7 @@ hold than in release 1.1.
 Open items
 ==========
 
-Both levels are signed off in release 1.2, and the sign-off's pending list (``signoff/pending``) is
+Both levels are signed off in release 1.3, and the sign-off's pending list (``signoff/pending``) is
 empty. The items that stay open are listed in the README. Those that concern the chip are the port's
 back-pressure contract (interface specification, section Back-pressure contract), which asks the
 demodulator for ``clean_ready`` in one of any 3 cycles with one longer run of up to 16 cycles in 200, and

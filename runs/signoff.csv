@@ -1,31 +1,31 @@
 name,figure,value
 ec_port,bench_tone_cycles,5
 ec_port,bench_update_cycles,40
-ec_port,cell_area_um2,3931.12
+ec_port,cell_area_um2,4001.5
 ec_port,core_area_um2,12773.8
 ec_port,die_area_um2,13297.5
 ec_port,excepted_endpoints,310
 ec_port,exceptions,13
-ec_port,hold_slack_ns,0.003919
+ec_port,hold_slack_ns,0.003577
 ec_port,max_delays_ns,0.9
 ec_port,period_ns,0.976562
-ec_port,power_mw,17.0448
-ec_port,setup_slack_ns,0.053308
+ec_port,power_mw,17.1041
+ec_port,setup_slack_ns,0.048587
 ec_port,synth_cells,20028
 ec_port,timed_endpoints,22824
-ec_port,wire_length_um,186682
+ec_port,wire_length_um,188377
 soldotna_ec,bench_tone_cycles,5
 soldotna_ec,bench_update_cycles,40
-soldotna_ec,cell_area_um2,4174.57
+soldotna_ec,cell_area_um2,4311.98
 soldotna_ec,core_area_um2,95262.2
 soldotna_ec,die_area_um2,97977.6
 soldotna_ec,excepted_endpoints,1440
 soldotna_ec,exceptions,13
-soldotna_ec,hold_slack_ns,0.007676
+soldotna_ec,hold_slack_ns,0.006538
 soldotna_ec,max_delays_ns,0.9
 soldotna_ec,period_ns,0.976562
-soldotna_ec,power_mw,96.0253
-soldotna_ec,setup_slack_ns,0.019787
-soldotna_ec,synth_cells,20795
+soldotna_ec,power_mw,96.436
+soldotna_ec,setup_slack_ns,0.05046
+soldotna_ec,synth_cells,20724
 soldotna_ec,timed_endpoints,20872
-soldotna_ec,wire_length_um,342455
+soldotna_ec,wire_length_um,331905
