@@ -1,3 +1,202 @@
+Release 1.3
+===========
+
+Release 1.3 is commit e2536d2, release 1.2's function laid out again with spare modules in both levels
+and a metal revision field (run record Release 1.3: spare cells and metal revision). It was built and
+signed off by one ``make -j2 signoff SIGNOFF_FLAGS=--record`` from a clean clone of that commit under
+/work, with ``build/`` an empty link under /var/cache, the sign-off command at 4 cores and the router
+at 4 threads, started at 12:50 and ended at 14:47 UTC (7,032 s, exit status 0). The run built
+both levels from synthesis, proved the synthesized partition against releases 1.1's and 1.2's, and
+signed off the routed layouts. Once the partition's whole run had passed, both ``--release`` runs
+shared the machine with the top's (build/release-ec_port, build/release-soldotna_ec). A CI run and
+the metal-only trial's sign-off runs shared it for the first hour.
+
+What changed from 1.2 and why
+-----------------------------
+
+A production block carries spare gates and flip-flops and a revision field strapped in metal, so that
+a fix after tape-out needs no new base layers. Both levels now hold spare modules on a grid, inserted
+after global placement, and ID[7:0] is read from eight strap pairs of tie cells. The flow's port
+budgets now count from the register that sign-off takes at each corner, with margins of their own for
+the two path classes that read furthest from sign-off, and the references into the fan-out have their
+own clock branch again. The function is unchanged: the synthesized partition is proved equal to
+release 1.2's, the top's synthesized netlist to its RTL, and the locked testbench of release 1.1 passes
+at both levels with ID reading 0x5EC4_0100.
+
+Verdicts
+--------
+
+::
+
+    figures: bench_tone_cycles=5 bench_update_cycles=40 synth_cells=20028 die_area_um2=13298 core_area_um2=12774 cell_area_um2=4001.5 wire_length_um=1.8838e+05 power_mw=17.104 period_ns=0.97656 setup_slack_ns=0.048587 hold_slack_ns=0.003577 timed_endpoints=22824 exceptions=13 excepted_endpoints=310 max_delays_ns=0.9
+    SIGNOFF PASS ec_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: bench_tone_cycles=5 bench_update_cycles=40 synth_cells=20724 die_area_um2=97978 core_area_um2=95262 cell_area_um2=4312 wire_length_um=3.3191e+05 power_mw=96.436 period_ns=0.97656 setup_slack_ns=0.05046 hold_slack_ns=0.006538 timed_endpoints=20872 exceptions=13 excepted_endpoints=1440 max_delays_ns=0.9
+    SIGNOFF PASS soldotna_ec: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    PASS ec_port
+    PASS soldotna_ec
+    PASS clock-report
+    PASS handoff
+    PASS checks
+    signoff: 0 of 5 parts failed
+    exit 0 after 7032 s
+
+``signoff run --release`` on the same build: SIGNOFF PASS ec_port (29 passed), SIGNOFF PASS soldotna_ec (30 passed).
+
+Against release 1.2
+-------------------
+
+==================================== ================== ==================
+figure                               release 1.2        release 1.3
+==================================== ================== ==================
+block power at the workload, TT      96.0 mW            96.4 mW
+partition power                      17.05 mW           17.10 mW
+placed standard cells, block         120,234            122,970
+of them spares                       none               2,595
+placed standard cells, partition     22,594             23,102 (435 spares)
+placed standard cells, top           29,858             30,562 (855 spares)
+synthesized cells, partition / top   20,028 / 20,795    20,028 / 20,724
+setup at SS, partition / top         +53.3 / +19.8 ps   +48.6 / +50.5 ps
+hold at SS, partition / top          +3.9 / +19.2 ps    +3.6 / +29.5 ps
+hold at FF, partition / top          +11.4 / +7.7 ps    +11.8 / +6.5 ps
+flat timing, SS setup / FF hold      +18.6 / +10.0 ps   +27.7 / +9.7 ps
+IR drop sum, VDD / VSS               0.92 / 1.55%       0.93 / 1.35%
+SLVT share                           4.9%               6.7%
+core_clk insertion at SS             504.8 to 544.2 ps  496.5 to 544.1 ps
+core_clk skew, block / partition     39.4 / 37.4 ps     47.7 / 41.3 ps
+rx_clk insertion / skew              164.8 / 40.2 ps    166.4 / 41.1 ps
+hold buffers at the top              1,797              1,788
+of them at the references            543                357
+==================================== ================== ==================
+
+The worst paths at sign-off: in the partition setup at SS on the canceller's multiplier
+(``u_cancel.operand_x_i[0]`` to ``u_cancel.product_qi[25]``, +48.6 ps), hold at SS on ``ref_data[22]``
+into ``u_refs.input_data[22]`` (+3.6 ps) and at FF on a scan path into ``u_cancel.mac_x[66]`` (+11.8 ps);
+at the top setup at SS on ``ref_valid`` into ``u_fanout.symbol_count[0]`` (+50.5 ps), hold at FF on
+``u_engine.cov_write_data[216]`` into a covariance SRAM's write data (+6.5 ps) and at SS on
+``u_fanout.out_data[28]`` into the engine's queue (+29.5 ps). Flat timing's worst hold at SS is
++7.6 ps, inside a partition (``u_update.gain_terms[12]`` to ``u_gain_queue.valid[0]`` on a scan path),
+against +14.7 ps at TT in the partition's own run. The top's setup rose by 30.7 ps. In the trial
+builds of the references' branch it read +19.5 ps with the flow's former port budgets and +64.9 ps with
+the new ones, so the rise follows the budgets, which the repair now reads as sign-off does. The
+partition's setup fell by 4.7 ps on the same multiplier path; that was not traced.
+
+Clock report
+------------
+
+::
+
+    == summary ==
+    figure                                    SS func    FF func   SS shift       target
+    core_clk sinks                              23816      23816      23816
+    core_clk insertion, least (ps)              496.5      264.5      496.5       >= 480
+    core_clk insertion, most (ps)               544.1      302.7      544.1       <= 580
+    block-wide skew (ps)                         47.7       38.3       47.7       <= 100
+    skew within a partition, worst (ps)          41.3       28.1       41.3        <= 80
+    regional gates                                  6          6          6            6
+    gate arrival spread (ps)                      2.4        3.9        2.4        <= 25
+    gated share of core_clk sinks (%)           96.48      96.48      96.48        >= 95
+    ungated core_clk sinks                        839        839        839
+    ungated sinks of no listed kind                 0          0          0
+    rx clocks reaching a partition                  4          4          4            4
+    rx_clk insertion, most (ps)                 166.4       97.4      166.4        < 350
+    rx_clk skew, worst (ps)                      41.1       31.4       41.1        <= 80
+    == summary ==
+
+Project checks
+--------------
+
+::
+
+    func   ss              27.7          0.0        7.6          0.0
+    func   ff             212.9          0.0        9.7          0.0
+    shift  shift_ss       471.0          0.0        7.6          0.0
+    shift  shift_ff       687.6          0.0        9.7          0.0
+    flat-timing: PASS
+    design, 4 x ec_port and top      122970     8215    23670    91085      6.7%
+    vt-share: PASS
+    outline-check: PASS
+    rail        ec_port        top        sum
+    VDD          0.244%     0.687%     0.931%
+    VSS          0.542%     0.803%     1.345%
+    limits: ec_port 0.8%, top 1.7%, sum 2.5%
+    ir-sum: PASS
+    logic: 4 x 22667 + 29707 = 120375 placed cells
+    spares: 4 x 435 + 855 = 2595 placed cells
+    PASS block: 4 x 23102 + 30562 = 122970 placed cells with spares (at most 135000)
+    reset-sim: PASS
+    scan shift: 4 chains passed
+    scan shift: 20 chains passed
+    scan-sim: PASS
+
+Hand-off
+--------
+
+``make handoff`` in that run wrote build/handoff/ with this manifest (sizes in bytes, sha256 shortened
+to 12 digits), which now holds the spare list of each level and the top's strap list:
+
+::
+
+    commit e2536d21c1088daba76b46788f98ff363e915c7a
+    tree clean
+    1153c1c94a87   49,655,158  gds/ec_port.gds
+    ac14e9a622a7  149,586,088  gds/soldotna_ec.gds
+    1c1f5c453426       52,245  lef/ec_port.lef
+    daa7014e41c3      878,282  lib/ec_port_fast.lib
+    1c87ace37d19      878,972  lib/ec_port_slow.lib
+    3aa8255d72a7      872,941  lib/ec_port_typical.lib
+    c9966efe985b    4,460,424  netlist/ec_port.v
+    3fbe65b8f1a5   17,147,761  netlist/ec_port_physical.v
+    715deda0be69    5,048,882  netlist/soldotna_ec.v
+    8b7116904058   55,577,993  netlist/soldotna_ec_physical.v
+    75ff7a8181b9   10,978,242  reports/clock_report.txt
+    310e92989dec        4,487  sdc/ec_port_func.sdc
+    c1c5e85cfd66        2,775  sdc/ec_port_shift.sdc
+    5ca47ac98052        4,655  sdc/soldotna_ec_func.sdc
+    6c5e20073931        3,192  sdc/soldotna_ec_shift.sdc
+    12ec31a75676       25,038  spares/ec_port_spares.csv
+    eaafb5365007       50,192  spares/soldotna_ec_spares.csv
+    182d21eec17f          731  spares/soldotna_ec_straps.csv
+    b46fa5013439   41,511,816  spef/ec_port_rc0.spef
+    c89bde441f02   49,913,601  spef/soldotna_ec_rc0.spef
+
+Rebuilding release 1.2
+----------------------
+
+``make signoff-1.2`` rebuilds release 1.2 from commit eccab2c the way the earlier releases are rebuilt,
+with the record of commit 96a9bee, since eccab2c carries release 1.1's. It was run once from a clean
+clone of commit 21c0a3d under /work, with ``build/`` an empty link under /var/cache, the sign-off
+command at 4 cores and the router at 4 threads, from 10:06 to 12:06 UTC (7,171 s), beside the
+development of release 1.3 for most of that time.
+
+.. table:: Rebuild of release 1.2
+
+   ====================================== ==============================
+   figure                                 ``make signoff-1.2``
+   ====================================== ==============================
+   folder                                 clone at eccab2c, tree modified
+                                          (runs/signoff.csv of 96a9bee)
+   time, parts                            7,171 s, 0 of 5 parts failed
+   ec_port                                SIGNOFF PASS, 28 passed
+   soldotna_ec                            SIGNOFF PASS, 29 passed
+   record check, both levels              17 of 17 items passed
+   clock report, hand-off, checks         PASS, PASS, PASS
+   partition power, setup SS, hold SS     17.045 mW, +53.3 ps, +3.9 ps
+   top power, setup SS, hold FF           96.025 mW, +19.8 ps, +7.7 ps
+   core_clk insertion, skew               504.8 to 544.2 ps, 39.4 ps
+   placed standard cells, block           120,234
+   ====================================== ==============================
+
+Each figure equals release 1.2's record, which the record check compared. The lock check is not
+applicable in the rebuild ("there is no ../shared/lock, so nothing was compared"), because the
+release's folder lies under /var/cache.
+
+What stays open
+---------------
+
+Nothing stands in signoff/pending. The open items of the README remain, and release 1.3 adds the
+partition's SRAM-input hold class, which the hold-class table reads 0.06 ps over its margin at SS, and
+the limits of the metal-only trial (a sampled DRC, no antenna rules, the trial's ID not simulated).
+
 Release 1.2
 ===========
 
