@@ -39,7 +39,7 @@ SIGNOFF = signoff
 SIGNOFF_CORES = 4
 BENCH_CHECKS = lock,design,bench,mutants,coverage
 
-.PHONY: all synth floorplan place cts route final equiv equiv-final bench early check-floorplan signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 clean ci model-test FORCE bump-sources
+.PHONY: all synth floorplan place cts route final equiv equiv-final bench early check-floorplan signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.3.1 clean ci model-test FORCE bump-sources
 FORCE:
 
 all: synth equiv final signoff
@@ -112,24 +112,21 @@ define signoff_release
 	echo "signoff: $$failed of $(words $(SIGNOFF_PARTS)) parts failed"; test $$failed -eq 0
 endef
 
-# release 1.3; earlier releases build from their commits below
-signoff: signoff-1.3
-
-signoff-1.3: final views-ec_port equiv-final build/ec_port/equiv/release-1.1/pass build/ec_port/equiv/release-1.2/pass \
-  check-floorplan-ec_port check-floorplan-soldotna_ec $(TB_SRC)/tb/done
-	$(call signoff_release,signoff/ec_port.toml,signoff/soldotna_ec.toml,)
+# release 1.3.1, a metal-only change of release 1.3; earlier releases build
+# from their commits below
+signoff: signoff-1.3.1
 
 # An earlier release, from its commit in a folder of its own under build/:
 # its make signoff rebuilds and signs off every layout from its sources.
 # The folder is a clone checked out at that commit, since the hand-off's
 # manifest names the commit and the state of the tree it was built from.
-# The commits of releases 1.1 and 1.2 still carry the previous release's
+# The commits of releases 1.1, 1.2 and 1.3 still carry the previous release's
 # recorded figures, since each release run's record was committed after it, so the record check
 # takes runs/signoff.csv from that later commit, which the manifest then
 # lists as a change to the tree.
-RELEASE_COMMITS = 1.0=288d368 1.1=f13a599 1.2=eccab2c
-RELEASE_RECORDS = 1.1=95ffdec 1.2=96a9bee
-signoff-1.0 signoff-1.1 signoff-1.2: signoff-%:
+RELEASE_COMMITS = 1.0=288d368 1.1=f13a599 1.2=eccab2c 1.3=e2536d2
+RELEASE_RECORDS = 1.1=95ffdec 1.2=96a9bee 1.3=b0596bb
+signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3: signoff-%:
 	@commit=$(patsubst $*=%,%,$(filter $*=%,$(RELEASE_COMMITS))); \
 	  record=$(patsubst $*=%,%,$(filter $*=%,$(RELEASE_RECORDS))); \
 	  rm -rf build/release-$* && \
