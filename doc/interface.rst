@@ -455,7 +455,7 @@ error, and unused bits read 0. Read data is taken in the setup phase of the acce
    =========================== ================== ======== =======================================
    offset                      name               access   reset
    =========================== ================== ======== =======================================
-   0x000                       ID                 RO       0x5EC4_0100
+   0x000                       ID                 RO       0x5EC4_0101
    0x004                       CTRL               RW       0x0000_0000
    0x008                       UPDATE             RW       0x0000_0600
    0x00C                       DELTA              RW       0x0040_0000
@@ -477,7 +477,7 @@ error, and unused bits read 0. Read data is taken in the setup phase of the acce
    ================= ========= ================ =========================================================
    ID                31:16     DEVICE           0x5EC4, the device
    ID                15:8      BASE_REVISION    0x01, the revision of the base layers
-   ID                7:0       METAL_REVISION   0x00, the metal revision, strapped in metal (section Metal
+   ID                7:0       METAL_REVISION   0x01, the metal revision, strapped in metal (section Metal
                                                 revision)
    CTRL              3:0       ENABLE           port ``p`` enabled (bit ``p``)
    CTRL              7:4       ADAPT            port ``p`` adapts its coefficients (bit ``4 + p``)
@@ -492,13 +492,15 @@ error, and unused bits read 0. Read data is taken in the setup phase of the acce
    IRQ_STATUS        7:4       GAIN_DROP        port ``p`` dropped a gain
    IRQ_STATUS        11:8      ERROR_DROP       port ``p`` dropped an error
    IRQ_STATUS        12        REQ_DROP         the engine dropped an update request
-   IRQ_ENABLE        12:0      same as IRQ      enables of the IRQ_STATUS bits
+   IRQ_STATUS        13        READY            CORE_READY rose (section Ready interrupt)
+   IRQ_ENABLE        13:0      same as IRQ      enables of the IRQ_STATUS bits
                                STATUS
    counters          15:0      count            events since core reset, wrapping at 2^16
    ================= ========= ================ =========================================================
 
-``irq`` is the registered OR of ``IRQ_STATUS & IRQ_ENABLE`` and follows a change of either one cycle
-later. A 1 written to an IRQ_STATUS bit clears it, and a 0 leaves it.
+``irq`` is the registered OR of ``IRQ_STATUS & IRQ_ENABLE`` over bits 13:0 and follows a change of
+either one cycle later. A 1 written to an IRQ_STATUS bit clears it, and a 0 leaves it. A new event wins
+over a clear of its bit in the same cycle.
 
 Metal revision
 --------------
@@ -506,7 +508,8 @@ Metal revision
 ID[7:0] counts metal-only revisions of the block. Each bit is read from a pair of tie cells beside the
 register file's read logic, a TIEHI and a TIELO, and its net is strapped to one of them on the lowest
 metal layers. A revision changes only these straps, so it moves, adds or resizes no cell. Release 1.3
-reads 0x00, and ID reads 0x5EC4_0100 as before. The strap locations are listed in the hand-off.
+reads 0x00 (ID 0x5EC4_0100). Release 1.3.1 is release 1.3 with the READY interrupt made from spare cells
+in metal alone, and reads 0x01 (ID 0x5EC4_0101). The strap locations are listed in the hand-off.
 
 Configuration
 -------------
@@ -549,9 +552,49 @@ counter and sets its bit, however many occur between two snapshots.
    ============================================== ===========================================
    counter event to the value read                about 65 ns, 86 ns with metastable stages
    event to ``irq`` with its enable set           about 106 ns
+   CORE_READY rise to ``irq`` with its enable     2 ``pclk`` edges after STATUS reads the rise
+   set
    ============================================== ===========================================
 
 CFG_BUSY is produced on ``pclk`` and is current. ``prdata`` is 0 outside a read transfer.
+
+Ready interrupt
+---------------
+
+READY (IRQ_STATUS bit 13) is set on the ``pclk`` edge after CORE_READY, as STATUS reads it, goes from 0
+to 1. The register file keeps the CORE_READY bit that it read on the previous ``pclk`` edge, and a rise
+is that bit at 0 with the current one at 1. A fall of CORE_READY sets nothing, and READY has no
+counter. IRQ_ENABLE bit 13 enables it into ``irq`` like the other bits. ``presetn`` resets READY, its
+enable and the kept CORE_READY bit to 0.
+
+.. table:: READY latency, counted in ``pclk`` edges
+
+   ============================================== ===========================================
+   from the edge after which STATUS reads           bound
+   CORE_READY 1
+   ============================================== ===========================================
+   IRQ_STATUS reads READY 1                       1 edge later
+   ``irq`` rises, with IRQ_ENABLE bit 13 set      2 edges later
+   ============================================== ===========================================
+
+READY follows the masked CORE_READY (section Status and counters), so it sees neither a stale snapshot
+nor the cycles before the core holds a valid configuration. The cases between the parts are these.
+
+- ``presetn`` released with the core ready. STATUS reads CORE_READY 0 during the reset and until the
+  first snapshot and the core's valid flag have crossed after the release (at most about 5 ``pclk``
+  cycles), and the bit then rises. READY is therefore set once after every ``presetn``, whether the core
+  was ready already or becomes ready later. Software that enables bit 13 after the release takes ``irq``
+  as soon as the core is ready.
+- Core reset. CORE_READY reads 0 at most 3 ``pclk`` cycles after ``core_rst_n`` is asserted and rises
+  once when the core is initialized again, so READY is set once for each core reset that the core
+  completes. The last snapshot before the reset is never unmasked in between: after the release the
+  core's first snapshot reaches ``pclk`` on the same edge as its valid flag or earlier, since the flag
+  crosses two more synchronizer stages and the configuration handshake, and that snapshot carries
+  CORE_READY 0. A core reset that is asserted again before the core is ready sets nothing.
+- W1C write of bit 13 in the cycle of a rise. The rise wins and READY stays set, as for every event.
+  A write of 1 in a later cycle clears it, and it is set again only by a new rise.
+- Read of IRQ_STATUS in the access in which CORE_READY rises. The read shows READY as it was in the
+  setup phase.
 
 Resets and initialization
 =========================
@@ -590,7 +633,7 @@ Each reset pin is asynchronous and active low. Every level synchronizes it into 
    * - ``presetn``
      - 4 ``pclk`` cycles
      - Resets CTRL, UPDATE, DELTA, IRQ_STATUS, IRQ_ENABLE, ``irq``, ``prdata`` and ``pslverr`` to their
-       reset values. The core keeps its configuration during the reset, so enabled ports stay enabled,
+       reset values, and the kept CORE_READY bit of the ready interrupt to 0. The core keeps its configuration during the reset, so enabled ports stay enabled,
        and receives the reset configuration (every port disabled, offset 0, LAMBDA_SHIFT 6, DELTA
        0x400000) by the transfer that starts at the release. The counters keep counting in the core. They
        read 0 until the first snapshot after the release (at most about 90 ns) and then their current
@@ -650,6 +693,12 @@ Ordering and collisions
        snapshot was sent less than one ``pclk`` period before the reset can be lost.
    * - Write of IRQ_ENABLE and a change of IRQ_STATUS in the same cycle
      - ``irq`` follows both one cycle later.
+   * - W1C write of READY on the edge on which a rise of CORE_READY sets it
+     - READY stays set.
+   * - ``presetn`` released while the core is ready
+     - CORE_READY reads 0 and then rises, and READY is set once.
+   * - Core reset while the core is ready
+     - CORE_READY falls and rises once when the core is ready again, and READY is set once.
    * - Several writes of configuration words while a transfer is in flight
      - Every write completes, and the last values reach the core in one further transfer. The core
        never sees a mixture of words from different transfers, and intermediate values may never

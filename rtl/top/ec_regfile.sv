@@ -36,6 +36,7 @@ module ec_regfile (
   localparam logic [22:0] DELTA_RESET = 23'h40_0000;
   localparam int          COUNTERS = 18;
   localparam int          EVENTS = 13;
+  localparam int          IRQ_BITS = EVENTS + 1;
   localparam int          STATUS_WIDTH = 5 + 16 * COUNTERS;
   localparam int          CFG_WIDTH = 38;
 
@@ -56,8 +57,8 @@ module ec_regfile (
   logic [2:0]              update_offset;
   logic [3:0]              lambda_shift;
   logic [22:0]             delta;
-  logic [EVENTS-1:0]       irq_status;
-  logic [EVENTS-1:0]       irq_enable;
+  logic [IRQ_BITS-1:0]     irq_status;
+  logic [IRQ_BITS-1:0]     irq_enable;
 
   logic [9:0]              word_address;
   logic                    counter_hit;
@@ -67,7 +68,9 @@ module ec_regfile (
   logic [7:0]              revision;
   logic                    write_access;
   logic                    cfg_write;
-  logic [EVENTS-1:0]       irq_clear;
+  logic [IRQ_BITS-1:0]     irq_clear;
+  logic                    ready_seen;
+  logic                    ready_rise;
   logic                    cfg_busy;
   logic                    core_valid_apb;
 
@@ -103,7 +106,7 @@ module ec_regfile (
 
   // metal revision
   ec_revision_strap #(
-    .REVISION (8'h00)
+    .REVISION (8'h01)
   ) u_revision (
     .revision (revision)
   );
@@ -129,8 +132,8 @@ module ec_regfile (
         read_word[7:4] = status_port_ready;
         read_word[8] = cfg_busy;
       end
-      ADDR_IRQ_STATUS: read_word[EVENTS-1:0] = irq_status;
-      ADDR_IRQ_ENABLE: read_word[EVENTS-1:0] = irq_enable;
+      ADDR_IRQ_STATUS: read_word[IRQ_BITS-1:0] = irq_status;
+      ADDR_IRQ_ENABLE: read_word[IRQ_BITS-1:0] = irq_enable;
       default: begin
         if (counter_hit) begin
           read_word[15:0] = status_count_padded[16*counter_select +: 16];
@@ -176,21 +179,32 @@ module ec_regfile (
           lambda_shift <= (pwdata[11:8] < 4'd2) ? 4'd2 : pwdata[11:8];
         end
         ADDR_DELTA: delta <= (pwdata[22:0] == '0) ? 23'd1 : pwdata[22:0];
-        ADDR_IRQ_ENABLE: irq_enable <= pwdata[EVENTS-1:0];
+        ADDR_IRQ_ENABLE: irq_enable <= pwdata[IRQ_BITS-1:0];
         default: ;
       endcase
     end
   end
 
+  // ready interrupt, on a rise of the masked CORE_READY
+  always_ff @(posedge pclk) begin
+    if (!pclk_rst_n) begin
+      ready_seen <= 1'b0;
+    end else begin
+      ready_seen <= status_core_ready;
+    end
+  end
+
+  assign ready_rise = status_core_ready && !ready_seen;
+
   // a new event wins over a clear in the same cycle
-  assign irq_clear = (write_access && (word_address == ADDR_IRQ_STATUS)) ? pwdata[EVENTS-1:0] : '0;
+  assign irq_clear = (write_access && (word_address == ADDR_IRQ_STATUS)) ? pwdata[IRQ_BITS-1:0] : '0;
 
   always_ff @(posedge pclk) begin
     if (!pclk_rst_n) begin
       irq_status <= '0;
       irq <= 1'b0;
     end else begin
-      irq_status <= (irq_status & ~irq_clear) | apb_event;
+      irq_status <= (irq_status & ~irq_clear) | {ready_rise, apb_event};
       irq <= |(irq_status & irq_enable);
     end
   end
