@@ -135,3 +135,28 @@ build/ec_port/equiv/release-1.2/pass: build/ec_port/equiv/release-1.2.sha
 	  --work $(@D) $(addprefix --clock ,$(PORT_CLOCKS)) $(EQUIV_LIBS) $(EQUIV_IGNORE)
 	@$(call equiv_run,$(@D))
 	@touch $@
+
+# Release 1.3.1 changes the top in metal alone. Its routed netlist is proved
+# against the resynthesized RTL, register by register, the spare flops
+# standing for the new registers. Against release 1.3's synthesized top the
+# same proof must fail, since the READY interrupt is new.
+$(eval $(call content_stamp,build/soldotna_ec/equiv/metal-eco.sha,$(METAL_ECO)/soldotna_ec/final.v build/soldotna_ec/synth/soldotna_ec.v tools/equiv.py,$(EQUIV_VERSION) $(TOP_CLOCKS)))
+build/soldotna_ec/equiv/metal-eco.sha: $(METAL_ECO)/soldotna_ec/final.v build/soldotna_ec/equiv/synth/pass
+build/soldotna_ec/equiv/metal-eco/pass: build/soldotna_ec/equiv/metal-eco.sha
+	@rm -rf $(@D) && mkdir -p $(@D)/in
+	@echo "soldotna_ec: metal ECO netlist against the synthesized one"
+	@python3 tools/equiv.py --top soldotna_ec --netlist $(METAL_ECO)/soldotna_ec/final.v --golden build/soldotna_ec/synth/soldotna_ec.v \
+	  --work $(@D) $(addprefix --clock ,$(TOP_CLOCKS)) $(EQUIV_LIBS) $(EQUIV_IGNORE) --boxes build/soldotna_ec/equiv/synth/in/ref.v.boxes
+	@$(call equiv_run,$(@D))
+	@touch $@
+
+metal-eco-equiv-bad: $(METAL_ECO)/soldotna_ec/final.v $(BASE_LAYOUT)/soldotna_ec/final.v build/soldotna_ec/equiv/synth/pass
+	@rm -rf build/soldotna_ec/equiv/metal-eco-bad && mkdir -p build/soldotna_ec/equiv/metal-eco-bad/in
+	@python3 tools/equiv.py --top soldotna_ec --netlist $(METAL_ECO)/soldotna_ec/final.v \
+	  --golden $(BASE_LAYOUT)/soldotna_ec/synth/soldotna_ec.v --work build/soldotna_ec/equiv/metal-eco-bad \
+	  $(addprefix --clock ,$(TOP_CLOCKS)) $(EQUIV_LIBS) $(EQUIV_IGNORE) --boxes build/soldotna_ec/equiv/synth/in/ref.v.boxes
+	@cd -P build/soldotna_ec/equiv/metal-eco-bad && $(EQUIV) --config job.yaml > equiv.log 2>&1; status=$$?; \
+	  grep -o 'Verdict: [A-Z-]*' equiv.log; \
+	  if [ $$status -eq 1 ]; then echo "metal-eco-equiv-bad: a difference against release 1.3's top, as expected"; \
+	  else echo "metal-eco-equiv-bad: exit $$status, where a difference exits 1"; exit 1; fi
+.PHONY: metal-eco-equiv-bad
