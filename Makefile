@@ -18,18 +18,31 @@ $(1): FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
+# Release 1.3.1 changes release 1.3's routed top in metal alone. Release
+# 1.3's layouts are built again from its commit, by the flow alone, in a
+# clone under build/, and the metal-only ECO starts from them.
+BASE_RELEASE = 1.3
+BASE_COMMIT = e2536d2
+BASE = build/base-$(BASE_RELEASE)
+BASE_LAYOUT = $(BASE)/build
+BASE_MANIFEST = eco/metal/release-$(BASE_RELEASE).manifest
+METAL_ECO = build/metal-eco
+METAL_ECO_BASE = $(BASE_LAYOUT)
+# the ECO waits for the base check, unless another base is named
+METAL_ECO_CHECKED = $(if $(filter $(BASE_LAYOUT),$(METAL_ECO_BASE)),$(BASE)/checked)
+
 include tools/tools.mk
 -include flow/flow.mk
 
-# The testbench of release 1.1 is the locked bench of release 1.0 with its
-# patch, run from a copy.
+# The testbench is the locked bench with the patch of release 1.1 and then
+# that of release 1.3.1, run from a copy.
 TB_SRC = build/src
-TB_PATCH = eco/tb.patch
-$(eval $(call content_stamp,$(TB_SRC)/stamps/tb.sha,$(TB_PATCH) $(sort $(wildcard tb/*)),))
+TB_PATCHES = eco/tb.patch eco/tb_1.3.1.patch
+$(eval $(call content_stamp,$(TB_SRC)/stamps/tb.sha,$(TB_PATCHES) $(sort $(wildcard tb/*)),))
 $(TB_SRC)/tb/done: $(TB_SRC)/stamps/tb.sha
 	@rm -rf $(TB_SRC)/tb && mkdir -p $(TB_SRC)
 	@cp -r tb $(TB_SRC)/
-	@patch -s -p1 -d $(TB_SRC) < $(TB_PATCH)
+	@for patch in $(TB_PATCHES); do patch -s -p1 -d $(TB_SRC) < $$patch || exit 1; done
 	@touch $@
 include scripts/checks.mk
 include scripts/hold.mk
@@ -116,6 +129,51 @@ endef
 # from their commits below
 signoff: signoff-1.3.1
 
+# Release 1.3's layouts, views and partition equivalence, from its commit.
+BASE_OUTPUTS = $(addprefix $(BASE_LAYOUT)/,ec_port/final.odb ec_port/final.def ec_port/final.gds ec_port/final.v \
+  ec_port/views/ec_port.lef ec_port/views/ec_port_slow.lib ec_port/views/ec_port_typical.lib \
+  ec_port/views/ec_port_fast.lib ec_port/equiv/final/pass \
+  soldotna_ec/final.odb soldotna_ec/final.def soldotna_ec/final.gds soldotna_ec/final.v)
+$(BASE_OUTPUTS) &:
+	@rm -rf $(BASE) && git clone -q --shared --no-checkout . $(BASE) && git -C $(BASE) checkout -q --detach $(BASE_COMMIT)
+	@mkdir -p $(BASE_LAYOUT) && echo "release $(BASE_RELEASE): layouts of commit $(BASE_COMMIT) in $(BASE)"
+	@$(SIGNOFF_SUBMAKE) -C $(BASE) final views-ec_port build/ec_port/equiv/final/pass
+
+# The routed DEFs must have the SHA-256 that release 1.3's hand-off manifest
+# gives them, before any change lands on them. The GDS is not compared, since
+# its stream carries the time at which it was written.
+base_check = awk '$$1 == "input" { print $$2 "  " $$4 }' $(BASE_MANIFEST) | (cd $(1) && sha256sum --check --strict -)
+$(BASE)/checked: $(BASE_OUTPUTS) $(BASE_MANIFEST)
+	@rm -f $@
+	@$(call base_check,$(BASE)) || { echo "base-check: release $(BASE_RELEASE) was not rebuilt as released"; exit 1; }
+	@echo "base-check: both routed DEFs as in release $(BASE_RELEASE)'s manifest" | tee $@
+base-check: $(BASE)/checked
+
+# The check must refuse a base whose top differs by one line.
+base-check-bad: $(BASE_OUTPUTS)
+	@rm -rf build/base-bad && mkdir -p build/base-bad/build/ec_port build/base-bad/build/soldotna_ec
+	@ln $(BASE_LAYOUT)/ec_port/final.def build/base-bad/build/ec_port/final.def
+	@{ cat $(BASE_LAYOUT)/soldotna_ec/final.def; echo "# changed"; } > build/base-bad/build/soldotna_ec/final.def
+	@$(call base_check,build/base-bad) > build/base-bad/check.log 2>&1; status=$$?; cat build/base-bad/check.log; \
+	  if [ $$status -ne 0 ] && grep -q 'soldotna_ec/final.def: FAILED' build/base-bad/check.log; then \
+	    echo "base-check-bad: the changed base was refused"; else echo "base-check-bad: the changed base passed"; exit 1; fi
+.PHONY: base-check base-check-bad
+
+# The routed layouts of release 1.3.1: release 1.3's partition and the top
+# after the change list.
+# The hand-off also takes the change list and the stage's reports.
+RELEASE_LAYOUTS = PORT_LAYOUT=$(BASE_LAYOUT)/ec_port TOP_LAYOUT=$(METAL_ECO)/soldotna_ec \
+  PORT_SCAN_LOG=$(BASE_LAYOUT)/ec_port/logs/place.log TOP_SCAN_LOG=$(BASE_LAYOUT)/soldotna_ec/logs/place.log \
+  HANDOFF_EXTRA="$(soldotna_ec_CHANGES) eco/soldotna_ec.changes \
+    $(METAL_ECO)/soldotna_ec/reports/metal_eco.rpt reports/metal_eco.rpt \
+    $(METAL_ECO)/soldotna_ec/reports/metal_eco_paths.rpt reports/metal_eco_paths.rpt \
+    $(METAL_ECO)/soldotna_ec/reports/spares.txt reports/soldotna_ec_spares.txt"
+
+# The bad cases of the checks that release 1.3.1 adds run with it.
+signoff-1.3.1: base-check metal-eco-soldotna_ec build/soldotna_ec/equiv/synth/pass build/soldotna_ec/equiv/metal-eco/pass \
+  check-floorplan-1.3.1 $(TB_SRC)/tb/done base-check-bad metal-eco-equiv-bad check-floorplan-joined-bad
+	$(call signoff_release,signoff/ec_port.toml,signoff/soldotna_ec.toml,$(RELEASE_LAYOUTS))
+
 # An earlier release, from its commit in a folder of its own under build/:
 # its make signoff rebuilds and signs off every layout from its sources.
 # The folder is a clone checked out at that commit, since the hand-off's
@@ -177,4 +235,4 @@ ci:
 
 # the project's own results; build/ may hold other folders
 clean:
-	rm -rf $(addprefix build/,$(LEVELS)) build/trial build/signoff-status $(foreach level,$(LEVELS),build/signoff/$(level) build/signoff-$(level)-*)
+	rm -rf $(addprefix build/,$(LEVELS)) build/trial build/signoff-status $(BASE) build/base-bad build/metal-eco $(foreach level,$(LEVELS),build/signoff/$(level) build/signoff-$(level)-*)

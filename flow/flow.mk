@@ -176,6 +176,24 @@ check-floorplan-soldotna_ec: $(BUILD)/soldotna_ec/floorplan.odb $(BUILD)/soldotn
 	$(CHECK_FLOORPLAN) --level soldotna_ec --setup flow/soldotna_ec/setup.tcl --lef $(BUILD)/ec_port/views/ec_port.lef \
 	  --floorplan $(BUILD)/soldotna_ec/floorplan.def --placed $(BUILD)/soldotna_ec/place.def
 
+# Release 1.3.1: release 1.3's placed levels, and at the top the spare flops
+# that the change list joins in the routed layout.
+check-floorplan-1.3.1: $(METAL_ECO)/soldotna_ec/final.def
+	$(CHECK_FLOORPLAN) --level ec_port --setup flow/ec_port/setup.tcl \
+	  --floorplan $(METAL_ECO_BASE)/ec_port/floorplan.def --placed $(METAL_ECO_BASE)/ec_port/place.def
+	$(CHECK_FLOORPLAN) --level soldotna_ec --setup flow/soldotna_ec/setup.tcl --lef $(METAL_ECO_PARTITION)/views/ec_port.lef \
+	  --floorplan $(METAL_ECO_BASE)/soldotna_ec/floorplan.def --placed $(METAL_ECO_BASE)/soldotna_ec/place.def \
+	  --routed $(METAL_ECO)/soldotna_ec/final.def --changes $(soldotna_ec_CHANGES)
+
+# The check must refuse a joined spare flop that the change list does not name.
+check-floorplan-joined-bad: $(METAL_ECO)/soldotna_ec/final.def
+	@$(CHECK_FLOORPLAN) --level soldotna_ec --setup flow/soldotna_ec/setup.tcl --lef $(METAL_ECO_PARTITION)/views/ec_port.lef \
+	  --floorplan $(METAL_ECO_BASE)/soldotna_ec/floorplan.def --placed $(METAL_ECO_BASE)/soldotna_ec/place.def \
+	  --routed $(METAL_ECO)/soldotna_ec/final.def --changes tests/cases/spare_flops_unnamed.changes \
+	  > $(BUILD)/check_floorplan_joined_bad.log; status=$$?; grep '^FAIL' $(BUILD)/check_floorplan_joined_bad.log; \
+	  if [ $$status -eq 1 ] && grep -q '^FAIL joined spare flops .*not named in the list' $(BUILD)/check_floorplan_joined_bad.log; then \
+	    echo "check-floorplan-joined-bad: the unnamed flop was found"; else echo "check-floorplan-joined-bad: status $$status"; exit 1; fi
+
 # The check must fail on this partition, each fault for its own reason.
 BAD_FLOORPLAN = tests/cases/bad_floorplan
 check-floorplan-bad:
@@ -189,7 +207,7 @@ check-floorplan-bad:
 	    grep -q "^FAIL $$item " $(BUILD)/check_floorplan_bad.log || { echo "no failure on $$item"; exit 1; }; \
 	  done; echo "check-floorplan-bad: every fault was found"
 
-.PHONY: check-floorplan-ec_port check-floorplan-soldotna_ec check-floorplan-bad
+.PHONY: check-floorplan-ec_port check-floorplan-soldotna_ec check-floorplan-bad check-floorplan-1.3.1 check-floorplan-joined-bad
 
 # pictures for the README
 $(BUILD)/pictures/%.png: $(BUILD)/%/place.odb scripts/layout_picture.tcl
@@ -230,19 +248,20 @@ doc/ec_port.png: $(PORT_LAYOUT)/final.odb scripts/layout_picture.tcl
 # Metal-only ECO on a level's routed release. The level's change list
 # rewires spare and tie cells, and only the nets it touches are routed again.
 # It copies the release's database as it stands, with its sha256, and never
-# builds one, so that the change lands on the layout that was signed off and
-# the frozen check compares with that copy. The top takes the release
-# partition unless METAL_ECO_PARTITION names the ECO'd one.
-METAL_ECO = $(BUILD)/metal-eco
-METAL_ECO_PARTITION ?= $(BUILD)/ec_port
+# builds one, so that the change lands on the layout that was signed off.
+# METAL_ECO_BASE holds the release's level folders, and the top takes the
+# release partition unless METAL_ECO_PARTITION names the ECO'd one.
+METAL_ECO ?= $(BUILD)/metal-eco
+METAL_ECO_BASE ?= $(BUILD)
+METAL_ECO_PARTITION ?= $(METAL_ECO_BASE)/ec_port
 METAL_ECO_CORNERS = slow typical fast
-ec_port_CHANGES ?= eco/metal/ec_port.changes
+ec_port_CHANGES ?= eco/metal/trial-1.3/ec_port.changes
 soldotna_ec_CHANGES ?= eco/metal/soldotna_ec.changes
 ec_port_metal_eco_VIEWS =
 soldotna_ec_metal_eco_VIEWS = $(METAL_ECO_PARTITION)/views/ec_port.lef $(METAL_ECO_PARTITION)/views/ec_port_slow.lib
-ec_port_metal_eco_INPUTS = $(BUILD)/ec_port/final.odb $(ec_port_CHANGES) $(ec_port_SDC_FUNC) $(ec_port_SDC_SHIFT) \
+ec_port_metal_eco_INPUTS = $(METAL_ECO_BASE)/ec_port/final.odb $(ec_port_CHANGES) $(ec_port_SDC_FUNC) $(ec_port_SDC_SHIFT) \
   flow/ec_port/setup.tcl flow/ec_port/views.tcl flow/lib/merge_gds.py
-soldotna_ec_metal_eco_INPUTS = $(BUILD)/soldotna_ec/final.odb $(soldotna_ec_CHANGES) \
+soldotna_ec_metal_eco_INPUTS = $(METAL_ECO_BASE)/soldotna_ec/final.odb $(METAL_ECO_CHECKED) $(soldotna_ec_CHANGES) \
   $(soldotna_ec_SDC_FUNC) $(soldotna_ec_SDC_SHIFT) $(soldotna_ec_metal_eco_VIEWS) \
   $(METAL_ECO_PARTITION)/views/ec_port_fast.lib $(METAL_ECO_PARTITION)/final.gds \
   flow/soldotna_ec/setup.tcl flow/soldotna_ec/merge_gds.py
@@ -250,14 +269,15 @@ soldotna_ec_metal_eco_INPUTS = $(BUILD)/soldotna_ec/final.odb $(soldotna_ec_CHAN
 # The partition's views are written from the ECO'd database, one session a corner.
 define metal_eco
 $$(eval $$(call content_stamp,$(METAL_ECO)/$(1)/stamps/metal_eco.sha,$$($(1)_metal_eco_INPUTS) flow/eco/metal_eco.tcl $(FLOW_LIB) $(ROUTER_HOOKS),threads $(ROUTER_THREADS)))
+$(METAL_ECO)/$(1)/stamps/metal_eco.sha: $$($(1)_metal_eco_INPUTS)
 
 $(METAL_ECO)/$(1)/final.odb $(METAL_ECO)/$(1)/final.def $(METAL_ECO)/$(1)/final.v $(METAL_ECO)/$(1)/final.gds &: \
   $(METAL_ECO)/$(1)/stamps/metal_eco.sha
 	@mkdir -p $(METAL_ECO)/$(1)/logs
 	@rm -f $(METAL_ECO)/$(1)/final.* $(METAL_ECO)/$(1)/start.*
-	@echo "$(1): metal ECO of $(BUILD)/$(1)/final.odb"
-	@cp $(BUILD)/$(1)/final.odb $(METAL_ECO)/$(1)/start.odb
-	@cp $(BUILD)/$(1)/final.def $(METAL_ECO)/$(1)/start.def
+	@echo "$(1): metal ECO of $(METAL_ECO_BASE)/$(1)/final.odb"
+	@cp $(METAL_ECO_BASE)/$(1)/final.odb $(METAL_ECO)/$(1)/start.odb
+	@cp $(METAL_ECO_BASE)/$(1)/final.def $(METAL_ECO)/$(1)/start.def
 	@cd $(METAL_ECO)/$(1) && sha256sum start.odb start.def | tee start.sha256
 	@started=$$$$(date +%s); \
 	FLOW_LEVEL=$(1) FLOW_BUILD=$(METAL_ECO)/$(1) FLOW_START=$(METAL_ECO)/$(1)/start.odb FLOW_CHANGES=$$($(1)_CHANGES) \
@@ -286,9 +306,9 @@ $(foreach level,ec_port soldotna_ec,$(eval $(call metal_eco,$(level))))
 # The stage refuses a change list that clocks a spare flop with its scan
 # enable off the low tie, since the flop would then never take D.
 metal-eco-bad:
-	@test -f $(BUILD)/ec_port/final.odb || { echo "metal-eco-bad: no $(BUILD)/ec_port/final.odb"; exit 1; }
+	@test -f $(METAL_ECO_BASE)/ec_port/final.odb || { echo "metal-eco-bad: no $(METAL_ECO_BASE)/ec_port/final.odb"; exit 1; }
 	@rm -rf $(METAL_ECO)-bad && mkdir -p $(METAL_ECO)-bad
-	@FLOW_LEVEL=ec_port FLOW_BUILD=$(METAL_ECO)-bad FLOW_START=$(BUILD)/ec_port/final.odb \
+	@FLOW_LEVEL=ec_port FLOW_BUILD=$(METAL_ECO)-bad FLOW_START=$(METAL_ECO_BASE)/ec_port/final.odb \
 	  FLOW_CHANGES=eco/metal/bad/ec_port_scan_enable.changes FLOW_NETLIST= FLOW_SDC_FUNC=$(ec_port_SDC_FUNC) \
 	  FLOW_SDC_SHIFT=$(ec_port_SDC_SHIFT) FLOW_THREADS=$(ROUTER_THREADS) FLOW_VIEWS= \
 	  $(ROUTER) $(ROUTER_FLAGS) flow/eco/metal_eco.tcl > $(METAL_ECO)-bad/metal_eco.log 2>&1; \

@@ -9,7 +9,9 @@ MANIFEST = python3 scripts/manifest.py
 # among them, since they drive pins through buffers (pready at the top).
 HANDOFF_PHYSICAL_ONLY ?= ^(FILLER|TAPCELL|DECAP)
 
-# signed-off files, copied as they are, each with its place in the hand-off
+# signed-off files, copied as they are, each with its place in the hand-off;
+# HANDOFF_EXTRA adds pairs, such as a metal-only change list
+HANDOFF_EXTRA ?=
 HANDOFF_LAYOUTS = $(PORT_LAYOUT)/final.def $(TOP_LAYOUT)/final.def
 HANDOFF_COPIES = \
   $(PORT_LAYOUT)/final.gds gds/ec_port.gds \
@@ -22,7 +24,8 @@ HANDOFF_COPIES = \
   constraints/ec_port_shift.sdc sdc/ec_port_shift.sdc \
   constraints/soldotna_ec_func.sdc sdc/soldotna_ec_func.sdc \
   constraints/soldotna_ec_shift.sdc sdc/soldotna_ec_shift.sdc \
-  $(CLOCK_REPORT)/clock_report.txt reports/clock_report.txt
+  $(CLOCK_REPORT)/clock_report.txt reports/clock_report.txt \
+  $(HANDOFF_EXTRA)
 
 # Layout files that must be younger than the one they were made from: {file
 # origin}. An older one would hand over a layout other than the one whose

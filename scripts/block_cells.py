@@ -26,7 +26,9 @@ def placed_cells(path):
     return path, int(value)
 
 
-# the level's spare report from the final stage of the layout
+# The level's spare report from the final stage of the layout. A report of
+# a metal-only ECO also counts the used spares, and one without that line
+# has every spare left.
 def spare_cells(path):
     try:
         with open(path) as handle:
@@ -36,7 +38,13 @@ def spare_cells(path):
     found = re.findall(r"^spare cells (\d+)$", text, re.MULTILINE)
     if len(found) != 1:
         raise InputError("%s: no spare cells line" % path)
-    return int(found[0])
+    used = re.findall(r"^spare cells used (\d+)$", text, re.MULTILINE)
+    if len(used) > 1 or len(used) != len(re.findall(r"^spare cells used\b", text, re.MULTILINE)):
+        raise InputError("%s: cannot read its spare cells used line" % path)
+    spares = int(found[0])
+    if used and int(used[0]) > spares:
+        raise InputError("%s: %d spare cells used, more than its %d spare cells" % (path, int(used[0]), spares))
+    return spares, int(used[0]) if used else None
 
 
 def main():
@@ -54,8 +62,8 @@ def main():
     try:
         partition_path, partition = placed_cells(args.partition)
         top_path, top = placed_cells(args.top)
-        partition_spares = spare_cells(args.partition_spares)
-        top_spares = spare_cells(args.top_spares)
+        partition_spares, partition_used = spare_cells(args.partition_spares)
+        top_spares, top_used = spare_cells(args.top_spares)
         for name, cells, spares in (("partition", partition, partition_spares), ("top", top, top_spares)):
             if spares > cells:
                 raise InputError("%s: %d spare cells, more than its %d placed cells" % (name, spares, cells))
@@ -70,7 +78,11 @@ def main():
         lines.append("top %s: %d placed cells, %d of them spares (%s)" % (top_path, top, top_spares, args.top_spares))
         lines.append("logic: %d x %d + %d = %d placed cells"
                      % (args.instances, partition - partition_spares, top - top_spares, total - spares))
-        lines.append("spares: %d x %d + %d = %d placed cells" % (args.instances, partition_spares, top_spares, spares))
+        line = "spares: %d x %d + %d = %d placed cells" % (args.instances, partition_spares, top_spares, spares)
+        if partition_used is not None or top_used is not None:
+            used = args.instances * (partition_used or 0) + (top_used or 0)
+            line += ", of them %d used and %d left" % (used, spares - used)
+        lines.append(line)
         verdict = "PASS" if total <= args.max else "FAIL"
         lines.append("%s block: %d x %d + %d = %d placed cells with spares (at most %d)"
                      % (verdict, args.instances, partition, top, total, args.max))

@@ -579,6 +579,120 @@ def check_top(report, targets, settings, floorplan, placed, macros):
                  ("not joined: " + " ".join(faults)) if faults else "scan ports 0 to 15 joined to the partitions")
 
 
+def read_changes(path):
+    """CLK net that the change list leaves on each spare flop it names, None for a flop sent back to its tie."""
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        raise InputError(str(error))
+    counts = {"new": (2,), "join": (3,), "leave": (2, 3), "strap": (3,)}
+    clocks = {}
+    for number, line in enumerate(lines, 1):
+        words = line.split("#")[0].split()
+        if not words:
+            continue
+        if words[0] not in counts or len(words) not in counts[words[0]]:
+            raise InputError("%s line %d: cannot read '%s'" % (path, number, line.strip()))
+        if words[0] not in ("join", "leave"):
+            continue
+        inst, _, pin = words[1].rpartition("/")
+        if SPARE_FLOP.match(inst) and pin == "CLK":
+            clocks[inst] = words[2] if words[0] == "join" else None
+    return clocks
+
+
+def observed(netlist, net, on_chain, memo):
+    """A net reaches a chain register's data or scan pins, a clock gate, a partition or an output port."""
+    if net in memo:
+        return memo[net]
+    memo[net] = False
+    for inst, pin in netlist.loads.get(net, []):
+        if inst == "PIN":
+            memo[net] = True
+        else:
+            master = netlist.master(inst)
+            if REGISTER.match(master):
+                memo[net] = inst in on_chain and pin != "CLK"
+            elif GATE.match(master) or netlist.macros[master]["class"].startswith("BLOCK"):
+                memo[net] = True
+            else:
+                outputs = [p for p, d in netlist.macros[master]["pins"].items() if d == "OUTPUT"]
+                memo[net] = any(observed(netlist, netlist.net_of.get((inst, p)), on_chain, memo) for p in outputs)
+        if memo[net]:
+            break
+    return memo[net]
+
+
+def cone_gates(netlist, inst, pin, gates):
+    """Logic cells behind an input pin, back to registers, macros and ports."""
+    driver = netlist.driver.get(netlist.net_of.get((inst, pin)))
+    if driver is None or driver[0] == "PIN" or driver[0] in gates:
+        return
+    master = netlist.master(driver[0])
+    if REGISTER.match(master) or GATE.match(master) or netlist.macros[master]["class"].startswith("BLOCK"):
+        return
+    gates.add(driver[0])
+    for name, direction in netlist.macros[master]["pins"].items():
+        if direction == "INPUT":
+            cone_gates(netlist, driver[0], name, gates)
+
+
+def check_joined_flops(report, targets, placed, routed, clocks):
+    faults = []
+
+    # chains as placed
+    on_chain = set()
+    for index in sorted(targets["chains"]):
+        before, _ = follow_chain(placed, index)
+        after, ended = follow_chain(routed, index)
+        if not ended or after != before:
+            faults.append("chain %d differs from the placed DEF" % index)
+        on_chain.update(after)
+
+    # CLK off the low tie, against the change list
+    spares = sorted(r for r in routed.registers() if SPARE_FLOP.match(r))
+    lost = sorted(r for r in placed.registers() if SPARE_FLOP.match(r) and r not in routed.components)
+    faults.extend("%s missing from the routed DEF" % inst for inst in lost)
+    joined = []
+    for inst in spares:
+        module = SPARE_FLOP.match(inst).group(1)
+        low = "spare_%s_low" % module
+        clock = routed.net_of.get((inst, "CLK"))
+        listed = clocks.get(inst)
+        if clock == low:
+            if listed is not None:
+                faults.append("%s not joined, the list joins it to %s" % (inst, listed))
+            continue
+        joined.append(inst)
+        if inst not in clocks:
+            faults.append("%s joined to %s, not named in the list" % (inst, clock))
+        elif listed != clock:
+            faults.append("%s on %s, the list gives %s" % (inst, clock, listed or low))
+        tie = routed.driver.get(low)
+        if routed.net_of.get((inst, "SE")) != low or tie is None or tie[0] != "spare_%s_tielo" % module:
+            faults.append("%s with SE off %s" % (inst, low))
+        if inst in on_chain:
+            faults.append("%s on a chain" % inst)
+    faults.extend("the list names %s, no spare flop of the routed DEF" % inst
+                  for inst, net in sorted(clocks.items()) if net is not None and inst not in routed.components)
+
+    # Test cost: the joined flops are off the chains, and so is every gate
+    # of their D cones whose output reaches no chain register. A partition
+    # pin, an output port or a clock gate's enable counts as observed.
+    gates = set()
+    for inst in joined:
+        cone_gates(routed, inst, "D", gates)
+    memo = {}
+    hidden = sorted(g for g in gates
+                    if not any(observed(routed, routed.net_of.get((g, p)), on_chain, memo)
+                               for p, d in routed.macros[routed.master(g)]["pins"].items() if d == "OUTPUT"))
+    report.check("joined spare flops", not faults,
+                 "%d joined, test cost %d registers off the chains and %d of %d D-cone gates that no chain observes%s" %
+                 (len(joined), len(joined), len(hidden), len(gates),
+                  ("; " + "; ".join(faults[:3])) if faults else ""))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--level", required=True, choices=sorted(TARGETS))
@@ -586,7 +700,11 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF after the floorplan")
     parser.add_argument("--placed", required=True, help="DEF after placement")
     parser.add_argument("--lef", action="append", default=[], help="further LEF views (partition abstracts)")
+    parser.add_argument("--routed", help="routed DEF after a metal-only ECO, with --changes")
+    parser.add_argument("--changes", help="the ECO's change list, with --routed")
     args = parser.parse_args()
+    if (args.routed is None) != (args.changes is None):
+        parser.error("--routed and --changes go together")
 
     try:
         kit = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7", "lef")
@@ -602,6 +720,10 @@ def main():
             check_partition(report, TARGETS[args.level], settings, floorplan, placed, macros)
         else:
             check_top(report, TARGETS[args.level], settings, floorplan, placed, macros)
+        if args.routed:
+            clocks = read_changes(args.changes)
+            routed = read_def(args.routed)
+            check_joined_flops(report, TARGETS[args.level], Netlist(placed, macros), Netlist(routed, macros), clocks)
     except (InputError, AttributeError, KeyError, ValueError) as error:
         print("ERROR %s" % error)
         return 2

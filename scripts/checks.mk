@@ -68,8 +68,9 @@ flat-timing:
 	    || { echo "flat-timing: FAIL, no parasitics of $$level in $(FLAT_HANDOFF)" | tee $(FLAT_REPORT); exit 1; }; \
 	  test -f $(FLAT_HANDOFF)/netlist/$$level.v \
 	    || { echo "flat-timing: FAIL, no netlist of $$level in $(FLAT_HANDOFF)" | tee $(FLAT_REPORT); exit 1; }; \
-	  if [ $(FLAT_BUILD)/$$level/final.def -nt $(FLAT_HANDOFF)/netlist/$$level.v ]; then \
-	    echo "flat-timing: FAIL, $(FLAT_BUILD)/$$level/final.def is newer than its hand-off" | tee $(FLAT_REPORT); exit 1; fi; \
+	  layout=$$([ $$level = soldotna_ec ] && echo $(TOP_LAYOUT) || echo $(PORT_LAYOUT)); \
+	  if [ $$layout/final.def -nt $(FLAT_HANDOFF)/netlist/$$level.v ]; then \
+	    echo "flat-timing: FAIL, $$layout/final.def is newer than its hand-off" | tee $(FLAT_REPORT); exit 1; fi; \
 	done
 	@views=$$(cd $(FLAT_HANDOFF) && echo $(FLAT_VIEWS)); \
 	  python3 scripts/manifest.py check --dir $(FLAT_HANDOFF) $$views > $(FLAT_WORK)/manifest.log 2>&1 \
@@ -165,6 +166,11 @@ block-cells-bad:
 	    --partition-spares $(BLOCK_CELLS_BAD)/ec_port_spares.txt --top-spares $(BLOCK_CELLS_BAD)/missing.txt \
 	    --out $(CHECKS)/block_cells_bad_spares.txt,\
 	  "FAIL input: .*missing.txt")
+	$(call expect_failure,block_cells_bad_used,\
+	  $(BLOCK_CELLS) --partition tests/cases/block_cells_over/ec_port.json --top tests/cases/block_cells_over/soldotna_ec.json \
+	    --partition-spares $(BLOCK_CELLS_BAD)/ec_port_spares.txt --top-spares tests/cases/block_cells_used_over.txt \
+	    --out $(CHECKS)/block_cells_bad_used.txt,\
+	  "FAIL input: .*spare cells used")
 
 ir-sum-bad:
 	$(call expect_failure,ir_sum_bad_drop,\

@@ -62,27 +62,55 @@ proc microns {value} {
   return [format %.3f [ord::dbu_to_microns $value]]
 }
 
+# A gate or flop is used when an input has left its module's tie nets or its
+# output drives a net, as the metal-only ECO counts them. A tie cell is used
+# only when its output has left its own tie net.
+proc spare_state {inst module tie} {
+  set ties [list spare_${module}_low spare_${module}_high]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$tie ne ""} {
+      set used [expr {$net ne "NULL" && [$net getName] ne "spare_${module}_[dict get {tiehi high tielo low} $tie]"}]
+    } elseif {[$iterm isOutputSignal]} {
+      set used [expr {$net ne "NULL"}]
+    } else {
+      set used [expr {$net eq "NULL" || [$net getName] ni $ties}]
+    }
+    if {$used} {
+      return used
+    }
+  }
+  return left
+}
+
 file mkdir $out/spares
 set channel [open $out/spares/${level}_spares.csv w]
-puts $channel "instance,module,kind,master,x_um,y_um"
+puts $channel "instance,module,kind,master,x_um,y_um,state"
 set modules {}
 set spares 0
+set states {used 0 left 0}
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [[ord::get_db_block] getInsts]] {
   if {![regexp {^spare_(\d+)_(?:(nand2|nor2|inv|xor2|aoi22|oai22|ao22|buf|sdfh)_[01]|(tiehi|tielo))$} [$inst getName] \
         -> module kind tie]} {
     continue
   }
   lassign [$inst getLocation] x y
-  puts $channel [join [list [$inst getName] $module $kind$tie [[$inst getMaster] getName] [microns $x] [microns $y]] ,]
+  set state [spare_state $inst $module $tie]
+  puts $channel [join [list [$inst getName] $module $kind$tie [[$inst getMaster] getName] [microns $x] [microns $y] $state] ,]
   dict set modules $module 1
+  dict incr states $state
   incr spares
 }
 close $channel
 if {$spares == 0} {
   error "$layout holds no spare cells"
 }
-puts $sources "spares/${level}_spares.csv $layout, spare cells by module and kind"
+puts $sources "spares/${level}_spares.csv $layout, spare cells by module and kind, used or left"
 puts "handoff: $level spare list of $spares cells in [dict size $modules] modules"
+puts "handoff: $level spares used [dict get $states used], left [dict get $states left]"
 
 if {$level eq "soldotna_ec"} {
   set straps {}

@@ -24,13 +24,6 @@ output_pct = [0.0, 40.0]
 name = "fakeram_256x128"
 model = ["rtl/sram/fakeram_256x128.sv"]
 
-# the port partition, hardened by its own run
-[[macro]]
-name = "ec_port"
-lef = "build/ec_port/views/ec_port.lef"
-gds = "build/ec_port/final.gds"
-lib = { slow = "build/ec_port/views/ec_port_slow.lib", typical = "build/ec_port/views/ec_port_typical.lib", fast = "build/ec_port/views/ec_port_fast.lib" }
-
 # crossings between pclk and core_clk
 [[crossing]]
 scheme = "synchroniser"

@@ -218,16 +218,24 @@ proc move_pin {iterm net} {
   }
 }
 
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {pin_name $iterm}]]
+}
+
 proc touch {args} {
-  global touched_nets
+  global touched_nets pins_before
   foreach net $args {
     if {$net ne "NULL"} {
+      if {![dict exists $pins_before [$net getName]]} {
+        dict set pins_before [$net getName] [net_pins $net]
+      }
       dict set touched_nets [$net getName] $net
     }
   }
 }
 
 set touched_nets {}
+set pins_before {}
 set touched_cells {}
 set new_nets {}
 set applied {}
@@ -403,11 +411,34 @@ dict for {name net} $touched_nets {
   }
 }
 
-# Only the touched nets lose their wires. A net that keeps no pin goes.
+# the straps after the changes read the RTL's revision
+if {[odb::dbIntProperty_find $block revision_straps] ne "NULL"} {
+  set straps [strap_pairs]
+  set value 0
+  dict for {bit pair} $straps {
+    lassign [strapped_cell $pair $bit] side
+    set value [expr {$value | (($side eq "high") << $bit)}]
+  }
+  if {$value != $revision} {
+    error [format "the straps read revision 0x%02x, the RTL's is 0x%02x" $value $revision]
+  }
+  puts [format "metal eco: straps read revision 0x%02x" $value]
+}
+
+# Only the touched nets lose their wires, and of those a net that only
+# gained loads keeps them, so that the router adds its branches alone. Routing
+# such a net anew moved the wires of untouched neighbours in the dense
+# register file. A net that keeps no pin goes.
+set kept_wires 0
 foreach name [dict keys $touched_nets] {
   set net [dict get $touched_nets $name]
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
+  set before [dict get $pins_before $name]
+  set gained_only [expr {[llength $before] > 0 && [llength [lmap pin $before {
+    expr {$pin in [net_pins $net] ? [continue] : $pin}}]] == 0}]
+  if {$wire ne "NULL" && $gained_only} {
+    incr kept_wires
+  } elseif {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
   if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
@@ -419,6 +450,7 @@ foreach name [dict keys $touched_nets] {
 if {[llength $strap_nets] > 0} {
   flow_net_layers [get_nets $strap_nets] M2-M3
 }
+puts "metal eco: $kept_wires touched nets keep their wires and gain branches"
 global_route -end_incremental
 
 # routing of the touched nets, first and ahead of their neighbours
@@ -500,6 +532,32 @@ puts "metal eco: [llength $rerouted] nets rerouted, [llength $neighbours] of the
 flow_extract_parasitics $kit/rcx_patterns.rules
 report_scene_slacks metal_eco
 
+# worst paths through the touched nets, in each scene
+set touched_names [lmap name [dict keys $touched_nets] {plain $name}]
+set path_report [open $build/reports/metal_eco_paths.rpt w]
+puts $path_report [format "%-9s %-5s %9s  %s" scene check slack_ps "startpoint -> endpoint"]
+set path_details {}
+foreach entry [flow_scenes] {
+  lassign $entry scene name mode
+  foreach side {max min} {
+    set path [lindex [find_timing_paths -path_delay $side -through [get_nets $touched_names] \
+      -group_path_count 1 -endpoint_path_count 1 -scenes $scene] 0]
+    set check [dict get {max setup min hold} $side]
+    if {$path eq ""} {
+      error "no $check path through the touched nets in scene $name"
+    }
+    set line [format "%-9s %-5s %9.1f  %s -> %s" $name $check [expr {[$path slack] * 1e12}] \
+      [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
+    puts $path_report $line
+    puts "metal eco: $line"
+    with_output_to_variable text [list report_checks -path_delay $side -through [get_nets $touched_names] \
+      -scene $scene -fields {slew cap fanout} -digits 1]
+    append path_details "\n$name $check\n$text"
+  }
+}
+puts $path_report $path_details
+close $path_report
+
 set channel [open $build/reports/metal_eco.rpt w]
 puts $channel "start [file normalize $start]"
 puts $channel "changes [file normalize $change_list]"
@@ -517,6 +575,64 @@ foreach name $neighbours {
   puts $channel "  [plain $name]"
 }
 close $channel
+
+# spares used and left
+# A spare is used when an input has left its module's tie nets or its
+# output drives a net. Those left near the register file are counted by kind
+# within the level's spare radius of the centre of its cells.
+set regfile_points {}
+foreach inst [$block getInsts] {
+  if {[string match {u_regs.*} [plain [$inst getName]]]} {
+    lappend regfile_points [cell_center $inst]
+  }
+}
+set regfile_center [center_of $regfile_points]
+set spare_rows {}
+set used_count 0
+set left_count 0
+set near_left {}
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_(\d+)_(.+)_(\d)$} [plain [$inst getName]] -> module kind copy]} {
+    continue
+  }
+  set used 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal]} {
+      set used [expr {$used || $net ne "NULL"}]
+    } elseif {$net eq "NULL" || [$net getName] ni [list spare_${module}_low spare_${module}_high]} {
+      set used 1
+    }
+  }
+  set distance [to_microns [point_distance [cell_center $inst] $regfile_center]]
+  lappend spare_rows [list [plain [$inst getName]] $module $kind [expr {$used ? "used" : "left"}] $distance]
+  if {$used} {
+    incr used_count
+  } else {
+    incr left_count
+    if {$distance <= $spare_radius} {
+      dict incr near_left $kind
+    }
+  }
+}
+set channel [open $build/reports/spares.txt w]
+puts $channel "spare modules [[odb::dbIntProperty_find $block spare_modules] getValue]"
+puts $channel "spare cells [expr {$used_count + $left_count + 2 * [[odb::dbIntProperty_find $block spare_modules] getValue]}]"
+puts $channel "spare cells used $used_count"
+puts $channel "spare gates and flops left $left_count"
+puts $channel [format "left within %.1f um of the register file's centre: %s" $spare_radius \
+  [join [lmap {kind count} [lsort -stride 2 $near_left] {string cat $kind " " $count}] {, }]]
+puts $channel "\ninstance module kind state distance_um"
+foreach row [lsort -index 0 $spare_rows] {
+  if {[lindex $row 3] eq "used"} {
+    puts $channel [format "%s %s %s %s %.2f" {*}$row]
+  }
+}
+close $channel
+puts "metal eco: $used_count spare cells used, $left_count gates and flops left"
 
 save_stage final
 
