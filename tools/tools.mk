@@ -138,8 +138,10 @@ build/ec_port/equiv/release-1.2/pass: build/ec_port/equiv/release-1.2.sha
 
 # Release 1.3.1 changes the top in metal alone. Its routed netlist is proved
 # against the resynthesized RTL, register by register, the spare flops
-# standing for the new registers. Against release 1.3's synthesized top the
-# same proof must fail, since the READY interrupt is new.
+# standing for the new registers. The same proof must not pass on a wrong
+# change list, which the ECO stage takes, and must name the register that
+# differs. Registers paired by behaviour leave such a proof inconclusive
+# (exit 2) rather than different.
 $(eval $(call content_stamp,build/soldotna_ec/equiv/metal-eco.sha,$(METAL_ECO)/soldotna_ec/final.v build/soldotna_ec/synth/soldotna_ec.v tools/equiv.py,$(EQUIV_VERSION) $(TOP_CLOCKS)))
 build/soldotna_ec/equiv/metal-eco.sha: $(METAL_ECO)/soldotna_ec/final.v build/soldotna_ec/equiv/synth/pass
 build/soldotna_ec/equiv/metal-eco/pass: build/soldotna_ec/equiv/metal-eco.sha
@@ -150,13 +152,14 @@ build/soldotna_ec/equiv/metal-eco/pass: build/soldotna_ec/equiv/metal-eco.sha
 	@$(call equiv_run,$(@D))
 	@touch $@
 
-metal-eco-equiv-bad: $(METAL_ECO)/soldotna_ec/final.v $(BASE_LAYOUT)/soldotna_ec/final.v build/soldotna_ec/equiv/synth/pass
+metal-eco-equiv-bad: $(METAL_ECO)-wrong/soldotna_ec/final.v build/soldotna_ec/equiv/synth/pass
 	@rm -rf build/soldotna_ec/equiv/metal-eco-bad && mkdir -p build/soldotna_ec/equiv/metal-eco-bad/in
-	@python3 tools/equiv.py --top soldotna_ec --netlist $(METAL_ECO)/soldotna_ec/final.v \
-	  --golden $(BASE_LAYOUT)/soldotna_ec/synth/soldotna_ec.v --work build/soldotna_ec/equiv/metal-eco-bad \
+	@python3 tools/equiv.py --top soldotna_ec --netlist $(METAL_ECO)-wrong/soldotna_ec/final.v \
+	  --golden build/soldotna_ec/synth/soldotna_ec.v --work build/soldotna_ec/equiv/metal-eco-bad \
 	  $(addprefix --clock ,$(TOP_CLOCKS)) $(EQUIV_LIBS) $(EQUIV_IGNORE) --boxes build/soldotna_ec/equiv/synth/in/ref.v.boxes
 	@cd -P build/soldotna_ec/equiv/metal-eco-bad && $(EQUIV) --config job.yaml > equiv.log 2>&1; status=$$?; \
-	  grep -o 'Verdict: [A-Z-]*' equiv.log; \
-	  if [ $$status -eq 1 ]; then echo "metal-eco-equiv-bad: a difference against release 1.3's top, as expected"; \
-	  else echo "metal-eco-equiv-bad: exit $$status, where a difference exits 1"; exit 1; fi
+	  grep -o 'Verdict: [A-Z-]*' equiv.log; grep -o 'points that differ.*' equiv.log; \
+	  if [ $$status -ne 0 ] && grep -q 'points that differ.*irq_status\[13\]' equiv.log; then \
+	    echo "metal-eco-equiv-bad: not proved, with irq_status[13] differing, as expected"; \
+	  else echo "metal-eco-equiv-bad: exit $$status, without the difference at irq_status[13]"; exit 1; fi
 .PHONY: metal-eco-equiv-bad
