@@ -508,8 +508,9 @@ Metal revision
 ID[7:0] counts metal-only revisions of the block. Each bit is read from a pair of tie cells beside the
 register file's read logic, a TIEHI and a TIELO, and its net is strapped to one of them on the lowest
 metal layers. A revision changes only these straps, so it moves, adds or resizes no cell. Release 1.3
-reads 0x00 (ID 0x5EC4_0100). Release 1.3.1 is release 1.3 with the READY interrupt made from spare cells
-in metal alone, and reads 0x01 (ID 0x5EC4_0101). The strap locations are listed in the hand-off.
+reads 0x00 (ID 0x5EC4_0100). Release 1.3.1 is release 1.3 with the READY interrupt and the masking of
+the ready bits until a fresh snapshot (section Status and counters) made from spare cells in metal alone,
+and reads 0x01 (ID 0x5EC4_0101). The strap locations are listed in the hand-off.
 
 Configuration
 -------------
@@ -539,11 +540,13 @@ The counters and the ready bits live in the core and reset with ``core_rst_n``. 
 of them continuously. Each snapshot is taken 22.9 to 33.9 ns after the previous one (2 to 3 ``pclk``
 cycles and 3 to 4 core cycles), and the ``pclk`` copy is renewed on every third ``pclk`` edge, since the
 core's part of the handshake is shorter than one ``pclk`` period. A metastable first synchronizer stage
-adds one cycle on its side, up to 44.9 ns between snapshots and four ``pclk`` cycles between renewals. STATUS and the counters read the last snapshot
-received. CORE_READY is the engine's ready ANDed with the four PORT_READY bits. Events (UNCANCELLED,
-GAIN_DROP, ERROR_DROP and REQ_DROP) are collected in the core since the previous snapshot, sent with the
-next one and ORed into IRQ_STATUS on the ``pclk`` edge after it arrives. Every event increments its
-counter and sets its bit, however many occur between two snapshots.
+adds one cycle on its side, up to 44.9 ns between snapshots and four ``pclk`` cycles between renewals.
+STATUS and the counters read the last snapshot received, and its ready bits read 0 while the core reports
+no valid configuration and until a snapshot has arrived while it reports one. CORE_READY is the engine's
+ready ANDed with the four PORT_READY bits. Events (UNCANCELLED, GAIN_DROP, ERROR_DROP and REQ_DROP) are
+collected in the core since the previous snapshot, sent with the next one and ORed into IRQ_STATUS on the
+``pclk`` edge after it arrives. Every event increments its counter and sets its bit, however many occur
+between two snapshots.
 
 .. table:: Status latencies, both clocks running
 
@@ -552,8 +555,7 @@ counter and sets its bit, however many occur between two snapshots.
    ============================================== ===========================================
    counter event to the value read                about 65 ns, 86 ns with metastable stages
    event to ``irq`` with its enable set           about 106 ns
-   CORE_READY rise to ``irq`` with its enable     2 ``pclk`` edges after STATUS reads the rise
-   set
+   CORE_READY rise to ``irq``, READY enabled      2 ``pclk`` edges after STATUS reads the rise
    ============================================== ===========================================
 
 CFG_BUSY is produced on ``pclk`` and is current. ``prdata`` is 0 outside a read transfer.
@@ -567,30 +569,30 @@ is that bit at 0 with the current one at 1. A fall of CORE_READY sets nothing, a
 counter. IRQ_ENABLE bit 13 enables it into ``irq`` like the other bits. ``presetn`` resets READY, its
 enable and the kept CORE_READY bit to 0.
 
-.. table:: READY latency, counted in ``pclk`` edges
+.. table:: READY latency, in ``pclk`` edges after the edge from which STATUS reads CORE_READY 1
 
    ============================================== ===========================================
-   from the edge after which STATUS reads           bound
-   CORE_READY 1
+   event                                          edges
    ============================================== ===========================================
-   IRQ_STATUS reads READY 1                       1 edge later
-   ``irq`` rises, with IRQ_ENABLE bit 13 set      2 edges later
+   IRQ_STATUS reads READY 1                       1
+   ``irq`` rises, with IRQ_ENABLE bit 13 set      2
    ============================================== ===========================================
 
 READY follows the masked CORE_READY (section Status and counters), so it sees neither a stale snapshot
 nor the cycles before the core holds a valid configuration. The cases between the parts are these.
 
 - ``presetn`` released with the core ready. STATUS reads CORE_READY 0 during the reset and until the
-  first snapshot and the core's valid flag have crossed after the release (at most about 5 ``pclk``
-  cycles), and the bit then rises. READY is therefore set once after every ``presetn``, whether the core
-  was ready already or becomes ready later. Software that enables bit 13 after the release takes ``irq``
-  as soon as the core is ready.
+  core's valid flag has crossed and a snapshot has arrived after it, within the bound of the first
+  snapshot after the release (section Resets and initialization), and the bit then rises. READY is
+  therefore set once after every ``presetn``, whether the core was ready already or becomes ready later.
+  Software that enables bit 13 after the release takes ``irq`` as soon as the core is ready.
 - Core reset. CORE_READY reads 0 at most 3 ``pclk`` cycles after ``core_rst_n`` is asserted and rises
   once when the core is initialized again, so READY is set once for each core reset that the core
-  completes. The last snapshot before the reset is never unmasked in between: after the release the
-  core's first snapshot reaches ``pclk`` on the same edge as its valid flag or earlier, since the flag
-  crosses two more synchronizer stages and the configuration handshake, and that snapshot carries
-  CORE_READY 0. A core reset that is asserted again before the core is ready sets nothing.
+  completes. The last snapshot before the reset is never unmasked in between, since the ready bits wait
+  for a snapshot that arrives while the valid flag is set, and the first such snapshot is taken after
+  the release and carries CORE_READY 0. This holds also when ``pclk`` stops across the reset, where the
+  valid flag can cross one edge ahead of that snapshot. A core reset that is asserted again before the
+  core is ready sets nothing.
 - W1C write of bit 13 in the cycle of a rise. The rise wins and READY stays set, as for every event.
   A write of 1 in a later cycle clears it, and it is set again only by a new rise.
 - Read of IRQ_STATUS in the access in which CORE_READY rises. The read shows READY as it was in the
@@ -633,12 +635,12 @@ Each reset pin is asynchronous and active low. Every level synchronizes it into 
    * - ``presetn``
      - 4 ``pclk`` cycles
      - Resets CTRL, UPDATE, DELTA, IRQ_STATUS, IRQ_ENABLE, ``irq``, ``prdata`` and ``pslverr`` to their
-       reset values, and the kept CORE_READY bit of the ready interrupt to 0. The core keeps its configuration during the reset, so enabled ports stay enabled,
-       and receives the reset configuration (every port disabled, offset 0, LAMBDA_SHIFT 6, DELTA
-       0x400000) by the transfer that starts at the release. The counters keep counting in the core. They
-       read 0 until the first snapshot after the release (at most about 90 ns) and then their current
-       values. Events collected in the core before the release can be lost, as can the interrupt state
-       they would have set.
+       reset values, and the kept CORE_READY bit of the ready interrupt to 0. The core keeps its
+       configuration during the reset, so enabled ports stay enabled, and receives the reset configuration
+       (every port disabled, offset 0, LAMBDA_SHIFT 6, DELTA 0x400000) by the transfer that starts at the
+       release. The counters keep counting in the core. They read 0 until the first snapshot after the
+       release (at most about 90 ns) and then their current values. Events collected in the core before
+       the release can be lost, as can the interrupt state they would have set.
    * - all together
      - the longest
      - The core starts from the reset configuration. Each side leaves reset on its own synchronized
@@ -699,6 +701,9 @@ Ordering and collisions
      - CORE_READY reads 0 and then rises, and READY is set once.
    * - Core reset while the core is ready
      - CORE_READY falls and rises once when the core is ready again, and READY is set once.
+   * - ``pclk`` stopped across a core reset and started after the core's release
+     - The ready bits read 0 until a snapshot arrives after the valid flag, and READY is set once, when
+       the core is ready.
    * - Several writes of configuration words while a transfer is in flight
      - Every write completes, and the last values reach the core in one further transfer. The core
        never sees a mixture of words from different transfers, and intermediate values may never

@@ -1109,17 +1109,58 @@ moves a revision strap. The stage applies the list, removes the wires of the tou
 them again, and checks that no cell was added, removed, moved or resized and that the fill is unchanged,
 before writing the GDS and, for the partition, its views. Its sign-off configuration freezes the base
 layers against the release's routed database (section frozen of the sign-off's logic checks), and timing,
-routing, antenna, DRC and LVS are judged as for a release. The change lists of release 1.3 are a trial on
-a scratch copy: the revision strapped to 0x01 at the top, and at each level one spare gate and one spare
-flip-flop joined in metal, the flip-flop on a leaf clock net.
+routing, antenna, DRC and LVS are judged as for a release. The change lists of release 1.3 were a trial on
+a scratch copy (``eco/metal/trial-1.3``): the revision strapped to 0x01 at the top, and at each level one
+spare gate and one spare flip-flop joined in metal, the flip-flop on a leaf clock net.
+
+A touched net that only gains loads keeps its wires, and the router adds the branches to its new pins.
+Every other touched net is routed anew. Routing the register file's decode nets anew moved the wires of an
+untouched neighbour in a first run of release 1.3.1's list, and keeping them moved none.
+
+Release 1.3.1
+^^^^^^^^^^^^^
+
+Release 1.3.1 adds the READY interrupt of the interface specification (sections Registers and Ready
+interrupt) and the masking of the ready bits until a fresh snapshot to release 1.3's top, and moves the
+metal revision to 0x01. The change list (``eco/metal/soldotna_ec.changes``) makes four registers from
+spare flip-flops and their logic from spare gates, and reads only nets that the routed netlist already
+has. Each register resets synchronously through its D logic, as the register file's own registers do,
+and its QN is the inverse of the register.
+
+.. table:: Registers of release 1.3.1
+
+   ==================== ===================== ====================== =============================================
+   register             spare                 clock                  next value
+   ==================== ===================== ====================== =============================================
+   ``snapshot_fresh``   ``spare_47_sdfh_0``   ``clknet_leaf_1_pclk`` valid flag and (fresh or a snapshot load)
+   ``ready_seen``       ``spare_53_sdfh_0``   ``clknet_leaf_3_pclk`` CORE_READY as STATUS reads it
+   ``irq_status[13]``   ``spare_53_sdfh_1``   ``clknet_leaf_3_pclk`` rise, or READY and no W1C of bit 13
+   ``irq_enable[13]``   ``spare_52_sdfh_0``   ``clknet_leaf_3_pclk`` ``pwdata[13]`` on a write of IRQ_ENABLE,
+                                                                     else held
+   ==================== ===================== ====================== =============================================
+
+Every next value is ANDed with the register file's reset. The masked valid flag drives the B input of the
+OR gate that already masks the ready bits' read data, so CORE_READY and PORT_READY both wait for a fresh
+snapshot. READY and its enable reach ``prdata[13]`` through an OAI22 of the two word decodes and an AO22
+that ORs them into the bit's existing next value, and reach ``irq`` through an OAI22 and an inverter in
+place of one factor of the AND that the routed netlist uses for the OR of the enabled bits. Revision bit
+0 is strapped to its TIEHI. The change takes 21 spare cells of modules 47, 52 and 53, which lie within 10
+um of the register file, and its three register flops and the fresh bit stay off the scan chains, which
+costs their D cones' observation in scan test (run record Release 1.3.1).
 
 Releases
 ========
 
 Each release is signed off from a clean build of its commit, and an earlier release is rebuilt from its
-own commit (``make signoff-1.0``, ``make signoff-1.1``, ``make signoff-1.2``), which clones the repository
-at that commit into a folder under build/ and runs its own ``make signoff``. Release 1.0 is commit
-288d368, release 1.1 commit f13a599 and release 1.2 commit eccab2c.
+own commit (``make signoff-1.0`` to ``make signoff-1.3``), which clones the repository at that commit into
+a folder under build/ and runs its own ``make signoff``. Release 1.0 is commit 288d368, release 1.1 commit
+f13a599, release 1.2 commit eccab2c and release 1.3 commit e2536d2.
+
+Release 1.3.1 is a metal-only change of release 1.3. Its ``make signoff`` clones release 1.3's commit into
+``build/base-1.3``, builds its layouts there with the flow alone, and stops unless both routed DEFs have
+the SHA-256 that release 1.3's hand-off manifest gives (``eco/metal/release-1.3.manifest``, a copy of that
+manifest). The GDS is not compared, since its stream carries the time at which it was written. The change
+list then lands on that top, and the partition is release 1.3's as built there.
 
 Release 1.1 was an engineering change order on release 1.0's routed layouts, which stayed as they were
 built: the RTL change was a patch to a copy of the sources, and ECO stages took the released databases

@@ -303,6 +303,18 @@ endef
 
 $(foreach level,ec_port soldotna_ec,$(eval $(call metal_eco,$(level))))
 
+# A change list that the stage takes but that is wrong, for the equivalence
+# proof to refuse: READY from a fall of CORE_READY.
+METAL_ECO_WRONG = $(METAL_ECO)-wrong
+$(METAL_ECO_WRONG)/soldotna_ec/final.v: $(METAL_ECO_BASE)/soldotna_ec/final.odb $(METAL_ECO_CHECKED) \
+  eco/metal/bad/soldotna_ec_ready_on_fall.changes flow/eco/metal_eco.tcl
+	@rm -rf $(METAL_ECO_WRONG) && mkdir -p $(METAL_ECO_WRONG)/soldotna_ec
+	@FLOW_LEVEL=soldotna_ec FLOW_BUILD=$(METAL_ECO_WRONG)/soldotna_ec FLOW_START=$(METAL_ECO_BASE)/soldotna_ec/final.odb \
+	  FLOW_CHANGES=eco/metal/bad/soldotna_ec_ready_on_fall.changes FLOW_NETLIST= FLOW_SDC_FUNC=$(soldotna_ec_SDC_FUNC) \
+	  FLOW_SDC_SHIFT=$(soldotna_ec_SDC_SHIFT) FLOW_THREADS=$(ROUTER_THREADS) FLOW_VIEWS="$(soldotna_ec_metal_eco_VIEWS)" \
+	  $(ROUTER) $(ROUTER_FLAGS) flow/eco/metal_eco.tcl > $(METAL_ECO_WRONG)/soldotna_ec/metal_eco.log 2>&1 \
+	  || { tail -n 20 $(METAL_ECO_WRONG)/soldotna_ec/metal_eco.log; exit 1; }
+
 # The stage refuses a change list that clocks a spare flop with its scan
 # enable off the low tie, since the flop would then never take D.
 metal-eco-bad:

@@ -1,14 +1,18 @@
-# Release 1.3.1: the READY interrupt (IRQ_STATUS and IRQ_ENABLE bit 13) and
-# metal revision 0x01, on release 1.3's routed top. The three registers are
-# spare flops of modules 52 and 53 beside the register file, on the leaf
-# clock net that reaches irq_status[12] and irq_enable[12]. Their SE stays
-# on the module's low tie, so they load D, and their QN is the inverse of
-# the register. Every register resets synchronously through its D logic,
-# as the register file's own do.
+# Release 1.3.1: the READY interrupt (IRQ_STATUS and IRQ_ENABLE bit 13), the
+# ready bits of STATUS masked until a fresh snapshot, and metal revision 0x01,
+# on release 1.3's routed top. The READY registers are spare flops of modules
+# 52 and 53 beside the register file, on the leaf clock net that reaches
+# irq_status[12], and the snapshot's fresh bit is a spare flop of module 47
+# on the leaf of the valid flag's synchronizer. Their SE stays on the
+# module's low tie, so they load D, and their QN is the inverse of the
+# register. Every register resets synchronously through its D logic, as the
+# register file's own do.
 #
 # Existing nets that the change reads, from the routed netlist:
 #   u_regs._0001_   apb_status[0] QN, the snapshot's CORE_READY inverted
 #   u_regs._0709_   core_valid_apb QN, the core's valid flag inverted
+#   net5425         no snapshot load in this cycle, and out of reset
+#   u_regs._1630_   OR gate whose B input masks the ready bits' read data
 #   net988          register file reset, active high
 #   u_regs._1115_   write access to IRQ_STATUS, without the reset
 #   u_regs._1089_   write access to IRQ_ENABLE
@@ -23,13 +27,36 @@
 
 strap 0 1
 
+# the snapshot's fresh bit, and the ready bits masked until it is set
+new eco_snapshot_held
+new eco_fresh_d
+new eco_fresh_n
+new eco_ready_valid
+new eco_ready_valid_n
+join spare_47_ao22_0/A1 eco_fresh_n
+join spare_47_ao22_0/A2 net5425
+join spare_47_ao22_0/B1 u_regs._0709_
+join spare_47_ao22_0/Y eco_snapshot_held
+join spare_47_nor2_0/A net988
+join spare_47_nor2_0/B eco_snapshot_held
+join spare_47_nor2_0/Y eco_fresh_d
+join spare_47_sdfh_0/D eco_fresh_d
+join spare_47_sdfh_0/CLK clknet_leaf_1_pclk
+join spare_47_sdfh_0/QN eco_fresh_n
+join spare_47_nor2_1/A u_regs._0709_
+join spare_47_nor2_1/B eco_fresh_n
+join spare_47_nor2_1/Y eco_ready_valid
+join spare_47_inv_0/A eco_ready_valid
+join spare_47_inv_0/Y eco_ready_valid_n
+join u_regs._1630_/B eco_ready_valid_n
+
 # CORE_READY as STATUS reads it, and the value kept from the last edge
 new eco_core_ready
 new eco_core_ready_n
 new eco_ready_seen_d
 new eco_ready_seen_n
 join spare_52_nor2_1/A u_regs._0001_
-join spare_52_nor2_1/B u_regs._0709_
+join spare_52_nor2_1/B eco_ready_valid_n
 join spare_52_nor2_1/Y eco_core_ready
 join spare_53_inv_0/A eco_core_ready
 join spare_53_inv_0/Y eco_core_ready_n

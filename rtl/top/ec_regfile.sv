@@ -82,6 +82,9 @@ module ec_regfile (
   logic [STATUS_WIDTH-1:0] apb_status;
   logic [EVENTS-1:0]       core_event;
   logic [EVENTS-1:0]       apb_event;
+  logic                    apb_load;
+  logic                    snapshot_fresh;
+  logic                    ready_valid;
   logic                    status_core_ready;
   logic [3:0]              status_port_ready;
   logic [16*COUNTERS-1:0]  status_count;
@@ -269,13 +272,25 @@ module ec_regfile (
     .pclk        (pclk),
     .pclk_rst_n  (pclk_rst_n),
     .apb_status  (apb_status),
-    .apb_event   (apb_event)
+    .apb_event   (apb_event),
+    .apb_load    (apb_load)
   );
 
-  // a core without a valid configuration is in reset or about to initialize,
-  // so the last snapshot's ready bits are masked
-  assign status_core_ready = apb_status[0] && core_valid_apb;
-  assign status_port_ready = apb_status[4:1] & {4{core_valid_apb}};
+  // A core without a valid configuration is in reset or about to initialize,
+  // so the last snapshot's ready bits are masked. With pclk stopped across a
+  // core reset the valid flag can return one edge ahead of the first new
+  // snapshot, so the bits also wait for a snapshot loaded while it is set.
+  always_ff @(posedge pclk) begin
+    if (!pclk_rst_n) begin
+      snapshot_fresh <= 1'b0;
+    end else begin
+      snapshot_fresh <= core_valid_apb && (snapshot_fresh || apb_load);
+    end
+  end
+
+  assign ready_valid = core_valid_apb && snapshot_fresh;
+  assign status_core_ready = apb_status[0] && ready_valid;
+  assign status_port_ready = apb_status[4:1] & {4{ready_valid}};
   assign status_count = apb_status[STATUS_WIDTH-1:5];
   assign status_count_padded = {{(16*(32-COUNTERS)){1'b0}}, status_count};
 

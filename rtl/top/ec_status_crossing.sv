@@ -12,7 +12,8 @@ module ec_status_crossing #(
   input  logic                    pclk,
   input  logic                    pclk_rst_n,
   output logic [STATUS_WIDTH-1:0] apb_status,
-  output logic [EVENT_WIDTH-1:0]  apb_event
+  output logic [EVENT_WIDTH-1:0]  apb_event,
+  output logic                    apb_load
 );
 
   logic [6:0]              settle;
@@ -81,6 +82,8 @@ module ec_status_crossing #(
     .async_in (request),
     .sync_out (request_sync)
   );
+
+  assign apb_load = request_sync != seen;
 
   always_ff @(posedge pclk) begin
     if (!pclk_rst_n) begin
