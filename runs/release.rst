@@ -187,8 +187,8 @@ development of release 1.3 for most of that time.
    ====================================== ==============================
 
 Each figure equals release 1.2's record, which the record check compared. The lock check is not
-applicable in the rebuild ("there is no ../shared/lock, so nothing was compared"), because the
-release's folder lies under /var/cache.
+applicable in the rebuild: it had no lock to compare in the rebuilt folder, which lies under
+/var/cache.
 
 What stays open
 ---------------
@@ -361,9 +361,9 @@ threads, started at 04:53 UTC. A CI run of the same commit shared the machine fo
    flat timing, setup SS / hold FF        +16.0 / +15.9 ps               +16.6 / +9.3 ps
    ====================================== ============================== ==============================
 
-Each figure equals its release run's record above. In both rebuilds the lock check is not applicable
-("there is no ../shared/lock, so nothing was compared"), because the release's folder lies under
-/var/cache; the releases' own runs compared it. In release 1.1's rebuild the record check reads the
+Each figure equals its release run's record above. In both rebuilds the lock check is not applicable,
+since it had no lock to compare in the rebuilt folder, which lies under /var/cache. The releases' own
+runs compared it. In release 1.1's rebuild the record check reads the
 record of commit 95ffdec, which the hand-off's manifest lists as the one change to the tree.
 
 A first ``make signoff-1.0`` of commit d6991c5, with the release unpacked from an archive, signed

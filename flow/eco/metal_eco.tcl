@@ -532,27 +532,36 @@ puts "metal eco: [llength $rerouted] nets rerouted, [llength $neighbours] of the
 flow_extract_parasitics $kit/rcx_patterns.rules
 report_scene_slacks metal_eco
 
-# worst paths through the touched nets, in each scene
-set touched_names [lmap name [dict keys $touched_nets] {plain $name}]
+# worst paths of the new logic (through the new nets) and through every
+# touched net, in each scene
+set path_sets [list "new nets" [lmap name [dict keys $new_nets] {plain $name}] \
+  "touched nets" [lmap name [dict keys $touched_nets] {plain $name}]]
 set path_report [open $build/reports/metal_eco_paths.rpt w]
-puts $path_report [format "%-9s %-5s %9s  %s" scene check slack_ps "startpoint -> endpoint"]
+puts $path_report [format "%-12s %-9s %-5s %9s  %s" through scene check slack_ps "startpoint -> endpoint"]
 set path_details {}
-foreach entry [flow_scenes] {
-  lassign $entry scene name mode
-  foreach side {max min} {
-    set path [lindex [find_timing_paths -path_delay $side -through [get_nets $touched_names] \
-      -group_path_count 1 -endpoint_path_count 1 -scenes $scene] 0]
-    set check [dict get {max setup min hold} $side]
-    if {$path eq ""} {
-      error "no $check path through the touched nets in scene $name"
+foreach {label names} $path_sets {
+  if {[llength $names] == 0} {
+    continue
+  }
+  foreach entry [flow_scenes] {
+    lassign $entry scene name mode
+    foreach side {max min} {
+      set path [lindex [find_timing_paths -path_delay $side -through [get_nets $names] \
+        -group_path_count 1 -endpoint_path_count 1 -scenes $scene] 0]
+      set check [dict get {max setup min hold} $side]
+      if {$path eq ""} {
+        error "no $check path through the $label in scene $name"
+      }
+      set line [format "%-12s %-9s %-5s %9.1f  %s -> %s" $label $name $check [expr {[$path slack] * 1e12}] \
+        [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
+      puts $path_report $line
+      puts "metal eco: $line"
+      if {$label eq "new nets"} {
+        with_output_to_variable text [list report_checks -path_delay $side -through [get_nets $names] \
+          -scene $scene -fields {slew cap fanout} -digits 1]
+        append path_details "\n$label, $name $check\n$text"
+      }
     }
-    set line [format "%-9s %-5s %9.1f  %s -> %s" $name $check [expr {[$path slack] * 1e12}] \
-      [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
-    puts $path_report $line
-    puts "metal eco: $line"
-    with_output_to_variable text [list report_checks -path_delay $side -through [get_nets $touched_names] \
-      -scene $scene -fields {slew cap fanout} -digits 1]
-    append path_details "\n$name $check\n$text"
   }
 }
 puts $path_report $path_details
