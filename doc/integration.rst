@@ -7,10 +7,41 @@ partition ``ec_port`` and is instantiated once on the chip. Its ports, registers
 given in the interface specification, and its internal organisation in the specification. These notes
 give what the chip needs to place, clock, reset, test and supply the block.
 
-These notes describe release 1.3, release 1.2's function laid out again with spare cells and a metal
-revision field (section Changes in release 1.3). Unless a table says otherwise, clock figures come from
-``make clock-report`` and power and IR figures from the whole sign-off runs of each level, all in the
-clean ``make signoff`` of release 1.3 (runs/release.rst).
+These notes describe release 1.3.1, release 1.3 with a READY interrupt and a fix of the ready bits'
+masking made in metal alone (section Changes in release 1.3.1). Unless a table says otherwise, clock
+figures come from ``make clock-report`` and power and IR figures from the whole sign-off runs of each
+level, all in the clean ``make signoff`` of release 1.3.1 (runs/release.rst).
+
+Changes in release 1.3.1
+========================
+
+Release 1.3.1 changes release 1.3's top in metal alone. No cell is added, removed, moved or resized, the
+fill is unchanged, and the partition is release 1.3's, layout and views alike. Software sees three
+changes (interface specification, sections Registers, Status and counters, Ready interrupt):
+
+.. table:: What release 1.3.1 changes for the chip
+
+   =============================== ===========================================================================
+   item                            change
+   =============================== ===========================================================================
+   ID                              reads 0x5EC4_0101: METAL_REVISION is 0x01
+   IRQ_STATUS, IRQ_ENABLE          bit 13 READY, set when CORE_READY in STATUS rises, W1C, enabled into
+                                   ``irq`` by IRQ_ENABLE bit 13; both registers are 14 bits wide, and a
+                                   read of IRQ_ENABLE after a write of all ones returns 0x0000_3FFF
+   STATUS                          CORE_READY and PORT_READY read 0 until a snapshot has arrived while the
+                                   core reports a valid configuration; with ``pclk`` running this delays
+                                   nothing that software can see, and with ``pclk`` stopped across a core
+                                   reset it removes a one-cycle read of the last snapshot's ready bits
+   pins, outline, pin placement    none, at both levels
+   partition                       release 1.3's GDS, LEF and timing views, unchanged
+   top layout                      metal and via layers M2 to M6 only; frozen against release 1.3
+   hand-off                        the change list, the stage's reports, the spare list marked used and
+                                   left, and the top's GDS, netlists, SPEF and clock report anew
+   =============================== ===========================================================================
+
+After ``presetn`` READY is set once the core is ready, also when it was ready already, so software that
+enables bit 13 after a reset of the register file takes ``irq`` at once. A W1C of bit 13 before the
+enable clears that event.
 
 Changes in release 1.3
 ======================
@@ -44,8 +75,10 @@ or which output is left open (``leave``), which revision bit is strapped to whic
 any new net (``new``). ``make metal-eco-LEVEL`` applies ``eco/metal/LEVEL.changes`` to a copy of the
 level's routed release, routes only the touched nets again, and fails if a cell was added, removed, moved
 or resized or if the fill changed. It writes the GDS and, for the partition, its three views into
-``build/metal-eco/LEVEL``. ``signoff/LEVEL_metal_eco.toml`` judges the result with the release's
-settings and a frozen check of the base layers against that copy. A spare flip-flop's CLK joins the
+``build/metal-eco/LEVEL``. In release 1.3.1 the top's change lands on release 1.3's top as rebuilt from its
+commit in ``build/base-1.3`` (``METAL_ECO_BASE``), and ``signoff/soldotna_ec.toml`` judges it with the
+release's settings and a frozen check of the base layers against release 1.3's routed DEF. The
+partition's stage keeps its trial list (``eco/metal/trial-1.3``) and ``signoff/ec_port_metal_eco.toml``. A spare flip-flop's CLK joins the
 nearest leaf clock net (a net that a clock buffer or leaf gate drives into register clock pins) and its
 SE stays on its module's low tie, so that it takes D. A change of the partition reaches the top through
 ``METAL_ECO_PARTITION``, which the top's stage then reads for its views and GDS. The RTL's ``REVISION``
@@ -458,7 +491,12 @@ as one design, after checking them against the manifest. Nothing of ``build/hand
                                                  SS, TT and FF)
    ``sdc/<level>_{func,shift}.sdc``              the constraints of each mode, as the sign-off reads them
    ``reports/clock_report.txt``                  the clock report, judged at SS and given at FF and in shift
-   ``spares/<level>_spares.csv``                 every spare cell: instance, module, kind, master and place
+   ``spares/<level>_spares.csv``                 every spare cell: instance, module, kind, master, place and
+                                                 whether a metal-only change has used it
+   ``eco/soldotna_ec.changes``                   release 1.3.1's change list of the top
+   ``reports/metal_eco.rpt``,                    the metal-only stage's changes, touched and rerouted nets, the
+   ``reports/metal_eco_paths.rpt``,              new logic's worst paths and the spares used and left
+   ``reports/soldotna_ec_spares.txt``
    ``spares/soldotna_ec_straps.csv``             every revision bit: its value, the strapped and the idle tie
                                                  cell, and their place
    ``MANIFEST``                                  every file with its size and SHA-256, the layouts read, the
