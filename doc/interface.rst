@@ -754,3 +754,9 @@ In shift mode ``scan_en`` is 1, every clock runs at 100 MHz and every regional c
 ``4p`` to ``4p + 2`` run through partition ``p`` on ``core_clk`` and chain ``4p + 3`` on ``rx_clk<p>``.
 Chains 16 to 18 run through the top on ``core_clk`` and chain 19 on ``pclk``. ``scan_out`` is 0 until the
 chains are stitched after placement.
+
+The four registers that release 1.3.1 adds in metal (READY, its enable, the kept CORE_READY bit and the
+snapshot's fresh bit) are spare flip-flops on no chain, which load D in shift as in capture. Test
+generation takes them as unknown unless it simulates the last shift cycle. READY's enable gates the only
+observation path of the OR of the other interrupt bits into ``irq``, so patterns for that OR need the
+enable loaded with 0 in the last shift cycle, for instance by an APB write of IRQ_ENABLE with bit 13 at 0.
