@@ -34,7 +34,8 @@
       "+test=converge",
       "+test=apb",
       "+test=drops",
-      "+test=wrap"
+      "+test=wrap",
+      "+test=ready"
     ]
   },
   "spec": "doc/plan.rst",

@@ -42,7 +42,8 @@
       "+test=converge",
       "+test=apb",
       "+test=drops",
-      "+test=wrap"
+      "+test=wrap",
+      "+test=ready"
     ]
   },
   "spec": "doc/plan.rst",
