@@ -315,6 +315,22 @@ $(METAL_ECO_WRONG)/soldotna_ec/final.v: $(METAL_ECO_BASE)/soldotna_ec/final.odb 
 	  $(ROUTER) $(ROUTER_FLAGS) flow/eco/metal_eco.tcl > $(METAL_ECO_WRONG)/soldotna_ec/metal_eco.log 2>&1 \
 	  || { tail -n 20 $(METAL_ECO_WRONG)/soldotna_ec/metal_eco.log; exit 1; }
 
+# Which routed points of the touched nets lie in the windows that the top's
+# sign-off DRC run checked; it must refuse a report whose list of touched
+# nets is short.
+DRC_WINDOWS = $(or $(PYTHON_EXE),python3) scripts/drc_windows.py --drc $(BUILD)/signoff/soldotna_ec/drc \
+  --def $(METAL_ECO)/soldotna_ec/final.def
+drc-windows:
+	@mkdir -p $(BUILD)/checks
+	$(DRC_WINDOWS) --report $(METAL_ECO)/soldotna_ec/reports/metal_eco.rpt --out $(BUILD)/checks/drc_windows.txt
+drc-windows-bad:
+	@mkdir -p $(BUILD)/checks
+	@$(DRC_WINDOWS) --report tests/cases/drc_windows_bad_report.rpt --out $(BUILD)/checks/drc_windows_bad.txt \
+	  > $(BUILD)/checks/drc_windows_bad.log 2>&1; status=$$?; cat $(BUILD)/checks/drc_windows_bad.log; \
+	  if [ $$status -ne 0 ] && grep -q 'FAIL, .*2 touched nets listed, 3 counted' $(BUILD)/checks/drc_windows_bad.log; then \
+	    echo "drc-windows-bad: the short list was refused"; else echo "drc-windows-bad: status $$status"; exit 1; fi
+.PHONY: drc-windows drc-windows-bad
+
 # The stage refuses a change list that clocks a spare flop with its scan
 # enable off the low tie, since the flop would then never take D.
 metal-eco-bad:
