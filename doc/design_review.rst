@@ -8,8 +8,10 @@ the plan was changed. No requirement was eased. Findings DR-12 to DR-16 come fro
 changes that followed the first round, CR-1 to CR-8 from the review of the first complete layout and
 sign-off of both levels, ECO-1 to ECO-5 from the review of release 1.0, which release 1.1 answers, PR-1 to PR-8 from the review of
 the leaf clock gates planned for release 1.2 before their RTL, REL-1 and REL-2 from the review of
-release 1.1, R12-1 to R12-5 from the review of release 1.2, and SP-1 to SP-9 from the review of the
-spare-cell plan and the metal-only ECO stage of release 1.3 before their layout. The specification and the interface specification carry the
+release 1.1, R12-1 to R12-5 from the review of release 1.2, SP-1 to SP-9 from the review of the
+spare-cell plan and the metal-only ECO stage of release 1.3 before their layout, R13-1 to R13-5 from the
+review of release 1.3, and MR-1 to MR-7 from the review of release 1.3.1's metal-only change, its
+specification and its change list before the change was released. The specification and the interface specification carry the
 resulting rules, and the last column names the run or test that covers each row.
 
 .. list-table::
@@ -409,8 +411,10 @@ resulting rules, and the last column names the run or test that covers each row.
      - The locked testbench never fills error queue entries 6 and 7 (PR-6) and never moves the reference
        index between references (partition mutant 16).
      - medium
-     - Open until the next functional release's testbench.
-     - Listed in the README's open items and in the run record Surviving mutants.
+     - Release 1.3.1's testbench patch fills entries 6 and 7 and moves the index pins between
+       references and while a port is disabled, at both levels.
+     - Partition mutants 14 and 16 are caught in the draw, and the bench fails on patches of entry 6's
+       and entry 7's enables and of mutant 16 (run record Testbench of release 1.3.1).
    * - SP-1
      - The floorplan check counted every SDFH as a scan register, so the 58 spare flops of a partition
        failed "registers on chains" and "scan enable tree".
@@ -470,3 +474,90 @@ resulting rules, and the last column names the run or test that covers each row.
      - low
      - Only a spare flop's CLK pin on its own module's low net is passed over.
      - The flow's constraint check at every stage.
+   * - R13-1
+     - The partition's worst hold is +3.6 ps at SS on ``ref_data[22]``, where the flow read 0.98 ps
+       after its routed repair, under the stage's own 3 ps margin, and did not pad it.
+     - medium
+     - Traced on release 1.3's databases: the port budgets count from the register nearest the mean
+       clock arrival, chosen anew at each reading of the SDC. The repair stage read +4.32 ps against one
+       register, and every later session +0.98 ps against another 3.31 ps earlier. The next base-layer
+       release times the repaired layout again with the SDC read anew, repairs until every scene meets
+       the margin, and gives the reference inputs a class margin. Release 1.3.1 freezes the partition.
+     - Run record Partition timing of release 1.3 (the repair stage replayed byte for byte, the path at
+       each stage and corner).
+   * - R13-2
+     - ``make hold-classes`` fails at the partition by 0.06 ps on the SRAM inputs at SS, where they have
+       93 ps of slack.
+     - low
+     - Listed as it is. The class margin is not changed on this release's data.
+     - Listed in the README's open items.
+   * - R13-3
+     - The metal trial's DRC is sign-off's sample of windows, and nothing showed whether the changed area
+       was in it.
+     - medium
+     - ``make drc-windows`` reads the boxes of the checked windows from the sign-off run's window files
+       and looks up every routed point of each touched net in them. The router's own rule count on the
+       routed layout is recorded.
+     - Release 1.3.1's sign-off run and ``make drc-windows`` (run record Release 1.3.1: READY interrupt
+       in metal); ``make drc-windows-bad``.
+   * - R13-4
+     - The run record of releases quoted the sign-off command's message that names the folder beside the
+       project.
+     - low
+     - The record says that the lock check had no lock to compare in the rebuilt folder.
+     - runs/release.rst.
+   * - R13-5
+     - The partition's setup fell by 4.7 ps on the canceller's multiplier path from release 1.2 to 1.3.
+     - low
+     - Traced with R13-1: placement, wires and clocks of the path are those of release 1.2 within 2 um
+       and 1.4 ps; the repairs chose other cells, and cross runs of each release's clock tree stage on the
+       other's placement spread over 23 ps, so the fall lies within the repair's spread. No flow change.
+     - Run record Partition timing of release 1.3.
+   * - MR-1
+     - With ``pclk`` stopped across a core reset and started more than 127 core cycles after the release,
+       the valid flag crosses one edge before the first new snapshot, STATUS reads the last snapshot's
+       CORE_READY 1 for one cycle, and READY is set before the core is ready and again when it is (4
+       false of 16 rises in 12 resets, in the reviewer's RTL simulation).
+     - high
+     - The ready bits wait for a snapshot loaded while the valid flag is set (``snapshot_fresh``), in the
+       RTL and in the change list from module 47's spares; the specification states the case.
+     - The testbench's ready run with ``pclk`` stopped across core resets, the bench on
+       ``top_ready_fresh_snapshot_ignored.patch``, and equivalence of the change with the RTL.
+   * - MR-2
+     - The Makefile named the testbench patch before it existed, and the locked bench fails on the new ID,
+       the 14-bit IRQ_ENABLE and READY set after each reset.
+     - medium
+     - The patch covers the specification's cases, changes those expected values and removes no check.
+     - The release run's bench at both levels (run record Testbench of release 1.3.1).
+   * - MR-3
+     - The four new registers are off the chains, and READY's enable gates the only observation path of
+       the OR of the other interrupt bits into ``irq``; the floorplan check's test cost counts only the
+       flops' D cones.
+     - medium
+     - No metal change. The interface specification (section Scan) states the registers and the
+       enable's value that test generation needs. No test generation was run.
+     - Listed in the README's open items.
+   * - MR-4
+     - The change list's head named a clock leaf for ``irq_enable[12]`` that does not reach it.
+     - low
+     - The head names only the register that the leaf reaches.
+     - eco/metal/soldotna_ec.changes.
+   * - MR-5
+     - Two new tables of the interface specification rendered with stray rows, and one line ran past 150
+       characters.
+     - low
+     - Both tables have one-line cells, and the line is wrapped.
+     - docutils reads both documents without a message.
+   * - MR-6
+     - The specification gave two bounds for the first snapshot after ``presetn`` and did not describe
+       release 1.3.1.
+     - low
+     - One bound, that of the Resets table. The plan has a section Release 1.3.1 and its release entry.
+     - doc/interface.rst and doc/plan.rst.
+   * - MR-7
+     - The equivalence proof came from a development folder and holds ``scan_en`` at 0.
+     - low
+     - The release run proves the netlist of ``build/metal-eco`` and shows the proof failing on a wrong
+       change list. Shift mode rests on the floorplan check's chains and the scan shift simulation.
+     - ``make build/soldotna_ec/equiv/metal-eco/pass`` and ``make metal-eco-equiv-bad`` in the release
+       run, sign-off's equiv and rtl, ``make scan-sim`` in ``make checks``.
