@@ -24,8 +24,8 @@ soldotna_ec,exceptions,13
 soldotna_ec,hold_slack_ns,0.006538
 soldotna_ec,max_delays_ns,0.9
 soldotna_ec,period_ns,0.976562
-soldotna_ec,power_mw,96.436
-soldotna_ec,setup_slack_ns,0.05046
-soldotna_ec,synth_cells,20724
-soldotna_ec,timed_endpoints,20872
-soldotna_ec,wire_length_um,331905
+soldotna_ec,power_mw,96.4367
+soldotna_ec,setup_slack_ns,0.050528
+soldotna_ec,synth_cells,20555
+soldotna_ec,timed_endpoints,20880
+soldotna_ec,wire_length_um,332107
