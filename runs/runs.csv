@@ -37,3 +37,8 @@ metal-only trial of release 1.3,ec_port,final,+48.6,0,+11.8,0,0,6810,spares.rst
 metal-only trial of release 1.3,soldotna_ec,final,+50.5,0,+6.5,0,0,12739,spares.rst
 make signoff-1.2 from a clean clone (rebuild of release 1.2),ec_port,final,+53.3,0,+11.4,0,0,6740,release.rst
 make signoff-1.2 from a clean clone (rebuild of release 1.2),soldotna_ec,final,+19.8,0,+7.7,0,0,12601,release.rst
+make signoff-1.3 from a clean clone (rebuild of release 1.3),ec_port,final,+48.6,0,+11.8,0,0,6810,release.rst
+make signoff-1.3 from a clean clone (rebuild of release 1.3),soldotna_ec,final,+50.5,0,+6.5,0,0,12739,release.rst
+metal-only change of release 1.3.1 (development),soldotna_ec,final,+50.5,0,+6.5,0,0,12739,metal_eco_1.3.1.rst
+release 1.3.1,ec_port,final,+48.6,0,+11.8,0,0,6810,release.rst
+release 1.3.1,soldotna_ec,final,+50.5,0,+6.5,0,0,12739,release.rst
