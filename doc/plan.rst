@@ -1258,7 +1258,13 @@ status bit. The model tests below run with pytest in about 3 s.
                        of the table of error drops exact
    test=wrap           (release 1.1) PORTp_UNCANCELLED and ENGINE_REQ_DROP through 2^16, and the
                        core's snapshot interval
+   test=ready          (release 1.3.1) READY and its enable, traced edge by edge through core
+                       resets, core resets with ``pclk`` stopped and ``presetn`` releases, and W1C
+                       on the edge of a rise
    =================== ============================================================================
+
+Release 1.3.1 also fills the error queue to its eighth entry in the drops run and moves the reference
+pins between references in the references run.
 
 In release 1.1 every run also times the renewal of the status snapshot at ``irq`` against its stated
 range before it ends.
