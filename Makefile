@@ -204,10 +204,14 @@ model-test:
 
 # continuous integration: every step runs, and the count decides
 # Independent groups run side by side, each at its pinned thread count (two
-# sign-off runs of SIGNOFF_CORES and the router at ROUTER_THREADS); the steps
+# sign-off runs of CI_CORES and the router at ROUTER_THREADS); the steps
 # inside a group share a database and run in order. The testbench copy is made
 # first, since both bench groups read it and would otherwise both rebuild it.
 CI_LOG = build/ci
+# Each bench group compiles the bench, its coverage build and its mutants in
+# the sign-off's job pool, which at 4 cores held the runs back for 12 minutes
+# behind the compiles in release 1.3.1's bench; the two groups take 6 each.
+CI_CORES = 6
 CI_GROUPS = "bench-soldotna_ec" "bench-ec_port" \
   "place-ec_port build/ec_port/equiv/place/pass early-ec_port check-floorplan" \
   "early-soldotna_ec model-test"
@@ -220,7 +224,7 @@ ci:
 	for group in $(CI_GROUPS); do \
 	  ( for step in $$group; do \
 	      name=$${step//\//_}; start=$$(date +%s); \
-	      $(MAKE) --no-print-directory $$step > $(CI_LOG)/$$name.log 2>&1; echo $$? > $(CI_LOG)/$$name.status; \
+	      $(MAKE) --no-print-directory SIGNOFF_CORES=$(CI_CORES) $$step > $(CI_LOG)/$$name.log 2>&1; echo $$? > $(CI_LOG)/$$name.status; \
 	      echo "$$step: $$(( $$(date +%s) - start )) s" >> $(CI_LOG)/$$name.log; \
 	    done ) & \
 	done; wait; \
