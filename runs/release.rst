@@ -1,3 +1,102 @@
+Release 1.3.1
+=============
+
+Release 1.3.1 is commit 7c62603: release 1.3's top with the READY interrupt, the ready bits masked until
+a fresh snapshot and metal revision 0x01, made in metal alone, and release 1.3's partition (run record
+Release 1.3.1: READY interrupt in metal). It was built and signed off by one ``make -j2 signoff
+SIGNOFF_FLAGS=--record`` from a clean clone of that commit under /work, with ``build/`` an empty link
+under /var/cache and an empty HOME, the sign-off command at 4 cores and the router at 4 threads,
+started at 19:46 and ended at 21:57 UTC (7,832 s, exit status 0). The run cloned commit e2536d2 into
+``build/base-1.3`` and built release 1.3's layouts there with the flow alone (about 7 minutes for both
+levels), checked both routed DEFs against release 1.3's manifest, resynthesized the top and proved it
+against the RTL, applied the change list (48 s), proved the result against the resynthesized netlist,
+ran the bad cases of the base check, the metal ECO's equivalence and the joined-flop check, and signed
+off both levels. Once the partition's whole run had passed, its ``--release`` run shared the machine
+with the top's, and the top's ``--release`` run and a CI run followed the top's.
+
+Verdicts
+--------
+
+::
+
+    base-check: both routed DEFs as in release 1.3's manifest
+    base-check-bad: the changed base was refused
+    metal eco: 45 nets touched by the changes
+    metal eco: 44 nets rerouted, 0 of them untouched neighbours
+    metal-eco-equiv-bad: not proved, with irq_status[13] differing, as expected
+    soldotna_ec: metal ECO netlist against the synthesized one
+    Verdict: EQUIVALENT
+    PASS joined spare flops       4 joined, test cost 4 registers off the chains and 12 of 81 D-cone gates that no chain observes
+    figures: bench_tone_cycles=5 bench_update_cycles=40 synth_cells=20028 die_area_um2=13298 core_area_um2=12774 cell_area_um2=4001.5 wire_length_um=1.8838e+05 power_mw=17.104 period_ns=0.97656 setup_slack_ns=0.048587 hold_slack_ns=0.003577 timed_endpoints=22824 exceptions=13 excepted_endpoints=310 max_delays_ns=0.9
+    SIGNOFF PASS ec_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: bench_tone_cycles=5 bench_update_cycles=40 synth_cells=20555 die_area_um2=97978 core_area_um2=95262 cell_area_um2=4312 wire_length_um=3.3211e+05 power_mw=96.437 period_ns=0.97656 setup_slack_ns=0.050528 hold_slack_ns=0.006538 timed_endpoints=20880 exceptions=13 excepted_endpoints=1440 max_delays_ns=0.9
+    SIGNOFF PASS soldotna_ec: 30 passed; not applicable: antenna, rebuilt, faults, record
+    manifest: 24 files match, commit 7c626030cc3b, tree clean
+    checks: 7 passed, 0 failed
+    signoff: 0 of 5 parts failed
+    exit 0 7832 s
+
+The top's frozen check kept ports, placement, base layers, pins, pin order and outline against release
+1.3's routed DEF: cells added, removed, resized and moved 0, 0, 0 and 0, nets rerouted 44. Its equiv
+check proved all 4,195 registers' next states against the resynthesized netlist and its rtl check
+against the RTL. ``signoff run --release`` on the same build: SIGNOFF PASS ec_port (29 passed, the record
+check 17 of 17), SIGNOFF PASS soldotna_ec (31 passed, frozen and the record check 17 of 17 among them, in 4,723 s).
+
+The hand-off holds 24 files. The partition's LEF, three Liberty views, both netlists and SPEF have the
+SHA-256 of release 1.3's hand-off, byte for byte, and its GDS differs only in the date fields. The top's
+GDS, netlists, SPEF, clock report, spare list (21 used) and strap list (bit 0 on its TIEHI) are new, with
+the change list and the stage's three reports.
+
+Against release 1.3
+-------------------
+
+==================================== ================== ==================
+figure                               release 1.3        release 1.3.1
+==================================== ================== ==================
+block power at the workload, TT      96.4 mW            96.4 mW (96.437)
+partition power                      17.10 mW           17.10 mW
+placed standard cells, block         122,970            122,970
+spares used / left                   0 / 2,595          21 / 2,574
+synthesized cells, partition / top   20,028 / 20,724    20,028 / 20,555
+top wire length                      331,905 um         332,107 um
+setup at SS, partition / top         +48.6 / +50.5 ps   +48.6 / +50.5 ps
+hold at SS, partition / top          +3.6 / +29.5 ps    +3.6 / +29.5 ps
+hold at FF, partition / top          +11.8 / +6.5 ps    +11.8 / +6.5 ps
+flat timing, SS setup / FF hold      +27.7 / +9.7 ps    +27.7 / +9.7 ps
+IR drop sum, VDD / VSS               0.93 / 1.35%       0.93 / 1.35%
+top IR drop, VDD / VSS               0.69 / 0.80%       0.69 / 0.80%
+SLVT share                           6.7%               6.7%
+core_clk insertion at SS             496.5 to 544.1 ps  496.5 to 544.1 ps
+core_clk skew, block / partition     47.7 / 41.3 ps     47.7 / 41.3 ps
+rx_clk insertion / skew              166.4 / 41.1 ps    166.4 / 41.1 ps
+mutants, partition (all / control)   86.7 / 85.0%       93.3 / 85.0%
+mutants, top (all / control)         96.7 / 100%        93.3 / 100%
+coverage, partition (lines/branches) 99.5 / 99.4%       99.5 / 99.4%
+coverage, top (lines/branches)       99.8 / 99.2%       99.8 / 99.2%
+==================================== ================== ==================
+
+The bench's 11 runs took 13.3 s at the top and 14.9 s at the partition (``rtl_simulation_s``, limit
+40 s). The top's synthesized netlist has 169 cells fewer than release 1.3's, since synthesis of the changed
+register file takes another shape; the routed top keeps release 1.3's cells and adds the change in spare
+cells, and equivalence ties the two. The worst paths are release 1.3's: the new logic's worst is hold at
+FF from ``pwdata[13]`` into IRQ_ENABLE bit 13's spare flop, +22.6 ps in the flow, and sets no worst
+path at sign-off. The top's all-mutant figure fell from 29 to 28 of 30 with one new survivor, 10, in the
+new load strobe of the snapshot (run record Testbench of release 1.3.1). The partition's rose to 28 of 30,
+since the new bench catches mutants 14 and 16.
+
+Rebuilding release 1.3
+----------------------
+
+``make signoff-1.3`` clones commit e2536d2 into ``build/release-1.3``, copies runs/signoff.csv from commit
+b0596bb, which holds release 1.3's record, and runs its ``make signoff``. It was run once from a clean
+clone of commit b8a6056 under /work, with ``build/`` an empty link under /var/cache and an empty HOME,
+as ``make signoff-1.3 SIGNOFF_FLAGS=--record``, started at 17:58 and ended at 19:40 UTC (6,153 s, exit
+status 0). SIGNOFF PASS ec_port (27 passed) and soldotna_ec (28 passed), the clock report, the hand-off
+and the project checks passed, and both routed DEFs have the SHA-256 of release 1.3's manifest. With
+``--record`` the record check is not applicable, since the run writes the record rather than compare
+with it; the record it wrote equals release 1.3's line for line (``diff`` of the two files, empty). The
+lock check is not applicable in the rebuild, since it had no lock to compare in the rebuilt folder.
+
 Release 1.3
 ===========
 
