@@ -145,3 +145,41 @@ check-floorplan                        5 s
 ::
 
     8 passed, 0 failed
+
+Release 1.3.1
+-------------
+
+Release 1.3.1's bench adds a run and work to two others, and a clean clone of commit aed078a, with an
+empty HOME, ran ``make ci`` at ``nice -n 10`` beside the release run's top sign-off and ``--release``
+runs: 8 passed in 1,575 s. A clean clone of commit 6ee3dcb at normal priority beside the top's
+``--release`` run (load average about 9 on 15 cores) took 1,531 s. In both, each bench group's bench
+check finished its compiles within 6 minutes and then waited 12 minutes for its runs, behind the coverage
+build and the mutants in the sign-off's job pool of 4. CI's two bench groups now run the sign-off at 6
+cores each (``CI_CORES``, commit 054dd91).
+
+.. table:: CI from clean clones, release 1.3.1: 6ee3dcb at 4 cores, then 054dd91 at 6 cores beside
+   the top's ``--release`` run and later
+
+   =====================================  ============  ============  ============
+   step                                   6ee3dcb       054dd91       054dd91,
+                                                        beside        later
+   =====================================  ============  ============  ============
+   bench-soldotna_ec                      1,526 s       1,268 s       1,104 s
+   bench-ec_port                          1,341 s       988 s         839 s
+   early-ec_port                          77 s          101 s         106 s
+   early-soldotna_ec                      62 s          64 s          68 s
+   build/ec_port/equiv/place/pass         15 s          16 s          16 s
+   place-ec_port                          12 s          13 s          10 s
+   model-test                             3 s           4 s           8 s
+   check-floorplan                        3 s           7 s           6 s
+   whole run                              1,531 s       1,274 s       1,109 s
+   =====================================  ============  ============  ============
+
+::
+
+    8 passed, 0 failed
+
+The third run, of the same commit at normal priority, started while the top's ``--release`` run was in its
+DRC check for about 13 more minutes and then had the machine alone (load average 1.2 at its end). It
+passed in 1,109 s, within the aim of 20 minutes. The second, beside that run's earlier checks at a load
+average of 10 to 13, took 1,274 s.

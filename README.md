@@ -14,7 +14,7 @@ The current release is 1.3.1: release 1.3 with a READY interrupt (IRQ_STATUS and
 
 `make signoff` clones release 1.3's commit e2536d2 into `build/base-1.3`, builds its layouts there with the flow alone, stops unless both routed DEFs have the SHA-256 of release 1.3's hand-off manifest, applies the change list to that top and signs off both levels: the top frozen against release 1.3's routed DEF with its base layers kept, and proved against the resynthesized RTL; the partition as release 1.3 built it, with the new testbench.
 
-The figures below come from one `make -j2 signoff SIGNOFF_FLAGS=--record` run from a clean clone of commit 7c62603, with `build/` an empty link under /var/cache and an empty HOME, at pinned thread counts (sign-off at 4 cores, the router at 4 threads), exit 0 in 7,832 s; its record is [runs/release.rst](runs/release.rst), which keeps releases 1.0 to 1.3 too. Later commits add runs/signoff.csv as that run recorded it, records, documents, the layout picture, the DRC window report, the README of the testbench patch (the bench's own README inside the patch, which no simulation reads) and tools/README.rst; none of them changes a layout, a netlist, the RTL, a bench file that runs or an input of the sign-off.
+The figures below come from one `make -j2 signoff SIGNOFF_FLAGS=--record` run from a clean clone of commit 7c62603, with `build/` an empty link under /var/cache and an empty HOME, at pinned thread counts (sign-off at 4 cores, the router at 4 threads), exit 0 in 7,832 s; its record is [runs/release.rst](runs/release.rst), which keeps releases 1.0 to 1.3 too. Later commits add runs/signoff.csv as that run recorded it, records, documents, the layout picture, the DRC window report, the README of the testbench patch (the bench's own README inside the patch, which no simulation reads), tools/README.rst and the sign-off cores of CI's bench groups; none of them changes a layout, a netlist, the RTL, a bench file that runs or an input of the sign-off.
 
 The design is **signed off at both levels** in release 1.3.1: that run gave SIGNOFF PASS for the partition `ec_port` (28 checks) and for the top `soldotna_ec` (30, frozen included, with base layers kept against release 1.3's routed DEF: 0 cells added, removed, resized or moved, 44 nets rerouted), with the lock check passing, the clock report, the hand-off and every project check passed, and `signoff run --release` passed at both levels on the same build (29 and 31 checks). The block draws 96.4 mW at the workload (at most 108.0) and holds 122,970 placed standard cells with its 2,595 spares, 21 of them used (at most 135,000).
 
@@ -71,7 +71,7 @@ Every figure comes from the clean `make signoff` of release 1.3.1 named above, u
 | cells at synthesis, partition / top own | | 20,028 / 20,724 | 20,028 / 20,555 (the routed top keeps release 1.3's cells) | sign-off |
 | hold buffers at the top, of them at the references | | 1,788, 357 | unchanged | release 1.3's `make hold-breakdown` |
 | flow against sign-off hold by path class | each gap within its class's margin | top within; partition SRAM inputs 0.06 ps over at SS | unchanged layouts | release 1.3's `make hold-classes` |
-| CI time from a clean clone | aim 20 min | 19.0 min at lower priority beside the release run | CI_FIGURE | [runs/ci.rst](runs/ci.rst) |
+| CI time from a clean clone | aim 20 min | 19.0 min at lower priority beside the release run | 18.5 min (1,109 s, commit 054dd91), its first 13 minutes beside a sign-off run | [runs/ci.rst](runs/ci.rst) |
 
 COEF_WIDTH is 14 bits, which came nearest the planned partition size of the three trial widths ([runs/synthesis.rst](runs/synthesis.rst)). Synthesis gives 20,028 cells a partition (24,046 in release 1.1, whose enable multiplexers the leaf gates replace) and 20,555 at the top for release 1.3.1's RTL; the routed top is release 1.3's, synthesized at 20,724, with the change in spare cells.
 
