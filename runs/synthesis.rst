@@ -42,8 +42,8 @@ used ``COEF_WIDTH`` only for rounding and the saturation bound. Once the
 cancel operands followed the word length, 14 bits saved 5.3% of the
 partition's cells and 1.7% of its area with the SRAMs, and the package now
 holds 14 bits. The four partitions and the top then come to 114,321 cells
-against the planned 106,000, and each level stays well inside its size limit
-(44,000 and 36,000 cells).
+against the planned 106,000, and each level stays well inside the size check's
+bar of 1.5 times its planned 22,000 and 18,000 cells (33,000 and 27,000).
 
 SLVT is allowed only for logic gates, never for registers, clock gates,
 buffers or inverters, and took 1.4% to 5.8% of the cells against the 35%

@@ -5,8 +5,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size 22,000 cells; ceiling at twice that
-cells = 44000
+# planned size 22,000 cells
+cells = 22000
 
 [limits]
 # the 2.5% static drop per rail is shared: 0.8% here, 1.7% in soldotna_ec

@@ -5,8 +5,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size of the top's own logic 18,000 cells; ceiling at twice that
-cells = 36000
+# planned size of the top's own logic 18,000 cells
+cells = 18000
 
 [limits]
 # the 2.5% static drop per rail is shared: 1.7% here, 0.8% in ec_port
