@@ -52,7 +52,7 @@ set reset_span 60.0
 set reset_layers M6-M7
 set revision_bits 8
 # the REVISION parameter of the register file's straps
-set revision 0x01
+set revision 0x00
 
 # One spare module stands beside the register file's read logic and one
 # beside the status snapshot, besides those of the grid.

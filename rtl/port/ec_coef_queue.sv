@@ -1,6 +1,7 @@
 module ec_coef_queue #(
   parameter int WIDTH = 8,
-  parameter int DEPTH = 2
+  parameter int DEPTH = 2,
+  parameter int KEY_LSB = 0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -8,21 +9,37 @@ module ec_coef_queue #(
   input  logic             clear,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
+  input  logic [1:0]       push_age,
+  input  logic             age_tick,
   input  logic             pop,
   output logic             head_valid,
   output logic [WIDTH-1:0] head_data,
-  output logic             overflow
+  output logic [1:0]       head_age,
+  output logic             overflow,
+
+  // an entry with this subband and age is queued
+  input  logic [8:0]       match_key,
+  input  logic [1:0]       match_age,
+  output logic             match_any
 );
 
   logic [DEPTH-1:0] valid;
   logic [WIDTH-1:0] data [DEPTH];
+  logic [1:0]       age [DEPTH];
+  logic [1:0]       next_age [DEPTH];
   logic             advance;
   logic [DEPTH-1:0] kept_valid;
   logic [DEPTH-1:0] fill;
+  logic [DEPTH-1:0] match;
 
   // a push into a full queue pushes the oldest entry out
   assign overflow = push && valid[DEPTH-1] && !pop;
   assign advance = pop || overflow;
+
+  function automatic logic [1:0] older(input logic [1:0] value, input logic tick);
+    // symbols since the entry's reference, saturating at 3
+    return (tick && value != 2'd3) ? value + 2'd1 : value;
+  endfunction
 
   // entry 0 is the oldest
   always_comb begin
@@ -40,6 +57,15 @@ module ec_coef_queue #(
         fill[i] = push && !kept_valid[i] && kept_valid[i-1];
       end
     end
+    for (int i = 0; i < DEPTH; i++) begin
+      if (fill[i]) begin
+        next_age[i] = older(push_age, age_tick);
+      end else if (advance && i < DEPTH - 1) begin
+        next_age[i] = older(age[(i < DEPTH - 1) ? i + 1 : i], age_tick);
+      end else begin
+        next_age[i] = older(age[i], age_tick);
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -47,6 +73,20 @@ module ec_coef_queue #(
       valid <= '0;
     end else begin
       valid <= kept_valid | fill;
+    end
+  end
+
+  // ages are small and move with every wrap of the references, so they stay
+  // on the ungated clock
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        age[i] <= '0;
+      end
+    end else begin
+      for (int i = 0; i < DEPTH; i++) begin
+        age[i] <= next_age[i];
+      end
     end
   end
 
@@ -69,9 +109,12 @@ module ec_coef_queue #(
     end
 
     assign data[i] = entry;
+    assign match[i] = valid[i] && (entry[KEY_LSB +: 9] == match_key) && (age[i] == match_age);
   end
 
   assign head_valid = valid[0];
   assign head_data = data[0];
+  assign head_age = age[0];
+  assign match_any = |match;
 
 endmodule

@@ -21,6 +21,10 @@ module ec_coef_update
   input  logic [1:0]   gain_beat,
   input  logic [47:0]  gain_data,
   input  logic         adapt,
+  input  logic         drain,
+  input  logic         ref_wrap,
+  input  logic [11:0]  ref_latest,
+  input  logic         ref_written,
   input  logic         flush,
   output logic         busy,
   output logic         stat_update,
@@ -53,7 +57,13 @@ module ec_coef_update
   logic                          error_ready;
   logic [ERROR_ENTRY-1:0]        error_head;
   logic                          error_overflow;
-  logic [8:0]                    subband_distance;
+  logic [1:0]                    gain_age;
+  logic [1:0]                    error_age;
+  logic [1:0]                    gain_head_age;
+  logic [1:0]                    error_head_age;
+  logic                          error_waits;
+  logic                          gain_match_unused;
+  logic signed [11:0]            distance;
   logic                          paired;
   logic                          heads_moved;
   logic                          verdict_match;
@@ -142,12 +152,20 @@ module ec_coef_update
   // queues
   // Flush reaches only the valid bits, the stats and the start of a sequence. Keeping it off
   // the push and pop terms keeps it off the wide data enables.
-  assign gain_push = beat_accepted && gain_beat_q == 2'd3 && gain_adapt_q && init_done;
+  // Each entry carries its age, the wraps of the references since its update reference:
+  // 1 at the push when the references have wrapped since, or when none was written since
+  // the buffer was cleared, and 1 more at every later wrap, up to 3. In the disable drain
+  // a gain is taken only when an error of its subband and age waits.
+  assign gain_age = {1'b0, !ref_written || (gain_subband_q > ref_latest[11:3])};
+  assign error_age = {1'b0, !ref_written || ({commit_subband, commit_offset} > ref_latest)};
+  assign gain_push = beat_accepted && gain_beat_q == 2'd3 && gain_adapt_q && init_done
+                  && (!drain || error_waits);
   assign error_push = error_valid && init_done;
 
   ec_coef_queue #(
-    .WIDTH (GAIN_ENTRY),
-    .DEPTH (2)
+    .WIDTH   (GAIN_ENTRY),
+    .DEPTH   (2),
+    .KEY_LSB (192)
   ) u_gain_queue (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -155,15 +173,22 @@ module ec_coef_update
     .clear      (flush),
     .push       (gain_push),
     .push_data  ({gain_subband_q, gain_data_q, assembly_data}),
+    .push_age   (gain_age),
+    .age_tick   (ref_wrap),
     .pop        (start || gain_stale),
     .head_valid (gain_ready),
     .head_data  (gain_head),
-    .overflow   (gain_overflow)
+    .head_age   (gain_head_age),
+    .overflow   (gain_overflow),
+    .match_key  (9'd0),
+    .match_age  (2'd0),
+    .match_any  (gain_match_unused)
   );
 
   ec_coef_queue #(
-    .WIDTH (ERROR_ENTRY),
-    .DEPTH (8)
+    .WIDTH   (ERROR_ENTRY),
+    .DEPTH   (8),
+    .KEY_LSB (48)
   ) u_error_queue (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -171,16 +196,24 @@ module ec_coef_update
     .clear      (flush),
     .push       (error_push),
     .push_data  ({visit_next, error_subband, error_q, error_i}),
+    .push_age   (error_age),
+    .age_tick   (ref_wrap),
     .pop        (start || error_stale),
     .head_valid (error_ready),
     .head_data  (error_head),
-    .overflow   (error_overflow)
+    .head_age   (error_head_age),
+    .overflow   (error_overflow),
+    .match_key  (gain_subband_q),
+    .match_age  (gain_age),
+    .match_any  (error_waits)
   );
 
-  // matching by subband, the older of two different subbands is dropped
-  assign subband_distance = error_head[56:48] - gain_head[200:192];
+  // matching by subband and age, the older of the two heads is dropped: the distance counts
+  // subbands along the stream, 512 for each symbol of age
+  assign distance = 12'(signed'({3'b000, error_head[56:48]})) - 12'(signed'({3'b000, gain_head[200:192]}))
+                  + 12'(signed'({1'b0, gain_head_age, 9'd0})) - 12'(signed'({1'b0, error_head_age, 9'd0}));
   assign paired = gain_ready && error_ready;
-  assign heads_moved = start || gain_stale || error_stale || gain_overflow || error_overflow;
+  assign heads_moved = start || gain_stale || error_stale || gain_overflow || error_overflow || ref_wrap;
 
   // the verdict on the two heads is registered and holds only while both stay in place
   always_ff @(posedge clk) begin
@@ -189,9 +222,9 @@ module ec_coef_update
       verdict_gain_stale <= 1'b0;
       verdict_error_stale <= 1'b0;
     end else begin
-      verdict_match <= subband_distance == 9'd0;
-      verdict_gain_stale <= subband_distance != 9'd0 && !subband_distance[8];
-      verdict_error_stale <= subband_distance[8];
+      verdict_match <= distance == 12'sd0;
+      verdict_gain_stale <= distance > 12'sd0;
+      verdict_error_stale <= distance < 12'sd0;
     end
   end
 

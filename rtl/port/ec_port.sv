@@ -58,6 +58,7 @@ module ec_port
   logic         new_tones;
   logic         read_clear;
   logic         queue_flush;
+  logic         drain;
   logic         adapt;
   logic         init_done;
   logic         read_pending;
@@ -81,6 +82,11 @@ module ec_port
   logic         commit;
 
   logic [11:0]  lookup_index;
+  logic [13:0]  head_position;
+  logic         head_old;
+  logic [13:0]  ref_position;
+  logic         ref_written;
+  logic         ref_wrap;
   logic         lookup_hit;
   logic         lookup_passed;
   logic [95:0]  lookup_data;
@@ -118,6 +124,7 @@ module ec_port
     .new_tones        (new_tones),
     .read_clear       (read_clear),
     .queue_flush      (queue_flush),
+    .drain            (drain),
     .adapt            (adapt),
     .init_done        (init_done),
     .read_pending     (read_pending),
@@ -153,19 +160,24 @@ module ec_port
   );
 
   // tones in flight, kept for replay after a squash
-  ec_replay_buffer #(.WIDTH(60)) u_replay (
+  ec_replay_buffer #(.WIDTH(60), .INDEX_LSB(48)) u_replay (
     .clk          (gated_clk),
     .rst_n        (rst_n),
     .fifo_valid   (fifo_valid),
     .fifo_data    (fifo_data),
     .fifo_pointer (fifo_pointer),
     .fifo_take    (fifo_take),
+    .ref_clear    (ref_clear),
+    .ref_position (ref_position),
+    .ref_written  (ref_written),
     .new_tones    (new_tones),
     .issue        (issue),
     .squash       (squash),
     .commit       (commit),
     .head_valid   (head_valid),
     .head_data    (head_data),
+    .head_position (head_position),
+    .head_old     (head_old),
     .issue_slot   (issue_slot),
     .commit_slot  (commit_slot),
     .pending      (read_pending)
@@ -182,7 +194,12 @@ module ec_port
     .ref_data      (ref_data),
     .ref_index     (ref_index),
     .ref_update    (ref_update),
+    .position      (ref_position),
+    .written       (ref_written),
+    .wrap          (ref_wrap),
     .lookup_index  (lookup_index),
+    .lookup_position (head_position),
+    .lookup_old    (head_old),
     .lookup_hit    (lookup_hit),
     .lookup_passed (lookup_passed),
     .lookup_data   (lookup_data),
@@ -245,6 +262,10 @@ module ec_port
     .gain_beat        (gain_beat),
     .gain_data        (gain_data),
     .adapt            (adapt),
+    .drain            (drain),
+    .ref_wrap         (ref_wrap),
+    .ref_latest       (ref_position[11:0]),
+    .ref_written      (ref_written),
     .flush            (queue_flush),
     .busy             (update_busy),
     .stat_update      (update_event),

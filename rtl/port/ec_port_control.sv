@@ -22,6 +22,7 @@ module ec_port_control (
   output logic new_tones,
   output logic read_clear,
   output logic queue_flush,
+  output logic drain,
   output logic adapt,
 
   // activity
@@ -165,6 +166,7 @@ module ec_port_control (
   assign new_tones = (state == ENABLED) && enable && !rx_flush_request;
   assign ref_clear = (state == INIT) || (state == FLUSH);
   assign queue_flush = (state == FLUSH) || (state == DISABLED);
+  assign drain = ((state == ENABLED) && !enable) || (state == DRAIN);
   assign read_clear = (state == INIT) || (state == FLUSH) || rx_flush_request;
 
   // flush timing

@@ -31,7 +31,7 @@ module ec_regfile (
   input  logic        engine_req_drop
 );
 
-  localparam logic [23:0] ID_DEVICE = 24'h5EC4_01;
+  localparam logic [23:0] ID_DEVICE = 24'h5EC4_02;
   localparam logic [3:0]  LAMBDA_RESET = 4'd6;
   localparam logic [22:0] DELTA_RESET = 23'h40_0000;
   localparam int          COUNTERS = 18;
@@ -51,6 +51,9 @@ module ec_regfile (
   localparam logic [9:0] ADDR_COUNTER = 10'h008;
 
   logic                    pclk_rst_n;
+  logic [31:0]             read_data;
+  logic                    read_error;
+  logic                    irq_line;
   logic                    core_sync_rst_n;
 
   logic [7:0]              ctrl;
@@ -109,7 +112,7 @@ module ec_regfile (
 
   // metal revision
   ec_revision_strap #(
-    .REVISION (8'h01)
+    .REVISION (8'h00)
   ) u_revision (
     .revision (revision)
   );
@@ -155,13 +158,19 @@ module ec_regfile (
 
   always_ff @(posedge pclk) begin
     if (!pclk_rst_n) begin
-      prdata <= '0;
-      pslverr <= 1'b0;
+      read_data <= '0;
+      read_error <= 1'b0;
     end else begin
-      prdata <= (psel && !penable && !pwrite) ? read_word : '0;
-      pslverr <= psel && !penable && !mapped;
+      read_data <= (psel && !penable && !pwrite) ? read_word : '0;
+      read_error <= psel && !penable && !mapped;
     end
   end
+
+  // The reset synchronizer's output falls at once with presetn, with pclk
+  // running or not, so the outputs are 0 from the assertion.
+  assign prdata = read_data & {32{pclk_rst_n}};
+  assign pslverr = read_error && pclk_rst_n;
+  assign irq = irq_line && pclk_rst_n;
 
   // configuration registers
   assign write_access = psel && penable && pwrite && mapped;
@@ -205,10 +214,10 @@ module ec_regfile (
   always_ff @(posedge pclk) begin
     if (!pclk_rst_n) begin
       irq_status <= '0;
-      irq <= 1'b0;
+      irq_line <= 1'b0;
     end else begin
       irq_status <= (irq_status & ~irq_clear) | {ready_rise, apb_event};
-      irq <= |(irq_status & irq_enable);
+      irq_line <= |(irq_status & irq_enable);
     end
   end
 

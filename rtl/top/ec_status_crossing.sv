@@ -28,6 +28,7 @@ module ec_status_crossing #(
 
   logic                    request_sync;
   logic                    seen;
+  logic                    primed;
 
   // A new snapshot is taken as soon as the last one is acknowledged. After a
   // core reset pclk may still take the toggle, forced low, for a snapshot, so
@@ -83,19 +84,27 @@ module ec_status_crossing #(
     .sync_out (request_sync)
   );
 
-  assign apb_load = request_sync != seen;
+  // The first snapshot that pclk sees after its reset may have waited
+  // through the reset, since the acknowledge is held low there, so it is
+  // acknowledged without a load and the next one, taken after the
+  // acknowledge, is the first loaded.
+  assign apb_load = (request_sync != seen) && primed;
 
   always_ff @(posedge pclk) begin
     if (!pclk_rst_n) begin
       seen <= 1'b0;
+      primed <= 1'b0;
       apb_status <= '0;
       apb_event <= '0;
     end else begin
       apb_event <= '0;
       if (request_sync != seen) begin
         seen <= request_sync;
-        apb_status <= held_status;
-        apb_event <= held_event;
+        primed <= 1'b1;
+        if (primed) begin
+          apb_status <= held_status;
+          apb_event <= held_event;
+        end
       end
     end
   end
