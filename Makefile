@@ -18,9 +18,12 @@ $(1): FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-# Release 1.3.1 changes release 1.3's routed top in metal alone. Release
-# 1.3's layouts are built again from its commit, by the flow alone, in a
-# clone under build/, and the metal-only ECO starts from them.
+# Release 1.3.1 changed release 1.3's routed top in metal alone. Its stage,
+# change list, checks and bad cases stay in the tree, outside release 1.4's
+# sign-off and CI, and run as a release at commit 7c62603 (make
+# signoff-1.3.1). Release 1.3's layouts are built again from its commit, by
+# the flow alone, in a clone under build/, and the metal-only ECO starts from
+# them.
 BASE_RELEASE = 1.3
 BASE_COMMIT = e2536d2
 BASE = build/base-$(BASE_RELEASE)
@@ -52,7 +55,7 @@ SIGNOFF = signoff
 SIGNOFF_CORES = 4
 BENCH_CHECKS = lock,design,bench,mutants,coverage
 
-.PHONY: all synth floorplan place cts route final equiv equiv-final bench early check-floorplan signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.3.1 clean ci model-test FORCE bump-sources
+.PHONY: all synth floorplan place cts route final equiv equiv-final bench early check-floorplan signoff signoff-1.4 signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.3.1 clean ci model-test FORCE bump-sources
 FORCE:
 
 all: synth equiv final signoff
@@ -67,8 +70,7 @@ route: $(addprefix route-,$(LEVELS))
 final: $(addprefix final-,$(LEVELS))
 
 # equivalence with the RTL: both synthesized netlists and the placed partition
-equiv: build/ec_port/equiv/synth/pass build/soldotna_ec/equiv/synth/pass build/ec_port/equiv/place/pass \
-  build/ec_port/equiv/release-1.1/pass build/ec_port/equiv/release-1.2/pass
+equiv: build/ec_port/equiv/synth/pass build/soldotna_ec/equiv/synth/pass build/ec_port/equiv/place/pass
 equiv-final: build/ec_port/equiv/final/pass build/soldotna_ec/equiv/final/pass
 
 # testbench on the RTL, through the sign-off command
@@ -125,9 +127,12 @@ define signoff_release
 	echo "signoff: $$failed of $(words $(SIGNOFF_PARTS)) parts failed"; test $$failed -eq 0
 endef
 
-# release 1.3.1, a metal-only change of release 1.3; earlier releases build
-# from their commits below
-signoff: signoff-1.3.1
+# release 1.4, laid out afresh from the RTL; earlier releases build from
+# their commits below
+signoff: signoff-1.4
+
+signoff-1.4: final views-ec_port equiv-final check-floorplan-ec_port check-floorplan-soldotna_ec $(TB_SRC)/tb/done
+	$(call signoff_release,signoff/ec_port.toml,signoff/soldotna_ec.toml,)
 
 # Release 1.3's layouts, views and partition equivalence, from its commit.
 BASE_OUTPUTS = $(addprefix $(BASE_LAYOUT)/,ec_port/final.odb ec_port/final.def ec_port/final.gds ec_port/final.v \
@@ -159,21 +164,6 @@ base-check-bad: $(BASE_OUTPUTS)
 	    echo "base-check-bad: the changed base was refused"; else echo "base-check-bad: the changed base passed"; exit 1; fi
 .PHONY: base-check base-check-bad
 
-# The routed layouts of release 1.3.1: release 1.3's partition and the top
-# after the change list.
-# The hand-off also takes the change list and the stage's reports.
-RELEASE_LAYOUTS = PORT_LAYOUT=$(BASE_LAYOUT)/ec_port TOP_LAYOUT=$(METAL_ECO)/soldotna_ec \
-  PORT_SCAN_LOG=$(BASE_LAYOUT)/ec_port/logs/place.log TOP_SCAN_LOG=$(BASE_LAYOUT)/soldotna_ec/logs/place.log \
-  HANDOFF_EXTRA="$(soldotna_ec_CHANGES) eco/soldotna_ec.changes \
-    $(METAL_ECO)/soldotna_ec/reports/metal_eco.rpt reports/metal_eco.rpt \
-    $(METAL_ECO)/soldotna_ec/reports/metal_eco_paths.rpt reports/metal_eco_paths.rpt \
-    $(METAL_ECO)/soldotna_ec/reports/spares.txt reports/soldotna_ec_spares.txt"
-
-# The bad cases of the checks that release 1.3.1 adds run with it.
-signoff-1.3.1: base-check metal-eco-soldotna_ec build/soldotna_ec/equiv/synth/pass build/soldotna_ec/equiv/metal-eco/pass \
-  check-floorplan-1.3.1 $(TB_SRC)/tb/done base-check-bad metal-eco-equiv-bad check-floorplan-joined-bad
-	$(call signoff_release,signoff/ec_port.toml,signoff/soldotna_ec.toml,$(RELEASE_LAYOUTS))
-
 # An earlier release, from its commit in a folder of its own under build/:
 # its make signoff rebuilds and signs off every layout from its sources.
 # The folder is a clone checked out at that commit, since the hand-off's
@@ -182,9 +172,9 @@ signoff-1.3.1: base-check metal-eco-soldotna_ec build/soldotna_ec/equiv/synth/pa
 # recorded figures, since each release run's record was committed after it, so the record check
 # takes runs/signoff.csv from that later commit, which the manifest then
 # lists as a change to the tree.
-RELEASE_COMMITS = 1.0=288d368 1.1=f13a599 1.2=eccab2c 1.3=e2536d2
-RELEASE_RECORDS = 1.1=95ffdec 1.2=96a9bee 1.3=b0596bb
-signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3: signoff-%:
+RELEASE_COMMITS = 1.0=288d368 1.1=f13a599 1.2=eccab2c 1.3=e2536d2 1.3.1=7c62603
+RELEASE_RECORDS = 1.1=95ffdec 1.2=96a9bee 1.3=b0596bb 1.3.1=31276d4
+signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.3.1: signoff-%:
 	@commit=$(patsubst $*=%,%,$(filter $*=%,$(RELEASE_COMMITS))); \
 	  record=$(patsubst $*=%,%,$(filter $*=%,$(RELEASE_RECORDS))); \
 	  rm -rf build/release-$* && \
