@@ -79,8 +79,8 @@ reason = "levels: the rx side is open, and the core side takes tones (out of res
 [[crossing]]
 scheme = "qualified"
 from = ["u_fifo.memory"]
-to = ["u_replay.head_data"]
-reason = "FIFO words, written before the synchronized write pointer shows them and read only below it"
+to = ["u_replay.head_data", "u_replay.head_position", "u_replay.head_old"]
+reason = "FIFO words, written before the synchronized write pointer shows them and read only below it; the tone's position and old flag come from its index in the same cycle"
 
 [[crossing]]
 scheme = "reset"

@@ -11,10 +11,12 @@ module ec_coef_queue #(
   input  logic [WIDTH-1:0] push_data,
   input  logic [1:0]       push_age,
   input  logic             age_tick,
+  input  logic             close_tick,
   input  logic             pop,
   output logic             head_valid,
   output logic [WIDTH-1:0] head_data,
   output logic [1:0]       head_age,
+  output logic             head_closed,
   output logic             overflow,
 
   // an entry with this subband and age is queued
@@ -27,6 +29,8 @@ module ec_coef_queue #(
   logic [WIDTH-1:0] data [DEPTH];
   logic [1:0]       age [DEPTH];
   logic [1:0]       next_age [DEPTH];
+  logic [DEPTH-1:0] closed;
+  logic [DEPTH-1:0] next_closed;
   logic             advance;
   logic [DEPTH-1:0] kept_valid;
   logic [DEPTH-1:0] fill;
@@ -60,10 +64,13 @@ module ec_coef_queue #(
     for (int i = 0; i < DEPTH; i++) begin
       if (fill[i]) begin
         next_age[i] = older(push_age, age_tick);
+        next_closed[i] = 1'b0;
       end else if (advance && i < DEPTH - 1) begin
         next_age[i] = older(age[(i < DEPTH - 1) ? i + 1 : i], age_tick);
+        next_closed[i] = closed[(i < DEPTH - 1) ? i + 1 : i] || close_tick;
       end else begin
         next_age[i] = older(age[i], age_tick);
+        next_closed[i] = closed[i] || close_tick;
       end
     end
   end
@@ -76,14 +83,16 @@ module ec_coef_queue #(
     end
   end
 
-  // ages are small and move with every wrap of the references, so they stay
-  // on the ungated clock
+  // ages and closed flags are small and move in place, so they stay on the
+  // queue's clock; a pushed entry is open until a later close tick
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      closed <= '0;
       for (int i = 0; i < DEPTH; i++) begin
         age[i] <= '0;
       end
     end else begin
+      closed <= next_closed;
       for (int i = 0; i < DEPTH; i++) begin
         age[i] <= next_age[i];
       end
@@ -115,6 +124,7 @@ module ec_coef_queue #(
   assign head_valid = valid[0];
   assign head_data = data[0];
   assign head_age = age[0];
+  assign head_closed = closed[0];
   assign match_any = |match;
 
 endmodule

@@ -35,7 +35,7 @@ module ec_coef_update
   localparam int SHIFT = 33 - COEF_FRAC;
   localparam int SUM_WIDTH = COEF_WIDTH + 4;
   localparam int GAIN_ENTRY = 9 + 4 * 48;
-  localparam int ERROR_ENTRY = 4 + 9 + 48;
+  localparam int ERROR_ENTRY = 9 + 48;
   localparam int WORD_WIDTH = 8 * COEF_WIDTH;
   localparam logic [COEF_WIDTH-1:0] COEF_MAX = COEF_WIDTH'((1 << (COEF_WIDTH - 1)) - 1);
   localparam logic [COEF_WIDTH-1:0] COEF_MIN = ~COEF_MAX;
@@ -83,9 +83,9 @@ module ec_coef_update
   logic [8:0]                    commit_last;
   logic [2:0]                    commit_last_offset;
   logic                          visit_start;
-  logic [3:0]                    visit;
-  logic [3:0]                    visit_next;
-  logic [3:0]                    pair_visit;
+  logic                          error_head_closed;
+  logic                          gain_closed_unused;
+  logic                          pair_open;
   logic                          commit_hold;
   logic                          write_request;
   logic [WORD_WIDTH-1:0]         word;
@@ -175,10 +175,12 @@ module ec_coef_update
     .push_data  ({gain_subband_q, gain_data_q, assembly_data}),
     .push_age   (gain_age),
     .age_tick   (ref_wrap),
+    .close_tick (1'b0),
     .pop        (start || gain_stale),
     .head_valid (gain_ready),
     .head_data  (gain_head),
     .head_age   (gain_head_age),
+    .head_closed (gain_closed_unused),
     .overflow   (gain_overflow),
     .match_key  (9'd0),
     .match_age  (2'd0),
@@ -195,13 +197,15 @@ module ec_coef_update
     .scan_en    (scan_en),
     .clear      (flush),
     .push       (error_push),
-    .push_data  ({visit_next, error_subband, error_q, error_i}),
+    .push_data  ({error_subband, error_q, error_i}),
     .push_age   (error_age),
     .age_tick   (ref_wrap),
+    .close_tick (visit_start),
     .pop        (start || error_stale),
     .head_valid (error_ready),
     .head_data  (error_head),
     .head_age   (error_head_age),
+    .head_closed (error_head_closed),
     .overflow   (error_overflow),
     .match_key  (gain_subband_q),
     .match_age  (gain_age),
@@ -284,7 +288,6 @@ module ec_coef_update
   always_ff @(posedge operand_clk) begin
     subband <= gain_head[200:192];
     error_term <= error_head[47:0];
-    pair_visit <= error_head[60:57];
   end
 
   always_ff @(posedge terms_clk) begin
@@ -332,16 +335,12 @@ module ec_coef_update
   // visits of a subband by the committed tones
   // A visit ends with a tone of another subband, or with a tone of the same
   // subband whose offset is not above the last one, which belongs to a later
-  // symbol. Each error carries the number of its visit.
+  // symbol. Each queued error is closed once a visit starts after its own.
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       commit_seen <= 1'b0;
-      visit <= '0;
-    end else begin
-      visit <= visit_next;
-      if (commit_valid) begin
-        commit_seen <= 1'b1;
-      end
+    end else if (commit_valid) begin
+      commit_seen <= 1'b1;
     end
   end
 
@@ -354,12 +353,21 @@ module ec_coef_update
 
   assign visit_start = commit_valid
                     && (!commit_seen || commit_subband != commit_last || commit_offset <= commit_last_offset);
-  assign visit_next = visit + 4'(visit_start);
 
   // The write of w(s) waits while its error's visit of s goes on, because
   // later tones of that visit, and replays of them, must still see the old
-  // word. A wrapped visit number only holds it until the next visit starts.
-  assign commit_hold = !flush && (pair_visit == visit_next);
+  // word.
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      pair_open <= 1'b0;
+    end else if (start) begin
+      pair_open <= !error_head_closed && !visit_start;
+    end else if (visit_start) begin
+      pair_open <= 1'b0;
+    end
+  end
+
+  assign commit_hold = !flush && pair_open && !visit_start;
   assign write_request = write_pending && !commit_hold;
 
   ec_coef_bank u_bank (

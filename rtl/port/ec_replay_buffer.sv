@@ -40,14 +40,16 @@ module ec_replay_buffer #(
   logic             full;
   logic [7:0]       head_source;
   logic [7:0]       loaded_source;
+  logic             loaded_written;
 
   // Tone positions count along the tone stream as reference positions do
   // along theirs: a tone taken from the FIFO adds its step from the last
   // tone taken, 1 to 4096. A tone is old once the references have run a
   // symbol past its position, and stays old. The chain is taken again from
   // the index alone, over half a symbol, for the first tone after the
-  // buffer was cleared, for a tone over half a symbol ahead of the
-  // references, and for an old tone that was not waiting behind the last
+  // buffer was cleared, for a tone more than three quarters of a symbol
+  // ahead of the references, which only a step of a whole symbol missed on
+  // one side gives, and for an old tone that was not waiting behind the last
   // one in the FIFO, which a live source offers at the current index.
   logic [13:0]      last_position;
   logic [11:0]      last_index;
@@ -102,7 +104,7 @@ module ec_replay_buffer #(
   assign step = fifo_index - last_index;
   assign chained = last_position + {1'b0, (step == 12'd0), step};
   assign chain_distance = ref_position - chained;
-  assign chain_ahead = !last_old && chain_distance[13] && (chain_distance[12:11] != 2'b11);
+  assign chain_ahead = !last_old && ($signed(chain_distance) < -14'sd3072);
   assign chain_old = last_old || aged(chain_distance);
   assign resync = !chain_valid || chain_ahead || (gap && chain_old);
   assign index_distance = ref_position[11:0] - fifo_index;
@@ -163,15 +165,18 @@ module ec_replay_buffer #(
   end
 
   // head register, loaded every cycle from the replay entry or the FIFO;
-  // it is stale for one cycle after either source moves
+  // it is stale for one cycle after either source moves, and after the
+  // first reference since a clear, whose position it has not yet taken
   assign head_source = {replay, issue_slot, fifo_pointer};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       loaded_source <= '1;
+      loaded_written <= 1'b0;
       head_old <= 1'b0;
     end else begin
       loaded_source <= head_source;
+      loaded_written <= ref_written;
       head_old <= replay ? entry_old[issue_slot[1:0]] : fifo_old;
     end
     head_data <= replay ? entry[issue_slot[1:0]] : fifo_data;
@@ -179,6 +184,6 @@ module ec_replay_buffer #(
   end
 
   assign head_valid = (loaded_source == head_source)
-                   && (replay || (new_tones && fifo_valid && !full));
+                   && (replay || (new_tones && fifo_valid && !full && loaded_written));
 
 endmodule
