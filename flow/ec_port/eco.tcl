@@ -11,6 +11,9 @@ report_clock_sinks route {ss ff}
 lassign [report_scene_slacks route] setup hold
 report_gate_enables route
 report_stage route
+free_scan_enable 1
+set limits [limit_violations]
+puts "eco: $limits slew and capacitance limits broken"
 
 # SRAM inputs
 # The SRAM's hold time rests on its typical view, so its inputs keep 15 ps
@@ -46,7 +49,7 @@ puts [format "eco: hold at %d SRAM inputs %.1f ps" [llength $sram_inputs] $sram_
 set setup_margin 10
 set hold_margin 3
 set sram_hold_margin 19
-if {$setup < $setup_margin || $hold < $hold_margin || $sram_hold < $sram_hold_margin} {
+if {$setup < $setup_margin || $hold < $hold_margin || $sram_hold < $sram_hold_margin || $limits > 0} {
   foreach mode [flow_modes] {
     set_mode $mode
     set_min_delay [expr {$sram_hold_margin - $hold_margin}] -to $sram_inputs
@@ -66,6 +69,11 @@ if {$setup < $setup_margin || $hold < $hold_margin || $sram_hold < $sram_hold_ma
 if {$sram_hold < $sram_hold_margin} {
   error [format "hold at the SRAM inputs %.1f ps, short of %d" $sram_hold $sram_hold_margin]
 }
+set limits [limit_violations]
+if {$limits > 0} {
+  error "$limits slew and capacitance limits broken after the repair"
+}
+free_scan_enable 0
 
 set violations [flow_finish_route]
 puts "eco: $violations routing violations"

@@ -143,3 +143,37 @@ proc read_constraints {file {drop_driving_cells 0}} {
     error "$file: $message"
   }
 }
+
+# scan enable tree
+# Both modes hold scan_en by case analysis, and the timer then gives the
+# scan enable tree no slew, where sign-off reads it at the SE pins (404 ps
+# at SS on one branch of a partition, against 98 ps with the case held). The
+# shift modes take scan_en free, with no paths from it, while limits are
+# judged and repaired.
+proc free_scan_enable {free} {
+  foreach mode [flow_modes] {
+    if {[string match shift* $mode]} {
+      set_mode $mode
+      if {$free} {
+        unset_case_analysis [get_ports scan_en]
+        set_false_path -from [get_ports scan_en]
+      } else {
+        unset_path_exceptions -from [get_ports scan_en]
+        set_case_analysis 1 [get_ports scan_en]
+      }
+    }
+  }
+  set_mode [lindex [flow_modes] 0]
+}
+
+# slew and capacitance limits broken, over every mode
+proc limit_violations {} {
+  set count 0
+  foreach mode [flow_modes] {
+    set_mode $mode
+    incr count [sta::max_slew_violation_count]
+    incr count [sta::max_capacitance_violation_count]
+  }
+  set_mode [lindex [flow_modes] 0]
+  return $count
+}

@@ -16,6 +16,9 @@ read_corner_modes [list func $sdc_func shift $sdc_shift] [list flow_extract_para
 report_top_clock route {ss ff}
 lassign [report_scene_slacks route] setup hold
 report_stage route
+free_scan_enable 1
+set limits [limit_violations]
+puts "eco: $limits slew and capacitance limits broken"
 
 # enables of the top's gates
 # Each enable register is clocked at leaf latency and each gate about 270 ps
@@ -81,7 +84,7 @@ proc net_pins {} {
   return $pins
 }
 
-if {$setup < $setup_margin || $hold < $hold_margin || $partition_hold < $partition_hold_margin} {
+if {$setup < $setup_margin || $hold < $hold_margin || $partition_hold < $partition_hold_margin || $limits > 0} {
   set before [net_pins]
   foreach mode [flow_modes] {
     set_mode $mode
@@ -89,6 +92,9 @@ if {$setup < $setup_margin || $hold < $hold_margin || $partition_hold < $partiti
   }
   set_mode [lindex [flow_modes] 0]
   global_route -start_incremental
+  if {$limits > 0} {
+    repair_design
+  }
   if {$setup < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin
   }
@@ -121,6 +127,11 @@ if {$setup < $setup_margin || $hold < $hold_margin || $partition_hold < $partiti
 } else {
   puts "eco: setup and hold within their margins, nothing to repair"
 }
+set limits [limit_violations]
+if {$limits > 0} {
+  error "$limits slew and capacitance limits broken after the repair"
+}
+free_scan_enable 0
 
 set violations [routing_violations $build/reports/eco_check.rpt]
 puts "eco: $violations routing violations"
