@@ -8,6 +8,8 @@ SIM = poppy
 SIM_FLAGS = -nospecify --threads 4
 # the simulator's command line for the project's own simulations (scripts/checks.mk)
 CHECK_SIM = $(SIM) sim $(SIM_FLAGS)
+# one thread a run, for checks that run their cases side by side
+UNIT_SIM = $(SIM) sim -nospecify --threads 1
 EQUIV = eqcheck
 OPENROAD = openroad
 SYNTH_VERSION = $(shell $(SYNTH) --version)
