@@ -34,11 +34,11 @@ define expect_failure
 	  done; echo "$(1): failed as expected"
 endef
 
-.PHONY: checks checks-bad flat-timing vt-share outline-check ir-sum block-cells reset-sim scan-sim \
-  flat-timing-bad vt-share-bad outline-check-bad ir-sum-bad block-cells-bad reset-sim-bad scan-sim-bad
+.PHONY: checks checks-bad flat-timing vt-share outline-check ir-sum block-cells reset-sim scan-sim port-probe \
+  flat-timing-bad vt-share-bad outline-check-bad ir-sum-bad block-cells-bad reset-sim-bad scan-sim-bad port-probe-bad
 
 # every check runs, and the count decides
-CHECK_TARGETS = flat-timing vt-share outline-check ir-sum block-cells reset-sim scan-sim
+CHECK_TARGETS = flat-timing vt-share outline-check ir-sum block-cells reset-sim scan-sim port-probe
 checks checks-bad:
 	@passed=0; failed=0; \
 	for target in $(if $(filter checks-bad,$@),$(addsuffix -bad,$(CHECK_TARGETS)),$(CHECK_TARGETS)); do \
@@ -252,3 +252,25 @@ scan-sim-bad: $(CELL_MODELS)
 	  $(CHECK_SIM) --top scan_port_tb -I $(CHECKS)/scan_sim_bad $(SCAN_TB) tests/scan_sim/scan_port_tb.sv \
 	    $(CHECKS)/scan_sim_bad/ec_port.v $(SRAM_MODEL) $(CELL_MODELS),\
 	  "chain 1: .* FAIL")
+
+# Partition simulations that give every reference and tone its position
+# along the streams and judge each decision, pairing and drop against it.
+PORT_PROBE = python3 scripts/port_probe.py --cases tests/port_probe/cases.txt --files tests/port_probe/files.f \
+  --top probe_tb --jobs 4 --out $(BUILD)/port_probe
+port-probe:
+	$(PORT_PROBE) --sim "$(UNIT_SIM)"
+
+# The probe must fail on a head that decides on its stale position, the
+# first tone after a clear being issued before its reference.
+PORT_PROBE_BAD = $(BUILD)/port_probe_bad
+port-probe-bad:
+	@rm -rf $(PORT_PROBE_BAD) && mkdir -p $(PORT_PROBE_BAD)/src/rtl/port
+	@cp rtl/port/ec_replay_buffer.sv $(PORT_PROBE_BAD)/src/rtl/port/
+	@patch -s -p1 -d $(PORT_PROBE_BAD)/src < tests/port_probe/stale_head_position.patch
+	@sed 's#^rtl/port/ec_replay_buffer.sv#$(PORT_PROBE_BAD)/src/rtl/port/ec_replay_buffer.sv#' tests/port_probe/files.f > $(PORT_PROBE_BAD)/files.f
+	@grep first_lead_m4 tests/port_probe/cases.txt > $(PORT_PROBE_BAD)/cases.txt
+	@python3 scripts/port_probe.py --cases $(PORT_PROBE_BAD)/cases.txt --files $(PORT_PROBE_BAD)/files.f --top probe_tb \
+	  --jobs 4 --out $(PORT_PROBE_BAD)/logs --sim "$(UNIT_SIM)" > $(PORT_PROBE_BAD)/probe.log 2>&1; status=$$?; \
+	  cat $(PORT_PROBE_BAD)/probe.log; \
+	  if [ $$status -ne 0 ] && grep -q '^FAIL first_lead_m4 .*errors' $(PORT_PROBE_BAD)/probe.log; then \
+	    echo "port-probe-bad: the stale head position was caught"; else echo "port-probe-bad: not caught (status $$status)"; exit 1; fi
