@@ -49,15 +49,11 @@ module ec_replay_buffer #(
   // the index alone, over half a symbol, for the first tone after the
   // buffer was cleared, for a tone more than three quarters of a symbol
   // ahead of the references, which only a step of a whole symbol missed on
-  // one side gives, and for an old tone behind one that was already old when
-  // it was read, if it was not waiting behind that one in the FIFO: a live
-  // source offers the current index after a pause. A tone read while still
-  // current keeps the chain, so references that run a symbol on do not move
-  // the tones behind it.
+  // one side gives, and for an old tone that was not waiting behind the last
+  // one in the FIFO, which a live source offers at the current index.
   logic [13:0]      last_position;
   logic [11:0]      last_index;
   logic             last_old;
-  logic             last_taken_old;
   logic             chain_valid;
   logic             gap;
   logic [11:0]      fifo_index;
@@ -110,7 +106,7 @@ module ec_replay_buffer #(
   assign chain_distance = ref_position - chained;
   assign chain_ahead = !last_old && ($signed(chain_distance) < -14'sd3072);
   assign chain_old = last_old || aged(chain_distance);
-  assign resync = !chain_valid || chain_ahead || (gap && chain_old && last_taken_old);
+  assign resync = !chain_valid || chain_ahead || (gap && chain_old);
   assign index_distance = ref_position[11:0] - fifo_index;
   assign fifo_position = resync ? ref_position - {{2{index_distance[11]}}, index_distance} : chained;
   assign fifo_old = !resync && chain_old;
@@ -123,12 +119,10 @@ module ec_replay_buffer #(
     if (!rst_n || ref_clear) begin
       chain_valid <= 1'b0;
       last_old <= 1'b0;
-      last_taken_old <= 1'b0;
       gap <= 1'b1;
     end else if (fifo_take) begin
       chain_valid <= 1'b1;
       last_old <= head_old_now;
-      last_taken_old <= head_old_now;
       gap <= 1'b0;
     end else begin
       last_old <= last_old || (ref_written && aged(ref_position - last_position));
