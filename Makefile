@@ -37,10 +37,10 @@ METAL_ECO_CHECKED = $(if $(filter $(BASE_LAYOUT),$(METAL_ECO_BASE)),$(BASE)/chec
 include tools/tools.mk
 -include flow/flow.mk
 
-# The testbench is the locked bench with the patch of release 1.1 and then
-# that of release 1.3.1, run from a copy.
+# The testbench is the locked bench with the patches of releases 1.1, 1.3.1
+# and 1.4 in turn, run from a copy.
 TB_SRC = build/src
-TB_PATCHES = eco/tb.patch eco/tb_1.3.1.patch
+TB_PATCHES = eco/tb.patch eco/tb_1.3.1.patch eco/tb_1.4.patch
 $(eval $(call content_stamp,$(TB_SRC)/stamps/tb.sha,$(TB_PATCHES) $(sort $(wildcard tb/*)),))
 $(TB_SRC)/tb/done: $(TB_SRC)/stamps/tb.sha
 	@rm -rf $(TB_SRC)/tb && mkdir -p $(TB_SRC)
@@ -204,9 +204,9 @@ CI_LOG = build/ci
 CI_CORES = 6
 CI_GROUPS = "bench-soldotna_ec" "bench-ec_port" \
   "place-ec_port build/ec_port/equiv/place/pass early-ec_port check-floorplan" \
-  "early-soldotna_ec model-test"
+  "early-soldotna_ec model-test port-probe port-probe-bad"
 CI_STEPS = bench-ec_port bench-soldotna_ec place-ec_port build/ec_port/equiv/place/pass early-ec_port \
-  early-soldotna_ec model-test check-floorplan
+  early-soldotna_ec model-test port-probe port-probe-bad check-floorplan
 ci:
 	@mkdir -p $(CI_LOG); rm -f $(CI_LOG)/*.status $(CI_LOG)/*.log; \
 	$(MAKE) --no-print-directory $(TB_SRC)/tb/done > $(CI_LOG)/testbench_copy.log 2>&1 \

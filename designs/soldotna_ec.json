@@ -43,7 +43,11 @@
       "+test=apb",
       "+test=drops",
       "+test=wrap",
-      "+test=ready"
+      "+test=ready",
+      "+test=stall",
+      "+test=ages",
+      "+test=drain",
+      "+test=apbreset"
     ]
   },
   "spec": "doc/plan.rst",
