@@ -10,8 +10,10 @@ sign-off of both levels, ECO-1 to ECO-5 from the review of release 1.0, which re
 the leaf clock gates planned for release 1.2 before their RTL, REL-1 and REL-2 from the review of
 release 1.1, R12-1 to R12-5 from the review of release 1.2, SP-1 to SP-9 from the review of the
 spare-cell plan and the metal-only ECO stage of release 1.3 before their layout, R13-1 to R13-5 from the
-review of release 1.3, and MR-1 to MR-7 from the review of release 1.3.1's metal-only change, its
-specification and its change list before the change was released. The specification and the interface specification carry the
+review of release 1.3, MR-1 to MR-7 from the review of release 1.3.1's metal-only change, its
+specification and its change list before the change was released, F-1 to F-5 from runs of release
+1.3.1's top level against the two specifications, which release 1.4 answers, and P14-1 to P14-3 from
+the partition probe of release 1.4's RTL before its layout. The specification and the interface specification carry the
 resulting rules, and the last column names the run or test that covers each row.
 
 .. list-table::
@@ -405,7 +407,8 @@ resulting rules, and the last column names the run or test that covers each row.
      - The top's leaf-level banks (status snapshot, covariance write data, counters, engine queue, about
        1.4 mW) are not gated.
      - low
-     - Open. The top's RTL stays as it is in release 1.3, but for the revision straps.
+     - Open. Release 1.4 changes the top's RTL only in the register file's APB outputs and status
+       crossing.
      - Listed in the README's open items.
    * - R12-5
      - The locked testbench never fills error queue entries 6 and 7 (PR-6) and never moves the reference
@@ -482,7 +485,8 @@ resulting rules, and the last column names the run or test that covers each row.
        clock arrival, chosen anew at each reading of the SDC. The repair stage read +4.32 ps against one
        register, and every later session +0.98 ps against another 3.31 ps earlier. The next base-layer
        release times the repaired layout again with the SDC read anew, repairs until every scene meets
-       the margin, and gives the reference inputs a class margin. Release 1.3.1 freezes the partition.
+       the margin, and gives the reference inputs a class margin. Release 1.3.1 froze the partition, and
+       release 1.4 lays it out again with the flow's margins unchanged, so the fix is not taken.
      - Run record Partition timing of release 1.3 (the repair stage replayed byte for byte, the path at
        each stage and corner).
    * - R13-2
@@ -534,9 +538,9 @@ resulting rules, and the last column names the run or test that covers each row.
        the OR of the other interrupt bits into ``irq``; the floorplan check's test cost counts only the
        flops' D cones.
      - medium
-     - No metal change. The interface specification (section Scan) states the registers and the
-       enable's value that test generation needs. No test generation was run.
-     - Listed in the README's open items.
+     - Release 1.4 lays the top out afresh, and the four registers are RTL registers on the chains
+       (interface specification, section Scan). No test generation was run.
+     - The floorplan and scan check and ``make scan-sim`` of release 1.4's release run.
    * - MR-4
      - The change list's head named a clock leaf for ``irq_enable[12]`` that does not reach it.
      - low
@@ -552,7 +556,7 @@ resulting rules, and the last column names the run or test that covers each row.
      - The specification gave two bounds for the first snapshot after ``presetn`` and did not describe
        release 1.3.1.
      - low
-     - One bound, that of the Resets table. The plan has a section Release 1.3.1 and its release entry.
+     - One bound, that of the Resets table. The plan's section Releases describes release 1.3.1.
      - doc/interface.rst and doc/plan.rst.
    * - MR-7
      - The equivalence proof came from a development folder and holds ``scan_en`` at 0.
@@ -561,3 +565,56 @@ resulting rules, and the last column names the run or test that covers each row.
        change list. Shift mode rests on the floorplan check's chains and the scan shift simulation.
      - ``make build/soldotna_ec/equiv/metal-eco/pass`` and ``make metal-eco-equiv-bad`` in the release
        run, sign-off's equiv and rtl, ``make scan-sim`` in ``make checks``.
+   * - F-1
+     - A tone held in a port through an 11,000-cycle stall of ``clean_ready`` waited once the references
+       had run 2,048 indices past it, and was cancelled 9,465 cycles later with the next symbol's
+       reference of its index: the reference buffer read a tone's age from ``(latest - t) mod 4096``.
+     - high
+     - Positions counted along the reference and tone streams, an old flag once a tone is a symbol
+       behind, and entries matched by position (interface specification, Reference rule).
+     - Testbench run test=stall; the partition probe's stall, skip, pause and refstop cases.
+   * - F-2
+     - Gains and errors queued across half a symbol were compared by ``(e - g) mod 512``, so a gain met
+       an error of another symbol as the older, or paired with it (ADAPT cleared for 0.58 symbol, for
+       one symbol less two subbands, gains left waiting across a pause of both streams).
+     - high
+     - Each queued gain and error carries its age in symbols of the port's references, up to 3, and the
+       heads are compared by ``subband - 512 age`` (interface specification, Adaptation).
+     - Testbench run test=ages (its part B does not reach the cross-symbol pairing); the probe's
+       adapt_half, adapt_whole, adapt_sat, gain_sat and pause_gain cases.
+   * - F-3
+     - In the disable drain every gain was queued while ADAPT was 1, so gains with no waiting error
+       pushed others out and were counted (PORT2_GAIN_DROP +2 and IRQ_STATUS bit 6).
+     - medium
+     - In the drain a gain is queued only when an error of its subband and age waits.
+     - Testbench run test=drain; the probe's drain, drain_newer and drain_gain_first cases.
+   * - F-4
+     - ``prdata``, ``pslverr`` and ``irq`` were registers reset through the ``pclk`` synchronizer, so
+       they cleared only at the next ``pclk`` edge after ``presetn`` (18 of 18 reads returned data).
+     - medium
+     - The three outputs are ANDed with the synchronizer's output, which falls at the assertion.
+     - Testbench run test=apbreset.
+   * - F-5
+     - The first counter snapshot after ``presetn`` had waited through the reset, so a read 62 ns
+       after the release returned the count at the assertion.
+     - medium
+     - The first snapshot that ``pclk`` sees after its reset is acknowledged without a load.
+     - Testbench run test=apbreset (the lag figure of its counter reads).
+   * - P14-1
+     - In the cycle after the first reference since a clear, the head register held a position formed
+       before it, so at a lead of -2 or -4 at the start every tone passed uncancelled until the next
+       flush (596 of 596).
+     - high
+     - The head is valid only once its position was formed with a reference written.
+     - The probe's first_lead cases and ``make port-probe-bad``.
+   * - P14-2
+     - Tones chained more than half a symbol ahead of the references took their position from the
+       index, so a plan jump of 2,100 indices at lead -4 passed 15 tones before their references.
+     - medium
+     - Only a tone more than 3,072 ahead is placed from its index.
+     - The probe's skip_neg2 case.
+   * - P14-3
+     - The write hold compared a 4-bit visit number, which wraps after 16 visits.
+     - low
+     - Each queued error carries a flag that closes when a visit starts after its own.
+     - The probe's cases and the bench's runs at both levels.

@@ -7,10 +7,38 @@ partition ``ec_port`` and is instantiated once on the chip. Its ports, registers
 given in the interface specification, and its internal organisation in the specification. These notes
 give what the chip needs to place, clock, reset, test and supply the block.
 
-These notes describe release 1.3.1, release 1.3 with a READY interrupt and a fix of the ready bits'
-masking made in metal alone (section Changes in release 1.3.1). Unless a table says otherwise, clock
-figures come from ``make clock-report`` and power and IR figures from the whole sign-off runs of each
-level, all in the clean ``make signoff`` of release 1.3.1 (runs/release.rst).
+These notes describe release 1.4, release 1.3.1's function with five behaviours mended and both levels
+laid out afresh (section Changes in release 1.4). Unless a table says otherwise, clock figures come from
+``make clock-report`` and power and IR figures from the whole sign-off runs of each level, all in the
+clean ``make signoff`` of release 1.4 (runs/release.rst).
+
+Changes in release 1.4
+======================
+
+Release 1.4 has new base layers at both levels, built from synthesis with release 1.3's floorplans, pins
+and outlines. The pins and their placement are unchanged. Software and the chip see these changes
+(interface specification, sections Registers, Reference rule, Adaptation, Port enable and disable, Resets
+and initialization):
+
+.. table:: What release 1.4 changes for the chip
+
+   =============================== ===========================================================================
+   item                            change
+   =============================== ===========================================================================
+   ID                              reads 0x5EC4_0200: BASE_REVISION 0x02, METAL_REVISION 0x00
+   tones held past a reference     a tone held in a port until its reference is overwritten passes
+                                   uncancelled and is counted, however long it waited, and leaves as soon as
+                                   the port can issue it; it is never cleaned with a later symbol's reference
+   gains and errors                paired by subband and age, so an entry that waited more than half a symbol
+                                   or across symbols is dropped as the older and counted
+   disable drain                   a gain whose error does not wait in the port is neither queued nor
+                                   counted, so a disable no longer adds GAIN_DROP counts or sets their bits
+   APB outputs and ``irq``         ``prdata``, ``pslverr`` and ``irq`` are 0 from the assertion of ``presetn``,
+                                   with ``pclk`` running or stopped
+   counters after ``presetn``      0 until the first snapshot taken after the release, then current values
+   scan                            the READY logic's four registers are on the top's chains
+   layout                          both levels new: GDS, the partition's LEF and its three timing views
+   =============================== ===========================================================================
 
 Changes in release 1.3.1
 ========================

@@ -151,7 +151,9 @@ Pins
      - see Scan
      - scan chains
 
-Every output comes from a flip-flop. The timing budgets below count from the mean clock arrival, with a
+Every output comes from a flip-flop, but ``prdata``, ``pslverr`` and ``irq``, which are their flip-flops
+ANDed with the register file's ``pclk`` reset synchronizer so that they fall at the assertion of
+``presetn``. The timing budgets below count from the mean clock arrival, with a
 BUFx4_ASAP7_75t_R driver on every input and a 4 fF load on every output.
 
 .. table:: Port budgets, functional mode
@@ -225,11 +227,27 @@ update reference per 8, the queue also absorbs the closer spacing at a symbol st
 moves back, and the backlog this leaves drains by 5 cycles per symbol.
 
 A port writes a reference into its buffer of 16 entries only while it is enabled and initialized. A
-reference that arrives while the port is disabled, in reset, initializing or flushing is lost to that
-port, and its tone is later treated as overwritten.
+reference that arrives while the port is disabled, in core reset, initializing or in its disable or enable
+flush is lost to that port, and its tone is later treated as overwritten. An rx reset of the port does not
+stop the writes.
 
 Reference rule
 --------------
+
+A port counts positions along its reference stream and along its tone stream, so that a tone's age is
+never read from its index alone. The first reference written after the buffer is cleared takes its
+index as position, and each later one adds its step from the one before, ``(index - previous) mod 4096``
+with a step of 0 counted as 4096. A tone read from the FIFO takes the position of the tone read before
+it plus its own step in the same way, and a replayed tone keeps its position. Positions are counted
+modulo 16384, and entry ``t[3:0]`` keeps the reference with the upper bits of its position. The distance
+of tone ``t`` is the position of the last reference written (``latest``) less the tone's. A tone is old
+once its distance has reached 4096, and a tone read behind an old tone in the FIFO is old too.
+
+A tone's position is taken from its index alone, as ``latest`` less ``(latest - t) mod 4096`` read from
+-2048 to 2047, when it is the first tone after the buffer was cleared, when the step would put it more
+than 3072 ahead of ``latest``, which only a whole symbol missed by one stream gives, and when it would be
+old but the FIFO was empty in some cycle since the tone before it was read. A live source offers the
+current index after a pause, so such a tone is taken as current.
 
 When a port issues tone ``t`` it looks up buffer entry ``t[3:0]``.
 
@@ -238,14 +256,20 @@ When a port issues tone ``t`` it looks up buffer entry ``t[3:0]``.
    ========================================================= =============================================
    state at issue                                            outcome
    ========================================================= =============================================
-   entry holds the reference with index ``t``                cancelled with it, error produced if it is
+   the tone is old                                           uncancelled: cleaned tone equals the input,
+                                                             UNCANCELLED event once, no error
+   entry holds the reference with the tone's position        cancelled with it, error produced if it is
                                                              the update reference and ADAPT is 1
-   entry does not hold ``t``, a reference was written since  uncancelled: cleaned tone equals the input,
-   the buffer was cleared, and ``(latest - t) mod 4096`` is   UNCANCELLED event once, no error
-   in 1 to 2047 (``latest`` = index of the last reference
-   written)
+   a reference was written since the buffer was cleared and  uncancelled, as above
+   the distance is positive
    otherwise                                                 the tone waits, and every tone behind it
    ========================================================= =============================================
+
+A tone held in the port past the overwrite of its reference therefore passes uncancelled however long it
+waited, and never meets a later symbol's reference of its index. Steps of a whole symbol or more are not
+seen: tones that the source drops for a symbol or more while the FIFO stays occupied are read as old
+until the FIFO has been empty once, and a tone that arrives a symbol or more after its reference is taken
+as current.
 
 A tone that waits is issued in the cycle after its reference is written. A reference written in the same
 cycle as a lookup of the same entry is seen by the lookup in the next cycle. A tone that is replayed after
@@ -258,9 +282,10 @@ Reference lead
 The lead ``D`` is the time from the cycle in which reference ``t`` is at the partition's pins to the
 ``rx_clk`` edge that transfers tone ``t``, in tone periods of 5 core cycles, negative when the reference
 comes later. A reference is at the partition's pins one core cycle after it is at the top's pins. With
-references and tones at the full rate and ``clean<p>_ready`` at 1, every tone is cancelled for
-``-4 <= D <= 15``. At the top's pins that is from 76 core cycles before to 19 core cycles after the tone's
-transfer.
+references and tones at the full rate on consecutive indices and ``clean<p>_ready`` at 1, every tone is
+cancelled for ``-4 <= D <= 15``. At the top's pins that is from 76 core cycles before to 19 core cycles
+after the tone's transfer. With skipped indices, reference ``t + 16`` comes sooner and the upper bound
+shrinks to match.
 
 The upper bound follows from the buffer. Reference ``t + 16`` is sampled ``5 (16 - D)`` cycles after
 tone ``t``'s transfer and written one cycle later, while tone ``t`` is read 3 to 5 cycles after its
@@ -277,7 +302,11 @@ a rising ``core_clk`` edge at which ``clean<p>_ready`` is 1. ``clean<p>_ready`` 
 and may be 1 while ``clean<p>_valid`` is 0.
 
 Every tone taken at the tone pins leaves the port exactly once, in the order taken, either cleaned with
-the coefficients as updated through the previous symbol or unchanged when its reference was missing. The
+the coefficients as updated through the previous symbol or unchanged when its reference was missing. A
+tone of subband ``s`` sees the previous symbol's update of ``s`` when it is read after that update is
+written, which is at most about 130 core cycles after the update reference, 40 more for each request
+ahead of it in the engine, and not before the visit of ``s`` that gave its error has ended. A tone read
+earlier uses the word before that update. The
 exceptions are the tones still in the FIFO when the port is disabled or ``rx_rst_n<p>`` is asserted, and
 every tone in the port when ``core_rst_n`` is asserted, which are discarded.
 
@@ -348,7 +377,8 @@ At a lead of -4 or -3 tone periods the same rules hold with long runs of at most
 Outside the contract the squashes can cost more issue slots than the datapath has spare, and a backlog
 then builds up in the FIFO; the contract is sufficient, not necessary, and some patterns outside it (long
 runs every 100 cycles) lose nothing. When the FIFO is full ``tone<p>_ready`` falls and the live source
-drops tones, which the block does not count. A tone that waits past the overwrite of its reference passes uncancelled and is
+drops tones, which the block does not count. A tone that waits past the overwrite of its reference passes
+uncancelled and is
 counted in PORTp_UNCANCELLED with the UNCANCELLED event. No tone that was taken is lost or reordered, and
 the 14-cycle bound holds in every case, because a squashed tone is always read again.
 
@@ -363,11 +393,17 @@ A port produces an error when a cancelled tone whose reference is the update ref
 register while ADAPT of the port is 1, once even when the tone is replayed. The engine broadcasts the gain
 of each updated subband to the four ports. A port keeps a gain only when its ADAPT is 1 as the gain's last
 beat arrives, and ignores other gains without a count. A port queues up to 2 gains and 8 errors and pairs
-them by subband. A pair applies ``w(s) += conj(k) e``, increments PORTp_UPDATES, and is seen by the port's
-tones of subband ``s`` from the next symbol on. When the oldest gain and the oldest error are for
-different subbands, the older of the two, compared modulo 512 over half the range, is dropped and
-increments PORTp_GAIN_DROP or PORTp_ERROR_DROP with its event bit. A gain or error that arrives at a full
-queue pushes out the oldest entry, which is counted the same way.
+them by subband and age. The age of a queued gain or error counts the symbols that the port's references
+have begun since its update reference, up to 3: a reference written whose position (Reference rule)
+enters a new multiple of 4096 begins a symbol. At the push the age is 1 when a symbol has begun since,
+which for an error is a tone index above the last reference's index and for a gain a subband above the
+last reference's subband, and when no reference was written since the buffer was cleared; otherwise it
+is 0. Each entry is placed at ``subband - 512 age``. A pair at the same place applies ``w(s) += conj(k) e``,
+increments PORTp_UPDATES, and is seen by the port's tones of subband ``s`` from the next symbol on. When
+the oldest gain and the oldest error stand at different places, the lower one, which is the older, is
+dropped and increments PORTp_GAIN_DROP or PORTp_ERROR_DROP with its event bit, so an entry that has waited
+more than half a symbol is never taken as new. A gain or error that arrives at a full queue pushes out the
+oldest entry, which is counted the same way.
 
 Error queue drops
 -----------------
@@ -400,7 +436,8 @@ is dropped at three phases and two at the other five, with no request waiting.
    * - tones and references at the tone rate, with gaps, rx resets, back-pressure within the contract and
        leads from -4 to 12 tone periods
      - no request dropped
-     - no error or gain dropped
+     - no error dropped; the gain of an update tone that was not taken (skipped by the source, or
+       discarded by an rx reset) is dropped (PORTp_GAIN_DROP)
    * - one update reference dropped by the engine
      - ENGINE_REQ_DROP 1, REQ_DROP
      - PORTp_ERROR_DROP 1 when the next gain arrives, PORTp_GAIN_DROP 0, the subband's update lost
@@ -455,7 +492,7 @@ error, and unused bits read 0. Read data is taken in the setup phase of the acce
    =========================== ================== ======== =======================================
    offset                      name               access   reset
    =========================== ================== ======== =======================================
-   0x000                       ID                 RO       0x5EC4_0101
+   0x000                       ID                 RO       0x5EC4_0200
    0x004                       CTRL               RW       0x0000_0000
    0x008                       UPDATE             RW       0x0000_0600
    0x00C                       DELTA              RW       0x0040_0000
@@ -476,8 +513,8 @@ error, and unused bits read 0. Read data is taken in the setup phase of the acce
    register          bits      field            function
    ================= ========= ================ =========================================================
    ID                31:16     DEVICE           0x5EC4, the device
-   ID                15:8      BASE_REVISION    0x01, the revision of the base layers
-   ID                7:0       METAL_REVISION   0x01, the metal revision, strapped in metal (section Metal
+   ID                15:8      BASE_REVISION    0x02, the revision of the base layers
+   ID                7:0       METAL_REVISION   0x00, the metal revision, strapped in metal (section Metal
                                                 revision)
    CTRL              3:0       ENABLE           port ``p`` enabled (bit ``p``)
    CTRL              7:4       ADAPT            port ``p`` adapts its coefficients (bit ``4 + p``)
@@ -507,10 +544,9 @@ Metal revision
 
 ID[7:0] counts metal-only revisions of the block. Each bit is read from a pair of tie cells beside the
 register file's read logic, a TIEHI and a TIELO, and its net is strapped to one of them on the lowest
-metal layers. A revision changes only these straps, so it moves, adds or resizes no cell. Release 1.3
-reads 0x00 (ID 0x5EC4_0100). Release 1.3.1 is release 1.3 with the READY interrupt and the masking of
-the ready bits until a fresh snapshot (section Status and counters) made from spare cells in metal alone,
-and reads 0x01 (ID 0x5EC4_0101). The strap locations are listed in the hand-off.
+metal layers. A revision changes only these straps, so it moves, adds or resizes no cell. Release 1.4
+has new base layers (BASE_REVISION 0x02) and reads 0x00 (ID 0x5EC4_0200). The strap locations are listed
+in the hand-off.
 
 Configuration
 -------------
@@ -523,7 +559,9 @@ while a transfer is in flight and while the core reports no valid copy, so the c
 values written when a later read of STATUS shows CFG_BUSY at 0. With both clocks running and neither
 side in reset a write is in the core copy at most 1 ``pclk`` cycle and 5 core cycles after the edge that
 ends its access phase (about 15 ns), or 3 ``pclk`` cycles and 5 core cycles (about 35 ns) when a
-transfer started on that edge. Of several writes made while a transfer is in flight only the last values
+transfer started on that edge. In the same conditions CFG_BUSY reads 0 from at most 6 ``pclk`` cycles
+after the edge that ends the last write, 7 with a metastable first stage. Of several writes made while a
+transfer is in flight only the last values
 are sure to reach the core, and intermediate values may never appear there. A read of CTRL, UPDATE or
 DELTA returns the value written, also before it reaches the core.
 
@@ -614,14 +652,16 @@ Each reset pin is asynchronous and active low. Every level synchronizes it into 
      - 8 core cycles
      - Resets the engine, the fan-out and symbol count, the counters, the core copy of the configuration
        and the core side of every port. Tones in the FIFOs, in flight and in the output registers are
-       discarded, and ``clean<p>_valid`` falls within 3 core cycles. ``tone<p>_ready`` falls at the
-       assertion, so no tone is taken during the reset.
+       discarded, and ``clean<p>_valid`` falls within 3 core cycles, and a tone taken before it falls is
+       valid. ``tone<p>_ready`` falls at the assertion, so no tone is taken during the reset.
        The banks are cleared in 256 core cycles after the release, and ``tone<p>_ready`` of an enabled
        port rises again about 270 ns after the release. The covariance store writes ``P = DELTA * I`` in
        256 core cycles once the first configuration transfer after the release has arrived, and
        CORE_READY then rises. The APB registers keep their values and are sent to the core again without
-       a new write, arriving about 130 ns after the release. CFG_BUSY reads 1 and CORE_READY and
-       PORT_READY read 0 from at most 3 ``pclk`` cycles after the assertion. The counters read their old
+       a new write, arriving about 130 ns after the release. With ``pclk`` stopped the configuration
+       arrives only after ``pclk`` runs again, and the core copy holds the reset values until then.
+       CFG_BUSY reads 1 and CORE_READY and PORT_READY read 0 from the third rising ``pclk`` edge after
+       the assertion, which counts from the restart when ``pclk`` is stopped. The counters read their old
        values until the first snapshot, 150 to 170 ns after the release, and then 0 and the new counts.
        With ``pclk`` running CORE_READY reads 1 at most 1 us after the release.
    * - ``rx_rst_n<p>``
@@ -630,16 +670,18 @@ Each reset pin is asynchronous and active low. Every level synchronizes it into 
        side finish normally, and tones still in the FIFO are discarded. ``tone<p>_ready`` is 0 from the
        assertion until the core side has seen the release for 3 core
        edges and has cleared its read pointer, about 22 ns after a reset of 4 ``rx_clk`` cycles ends. The
-       port's coefficients, reference buffer and queues are kept, and the port's gate opens for the
-       flush also when the port is disabled.
+       port's coefficients, reference buffer and queues are kept, and references are still written,
+       and the port's gate opens for the flush also when the port is disabled.
    * - ``presetn``
      - 4 ``pclk`` cycles
      - Resets CTRL, UPDATE, DELTA, IRQ_STATUS, IRQ_ENABLE, ``irq``, ``prdata`` and ``pslverr`` to their
-       reset values, and the kept CORE_READY bit of the ready interrupt to 0. The core keeps its
+       reset values, and the kept CORE_READY bit of the ready interrupt to 0. ``irq``, ``prdata`` and
+       ``pslverr`` are 0 from the assertion, with ``pclk`` running or stopped. The core keeps its
        configuration during the reset, so enabled ports stay enabled, and receives the reset configuration
        (every port disabled, offset 0, LAMBDA_SHIFT 6, DELTA 0x400000) by the transfer that starts at the
-       release. The counters keep counting in the core. They read 0 until the first snapshot after the
-       release (at most about 90 ns) and then their current values. Events collected in the core before
+       release. The counters keep counting in the core. A snapshot that waited through the reset is not
+       loaded, so they read 0 until the first snapshot taken after the release (at most about 90 ns)
+       and then their current values. Events collected in the core before
        the release can be lost, as can the interrupt state they would have set.
    * - all together
      - the longest
@@ -659,13 +701,17 @@ Port enable and disable
 ENABLE of port ``p`` going to 0 in the core starts the disable. In the next core cycle no new tone is
 read and no reference is written. ``tone<p>_ready`` falls at most about 17 ns after the core copy of
 ENABLE changes. Tones already read from the FIFO finish normally, cleaned or uncancelled, and pending
-coefficient updates finish. Tones still in the FIFO are discarded, including a tone transferred in the
+coefficient updates finish. From that cycle a gain is queued only when an error of its subband and age
+(Adaptation) waits in the port, so the waiting errors' own gains still complete their updates and any
+other gain is neither queued nor counted. Tones still in the FIFO are discarded, including a tone
+transferred in the
 ``rx_clk`` cycle in which the rx side sees the disable. Then both sides of the FIFO, the reference buffer
 and the gain and error queues are cleared, and the port's clock gate stays open until this is complete.
 The coefficients are kept. Gains that arrive while the port is disabled are not seen.
 
 ENABLE going to 1 raises ``tone<p>_ready`` after the flush is complete and the rx side has seen the
-enable, at most about 28 ns after the core copy of ENABLE changes. A disable and an enable in quick
+enable, at most about 28 ns after the core copy of ENABLE changes when the port's last drain and flush
+are complete, and otherwise 28 ns after they complete. A disable and an enable in quick
 succession always complete the drain and flush before the port opens again. References are written only
 from the first enabled cycle, so the first tones after an enable may pass uncancelled and are counted.
 
@@ -753,10 +799,5 @@ Scan
 In shift mode ``scan_en`` is 1, every clock runs at 100 MHz and every regional clock gate is open. Chains
 ``4p`` to ``4p + 2`` run through partition ``p`` on ``core_clk`` and chain ``4p + 3`` on ``rx_clk<p>``.
 Chains 16 to 18 run through the top on ``core_clk`` and chain 19 on ``pclk``. ``scan_out`` is 0 until the
-chains are stitched after placement.
-
-The four registers that release 1.3.1 adds in metal (READY, its enable, the kept CORE_READY bit and the
-snapshot's fresh bit) are spare flip-flops on no chain, which load D in shift as in capture. Test
-generation takes them as unknown unless it simulates the last shift cycle. READY's enable gates the only
-observation path of the OR of the other interrupt bits into ``irq``, so patterns for that OR need the
-enable loaded with 0 in the last shift cycle, for instance by an APB write of IRQ_ENABLE with bit 13 at 0.
+chains are stitched after placement. Every register of the RTL is on a chain, READY, its enable, the
+kept CORE_READY bit and the snapshot's fresh bit included.

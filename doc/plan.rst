@@ -222,8 +222,8 @@ Units
    soldotna_ec   register file (u_regs)  APB3 slave on ``pclk``, configuration and status
                                          crossings, counters and interrupt
    ec_port       tone FIFO               8 x 60 bits, Gray pointers, ``rx_clk`` to ``core_clk``
-   ec_port       replay buffer           4 x 60 bits, the tones in flight
-   ec_port       reference buffer        16 entries of 109 bits and a valid bit, ``latest`` index
+   ec_port       replay buffer           4 x 60 bits and 14-bit positions, the tones in flight
+   ec_port       reference buffer        16 entries of 107 bits and a valid bit, 14-bit position
    ec_port       cancel datapath         one complex MAC per cycle, speculative issue, one output
                                          register, squash and replay
    ec_port       coefficient update      gain and error queues, match by subband, one complex
@@ -318,7 +318,8 @@ entries of subband, ``x`` and lambda shift. A flagged reference that finds it fu
 in the same cycle, is dropped, and ``req_drop`` pulses in the next cycle. In cycle 35 the head of the
 queue starts if its subband differs from both subbands in flight, whose writes are still ahead.
 Otherwise the slot runs without a newer subband and the queue keeps its order, so a subband requested
-twice in a row starts about two slots later. With no subband in flight the sequencer rests at cycle 35,
+twice in a row starts at the first decision after the write of its ``P``, 86 cycles after its first start
+when the engine then rests, and 120 cycles when a request ahead of it starts in between. With no subband in flight the sequencer rests at cycle 35,
 and a request is decided in the cycle after it arrives. The engine applies ``DELTA`` through one
 register, so a change acts from the result stage of the next update.
 
@@ -382,10 +383,11 @@ Port partition
                                    registers
    u_fifo        ``rx_clk`` and    8 x 60 bits ``{index, q, i}``, Gray pointers, crossings
                  gated             of ``write_open`` and of the write side closed
-   u_replay      gated             4 x 60 bits of tones in flight, issue, commit and limit
-                                   slots, head register
-   u_refs        gated             input register, 16 entries (96 bits, ``index[11:4]``,
-                                   update flag, valid), ``latest`` and a written flag
+   u_replay      gated             4 x 60 bits of tones in flight with their positions and
+                                   old flags, issue, commit and limit slots, tone position
+                                   chain, head register
+   u_refs        gated             input register, 16 entries (96 bits, ``position[13:4]``,
+                                   update flag, valid), position and a written flag
    u_cancel      gated             issue rule, prefetch, MAC pipeline, subtract and
                                    saturate, output register, commit and error pulses
    u_update      gated             coefficient bank, gain and error queues, update
@@ -402,13 +404,20 @@ one tone per 4 cycles and a 12-cycle pipeline leaves one spare slot. The rx side
 until it has seen the release through its 2-stage synchronizer.
 
 The reference buffer has 16 entries, written one cycle after the fan-out presents a reference, only in
-the enabled state and while the captured ``cfg_enable`` is 1. It keeps ``latest``, the index of the last
-reference written, and a flag that a reference has been written since the buffer was cleared, which
-happens during initialization and every flush. For the tone ``t`` at the head, in the cycle it could be
-read, entry ``t[3:0]`` valid with index ``t`` gives a read and a cancelled tone. Otherwise, with a
-reference written and ``(latest - t) mod 4096`` in 1 to 2047, the tone is read and passes uncancelled,
-pulsing ``stat_uncancelled`` once and giving no error. Otherwise it waits at the head. A reference
-written in the cycle of the decision is seen in the next cycle.
+the enabled state and while the captured ``cfg_enable`` is 1. It keeps the position of the last reference
+written, a 14-bit count along the reference stream whose low 12 bits are its index, and a flag that a
+reference has been written since the buffer was cleared, which happens during initialization and every
+flush. Each entry keeps the upper 10 bits of its reference's position. The replay buffer gives each tone
+read from the FIFO a position along the tone stream (interface specification, Reference rule) and keeps
+it with the tone. A tone's old flag is set once the reference position has run 4096 past it, checked in
+every cycle for the tones in flight and for the tone read last, and a tone read behind an old one
+inherits it. The head register carries the position and the flag with the tone.
+
+For the tone ``t`` at the head, in the cycle it could be read, an old tone is read and passes
+uncancelled. Otherwise entry ``t[3:0]`` valid with the tone's position gives a read and a cancelled tone.
+Otherwise, with a reference written and a positive distance, the tone is read and passes uncancelled.
+An uncancelled tone pulses ``stat_uncancelled`` once and gives no error. Otherwise it waits at the head. A
+reference written in the cycle of the decision is seen in the next cycle.
 
 The cancel datapath decides the issue from registered state only, at most once every 4 cycles and also
 after a squash, so prefetches stay at least 4 cycles apart and each context register is moved on before
@@ -514,11 +523,15 @@ Other gains are ignored without a count. An error is queued when the cancel data
    item                                          rule
    ============================================= ==============================================================
    depth                                         2 gains (subband and four complex gains), 8 errors (subband
-                                                 and error)
-   heads equal                                   match, both popped, the update starts once no update is in
+                                                 and error), each with a 2-bit age
+   age                                           1 at the push when the references have wrapped since the
+                                                 entry's update reference or none was written since the
+                                                 clear, else 0; 1 more at every wrap, up to 3
+   heads at one place, ``subband - 512 age``     match, both popped, the update starts once no update is in
                                                  progress
-   ``(e - g) mod 512`` in 1 to 255               the gain is older and is dropped, ``stat_gain_drop``
-   ``(e - g) mod 512`` in 256 to 511             the error is older and is dropped, ``stat_error_drop``
+   error above the gain                          the gain is older and is dropped, ``stat_gain_drop``
+   error below the gain                          the error is older and is dropped, ``stat_error_drop``
+   gain arriving in the disable drain            queued only when an error of its subband and age waits
    push into a full queue, no pop in that cycle  the oldest entry is dropped and counted the same way
    verdict timing                                registered, acted on in the next cycle, so each queue drops
                                                  at most one entry every two cycles by mismatch
@@ -1109,58 +1122,35 @@ moves a revision strap. The stage applies the list, removes the wires of the tou
 them again, and checks that no cell was added, removed, moved or resized and that the fill is unchanged,
 before writing the GDS and, for the partition, its views. Its sign-off configuration freezes the base
 layers against the release's routed database (section frozen of the sign-off's logic checks), and timing,
-routing, antenna, DRC and LVS are judged as for a release. The change lists of release 1.3 were a trial on
-a scratch copy (``eco/metal/trial-1.3``): the revision strapped to 0x01 at the top, and at each level one
-spare gate and one spare flip-flop joined in metal, the flip-flop on a leaf clock net.
+routing, antenna, DRC and LVS are judged as for a release. The stage, its checks and the change lists of
+releases 1.3 and 1.3.1 stand in ``flow/eco``, ``eco/metal`` and ``flow/flow.mk``, and run as a release at
+release 1.3.1's commit.
 
 A touched net that only gains loads keeps its wires, and the router adds the branches to its new pins.
 Every other touched net is routed anew. Routing the register file's decode nets anew moved the wires of an
 untouched neighbour in a first run of release 1.3.1's list, and keeping them moved none.
 
-Release 1.3.1
-^^^^^^^^^^^^^
-
-Release 1.3.1 adds the READY interrupt of the interface specification (sections Registers and Ready
-interrupt) and the masking of the ready bits until a fresh snapshot to release 1.3's top, and moves the
-metal revision to 0x01. The change list (``eco/metal/soldotna_ec.changes``) makes four registers from
-spare flip-flops and their logic from spare gates, and reads only nets that the routed netlist already
-has. Each register resets synchronously through its D logic, as the register file's own registers do,
-and its QN is the inverse of the register.
-
-.. table:: Registers of release 1.3.1
-
-   ==================== ===================== ====================== =============================================
-   register             spare                 clock                  next value
-   ==================== ===================== ====================== =============================================
-   ``snapshot_fresh``   ``spare_47_sdfh_0``   ``clknet_leaf_1_pclk`` valid flag and (fresh or a snapshot load)
-   ``ready_seen``       ``spare_53_sdfh_0``   ``clknet_leaf_3_pclk`` CORE_READY as STATUS reads it
-   ``irq_status[13]``   ``spare_53_sdfh_1``   ``clknet_leaf_3_pclk`` rise, or READY and no W1C of bit 13
-   ``irq_enable[13]``   ``spare_52_sdfh_0``   ``clknet_leaf_3_pclk`` ``pwdata[13]`` on a write of IRQ_ENABLE,
-                                                                     else held
-   ==================== ===================== ====================== =============================================
-
-Every next value is ANDed with the register file's reset. The masked valid flag drives the B input of the
-OR gate that already masks the ready bits' read data, so CORE_READY and PORT_READY both wait for a fresh
-snapshot. READY and its enable reach ``prdata[13]`` through an OAI22 of the two word decodes and an AO22
-that ORs them into the bit's existing next value, and reach ``irq`` through an OAI22 and an inverter in
-place of one factor of the AND that the routed netlist uses for the OR of the enabled bits. Revision bit
-0 is strapped to its TIEHI. The change takes 21 spare cells of modules 47, 52 and 53, which lie within 10
-um of the register file, and its three register flops and the fresh bit stay off the scan chains, which
-costs their D cones' observation in scan test (run record Release 1.3.1).
-
 Releases
 ========
 
 Each release is signed off from a clean build of its commit, and an earlier release is rebuilt from its
-own commit (``make signoff-1.0`` to ``make signoff-1.3``), which clones the repository at that commit into
-a folder under build/ and runs its own ``make signoff``. Release 1.0 is commit 288d368, release 1.1 commit
-f13a599, release 1.2 commit eccab2c and release 1.3 commit e2536d2.
+own commit (``make signoff-1.0`` to ``make signoff-1.3.1``), which clones the repository at that commit
+into a folder under build/ and runs its own ``make signoff``. Release 1.0 is commit 288d368, release 1.1
+commit f13a599, release 1.2 commit eccab2c, release 1.3 commit e2536d2 and release 1.3.1 commit 7c62603.
+
+Release 1.4 lays out both levels afresh from synthesis, with new base layers (BASE_REVISION 0x02 and
+the metal revision at 0x00). Its function is release 1.3.1's with the reference rule counted along the
+streams, the ages of the queued gains and errors, the gains taken in the disable drain, the APB outputs
+cleared at the assertion of ``presetn`` and the first snapshot after ``presetn`` taken after the release
+(interface specification, sections Reference rule, Adaptation, Port enable and disable, Resets and
+initialization). The registers that release 1.3.1 made from spare cells are RTL registers on the scan
+chains, and every spare module is unused.
 
 Release 1.3.1 is a metal-only change of release 1.3. Its ``make signoff`` clones release 1.3's commit into
 ``build/base-1.3``, builds its layouts there with the flow alone, and stops unless both routed DEFs have
 the SHA-256 that release 1.3's hand-off manifest gives (``eco/metal/release-1.3.manifest``, a copy of that
-manifest). The GDS is not compared, since its stream carries the time at which it was written. The change
-list then lands on that top, and the partition is release 1.3's as built there.
+manifest), applies the change list (``eco/metal/soldotna_ec.changes``) to that top and signs off the
+partition as release 1.3 built it.
 
 Release 1.1 was an engineering change order on release 1.0's routed layouts, which stayed as they were
 built: the RTL change was a patch to a copy of the sources, and ECO stages took the released databases
@@ -1261,10 +1251,23 @@ status bit. The model tests below run with pytest in about 3 s.
    test=ready          (release 1.3.1) READY and its enable, traced edge by edge through core
                        resets, core resets with ``pclk`` stopped and ``presetn`` releases, and W1C
                        on the edge of a rise
+   test=stall          (release 1.4) ``clean_ready`` held at 0 for 11,000 cycles at full rate, a
+                       skipping plan with short stalls, and tones resumed 2,500 positions late
+   test=ages           (release 1.4) ADAPT cleared with errors queued for half and nearly a whole
+                       symbol, and gains left waiting across a pause of both streams
+   test=drain          (release 1.4) disables with errors waiting and gains on their way
+   test=apbreset       (release 1.4) ``presetn`` asserted in reads and with ``pclk`` stopped, and
+                       the first counter values after its release
    =================== ============================================================================
 
 Release 1.3.1 also fills the error queue to its eighth entry in the drops run and moves the reference
-pins between references in the references run.
+pins between references in the references run. Release 1.4 counts the reference rule along the streams in
+the bench's model, and the long streams of uncancelled tones in the apb and wrap runs give each pass of
+indices 2048 to 4094 a reference 4095 of its own symbol ahead of it.
+
+The partition probe (``make port-probe``, tests/port_probe) drives ``ec_port`` alone in 40 cases of
+stalls, skipping plans, pauses of either stream, first tones after a clear, ADAPT changes and disable
+drains, and checks every decision, pairing and drop against the true stream positions.
 
 In release 1.1 every run also times the renewal of the status snapshot at ``irq`` against its stated
 range before it ends.
