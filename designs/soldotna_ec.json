@@ -44,10 +44,7 @@
       "+test=drops",
       "+test=wrap",
       "+test=ready",
-      "+test=stall",
-      "+test=ages",
-      "+test=drain",
-      "+test=apbreset"
+      "+test=ages"
     ]
   },
   "spec": "doc/plan.rst",

@@ -572,7 +572,7 @@ resulting rules, and the last column names the run or test that covers each row.
      - high
      - Positions counted along the reference and tone streams, an old flag once a tone is a symbol
        behind, and entries matched by position (interface specification, Reference rule).
-     - Testbench run test=stall; the partition probe's stall, skip, pause and refstop cases.
+     - Testbench run test=ages, its first part; the partition probe's stall, skip, pause and refstop cases.
    * - F-2
      - Gains and errors queued across half a symbol were compared by ``(e - g) mod 512``, so a gain met
        an error of another symbol as the older, or paired with it (ADAPT cleared for 0.58 symbol, for
@@ -580,26 +580,26 @@ resulting rules, and the last column names the run or test that covers each row.
      - high
      - Each queued gain and error carries its age in symbols of the port's references, up to 3, and the
        heads are compared by ``subband - 512 age`` (interface specification, Adaptation).
-     - Testbench run test=ages (its part B does not reach the cross-symbol pairing); the probe's
-       adapt_half, adapt_whole, adapt_sat, gain_sat and pause_gain cases.
+     - Testbench run test=ages, its second part (whose part B does not reach the cross-symbol
+       pairing); the probe's adapt_half, adapt_whole, adapt_sat, gain_sat and pause_gain cases.
    * - F-3
      - In the disable drain every gain was queued while ADAPT was 1, so gains with no waiting error
        pushed others out and were counted (PORT2_GAIN_DROP +2 and IRQ_STATUS bit 6).
      - medium
      - In the drain a gain is queued only when an error of its subband and age waits.
-     - Testbench run test=drain; the probe's drain, drain_newer and drain_gain_first cases.
+     - Testbench run test=ages, its third part; the probe's drain, drain_newer and drain_gain_first cases.
    * - F-4
      - ``prdata``, ``pslverr`` and ``irq`` were registers reset through the ``pclk`` synchronizer, so
        they cleared only at the next ``pclk`` edge after ``presetn`` (18 of 18 reads returned data).
      - medium
      - The three outputs are ANDed with the synchronizer's output, which falls at the assertion.
-     - Testbench run test=apbreset.
+     - Testbench run test=apb, its last part.
    * - F-5
      - The first counter snapshot after ``presetn`` had waited through the reset, so a read 62 ns
        after the release returned the count at the assertion.
      - medium
      - The first snapshot that ``pclk`` sees after its reset is acknowledged without a load.
-     - Testbench run test=apbreset (the lag figure of its counter reads).
+     - Testbench run test=apb, its last part (the lag figure of its counter reads).
    * - P14-1
      - In the cycle after the first reference since a clear, the head register held a position formed
        before it, so at a lead of -2 or -4 at the start every tone passed uncancelled until the next

@@ -1242,7 +1242,9 @@ status bit. The model tests below run with pytest in about 3 s.
    test=config         offset, lambda, enable and adapt changed in mid-symbol, writes during resets
    test=idle           gaps in references and tones, a port disabled and enabled again
    test=converge       random complex channel over many symbols, residual against the model
-   test=apb            every register, unmapped addresses, W1C against new events, interrupt
+   test=apb            every register, unmapped addresses, W1C against new events, interrupt;
+                       (release 1.4) ``presetn`` asserted in reads and with ``pclk`` stopped, and the
+                       first counter values after its release
    test=drops          (release 1.1) bursts of update references at every slot phase and at leads
                        from -4 to 12, with a waiting request and the next offset wrap, every count
                        of the table of error drops exact
@@ -1251,13 +1253,11 @@ status bit. The model tests below run with pytest in about 3 s.
    test=ready          (release 1.3.1) READY and its enable, traced edge by edge through core
                        resets, core resets with ``pclk`` stopped and ``presetn`` releases, and W1C
                        on the edge of a rise
-   test=stall          (release 1.4) ``clean_ready`` held at 0 for 11,000 cycles at full rate, a
-                       skipping plan with short stalls, and tones resumed 2,500 positions late
-   test=ages           (release 1.4) ADAPT cleared with errors queued for half and nearly a whole
-                       symbol, and gains left waiting across a pause of both streams
-   test=drain          (release 1.4) disables with errors waiting and gains on their way
-   test=apbreset       (release 1.4) ``presetn`` asserted in reads and with ``pclk`` stopped, and
-                       the first counter values after its release
+   test=ages           (release 1.4) ``clean_ready`` held at 0 for 11,000 cycles at full rate, a
+                       skipping plan with short stalls and tones resumed 2,500 positions late; ADAPT
+                       cleared with errors queued for half and nearly a whole symbol, and gains left
+                       waiting across a pause of both streams; disables with errors waiting and gains
+                       on their way
    =================== ============================================================================
 
 Release 1.3.1 also fills the error queue to its eighth entry in the drops run and moves the reference

@@ -2,12 +2,22 @@ Testbench of release 1.4
 ========================
 
 The bench of release 1.4 is the locked bench with the patches of release 1.1 and release 1.3.1 and then
-eco/tb_1.4.patch, copied to build/src/tb by ``make build/src/tb/done``. The patch adds four runs for the
-five faults of release 1.3.1 (``+test=stall``, ``+test=ages``, ``+test=drain`` and ``+test=apbreset``),
+eco/tb_1.4.patch, copied to build/src/tb by ``make build/src/tb/done``. The patch adds the tests of the
+five faults of release 1.3.1, first written as four runs (stall, ages, drain and apbreset). The
+sign-off's design check allows at most 12 runs a bench, and with the four the bench had 15, so the
+release bench runs stall, ages and drain as the three parts of ``+test=ages``, each from power-on, and
+apbreset as the last part of ``+test=apb``; the tables below give the runs as first written, whose
+parts the final runs keep unchanged. The patch
 brings the model's reference rule to positions counted along the streams, and sets the expected ID to
 0x5EC4_0200. It also gives the long streams of uncancelled tones in the apb and wrap runs references of
 their own positions 64 tone periods ahead of them (section Existing runs). Both levels list the four runs
 after ``+test=ready``. The bench's README in the patched copy describes each run.
+
+With the final patch the merged runs were also run once in the four-state simulator: ``+test=ages`` and
+``+test=apb`` pass on the mended RTL, and on release 1.3.1's RTL the ages run fails in its first part
+(``stall: 1 of 12 tones held on port 0 out 159 cycles after clean_ready returned``, 4,372 errors) and the
+apb run on the ID and then where its long stream's references jump 2,049 indices at a pass boundary and
+the tones behind wait (fault 1 again).
 
 Every run was built with Verilator 5.046 (``--binary --timing``, 4 jobs) and run once with the default
 seed 1 and ``+period_ns=0.9765625``, four runs side by side. The mended RTL is that of commit 9362da9
@@ -131,13 +141,13 @@ are those of release 1.3.1. A condition in the RTL that placed a tone from its i
 behind a tone already old at its read made those passes work, but the idle and stall runs then met
 cancellations that the rule does not allow, and it was taken back (commit 42ae787).
 
-.. table:: Sign-off bench check on the RTL of commit 42ae787 (that of 3bcef3a), final patch
+.. table:: Sign-off design and bench checks on the RTL of commit 42ae787 (that of 3bcef3a), final patch with 12 runs
 
    ================ ================================================================
    level            result
    ================ ================================================================
-   soldotna_ec      PASS, 23 of 23 items (482 s, build/h-bench5-soldotna_ec)
-   ec_port          PASS, 19 of 19 items (471 s, build/h-bench5-ec_port)
+   soldotna_ec      PASS: design 14 of 14, bench 20 of 20 (543 s, build/h-bench6-soldotna_ec)
+   ec_port          PASS: design 14 of 14, bench 16 of 16 (544 s, build/h-bench6-ec_port)
    ================ ================================================================
 
 Changed expectations
