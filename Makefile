@@ -75,7 +75,9 @@ equiv-final: build/ec_port/equiv/final/pass build/soldotna_ec/equiv/final/pass
 
 # testbench on the RTL, through the sign-off command
 bench: $(addprefix bench-,$(LEVELS))
-bench-%: FORCE $(TB_SRC)/tb/done
+# CI makes the copy once and then passes TB_READY, so that its bench groups
+# do not write the copy's stamp side by side
+bench-%: FORCE $(if $(TB_READY),,$(TB_SRC)/tb/done)
 	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/$*.toml --only $(BENCH_CHECKS) --out build/signoff-$*-bench
 
 # constraints and taps before routing: the placed partition and the top's synthesized netlist
@@ -214,7 +216,7 @@ ci:
 	for group in $(CI_GROUPS); do \
 	  ( for step in $$group; do \
 	      name=$${step//\//_}; start=$$(date +%s); \
-	      $(MAKE) --no-print-directory SIGNOFF_CORES=$(CI_CORES) $$step > $(CI_LOG)/$$name.log 2>&1; echo $$? > $(CI_LOG)/$$name.status; \
+	      $(MAKE) --no-print-directory SIGNOFF_CORES=$(CI_CORES) TB_READY=1 $$step > $(CI_LOG)/$$name.log 2>&1; echo $$? > $(CI_LOG)/$$name.status; \
 	      echo "$$step: $$(( $$(date +%s) - start )) s" >> $(CI_LOG)/$$name.log; \
 	    done ) & \
 	done; wait; \
