@@ -233,32 +233,33 @@ Every core sink sits inside the specification's insertion window of 480 to 580 p
 behaves at its pins as one register bank whose clock arrives a fixed time after the pin. The chip's
 tree must deliver ``core_clk`` to the clock pins of the modulator and demodulator registers that face
 the block that much later than to the block's pin. Treated as a sink of the chip's tree, the pin takes
-an insertion of 523.7 ps at SS and 285.8 ps at FF, which is the mean of the block's core sinks.
+an insertion of 525.3 ps at SS and 293.5 ps at FF, which is the mean of the block's core sinks.
 
 .. table:: Insertion from each clock pin to the block's sinks, nominal (``make clock-report``, release
-   1.3)
+   1.4)
 
    ====================================== ========== ============= ===========================
    figure                                 SS         FF            specification limit at SS
    ====================================== ========== ============= ===========================
-   ``core_clk``, every sink (23,816)      496.5 to   264.5 to      480 to 580 ps
-                                          544.1 ps   302.7 ps
-   ``core_clk``, mean of the sinks        523.7 ps   285.8 ps
-   ``core_clk`` skew, block-wide          47.7 ps    38.3 ps       100 ps
-   ``core_clk`` skew, within a partition  41.3 ps    28.1 ps       80 ps
-   arrival spread at the six gates        2.4 ps     3.9 ps        25 ps
-   gated share of ``core_clk`` sinks      96.48%     96.48%        at least 95%
-   ``rx_clk<p>``, every sink (504 each)   125.1 to   65.9 to       under 350 ps
-                                          166.4 ps   97.4 ps
-   ``rx_clk<p>`` skew                     41.1 ps    31.4 ps       80 ps
+   ``core_clk``, every sink (24,328)      492.5 to   265.9 to      480 to 580 ps
+                                          542.4 ps   312.1 ps
+   ``core_clk``, mean of the sinks        525.3 ps   293.5 ps
+   ``core_clk`` skew, block-wide          49.9 ps    46.2 ps       100 ps
+   ``core_clk`` skew, within a partition  33.0 ps    30.7 ps       80 ps
+   arrival spread at the six gates        3.3 ps     5.3 ps        25 ps
+   gated share of ``core_clk`` sinks      96.55%     96.55%        at least 95%
+   ``rx_clk<p>``, every sink (504 each)   128.7 to   69.9 to       under 350 ps
+                                          163.7 ps   95.8 ps
+   ``rx_clk<p>`` skew                     35.0 ps    25.9 ps       80 ps
    ====================================== ========== ============= ===========================
 
-Each partition's 2,976 leaf-gated sinks count behind its regional gate, and every partition sink lies
-within the window at SS (501.7 to 544.1 ps). The top's own sinks lie at 496.5 to 526.8 ps.
+Each partition's 2,972 leaf-gated sinks count behind its regional gate, and every partition sink lies
+within the window at SS (508.8 to 542.4 ps). The top's own sinks lie at 492.5 to 526.1 ps.
 
 In scan shift mode the trees are the same and the SS figures are unchanged. The ``pclk`` registers see
 their clock 114.4 ps after the pin at SS, 78.9 ps at TT and 59.3 ps at FF, and the top's own ``core_clk``
-registers 366.6 ps at TT (the top's whole sign-off run, means). The clock report lists every sink with
+registers 366.6 ps at TT (means from the top's whole sign-off run of release 1.3, not read again for
+release 1.4). The clock report lists every sink with
 its early and late arrival under the 5% derates, and the 839 ungated core sinks by kind (reset
 synchronizers, gate enable registers, the reference input register, the configuration and status
 crossings, the event counters, and in each partition the ``cfg_enable`` capture and the rx reset

@@ -183,3 +183,38 @@ The third run, of the same commit at normal priority, started while the top's ``
 DRC check for about 13 more minutes and then had the machine alone (load average 1.2 at its end). It
 passed in 1,109 s, within the aim of 20 minutes. The second, beside that run's earlier checks at a load
 average of 10 to 13, took 1,274 s.
+
+Release 1.4
+-----------
+
+CI runs the partition probe and its bad case in the group of the model's tests, and its bench groups now
+take the testbench copy as made once before them (``TB_READY``). Two earlier runs failed: one of commit
+1c7a5f2 in both bench steps, because the sign-off's design check allows at most 12 bench runs and the
+bench had 15, and one of 06c1efd in the top's bench step after 1 s, because both bench groups wrote the
+copy's stamp at once and one of them found the new stamp already moved. A clean clone of commit f63c32a
+with an empty HOME then ran ``.ci/run`` at nice 10 beside the release run's sign-off of the partition
+(load average 14 to 17):
+
+=====================================  ============
+step                                   f63c32a
+=====================================  ============
+bench-soldotna_ec                      1,457 s
+bench-ec_port                          1,245 s
+early-ec_port                          87 s
+early-soldotna_ec                      57 s
+build/ec_port/equiv/place/pass         18 s
+place-ec_port                          14 s
+port-probe                             6 s
+model-test                             3 s
+check-floorplan                        5 s
+port-probe-bad                         2 s
+whole run                              1,462 s
+=====================================  ============
+
+::
+
+    10 passed, 0 failed
+    ci exit 0 after 1462 s
+
+It took 24.4 minutes, over the aim of 20, at lower priority beside a sign-off run. No run at normal
+priority on an idle machine was made for release 1.4.
