@@ -42,3 +42,7 @@ make signoff-1.3 from a clean clone (rebuild of release 1.3),soldotna_ec,final,+
 metal-only change of release 1.3.1 (development),soldotna_ec,final,+50.5,0,+6.5,0,0,12739,metal_eco_1.3.1.rst
 release 1.3.1,ec_port,final,+48.6,0,+11.8,0,0,6810,release.rst
 release 1.3.1,soldotna_ec,final,+50.5,0,+6.5,0,0,12739,release.rst
+first development layout of release 1.4 (whole sign-off),ec_port,final,+46.8,0,+6.6,0,0,n/a,release.rst
+first development layout of release 1.4 (whole sign-off),soldotna_ec,final,+27.3,0,+7.2,0,0,n/a,release.rst
+second development layout of release 1.4 (slack and electrical),ec_port,final,+58.9,0,+7.0,0,0,n/a,release.rst
+release 1.4,ec_port,final,+58.9,0,+7.0,0,0,7030,release.rst

@@ -274,3 +274,18 @@ port-probe-bad:
 	  cat $(PORT_PROBE_BAD)/probe.log; \
 	  if [ $$status -ne 0 ] && grep -q '^FAIL first_lead_m4 .*errors' $(PORT_PROBE_BAD)/probe.log; then \
 	    echo "port-probe-bad: the stale head position was caught"; else echo "port-probe-bad: not caught (status $$status)"; exit 1; fi
+
+# Partition mutant 16 of the sign-off's draw (the age's increment with bit 0
+# inverted) survives the bench; the probe must catch it.
+PORT_PROBE_AGE = $(BUILD)/port_probe_age
+port-probe-age-mutant:
+	@rm -rf $(PORT_PROBE_AGE) && mkdir -p $(PORT_PROBE_AGE)/src/rtl/port
+	@cp rtl/port/ec_coef_queue.sv $(PORT_PROBE_AGE)/src/rtl/port/
+	@patch -s -p1 -d $(PORT_PROBE_AGE)/src < tests/port_probe/age_increment_bit0.patch
+	@sed 's#^rtl/port/ec_coef_queue.sv#$(PORT_PROBE_AGE)/src/rtl/port/ec_coef_queue.sv#' tests/port_probe/files.f > $(PORT_PROBE_AGE)/files.f
+	@python3 scripts/port_probe.py --cases tests/port_probe/cases.txt --files $(PORT_PROBE_AGE)/files.f --top probe_tb \
+	  --jobs 4 --out $(PORT_PROBE_AGE)/logs --sim "$(UNIT_SIM)" > $(PORT_PROBE_AGE)/probe.log 2>&1; status=$$?; \
+	  tail -n 1 $(PORT_PROBE_AGE)/probe.log; \
+	  if [ $$status -ne 0 ] && grep -q '^FAIL drain ' $(PORT_PROBE_AGE)/probe.log; then \
+	    echo "port-probe-age-mutant: the mutant was caught"; else echo "port-probe-age-mutant: not caught (status $$status)"; exit 1; fi
+.PHONY: port-probe-age-mutant
