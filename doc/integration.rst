@@ -439,16 +439,16 @@ block's grid, and the chip's bump map must put a bump on every pad.
      - the grid script of the top
    * - static IR drop of ``ec_port``, ``VDD`` / ``VSS``
      - 0.8%
-     - 0.24% / 0.54%
-     - the partition's whole sign-off run of release 1.3
-   * - static IR drop of ``soldotna_ec``, ``VDD`` / ``VSS``, each partition at its own run's 17.10 mW
+     - 0.21% / 0.41%
+     - the partition's whole sign-off run of release 1.4
+   * - static IR drop of ``soldotna_ec``, ``VDD`` / ``VSS``, each partition at its own run's 17.24 mW
      - 1.7%
-     - 0.69% / 0.80%
-     - the top's whole sign-off run of release 1.3
+     - 0.82% / 0.90%
+     - the top's whole sign-off run of release 1.4
    * - static IR drop, sum of both levels
      - 2.5%
-     - 0.93% / 1.35%
-     - ``make ir-sum`` in the ``make signoff`` run of release 1.3
+     - 1.03% / 1.31%
+     - ``make ir-sum`` in the ``make signoff`` run of release 1.4
 
 .. table:: Power at the workload at TT, in mW, over a 62.8 us workload
 
@@ -462,7 +462,8 @@ block's grid, and the chip's bump map must put a bump on every pad.
    ==================== ======= ======= ========== ============= ============ ===========
 
 The rows come from the whole sign-off runs of release 1.3 (release 1.2: 17.05 mW a partition, 27.85 mW
-for the top's own cells and SRAMs, 96.0 mW for the block). The top's run counts each partition at its
+for the top's own cells and SRAMs, 96.0 mW for the block). Release 1.4's whole sign-off runs give 17.24
+mW a partition and 97.1 mW for the block; their breakdown by kind was not read again. The top's run counts each partition at its
 own run's 17.10 mW, so the block's total is its figure, and the top's own row is that total less the four
 partitions. The SRAM figures are estimates, because the SRAM has a typical view only and its power
 is taken as the view's figure plus a stated 2.5 mW a macro.

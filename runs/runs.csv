@@ -46,3 +46,4 @@ first development layout of release 1.4 (whole sign-off),ec_port,final,+46.8,0,+
 first development layout of release 1.4 (whole sign-off),soldotna_ec,final,+27.3,0,+7.2,0,0,n/a,release.rst
 second development layout of release 1.4 (slack and electrical),ec_port,final,+58.9,0,+7.0,0,0,n/a,release.rst
 release 1.4,ec_port,final,+58.9,0,+7.0,0,0,7030,release.rst
+release 1.4,soldotna_ec,final,+36.7,0,+6.5,0,0,n/a,release.rst
