@@ -234,20 +234,46 @@ stop the writes.
 Reference rule
 --------------
 
-A port counts positions along its reference stream and along its tone stream, so that a tone's age is
-never read from its index alone. The first reference written after the buffer is cleared takes its
-index as position, and each later one adds its step from the one before, ``(index - previous) mod 4096``
-with a step of 0 counted as 4096. A tone read from the FIFO takes the position of the tone read before
-it plus its own step in the same way, and a replayed tone keeps its position. Positions are counted
-modulo 16384, and entry ``t[3:0]`` keeps the reference with the upper bits of its position. The distance
-of tone ``t`` is the position of the last reference written (``latest``) less the tone's. A tone is old
-once its distance has reached 4096, and a tone read behind an old tone in the FIFO is old too.
+A port counts positions along its reference stream and along its tone stream, so that the symbol of a
+tone is decided from what the port has seen along both streams and never from its index alone. From the
+release of core reset the port counts every reference at its pins, whether it writes it or not. The first
+takes its index as position, and each later one adds its step from the one before, ``(index - previous)
+mod 4096`` with a step of 0 counted as 4096. Positions are counted modulo 16384. Entry ``t[3:0]`` records
+the upper bits of the position of the last reference counted whose index ends in ``t[3:0]``, and it holds
+that reference's data only when the reference was written. The entry's reference is recent while at most
+16 references have been counted after it.
 
-A tone's position is taken from its index alone, as ``latest`` less ``(latest - t) mod 4096`` read from
--2048 to 2047, when it is the first tone after the buffer was cleared, when the step would put it more
-than 3072 ahead of ``latest``, which only a whole symbol missed by one stream gives, and when it would be
-old but the FIFO was empty in some cycle since the tone before it was read. A live source offers the
-current index after a pause, so such a tone is taken as current.
+The receive side counts the symbols of the tone stream as offered. A symbol begins at each ``rx_clk``
+edge at which ``tone<p>_valid`` is 1 with an index below the index offered before, whether or not the tone
+is taken, and each tone written into the FIFO carries this count modulo 4. A tone read from the FIFO
+takes the upper position bits of the tone read before it plus the symbols begun since that tone, and its
+own index as the low bits. When no symbol has begun and the index is not above the one before, one symbol
+is added, as for a step of 0. A replayed tone keeps its position. The distance of tone ``t`` is the
+position of the last reference counted (``latest``) less the tone's. A tone is old once its distance has
+reached 4096 and until it reaches 12288, which keeps tones up to three symbols behind old while a distance
+from -4096 to -1 is ahead, and a tone read behind an old tone with no symbol begun between them is old too.
+
+A tone is placed from the streams instead, when it is the first tone after the buffer or the FIFO was
+cleared and when it would be old but the FIFO was empty in some cycle since the tone before it was read.
+With ``s = (t - latest) mod 4096``, the rules below are tried in order.
+
+.. table:: Placement of a tone from the streams
+
+   ============================================================= ===================================
+   condition                                                     position
+   ============================================================= ===================================
+   ``s`` is 1 to 4                                               ``latest + s``
+   entry ``t[3:0]`` records index ``t`` and its reference is     the entry's position
+   recent
+   ``latest + s - 4096`` comes before the first reference        ``latest + s - 4096``
+   counted since core reset
+   otherwise                                                     ``latest + s``
+   ============================================================= ===================================
+
+At every lead from -4 to 15 tone periods with the references at the full rate, a tone that is behind its
+reference finds it recent in its entry, since reference ``t + 16`` is not yet written when the tone is
+read (Reference lead). The first rule takes a tone a few indices ahead of the references as ahead even in
+a plan so short that its entry still records the previous symbol's reference of the same index.
 
 When a port issues tone ``t`` it looks up buffer entry ``t[3:0]``.
 
@@ -260,16 +286,16 @@ When a port issues tone ``t`` it looks up buffer entry ``t[3:0]``.
                                                              UNCANCELLED event once, no error
    entry holds the reference with the tone's position        cancelled with it, error produced if it is
                                                              the update reference and ADAPT is 1
-   a reference was written since the buffer was cleared and  uncancelled, as above
-   the distance is positive
+   a reference was counted since core reset and the distance uncancelled, as above
+   is positive
    otherwise                                                 the tone waits, and every tone behind it
    ========================================================= =============================================
 
 A tone held in the port past the overwrite of its reference therefore passes uncancelled however long it
-waited, and never meets a later symbol's reference of its index. Steps of a whole symbol or more are not
-seen: tones that the source drops for a symbol or more while the FIFO stays occupied are read as old
-until the FIFO has been empty once, and a tone that arrives a symbol or more after its reference is taken
-as current.
+waited, and never meets a later symbol's reference of its index. The first tones after an enable whose
+references came before the port opened find them recent without data, and pass uncancelled at once. A
+tone held for three symbols or more, and a source that withdraws ``tone<p>_valid`` for a whole symbol while
+tones wait in the FIFO, are not counted exactly.
 
 A tone that waits is issued in the cycle after its reference is written. A reference written in the same
 cycle as a lookup of the same entry is seen by the lookup in the next cycle. A tone that is replayed after
@@ -394,11 +420,14 @@ register while ADAPT of the port is 1, once even when the tone is replayed. The 
 of each updated subband to the four ports. A port keeps a gain only when its ADAPT is 1 as the gain's last
 beat arrives, and ignores other gains without a count. A port queues up to 2 gains and 8 errors and pairs
 them by subband and age. The age of a queued gain or error counts the symbols that the port's references
-have begun since its update reference, up to 3: a reference written whose position (Reference rule)
-enters a new multiple of 4096 begins a symbol. At the push the age is 1 when a symbol has begun since,
-which for an error is a tone index above the last reference's index and for a gain a subband above the
-last reference's subband, and when no reference was written since the buffer was cleared; otherwise it
-is 0. Each entry is placed at ``subband - 512 age``. A pair at the same place applies ``w(s) += conj(k) e``,
+have begun since its update reference, up to 3: a reference counted whose position (Reference rule)
+enters a new multiple of 4096 begins a symbol. An error takes the symbols begun since its tone's
+position. The port logs every update reference that it writes, with its subband and the upper bits of its
+position, in a log of 8 entries in which the newest pushes out the oldest. Every gain that arrives, kept
+or ignored, takes the oldest logged update reference of its subband, which leaves the log with every
+older entry, and a kept gain's age is the symbols begun since that reference. A kept gain that finds no
+update reference of its subband in the log is queued with age 3. The log is cleared with the queues.
+Each entry is placed at ``subband - 512 age``. A pair at the same place applies ``w(s) += conj(k) e``,
 increments PORTp_UPDATES, and is seen by the port's tones of subband ``s`` from the next symbol on. When
 the oldest gain and the oldest error stand at different places, the lower one, which is the older, is
 dropped and increments PORTp_GAIN_DROP or PORTp_ERROR_DROP with its event bit, so an entry that has waited
@@ -492,7 +521,7 @@ error, and unused bits read 0. Read data is taken in the setup phase of the acce
    =========================== ================== ======== =======================================
    offset                      name               access   reset
    =========================== ================== ======== =======================================
-   0x000                       ID                 RO       0x5EC4_0200
+   0x000                       ID                 RO       0x5EC4_0300
    0x004                       CTRL               RW       0x0000_0000
    0x008                       UPDATE             RW       0x0000_0600
    0x00C                       DELTA              RW       0x0040_0000
@@ -544,8 +573,8 @@ Metal revision
 
 ID[7:0] counts metal-only revisions of the block. Each bit is read from a pair of tie cells beside the
 register file's read logic, a TIEHI and a TIELO, and its net is strapped to one of them on the lowest
-metal layers. A revision changes only these straps, so it moves, adds or resizes no cell. Release 1.4
-has new base layers (BASE_REVISION 0x02) and reads 0x00 (ID 0x5EC4_0200). The strap locations are listed
+metal layers. A revision changes only these straps, so it moves, adds or resizes no cell. Release 1.5
+has new base layers (BASE_REVISION 0x03) and reads 0x00 (ID 0x5EC4_0300). The strap locations are listed
 in the hand-off.
 
 Configuration

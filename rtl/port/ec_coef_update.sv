@@ -23,8 +23,11 @@ module ec_coef_update
   input  logic         adapt,
   input  logic         drain,
   input  logic         ref_wrap,
-  input  logic [11:0]  ref_latest,
-  input  logic         ref_written,
+  input  logic [1:0]   ref_symbol,
+  input  logic         update_written,
+  input  logic [8:0]   update_subband,
+  input  logic [1:0]   update_symbol,
+  input  logic [1:0]   output_symbol,
   input  logic         flush,
   output logic         busy,
   output logic         stat_update,
@@ -95,6 +98,15 @@ module ec_coef_update
   logic [48:0]                   product_i;
   logic [48:0]                   product_q;
   logic [2*COEF_WIDTH-1:0]       field;
+  logic                          log_clk;
+  logic [7:0]                    log_valid;
+  logic [8:0]                    log_subband [8];
+  logic [1:0]                    log_symbol [8];
+  logic [7:0]                    log_match;
+  logic [7:0]                    log_match_above;
+  logic                          log_found;
+  logic [1:0]                    log_found_symbol;
+  logic                          gain_arrives;
 
   // gain pins
   always_ff @(posedge clk) begin
@@ -149,16 +161,77 @@ module ec_coef_update
     end
   end
 
+  // Update reference log, newest in entry 0. Gains come back in the order
+  // of their requests, so every gain takes the oldest update reference of
+  // its subband, and the entries older than it belong to requests that the
+  // engine dropped.
+  assign gain_arrives = beat_accepted && gain_beat_q == 2'd3;
+
+  always_comb begin
+    log_found = 1'b0;
+    log_found_symbol = 2'd0;
+    for (int i = 0; i < 8; i++) begin
+      log_match[i] = log_valid[i] && (log_subband[i] == gain_subband_q);
+    end
+    for (int i = 0; i < 8; i++) begin
+      log_match_above[i] = 1'b0;
+      for (int j = i + 1; j < 8; j++) begin
+        log_match_above[i] = log_match_above[i] || log_match[j];
+      end
+    end
+    for (int i = 0; i < 8; i++) begin
+      if (log_match[i]) begin
+        log_found = 1'b1;
+        log_found_symbol = log_symbol[i];
+      end
+    end
+  end
+
+  ec_clock_gate u_log_gate (
+    .clk         (clk),
+    .enable      (update_written),
+    .test_enable (scan_en),
+    .gated_clk   (log_clk)
+  );
+
+  always_ff @(posedge log_clk) begin
+    log_subband[0] <= update_subband;
+    log_symbol[0] <= update_symbol;
+    for (int i = 1; i < 8; i++) begin
+      log_subband[i] <= log_subband[i-1];
+      log_symbol[i] <= log_symbol[i-1];
+    end
+  end
+
+  // the entries a gain takes leave the log, also in the cycle of a push
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      log_valid <= '0;
+    end else begin
+      for (int i = 0; i < 8; i++) begin
+        if (update_written) begin
+          if (i == 0) begin
+            log_valid[i] <= 1'b1;
+          end else begin
+            log_valid[i] <= log_valid[i-1] && !(gain_arrives && log_found && !log_match_above[i-1]);
+          end
+        end else begin
+          log_valid[i] <= log_valid[i] && !(gain_arrives && log_found && !log_match_above[i]);
+        end
+      end
+    end
+  end
+
   // queues
   // Flush reaches only the valid bits, the stats and the start of a sequence. Keeping it off
   // the push and pop terms keeps it off the wide data enables.
-  // Each entry carries its age, the wraps of the references since its update reference:
-  // 1 at the push when the references have wrapped since, or when none was written since
-  // the buffer was cleared, and 1 more at every later wrap, up to 3. In the disable drain
-  // a gain is taken only when an error of its subband and age waits.
-  assign gain_age = {1'b0, !ref_written || (gain_subband_q > ref_latest[11:3])};
-  assign error_age = {1'b0, !ref_written || ({commit_subband, commit_offset} > ref_latest)};
-  assign gain_push = beat_accepted && gain_beat_q == 2'd3 && gain_adapt_q && init_done
+  // Each entry carries its age, the symbols that the references have begun since its update
+  // reference, up to 3, and 1 more at every later wrap. An error takes it from its tone's
+  // position and a gain from its logged update reference. In the disable drain a gain is
+  // taken only when an error of its subband and age waits.
+  assign gain_age = log_found ? ref_symbol - log_found_symbol : 2'd3;
+  assign error_age = ref_symbol - output_symbol;
+  assign gain_push = gain_arrives && gain_adapt_q && init_done
                   && (!drain || error_waits);
   assign error_push = error_valid && init_done;
 

@@ -69,12 +69,17 @@ module ec_port
   logic         gain_drop_event;
   logic         error_drop_event;
 
+  logic [11:0]  offered_index;
+  logic         offered_seen;
+  logic [1:0]   offered_symbols;
+  logic [1:0]   tone_symbols;
+
   logic         fifo_valid;
-  logic [59:0]  fifo_data;
+  logic [61:0]  fifo_data;
   logic [3:0]   fifo_pointer;
   logic         fifo_take;
   logic         head_valid;
-  logic [59:0]  head_data;
+  logic [61:0]  head_data;
   logic [2:0]   issue_slot;
   logic [2:0]   commit_slot;
   logic         issue;
@@ -85,8 +90,18 @@ module ec_port
   logic [13:0]  head_position;
   logic         head_old;
   logic [13:0]  ref_position;
-  logic         ref_written;
+  logic         ref_counted;
   logic         ref_wrap;
+  logic         ref_counting;
+  logic [13:0]  ref_start;
+  logic         ref_young;
+  logic         update_written;
+  logic [8:0]   update_subband;
+  logic [1:0]   update_symbol;
+  logic [11:0]  place_index;
+  logic         place_recent;
+  logic [13:0]  place_position;
+  logic [1:0]   output_symbol;
   logic         lookup_hit;
   logic         lookup_passed;
   logic [95:0]  lookup_data;
@@ -140,15 +155,32 @@ module ec_port
     .stat_error_drop  (stat_error_drop)
   );
 
+  // Symbols of the offered tone stream, counted at every edge with a tone
+  // offered, taken or not, so that the tones that a live source drops while
+  // the FIFO is full still count
+  assign tone_symbols = offered_symbols + 2'(offered_seen && (tone_index < offered_index));
+
+  always_ff @(posedge rx_clk) begin
+    if (!rx_rst_sync_n) begin
+      offered_index <= '0;
+      offered_seen <= 1'b0;
+      offered_symbols <= '0;
+    end else if (tone_valid) begin
+      offered_index <= tone_index;
+      offered_seen <= 1'b1;
+      offered_symbols <= tone_symbols;
+    end
+  end
+
   // tone FIFO
-  ec_cdc_fifo #(.WIDTH(60)) u_fifo (
+  ec_cdc_fifo #(.WIDTH(62)) u_fifo (
     .write_clk      (rx_clk),
     .write_rst_n    (rx_rst_sync_n),
     .write_allow    (write_allow),
     .write_open     (write_open),
     .tone_valid     (tone_valid),
     .tone_ready     (tone_ready),
-    .tone_data      ({tone_index, tone_q, tone_i}),
+    .tone_data      ({tone_symbols, tone_index, tone_q, tone_i}),
     .read_clk       (gated_clk),
     .read_rst_n     (rst_n),
     .read_clear     (read_clear),
@@ -160,16 +192,22 @@ module ec_port
   );
 
   // tones in flight, kept for replay after a squash
-  ec_replay_buffer #(.WIDTH(60), .INDEX_LSB(48)) u_replay (
+  ec_replay_buffer #(.WIDTH(62), .INDEX_LSB(48), .SYMBOL_LSB(60)) u_replay (
     .clk          (gated_clk),
     .rst_n        (rst_n),
     .fifo_valid   (fifo_valid),
     .fifo_data    (fifo_data),
     .fifo_pointer (fifo_pointer),
     .fifo_take    (fifo_take),
-    .ref_clear    (ref_clear),
+    .chain_clear  (read_clear),
     .ref_position (ref_position),
-    .ref_written  (ref_written),
+    .ref_counted  (ref_counted),
+    .ref_counting (ref_counting),
+    .ref_start    (ref_start),
+    .ref_young    (ref_young),
+    .place_index  (place_index),
+    .place_recent (place_recent),
+    .place_position (place_position),
     .new_tones    (new_tones),
     .issue        (issue),
     .squash       (squash),
@@ -180,12 +218,14 @@ module ec_port
     .head_old     (head_old),
     .issue_slot   (issue_slot),
     .commit_slot  (commit_slot),
+    .output_symbol (output_symbol),
     .pending      (read_pending)
   );
 
   // reference buffer
   ec_ref_buffer u_refs (
     .clk           (gated_clk),
+    .free_clk      (core_clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
     .clear         (ref_clear),
@@ -195,8 +235,17 @@ module ec_port
     .ref_index     (ref_index),
     .ref_update    (ref_update),
     .position      (ref_position),
-    .written       (ref_written),
+    .counted       (ref_counted),
     .wrap          (ref_wrap),
+    .counting      (ref_counting),
+    .start_position (ref_start),
+    .young         (ref_young),
+    .update_written (update_written),
+    .update_subband (update_subband),
+    .update_symbol (update_symbol),
+    .place_index   (place_index),
+    .place_recent  (place_recent),
+    .place_position (place_position),
     .lookup_index  (lookup_index),
     .lookup_position (head_position),
     .lookup_old    (head_old),
@@ -211,7 +260,7 @@ module ec_port
     .clk              (gated_clk),
     .rst_n            (rst_n),
     .head_valid       (head_valid),
-    .head_data        (head_data),
+    .head_data        (head_data[59:0]),
     .issue            (issue),
     .squash           (squash),
     .commit           (commit),
@@ -264,8 +313,11 @@ module ec_port
     .adapt            (adapt),
     .drain            (drain),
     .ref_wrap         (ref_wrap),
-    .ref_latest       (ref_position[11:0]),
-    .ref_written      (ref_written),
+    .ref_symbol       (ref_position[13:12]),
+    .update_written   (update_written),
+    .update_subband   (update_subband),
+    .update_symbol    (update_symbol),
+    .output_symbol    (output_symbol),
     .flush            (queue_flush),
     .busy             (update_busy),
     .stat_update      (update_event),
