@@ -254,26 +254,31 @@ reached 4096 and until it reaches 12288, which keeps tones up to three symbols b
 from -4096 to -1 is ahead, and a tone read behind an old tone with no symbol begun between them is old too.
 
 A tone is placed from the streams instead, when it is the first tone after the buffer or the FIFO was
-cleared and when it would be old but the FIFO was empty in some cycle since the tone before it was read.
-With ``s = (t - latest) mod 4096``, the rules below are tried in order.
+cleared, and when it would be old but the FIFO was empty in a cycle in which the tone read before it was
+already old, as after a source that withdrew ``tone<p>_valid`` for a symbol or more. A tone that has
+waited at the FIFO's read side while more than 16 references were counted is stale. With
+``s = (t - latest) mod 4096``, the rules below are tried in order.
 
 .. table:: Placement of a tone from the streams
 
    ============================================================= ===================================
    condition                                                     position
    ============================================================= ===================================
-   ``s`` is 1 to 4                                               ``latest + s``
+   ``s`` is 1 to 4 and the tone is not stale                     ``latest + s``
    entry ``t[3:0]`` records index ``t`` and its reference is     the entry's position
    recent
-   ``latest + s - 4096`` comes before the first reference        ``latest + s - 4096``
-   counted since core reset
+   the tone is stale, or at most 16 references have been         ``latest + s - 4096``
+   counted since core reset and ``latest + s - 4096`` comes
+   before the first of them
    otherwise                                                     ``latest + s``
    ============================================================= ===================================
 
 At every lead from -4 to 15 tone periods with the references at the full rate, a tone that is behind its
 reference finds it recent in its entry, since reference ``t + 16`` is not yet written when the tone is
-read (Reference lead). The first rule takes a tone a few indices ahead of the references as ahead even in
-a plan so short that its entry still records the previous symbol's reference of the same index.
+read (Reference lead), and a tone ahead of its reference is ahead by at most 4 references. The first
+rule takes a tone a few indices ahead of the references as ahead even in a plan so short that its entry
+still records the previous symbol's reference of the same index. A stale tone has waited longer than any
+reference stays recent, so a reference that is not recent for it has passed.
 
 When a port issues tone ``t`` it looks up buffer entry ``t[3:0]``.
 
@@ -295,7 +300,10 @@ A tone held in the port past the overwrite of its reference therefore passes unc
 waited, and never meets a later symbol's reference of its index. The first tones after an enable whose
 references came before the port opened find them recent without data, and pass uncancelled at once. A
 tone held for three symbols or more, and a source that withdraws ``tone<p>_valid`` for a whole symbol while
-tones wait in the FIFO, are not counted exactly.
+tones wait in the FIFO, are not counted exactly. In a plan of 20 or fewer references a symbol, a tone
+placed from the streams more than 4 indices ahead of the references can find the previous symbol's
+reference of its index recent and be cancelled with it, since the leads from -4 to 15 tone periods then
+span more than a symbol.
 
 A tone that waits is issued in the cycle after its reference is written. A reference written in the same
 cycle as a lookup of the same entry is seen by the lookup in the next cycle. A tone that is replayed after

@@ -129,6 +129,7 @@ module ec_port
     .scan_en          (scan_en),
     .cfg_enable       (cfg_enable),
     .cfg_adapt        (cfg_adapt),
+    .ref_valid        (ref_valid),
     .gated_clk        (gated_clk),
     .rst_n            (rst_n),
     .rx_rst_sync_n    (rx_rst_sync_n),

@@ -8,6 +8,7 @@ module ec_port_control (
   // configuration pins
   input  logic cfg_enable,
   input  logic cfg_adapt,
+  input  logic ref_valid,
 
   // clocks and resets for the rest of the port
   output logic gated_clk,
@@ -105,7 +106,7 @@ module ec_port_control (
     end else begin
       enable <= cfg_enable;
       rx_flush_request <= !rx_reset_released || (rx_flush_request && !rx_flush_done);
-      gate_enable <= enable || !rx_reset_released || rx_flush_request || active;
+      gate_enable <= enable || !rx_reset_released || rx_flush_request || active || ref_valid;
     end
   end
 

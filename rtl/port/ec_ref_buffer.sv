@@ -46,14 +46,13 @@ module ec_ref_buffer (
   logic [95:0] input_data;
   logic [11:0] input_index;
   logic        input_update;
-  logic        index_clk;
   logic        count_clk;
   logic [4:0]  since_start;
 
   // Entry n records the position of the last reference counted whose index
   // ends in n, and holds its data only when it was written. Positions count
   // every reference at the pins from core reset, so that a tone whose
-  // reference came while the port was closed still finds where it was.
+  // reference came while the port was disabled still finds where it was.
   logic [15:0] entry_valid;
   logic [9:0]  entry_position [16];
   logic [16:0] recent_valid;
@@ -69,23 +68,15 @@ module ec_ref_buffer (
   logic        due;
   logic        old;
 
-  // input register: valid and index on the free clock, data only while open
-  ec_clock_gate u_index_gate (
-    .clk         (free_clk),
-    .enable      (ref_valid),
-    .test_enable (scan_en),
-    .gated_clk   (index_clk)
-  );
-
+  // Input register. Valid, index and update flag are ungated, so that a
+  // disabled port still counts its references: the port's gate opens for
+  // the cycle after each one. The data are taken only on the gated clock.
   always_ff @(posedge free_clk) begin
     if (!rst_n) begin
       input_valid <= 1'b0;
     end else begin
       input_valid <= ref_valid;
     end
-  end
-
-  always_ff @(posedge index_clk) begin
     input_index <= ref_index;
     input_update <= ref_update;
   end
@@ -102,7 +93,7 @@ module ec_ref_buffer (
                                   : position + {1'b0, (step == 12'd0), step};
   assign wrap = input_valid && counted && (next_position[13:12] != position[13:12]);
 
-  always_ff @(posedge free_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       position <= '0;
       counted <= 1'b0;
@@ -129,7 +120,7 @@ module ec_ref_buffer (
 
   // data valid: set by a write, cleared by a clear or by a reference counted
   // into the entry without a write
-  always_ff @(posedge free_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       entry_valid <= '0;
     end else if (input_valid) begin
@@ -139,7 +130,7 @@ module ec_ref_buffer (
 
   // entries of the last 17 references counted, the newest first
   ec_clock_gate u_count_gate (
-    .clk         (free_clk),
+    .clk         (clk),
     .enable      (input_valid || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (count_clk)
@@ -168,7 +159,7 @@ module ec_ref_buffer (
     logic entry_clk;
 
     ec_clock_gate u_tag_gate (
-      .clk         (free_clk),
+      .clk         (clk),
       .enable      (input_valid && input_index[3:0] == 4'(n)),
       .test_enable (scan_en),
       .gated_clk   (tag_clk)
