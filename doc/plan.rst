@@ -381,21 +381,24 @@ Port partition
    u_control     ungated, gated,   reset synchronizers, ``cfg_enable`` capture, rx reset
                  ``rx_clk``        request, gate and enable register, port state, status
                                    registers
-   u_fifo        ``rx_clk`` and    8 x 60 bits ``{index, q, i}``, Gray pointers, crossings
-                 gated             of ``write_open`` and of the write side closed
-   u_replay      gated             4 x 60 bits of tones in flight with their positions and
+   u_fifo        ``rx_clk`` and    8 x 62 bits ``{symbols, index, q, i}``, Gray pointers,
+                 gated             crossings of ``write_open`` and of the write side closed
+   u_replay      gated             4 x 62 bits of tones in flight with their positions and
                                    old flags, issue, commit and limit slots, tone position
-                                   chain, head register
-   u_refs        gated             input register, 16 entries (96 bits, ``position[13:4]``,
-                                   update flag, valid), position and a written flag
+                                   chain and placement, head register
+   u_refs        ungated, gated    input register (valid, index and update flag ungated),
+                                   16 entries (96 bits and update flag on a write,
+                                   ``position[13:4]`` on every reference), data valid flags,
+                                   the last 17 entries written, position along the stream
    u_cancel      gated             issue rule, prefetch, MAC pipeline, subtract and
                                    saturate, output register, commit and error pulses
    u_update      gated             coefficient bank, gain and error queues, update
    ============= ================= ===========================================================
 
 The ungated ``core_clk`` flip-flops of a partition are its two 3-stage reset synchronizers (core reset,
-and rx reset seen in the core), the ``cfg_enable`` capture, the rx reset request and the gate enable
-register, 9 in all. Every input pin goes to a flip-flop, through at most a write enable or a 2:1 select,
+and rx reset seen in the core), the ``cfg_enable`` capture, the rx reset request, the gate enable
+register and the valid, index and update flag of the reference input register, 23 in all. The gate opens
+also for the cycle after each reference at the pins, so a disabled port counts its references. Every input pin goes to a flip-flop, through at most a write enable or a 2:1 select,
 and ``clean_ready`` reaches only the ``clean_valid`` register.
 
 The FIFO releases an entry as soon as its tone is read into the replay buffer, which keeps every tone in
@@ -403,15 +406,20 @@ flight for a squash and replay. New tones are read only while fewer than 4 tones
 one tone per 4 cycles and a 12-cycle pipeline leaves one spare slot. The rx side counts an entry as used
 until it has seen the release through its 2-stage synchronizer.
 
-The reference buffer has 16 entries, written one cycle after the fan-out presents a reference, only in
-the enabled state and while the captured ``cfg_enable`` is 1. It keeps the position of the last reference
-written, a 14-bit count along the reference stream whose low 12 bits are its index, and a flag that a
-reference has been written since the buffer was cleared, which happens during initialization and every
-flush. Each entry keeps the upper 10 bits of its reference's position. The replay buffer gives each tone
-read from the FIFO a position along the tone stream (interface specification, Reference rule) and keeps
-it with the tone. A tone's old flag is set once the reference position has run 4096 past it, checked in
-every cycle for the tones in flight and for the tone read last, and a tone read behind an old one
-inherits it. The head register carries the position and the flag with the tone.
+The reference buffer counts every reference one cycle after the fan-out presents it, and writes its data
+only in the enabled state and while the captured ``cfg_enable`` is 1. It keeps the position of the last
+reference counted, a 14-bit count along the reference stream whose low 12 bits are its index, the
+position of the first one since core reset, and the entries of the last 17 references counted, a shift
+register of 4-bit entry numbers. Each entry keeps the upper 10 bits of its last reference's position,
+and its data with a valid flag that a write sets and a clear, or a reference counted without a write,
+resets. The rx side compares each offered index with the one before and writes its count of symbols
+modulo 4 into the FIFO with the tone. The replay buffer gives each tone read from the FIFO a position
+(interface specification, Reference rule), from the tone before it or, for the first tone after a clear
+and an old tone after the FIFO ran empty, from the placement rules, and keeps it with the tone. A tone's
+old flag is set once the reference position has run 4096 past it, checked in every cycle for the tones in
+flight and for the tone read last, and a tone read behind an old one with no symbol begun between them
+inherits it. The head register carries the position and the flag with the tone. A counter of the
+references seen while a tone waits at the FIFO's read side marks it stale past 16.
 
 For the tone ``t`` at the head, in the cycle it could be read, an old tone is read and passes
 uncancelled. Otherwise entry ``t[3:0]`` valid with the tone's position gives a read and a cancelled tone.
@@ -524,9 +532,15 @@ Other gains are ignored without a count. An error is queued when the cancel data
    ============================================= ==============================================================
    depth                                         2 gains (subband and four complex gains), 8 errors (subband
                                                  and error), each with a 2-bit age
-   age                                           1 at the push when the references have wrapped since the
-                                                 entry's update reference or none was written since the
-                                                 clear, else 0; 1 more at every wrap, up to 3
+   age of an error                               at the push, the symbols begun since its tone's position
+                                                 (the replay buffer keeps the output tone's upper position
+                                                 bits); 1 more at every wrap, up to 3
+   age of a gain                                 at the push, the symbols begun since the oldest logged update
+                                                 reference of its subband, 3 when none is logged; 1 more at
+                                                 every wrap, up to 3
+   update reference log                          8 entries (subband, ``position[13:12]``), shifted in at each
+                                                 update reference written; every complete gain, kept or not,
+                                                 takes its entry and clears it with every older one
    heads at one place, ``subband - 512 age``     match, both popped, the update starts once no update is in
                                                  progress
    error above the gain                          the gain is older and is dropped, ``stat_gain_drop``
@@ -558,8 +572,8 @@ SRAM word. With the matched pair at the heads in cycle ``H`` the word is written
 ``H + 9``, or by ``H + 11`` when a prefetch to the same bank delays the read and the write by a cycle
 each. A pair that waits for an earlier update is written by ``H + 20``. The write of a pair for subband
 ``s`` is also held while the visit of subband ``s`` that produced its error goes on. That visit ends when
-the output register takes a tone of another subband, or a tone of ``s`` whose index is not above the one
-committed before it (a later visit), and the write is then made, or at once during a disable flush. Every
+the output register takes a tone of another subband, or a tone of ``s`` whose position lies in another
+symbol (a later visit), and the write is then made, or at once during a disable flush. Every
 tone of subband ``s`` of the same symbol, a replayed one included, therefore reads the old word, and gains
 and errors keep queueing meanwhile. The SRAM priority is clear, then prefetch, then update. A prefetch in
 a cycle after the write sees the new word, and a prefetch while the write waits gets the old word.
@@ -1134,9 +1148,18 @@ Releases
 ========
 
 Each release is signed off from a clean build of its commit, and an earlier release is rebuilt from its
-own commit (``make signoff-1.0`` to ``make signoff-1.3.1``), which clones the repository at that commit
+own commit (``make signoff-1.0`` to ``make signoff-1.4``), which clones the repository at that commit
 into a folder under build/ and runs its own ``make signoff``. Release 1.0 is commit 288d368, release 1.1
-commit f13a599, release 1.2 commit eccab2c, release 1.3 commit e2536d2 and release 1.3.1 commit 7c62603.
+commit f13a599, release 1.2 commit eccab2c, release 1.3 commit e2536d2, release 1.3.1 commit 7c62603 and
+release 1.4 commit 06c1efd.
+
+Release 1.5 lays out both levels afresh from synthesis, with new base layers (BASE_REVISION 0x03 and the
+metal revision at 0x00). Its function is release 1.4's with the symbol of a tone and the age of a queued
+gain or error decided from what the port has counted along its streams: every reference at the pins is
+counted, the rx side counts the symbols of the offered tone stream, tones are placed from the streams
+instead of from their index over half a symbol, errors take their age from their tone's position and
+gains from a log of the update references written (interface specification, sections Reference rule and
+Adaptation). The partition keeps its pins, floorplan and outline.
 
 Release 1.4 lays out both levels afresh from synthesis, with new base layers (BASE_REVISION 0x02 and
 the metal revision at 0x00). Its function is release 1.3.1's with the reference rule counted along the
@@ -1265,9 +1288,12 @@ pins between references in the references run. Release 1.4 counts the reference 
 the bench's model, and the long streams of uncancelled tones in the apb and wrap runs give each pass of
 indices 2048 to 4094 a reference 4095 of its own symbol ahead of it.
 
-The partition probe (``make port-probe``, tests/port_probe) drives ``ec_port`` alone in 40 cases of
+The partition probe (``make port-probe``, tests/port_probe) drives ``ec_port`` alone in 51 cases of
 stalls, skipping plans, pauses of either stream, first tones after a clear, ADAPT changes and disable
-drains, and checks every decision, pairing and drop against the true stream positions.
+drains, and checks every decision, pairing and drop against the true stream positions. Release 1.5 adds
+a plan of indices 0 to 63 and 4000 to 4095 at leads -4 to -1 and 15 and with a port opened at lead 10 as
+the references pass index 4002, a stall of more than a symbol at lead -3, and symbols of two and three
+subbands.
 
 In release 1.1 every run also times the renewal of the status snapshot at ``irq`` against its stated
 range before it ends.

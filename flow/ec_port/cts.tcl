@@ -246,7 +246,26 @@ foreach leaf $leaf_gates {
 set leaf_root [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_R -load_pins $leaf_clocks \
   -buffer_name leaf_clock_root -net_name leaf_clock]
 set leaf_root [$block findInst [get_full_name $leaf_root]]
-fix_in_row $leaf_root [expr {$x + $gate_width + [[$ungated_root getMaster] getWidth] + 2 * $site}] $top_row $orient
+# The first free sites east of the ungated root, clear of the tap cells: a
+# root fixed on a tap was left there by the legalizer and stopped the stage.
+set leaf_x [expr {($x + $gate_width + [[$ungated_root getMaster] getWidth] + 2 * $site) / $site * $site}]
+set leaf_width [[$leaf_root getMaster] getWidth]
+set moved 1
+while {$moved} {
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {$inst eq $leaf_root || [$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER}} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box yMin] < $top_row + $row_height && [$box yMax] > $top_row \
+        && [$box xMin] < $leaf_x + $leaf_width && [$box xMax] > $leaf_x} {
+      set leaf_x [expr {([$box xMax] + $site - 1) / $site * $site + $site}]
+      set moved 1
+    }
+  }
+}
+fix_in_row $leaf_root $leaf_x $top_row $orient
 
 # The gates lie in a few groups around the banks they clock. Each group
 # gets a buffer at its middle, found by a few rounds of nearest-center

@@ -27,7 +27,6 @@ module ec_cancel
   input  logic         adapt,
   output logic         commit_valid,
   output logic [8:0]   commit_subband,
-  output logic [2:0]   commit_offset,
   output logic         error_valid,
   output logic [8:0]   error_subband,
   output logic [23:0]  error_i,
@@ -267,7 +266,6 @@ module ec_cancel
 
   // entry and error, the cycle after entry, from the output register
   assign commit_subband = clean_index[11:3];
-  assign commit_offset = clean_index[2:0];
   assign error_subband = clean_index[11:3];
   assign error_i = clean_i;
   assign error_q = clean_q;

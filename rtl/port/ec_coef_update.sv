@@ -15,7 +15,6 @@ module ec_coef_update
   input  logic [23:0]  error_q,
   input  logic         commit_valid,
   input  logic [8:0]   commit_subband,
-  input  logic [2:0]   commit_offset,
   input  logic         gain_valid,
   input  logic [8:0]   gain_subband,
   input  logic [1:0]   gain_beat,
@@ -84,7 +83,7 @@ module ec_coef_update
   logic [47:0]                   error_term;
   logic                          commit_seen;
   logic [8:0]                    commit_last;
-  logic [2:0]                    commit_last_offset;
+  logic [1:0]                    commit_last_symbol;
   logic                          visit_start;
   logic                          error_head_closed;
   logic                          gain_closed_unused;
@@ -407,8 +406,8 @@ module ec_coef_update
 
   // visits of a subband by the committed tones
   // A visit ends with a tone of another subband, or with a tone of the same
-  // subband whose offset is not above the last one, which belongs to a later
-  // symbol. Each queued error is closed once a visit starts after its own.
+  // subband from another symbol, by the tones' positions. Each queued error
+  // is closed once a visit starts after its own.
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       commit_seen <= 1'b0;
@@ -420,12 +419,12 @@ module ec_coef_update
   always_ff @(posedge clk) begin
     if (commit_valid) begin
       commit_last <= commit_subband;
-      commit_last_offset <= commit_offset;
+      commit_last_symbol <= output_symbol;
     end
   end
 
   assign visit_start = commit_valid
-                    && (!commit_seen || commit_subband != commit_last || commit_offset <= commit_last_offset);
+                    && (!commit_seen || commit_subband != commit_last || output_symbol != commit_last_symbol);
 
   // The write of w(s) waits while its error's visit of s goes on, because
   // later tones of that visit, and replays of them, must still see the old

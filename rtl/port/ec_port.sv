@@ -114,7 +114,6 @@ module ec_port
 
   logic         commit_valid;
   logic [8:0]   commit_subband;
-  logic [2:0]   commit_offset;
   logic         error_valid;
   logic [8:0]   error_subband;
   logic [23:0]  error_i;
@@ -276,7 +275,6 @@ module ec_port
     .adapt            (adapt),
     .commit_valid     (commit_valid),
     .commit_subband   (commit_subband),
-    .commit_offset    (commit_offset),
     .error_valid      (error_valid),
     .error_subband    (error_subband),
     .error_i          (error_i),
@@ -306,7 +304,6 @@ module ec_port
     .error_q          (error_q),
     .commit_valid     (commit_valid),
     .commit_subband   (commit_subband),
-    .commit_offset    (commit_offset),
     .gain_valid       (gain_valid),
     .gain_subband     (gain_subband),
     .gain_beat        (gain_beat),

@@ -345,6 +345,52 @@
         enable_at[5 * 700 + 2000] = 1;
         end_cycle = 5 * 700 + 6000;
       end
+      // plan of indices 0 to 63 and 4000 to 4095, full rate, leads -4 to -1 and 15
+      "jump_m4", "jump_m3", "jump_m2", "jump_m1", "jump_p15": begin
+        longint shift;
+        shift = (n == "jump_m4") ? 20 : (n == "jump_m3") ? 15 : (n == "jump_m2") ? 10 : (n == "jump_m1") ? 5 : 0;
+        for (longint s = 0; s <= 1600; s++) gpos[s] = (s / 160) * 4096 + ((s % 160) < 64 ? (s % 160) : 3936 + (s % 160));
+        refs(0, 1600, shift);
+        tones(0, 1600, (n == "jump_p15") ? 15 : 0);
+        win0 = 5 * 220;
+        win1 = 5 * 240;
+        end_cycle = 5 * 1600 + 2000;
+      end
+      // same plan at lead 10, the port opened as the references pass 4002 to 4005
+      "jump_enable_a", "jump_enable_b", "jump_enable_c": begin
+        longint open;
+        open = (n == "jump_enable_a") ? 4290 : (n == "jump_enable_b") ? 4300 : 4310;
+        for (longint s = 0; s <= 1600; s++) gpos[s] = (s / 160) * 4096 + ((s % 160) < 64 ? (s % 160) : 3936 + (s % 160));
+        refs(0, 1600);
+        tones(0, 1600, 10);
+        enable_at[3400] = 0;
+        enable_at[open] = 1;
+        win0 = 4300;
+        win1 = 4500;
+        end_cycle = 5 * 1600 + 2000;
+      end
+      // consecutive indices at lead -3, clean_ready held at 0 for more than a symbol
+      "stall_whole_m3": begin
+        full_plan(0, 19000, 0);
+        refs(0, 19000, 15);
+        tones(0, 19000, 0);
+        stall(22504, 22000);
+        win0 = 22504 + 22000 - 5;
+        win1 = 22504 + 22000 + 400;
+        end_cycle = 22504 + 22000 + 20000;
+      end
+      // subbands 0 and 1 with four empty tone periods a symbol, and subbands 0 to 2 at full rate
+      "short16", "short24": begin
+        longint period;
+        period = (n == "short16") ? 20 : 24;
+        for (longint s = 0; s <= 4000; s++) if (s % period < 16 + 8 * (n == "short24")) gpos[s] = (s / period) * 4096 + s % period;
+        refs(0, 4000);
+        tones(0, 4000, 4);
+        gain_latency = 130;
+        win0 = 800;
+        win1 = 1000;
+        end_cycle = 5 * 4000 + 2000;
+      end
       default: begin
         $display("unknown case %s", n);
         $finish;
