@@ -12,8 +12,10 @@ release 1.1, R12-1 to R12-5 from the review of release 1.2, SP-1 to SP-9 from th
 spare-cell plan and the metal-only ECO stage of release 1.3 before their layout, R13-1 to R13-5 from the
 review of release 1.3, MR-1 to MR-7 from the review of release 1.3.1's metal-only change, its
 specification and its change list before the change was released, F-1 to F-5 from runs of release
-1.3.1's top level against the two specifications, which release 1.4 answers, and P14-1 to P14-3 from
-the partition probe of release 1.4's RTL before its layout. The specification and the interface specification carry the
+1.3.1's top level against the two specifications, which release 1.4 answers, P14-1 to P14-3 from
+the partition probe of release 1.4's RTL before its layout, G-1 to G-4 from runs of release 1.4 with
+plans that skip indices, which release 1.5 answers, and P15-1 to P15-4 from the partition probe of release
+1.5's RTL before its layout. The specification and the interface specification carry the
 resulting rules, and the last column names the run or test that covers each row.
 
 .. list-table::
@@ -611,10 +613,70 @@ resulting rules, and the last column names the run or test that covers each row.
      - Tones chained more than half a symbol ahead of the references took their position from the
        index, so a plan jump of 2,100 indices at lead -4 passed 15 tones before their references.
      - medium
-     - Only a tone more than 3,072 ahead is placed from its index.
+     - Only a tone more than 3,072 ahead was placed from its index; release 1.5 drops that rule (G-1).
      - The probe's skip_neg2 case.
    * - P14-3
      - The write hold compared a 4-bit visit number, which wraps after 16 visits.
      - low
      - Each queued error carries a flag that closes when a visit starts after its own.
      - The probe's cases and the bench's runs at both levels.
+   * - G-1
+     - In a plan of indices 0 to 63 and 4000 to 4095 at a lead of -4 to -1 tone periods, tone 4000 was
+       chained about 3,940 ahead of the last reference (60 to 63) and placed again from its index, a
+       symbol early, so it and the tones behind it passed uncancelled (171 of 480 at lead -4).
+     - high
+     - No tone is placed again for being far ahead. A tone is placed from the streams only as the
+       first after a clear or as an old tone after the FIFO ran empty under an old predecessor.
+     - The probe's jump_m4 to jump_m1 cases. Testbench part A (plan 0..63 and 4000..4095).
+   * - G-2
+     - After an enable at lead 10 in the same plan, the first tone (index 59) had its reference before
+       the port opened. Placed from its index it came out 150 ahead, waited for the next symbol's
+       reference 59, the FIFO filled and the source dropped about 140 tones.
+     - high
+     - Every reference at the pins is counted, written or not, and its entry records its position. The
+       first tone finds its reference recent without data and passes uncancelled at once.
+     - The probe's jump_enable cases. Testbench part B.
+   * - G-3
+     - After a stall of more than a symbol at lead -3, the step from the last held tone to the first
+       tone taken afterwards was counted modulo 4096 and the tone inherited the old flag, so 7 current
+       tones passed uncancelled.
+     - medium
+     - The rx side counts the symbols of the offered tone stream, taken or not, and the count goes
+       through the FIFO with each tone. Only a tone with no symbol begun since an old one inherits its
+       flag.
+     - The probe's stall_whole_m3 case. Testbench part C.
+   * - G-4
+     - A gain's age was read from its subband against the last reference's. With symbols of two
+       subbands the references were back at subband 0 when its gain came, so the gain was placed a
+       symbol too new and its own error was dropped (ERROR_DROP +2 by symbol 3).
+     - high
+     - An error's age comes from its tone's position, a gain's from a log of the update references
+       written, matched by subband in the order of the engine's requests.
+     - The probe's short16 and short24 cases. Testbench part D.
+   * - P15-1
+     - With the FIFO empty for a cycle before each tone, as at the full rate, the rule for an old tone
+       after a gap placed a tone held in the FIFO through a stall afresh, ahead of the references, so
+       it waited for a later symbol's reference (probe stall_whole, 12 errors).
+     - high
+     - The gap counts only when the FIFO is empty while the tone read before is already old.
+     - The probe's stall_whole and stall_whole_backlog cases.
+   * - P15-2
+     - After an rx reset in the middle of a stall, the first tone after the flush waited at the FIFO's
+       read side until its reference was long gone, and was then placed ahead (probe rxrst_stall).
+     - medium
+     - A tone that has waited at the read side while more than 16 references were counted is stale and
+       is placed behind unless its reference is recent.
+     - The probe's rxrst_stall case.
+   * - P15-3
+     - The rule for a tone whose reference came before the count began misplaced the first tone after
+       an enable when the references had paused across it at lead -4 (probe enable_refpause, 2,237
+       errors).
+     - high
+     - That rule holds only while at most 16 references have been counted since core reset.
+     - The probe's enable_refpause case.
+   * - P15-4
+     - A simplified test for that rule compared positions modulo 8192 and failed when the first
+       references stepped 2,000 indices each (probe first_after_flush).
+     - low
+     - The distances from the last reference are compared instead.
+     - The probe's first_after_flush case.

@@ -7,10 +7,35 @@ partition ``ec_port`` and is instantiated once on the chip. Its ports, registers
 given in the interface specification, and its internal organisation in the specification. These notes
 give what the chip needs to place, clock, reset, test and supply the block.
 
-These notes describe release 1.4, release 1.3.1's function with five behaviours mended and both levels
-laid out afresh (section Changes in release 1.4). Unless a table says otherwise, clock figures come from
+These notes describe release 1.5, release 1.4's function with the reference rule and the ages of queued
+gains and errors decided from what each port counts along its streams, and both levels laid out afresh
+(section Changes in release 1.5). Unless a table says otherwise, clock figures come from
 ``make clock-report`` and power and IR figures from the whole sign-off runs of each level, all in the
-clean ``make signoff`` of release 1.4 (runs/release.rst).
+clean ``make signoff`` of release 1.5 (runs/release.rst).
+
+Changes in release 1.5
+======================
+
+Release 1.5 has new base layers at both levels, built from synthesis with release 1.4's floorplans, pins
+and outlines. Software and the chip see these changes (interface specification, sections Registers,
+Reference rule, Adaptation):
+
+.. table:: What release 1.5 changes for the chip
+
+   =============================== ===========================================================================
+   item                            change
+   =============================== ===========================================================================
+   ID                              reads 0x5EC4_0300: BASE_REVISION 0x03, METAL_REVISION 0x00
+   plans that skip indices         every tone is cancelled at leads from -4 to 15 tone periods however far
+                                   the plan jumps, and the first tone after an enable whose reference came
+                                   before the port opened passes uncancelled at once
+   long stalls                     tones taken after a stall that made the source drop a symbol or more
+                                   keep their place and are cancelled
+   gains and errors                each gain pairs with its own error also in symbols of a few subbands
+   disabled port                   its clock gate opens for the cycle after each reference at the pins, so
+                                   that it keeps counting them
+   layout                          both levels new: GDS, the partition's LEF and its three timing views
+   =============================== ===========================================================================
 
 Changes in release 1.4
 ======================
