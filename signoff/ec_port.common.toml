@@ -96,7 +96,9 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
 
 # release 1.2's recovery targets: a partition's share of the block's
-# 135,000 placed cells, four partitions beside a top of at most 33,000
+# 135,000 placed cells, four partitions beside a top of at most 31,800.
+# Release 1.5's stream counts added about 1,300 cells a partition, so the
+# shares moved from 25,500 and 33,000 with the block's total unchanged.
 [[goal]]
 figure = "placed_cells"
-max = 25500
+max = 25800

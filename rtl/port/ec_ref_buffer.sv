@@ -151,17 +151,23 @@ module ec_ref_buffer (
     end
   end
 
-  // Each entry is on a clock gate of its own, open for every reference
-  // counted into it. Data taken without a write are never read, since the
-  // write alone sets the entry's valid flag. The entries are registers of
-  // their generate block, since an array written under sixteen clocks reads
-  // as a memory that the proof tools cannot map.
+  // Each entry is on clock gates of its own, open only for its reference.
+  // The entries are registers of their generate block, since an array written
+  // under sixteen clocks reads as a memory that the proof tools cannot map.
   for (genvar n = 0; n < 16; n++) begin : g_entry
+    logic tag_clk;
     logic entry_clk;
+
+    ec_clock_gate u_tag_gate (
+      .clk         (clk),
+      .enable      (input_valid && input_index[3:0] == 4'(n)),
+      .test_enable (scan_en),
+      .gated_clk   (tag_clk)
+    );
 
     ec_clock_gate u_gate (
       .clk         (clk),
-      .enable      (input_valid && input_index[3:0] == 4'(n)),
+      .enable      (store && input_index[3:0] == 4'(n)),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -170,8 +176,11 @@ module ec_ref_buffer (
     logic [95:0] data;
     logic        update;
 
-    always_ff @(posedge entry_clk) begin
+    always_ff @(posedge tag_clk) begin
       upper <= next_position[13:4];
+    end
+
+    always_ff @(posedge entry_clk) begin
       data <= input_data;
       update <= input_update;
     end
