@@ -78,8 +78,8 @@ COEF_WIDTH is 14 bits, which came nearest the planned partition size of the thre
 
 ## Open items
 
-- The port counts positions along its two streams, and some inputs still defeat it ([doc/interface.rst](doc/interface.rst), Reference rule). A step of a whole symbol or more between two tones that wait in the FIFO one behind the other is not seen: after a stall of more than a symbol the current tones behind the backlog pass uncancelled until the FIFO has been empty once (20 of 6,081 tones in the partition probe's stall_whole_backlog case, 8 of them with their reference in the buffer). A tone that arrives from the source a symbol or more after its reference is taken as current. A tone taken more than 3,072 positions ahead of the last reference is placed from its index and can meet the previous symbol's reference of its index. With one reference per symbol and the tones walking just behind it, each reference makes the last tones of a pass old as they are read, and a gap in the FIFO then places the next tone a symbol ahead, so the next pass waits for a later reference; the first stimulus of the bench's long uncancelled streams showed it, and no run keeps it ([runs/testbench_1.4.rst](runs/testbench_1.4.rst)). Entries are matched by position over 4 symbols.
-- A gain's age is read from its subband against the last reference, so it is right only while the references cover less than a symbol between an update reference and its gain (about 130 to 290 core cycles); with jumps of 1,360 indices every three tone periods one update was lost in the probe's skip_dense case. Two entries that have both waited 3 symbols or more are compared by subband alone.
+- The port decides a tone's symbol from what it has counted along both streams ([doc/interface.rst](doc/interface.rst), Reference rule), and some inputs still defeat it. A tone held for three symbols or more, and a source that withdraws `tone<p>_valid` for a whole symbol while tones wait in the FIFO, are not counted exactly. In a plan of 20 or fewer references a symbol, a tone placed from the streams more than 4 indices ahead of the references can find the previous symbol's reference of its index recent and be cancelled with it. A tone whose reference came more than 16 references before it is read, at a placement, is taken as ahead and waits for the next symbol's reference. The one-reference-per-symbol stimulus that release 1.4's bench met on its long uncancelled streams was not run again.
+- A gain takes the oldest logged update reference of its subband. A request that the engine dropped is matched instead of the next one only when no gain of another subband comes between them (a plan of one subband with drops), and a gain whose update reference came before an enable can take a newer entry of its subband when that subband is requested again within about 250 cycles of the opening. Two entries that have both waited 3 symbols or more are compared by subband alone. A disabled port's clock gate opens for the cycle after each reference so that it keeps counting; the power of a disabled port was not measured.
 - In the disable drain a gain that reaches the port before its own error (the update tone still in the pipeline) is not queued, as the rule states, so that update is lost and the drain waits its 255 quiet cycles (probe case drain_gain_first).
 - `prdata`, `pslverr` and `irq` are their flip-flops ANDed with the register file's reset synchronizer, not flip-flops alone (interface specification, Pins).
 - The ages run's part B does not reach the pairing across symbols on release 1.3.1, so the bench shows fault 2 through its parts A and C; the probe's adapt_whole case covers the pairing at the partition. The ages run's bounds of 2 drops a trial at lead 4 and 3 gains at lead -1 rest on the observed gain delay, which the specification does not state ([runs/testbench_1.4.rst](runs/testbench_1.4.rst)).
