@@ -433,8 +433,10 @@ enters a new multiple of 4096 begins a symbol. An error takes the symbols begun 
 position. The port logs every update reference that it writes, with its subband and the upper bits of its
 position, in a log of 8 entries in which the newest pushes out the oldest. Every gain that arrives, kept
 or ignored, takes the oldest logged update reference of its subband, which leaves the log with every
-older entry, and a kept gain's age is the symbols begun since that reference. A kept gain that finds no
-update reference of its subband in the log is queued with age 3. The log is cleared with the queues.
+older entry, and a kept gain's age is the symbols begun since that reference. An entry is not taken
+once 320 to 384 core cycles have passed since it was logged (6 ticks of a 64-cycle count), since the
+engine returns every gain well within that time and an older entry belongs to a request that it dropped.
+A kept gain that finds no update reference of its subband in the log is queued with age 3. The log is cleared with the queues.
 Each entry is placed at ``subband - 512 age``. A pair at the same place applies ``w(s) += conj(k) e``,
 increments PORTp_UPDATES, and is seen by the port's tones of subband ``s`` from the next symbol on. When
 the oldest gain and the oldest error stand at different places, the lower one, which is the older, is

@@ -538,9 +538,11 @@ Other gains are ignored without a count. An error is queued when the cancel data
    age of a gain                                 at the push, the symbols begun since the oldest logged update
                                                  reference of its subband, 3 when none is logged; 1 more at
                                                  every wrap, up to 3
-   update reference log                          8 entries (subband, ``position[13:12]``), shifted in at each
-                                                 update reference written; every complete gain, kept or not,
-                                                 takes its entry and clears it with every older one
+   update reference log                          8 entries (subband, ``position[13:12]``, 3-bit count of 64-cycle
+                                                 ticks), shifted in at each update reference written; every
+                                                 complete gain, kept or not, takes the oldest entry of its
+                                                 subband with fewer than 6 ticks and clears it with every
+                                                 older one
    heads at one place, ``subband - 512 age``     match, both popped, the update starts once no update is in
                                                  progress
    error above the gain                          the gain is older and is dropped, ``stat_gain_drop``

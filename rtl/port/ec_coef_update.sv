@@ -99,6 +99,9 @@ module ec_coef_update
   logic [2*COEF_WIDTH-1:0]       field;
   logic                          log_clk;
   logic [7:0]                    log_valid;
+  logic [2:0]                    log_ticks [8];
+  logic [5:0]                    log_prescale;
+  logic                          log_tick;
   logic [8:0]                    log_subband [8];
   logic [1:0]                    log_symbol [8];
   logic [7:0]                    log_match;
@@ -170,7 +173,7 @@ module ec_coef_update
     log_found = 1'b0;
     log_found_symbol = 2'd0;
     for (int i = 0; i < 8; i++) begin
-      log_match[i] = log_valid[i] && (log_subband[i] == gain_subband_q);
+      log_match[i] = log_valid[i] && (log_ticks[i] < 3'd6) && (log_subband[i] == gain_subband_q);
     end
     for (int i = 0; i < 8; i++) begin
       log_match_above[i] = 1'b0;
@@ -199,6 +202,33 @@ module ec_coef_update
     for (int i = 1; i < 8; i++) begin
       log_subband[i] <= log_subband[i-1];
       log_symbol[i] <= log_symbol[i-1];
+    end
+  end
+
+  // An entry stops matching once 6 ticks of 64 cycles have passed since its
+  // push, at 320 to 384 cycles: the engine returns a gain within about 250,
+  // so an older entry belongs to a request that it dropped.
+  assign log_tick = (log_prescale == 6'd63);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      log_prescale <= '0;
+    end else begin
+      log_prescale <= log_prescale + 6'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 8; i++) begin
+      if (update_written) begin
+        if (i == 0) begin
+          log_ticks[i] <= '0;
+        end else begin
+          log_ticks[i] <= log_ticks[i-1] + 3'((log_tick && log_ticks[i-1] != 3'd7) ? 1 : 0);
+        end
+      end else if (log_tick && log_ticks[i] != 3'd7) begin
+        log_ticks[i] <= log_ticks[i] + 3'd1;
+      end
     end
   end
 

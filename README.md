@@ -79,7 +79,7 @@ COEF_WIDTH is 14 bits, which came nearest the planned partition size of the thre
 ## Open items
 
 - The port decides a tone's symbol from what it has counted along both streams ([doc/interface.rst](doc/interface.rst), Reference rule), and some inputs still defeat it. A tone held for three symbols or more, and a source that withdraws `tone<p>_valid` for a whole symbol while tones wait in the FIFO, are not counted exactly. In a plan of 20 or fewer references a symbol, a tone placed from the streams more than 4 indices ahead of the references can find the previous symbol's reference of its index recent and be cancelled with it. A tone whose reference came more than 16 references before it is read, at a placement, is taken as ahead and waits for the next symbol's reference. The one-reference-per-symbol stimulus that release 1.4's bench met on its long uncancelled streams was not run again.
-- A gain takes the oldest logged update reference of its subband. A request that the engine dropped is matched instead of the next one only when no gain of another subband comes between them (a plan of one subband with drops), and a gain whose update reference came before an enable can take a newer entry of its subband when that subband is requested again within about 250 cycles of the opening. Two entries that have both waited 3 symbols or more are compared by subband alone. A disabled port's clock gate opens for the cycle after each reference so that it keeps counting; the power of a disabled port was not measured.
+- A gain takes the oldest logged update reference of its subband that is younger than 320 to 384 cycles. A request that the engine dropped is matched instead of the next one only when the next request of its subband comes within that time and no gain of another subband comes between them (symbols of one subband shorter than about 64 tone periods, with drops), and a gain whose update reference came before an enable can take a newer entry of its subband when that subband is requested again within about 250 cycles of the opening. The age of the log's entries rests on the engine's gain delay, about 250 cycles at most, which the specification states only for the coefficient write. Two entries that have both waited 3 symbols or more are compared by subband alone. A disabled port's clock gate opens for the cycle after each reference so that it keeps counting; the power of a disabled port was not measured.
 - In the disable drain a gain that reaches the port before its own error (the update tone still in the pipeline) is not queued, as the rule states, so that update is lost and the drain waits its 255 quiet cycles (probe case drain_gain_first).
 - `prdata`, `pslverr` and `irq` are their flip-flops ANDed with the register file's reset synchronizer, not flip-flops alone (interface specification, Pins).
 - The ages run's part B does not reach the pairing across symbols on release 1.3.1, so the bench shows fault 2 through its parts A and C; the probe's adapt_whole case covers the pairing at the partition. The ages run's bounds of 2 drops a trial at lead 4 and 3 gains at lead -1 rest on the observed gain delay, which the specification does not state ([runs/testbench_1.4.rst](runs/testbench_1.4.rst)).
