@@ -37,10 +37,10 @@ METAL_ECO_CHECKED = $(if $(filter $(BASE_LAYOUT),$(METAL_ECO_BASE)),$(BASE)/chec
 include tools/tools.mk
 -include flow/flow.mk
 
-# The testbench is the locked bench with the patches of releases 1.1, 1.3.1
-# and 1.4 in turn, run from a copy.
+# The testbench is the locked bench with the patches of releases 1.1, 1.3.1,
+# 1.4 and 1.5 in turn, run from a copy.
 TB_SRC = build/src
-TB_PATCHES = eco/tb.patch eco/tb_1.3.1.patch eco/tb_1.4.patch
+TB_PATCHES = eco/tb.patch eco/tb_1.3.1.patch eco/tb_1.4.patch eco/tb_1.5.patch
 $(eval $(call content_stamp,$(TB_SRC)/stamps/tb.sha,$(TB_PATCHES) $(sort $(wildcard tb/*)),))
 $(TB_SRC)/tb/done: $(TB_SRC)/stamps/tb.sha
 	@rm -rf $(TB_SRC)/tb && mkdir -p $(TB_SRC)

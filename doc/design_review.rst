@@ -14,8 +14,8 @@ review of release 1.3, MR-1 to MR-7 from the review of release 1.3.1's metal-onl
 specification and its change list before the change was released, F-1 to F-5 from runs of release
 1.3.1's top level against the two specifications, which release 1.4 answers, P14-1 to P14-3 from
 the partition probe of release 1.4's RTL before its layout, G-1 to G-4 from runs of release 1.4 with
-plans that skip indices, which release 1.5 answers, and P15-1 to P15-4 from the partition probe of release
-1.5's RTL before its layout. The specification and the interface specification carry the
+plans that skip indices, which release 1.5 answers, P15-1 to P15-4 from the partition probe of release
+1.5's RTL before its layout and P15-5 from its testbench. The specification and the interface specification carry the
 resulting rules, and the last column names the run or test that covers each row.
 
 .. list-table::
@@ -680,3 +680,11 @@ resulting rules, and the last column names the run or test that covers each row.
      - low
      - The distances from the last reference are compared instead.
      - The probe's first_after_flush case.
+   * - P15-5
+     - When the engine dropped the last update request before a pause (symbol 8, subband 0), the next
+       gain of subband 0 took that request's logged entry, paired with its waiting error and dropped
+       its own, so the update mixed two symbols at every port (testbench run test=ages).
+     - high
+     - A logged update reference expires 320 to 384 cycles after it was logged, beyond the engine's
+       gain delay.
+     - Testbench run test=ages.

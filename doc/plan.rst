@@ -1260,13 +1260,18 @@ status bit. The model tests below run with pytest in about 3 s.
    =================== ============================================================================
    test=workload       sustained traffic at full rate on every port, vectors of the model, prints
                        ``FIGURE tone_cycles`` and ``FIGURE update_cycles``
-   test=backpressure   ``clean_ready`` held low for long and random periods on each port
+   test=backpressure   ``clean_ready`` held low for long and random periods on each port;
+                       (release 1.5) ``clean0_ready`` at 0 for 22,000 cycles at lead -3
    test=resets         each reset alone and together, in mid-traffic, at its minimum length, an
                        access in the first cycle after release
-   test=references     late, missing and early references, reference lead at its limit
+   test=references     late, missing and early references, reference lead at its limit;
+                       (release 1.5) leads -4 to 15 on a plan of indices 0 to 63 and 4000 to 4095
    test=config         offset, lambda, enable and adapt changed in mid-symbol, writes during resets
-   test=idle           gaps in references and tones, a port disabled and enabled again
-   test=converge       random complex channel over many symbols, residual against the model
+   test=idle           gaps in references and tones, a port disabled and enabled again;
+                       (release 1.5) a port opened at lead 10 as the references pass index 4002
+   test=converge       random complex channel over many symbols, residual against the model;
+                       (release 1.5) symbols of two subbands with four empty tone periods, then of
+                       three subbands
    test=apb            every register, unmapped addresses, W1C against new events, interrupt;
                        (release 1.4) ``presetn`` asserted in reads and with ``pclk`` stopped, and the
                        first counter values after its release
@@ -1288,7 +1293,9 @@ status bit. The model tests below run with pytest in about 3 s.
 Release 1.3.1 also fills the error queue to its eighth entry in the drops run and moves the reference
 pins between references in the references run. Release 1.4 counts the reference rule along the streams in
 the bench's model, and the long streams of uncancelled tones in the apb and wrap runs give each pass of
-indices 2048 to 4094 a reference 4095 of its own symbol ahead of it.
+indices 2048 to 4094 a reference 4095 of its own symbol ahead of it. Release 1.5 brings the model to the
+counts of every reference and of the offered tones and to the placement rules, and starts those long
+streams without references for their first 64 positions.
 
 The partition probe (``make port-probe``, tests/port_probe) drives ``ec_port`` alone in 51 cases of
 stalls, skipping plans, pauses of either stream, first tones after a clear, ADAPT changes and disable

@@ -78,7 +78,7 @@ COEF_WIDTH is 14 bits, which came nearest the planned partition size of the thre
 
 ## Open items
 
-- The port decides a tone's symbol from what it has counted along both streams ([doc/interface.rst](doc/interface.rst), Reference rule), and some inputs still defeat it. A tone held for three symbols or more, and a source that withdraws `tone<p>_valid` for a whole symbol while tones wait in the FIFO, are not counted exactly. In a plan of 20 or fewer references a symbol, a tone placed from the streams more than 4 indices ahead of the references can find the previous symbol's reference of its index recent and be cancelled with it. A tone whose reference came more than 16 references before it is read, at a placement, is taken as ahead and waits for the next symbol's reference. The one-reference-per-symbol stimulus that release 1.4's bench met on its long uncancelled streams was not run again.
+- The port decides a tone's symbol from what it has counted along both streams ([doc/interface.rst](doc/interface.rst), Reference rule), and some inputs still defeat it. A tone held for three symbols or more, and a source that withdraws `tone<p>_valid` for a whole symbol while tones wait in the FIFO, are not counted exactly. In a plan of 20 or fewer references a symbol, a tone placed from the streams more than 4 indices ahead of the references can find the previous symbol's reference of its index recent and be cancelled with it. A tone placed from the streams whose reference came more than 16 references before it is taken as ahead until it has waited while 16 more references were counted, and then passes uncancelled, so after a reset at a lead beyond 16 tone periods the source can lose tones meanwhile (13 in the first stimulus of the wrap run, which release 1.5's bench changed, [runs/testbench_1.5.rst](runs/testbench_1.5.rst)). The one-reference-per-symbol stimulus that release 1.4's bench met on its long uncancelled streams was not run again.
 - A gain takes the oldest logged update reference of its subband that is younger than 320 to 384 cycles. A request that the engine dropped is matched instead of the next one only when the next request of its subband comes within that time and no gain of another subband comes between them (symbols of one subband shorter than about 64 tone periods, with drops), and a gain whose update reference came before an enable can take a newer entry of its subband when that subband is requested again within about 250 cycles of the opening. The age of the log's entries rests on the engine's gain delay, about 250 cycles at most, which the specification states only for the coefficient write. Two entries that have both waited 3 symbols or more are compared by subband alone. A disabled port's clock gate opens for the cycle after each reference so that it keeps counting; the power of a disabled port was not measured.
 - In the disable drain a gain that reaches the port before its own error (the update tone still in the pipeline) is not queued, as the rule states, so that update is lost and the drain waits its 255 quiet cycles (probe case drain_gain_first).
 - `prdata`, `pslverr` and `irq` are their flip-flops ANDed with the register file's reset synchronizer, not flip-flops alone (interface specification, Pins).
@@ -108,9 +108,9 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs, in four groups side by side, the testbench of release 1.4 (the locked bench with the patches of releases 1.1, 1.3.1 and 1.4, from a copy in `build/src`) through the sign-off command at both levels with its mutants and line and branch coverage, the partition's flow through placement with its equivalence check, the early sign-off of both levels, the reference model's tests, the partition probe with its bad case, and the floorplan and scan check.
+It runs, in four groups side by side, the testbench of release 1.5 (the locked bench with the patches of releases 1.1, 1.3.1, 1.4 and 1.5, from a copy in `build/src`) through the sign-off command at both levels with its mutants and line and branch coverage, the partition's flow through placement with its equivalence check, the early sign-off of both levels, the reference model's tests, the partition probe with its bad case, and the floorplan and scan check.
 
-`make signoff` builds release 1.4 from the committed files: synthesis of both levels and its proof against the RTL, floorplan, power grid, placement with scan and the spare modules, clock trees, routing, the routed repair (with slew and capacitance judged with `scan_en` free) and fill, the partition's views in one session a corner and both final netlists proved against their synthesized ones; then the floorplan and scan checks, the sign-off command on the partition and on the top, the clock report, the hand-off and the project's checks (`make checks`: flat timing, SLVT share, outline, IR sum, the block's placed cells with spares, four-state reset simulation, scan shift simulation, the partition probe), and it fails when any of them fails. `make checks-bad` shows each project check failing on its bad input (`make port-probe-bad` the probe on a head that decides on a stale position). `make handoff` writes the hand-off views into `build/handoff/` with a manifest, `make clock-report` the per-sink clock report, `make hold-breakdown` the top's added cells by kind and hold buffers by endpoint, and `make hold-classes` the flow's hold against a sign-off run's by path class and corner. `make final` and the stage targets build the layouts in `build/`. Results go to `build/`, which may be a link to a cache folder.
+`make signoff` builds release 1.5 from the committed files: synthesis of both levels and its proof against the RTL, floorplan, power grid, placement with scan and the spare modules, clock trees, routing, the routed repair (with slew and capacitance judged with `scan_en` free) and fill, the partition's views in one session a corner and both final netlists proved against their synthesized ones; then the floorplan and scan checks, the sign-off command on the partition and on the top, the clock report, the hand-off and the project's checks (`make checks`: flat timing, SLVT share, outline, IR sum, the block's placed cells with spares, four-state reset simulation, scan shift simulation, the partition probe), and it fails when any of them fails. `make checks-bad` shows each project check failing on its bad input (`make port-probe-bad` the probe on a head that decides on a stale position). `make handoff` writes the hand-off views into `build/handoff/` with a manifest, `make clock-report` the per-sink clock report, `make hold-breakdown` the top's added cells by kind and hold buffers by endpoint, and `make hold-classes` the flow's hold against a sign-off run's by path class and corner. `make final` and the stage targets build the layouts in `build/`. Results go to `build/`, which may be a link to a cache folder.
 
 The project needs the `signoff` command installed on the machine, which is the project's sign-off, and the synthesis tool, the router, the simulator and the equivalence checker described in [tools/README.rst](tools/README.rst), together with OpenROAD, KLayout, Verilator and the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`). Python 3 with NumPy and pytest runs the reference model.
 
@@ -123,7 +123,7 @@ The project needs the `signoff` command installed on the machine, which is the p
 | model/ | the bit-exact reference model, a floating-point RLS and their tests |
 | constraints/ | SDC by level and mode |
 | flow/ | the layout flow: a small Tcl library (spare modules among it) and setup, floorplan, power grid, placement, clock, routing, routed repair and final scripts per level, and the metal-only ECO stage |
-| eco/ | the testbench patches of releases 1.1 (locked with the testbench), 1.3.1 and 1.4, the metal-only change list of release 1.3.1 with release 1.3's manifest, the trial lists of release 1.3 and bad lists |
+| eco/ | the testbench patches of releases 1.1 (locked with the testbench), 1.3.1, 1.4 and 1.5, the metal-only change list of release 1.3.1 with release 1.3's manifest, the trial lists of release 1.3 and bad lists |
 | tools/ | everything that names the synthesis tool, the router, the simulator or the equivalence checker |
 | scripts/ | the project's own checks and reports |
 | signoff/, designs/ | sign-off configurations with the locked limits, and the design descriptions |
