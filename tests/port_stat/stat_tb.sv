@@ -1,0 +1,194 @@
+`timescale 1ns/1fs
+module stat_tb;
+
+  // clocks, tones at core_clk / 5
+  logic core_clk = 0;
+  logic rx_clk = 0;
+  realtime half = 0.48828125ns;
+  initial begin
+    real period_ns;
+    if ($value$plusargs("period_ns=%f", period_ns)) half = period_ns * 0.5ns;
+    forever #(half) core_clk = !core_clk;
+  end
+  initial begin
+    #0.1ns;
+    forever begin
+      rx_clk = 1; #(5 * half); rx_clk = 0; #(5 * half);
+    end
+  end
+
+  logic        core_rst_n = 0;
+  logic        rx_rst_n = 0;
+  logic        tone_valid = 0;
+  logic        tone_ready;
+  logic [23:0] tone_i = 0, tone_q = 0;
+  logic [11:0] tone_index = 0;
+  logic        clean_valid;
+  logic        clean_ready = 1;
+  logic [23:0] clean_i, clean_q;
+  logic [11:0] clean_index;
+  logic        ref_valid = 0;
+  logic [95:0] ref_data = 0;
+  logic [11:0] ref_index = 0;
+  logic        ref_update = 0;
+  logic        gain_valid = 0;
+  logic [8:0]  gain_subband = 0;
+  logic [1:0]  gain_beat = 0;
+  logic [47:0] gain_data = 0;
+  logic        stat_ready, stat_uncancelled, stat_update, stat_gain_drop, stat_error_drop;
+  logic [3:0]  scan_out;
+
+  ec_port dut (
+    .core_clk(core_clk), .core_rst_n(core_rst_n), .rx_clk(rx_clk), .rx_rst_n(rx_rst_n),
+    .tone_valid(tone_valid), .tone_ready(tone_ready), .tone_i(tone_i), .tone_q(tone_q),
+    .tone_index(tone_index),
+    .clean_valid(clean_valid), .clean_ready(clean_ready), .clean_i(clean_i), .clean_q(clean_q),
+    .clean_index(clean_index),
+    .ref_valid(ref_valid), .ref_data(ref_data), .ref_index(ref_index), .ref_update(ref_update),
+    .gain_valid(gain_valid), .gain_subband(gain_subband), .gain_beat(gain_beat),
+    .gain_data(gain_data),
+    .cfg_enable(1'b1), .cfg_adapt(1'b1), .stat_ready(stat_ready),
+    .stat_uncancelled(stat_uncancelled), .stat_update(stat_update),
+    .stat_gain_drop(stat_gain_drop), .stat_error_drop(stat_error_drop),
+    .scan_en(1'b0), .scan_in(4'd0), .scan_out(scan_out)
+  );
+
+  // Symbols of a few subbands, each position s of a symbol of `period`
+  // tone periods carrying index s when s < `tones`. References at the full
+  // rate, tones `lead` periods later, gains `latency` cycles after their
+  // update references, at most one each 40 cycles.
+  int     tones = 16;
+  int     period = 20;
+  int     lead = 4;
+  int     latency = 130;
+  int     symbols = 40;
+  int     update_offset = 3;
+  longint cycle = 0;
+  longint base = -1;
+  int     errors = 0;
+  int     updates = 0, gain_drops = 0, error_drops = 0, uncancelled = 0, requests_made = 0;
+
+  typedef struct { int subband; longint t; } request_t;
+  request_t requests[$];
+  longint next_gain = 0;
+  int     beat = -1;
+  int     beat_subband;
+
+  function automatic int index_at(longint slot);
+    longint s;
+    s = slot % period;
+    return (s < tones) ? int'(s) : -1;
+  endfunction
+
+  always @(posedge core_clk) begin
+    longint c;
+    int idx;
+    cycle <= cycle + 1;
+    c = cycle + 1 - base;
+    ref_valid <= 0;
+    if (base >= 0 && c >= 0 && c % 5 == 0 && c / 5 < longint'(symbols) * period) begin
+      idx = index_at(c / 5);
+      if (idx >= 0) begin
+        ref_valid <= 1;
+        ref_index <= 12'(idx);
+        ref_data <= {32'(c * 32'h9e3779b1), 32'(c * 32'h85ebca6b), 32'(c ^ 32'hdeadbeef)} & {8{12'h7ff}};
+        ref_update <= (idx % 8) == update_offset;
+        if ((idx % 8) == update_offset) begin
+          requests.push_back('{idx / 8, c + latency});
+          requests_made++;
+        end
+      end
+    end
+    gain_valid <= 0;
+    if (beat >= 0) begin
+      gain_valid <= 1;
+      gain_beat <= 2'(beat);
+      gain_subband <= 9'(beat_subband);
+      gain_data <= {24'(beat * 11 + beat_subband), 24'(beat * 7 + 3)} & {{12{1'b0}}, 12'h0ff, {12{1'b0}}, 12'h0ff};
+      beat <= (beat == 3) ? -1 : beat + 1;
+    end else if (base >= 0 && requests.size() > 0 && requests[0].t <= c && c >= next_gain) begin
+      beat_subband = requests[0].subband;
+      requests.pop_front();
+      next_gain = c + 40;
+      gain_valid <= 1;
+      gain_beat <= 0;
+      gain_subband <= 9'(beat_subband);
+      gain_data <= {24'(beat_subband), 24'(3)} & {{12{1'b0}}, 12'h0ff, {12{1'b0}}, 12'h0ff};
+      beat <= 1;
+    end
+  end
+
+  // tones, one slot per rx edge
+  always @(posedge rx_clk) begin
+    longint k;
+    int idx;
+    tone_valid <= 0;
+    if (base >= 0) begin
+      k = (cycle - base) / 5 - lead + 1;
+      if (k >= 0 && k < longint'(symbols) * period) begin
+        idx = index_at(k);
+        if (idx >= 0) begin
+          tone_valid <= 1;
+          tone_index <= 12'(idx);
+          tone_i <= 24'(k * 24'h6d2b79);
+          tone_q <= 24'(k ^ 24'h5a5a5a);
+        end
+      end
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (base >= 0) begin
+      if (stat_update) updates++;
+      if (stat_gain_drop) gain_drops++;
+      if (stat_error_drop) error_drops++;
+      if (stat_uncancelled) uncancelled++;
+    end
+  end
+
+  initial begin
+    void'($value$plusargs("tones=%d", tones));
+    void'($value$plusargs("period=%d", period));
+    void'($value$plusargs("lead=%d", lead));
+    void'($value$plusargs("latency=%d", latency));
+    void'($value$plusargs("symbols=%d", symbols));
+    repeat (20) @(posedge core_clk);
+    core_rst_n <= 1;
+    rx_rst_n <= 1;
+    wait (stat_ready === 1'b1);
+    repeat (200) @(posedge core_clk);
+    base = cycle + 1;
+    while (cycle - base < longint'(symbols) * period * 5 + 2000) @(posedge core_clk);
+    // every request made its gain, and each pairs with its own error
+    $display("stat_tb: %0d tones a symbol of %0d periods, lead %0d, gain latency %0d: %0d requests, %0d updates, %0d gain drops, %0d error drops, %0d uncancelled",
+             tones, period, lead, latency, requests_made, updates, gain_drops, error_drops, uncancelled);
+    if (gain_drops != 0) begin
+      $display("stat_tb: %0d gains dropped, expected none", gain_drops);
+      errors++;
+    end
+    if (error_drops != 0) begin
+      $display("stat_tb: %0d errors dropped, expected none", error_drops);
+      errors++;
+    end
+    // the last pair is written only once its visit ends, and no tone follows it
+    if (updates != requests_made - 1) begin
+      $display("stat_tb: %0d updates, expected %0d", updates, requests_made - 1);
+      errors++;
+    end
+    if (uncancelled != 0) begin
+      $display("stat_tb: %0d tones uncancelled, expected none", uncancelled);
+      errors++;
+    end
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin
+    #5ms;
+    $display("stat_tb: watchdog");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
