@@ -15,7 +15,7 @@ specification and its change list before the change was released, F-1 to F-5 fro
 1.3.1's top level against the two specifications, which release 1.4 answers, P14-1 to P14-3 from
 the partition probe of release 1.4's RTL before its layout, G-1 to G-4 from runs of release 1.4 with
 plans that skip indices, which release 1.5 answers, P15-1 to P15-4 from the partition probe of release
-1.5's RTL before its layout and P15-5 from its testbench. The specification and the interface specification carry the
+1.5's RTL before its layout and P15-5 and P15-6 from its testbench and sign-off. The specification and the interface specification carry the
 resulting rules, and the last column names the run or test that covers each row.
 
 .. list-table::
@@ -688,3 +688,11 @@ resulting rules, and the last column names the run or test that covers each row.
      - A logged update reference expires 320 to 384 cycles after it was logged, beyond the engine's
        gain delay.
      - Testbench run test=ages.
+   * - P15-6
+     - The sign-off's mutant check of the partition caught 24 of 30 (80%): a log entry left uncleared
+       (17) and one error entry's age increment with bit 0 inverted (20) kept the top-level bench's
+       counts exact.
+     - medium
+     - A pin-level bench of the partition (tests/port_stat) with gains 80 to 250 cycles after their
+       update references counts every update and drop at the pins.
+     - The sign-off's coverage and mutant checks of ec_port, which run it.

@@ -235,3 +235,72 @@ Not tested
 - The lead range covers leads within 0.02 tone periods of each integer, not the fractions between them.
 - The new parts were run in the four-state simulator only. The sign-off's bench check runs the whole bench
   in Verilator (above).
+
+Partition probe
+---------------
+
+The partition probe (``make port-probe``) gained 11 cases for the same inputs at the partition, each judged
+against the true stream positions. They were run with ``scripts/port_probe.py`` and the simulator's
+``UNIT_SIM`` command, seed 1, on release 1.4's RTL (commit ee05f1b, from a copy outside the tree, with the
+new probe files) and on the RTL of commit 3aec902, which passes all 51 cases.
+
+.. table:: New probe cases
+
+   ================== ====================================================== ============= ==========
+   case               input                                                  release 1.4   3aec902
+   ================== ====================================================== ============= ==========
+   jump_m4 to jump_m1 plan 0..63 and 4000..4095, leads -4 to -1              FAIL, 150,    PASS
+                                                                             100, 50 and
+                                                                             10 errors
+   jump_p15           the same plan at lead 15                               PASS          PASS
+   jump_enable_a to c the same plan at lead 10, the port opened at cycles    PASS, FAIL 12 PASS
+                      4,290, 4,300 and 4,310                                 and 11 errors
+   stall_whole_m3     consecutive indices, lead -3, ``clean_ready`` at 0 for FAIL, 7       PASS
+                      22,000 cycles                                          errors
+   short16, short24   subbands 0 and 1 with 4 empty tone periods, subbands 0 FAIL, 399 and PASS
+                      to 2 at full rate, lead 4                              499 errors
+   ================== ====================================================== ============= ==========
+
+On release 1.4 the first errors are those of the faults: ``tone G4000 ... passed uncancelled before its
+reference was written`` (jump_m4), ``tone G20535 (sym5 idx55) cancelled with another reference (entry holds
+G24631 (sym6 idx55))`` (jump_enable_b), 7 tones after the stall passed before their references
+(stall_whole_m3), and ``error G11 dropped as older than gain G3`` then ``pair of gain G3 with error G4099``
+(short16). jump_enable_a opens the port a few cycles too early to meet the fault.
+
+Pin-level bench of the partition
+--------------------------------
+
+The release run's mutant check of the partition caught 24 of 30 drawn mutants (80%, at least 85). Two of
+the survivors lie in the gain and error ages: 17 leaves one entry of the update reference log uncleared
+when no update reference is logged in the same cycle, and 20 inverts bit 0 of one error entry's age
+increment. The top-level bench's short-symbol part keeps its counts exact with either. The partition probe
+catches both in its own textual form of each mutant, on every entry, but it reads internal signals and
+cannot serve the sign-off.
+
+tests/port_stat/stat_tb.sv drives ``ec_port`` alone at its pins: references and tones at the full rate in
+symbols of a few subbands, tones 4 tone periods behind, gains a fixed time after their update references
+and at most one each 40 cycles, and it counts ``stat_update``, ``stat_gain_drop`` and ``stat_error_drop``.
+Each run expects every gain paired with its own error, no drop, and every update written but the last,
+whose visit never ends. It stands in the partition's sign-off configuration as an extra bench, which the
+coverage and mutant checks run and a release run (``--release``) does not.
+
+.. table:: Pin-level bench runs
+
+   ======================================== ======================= ========== =========== ===========
+   plusargs                                 symbol                  this RTL   release 1.4 mutant 17,
+                                                                                           20
+   ======================================== ======================= ========== =========== ===========
+   ``+latency=130``                         16 tones, 20 periods    PASS       FAIL        PASS, PASS
+   ``+tones=24 +period=24``                 24 tones, 24 periods    PASS       FAIL        PASS, PASS
+   ``+latency=80``                          16 tones, 20 periods    PASS       PASS        PASS, PASS
+   ``+tones=24 +period=24 +latency=250``    24 tones, 24 periods    PASS       FAIL        FAIL, FAIL
+   ``+tones=16 +period=20 +latency=250``    16 tones, 20 periods    PASS       FAIL        PASS, FAIL
+   ======================================== ======================= ========== =========== ===========
+
+This RTL and release 1.4's (commit ee05f1b) were run in the project's simulator (``UNIT_SIM`` with the
+partition probe's file list), and the mutant columns with the sign-off's own mutant build of the working
+tree (``build/signoff-ec_port-mut/mutants/bench1``, ``+signoff_mutant=17`` and ``20``), which also passes
+every run with no mutant on. Release 1.4 fails by dropped gains and errors: 2 error drops in the first
+run, 4 gain and 6 error drops in the fourth. The three runs at 80 and 130 cycles were written first and
+missed both mutants in the mutant check; the two at 250 cycles, within the engine's 130 cycles and 40 more
+for each of three requests ahead, keep six or more errors and log entries waiting.
