@@ -10,74 +10,75 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The current release is 1.4: release 1.3.1's function with five behaviours mended, laid out afresh at both levels with new base layers (ID 0x5EC4_0200). A port now counts positions along its reference and tone streams, so a tone held past the overwrite of its reference passes uncancelled however long it waited and never meets a later symbol's reference (interface specification, Reference rule). Queued gains and errors carry their age in symbols and are paired by subband and age, so an entry that waited more than half a symbol is dropped as the older (Adaptation). In the disable drain a gain is queued only when its error waits (Port enable and disable). `prdata`, `pslverr` and `irq` are 0 from the assertion of `presetn`, with `pclk` running or stopped, and the counters read after `presetn` come from a snapshot taken after the release (Resets and initialization). The partition pins, floorplans and outlines are release 1.3's; the four READY registers that release 1.3.1 made in metal are RTL registers on the scan chains, and every spare cell is unused.
+The current release is 1.5: release 1.4's function with the symbol of each tone and the age of each queued gain and error decided from what the port has counted along its streams, laid out afresh at both levels with new base layers (ID 0x5EC4_0300). A port counts every reference at its pins, written or not, and the rx side counts the symbols of the offered tone stream, so plans that skip indices are served at every lead from -4 to 15 tone periods, the first tone after an enable whose reference came before the port opened passes uncancelled at once, and tones taken after a stall that made the source drop a symbol keep their place (interface specification, Reference rule). An error takes its age from its tone's position and a gain from a log of the update references written, so each gain pairs with its own error also in symbols of a few subbands (Adaptation). The partition pins, floorplans and outlines are release 1.4's, and every spare cell is unused.
 
 `make signoff` builds both levels from synthesis (floorplan, power grid, placement with scan and the spare modules, clock trees, routing, the routed repair and fill, the partition's views in one session a corner and the final equivalence), runs the floorplan and scan check, then the sign-off command on the partition and on the top, the clock report, the hand-off and the project's checks, and fails when any of them fails.
 
-The figures below come from `make -j2 signoff SIGNOFF_FLAGS=--record` in a clean clone of commit 06c1efd, with `build/` an empty link under /var/cache and an empty HOME, at pinned thread counts (sign-off at 4 cores, the router at 4 threads). Its first call built and proved both layouts and stopped at the partition's sign-off, whose folder a stopped earlier run had written into; with the sign-off folders removed the second call took the layouts as built and ran every sign-off part, exit 0 in 11,743 s; its record is [runs/release.rst](runs/release.rst), which keeps the earlier releases too. Later commits add runs/signoff.csv as that run recorded it, records, documents and this README, CI's single testbench copy before its bench groups (commit f63c32a) and the probe's run on a surviving mutant (`make port-probe-age-mutant`); none of them changes a layout, a netlist, the RTL, a bench file that runs or an input of the sign-off command. The layout pictures come from a build whose routed DEFs have the release run's SHA-256.
+The figures below come from `make -j2 signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=6` in a clean clone of commit 1a53f5e, with `build/` an empty link under /var/cache and an empty HOME, at pinned thread counts (sign-off at 6 cores, the router at 4 threads), its sign-off of the top stopped by the machine's out-of-memory killer, and the sign-off command run again on both levels in a second clean clone (run B, commit 59cbdd2) with the same routed layouts; its record is [runs/release.rst](runs/release.rst), which keeps the earlier releases too. Later commits add runs/signoff.csv as that run recorded it, records, documents, the layout pictures and this README; none of them changes a layout, a netlist, the RTL, a bench file that runs or an input of the sign-off command.
 
-The design is **signed off at both levels** in release 1.4: that run gave SIGNOFF PASS for the partition `ec_port` (28 checks) and for the top `soldotna_ec` (29), with the lock check passing, the clock report, the hand-off and every project check passed. The block draws 97.1 mW at the workload (at most 108.0) and holds 128,638 placed standard cells with its 2,595 spares, none of them used (at most 135,000).
+The partition is **signed off** in release 1.5: run B gave SIGNOFF PASS for `ec_port` (28 checks, lock included), with its mutant check counting the partition's pin-level bench (86.7% of 30 drawn, 80.0% by the top-level bench alone). The top's sign-off of run B was still running at this commit, so `soldotna_ec` is not signed off in release 1.5 yet, and the project checks that read the top's run (block cells, IR sum) have not run on it. The project's outline check fails: the routed partition fills 56.3% of its core, over its band of 45 to 56%.
 
 | level | verdict | checks passed | run |
 |---|---|---|---|
-| ec_port | SIGNOFF PASS | 28 | whole sign-off run of the clean build |
-| soldotna_ec | SIGNOFF PASS | 29 | whole sign-off run of the clean build, after the partition's |
+| ec_port | SIGNOFF PASS | 28 | run B, sign-off of the clean build at commit 59cbdd2 |
+| soldotna_ec | not yet run to the end | run A: the 10 checks run before it was stopped passed | whole sign-off run of the clean build, after the partition's |
 | final netlists against synthesis | EQUIVALENT | both levels | `make equiv-final` in `make signoff` |
-| project checks | all pass | flat timing, SLVT share, outline, IR sum, block cells, reset simulation, scan shift simulation, partition probe | `make checks` in `make signoff` |
+| project checks | 5 of 8 in run A: the partition's outline check fails (56.3% routed against 45 to 56%), and block cells and IR sum wait for the top's run | flat timing, SLVT share, outline, IR sum, block cells, reset simulation, scan shift simulation, partition probe | `make checks` in `make signoff` |
 | clock report | PASS | every SS target | `make clock-report` in `make signoff` |
 
-Nothing stands in [signoff/pending](signoff/pending). What remains open or weak is listed under Open items below. `signoff run --release` was not run on release 1.4.
+Nothing stands in [signoff/pending](signoff/pending). What remains open or weak is listed under Open items below. `signoff run --release` was not run on release 1.5; it would not count the partition's pin-level bench (tests/port_stat), which the sign-off counts only outside a release.
 
-The sign-off's size check reads the locked limits' planned cells (22,000 for the partition, 18,000 for the top's own logic) and allows 1.5 times them: release 1.4 synthesizes to 21,028 and 20,818 cells, against 33,000 and 27,000.
+The sign-off's size check reads the locked limits' planned cells (22,000 for the partition, 18,000 for the top's own logic) and allows 1.5 times them: release 1.5 synthesizes to 22,448 / (top not yet run) cells, against 33,000 and 27,000.
 
-Earlier releases are rebuilt from their own commits: `make signoff-1.0` to `make signoff-1.3.1` clone commit 288d368, f13a599, eccab2c, e2536d2 or 7c62603 into `build/release-1.x` and run that commit's `make signoff`, which is the command that each release run ran from a clean clone ([runs/release.rst](runs/release.rst)). Release 1.3.1's metal-only change, its stage, change list, base check and bad cases stay in the tree outside release 1.4's build and CI and run at commit 7c62603; `make signoff-1.3.1` was not run since.
+Earlier releases are rebuilt from their own commits: `make signoff-1.0` to `make signoff-1.4` clone commit 288d368, f13a599, eccab2c, e2536d2, 7c62603 or 06c1efd into `build/release-1.x` and run that commit's `make signoff`, which is the command that each release run ran from a clean clone ([runs/release.rst](runs/release.rst)). Release 1.3.1's metal-only change, its stage, change list, base check and bad cases stay in the tree outside release 1.5's build and CI and run at commit 7c62603; `make signoff-1.3.1` was not run since.
 
 ## Targets and results
 
-Every figure comes from the clean `make signoff` of release 1.4 named above, unless the last column names another run (records in [runs/](runs/)). Release 1.3.1's figures are those of its own release run.
+Every figure comes from the clean `make signoff` of release 1.5 named above, unless the last column names another run (records in [runs/](runs/)). Release 1.4's figures are those of its own release run.
 
-| target | limit | release 1.3.1 | release 1.4 | run |
+| target | limit | release 1.4 | release 1.5 | run |
 |---|---|---|---|---|
-| block power at the workload, TT | <= 108.0 mW | 96.4 mW | 97.1 mW | sign-off power of the top, each partition at its own run's power |
-| placed standard cells of the block, 4 partitions and the top, spares included | <= 135,000 | 122,970, of them 2,595 spares | 128,638 (4 x 24,417 + 30,970), of them 2,595 spares, none used | `make block-cells` |
-| spare modules, partition / top | every cell within 20 / 30 um | 29 / 57, largest distance 16.93 / 27.18 um | 29 / 57, largest distance 16.95 / 26.65 um, none used | reports/spares.txt of each level |
-| ID read | 0x5EC4_0200 | 0x5EC4_0101 | 0x5EC4_0200, ID[7:0] from straps | testbench |
-| a tone held past its reference's overwrite | uncancelled, counted once, out within 13 cycles and then one every 4 | waited and met the next symbol's reference | all 12 held tones uncancelled, the last out 44 cycles after the stall (bound 53) | testbench, test=ages; `make port-probe` |
-| gains and errors queued across half a symbol | the older dropped and counted, no pairing across symbols | paired or dropped against other symbols' partners | every trial within its bound, no update lost | testbench, test=ages; `make port-probe` |
-| gains in the disable drain | only those whose error waits | queued and counted (GAIN_DROP +3) | no drop in four disables | testbench, test=ages |
-| `prdata`, `pslverr`, `irq` after `presetn` | 0 from the assertion | cleared at the next `pclk` edge | 0 from 1 ps after it in 1,110 samples | testbench, test=apb |
-| first counter snapshot after `presetn` | taken after the release, about 90 ns | the one held through the reset (678.7 ns old) | first load 82.2 to 98.5 ns after the release, every later read current | testbench, test=apb |
-| READY: set once per rise, W1C, enabled into `irq` 2 edges after STATUS reads the rise | interface specification | every case of the ready run | every case of the ready run | testbench, test=ready |
-| power at the workload, TT, partition | | 17.10 mW | 17.24 mW | sign-off power |
-| core_clk setup at SS, 5% OCV, partition / top | >= 0 | +48.6 / +50.5 ps | +58.9 / +36.7 ps | sign-off slack |
-| hold, worst corner, partition / top | >= 0 | +3.6 (SS) / +6.5 (FF) ps | +7.0 (SS) / +6.5 (FF) ps | sign-off slack |
-| flat timing across the hierarchy, func SS setup / FF hold | >= 0 | +27.7 / +9.7 ps (SS hold +7.6) | +25.6 / +8.6 ps (SS hold +32.1) | `make flat-timing` on the hand-off views |
-| core_clk insertion at every sink, SS, nominal | 480 to 580 ps | 496.5 to 544.1 ps | 492.5 to 542.4 ps (24,328 sinks) | `make clock-report` |
-| core_clk skew block-wide / within a partition | 100 / 80 ps | 47.7 / 41.3 ps | 49.9 / 33.0 ps | `make clock-report` |
-| arrival spread at the six regional gates | 25 ps | 2.4 ps | 3.3 ps | `make clock-report` |
-| core_clk sinks behind the six gates | >= 95% | 96.48% | 96.55% | `make clock-report` |
-| rx_clk insertion / skew | < 350 / 80 ps | 166.4 / 41.1 ps | 163.7 / 35.0 ps | `make clock-report` |
-| SLVT share of cells | <= 35% | 6.7% | 6.3% | `make vt-share` |
-| partition outline and utilization | 1:2 | 81.54 x 163.08 um, 53.7% routed | 81.54 x 163.08 um, 55.0% routed | `make outline-check`, sign-off |
+| block power at the workload, TT | <= 108.0 mW | 97.1 mW | not yet measured (partition 17.64 mW) | sign-off power of the top, each partition at its own run's power |
+| placed standard cells of the block, 4 partitions and the top, spares included | <= 135,000 | 128,638 (4 x 24,417 + 30,970), of them 2,595 spares | partition 25,757 (goal 25,800, with 435 spares); the block total waits for the top's run (development layout: 4 x 25,757 + 30,801 = 133,829) | `make block-cells` |
+| spare modules, partition / top | every cell within 20 / 30 um | 29 / 57, none used | 29 / 57, none used | reports/spares.txt of each level |
+| ID read | 0x5EC4_0300 | 0x5EC4_0200 | 0x5EC4_0300, ID[7:0] from straps | testbench |
+| plan of indices 0 to 63 and 4000 to 4095, leads -4 to 15 | every tone cancelled, none counted | 45, 30, 15 and 3 of 483 uncancelled at leads -4 to -1 | every tone cancelled at all 20 leads | testbench, test=references; `make port-probe` (jump cases) |
+| first tone after an enable whose reference came before the port opened | uncancelled at once, no tone lost at the source | waited 761 cycles, 145 tones lost, then met the next symbol's reference | uncancelled at once in 6 trials, none lost | testbench, test=idle; `make port-probe` (jump_enable cases) |
+| tones taken after a stall of more than a symbol, lead -3 | cancelled | 7 current tones uncancelled beside the 11 held | only the 11 held tones uncancelled | testbench, test=backpressure; `make port-probe` (stall_whole_m3) |
+| gains in symbols of two and three subbands | each pairs with its own error, no drop | ERROR_DROP +2, 14 of 16 updates | every update applied, no drop | testbench, test=converge; tests/port_stat in the partition's sign-off; `make port-probe` (short cases) |
+| a tone held past its reference's overwrite | uncancelled, counted once | all 12 held tones uncancelled | all held tones uncancelled | testbench, test=ages |
+| gains in the disable drain | only those whose error waits | no drop in four disables | no drop in four disables | testbench, test=ages |
+| `prdata`, `pslverr`, `irq` after `presetn`; first counter snapshot | 0 from the assertion; taken after the release | 0 from 1 ps after it; first load 82.2 to 98.5 ns | 0 from 1 ps after it; first load 82.2 to 98.4 ns | testbench, test=apb |
+| power at the workload, TT, partition | | 17.24 mW | 17.64 mW | sign-off power |
+| core_clk setup, worst mode and corner, partition / top | >= 0 | +58.9 / +36.7 ps | +35.3 / (top not yet run) ps | sign-off slack |
+| hold, worst corner, partition / top | >= 0 | +7.0 (SS) / +6.5 (FF) ps | +9.9 (SS) / +10.3 (FF) ps at the partition; the top not yet run | sign-off slack |
+| flat timing across the hierarchy, func SS setup / FF hold | >= 0 | +25.6 / +8.6 ps (SS hold +32.1) | +27.2 / +8.6 ps (SS hold +22.2), run A | `make flat-timing` on the hand-off views |
+| core_clk insertion at every sink, SS, nominal | 480 to 580 ps | 492.5 to 542.4 ps (24,328 sinks) | 500.5 to 537.9 ps (25,320 sinks) | `make clock-report` |
+| core_clk skew block-wide / within a partition | 100 / 80 ps | 49.9 / 33.0 ps | 37.3 / 28.8 ps | `make clock-report` |
+| arrival spread at the six regional gates | 25 ps | 3.3 ps | 1.1 ps | `make clock-report` |
+| core_clk sinks behind the six gates | >= 95% | 96.55% | 96.47% | `make clock-report` |
+| rx_clk insertion / skew | < 350 / 80 ps | 163.7 / 35.0 ps | 161.8 / 18.9 ps | `make clock-report` |
+| SLVT share of cells | <= 35% | 6.3% | 4.5% (partition 5.4%, top 1.2%) | `make vt-share` |
+| partition outline and utilization | 1:2, routed utilization 45 to 56% | 81.54 x 163.08 um, 55.0% routed | 81.54 x 163.08 um, **56.3% routed (fails the band)**, 53.3% at the floorplan | `make outline-check`, sign-off |
 | die area, partition / top | 13,300 / 98,000 um2 | 13,298 / 97,978 um2 | 13,298 / 97,978 um2 | sign-off |
-| static IR drop, partition (VDD / VSS) | 0.8% | 0.24% / 0.54% | 0.21% / 0.41% | sign-off ir |
-| static IR drop, top with the partitions' power (VDD / VSS) | 1.7% | 0.69% / 0.80% | 0.82% / 0.90% | sign-off ir |
-| static IR drop, both levels summed (VDD / VSS) | 2.5% | 0.93% / 1.35% | 1.03% / 1.31% | `make ir-sum` |
-| DRC and LVS, both levels | no class beyond a stock block's | passed | passed | sign-off drc, lvs |
-| line / branch coverage, partition / top | 90% | 99.5 / 99.4%, 99.8 / 99.2% | 99.6 / 99.5%, 99.8 / 99.3% | sign-off coverage |
-| mutants caught, partition (all / control) | 85% / 70% | 93.3% / 85.0% | 90.0% / 85.0% | sign-off mutants |
-| mutants caught, top (all / control) | 85% / 70% | 93.3% / 100% | 86.7% / 90.0% | sign-off mutants |
+| static IR drop, partition (VDD / VSS) | 0.8% | 0.21% / 0.41% | 0.27% / 0.49% | sign-off ir |
+| static IR drop, top with the partitions' power (VDD / VSS) | 1.7% | 0.82% / 0.90% | not yet run | sign-off ir |
+| static IR drop, both levels summed (VDD / VSS) | 2.5% | 1.03% / 1.31% | not yet run | `make ir-sum` |
+| DRC and LVS, both levels | no class beyond a stock block's | passed | partition passed; top not yet run | sign-off drc, lvs |
+| line / branch coverage, partition / top | 90% | 99.6 / 99.5%, 99.8 / 99.3% | 99.6 / 99.6% (partition); top not yet run | sign-off coverage |
+| mutants caught, partition (all / control) | 85% / 70% | 90.0% / 85.0% | 86.7% / 90.0% (80.0% / 90.0% by the top-level bench alone) | sign-off mutants |
+| mutants caught, top (all / control) | 85% / 70% | 86.7% / 90.0% | not yet run on release 1.5 (CI of 59cbdd2: passed) | sign-off mutants |
 | FIFO read to first clean_valid | <= 14 cycles | 12 cycles | 12 cycles, asserted in every run | testbench |
-| core cycles per cleaned tone / per subband update | <= 5.0 / 40.0 | 5.000 / 40.000 | 5 / 40 | testbench, test=workload |
+| core cycles per cleaned tone / per subband update | <= 5.0 / 40.0 | 5 / 40 | 5 / 40 | testbench, test=workload |
 | error drops after a burst of update references | the interface specification's table | all 34 cases exact | all 34 cases exact | testbench, test=drops |
-| cells at synthesis, partition / top own | 33,000 / 27,000 (1.5 times the planned 22,000 / 18,000) | 20,028 / 20,555 | 21,028 / 20,818 | sign-off size |
-| hold buffers at the top, of them at the references | | 1,788, 357 (release 1.3) | 1,937, 279 | `make hold-breakdown` on a build whose routed top DEF has the release run's SHA-256 |
-| CI time from a clean clone | aim 20 min | 18.5 min | 24.4 min (1,462 s, commit f63c32a), at lower priority beside the release run | [runs/ci.rst](runs/ci.rst) |
+| cells at synthesis, partition / top own | 33,000 / 27,000 (1.5 times the planned 22,000 / 18,000) | 21,055 / 20,818 | 22,448 / (top not yet run) | sign-off size |
+| CI time from a clean clone | aim 20 min | 24.4 min at lower priority beside the release run | 44.0 min (2,638 s, commit 59cbdd2, 10 passed), at lower priority beside three sign-off runs | [runs/ci.rst](runs/ci.rst) |
 
-COEF_WIDTH is 14 bits, which came nearest the planned partition size of the three trial widths ([runs/synthesis.rst](runs/synthesis.rst)). The positions, ages and drain filter of release 1.4 take about 1,000 cells a partition at synthesis.
+COEF_WIDTH is 14 bits, which came nearest the planned partition size of the three trial widths ([runs/synthesis.rst](runs/synthesis.rst)). The stream counts, placement and gain log of release 1.5 take about 1,100 cells a partition at synthesis and about 1,300 placed, so the partition's share of the block's 135,000 placed cells is 25,800 and the top's 31,800 (before 25,500 and 33,000).
 
 ## Open items
 
+- The routed partition fills 56.3% of its core, over the outline check's band of 45 to 56% (the requirements plan 54%), so `make outline-check` fails and with it the project's checks in `make signoff`. The outline is frozen at 81.54 x 163.08 um (13,298 of the 13,300 um2 allowed), and release 1.5's stream counts and log added about 1,300 placed cells a partition; the floorplan holds 53.3%.
 - The port decides a tone's symbol from what it has counted along both streams ([doc/interface.rst](doc/interface.rst), Reference rule), and some inputs still defeat it. A tone held for three symbols or more, and a source that withdraws `tone<p>_valid` for a whole symbol while tones wait in the FIFO, are not counted exactly. In a plan of 20 or fewer references a symbol, a tone placed from the streams more than 4 indices ahead of the references can find the previous symbol's reference of its index recent and be cancelled with it. A tone placed from the streams whose reference came more than 16 references before it is taken as ahead until it has waited while 16 more references were counted, and then passes uncancelled, so after a reset at a lead beyond 16 tone periods the source can lose tones meanwhile (13 in the first stimulus of the wrap run, which release 1.5's bench changed, [runs/testbench_1.5.rst](runs/testbench_1.5.rst)). The one-reference-per-symbol stimulus that release 1.4's bench met on its long uncancelled streams was not run again.
 - A gain takes the oldest logged update reference of its subband that is younger than 320 to 384 cycles. A request that the engine dropped is matched instead of the next one only when the next request of its subband comes within that time and no gain of another subband comes between them (symbols of one subband shorter than about 64 tone periods, with drops), and a gain whose update reference came before an enable can take a newer entry of its subband when that subband is requested again within about 250 cycles of the opening. The age of the log's entries rests on the engine's gain delay, about 250 cycles at most, which the specification states only for the coefficient write. Two entries that have both waited 3 symbols or more are compared by subband alone. A disabled port's clock gate opens for the cycle after each reference so that it keeps counting; the power of a disabled port was not measured.
 - In the disable drain a gain that reaches the port before its own error (the update tone still in the pipeline) is not queued, as the rule states, so that update is lost and the drain waits its 255 quiet cycles (probe case drain_gain_first).
@@ -90,7 +91,7 @@ COEF_WIDTH is 14 bits, which came nearest the planned partition size of the thre
 - The partition's port budgets count from the register nearest the mean clock arrival, chosen anew at each reading of the SDC, so the routed repair can read an input path against another register than sign-off does (R13-1, [runs/partition_timing_1.3.rst](runs/partition_timing_1.3.rst)). The fix described there, timing the repaired layout again with the SDC read anew and a class margin for the reference inputs, is not part of release 1.4, which lays out the mended RTL with the flow's margins unchanged. `make hold-classes` was not run on release 1.4 (R13-2 read the SRAM inputs 0.06 ps over their class's margin on release 1.3).
 - No test generation was run on the block; the scan chains are checked by the floorplan and scan check and the scan shift simulation.
 - The sign-off's DRC runs the KLayout deck on a sample of the top's windows (200 of 999 at the top, 36 of 153 at the partition). Antenna rules are not judged on this kit. The strap pairs stand within a micron of each other beside their readers, not always in one row.
-- Drawn mutants that survive the bench at the partition include three in the logic that release 1.4 adds: 16 (the age's increment with bit 0 inverted), 32 (the reset value of a tone position in flight) and 109 (the visit start's offset compare stuck at 0). The partition probe catches 16 (`make port-probe-age-mutant`, 23 of 40 cases pass with it), which the sign-off's draw does not run; 32 and 109 have no better test yet. At the top the survivors are 6, 11, 13, 32, 102 and 109: 109 (`loaded_written` stuck at 1) is the stale head position that `make port-probe-bad` shows the probe catching, and 11 (`seen` stuck at 1 in the snapshot load strobe) survives as it did in release 1.3.1.
+- Drawn mutants that survive the benches at the partition: 12 (bank 0's SRAM enable stuck at 1, which adds reads while the bank is idle), 18 (the visit start without its commit pulse, which differs only before the first commit after a clear, when no error waits), 25 (bit 0 of a log entry's tick count in its compare with 6, which cannot change the result) and 26 (bit 25 of the zero operand that an uncancelled tone takes in place of its references, which moves that tone's output by the bit times port 1's coefficient). 17 and 20 are caught by the pin-level bench (tests/port_stat) and not by the top-level bench. 92 and 100 survive among the control mutants. None has a proof or a better test in this release; the readings above were not checked by simulation. At the top the survivors are not yet drawn in a release run.
 - The top's repair for the SRAM write data, the covariance read data and the reference and gain buses (about 3,300 cells in release 1.3) follows from the floorplan and from one register a bit; a floorplan with paired SRAMs saved about 180 cells net and was not taken.
 - The top's leaf-level banks (status snapshot, covariance write data, counters, engine queue, about 1.4 mW) load in under 10% of cycles and are not gated; release 1.4 changes only the five behaviours and leaves the clock gating as it was (R12-4).
 - The testbench does not drive, with READY traced, `presetn` together with a core reset, `pclk` stopped across `presetn` or a core reset while `presetn` is asserted; no run pushes into a full error queue, and the reference pins move only in the references run ([runs/testbench_1.3.1.rst](runs/testbench_1.3.1.rst), Not tested). The new runs use seed 1 only, and the first load after `presetn` is resolved to 10 ns over 8 phases.
@@ -100,7 +101,7 @@ COEF_WIDTH is 14 bits, which came nearest the planned partition size of the thre
 - The trunk uses double spacing at the minimum width on M6 and M7, since the kit has no legal double width there.
 - Drawn mutants that survive are listed with their proofs or reasons in [runs/mutants.rst](runs/mutants.rst). Pair proofs on their units, run on release 1.2's RTL by `tests/mutants/survivors.sh`, show these invisible: at the partition 11, 19, 91 and 110, and at the top 7 and 99; they were not run again on release 1.4's RTL. Still without a proof: 98 at the partition.
 - ENGINE_UPDATES, PORTp_UPDATES, PORTp_GAIN_DROP and PORTp_ERROR_DROP are not taken through their wrap at 2^16, since they move at most once per 40-cycle engine slot; `+test=wrap` takes PORTp_UNCANCELLED and ENGINE_REQ_DROP through it.
-- Release 1.3.1's metal-only change, its stage, change list, base check and bad cases, and the partition's proofs against releases 1.1 and 1.2, stay in the tree outside release 1.4's build and CI; they run at commit 7c62603 (`make signoff-1.3.1`), which was not run since.
+- Release 1.3.1's metal-only change, its stage, change list, base check and bad cases, and the partition's proofs against releases 1.1 and 1.2, stay in the tree outside release 1.5's build and CI; they run at commit 7c62603 (`make signoff-1.3.1`), which was not run since.
 
 ## Building and testing
 
