@@ -218,3 +218,37 @@ whole run                              1,462 s
 
 It took 24.4 minutes, over the aim of 20, at lower priority beside a sign-off run. No run at normal
 priority on an idle machine was made for release 1.4.
+
+Release 1.5
+-----------
+
+CI runs the partition's pin-level bench inside the partition's bench step, whose mutant and coverage
+checks count it. Three runs came before the last: one of commit 1a53f5e was stopped by hand once its
+probe bad case was seen to fail at its patch (the head's flag had been renamed, fixed in 26bd25b); one of
+26bd25b passed 9 steps and failed the partition's bench step on its mutant check (80%, 24 of 30); the
+pin-level bench of cb9f7fb and 59cbdd2 answers that. A clean clone of commit 59cbdd2 with an empty HOME
+then ran ``.ci/run`` at nice 10 beside three sign-off runs (load average up to 30):
+
+=====================================  ============
+step                                   59cbdd2
+=====================================  ============
+bench-soldotna_ec                      2,631 s
+bench-ec_port                          2,402 s
+early-ec_port                          414 s
+early-soldotna_ec                      231 s
+build/ec_port/equiv/place/pass         72 s
+place-ec_port                          32 s
+port-probe                             20 s
+model-test                             18 s
+check-floorplan                        17 s
+port-probe-bad                         7 s
+whole run                              2,638 s
+=====================================  ============
+
+::
+
+    10 passed, 0 failed
+    ci exit 0 after 2638 s
+
+It took 44.0 minutes, over the aim of 20, at lower priority on an overloaded machine. No run on an idle
+machine was made for release 1.5.
