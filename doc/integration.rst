@@ -258,28 +258,28 @@ Every core sink sits inside the specification's insertion window of 480 to 580 p
 behaves at its pins as one register bank whose clock arrives a fixed time after the pin. The chip's
 tree must deliver ``core_clk`` to the clock pins of the modulator and demodulator registers that face
 the block that much later than to the block's pin. Treated as a sink of the chip's tree, the pin takes
-an insertion of 525.3 ps at SS and 293.5 ps at FF, which is the mean of the block's core sinks.
+an insertion of 526.3 ps at SS and 292.5 ps at FF, which is the mean of the block's core sinks.
 
 .. table:: Insertion from each clock pin to the block's sinks, nominal (``make clock-report``, release
-   1.4)
+   1.5)
 
    ====================================== ========== ============= ===========================
    figure                                 SS         FF            specification limit at SS
    ====================================== ========== ============= ===========================
-   ``core_clk``, every sink (24,328)      492.5 to   265.9 to      480 to 580 ps
-                                          542.4 ps   312.1 ps
-   ``core_clk``, mean of the sinks        525.3 ps   293.5 ps
-   ``core_clk`` skew, block-wide          49.9 ps    46.2 ps       100 ps
-   ``core_clk`` skew, within a partition  33.0 ps    30.7 ps       80 ps
-   arrival spread at the six gates        3.3 ps     5.3 ps        25 ps
-   gated share of ``core_clk`` sinks      96.55%     96.55%        at least 95%
-   ``rx_clk<p>``, every sink (504 each)   128.7 to   69.9 to       under 350 ps
-                                          163.7 ps   95.8 ps
-   ``rx_clk<p>`` skew                     35.0 ps    25.9 ps       80 ps
+   ``core_clk``, every sink (25,320)      500.5 to   266.4 to      480 to 580 ps
+                                          537.9 ps   310.7 ps
+   ``core_clk``, mean of the sinks        526.3 ps   292.5 ps
+   ``core_clk`` skew, block-wide          37.3 ps    44.3 ps       100 ps
+   ``core_clk`` skew, within a partition  28.8 ps    28.2 ps       80 ps
+   arrival spread at the six gates        1.1 ps     5.1 ps        25 ps
+   gated share of ``core_clk`` sinks      96.47%     96.47%        at least 95%
+   ``rx_clk<p>``, every sink (535 each)   142.9 to   74.9 to       under 350 ps
+                                          161.8 ps   94.8 ps
+   ``rx_clk<p>`` skew                     18.9 ps    19.9 ps       80 ps
    ====================================== ========== ============= ===========================
 
-Each partition's 2,972 leaf-gated sinks count behind its regional gate, and every partition sink lies
-within the window at SS (508.8 to 542.4 ps). The top's own sinks lie at 492.5 to 526.1 ps.
+Each partition's 3,145 leaf-gated sinks count behind its regional gate, and every partition sink lies
+within the window at SS (508.1 to 537.9 ps). The top's own sinks lie at 500.5 to 534.2 ps.
 
 In scan shift mode the trees are the same and the SS figures are unchanged. The ``pclk`` registers see
 their clock 114.4 ps after the pin at SS, 78.9 ps at TT and 59.3 ps at FF, and the top's own ``core_clk``
@@ -464,16 +464,16 @@ block's grid, and the chip's bump map must put a bump on every pad.
      - the grid script of the top
    * - static IR drop of ``ec_port``, ``VDD`` / ``VSS``
      - 0.8%
-     - 0.21% / 0.41%
-     - the partition's whole sign-off run of release 1.4
-   * - static IR drop of ``soldotna_ec``, ``VDD`` / ``VSS``, each partition at its own run's 17.24 mW
+     - 0.28% / 0.49%
+     - the partition's whole sign-off run of release 1.5
+   * - static IR drop of ``soldotna_ec``, ``VDD`` / ``VSS``, each partition at its own run's 17.64 mW
      - 1.7%
-     - 0.82% / 0.90%
-     - the top's whole sign-off run of release 1.4
+     - 0.71% / 0.86%
+     - the top's whole sign-off run of release 1.5
    * - static IR drop, sum of both levels
      - 2.5%
-     - 1.03% / 1.31%
-     - ``make ir-sum`` in the ``make signoff`` run of release 1.4
+     - 0.99% / 1.35%
+     - ``make ir-sum`` in the sign-off of release 1.5
 
 .. table:: Power at the workload at TT, in mW, over a 62.8 us workload
 
@@ -487,8 +487,9 @@ block's grid, and the chip's bump map must put a bump on every pad.
    ==================== ======= ======= ========== ============= ============ ===========
 
 The rows come from the whole sign-off runs of release 1.3 (release 1.2: 17.05 mW a partition, 27.85 mW
-for the top's own cells and SRAMs, 96.0 mW for the block). Release 1.4's whole sign-off runs give 17.24
-mW a partition and 97.1 mW for the block; their breakdown by kind was not read again. The top's run counts each partition at its
+for the top's own cells and SRAMs, 96.0 mW for the block). Release 1.5's whole sign-off runs give 17.64
+mW a partition and 98.7 mW for the block (release 1.4: 17.24 and 97.1 mW); their breakdown by kind was not
+read again. The top's run counts each partition at its
 own run's 17.10 mW, so the block's total is its figure, and the top's own row is that total less the four
 partitions. The SRAM figures are estimates, because the SRAM has a typical view only and its power
 is taken as the view's figure plus a stated 2.5 mW a macro.

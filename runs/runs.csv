@@ -49,3 +49,5 @@ release 1.4,ec_port,final,+58.9,0,+7.0,0,0,7030,release.rst
 release 1.4,soldotna_ec,final,+36.7,0,+6.5,0,0,n/a,release.rst
 development layout of release 1.5 at edf5a60 (sign-off without the bench),ec_port,final,+38.9,0,+9.6,0,0,n/a,release.rst
 development layout of release 1.5 at 92d2e9a (placed cells only),ec_port,final,n/a,n/a,n/a,0,n/a,n/a,release.rst
+release 1.5 (run B),ec_port,final,+35.3,0,+9.9,0,0,n/a,release.rst
+release 1.5 (run B),soldotna_ec,final,+39.1,0,+6.4,0,0,n/a,release.rst

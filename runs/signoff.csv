@@ -5,35 +5,35 @@ ec_port,bench_presetn_first_load_min_ns,82.2
 ec_port,bench_presetn_last_zero_ns,78.4
 ec_port,bench_tone_cycles,5
 ec_port,bench_update_cycles,40
-ec_port,cell_area_um2,4169.98
+ec_port,cell_area_um2,4379.15
 ec_port,core_area_um2,12773.8
 ec_port,die_area_um2,13297.5
-ec_port,excepted_endpoints,370
+ec_port,excepted_endpoints,378
 ec_port,exceptions,13
-ec_port,hold_slack_ns,0.00698
+ec_port,hold_slack_ns,0.009941
 ec_port,max_delays_ns,0.9
 ec_port,period_ns,0.976562
-ec_port,power_mw,17.2426
-ec_port,setup_slack_ns,0.05886
-ec_port,synth_cells,21055
-ec_port,timed_endpoints,23336
-ec_port,wire_length_um,187942
+ec_port,power_mw,17.644
+ec_port,setup_slack_ns,0.035282
+ec_port,synth_cells,22448
+ec_port,timed_endpoints,24488
+ec_port,wire_length_um,190029
 soldotna_ec,bench_presetn_counter_lag_ns,178.7
 soldotna_ec,bench_presetn_first_load_max_ns,98.4
 soldotna_ec,bench_presetn_first_load_min_ns,82.2
 soldotna_ec,bench_presetn_last_zero_ns,78.4
 soldotna_ec,bench_tone_cycles,5
 soldotna_ec,bench_update_cycles,40
-soldotna_ec,cell_area_um2,4337.17
+soldotna_ec,cell_area_um2,4353.56
 soldotna_ec,core_area_um2,95262.2
 soldotna_ec,die_area_um2,97977.6
 soldotna_ec,excepted_endpoints,1440
 soldotna_ec,exceptions,13
-soldotna_ec,hold_slack_ns,0.006477
+soldotna_ec,hold_slack_ns,0.006359
 soldotna_ec,max_delays_ns,0.9
 soldotna_ec,period_ns,0.976562
-soldotna_ec,power_mw,97.1233
-soldotna_ec,setup_slack_ns,0.036675
-soldotna_ec,synth_cells,20818
+soldotna_ec,power_mw,98.7172
+soldotna_ec,setup_slack_ns,0.039116
+soldotna_ec,synth_cells,20791
 soldotna_ec,timed_endpoints,20892
-soldotna_ec,wire_length_um,343617
+soldotna_ec,wire_length_um,332069

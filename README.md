@@ -14,21 +14,21 @@ The current release is 1.5: release 1.4's function with the symbol of each tone 
 
 `make signoff` builds both levels from synthesis (floorplan, power grid, placement with scan and the spare modules, clock trees, routing, the routed repair and fill, the partition's views in one session a corner and the final equivalence), runs the floorplan and scan check, then the sign-off command on the partition and on the top, the clock report, the hand-off and the project's checks, and fails when any of them fails.
 
-The figures below come from `make -j2 signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=6` in a clean clone of commit 1a53f5e, with `build/` an empty link under /var/cache and an empty HOME, at pinned thread counts (sign-off at 6 cores, the router at 4 threads), its sign-off of the top stopped by the machine's out-of-memory killer, and the sign-off command run again on both levels in a second clean clone (run B, commit 59cbdd2) with the same routed layouts; its record is [runs/release.rst](runs/release.rst), which keeps the earlier releases too. Later commits add runs/signoff.csv as that run recorded it, records, documents, the layout pictures and this README; none of them changes a layout, a netlist, the RTL, a bench file that runs or an input of the sign-off command.
+The figures below come from `make -j2 signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=6` in a clean clone of commit 1a53f5e, with `build/` an empty link under /var/cache and an empty HOME, at pinned thread counts (sign-off at 6 cores, the router at 4 threads), its sign-off of the top stopped by the machine's out-of-memory killer, and the sign-off command run again on both levels, with the clock report, the hand-off and the project's checks, in a second clean clone (run B, commit 59cbdd2) with the same routed layouts; its record is [runs/release.rst](runs/release.rst), which keeps the earlier releases too. Later commits add runs/signoff.csv as that run recorded it, records, documents, the layout pictures and this README; none of them changes a layout, a netlist, the RTL, a bench file that runs or an input of the sign-off command.
 
-The partition is **signed off** in release 1.5: run B gave SIGNOFF PASS for `ec_port` (28 checks, lock included), with its mutant check counting the partition's pin-level bench (86.7% of 30 drawn, 80.0% by the top-level bench alone). The top's sign-off of run B was still running at this commit, so `soldotna_ec` is not signed off in release 1.5 yet, and the project checks that read the top's run (block cells, IR sum) have not run on it. The project's outline check fails: the routed partition fills 56.3% of its core, over its band of 45 to 56%.
+Both levels are **signed off** in release 1.5: run B gave SIGNOFF PASS for the partition `ec_port` (28 checks) and for the top `soldotna_ec` (29), with the lock check passing, the clock report and the hand-off passed. The partition's mutant check counts its pin-level bench (86.7% of 30 drawn, 80.0% by the top-level bench alone, which a `--release` run would count). Of the project's checks 7 pass and the outline check fails: the routed partition fills 56.3% of its core, over the check's band of 45 to 56%, so `make signoff` as a whole reports that part failed and release 1.5 is not closed. The block draws 98.7 mW at the workload (at most 108.0) and holds 133,829 placed standard cells with its 2,595 spares, none used (at most 135,000).
 
 | level | verdict | checks passed | run |
 |---|---|---|---|
 | ec_port | SIGNOFF PASS | 28 | run B, sign-off of the clean build at commit 59cbdd2 |
-| soldotna_ec | not yet run to the end | run A: the 10 checks run before it was stopped passed | whole sign-off run of the clean build, after the partition's |
-| final netlists against synthesis | EQUIVALENT | both levels | `make equiv-final` in `make signoff` |
-| project checks | 5 of 8 in run A: the partition's outline check fails (56.3% routed against 45 to 56%), and block cells and IR sum wait for the top's run | flat timing, SLVT share, outline, IR sum, block cells, reset simulation, scan shift simulation, partition probe | `make checks` in `make signoff` |
+| soldotna_ec | SIGNOFF PASS | 29 | run B, sign-off of the clean build at commit 59cbdd2, after the partition's |
+| final netlists against synthesis | EQUIVALENT | both levels | `make equiv-final` in runs A and B |
+| project checks | 7 of 8 pass; the outline check fails (partition utilization 56.3% routed, band 45 to 56%) | flat timing, SLVT share, outline, IR sum, block cells, reset simulation, scan shift simulation, partition probe | `make checks` in run B |
 | clock report | PASS | every SS target | `make clock-report` in `make signoff` |
 
 Nothing stands in [signoff/pending](signoff/pending). What remains open or weak is listed under Open items below. `signoff run --release` was not run on release 1.5; it would not count the partition's pin-level bench (tests/port_stat), which the sign-off counts only outside a release.
 
-The sign-off's size check reads the locked limits' planned cells (22,000 for the partition, 18,000 for the top's own logic) and allows 1.5 times them: release 1.5 synthesizes to 22,448 / (top not yet run) cells, against 33,000 and 27,000.
+The sign-off's size check reads the locked limits' planned cells (22,000 for the partition, 18,000 for the top's own logic) and allows 1.5 times them: release 1.5 synthesizes to 22,448 / 20,791 cells, against 33,000 and 27,000.
 
 Earlier releases are rebuilt from their own commits: `make signoff-1.0` to `make signoff-1.4` clone commit 288d368, f13a599, eccab2c, e2536d2, 7c62603 or 06c1efd into `build/release-1.x` and run that commit's `make signoff`, which is the command that each release run ran from a clean clone ([runs/release.rst](runs/release.rst)). Release 1.3.1's metal-only change, its stage, change list, base check and bad cases stay in the tree outside release 1.5's build and CI and run at commit 7c62603; `make signoff-1.3.1` was not run since.
 
@@ -38,8 +38,8 @@ Every figure comes from the clean `make signoff` of release 1.5 named above, unl
 
 | target | limit | release 1.4 | release 1.5 | run |
 |---|---|---|---|---|
-| block power at the workload, TT | <= 108.0 mW | 97.1 mW | not yet measured (partition 17.64 mW) | sign-off power of the top, each partition at its own run's power |
-| placed standard cells of the block, 4 partitions and the top, spares included | <= 135,000 | 128,638 (4 x 24,417 + 30,970), of them 2,595 spares | partition 25,757 (goal 25,800, with 435 spares); the block total waits for the top's run (development layout: 4 x 25,757 + 30,801 = 133,829) | `make block-cells` |
+| block power at the workload, TT | <= 108.0 mW | 97.1 mW | 98.7 mW | sign-off power of the top, each partition at its own run's power |
+| placed standard cells of the block, 4 partitions and the top, spares included | <= 135,000 | 128,638 (4 x 24,417 + 30,970), of them 2,595 spares | 133,829 (4 x 25,757 + 30,801), of them 2,595 spares, none used | `make block-cells` |
 | spare modules, partition / top | every cell within 20 / 30 um | 29 / 57, none used | 29 / 57, none used | reports/spares.txt of each level |
 | ID read | 0x5EC4_0300 | 0x5EC4_0200 | 0x5EC4_0300, ID[7:0] from straps | testbench |
 | plan of indices 0 to 63 and 4000 to 4095, leads -4 to 15 | every tone cancelled, none counted | 45, 30, 15 and 3 of 483 uncancelled at leads -4 to -1 | every tone cancelled at all 20 leads | testbench, test=references; `make port-probe` (jump cases) |
@@ -50,9 +50,9 @@ Every figure comes from the clean `make signoff` of release 1.5 named above, unl
 | gains in the disable drain | only those whose error waits | no drop in four disables | no drop in four disables | testbench, test=ages |
 | `prdata`, `pslverr`, `irq` after `presetn`; first counter snapshot | 0 from the assertion; taken after the release | 0 from 1 ps after it; first load 82.2 to 98.5 ns | 0 from 1 ps after it; first load 82.2 to 98.4 ns | testbench, test=apb |
 | power at the workload, TT, partition | | 17.24 mW | 17.64 mW | sign-off power |
-| core_clk setup, worst mode and corner, partition / top | >= 0 | +58.9 / +36.7 ps | +35.3 / (top not yet run) ps | sign-off slack |
-| hold, worst corner, partition / top | >= 0 | +7.0 (SS) / +6.5 (FF) ps | +9.9 (SS) / +10.3 (FF) ps at the partition; the top not yet run | sign-off slack |
-| flat timing across the hierarchy, func SS setup / FF hold | >= 0 | +25.6 / +8.6 ps (SS hold +32.1) | +27.2 / +8.6 ps (SS hold +22.2), run A | `make flat-timing` on the hand-off views |
+| core_clk setup, worst mode and corner, partition / top | >= 0 | +58.9 / +36.7 ps | +35.3 / +39.1 ps | sign-off slack |
+| hold, worst corner, partition / top | >= 0 | +7.0 (SS) / +6.5 (FF) ps | +9.9 (SS) / +6.4 (FF) ps | sign-off slack |
+| flat timing across the hierarchy, func SS setup / FF hold | >= 0 | +25.6 / +8.6 ps (SS hold +32.1) | +27.2 / +8.6 ps (SS hold +22.2) | `make flat-timing` on the hand-off views |
 | core_clk insertion at every sink, SS, nominal | 480 to 580 ps | 492.5 to 542.4 ps (24,328 sinks) | 500.5 to 537.9 ps (25,320 sinks) | `make clock-report` |
 | core_clk skew block-wide / within a partition | 100 / 80 ps | 49.9 / 33.0 ps | 37.3 / 28.8 ps | `make clock-report` |
 | arrival spread at the six regional gates | 25 ps | 3.3 ps | 1.1 ps | `make clock-report` |
@@ -61,17 +61,17 @@ Every figure comes from the clean `make signoff` of release 1.5 named above, unl
 | SLVT share of cells | <= 35% | 6.3% | 4.5% (partition 5.4%, top 1.2%) | `make vt-share` |
 | partition outline and utilization | 1:2, routed utilization 45 to 56% | 81.54 x 163.08 um, 55.0% routed | 81.54 x 163.08 um, **56.3% routed (fails the band)**, 53.3% at the floorplan | `make outline-check`, sign-off |
 | die area, partition / top | 13,300 / 98,000 um2 | 13,298 / 97,978 um2 | 13,298 / 97,978 um2 | sign-off |
-| static IR drop, partition (VDD / VSS) | 0.8% | 0.21% / 0.41% | 0.27% / 0.49% | sign-off ir |
-| static IR drop, top with the partitions' power (VDD / VSS) | 1.7% | 0.82% / 0.90% | not yet run | sign-off ir |
-| static IR drop, both levels summed (VDD / VSS) | 2.5% | 1.03% / 1.31% | not yet run | `make ir-sum` |
-| DRC and LVS, both levels | no class beyond a stock block's | passed | partition passed; top not yet run | sign-off drc, lvs |
-| line / branch coverage, partition / top | 90% | 99.6 / 99.5%, 99.8 / 99.3% | 99.6 / 99.6% (partition); top not yet run | sign-off coverage |
-| mutants caught, partition (all / control) | 85% / 70% | 90.0% / 85.0% | 86.7% / 90.0% (80.0% / 90.0% by the top-level bench alone) | sign-off mutants |
-| mutants caught, top (all / control) | 85% / 70% | 86.7% / 90.0% | not yet run on release 1.5 (CI of 59cbdd2: passed) | sign-off mutants |
+| static IR drop, partition (VDD / VSS) | 0.8% | 0.21% / 0.41% | 0.28% / 0.49% | sign-off ir |
+| static IR drop, top with the partitions' power (VDD / VSS) | 1.7% | 0.82% / 0.90% | 0.71% / 0.86% | sign-off ir |
+| static IR drop, both levels summed (VDD / VSS) | 2.5% | 1.03% / 1.31% | 0.99% / 1.35% | `make ir-sum` |
+| DRC and LVS, both levels | no class beyond a stock block's | passed | passed | sign-off drc, lvs |
+| line / branch coverage, partition / top | 90% | 99.6 / 99.5%, 99.8 / 99.3% | 99.6 / 99.6%, 99.8 / 99.3% | sign-off coverage |
+| mutants caught, partition (all / control) | 85% / 70% | 90.0% / 85.0% | 86.7% / 90.0% (80.0% by the top-level bench alone) | sign-off mutants |
+| mutants caught, top (all / control) | 85% / 70% | 86.7% / 90.0% | 86.7% / 95.0% | sign-off mutants |
 | FIFO read to first clean_valid | <= 14 cycles | 12 cycles | 12 cycles, asserted in every run | testbench |
 | core cycles per cleaned tone / per subband update | <= 5.0 / 40.0 | 5 / 40 | 5 / 40 | testbench, test=workload |
 | error drops after a burst of update references | the interface specification's table | all 34 cases exact | all 34 cases exact | testbench, test=drops |
-| cells at synthesis, partition / top own | 33,000 / 27,000 (1.5 times the planned 22,000 / 18,000) | 21,055 / 20,818 | 22,448 / (top not yet run) | sign-off size |
+| cells at synthesis, partition / top own | 33,000 / 27,000 (1.5 times the planned 22,000 / 18,000) | 21,055 / 20,818 | 22,448 / 20,791 | sign-off size |
 | CI time from a clean clone | aim 20 min | 24.4 min at lower priority beside the release run | 44.0 min (2,638 s, commit 59cbdd2, 10 passed), at lower priority beside three sign-off runs | [runs/ci.rst](runs/ci.rst) |
 
 COEF_WIDTH is 14 bits, which came nearest the planned partition size of the three trial widths ([runs/synthesis.rst](runs/synthesis.rst)). The stream counts, placement and gain log of release 1.5 take about 1,100 cells a partition at synthesis and about 1,300 placed, so the partition's share of the block's 135,000 placed cells is 25,800 and the top's 31,800 (before 25,500 and 33,000).
@@ -91,7 +91,7 @@ COEF_WIDTH is 14 bits, which came nearest the planned partition size of the thre
 - The partition's port budgets count from the register nearest the mean clock arrival, chosen anew at each reading of the SDC, so the routed repair can read an input path against another register than sign-off does (R13-1, [runs/partition_timing_1.3.rst](runs/partition_timing_1.3.rst)). The fix described there, timing the repaired layout again with the SDC read anew and a class margin for the reference inputs, is not part of release 1.4, which lays out the mended RTL with the flow's margins unchanged. `make hold-classes` was not run on release 1.4 (R13-2 read the SRAM inputs 0.06 ps over their class's margin on release 1.3).
 - No test generation was run on the block; the scan chains are checked by the floorplan and scan check and the scan shift simulation.
 - The sign-off's DRC runs the KLayout deck on a sample of the top's windows (200 of 999 at the top, 36 of 153 at the partition). Antenna rules are not judged on this kit. The strap pairs stand within a micron of each other beside their readers, not always in one row.
-- Drawn mutants that survive the benches at the partition: 12 (bank 0's SRAM enable stuck at 1, which adds reads while the bank is idle), 18 (the visit start without its commit pulse, which differs only before the first commit after a clear, when no error waits), 25 (bit 0 of a log entry's tick count in its compare with 6, which cannot change the result) and 26 (bit 25 of the zero operand that an uncancelled tone takes in place of its references, which moves that tone's output by the bit times port 1's coefficient). 17 and 20 are caught by the pin-level bench (tests/port_stat) and not by the top-level bench. 92 and 100 survive among the control mutants. None has a proof or a better test in this release; the readings above were not checked by simulation. At the top the survivors are not yet drawn in a release run.
+- Drawn mutants that survive the benches at the partition: 12 (bank 0's SRAM enable stuck at 1, which adds reads while the bank is idle), 18 (the visit start without its commit pulse, which differs only before the first commit after a clear, when no error waits), 25 (bit 0 of a log entry's tick count in its compare with 6, which cannot change the result) and 26 (bit 25 of the zero operand that an uncancelled tone takes in place of its references, which moves that tone's output by the bit times port 1's coefficient). 17 and 20 are caught by the pin-level bench (tests/port_stat) and not by the top-level bench. 92 and 100 survive among the control mutants. None has a proof or a better test in this release; the readings above were not checked by simulation. At the top the survivors are 3 (the log gate's enable stuck at 1 in port 3), 6 (`mac_update` inverted in port 2), 11 (the snapshot crossing's `seen` stuck at 1, a survivor of releases 1.3.1 and 1.4 too) and 13 (`pwdata[18]` in DELTA's zero test), and 109 among the control mutants (`lookup_old` stuck at 0 in port 1); none has a better test or a proof in this release.
 - The top's repair for the SRAM write data, the covariance read data and the reference and gain buses (about 3,300 cells in release 1.3) follows from the floorplan and from one register a bit; a floorplan with paired SRAMs saved about 180 cells net and was not taken.
 - The top's leaf-level banks (status snapshot, covariance write data, counters, engine queue, about 1.4 mW) load in under 10% of cycles and are not gated; release 1.4 changes only the five behaviours and leaves the clock gating as it was (R12-4).
 - The testbench does not drive, with READY traced, `presetn` together with a core reset, `pclk` stopped across `presetn` or a core reset while `presetn` is asserted; no run pushes into a full error queue, and the reference pins move only in the references run ([runs/testbench_1.3.1.rst](runs/testbench_1.3.1.rst), Not tested). The new runs use seed 1 only, and the first load after `presetn` is resolved to 10 ns over 8 phases.
