@@ -87,19 +87,19 @@ COEF_WIDTH is 14 bits, which came nearest the planned partition size of the thre
 - The flow's timer gives the scan enable tree no slew while case analysis holds `scan_en`; the routed repair stage of each level judges and repairs the limits with `scan_en` free in the shift modes, and placement builds the tree by fanout alone.
 - The port's back-pressure contract is narrower than a consumer that is ready half of the time: `clean_ready` must be 1 in one of any 3 cycles, with one longer run of up to 16 cycles in 200 ([doc/interface.rst](doc/interface.rst), Back-pressure contract). The specification shows that no pipeline that keeps the 14-cycle bound from FIFO read to first `clean_valid` serves the wider case, so the RTL is unchanged ([runs/port_flow.rst](runs/port_flow.rst)).
 - A burst of update references at a lead of 2 tone periods or more overwrites the buffer entries of its own update tones, which pass uncancelled, so such a port loses those subbands' updates too; this is the reference buffer's reach, stated in the table of error drops, and not the error queue's. Between leads of 1.5 and 2 the outcome rests on the cycle of the lookup. Update references denser than the stated burst can still fill the error queue, whose oldest entry is then pushed out.
-- The references into the fan-out take their own clock branch, 30 ps early at SS, and hold buffers at FF, where the lead is only about 5 ps; release 1.3 counted 357 of them, and `make hold-breakdown` was not run on release 1.4 ([runs/spares.rst](runs/spares.rst), References into the fan-out).
-- The partition's port budgets count from the register nearest the mean clock arrival, chosen anew at each reading of the SDC, so the routed repair can read an input path against another register than sign-off does (R13-1, [runs/partition_timing_1.3.rst](runs/partition_timing_1.3.rst)). The fix described there, timing the repaired layout again with the SDC read anew and a class margin for the reference inputs, is not part of release 1.4, which lays out the mended RTL with the flow's margins unchanged. `make hold-classes` was not run on release 1.4 (R13-2 read the SRAM inputs 0.06 ps over their class's margin on release 1.3).
+- The references into the fan-out take their own clock branch, 30 ps early at SS, and hold buffers at FF, where the lead is only about 5 ps; release 1.3 counted 357 of them, and `make hold-breakdown` was not run on release 1.5 ([runs/spares.rst](runs/spares.rst), References into the fan-out).
+- The partition's port budgets count from the register nearest the mean clock arrival, chosen anew at each reading of the SDC, so the routed repair can read an input path against another register than sign-off does (R13-1, [runs/partition_timing_1.3.rst](runs/partition_timing_1.3.rst)). The fix described there, timing the repaired layout again with the SDC read anew and a class margin for the reference inputs, is not part of release 1.5, which lays out the mended RTL with the flow's margins unchanged. `make hold-classes` was not run on release 1.5 (R13-2 read the SRAM inputs 0.06 ps over their class's margin on release 1.3).
 - No test generation was run on the block; the scan chains are checked by the floorplan and scan check and the scan shift simulation.
 - The sign-off's DRC runs the KLayout deck on a sample of the top's windows (200 of 999 at the top, 36 of 153 at the partition). Antenna rules are not judged on this kit. The strap pairs stand within a micron of each other beside their readers, not always in one row.
 - Drawn mutants that survive the benches at the partition: 12 (bank 0's SRAM enable stuck at 1, which adds reads while the bank is idle), 18 (the visit start without its commit pulse, which differs only before the first commit after a clear, when no error waits), 25 (bit 0 of a log entry's tick count in its compare with 6, which cannot change the result) and 26 (bit 25 of the zero operand that an uncancelled tone takes in place of its references, which moves that tone's output by the bit times port 1's coefficient). 17 and 20 are caught by the pin-level bench (tests/port_stat) and not by the top-level bench. 92 and 100 survive among the control mutants. None has a proof or a better test in this release; the readings above were not checked by simulation. At the top the survivors are 3 (the log gate's enable stuck at 1 in port 3), 6 (`mac_update` inverted in port 2), 11 (the snapshot crossing's `seen` stuck at 1, a survivor of releases 1.3.1 and 1.4 too) and 13 (`pwdata[18]` in DELTA's zero test), and 109 among the control mutants (`lookup_old` stuck at 0 in port 1); none has a better test or a proof in this release.
 - The top's repair for the SRAM write data, the covariance read data and the reference and gain buses (about 3,300 cells in release 1.3) follows from the floorplan and from one register a bit; a floorplan with paired SRAMs saved about 180 cells net and was not taken.
-- The top's leaf-level banks (status snapshot, covariance write data, counters, engine queue, about 1.4 mW) load in under 10% of cycles and are not gated; release 1.4 changes only the five behaviours and leaves the clock gating as it was (R12-4).
+- The top's leaf-level banks (status snapshot, covariance write data, counters, engine queue, about 1.4 mW) load in under 10% of cycles and are not gated; releases 1.4 and 1.5 change only the behaviours of their issues and leave the clock gating as it was (R12-4).
 - The testbench does not drive, with READY traced, `presetn` together with a core reset, `pclk` stopped across `presetn` or a core reset while `presetn` is asserted; no run pushes into a full error queue, and the reference pins move only in the references run ([runs/testbench_1.3.1.rst](runs/testbench_1.3.1.rst), Not tested). The new runs use seed 1 only, and the first load after `presetn` is resolved to 10 ns over 8 phases.
 - IR drop and power rest on the SRAM's typical view with its stated 2.5 mW, and SRAM timing on that view with a 10% derate, so both are estimates. Sign-off draws a hardened partition's current into its pins near their middle row, and the top's grid has an M6 pair across that row.
 - The hand-off has one SPEF a level, since the kit's extraction rules hold one model for every corner, and its extraction carries about 7% more capacitance than the sign-off's.
 - The workload's `update_cycles` figure is read from the update requests in the steady window, because engine completions are not visible at the pins; the engine's own unit test measured 40.0 cycles per completed update.
 - The trunk uses double spacing at the minimum width on M6 and M7, since the kit has no legal double width there.
-- Drawn mutants that survive are listed with their proofs or reasons in [runs/mutants.rst](runs/mutants.rst). Pair proofs on their units, run on release 1.2's RTL by `tests/mutants/survivors.sh`, show these invisible: at the partition 11, 19, 91 and 110, and at the top 7 and 99; they were not run again on release 1.4's RTL. Still without a proof: 98 at the partition.
+- Drawn mutants that survive are listed with their proofs or reasons in [runs/mutants.rst](runs/mutants.rst). Pair proofs on their units, run on release 1.2's RTL by `tests/mutants/survivors.sh`, show these invisible: at the partition 11, 19, 91 and 110, and at the top 7 and 99; they were not run again on the RTL of releases 1.4 and 1.5. Still without a proof: 98 at the partition, and the survivors of release 1.5's draws listed above.
 - ENGINE_UPDATES, PORTp_UPDATES, PORTp_GAIN_DROP and PORTp_ERROR_DROP are not taken through their wrap at 2^16, since they move at most once per 40-cycle engine slot; `+test=wrap` takes PORTp_UNCANCELLED and ENGINE_REQ_DROP through it.
 - Release 1.3.1's metal-only change, its stage, change list, base check and bad cases, and the partition's proofs against releases 1.1 and 1.2, stay in the tree outside release 1.5's build and CI; they run at commit 7c62603 (`make signoff-1.3.1`), which was not run since.
 
