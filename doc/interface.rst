@@ -552,9 +552,9 @@ error, and unused bits read 0. Read data is taken in the setup phase of the acce
    register          bits      field            function
    ================= ========= ================ =========================================================
    ID                31:16     DEVICE           0x5EC4, the device
-   ID                15:8      BASE_REVISION    0x02, the revision of the base layers
-   ID                7:0       METAL_REVISION   0x00, the metal revision, strapped in metal (section Metal
-                                                revision)
+   ID                15:8      BASE_REVISION    the revision of the base layers, as in ID's reset value
+   ID                7:0       METAL_REVISION   the metal revision, strapped in metal (section Metal
+                                                revision), as in ID's reset value
    CTRL              3:0       ENABLE           port ``p`` enabled (bit ``p``)
    CTRL              7:4       ADAPT            port ``p`` adapts its coefficients (bit ``4 + p``)
    UPDATE            2:0       UPDATE_OFFSET    update offset of the next symbol after core reset
@@ -583,9 +583,9 @@ Metal revision
 
 ID[7:0] counts metal-only revisions of the block. Each bit is read from a pair of tie cells beside the
 register file's read logic, a TIEHI and a TIELO, and its net is strapped to one of them on the lowest
-metal layers. A revision changes only these straps, so it moves, adds or resizes no cell. Release 1.5
-has new base layers (BASE_REVISION 0x03) and reads 0x00 (ID 0x5EC4_0300). The strap locations are listed
-in the hand-off.
+metal layers. A revision changes only these straps, so it moves, adds or resizes no cell. The base and
+metal revisions of this release are those of ID's reset value in the register table. The strap locations
+are listed in the hand-off.
 
 Configuration
 -------------
