@@ -222,7 +222,8 @@ reference.
 Each update reference becomes a request to the RLS engine. The engine completes one subband every 40
 core cycles and queues two requests. An update reference that finds the queue full is dropped, pulses the
 REQ_DROP event and increments ENGINE_REQ_DROP. Update references that arrive before the covariance store
-is initialized are dropped without a count. At the tone rate, one reference every 5 core cycles and one
+is initialized are dropped without a count. The engine tells the ports of each dropped update reference
+in the cycle after the reference, so that their logs hold only the requests that it takes (Adaptation). At the tone rate, one reference every 5 core cycles and one
 update reference per 8, the queue also absorbs the closer spacing at a symbol start when UPDATE_OFFSET
 moves back, and the backlog this leaves drains by 5 cycles per symbol.
 
@@ -234,51 +235,50 @@ stop the writes.
 Reference rule
 --------------
 
-A port counts positions along its reference stream and along its tone stream, so that the symbol of a
-tone is decided from what the port has seen along both streams and never from its index alone. From the
-release of core reset the port counts every reference at its pins, whether it writes it or not. The first
-takes its index as position, and each later one adds its step from the one before, ``(index - previous)
-mod 4096`` with a step of 0 counted as 4096. Positions are counted modulo 16384. Entry ``t[3:0]`` records
+A port counts positions along its reference stream and pairs the symbols of its tone stream with them, so
+that the symbol of a tone is decided from what the port has seen along both streams and never from its
+index alone. From the release of core reset the port counts every reference at its pins, whether it writes
+it or not. The first takes its index as position, and each later one adds its step from the one before,
+``(index - previous) mod 4096`` with a step of 0 counted as 4096. Positions are counted modulo 16384, and a
+reference whose position enters a new multiple of 4096 begins a reference symbol. Entry ``t[3:0]`` records
 the upper bits of the position of the last reference counted whose index ends in ``t[3:0]``, and it holds
-that reference's data only when the reference was written. The entry's reference is recent while at most
-16 references have been counted after it.
+that reference's data only when the reference was written.
 
-The receive side counts the symbols of the tone stream as offered. A symbol begins at each ``rx_clk``
-edge at which ``tone<p>_valid`` is 1 with an index below the index offered before, whether or not the tone
-is taken, and each tone written into the FIFO carries this count modulo 4. A tone read from the FIFO
-takes the upper position bits of the tone read before it plus the symbols begun since that tone, and its
-own index as the low bits. When no symbol has begun and the index is not above the one before, one symbol
-is added, as for a step of 0. A replayed tone keeps its position. The distance of tone ``t`` is the
-position of the last reference counted (``latest``) less the tone's. A tone is old once its distance has
-reached 4096 and until it reaches 12288, which keeps tones up to three symbols behind old while a distance
-from -4096 to -1 is ahead, and a tone read behind an old tone with no symbol begun between them is old too.
+The receive side counts the symbols of the tone stream as offered, from the release of rx reset. A symbol
+begins at each ``rx_clk`` edge at which ``tone<p>_valid`` is 1 with an index below the index offered
+before, whether or not the tone is taken, so the count goes on while the port is disabled and while the
+FIFO is full. Each tone written into the FIFO carries this count modulo 4. The port holds a pairing offset,
+and a tone's position takes the count it carries plus the offset, modulo 4, as its upper bits and its
+index as the low bits. The offset is set by the placement of a tone from the streams (below) and kept until
+core reset or an rx reset of the port. A disable and enable keep it. A replayed tone keeps its position.
 
-A tone is placed from the streams instead, when it is the first tone after the buffer or the FIFO was
-cleared, and when it would be old but the FIFO was empty in a cycle in which the tone read before it was
-already old, as after a source that withdrew ``tone<p>_valid`` for a symbol or more. A tone that has
-waited at the FIFO's read side while more than 16 references were counted is stale. With
-``s = (t - latest) mod 4096``, the rules below are tried in order.
+The distance of tone ``t`` is the position of the last reference counted (``latest``) less the tone's. A
+tone is old once its distance has reached 4096 and until it reaches 12288, and also once three reference
+symbols have begun while it waited in the FIFO. A tone in flight that was old stays old, so a tone held
+through a stall of any length passes uncancelled.
 
-.. table:: Placement of a tone from the streams
+A tone is placed from the streams when the port holds no offset, and when a tone read with no reference
+symbol begun while it waited in the FIFO is old by its position, or is still ahead of ``latest`` after 6
+references were counted while it waited at the FIFO's read side. The last two cases arise when a source
+withdrew ``tone<p>_valid`` across the begin of a symbol, which the count then misses. The candidates are
+the references of index ``t`` that the accepted leads allow (Reference lead):
 
-   ============================================================= ===================================
-   condition                                                     position
-   ============================================================= ===================================
-   ``s`` is 1 to 4 and the tone is not stale                     ``latest + s``
-   entry ``t[3:0]`` records index ``t`` and its reference is     the entry's position
-   recent
-   the tone is stale, or at most 16 references have been         ``latest + s - 4096``
-   counted since core reset and ``latest + s - 4096`` comes
-   before the first of them
-   otherwise                                                     ``latest + s``
-   ============================================================= ===================================
+- the earlier: the last reference counted of index ``t``, when entry ``t[3:0]`` records index ``t``, at
+  most 16 references have been counted after it, and it was counted 5 cycles or more before the placement
+  began. When that reference was counted later, it is the later candidate instead, and the earlier is the
+  one a symbol before it, provided entry ``t[3:0]`` was counted twice among the last 17 references.
+- the later: the first reference of index ``t`` among the next 5 references counted, unless the last one
+  is already the later candidate.
 
-At every lead from -4 to 15 tone periods with the references at the full rate, a tone that is behind its
-reference finds it recent in its entry, since reference ``t + 16`` is not yet written when the tone is
-read (Reference lead), and a tone ahead of its reference is ahead by at most 4 references. The first
-rule takes a tone a few indices ahead of the references as ahead even in a plan so short that its entry
-still records the previous symbol's reference of the same index. A stale tone has waited longer than any
-reference stays recent, so a reference that is not recent for it has passed.
+A candidate that comes before the first reference counted since core reset, or not after the last tone
+placed or paired, is not taken. The tone waits at the FIFO's read side until its candidates are known.
+With one candidate the tone takes its position. With two, the port takes the later when the last tone
+placed or paired before was ahead of its reference at its first read, and the earlier when that tone was
+not, or when at most 16 references have been counted since core reset and no tone has been placed. A
+placed tone sets the offset. A tone with no candidate passes uncancelled and is counted, and the next tone
+is placed again. A tone with two candidates and nothing to choose between them passes uncancelled and is
+counted, and so does every later tone until core reset or an rx reset, since the streams leave their
+pairing open.
 
 When a port issues tone ``t`` it looks up buffer entry ``t[3:0]``.
 
@@ -298,12 +298,11 @@ When a port issues tone ``t`` it looks up buffer entry ``t[3:0]``.
 
 A tone held in the port past the overwrite of its reference therefore passes uncancelled however long it
 waited, and never meets a later symbol's reference of its index. The first tones after an enable whose
-references came before the port opened find them recent without data, and pass uncancelled at once. A
-tone held for three symbols or more, and a source that withdraws ``tone<p>_valid`` for a whole symbol while
-tones wait in the FIFO, are not counted exactly. In a plan of 20 or fewer references a symbol, a tone
-placed from the streams more than 4 indices ahead of the references can find the previous symbol's
-reference of its index recent and be cancelled with it, since the leads from -4 to 15 tone periods then
-span more than a symbol.
+references came before the port opened find their entries without data and pass uncancelled at once. In a
+plan of fewer than 20 references a symbol the accepted leads can hold two references of one index (at 16
+references a symbol, leads from -4 to -1 against leads from 12 to 15 tone periods). Only a placement meets
+this case, and it takes the side of the last tone placed before it. After core reset the earlier candidate
+is taken while the references have just started, and otherwise the port passes its tones uncancelled.
 
 A tone that waits is issued in the cycle after its reference is written. A reference written in the same
 cycle as a lookup of the same entry is seen by the lookup in the next cycle. A tone that is replayed after
@@ -430,13 +429,15 @@ beat arrives, and ignores other gains without a count. A port queues up to 2 gai
 them by subband and age. The age of a queued gain or error counts the symbols that the port's references
 have begun since its update reference, up to 3: a reference counted whose position (Reference rule)
 enters a new multiple of 4096 begins a symbol. An error takes the symbols begun since its tone's
-position. The port logs every update reference that it writes, with its subband and the upper bits of its
-position, in a log of 8 entries in which the newest pushes out the oldest. Every gain that arrives, kept
-or ignored, takes the oldest logged update reference of its subband, which leaves the log with every
-older entry, and a kept gain's age is the symbols begun since that reference. An entry is not taken
-once 320 to 384 core cycles have passed since it was logged (6 ticks of a 64-cycle count), since the
-engine returns every gain well within that time and an older entry belongs to a request that it dropped.
-A kept gain that finds no update reference of its subband in the log is queued with age 3. The log is cleared with the queues.
+position. The port logs every update reference that it counts and the engine takes, written or not, with
+its subband and the upper bits of its position, in a log of 8 entries in which the newest pushes out the
+oldest. The engine returns the gains of the requests that it takes in order, so every gain that arrives,
+kept or ignored, takes the oldest logged update reference of its subband, which is its own request's, and
+that entry leaves the log with every older one of the subband. A kept gain's age is the symbols begun since
+that reference. An entry leaves the log once 320 to 384 core cycles have passed since it was logged (6
+ticks of a 64-cycle count), well beyond the time in which the engine returns a gain, and a kept gain that
+finds no update reference of its subband in the log is queued with age 3. The log is kept through a
+disable.
 Each entry is placed at ``subband - 512 age``. A pair at the same place applies ``w(s) += conj(k) e``,
 increments PORTp_UPDATES, and is seen by the port's tones of subband ``s`` from the next symbol on. When
 the oldest gain and the oldest error stand at different places, the lower one, which is the older, is

@@ -2,6 +2,7 @@ module ec_coef_update
   import ec_pkg::*;
 (
   input  logic         clk,
+  input  logic         free_clk,
   input  logic         rst_n,
   input  logic         scan_en,
   output logic         init_done,
@@ -23,9 +24,10 @@ module ec_coef_update
   input  logic         drain,
   input  logic         ref_wrap,
   input  logic [1:0]   ref_symbol,
-  input  logic         update_written,
+  input  logic         update_counted,
   input  logic [8:0]   update_subband,
   input  logic [1:0]   update_symbol,
+  input  logic         update_dropped,
   input  logic [1:0]   output_symbol,
   input  logic         flush,
   output logic         busy,
@@ -109,20 +111,26 @@ module ec_coef_update
   logic                          log_found;
   logic [1:0]                    log_found_symbol;
   logic                          gain_arrives;
+  logic                          update_pending;
+  logic [8:0]                    pending_subband;
+  logic [1:0]                    pending_symbol;
+  logic                          pending_dropped;
+  logic                          update_logged;
 
-  // gain pins
-  always_ff @(posedge clk) begin
+  // Gain pins. Valid, beat and subband are ungated, so that a disabled port
+  // whose gate opens with the first beat still sees every gain for its log.
+  always_ff @(posedge free_clk) begin
     if (!rst_n) begin
       gain_valid_q <= 1'b0;
     end else begin
       gain_valid_q <= gain_valid;
     end
+    gain_subband_q <= gain_subband;
+    gain_beat_q <= gain_beat;
   end
 
   always_ff @(posedge clk) begin
     gain_adapt_q <= adapt;
-    gain_subband_q <= gain_subband;
-    gain_beat_q <= gain_beat;
     gain_data_q <= gain_data;
   end
 
@@ -163,11 +171,24 @@ module ec_coef_update
     end
   end
 
-  // Update reference log, newest in entry 0. Gains come back in the order
-  // of their requests, so every gain takes the oldest update reference of
-  // its subband, and the entries older than it belong to requests that the
-  // engine dropped.
+  // Update reference log, newest in entry 0. It holds the update references
+  // that the engine took, each logged a cycle late when the engine's drop
+  // flag for it has arrived. Gains come back in the order of their requests,
+  // so every gain takes the oldest update reference of its subband.
   assign gain_arrives = beat_accepted && gain_beat_q == 2'd3;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      update_pending <= 1'b0;
+    end else begin
+      update_pending <= update_counted;
+    end
+    pending_subband <= update_subband;
+    pending_symbol <= update_symbol;
+    pending_dropped <= update_dropped;
+  end
+
+  assign update_logged = update_pending && !pending_dropped;
 
   always_comb begin
     log_found = 1'b0;
@@ -191,14 +212,14 @@ module ec_coef_update
 
   ec_clock_gate u_log_gate (
     .clk         (clk),
-    .enable      (update_written),
+    .enable      (update_logged),
     .test_enable (scan_en),
     .gated_clk   (log_clk)
   );
 
   always_ff @(posedge log_clk) begin
-    log_subband[0] <= update_subband;
-    log_symbol[0] <= update_symbol;
+    log_subband[0] <= pending_subband;
+    log_symbol[0] <= pending_symbol;
     for (int i = 1; i < 8; i++) begin
       log_subband[i] <= log_subband[i-1];
       log_symbol[i] <= log_symbol[i-1];
@@ -206,8 +227,8 @@ module ec_coef_update
   end
 
   // An entry stops matching once 6 ticks of 64 cycles have passed since its
-  // push, at 320 to 384 cycles: the engine returns a gain within about 250,
-  // so an older entry belongs to a request that it dropped.
+  // push, at 320 to 384 cycles while the gate is open, well beyond the 250
+  // in which the engine returns a gain.
   assign log_tick = (log_prescale == 6'd63);
 
   always_ff @(posedge clk) begin
@@ -220,7 +241,7 @@ module ec_coef_update
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 8; i++) begin
-      if (update_written) begin
+      if (update_logged) begin
         if (i == 0) begin
           log_ticks[i] <= '0;
         end else begin
@@ -232,13 +253,14 @@ module ec_coef_update
     end
   end
 
-  // the entries a gain takes leave the log, also in the cycle of a push
+  // the entries a gain takes leave the log, also in the cycle of a push; a
+  // flush keeps the log, whose requests are still in the engine
   always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
+    if (!rst_n) begin
       log_valid <= '0;
     end else begin
       for (int i = 0; i < 8; i++) begin
-        if (update_written) begin
+        if (update_logged) begin
           if (i == 0) begin
             log_valid[i] <= 1'b1;
           end else begin

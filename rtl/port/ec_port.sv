@@ -25,6 +25,7 @@ module ec_port
   input  logic [95:0] ref_data,
   input  logic [11:0] ref_index,
   input  logic        ref_update,
+  input  logic        ref_dropped,
 
   // gains from the engine, four beats a subband
   input  logic        gain_valid,
@@ -57,6 +58,7 @@ module ec_port
   logic         ref_clear;
   logic         new_tones;
   logic         read_clear;
+  logic         pair_clear;
   logic         queue_flush;
   logic         drain;
   logic         adapt;
@@ -77,6 +79,7 @@ module ec_port
   logic         fifo_valid;
   logic [61:0]  fifo_data;
   logic [3:0]   fifo_pointer;
+  logic [1:0]   fifo_age;
   logic         fifo_take;
   logic         head_valid;
   logic [61:0]  head_data;
@@ -95,11 +98,13 @@ module ec_port
   logic         ref_counting;
   logic [13:0]  ref_start;
   logic         ref_young;
-  logic         update_written;
+  logic         update_counted;
   logic [8:0]   update_subband;
   logic [1:0]   update_symbol;
   logic [11:0]  place_index;
   logic         place_recent;
+  logic         place_newest;
+  logic         place_twice;
   logic [13:0]  place_position;
   logic [1:0]   output_symbol;
   logic         lookup_hit;
@@ -129,6 +134,8 @@ module ec_port
     .cfg_enable       (cfg_enable),
     .cfg_adapt        (cfg_adapt),
     .ref_valid        (ref_valid),
+    .ref_update       (ref_update),
+    .gain_valid       (gain_valid),
     .gated_clk        (gated_clk),
     .rst_n            (rst_n),
     .rx_rst_sync_n    (rx_rst_sync_n),
@@ -138,6 +145,7 @@ module ec_port
     .ref_clear        (ref_clear),
     .new_tones        (new_tones),
     .read_clear       (read_clear),
+    .pair_clear       (pair_clear),
     .queue_flush      (queue_flush),
     .drain            (drain),
     .adapt            (adapt),
@@ -185,9 +193,11 @@ module ec_port
     .read_rst_n     (rst_n),
     .read_clear     (read_clear),
     .read_take      (fifo_take),
+    .age_tick       (ref_wrap),
     .read_valid     (fifo_valid),
     .read_data      (fifo_data),
     .read_pointer   (fifo_pointer),
+    .read_age       (fifo_age),
     .write_idle     (write_idle)
   );
 
@@ -198,8 +208,10 @@ module ec_port
     .fifo_valid   (fifo_valid),
     .fifo_data    (fifo_data),
     .fifo_pointer (fifo_pointer),
+    .fifo_age     (fifo_age),
     .fifo_take    (fifo_take),
-    .chain_clear  (read_clear),
+    .read_clear   (read_clear),
+    .pair_clear   (pair_clear),
     .ref_position (ref_position),
     .ref_counted  (ref_counted),
     .ref_counting (ref_counting),
@@ -207,6 +219,8 @@ module ec_port
     .ref_young    (ref_young),
     .place_index  (place_index),
     .place_recent (place_recent),
+    .place_newest (place_newest),
+    .place_twice  (place_twice),
     .place_position (place_position),
     .new_tones    (new_tones),
     .issue        (issue),
@@ -240,11 +254,13 @@ module ec_port
     .counting      (ref_counting),
     .start_position (ref_start),
     .young         (ref_young),
-    .update_written (update_written),
+    .update_counted (update_counted),
     .update_subband (update_subband),
     .update_symbol (update_symbol),
     .place_index   (place_index),
     .place_recent  (place_recent),
+    .place_newest  (place_newest),
+    .place_twice   (place_twice),
     .place_position (place_position),
     .lookup_index  (lookup_index),
     .lookup_position (head_position),
@@ -291,6 +307,7 @@ module ec_port
   // coefficient bank and update
   ec_coef_update u_update (
     .clk              (gated_clk),
+    .free_clk         (core_clk),
     .rst_n            (rst_n),
     .scan_en          (scan_en),
     .init_done        (init_done),
@@ -312,9 +329,10 @@ module ec_port
     .drain            (drain),
     .ref_wrap         (ref_wrap),
     .ref_symbol       (ref_position[13:12]),
-    .update_written   (update_written),
+    .update_counted   (update_counted),
     .update_subband   (update_subband),
     .update_symbol    (update_symbol),
+    .update_dropped   (ref_dropped),
     .output_symbol    (output_symbol),
     .flush            (queue_flush),
     .busy             (update_busy),

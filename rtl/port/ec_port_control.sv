@@ -9,6 +9,8 @@ module ec_port_control (
   input  logic cfg_enable,
   input  logic cfg_adapt,
   input  logic ref_valid,
+  input  logic ref_update,
+  input  logic gain_valid,
 
   // clocks and resets for the rest of the port
   output logic gated_clk,
@@ -22,6 +24,7 @@ module ec_port_control (
   output logic ref_clear,
   output logic new_tones,
   output logic read_clear,
+  output logic pair_clear,
   output logic queue_flush,
   output logic drain,
   output logic adapt,
@@ -62,6 +65,7 @@ module ec_port_control (
   logic       rx_flush_request;
   logic       rx_flush_done;
   logic       gate_enable;
+  logic       update_seen;
   logic       active;
   logic       read_clear_held;
   logic [7:0] settle;
@@ -97,16 +101,21 @@ module ec_port_control (
     .sync_rst_n  (write_allow)
   );
 
-  // ungated: enable capture, rx reset request, gate enable
+  // Ungated: enable capture, rx reset request, gate enable. The gate also
+  // opens for every gain beat and for two cycles after an update reference,
+  // so that a disabled port keeps its log of the engine's requests.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       enable <= 1'b0;
       rx_flush_request <= 1'b0;
+      update_seen <= 1'b0;
       gate_enable <= 1'b1;
     end else begin
       enable <= cfg_enable;
       rx_flush_request <= !rx_reset_released || (rx_flush_request && !rx_flush_done);
-      gate_enable <= enable || !rx_reset_released || rx_flush_request || active || ref_valid;
+      update_seen <= ref_valid && ref_update;
+      gate_enable <= enable || !rx_reset_released || rx_flush_request || active || ref_valid
+                  || update_seen || gain_valid;
     end
   end
 
@@ -169,6 +178,7 @@ module ec_port_control (
   assign queue_flush = (state == FLUSH) || (state == DISABLED);
   assign drain = ((state == ENABLED) && !enable) || (state == DRAIN);
   assign read_clear = (state == INIT) || (state == FLUSH) || rx_flush_request;
+  assign pair_clear = (state == INIT) || rx_flush_request;
 
   // flush timing
   always_ff @(posedge gated_clk) begin

@@ -20,14 +20,16 @@ module ec_ref_buffer (
   output logic [13:0] start_position,
   output logic        young,
 
-  // update references written, for the gain log
-  output logic        update_written,
+  // update references counted, for the gain log
+  output logic        update_counted,
   output logic [8:0]  update_subband,
   output logic [1:0]  update_symbol,
 
   // placement of a tone from the streams
   input  logic [11:0] place_index,
   output logic        place_recent,
+  output logic        place_newest,
+  output logic        place_twice,
   output logic [13:0] place_position,
 
   // lookup by tone position
@@ -114,7 +116,7 @@ module ec_ref_buffer (
   assign counting = input_valid;
   assign young = (since_start <= RECENT);
 
-  assign update_written = store && input_update;
+  assign update_counted = input_valid && input_update;
   assign update_subband = input_index[11:3];
   assign update_symbol = next_position[13:12];
 
@@ -190,17 +192,21 @@ module ec_ref_buffer (
     assign entry_update[n] = update;
   end
 
-  // a tone's own reference is recent in its entry at every accepted lead
+  // the last reference of the tone's index, among the last 17 counted
   assign place_entry = place_index[3:0];
 
   always_comb begin
-    place_recent = 1'b0;
+    logic seen;
+    seen = 1'b0;
+    place_twice = 1'b0;
     for (int i = 0; i < 17; i++) begin
       if (recent_valid[i] && recent_entry[i] == place_entry) begin
-        place_recent = 1'b1;
+        place_twice = place_twice || seen;
+        seen = 1'b1;
       end
     end
-    place_recent = place_recent && (entry_position[place_entry][7:0] == place_index[11:4]);
+    place_recent = seen && (entry_position[place_entry][7:0] == place_index[11:4]);
+    place_newest = place_recent && recent_valid[0] && (recent_entry[0] == place_entry);
   end
 
   assign place_position = {entry_position[place_entry], place_index[3:0]};

@@ -10,10 +10,12 @@ module ec_replay_buffer #(
   input  logic             fifo_valid,
   input  logic [WIDTH-1:0] fifo_data,
   input  logic [3:0]       fifo_pointer,
+  input  logic [1:0]       fifo_age,
   output logic             fifo_take,
 
   // reference stream, from the reference buffer
-  input  logic             chain_clear,
+  input  logic             read_clear,
+  input  logic             pair_clear,
   input  logic [13:0]      ref_position,
   input  logic             ref_counted,
   input  logic             ref_counting,
@@ -23,6 +25,8 @@ module ec_replay_buffer #(
   // placement from the streams
   output logic [11:0]      place_index,
   input  logic             place_recent,
+  input  logic             place_newest,
+  input  logic             place_twice,
   input  logic [13:0]      place_position,
 
   // issue control
@@ -52,44 +56,70 @@ module ec_replay_buffer #(
   logic [7:0]       loaded_source;
   logic             loaded_counted;
 
-  // A tone read from the FIFO takes the upper position bits of the tone
-  // before it plus the symbols that the rx side saw begin in the offered
-  // stream since, and its index as the low bits. The first tone after a
-  // clear, and an old tone after the FIFO ran empty, are placed from what
-  // the reference buffer has seen instead.
-  logic [13:0]      last_position;
-  logic [11:0]      last_index;
-  logic [1:0]       last_symbol;
-  logic             last_old;
-  logic             chain_valid;
-  logic             gap;
+  // A tone read from the FIFO takes the symbol count that the rx side gave
+  // it plus the pairing offset as its upper position bits, and its index as
+  // the low bits. The offset is set by a placement from the streams and
+  // kept until core reset or an rx reset.
+  logic             paired;
+  logic [1:0]       offset;
+  logic             undecided;
   logic [11:0]      fifo_index;
   logic [1:0]       fifo_symbol;
-  logic [1:0]       begun;
-  logic             carry;
-  logic [1:0]       chained_symbol;
-  logic [13:0]      chained;
-  logic [13:0]      chain_distance;
-  logic             chain_old;
-  logic             resync;
-  logic [11:0]      ahead_step;
-  logic [1:0]       ahead_symbol;
-  logic [1:0]       behind_symbol;
-  logic [13:0]      start_distance;
-  logic [13:0]      behind_distance;
-  logic             near;
-  logic             before_start;
-  logic [4:0]       head_wait;
-  logic             stale;
-  logic [1:0]       placed_symbol;
   logic [13:0]      fifo_position;
+  logic [13:0]      fifo_distance;
+  logic             fifo_fresh;
+  logic             fifo_aged;
+  logic             fifo_ahead;
   logic             fifo_old;
-  logic [13:0]      head_distance;
-  logic             head_old_now;
+  logic [2:0]       head_wait;
+  logic             pairing_lost;
+  logic             need_place;
+  logic             fifo_hold;
+
+  // last tone with a position, for the order of the candidates
+  logic             last_valid;
+  logic [13:0]      last_position;
+  logic             last_old;
+  logic             last_ahead;
+  logic             head_ahead;
+
+  // placement
+  logic             placing;
+  logic             placing_q;
+  logic             opened;
+  logic [2:0]       place_count;
+  logic [2:0]       since_count;
+  logic             counted_q;
+  logic             early_ok;
+  logic [13:0]      early_position;
+  logic             later_ok;
+  logic [13:0]      later_position;
+  logic             recorded_late;
+  logic [13:0]      start_early;
+  logic             start_early_ok;
+  logic             found_later;
+  logic             later_now;
+  logic [13:0]      later_now_position;
+  logic             take_early_alone;
+  logic             place_done;
+  logic             choose_later;
+  logic             choose_early;
+  logic [13:0]      chosen_position;
 
   function automatic logic aged(input logic [13:0] distance);
     // 4096 to 12287 behind the last reference
     return distance[13] ^ distance[12];
+  endfunction
+
+  function automatic logic after_last(input logic [13:0] position);
+    logic [13:0] step;
+    step = position - last_position;
+    return !last_valid || last_old || (step != 14'd0 && !step[13]);
+  endfunction
+
+  function automatic logic before_start(input logic [13:0] position);
+    // only while the first references are counted
+    return ref_young && ((ref_position - position) > (ref_position - ref_start));
   endfunction
 
   assign replay = (issue_slot != limit);
@@ -120,74 +150,144 @@ module ec_replay_buffer #(
   // position of the tone at the FIFO's read side
   assign fifo_index = fifo_data[INDEX_LSB +: 12];
   assign fifo_symbol = fifo_data[SYMBOL_LSB +: 2];
-  assign begun = fifo_symbol - last_symbol;
-  assign carry = (begun == 2'd0) && (fifo_index <= last_index);
-  assign chained_symbol = last_position[13:12] + begun + 2'(carry);
-  assign chained = {chained_symbol, fifo_index};
-  assign chain_distance = ref_position - chained;
-  assign chain_old = (last_old && begun == 2'd0) || aged(chain_distance);
-  assign resync = !chain_valid || (gap && chain_old);
+  assign fifo_position = {fifo_symbol + offset, fifo_index};
+  assign fifo_distance = ref_position - fifo_position;
+  assign fifo_fresh = (fifo_age == 2'd0);
+  assign fifo_aged = aged(fifo_distance);
+  assign fifo_ahead = (fifo_distance[13:12] == 2'b11);
+  assign fifo_old = undecided || opened || (fifo_age == 2'd3) || fifo_aged;
 
-  // Placement: a few indices ahead, else its own recent reference, else
-  // behind when it precedes the first references counted or has waited at
-  // the read side past the time its reference stays recent, else ahead.
-  // Every candidate ends in the tone's index, so only the symbol is chosen.
-  assign place_index = fifo_index;
-  assign ahead_step = fifo_index - ref_position[11:0];
-  assign ahead_symbol = ref_position[13:12] + 2'(fifo_index < ref_position[11:0]);
-  assign behind_symbol = ahead_symbol - 2'd1;
-  assign near = (ahead_step != 12'd0) && (ahead_step <= 12'd4);
-  assign start_distance = ref_position - ref_start;
-  assign behind_distance = {1'b0, ahead_step == 12'd0, 12'd0 - ahead_step};
-  assign before_start = ref_young && (behind_distance > start_distance);
-  assign stale = head_wait[4] && (head_wait[3:0] != 4'd0);
-  assign placed_symbol = (near && !stale) ? ahead_symbol
-                       : place_recent ? place_position[13:12]
-                       : (before_start || stale) ? behind_symbol
-                       : ahead_symbol;
-  assign fifo_position = {resync ? placed_symbol : chained_symbol, fifo_index};
-  assign fifo_old = !resync && chain_old;
+  // A fresh tone that is old, or still ahead after 6 references, shows that
+  // the count missed a symbol begin, as after a withdrawn source.
+  assign pairing_lost = fifo_fresh && (fifo_aged || (fifo_ahead && head_wait[2] && head_wait[1]));
+  assign need_place = fifo_valid && ref_counted && !undecided && !opened && (!paired || pairing_lost);
+  assign fifo_hold = need_place || placing || placing_q;
 
   // references counted while a tone waits at the FIFO's read side
   always_ff @(posedge clk) begin
     if (!rst_n || !fifo_valid || fifo_take) begin
       head_wait <= '0;
-    end else if (ref_counting && !stale) begin
-      head_wait <= head_wait + 5'd1;
+    end else if (ref_counting && head_wait != 3'd7) begin
+      head_wait <= head_wait + 3'd1;
     end
   end
 
-  // the head tone as the reference buffer sees it in this cycle
-  assign head_distance = ref_position - head_position;
-  assign head_old_now = head_old || aged(head_distance);
+  // Placement candidates. The last reference of the tone's index is the
+  // earlier one, unless it came in the last few cycles, after the tone's
+  // transfer, when it is the later one and the earlier is a symbol before
+  // it. Otherwise the later one is the first of the tone's index among the
+  // next 5 references.
+  assign place_index = fifo_index;
+  assign recorded_late = place_newest && (since_count < 3'd4);
+  assign start_early = recorded_late ? {place_position[13:12] - 2'd1, place_position[11:0]} : place_position;
+  assign start_early_ok = place_recent && (!recorded_late || place_twice)
+                       && after_last(start_early) && !before_start(start_early);
+  assign later_now = counted_q && (ref_position[11:0] == fifo_index) && !later_ok && (place_count != 3'd5);
+  assign later_now_position = ref_position;
+  assign found_later = later_ok || (later_now && after_last(later_now_position));
+  assign take_early_alone = early_ok && (last_valid ? !last_ahead : ref_young);
+  assign place_done = placing && (found_later || place_count == 3'd5 || take_early_alone);
+  assign choose_later = found_later && (!early_ok || (last_valid && last_ahead));
+  assign choose_early = early_ok && (!found_later || (last_valid ? !last_ahead : ref_young));
+  assign chosen_position = choose_later ? (later_ok ? later_position : later_now_position) : early_position;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || chain_clear) begin
-      chain_valid <= 1'b0;
-      last_old <= 1'b0;
-      gap <= 1'b1;
-    end else if (fifo_take) begin
-      chain_valid <= 1'b1;
-      last_old <= head_old_now;
-      gap <= 1'b0;
+    if (!rst_n) begin
+      since_count <= 3'd7;
+      counted_q <= 1'b0;
     end else begin
-      last_old <= last_old || (ref_counted && aged(ref_position - last_position));
-      gap <= gap || (!fifo_valid && last_old);
+      since_count <= ref_counting ? 3'd0 : since_count + 3'((since_count != 3'd7) ? 1 : 0);
+      counted_q <= ref_counting;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || read_clear) begin
+      placing <= 1'b0;
+      placing_q <= 1'b0;
+      opened <= 1'b0;
+      early_ok <= 1'b0;
+      later_ok <= 1'b0;
+      place_count <= '0;
+    end else begin
+      placing_q <= placing;
+      if (fifo_take) begin
+        opened <= 1'b0;
+      end
+      if (need_place && !placing) begin
+        placing <= 1'b1;
+        place_count <= '0;
+        early_ok <= start_early_ok;
+        later_ok <= recorded_late && after_last(place_position);
+      end else if (placing) begin
+        if (place_done) begin
+          placing <= 1'b0;
+          opened <= !choose_early && !choose_later;
+        end
+        if (counted_q && place_count != 3'd5) begin
+          place_count <= place_count + 3'd1;
+        end
+        if (later_now && after_last(later_now_position)) begin
+          later_ok <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (need_place && !placing) begin
+      early_position <= start_early;
+      later_position <= place_position;
+    end else if (placing && later_now) begin
+      later_position <= later_now_position;
+    end
+  end
+
+  // pairing offset, and the open state when two candidates remain with
+  // nothing to choose between them
+  always_ff @(posedge clk) begin
+    if (!rst_n || pair_clear) begin
+      paired <= 1'b0;
+      undecided <= 1'b0;
+      offset <= '0;
+    end else if (place_done) begin
+      paired <= choose_early || choose_later;
+      undecided <= found_later && early_ok && !choose_early && !choose_later;
+      offset <= chosen_position[13:12] - fifo_symbol;
+    end
+  end
+
+  // the last tone with a position, and whether it was ahead of its reference
+  always_ff @(posedge clk) begin
+    if (!rst_n || !fifo_valid || fifo_take) begin
+      head_ahead <= 1'b0;
+    end else if (!fifo_hold && fifo_ahead) begin
+      head_ahead <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      last_valid <= 1'b0;
       last_position <= '0;
-      last_index <= '0;
-      last_symbol <= '0;
+      last_old <= 1'b0;
+      last_ahead <= 1'b0;
+    end else if (fifo_take && !fifo_old) begin
+      last_valid <= 1'b1;
+      last_position <= fifo_position;
+      last_old <= 1'b0;
+      last_ahead <= head_ahead || fifo_ahead;
+    end else begin
+      last_old <= last_old || aged(ref_position - last_position);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       for (int i = 0; i < 4; i++) begin
         entry_position[i] <= '0;
       end
     end else if (fifo_take) begin
-      last_position <= head_position;
-      last_index <= head_data[INDEX_LSB +: 12];
-      last_symbol <= head_data[SYMBOL_LSB +: 2];
       entry_position[limit[1:0]] <= head_position;
     end
   end
@@ -197,6 +297,13 @@ module ec_replay_buffer #(
       entry[limit[1:0]] <= head_data;
     end
   end
+
+  // the head's old flag is taken as it stands in the cycle of the take
+  logic [13:0] head_distance;
+  logic        head_old_now;
+
+  assign head_distance = ref_position - head_position;
+  assign head_old_now = head_old || aged(head_distance);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -241,6 +348,6 @@ module ec_replay_buffer #(
   end
 
   assign head_valid = (loaded_source == head_source)
-                   && (replay || (new_tones && fifo_valid && !full && loaded_counted));
+                   && (replay || (new_tones && fifo_valid && !full && loaded_counted && !fifo_hold));
 
 endmodule

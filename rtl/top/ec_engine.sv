@@ -16,6 +16,7 @@ module ec_engine (
   output logic         ready,
   output logic         update_done,
   output logic         req_drop,
+  output logic         req_refused,
 
   // covariance store
   output logic         cov_wake,
@@ -90,11 +91,15 @@ module ec_engine (
     .head_lambda    (head_lambda)
   );
 
+  // every request not queued, also before the covariance store is ready,
+  // goes to the ports' logs; only those that found the queue full count
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       req_drop <= 1'b0;
+      req_refused <= 1'b0;
     end else begin
       req_drop <= req_valid && cov_ready && !queue_push;
+      req_refused <= req_valid && !queue_push;
     end
   end
 

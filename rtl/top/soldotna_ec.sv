@@ -106,6 +106,7 @@ module soldotna_ec
   logic [47:0]  engine_gain_data;
   logic         engine_ready;
   logic         engine_update_done;
+  logic         engine_req_refused;
   logic         engine_req_drop;
   logic         cov_wake;
   logic         cov_read;
@@ -197,6 +198,7 @@ module soldotna_ec
     .ready          (engine_ready),
     .update_done    (engine_update_done),
     .req_drop       (engine_req_drop),
+    .req_refused    (engine_req_refused),
     .cov_wake       (cov_wake),
     .cov_read       (cov_read),
     .cov_write      (cov_write),
@@ -241,6 +243,7 @@ module soldotna_ec
     .ref_data         (fanout_data),
     .ref_index        (fanout_index),
     .ref_update       (fanout_update),
+    .ref_dropped      (engine_req_refused),
     .gain_valid       (engine_gain_valid),
     .gain_subband     (engine_gain_subband),
     .gain_beat        (engine_gain_beat),
@@ -276,6 +279,7 @@ module soldotna_ec
     .ref_data         (fanout_data),
     .ref_index        (fanout_index),
     .ref_update       (fanout_update),
+    .ref_dropped      (engine_req_refused),
     .gain_valid       (engine_gain_valid),
     .gain_subband     (engine_gain_subband),
     .gain_beat        (engine_gain_beat),
@@ -311,6 +315,7 @@ module soldotna_ec
     .ref_data         (fanout_data),
     .ref_index        (fanout_index),
     .ref_update       (fanout_update),
+    .ref_dropped      (engine_req_refused),
     .gain_valid       (engine_gain_valid),
     .gain_subband     (engine_gain_subband),
     .gain_beat        (engine_gain_beat),
@@ -346,6 +351,7 @@ module soldotna_ec
     .ref_data         (fanout_data),
     .ref_index        (fanout_index),
     .ref_update       (fanout_update),
+    .ref_dropped      (engine_req_refused),
     .gain_valid       (engine_gain_valid),
     .gain_subband     (engine_gain_subband),
     .gain_beat        (engine_gain_beat),

@@ -27,6 +27,8 @@ module probe_tb;
   logic [95:0] ref_data = 0;
   logic [11:0] ref_index = 0;
   logic        ref_update = 0;
+  logic        ref_dropped = 0;
+  logic        dropped_next = 0;
   logic        gain_valid = 0;
   logic [8:0]  gain_subband = 0;
   logic [1:0]  gain_beat = 0;
@@ -43,7 +45,7 @@ module probe_tb;
     .clean_valid(clean_valid), .clean_ready(clean_ready), .clean_i(clean_i), .clean_q(clean_q),
     .clean_index(clean_index),
     .ref_valid(ref_valid), .ref_data(ref_data), .ref_index(ref_index), .ref_update(ref_update),
-    .gain_valid(gain_valid), .gain_subband(gain_subband), .gain_beat(gain_beat),
+    .ref_dropped(ref_dropped), .gain_valid(gain_valid), .gain_subband(gain_subband), .gain_beat(gain_beat),
     .gain_data(gain_data),
     .cfg_enable(cfg_enable), .cfg_adapt(cfg_adapt), .stat_ready(stat_ready),
     .stat_uncancelled(stat_uncancelled), .stat_update(stat_update),
@@ -116,6 +118,9 @@ module probe_tb;
     cycle <= cycle + 1;
     c = cycle + 1 - base;   // the cycle that the next edge samples
     if (base >= 0) begin
+      // the engine flags an update reference that it drops one cycle later
+      ref_dropped <= dropped_next;
+      dropped_next <= 0;
       if (ref_at.exists(c)) begin
         ref_valid <= 1;
         ref_index <= ref_at[c] % 4096;
@@ -124,6 +129,7 @@ module probe_tb;
         if ((ref_at[c] % 8) == update_offset && !gain_skip.exists(ref_at[c]) && !engine_off) begin
           requests.push_back('{ref_at[c], c + gain_latency});
         end
+        dropped_next <= ((ref_at[c] % 8) == update_offset) && (gain_skip.exists(ref_at[c]) || engine_off);
       end else begin
         ref_valid <= 0;
       end
