@@ -38,7 +38,7 @@ set rx [at_mean_arrival rx_clk]
 # top (gain_data; references 67 ps, configuration 80 ps). Counting 50 ps
 # keeps hold buffers at these inputs out of the partition, and the top's
 # hold check against the partition's timing view covers any shortfall.
-set from_top [get_ports {ref_valid ref_data[*] ref_index[*] ref_update gain_valid gain_subband[*] gain_beat[*] gain_data[*] cfg_enable cfg_adapt}]
+set from_top [get_ports {ref_valid ref_data[*] ref_index[*] ref_update ref_dropped gain_valid gain_subband[*] gain_beat[*] gain_data[*] cfg_enable cfg_adapt}]
 set_input_delay {*}$core -max 585.9375 $from_top
 set_input_delay {*}$core -min 50 $from_top
 set to_top [get_ports {stat_ready stat_uncancelled stat_update stat_gain_drop stat_error_drop}]

@@ -37,7 +37,7 @@ set_input_delay {*}$core -min 0 $core_inputs
 
 # Pins from the top's registers keep the least delay of the functional mode
 # (50 ps), since the same registers and clock tree drive them in shift.
-set from_top [get_ports {ref_valid ref_data[*] ref_index[*] ref_update gain_valid gain_subband[*] gain_beat[*] gain_data[*] cfg_enable cfg_adapt}]
+set from_top [get_ports {ref_valid ref_data[*] ref_index[*] ref_update ref_dropped gain_valid gain_subband[*] gain_beat[*] gain_data[*] cfg_enable cfg_adapt}]
 set_input_delay {*}$core -max 4000 $from_top
 set_input_delay {*}$core -min 50 $from_top
 

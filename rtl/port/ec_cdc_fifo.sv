@@ -16,10 +16,12 @@ module ec_cdc_fifo #(
   input  logic             read_clear,
   input  logic             read_take,
   input  logic             age_tick,
+  input  logic             wait_tick,
   output logic             read_valid,
   output logic [WIDTH-1:0] read_data,
   output logic [3:0]       read_pointer,
   output logic [1:0]       read_age,
+  output logic [2:0]       read_wait,
   output logic             write_idle
 );
 
@@ -138,10 +140,12 @@ module ec_cdc_fifo #(
   assign read_valid = (read_pointer != write_seen);
   assign read_data = memory[read_pointer[2:0]];
 
-  // Reference symbols begun while each entry is seen in use, up to 3, so
-  // that a tone held through a long stall is known to be old when read.
+  // References counted and reference symbols begun while each entry is
+  // seen in use, up to 7 and 3, so that a tone held through a long stall is
+  // known to be old when read, and a tone read at once is known as such.
   logic [3:0] in_use;
   logic [1:0] age [8];
+  logic [2:0] waited [8];
 
   assign in_use = write_seen - read_pointer;
 
@@ -149,12 +153,19 @@ module ec_cdc_fifo #(
     for (int i = 0; i < 8; i++) begin
       if (!read_rst_n || read_clear || (4'(3'(i) - read_pointer[2:0]) >= in_use)) begin
         age[i] <= '0;
-      end else if (age_tick && age[i] != 2'd3) begin
-        age[i] <= age[i] + 2'd1;
+        waited[i] <= '0;
+      end else begin
+        if (age_tick && age[i] != 2'd3) begin
+          age[i] <= age[i] + 2'd1;
+        end
+        if (wait_tick && waited[i] != 3'd7) begin
+          waited[i] <= waited[i] + 3'd1;
+        end
       end
     end
   end
 
   assign read_age = age[read_pointer[2:0]];
+  assign read_wait = waited[read_pointer[2:0]];
 
 endmodule

@@ -80,6 +80,7 @@ module ec_port
   logic [61:0]  fifo_data;
   logic [3:0]   fifo_pointer;
   logic [1:0]   fifo_age;
+  logic [2:0]   fifo_wait;
   logic         fifo_take;
   logic         head_valid;
   logic [61:0]  head_data;
@@ -103,7 +104,7 @@ module ec_port
   logic [1:0]   update_symbol;
   logic [11:0]  place_index;
   logic         place_recent;
-  logic         place_newest;
+  logic [4:0]   place_rank;
   logic         place_twice;
   logic [13:0]  place_position;
   logic [1:0]   output_symbol;
@@ -194,10 +195,12 @@ module ec_port
     .read_clear     (read_clear),
     .read_take      (fifo_take),
     .age_tick       (ref_wrap),
+    .wait_tick      (ref_counting),
     .read_valid     (fifo_valid),
     .read_data      (fifo_data),
     .read_pointer   (fifo_pointer),
     .read_age       (fifo_age),
+    .read_wait      (fifo_wait),
     .write_idle     (write_idle)
   );
 
@@ -209,6 +212,7 @@ module ec_port
     .fifo_data    (fifo_data),
     .fifo_pointer (fifo_pointer),
     .fifo_age     (fifo_age),
+    .fifo_wait    (fifo_wait),
     .fifo_take    (fifo_take),
     .read_clear   (read_clear),
     .pair_clear   (pair_clear),
@@ -219,7 +223,7 @@ module ec_port
     .ref_young    (ref_young),
     .place_index  (place_index),
     .place_recent (place_recent),
-    .place_newest (place_newest),
+    .place_rank   (place_rank),
     .place_twice  (place_twice),
     .place_position (place_position),
     .new_tones    (new_tones),
@@ -259,7 +263,7 @@ module ec_port
     .update_symbol (update_symbol),
     .place_index   (place_index),
     .place_recent  (place_recent),
-    .place_newest  (place_newest),
+    .place_rank    (place_rank),
     .place_twice   (place_twice),
     .place_position (place_position),
     .lookup_index  (lookup_index),

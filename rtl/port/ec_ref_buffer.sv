@@ -28,7 +28,7 @@ module ec_ref_buffer (
   // placement of a tone from the streams
   input  logic [11:0] place_index,
   output logic        place_recent,
-  output logic        place_newest,
+  output logic [4:0]  place_rank,
   output logic        place_twice,
   output logic [13:0] place_position,
 
@@ -199,14 +199,17 @@ module ec_ref_buffer (
     logic seen;
     seen = 1'b0;
     place_twice = 1'b0;
+    place_rank = '0;
     for (int i = 0; i < 17; i++) begin
       if (recent_valid[i] && recent_entry[i] == place_entry) begin
         place_twice = place_twice || seen;
+        if (!seen) begin
+          place_rank = 5'(i);
+        end
         seen = 1'b1;
       end
     end
     place_recent = seen && (entry_position[place_entry][7:0] == place_index[11:4]);
-    place_newest = place_recent && recent_valid[0] && (recent_entry[0] == place_entry);
   end
 
   assign place_position = {entry_position[place_entry], place_index[3:0]};

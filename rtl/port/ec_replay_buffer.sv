@@ -11,6 +11,7 @@ module ec_replay_buffer #(
   input  logic [WIDTH-1:0] fifo_data,
   input  logic [3:0]       fifo_pointer,
   input  logic [1:0]       fifo_age,
+  input  logic [2:0]       fifo_wait,
   output logic             fifo_take,
 
   // reference stream, from the reference buffer
@@ -25,7 +26,7 @@ module ec_replay_buffer #(
   // placement from the streams
   output logic [11:0]      place_index,
   input  logic             place_recent,
-  input  logic             place_newest,
+  input  logic [4:0]       place_rank,
   input  logic             place_twice,
   input  logic [13:0]      place_position,
 
@@ -71,8 +72,8 @@ module ec_replay_buffer #(
   logic             fifo_aged;
   logic             fifo_ahead;
   logic             fifo_old;
-  logic [2:0]       head_wait;
   logic             pairing_lost;
+  logic             placed;
   logic             need_place;
   logic             fifo_hold;
 
@@ -152,25 +153,17 @@ module ec_replay_buffer #(
   assign fifo_symbol = fifo_data[SYMBOL_LSB +: 2];
   assign fifo_position = {fifo_symbol + offset, fifo_index};
   assign fifo_distance = ref_position - fifo_position;
-  assign fifo_fresh = (fifo_age == 2'd0);
+  assign fifo_fresh = (fifo_wait <= 3'd1);
   assign fifo_aged = aged(fifo_distance);
   assign fifo_ahead = (fifo_distance[13:12] == 2'b11);
   assign fifo_old = undecided || opened || (fifo_age == 2'd3) || fifo_aged;
 
-  // A fresh tone that is old, or still ahead after 6 references, shows that
-  // the count missed a symbol begin, as after a withdrawn source.
-  assign pairing_lost = fifo_fresh && (fifo_aged || (fifo_ahead && head_wait[2] && head_wait[1]));
+  // A tone read at once that is old, or a tone still ahead after 6
+  // references, shows that the count missed a symbol begin, as after a
+  // withdrawn source. A tone is placed once.
+  assign pairing_lost = !placed && ((fifo_fresh && fifo_aged) || (fifo_ahead && fifo_wait >= 3'd6));
   assign need_place = fifo_valid && ref_counted && !undecided && !opened && (!paired || pairing_lost);
   assign fifo_hold = need_place || placing || placing_q;
-
-  // references counted while a tone waits at the FIFO's read side
-  always_ff @(posedge clk) begin
-    if (!rst_n || !fifo_valid || fifo_take) begin
-      head_wait <= '0;
-    end else if (ref_counting && head_wait != 3'd7) begin
-      head_wait <= head_wait + 3'd1;
-    end
-  end
 
   // Placement candidates. The last reference of the tone's index is the
   // earlier one, unless it came in the last few cycles, after the tone's
@@ -178,7 +171,7 @@ module ec_replay_buffer #(
   // it. Otherwise the later one is the first of the tone's index among the
   // next 5 references.
   assign place_index = fifo_index;
-  assign recorded_late = place_newest && (since_count < 3'd4);
+  assign recorded_late = place_recent && ((place_rank < 5'(fifo_wait)) || (place_rank == 5'd0 && since_count < 3'd4));
   assign start_early = recorded_late ? {place_position[13:12] - 2'd1, place_position[11:0]} : place_position;
   assign start_early_ok = place_recent && (!recorded_late || place_twice)
                        && after_last(start_early) && !before_start(start_early);
@@ -206,6 +199,7 @@ module ec_replay_buffer #(
       placing <= 1'b0;
       placing_q <= 1'b0;
       opened <= 1'b0;
+      placed <= 1'b0;
       early_ok <= 1'b0;
       later_ok <= 1'b0;
       place_count <= '0;
@@ -213,15 +207,17 @@ module ec_replay_buffer #(
       placing_q <= placing;
       if (fifo_take) begin
         opened <= 1'b0;
+        placed <= 1'b0;
       end
       if (need_place && !placing) begin
         placing <= 1'b1;
-        place_count <= '0;
+        place_count <= (fifo_wait > 3'd5) ? 3'd5 : fifo_wait;
         early_ok <= start_early_ok;
         later_ok <= recorded_late && after_last(place_position);
       end else if (placing) begin
         if (place_done) begin
           placing <= 1'b0;
+          placed <= 1'b1;
           opened <= !choose_early && !choose_later;
         end
         if (counted_q && place_count != 3'd5) begin

@@ -391,6 +391,70 @@
         win1 = 1000;
         end_cycle = 5 * 4000 + 2000;
       end
+      // subbands 0 and 1 at the full rate and lead 12 to 15, the port disabled for 400 cycles and
+      // opened as the references reach index 0
+      "enable16_l12", "enable16_l12b", "enable16_l13", "enable16_l15": begin
+        longint lead, open;
+        lead = (n == "enable16_l13") ? 13 : (n == "enable16_l15") ? 15 : 12;
+        open = (n == "enable16_l12b") ? 8020 : 8000;
+        for (longint s = 0; s <= 3200; s++) gpos[s] = (s / 16) * 4096 + s % 16;
+        refs(0, 3200);
+        tones(0, 3200, lead);
+        adapt_at[6000] = 0;
+        enable_at[open - 400] = 0;
+        enable_at[open] = 1;
+        strict = 1;
+        win0 = open;
+        win1 = open + 300;
+        end_cycle = 5 * 3200 + 1000;
+      end
+      // the same plan at lead -4 to -1, an rx reset of 4 rx cycles as the references reach index 3
+      "rxrst16_m4", "rxrst16_m3", "rxrst16_m1": begin
+        longint lead;
+        lead = (n == "rxrst16_m4") ? 4 : (n == "rxrst16_m3") ? 3 : 1;
+        for (longint s = 0; s <= 3200; s++) gpos[s] = (s / 16) * 4096 + s % 16;
+        refs(0, 3200, 5 * lead);
+        tones(0, 3200, 0);
+        adapt_at[6000] = 0;
+        rxrst_at[5 * (1600 + 3) + 5 * lead] = 1;
+        rxrst_at[5 * (1600 + 3) + 5 * lead + 20] = 0;
+        strict = 1;
+        win0 = 8000;
+        win1 = 8400;
+        end_cycle = 5 * 3200 + 1000;
+      end
+      // subbands 0 to 3 at lead 4, clean_ready at 0 for 3.5 symbols from index 31, and for 525
+      // cycles from index 27
+      "stall32_560", "stall32_525": begin
+        longint from, len;
+        from = (n == "stall32_560") ? 31 : 27;
+        len = (n == "stall32_560") ? 560 : 525;
+        for (longint s = 0; s <= 3200; s++) gpos[s] = (s / 32) * 4096 + s % 32;
+        refs(0, 3200);
+        tones(0, 3200, 4);
+        stall(5 * (32 * 30 + from), len);
+        strict = 1;
+        win0 = 5 * (32 * 30 + from);
+        win1 = 5 * (32 * 30 + from) + len + 300;
+        end_cycle = 5 * 3200 + 1000;
+      end
+      // subbands 0 and 1 with four empty tone periods a symbol; in every third symbol the engine
+      // drops the requests of both subbands, after the gain of the symbol before has left subband
+      // 0's request in the log
+      "drop16": begin
+        for (longint s = 0; s <= 4000; s++) if (s % 20 < 16) gpos[s] = (s / 20) * 4096 + s % 20;
+        refs(0, 4000);
+        tones(0, 4000, 4);
+        gain_latency = 130;
+        for (longint k = 3; k < 200; k += 3) begin
+          gain_skip[k * 4096 + 3] = 1;
+          gain_skip[k * 4096 + 11] = 1;
+        end
+        strict = 1;
+        win0 = 5 * 60;
+        win1 = 5 * 80;
+        end_cycle = 5 * 4000 + 2000;
+      end
       default: begin
         $display("unknown case %s", n);
         $finish;

@@ -65,6 +65,7 @@ module probe_tb;
   int     update_offset = 3;
   int     gain_latency = 60;
   int     engine_off = 0;
+  int     strict = 0;               // a tone passed with its own reference in the entry is an error
   longint gain_skip [longint];  // G of update references whose gain never comes
   longint base = -1;
   longint cycle = 0;
@@ -336,7 +337,10 @@ module probe_tb;
         err($sformatf("tone %s cancelled with another reference (entry holds %s) hpos %0d rpos %0d",
             gs(r.g), gs(own), r.hpos, r.rpos));
     end else begin
-      if (own == r.g)
+      if (own == r.g && strict)
+        err($sformatf("tone %s passed uncancelled although its own reference is in the entry (hold %b hpos %0d rpos %0d, issued %0d)",
+             gs(r.g), r.hold, r.hpos, r.rpos, r.cyc));
+      else if (own == r.g)
         warn($sformatf("tone %s passed uncancelled although its own reference is in the entry (hold %b hpos %0d rpos %0d, issued %0d)",
              gs(r.g), r.hold, r.hpos, r.rpos, r.cyc));
       else if (!r.written_then && ref_scheduled_later(r.g, r.cyc))

@@ -45,6 +45,7 @@ module stat_tb;
     .clean_valid(clean_valid), .clean_ready(clean_ready), .clean_i(clean_i), .clean_q(clean_q),
     .clean_index(clean_index),
     .ref_valid(ref_valid), .ref_data(ref_data), .ref_index(ref_index), .ref_update(ref_update),
+    .ref_dropped(1'b0),
     .gain_valid(gain_valid), .gain_subband(gain_subband), .gain_beat(gain_beat),
     .gain_data(gain_data),
     .cfg_enable(1'b1), .cfg_adapt(1'b1), .stat_ready(stat_ready),

@@ -34,6 +34,7 @@ module scan_port_tb;
     .ref_data     (96'd0),
     .ref_index    (12'd0),
     .ref_update   (1'b0),
+    .ref_dropped  (1'b0),
     .gain_valid   (1'b0),
     .gain_subband (9'd0),
     .gain_beat    (2'd0),
