@@ -532,7 +532,7 @@ error, and unused bits read 0. Read data is taken in the setup phase of the acce
    =========================== ================== ======== =======================================
    offset                      name               access   reset
    =========================== ================== ======== =======================================
-   0x000                       ID                 RO       0x5EC4_0300
+   0x000                       ID                 RO       0x5EC4_0400
    0x004                       CTRL               RW       0x0000_0000
    0x008                       UPDATE             RW       0x0000_0600
    0x00C                       DELTA              RW       0x0040_0000
