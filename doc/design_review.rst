@@ -15,7 +15,10 @@ specification and its change list before the change was released, F-1 to F-5 fro
 1.3.1's top level against the two specifications, which release 1.4 answers, P14-1 to P14-3 from
 the partition probe of release 1.4's RTL before its layout, G-1 to G-4 from runs of release 1.4 with
 plans that skip indices, which release 1.5 answers, P15-1 to P15-4 from the partition probe of release
-1.5's RTL before its layout and P15-5 and P15-6 from its testbench and sign-off. The specification and the interface specification carry the
+1.5's RTL before its layout and P15-5 and P15-6 from its testbench and sign-off, H-1 to H-4 from runs of
+release 1.5 with plans of a few subbands and with engine drops, which release 1.6 answers, and P16-1 from
+the partition probe of release 1.6's RTL before its layout. The specification and the interface
+specification carry the
 resulting rules, and the last column names the run or test that covers each row.
 
 .. list-table::
@@ -696,3 +699,48 @@ resulting rules, and the last column names the run or test that covers each row.
      - A pin-level bench of the partition (tests/port_stat) with gains 80 to 250 cycles after their
        update references counts every update and drop at the pins.
      - The sign-off's coverage and mutant checks of ec_port, which run it.
+   * - H-1
+     - In a plan of 16 references a symbol at lead 12, the first tone after an enable (tone 15) was read
+       after the next symbol's reference 15, found it recent in its entry, and was placed on it and
+       cancelled with it. Every later tone was chained a symbol ahead (1,642 tones over enables at leads
+       12 to 15).
+     - high
+     - A port keeps a pairing offset between the rx side's count of offered symbols and the reference
+       positions from its first placement until core reset or an rx reset, so an enable places nothing.
+     - The probe's enable16 cases. Testbench part for input A.
+   * - H-2
+     - In the same plan at lead -4, the first tone after an rx reset (tone 0) was placed where entry 0
+       recorded the previous symbol's reference 0, 12 references back, and every later tone followed it
+       (505 tones over resets at leads -4 to -1).
+     - high
+     - A placement takes no candidate that is not after the last tone with a position, and waits for the
+       later candidate among the next 5 references. With two candidates it takes the side of the last
+       tone placed or paired.
+     - The probe's rxrst16 cases. Testbench part for input B.
+   * - H-3
+     - In a plan of 32 references a symbol, a stall of 560 cycles held tone 0 of a symbol in the FIFO
+       while the references ran four symbols on, and the 2-bit count put it on reference 0 of four
+       symbols later. A stall of 525 cycles lost four symbol begins between two tones taken, and the
+       next tone read as old with its reference in the buffer.
+     - high
+     - The position comes from the offered count and the offset, not from a count between tones, and the
+       FIFO counts the reference symbols begun while each entry waits, so a tone held three is old.
+     - The probe's stall32 cases. Testbench part for input C.
+   * - H-4
+     - With the engine dropping the requests of 1,360 and 1,400 (subbands 0 and 1), the gain of subband 1
+       for the reference of 1,334 left the dropped entries in the log, and the gain of subband 0 for the
+       reference of 1,464 took the entry of 1,360 and paired with its error.
+     - high
+     - The engine flags each update reference that it does not queue to the ports (``ref_dropped``), and
+       a port logs only the others, counted whether written or not, so every gain takes its own
+       request's entry.
+     - The probe's drop16 case. Testbench part for input D.
+   * - P16-1
+     - A check of the pairing against a fresh tone that was old re-placed a tone that had waited at the
+       FIFO's read side through a disable drain, took a reference counted after its transfer as the
+       earlier candidate and set the offset a symbol ahead (probe enable16_l12, 1,592 errors).
+     - high
+     - The FIFO counts the references each entry waits. Only a tone read within one reference of its
+       arrival is checked, a tone is placed once, and the placement counts the references that came
+       while its tone waited.
+     - The probe's enable16 cases.

@@ -315,7 +315,10 @@ operand four MAC cycles after its last term through a forwarding path from the c
 From ``req_valid`` to the first gain beat 70 cycles pass when the request is taken at the next decision,
 and the write-back and ``update_done`` follow 14 cycles after the first beat. The request queue holds two
 entries of subband, ``x`` and lambda shift. A flagged reference that finds it full, with no entry leaving
-in the same cycle, is dropped, and ``req_drop`` pulses in the next cycle. In cycle 35 the head of the
+in the same cycle, is dropped, and ``req_drop`` pulses in the next cycle. ``req_refused`` pulses in the
+next cycle for every flagged reference that the queue does not take, also before the covariance store is
+ready, and reaches each partition as ``ref_dropped``, one cycle after the reference is at its pins, so
+that its log holds only the requests whose gains will come. In cycle 35 the head of the
 queue starts if its subband differs from both subbands in flight, whose writes are still ahead.
 Otherwise the slot runs without a newer subband and the queue keeps its order, so a subband requested
 twice in a row starts at the first decision after the write of its ``P``, 86 cycles after its first start
@@ -382,10 +385,12 @@ Port partition
                  ``rx_clk``        request, gate and enable register, port state, status
                                    registers
    u_fifo        ``rx_clk`` and    8 x 62 bits ``{symbols, index, q, i}``, Gray pointers,
-                 gated             crossings of ``write_open`` and of the write side closed
+                 gated             crossings of ``write_open`` and of the write side closed,
+                                   references and reference symbols counted while each entry
+                                   waits
    u_replay      gated             4 x 62 bits of tones in flight with their positions and
-                                   old flags, issue, commit and limit slots, tone position
-                                   chain and placement, head register
+                                   old flags, issue, commit and limit slots, pairing offset,
+                                   placement, head register
    u_refs        ungated, gated    input register (valid, index and update flag ungated),
                                    16 entries (96 bits and update flag on a write,
                                    ``position[13:4]`` on every reference), data valid flags,
@@ -397,8 +402,10 @@ Port partition
 
 The ungated ``core_clk`` flip-flops of a partition are its two 3-stage reset synchronizers (core reset,
 and rx reset seen in the core), the ``cfg_enable`` capture, the rx reset request, the gate enable
-register and the valid, index and update flag of the reference input register, 23 in all. The gate opens
-also for the cycle after each reference at the pins, so a disabled port counts its references. Every input pin goes to a flip-flop, through at most a write enable or a 2:1 select,
+register, the valid, index and update flag of the reference input register, the update flag seen, and the
+valid, beat and subband of the gain input register, 36 in all. The gate opens also for the cycle after
+each reference at the pins, the cycle after that for an update reference, and for every gain beat, so a
+disabled port counts its references and keeps its log of the engine's requests. Every input pin goes to a flip-flop, through at most a write enable or a 2:1 select,
 and ``clean_ready`` reaches only the ``clean_valid`` register.
 
 The FIFO releases an entry as soon as its tone is read into the replay buffer, which keeps every tone in
@@ -413,13 +420,18 @@ position of the first one since core reset, and the entries of the last 17 refer
 register of 4-bit entry numbers. Each entry keeps the upper 10 bits of its last reference's position,
 and its data with a valid flag that a write sets and a clear, or a reference counted without a write,
 resets. The rx side compares each offered index with the one before and writes its count of symbols
-modulo 4 into the FIFO with the tone. The replay buffer gives each tone read from the FIFO a position
-(interface specification, Reference rule), from the tone before it or, for the first tone after a clear
-and an old tone after the FIFO ran empty, from the placement rules, and keeps it with the tone. A tone's
-old flag is set once the reference position has run 4096 past it, checked in every cycle for the tones in
-flight and for the tone read last, and a tone read behind an old one with no symbol begun between them
-inherits it. The head register carries the position and the flag with the tone. A counter of the
-references seen while a tone waits at the FIFO's read side marks it stale past 16.
+modulo 4 into the FIFO with the tone. For each FIFO entry the read side counts the references (up to 7)
+and the reference symbols begun (up to 3) while it sees the entry in use. The replay buffer keeps the
+pairing offset, and gives each tone read from the FIFO the position of its count plus the offset
+(interface specification, Reference rule). It places a tone from the streams without an offset, and when
+a tone read within one reference of its arrival is old, or a tone is still ahead after 6 references. The
+placement reads the tone's entry, its rank among the last 17 references and whether it was counted twice
+there, and watches the next references, holding the FIFO's read side until it decides. It keeps the
+position of the last tone with a position and whether that tone was ahead of its reference, and sets the
+open state that passes every tone uncancelled until core reset or an rx reset. A tone's old flag is set
+once the reference position has run 4096 past it, or once three reference symbols have begun while it
+waited in the FIFO, and checked in every cycle for the tones in flight. The head register carries the
+position and the flag with the tone.
 
 For the tone ``t`` at the head, in the cycle it could be read, an old tone is read and passes
 uncancelled. Otherwise entry ``t[3:0]`` valid with the tone's position gives a read and a cancelled tone.
@@ -539,10 +551,11 @@ Other gains are ignored without a count. An error is queued when the cancel data
                                                  reference of its subband, 3 when none is logged; 1 more at
                                                  every wrap, up to 3
    update reference log                          8 entries (subband, ``position[13:12]``, 3-bit count of 64-cycle
-                                                 ticks), shifted in at each update reference written; every
-                                                 complete gain, kept or not, takes the oldest entry of its
-                                                 subband with fewer than 6 ticks and clears it with every
-                                                 older one
+                                                 ticks), shifted in two cycles after each update reference
+                                                 counted unless ``ref_dropped`` flags it; every complete gain,
+                                                 kept or not, takes the oldest entry of its subband with fewer
+                                                 than 6 ticks and clears it with every older one; kept through
+                                                 a flush
    heads at one place, ``subband - 512 age``     match, both popped, the update starts once no update is in
                                                  progress
    error above the gain                          the gain is older and is dropped, ``stat_gain_drop``

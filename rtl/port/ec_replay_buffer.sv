@@ -92,9 +92,9 @@ module ec_replay_buffer #(
   logic [2:0]       since_count;
   logic             counted_q;
   logic             early_ok;
-  logic [13:0]      early_position;
+  logic [1:0]       early_symbol;
   logic             later_ok;
-  logic [13:0]      later_position;
+  logic [1:0]       later_symbol;
   logic             recorded_late;
   logic [13:0]      start_early;
   logic             start_early_ok;
@@ -105,7 +105,7 @@ module ec_replay_buffer #(
   logic             place_done;
   logic             choose_later;
   logic             choose_early;
-  logic [13:0]      chosen_position;
+  logic [1:0]       chosen_symbol;
 
   function automatic logic aged(input logic [13:0] distance);
     // 4096 to 12287 behind the last reference
@@ -182,7 +182,7 @@ module ec_replay_buffer #(
   assign place_done = placing && (found_later || place_count == 3'd5 || take_early_alone);
   assign choose_later = found_later && (!early_ok || (last_valid && last_ahead));
   assign choose_early = early_ok && (!found_later || (last_valid ? !last_ahead : ref_young));
-  assign chosen_position = choose_later ? (later_ok ? later_position : later_now_position) : early_position;
+  assign chosen_symbol = choose_later ? (later_ok ? later_symbol : later_now_position[13:12]) : early_symbol;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -230,12 +230,13 @@ module ec_replay_buffer #(
     end
   end
 
+  // every candidate ends in the tone's index, so only its symbol is kept
   always_ff @(posedge clk) begin
     if (need_place && !placing) begin
-      early_position <= start_early;
-      later_position <= place_position;
+      early_symbol <= start_early[13:12];
+      later_symbol <= place_position[13:12];
     end else if (placing && later_now) begin
-      later_position <= later_now_position;
+      later_symbol <= later_now_position[13:12];
     end
   end
 
@@ -249,7 +250,7 @@ module ec_replay_buffer #(
     end else if (place_done) begin
       paired <= choose_early || choose_later;
       undecided <= found_later && early_ok && !choose_early && !choose_later;
-      offset <= chosen_position[13:12] - fifo_symbol;
+      offset <= chosen_symbol - fifo_symbol;
     end
   end
 
