@@ -747,7 +747,9 @@ other gain is neither queued nor counted. Tones still in the FIFO are discarded,
 transferred in the
 ``rx_clk`` cycle in which the rx side sees the disable. Then both sides of the FIFO, the reference buffer
 and the gain and error queues are cleared, and the port's clock gate stays open until this is complete.
-The coefficients are kept. Gains that arrive while the port is disabled are not seen.
+The coefficients, the pairing of the tone stream with the references (Reference rule) and the log of
+update references (Adaptation) are kept. A gain that arrives while the port is disabled is not queued and
+still takes its entry from the log.
 
 ENABLE going to 1 raises ``tone<p>_ready`` after the flush is complete and the rx side has seen the
 enable, at most about 28 ns after the core copy of ENABLE changes when the port's last drain and flush
