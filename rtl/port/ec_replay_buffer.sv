@@ -269,11 +269,13 @@ module ec_replay_buffer #(
       last_position <= '0;
       last_old <= 1'b0;
       last_ahead <= 1'b0;
-    end else if (fifo_take && !fifo_old) begin
+    end else if (fifo_take && !undecided && !opened) begin
       last_valid <= 1'b1;
       last_position <= fifo_position;
       last_old <= 1'b0;
-      last_ahead <= head_ahead || fifo_ahead;
+      if (fifo_fresh) begin
+        last_ahead <= head_ahead || fifo_ahead;
+      end
     end else begin
       last_old <= last_old || aged(ref_position - last_position);
     end
