@@ -83,7 +83,19 @@ module ec_ref_buffer (
     input_update <= ref_update;
   end
 
-  always_ff @(posedge clk) begin
+  // The data register sits behind a gate of its own, as the entries do, so
+  // that its clock arrives with theirs and the copy into an entry needs no
+  // hold buffers.
+  logic data_clk;
+
+  ec_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (ref_valid),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     input_data <= ref_data;
   end
 
