@@ -260,20 +260,20 @@ PORT_PROBE = python3 scripts/port_probe.py --cases tests/port_probe/cases.txt --
 port-probe:
 	$(PORT_PROBE) --sim "$(UNIT_SIM)"
 
-# The probe must fail on a head that decides on its stale position, the
-# first tone after a clear being issued before its reference.
+# The probe must fail on a log that keeps the update references the engine
+# dropped, so that a later gain of the subband takes a dropped request's entry.
 PORT_PROBE_BAD = $(BUILD)/port_probe_bad
 port-probe-bad:
 	@rm -rf $(PORT_PROBE_BAD) && mkdir -p $(PORT_PROBE_BAD)/src/rtl/port
-	@cp rtl/port/ec_replay_buffer.sv $(PORT_PROBE_BAD)/src/rtl/port/
-	@patch -s -p1 -d $(PORT_PROBE_BAD)/src < tests/port_probe/stale_head_position.patch
-	@sed 's#^rtl/port/ec_replay_buffer.sv#$(PORT_PROBE_BAD)/src/rtl/port/ec_replay_buffer.sv#' tests/port_probe/files.f > $(PORT_PROBE_BAD)/files.f
-	@grep first_lead_m4 tests/port_probe/cases.txt > $(PORT_PROBE_BAD)/cases.txt
+	@cp rtl/port/ec_coef_update.sv $(PORT_PROBE_BAD)/src/rtl/port/
+	@patch -s -p1 -d $(PORT_PROBE_BAD)/src < tests/port_probe/dropped_request_logged.patch
+	@sed 's#^rtl/port/ec_coef_update.sv#$(PORT_PROBE_BAD)/src/rtl/port/ec_coef_update.sv#' tests/port_probe/files.f > $(PORT_PROBE_BAD)/files.f
+	@grep drop16 tests/port_probe/cases.txt > $(PORT_PROBE_BAD)/cases.txt
 	@python3 scripts/port_probe.py --cases $(PORT_PROBE_BAD)/cases.txt --files $(PORT_PROBE_BAD)/files.f --top probe_tb \
 	  --jobs 4 --out $(PORT_PROBE_BAD)/logs --sim "$(UNIT_SIM)" > $(PORT_PROBE_BAD)/probe.log 2>&1; status=$$?; \
 	  cat $(PORT_PROBE_BAD)/probe.log; \
-	  if [ $$status -ne 0 ] && grep -q '^FAIL first_lead_m4 .*errors' $(PORT_PROBE_BAD)/probe.log; then \
-	    echo "port-probe-bad: the stale head position was caught"; else echo "port-probe-bad: not caught (status $$status)"; exit 1; fi
+	  if [ $$status -ne 0 ] && grep -q '^FAIL drop16 .*errors' $(PORT_PROBE_BAD)/probe.log; then \
+	    echo "port-probe-bad: the dropped request's entry was caught"; else echo "port-probe-bad: not caught (status $$status)"; exit 1; fi
 
 # Partition mutant 16 of the sign-off's draw (the age's increment with bit 0
 # inverted) survives the bench; the probe must catch it.
