@@ -31,6 +31,7 @@ module stat_tb;
   logic [95:0] ref_data = 0;
   logic [11:0] ref_index = 0;
   logic        ref_update = 0;
+  logic        ref_dropped = 0;
   logic        gain_valid = 0;
   logic [8:0]  gain_subband = 0;
   logic [1:0]  gain_beat = 0;
@@ -45,7 +46,7 @@ module stat_tb;
     .clean_valid(clean_valid), .clean_ready(clean_ready), .clean_i(clean_i), .clean_q(clean_q),
     .clean_index(clean_index),
     .ref_valid(ref_valid), .ref_data(ref_data), .ref_index(ref_index), .ref_update(ref_update),
-    .ref_dropped(1'b0),
+    .ref_dropped(ref_dropped),
     .gain_valid(gain_valid), .gain_subband(gain_subband), .gain_beat(gain_beat),
     .gain_data(gain_data),
     .cfg_enable(1'b1), .cfg_adapt(1'b1), .stat_ready(stat_ready),
@@ -57,7 +58,11 @@ module stat_tb;
   // Symbols of a few subbands, each position s of a symbol of `period`
   // tone periods carrying index s when s < `tones`. References at the full
   // rate, tones `lead` periods later, gains `latency` cycles after their
-  // update references, at most one each 40 cycles.
+  // update references, at most one each 40 cycles. With `drops` set, the
+  // engine drops the requests of every symbol that ends a group of `drops`
+  // and flags each one a cycle after its reference.
+  int     drops = 0;
+  int     requests_dropped = 0;
   int     tones = 16;
   int     period = 20;
   int     lead = 4;
@@ -81,12 +86,16 @@ module stat_tb;
     return (s < tones) ? int'(s) : -1;
   endfunction
 
+  bit dropped_next = 0;
+
   always @(posedge core_clk) begin
     longint c;
     int idx;
     cycle <= cycle + 1;
     c = cycle + 1 - base;
     ref_valid <= 0;
+    ref_dropped <= dropped_next;
+    dropped_next = 0;
     if (base >= 0 && c >= 0 && c % 5 == 0 && c / 5 < longint'(symbols) * period) begin
       idx = index_at(c / 5);
       if (idx >= 0) begin
@@ -94,7 +103,10 @@ module stat_tb;
         ref_index <= 12'(idx);
         ref_data <= {32'(c * 32'h9e3779b1), 32'(c * 32'h85ebca6b), 32'(c ^ 32'hdeadbeef)} & {8{12'h7ff}};
         ref_update <= (idx % 8) == update_offset;
-        if ((idx % 8) == update_offset) begin
+        if ((idx % 8) == update_offset && drops > 0 && (c / 5 / period) % drops == drops - 1) begin
+          dropped_next = 1;
+          requests_dropped++;
+        end else if ((idx % 8) == update_offset) begin
           requests.push_back('{idx / 8, c + latency});
           requests_made++;
         end
@@ -153,6 +165,7 @@ module stat_tb;
     void'($value$plusargs("lead=%d", lead));
     void'($value$plusargs("latency=%d", latency));
     void'($value$plusargs("symbols=%d", symbols));
+    void'($value$plusargs("drops=%d", drops));
     repeat (20) @(posedge core_clk);
     core_rst_n <= 1;
     rx_rst_n <= 1;
@@ -167,8 +180,9 @@ module stat_tb;
       $display("stat_tb: %0d gains dropped, expected none", gain_drops);
       errors++;
     end
-    if (error_drops != 0) begin
-      $display("stat_tb: %0d errors dropped, expected none", error_drops);
+    // the error of each dropped request is dropped when a newer gain comes
+    if (error_drops != requests_dropped) begin
+      $display("stat_tb: %0d errors dropped, expected %0d", error_drops, requests_dropped);
       errors++;
     end
     // the last pair is written only once its visit ends, and no tone follows it
