@@ -253,29 +253,31 @@ index as the low bits. The offset is set by the placement of a tone from the str
 core reset or an rx reset of the port. A disable and enable keep it. A replayed tone keeps its position.
 
 The distance of tone ``t`` is the position of the last reference counted (``latest``) less the tone's. A
-tone is old once its distance has reached 4096 and until it reaches 12288, and also once three reference
-symbols have begun while it waited in the FIFO. A tone in flight that was old stays old, so a tone held
-through a stall of any length passes uncancelled.
+tone is old once its distance has reached 4096 and until it reaches 12288, once three reference symbols
+have begun while it waited in the FIFO, and once two have begun and its distance reads as negative, since
+it has then wrapped. A tone in flight that was old stays old, so a tone held through a stall of any length
+passes uncancelled.
 
-A tone is placed from the streams when the port holds no offset, and when a tone read within one
-reference of its arrival in the FIFO is old by its position, or a tone is still ahead of ``latest`` after
-6 references were counted since its arrival. A tone is placed once. The last two cases arise when a source
+A tone is placed from the streams when the port holds no offset. It is also placed when it waited fewer
+than two reference symbol begins in the FIFO and either arrived in an empty FIFO, was read within one
+reference and is old by its position, or is still ahead of ``latest`` after 6 references counted while it
+waited at the FIFO's read side. A tone is placed once. The last two cases arise when a source
 withdrew ``tone<p>_valid`` across the begin of a symbol, which the count then misses. The candidates are
 the references of index ``t`` that the accepted leads allow (Reference lead):
 
 - the earlier: the last reference counted of index ``t``, when entry ``t[3:0]`` records index ``t`` and
-  at most 16 references have been counted after it. When that reference came after the tone's arrival in
-  the FIFO, or within the 4 cycles before the placement began, it is the later candidate instead, and the
-  earlier is the one a symbol before it, provided entry ``t[3:0]`` was counted twice among the last 17
-  references.
-- the later: the first reference of index ``t`` among the first 5 references counted after the tone's
-  arrival, unless the last one is already the later candidate.
+  at most 16 references have been counted after it. When that reference came while the tone waited at the
+  FIFO's read side, or within the 4 cycles before the placement began, it is the later candidate instead,
+  and the earlier is the one a symbol before it, provided entry ``t[3:0]`` was counted twice among the last
+  17 references.
+- the later: the first reference of index ``t`` among the first 5 references counted while the tone waits
+  at the FIFO's read side, unless the last one is already the later candidate.
 
 A candidate that comes before the first reference counted since core reset, or not after the last tone
 with a position, is not taken. The tone waits at the FIFO's read side until its candidates are known.
 With one candidate the tone takes its position. With two, the port takes the later when the last tone
-read within one reference of its arrival was ahead of its reference, and the earlier when that tone was
-not. Before any tone has a position, it takes the earlier while at most 16 references have been counted
+that arrived in an empty FIFO and was read within one reference was ahead of its reference, and the
+earlier when that tone was not. Before any tone has a position, it takes the earlier while at most 16 references have been counted
 since core reset. A placed tone sets the offset. A tone with no candidate passes uncancelled and is counted, and the next tone
 is placed again. A tone with two candidates and nothing to choose between them passes uncancelled and is
 counted, and so does every later tone until core reset or an rx reset, since the streams leave their

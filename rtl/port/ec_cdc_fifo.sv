@@ -16,12 +16,10 @@ module ec_cdc_fifo #(
   input  logic             read_clear,
   input  logic             read_take,
   input  logic             age_tick,
-  input  logic             wait_tick,
   output logic             read_valid,
   output logic [WIDTH-1:0] read_data,
   output logic [3:0]       read_pointer,
-  output logic [1:0]       read_age,
-  output logic [2:0]       read_wait,
+  output logic [1:0]       read_held,
   output logic             write_idle
 );
 
@@ -140,32 +138,40 @@ module ec_cdc_fifo #(
   assign read_valid = (read_pointer != write_seen);
   assign read_data = memory[read_pointer[2:0]];
 
-  // References counted and reference symbols begun while each entry is
-  // seen in use, up to 7 and 3, so that a tone held through a long stall is
-  // known to be old when read, and a tone read at once is known as such.
-  logic [3:0] in_use;
-  logic [1:0] age [8];
-  logic [2:0] waited [8];
+  // Write pointers seen at the last three reference symbol begins. A tone
+  // below the second or the oldest of them has waited two or three symbol
+  // begins in the FIFO. A mark is dropped once the reader reaches it.
+  logic [3:0] mark [3];
+  logic [2:0] mark_live;
+  logic [2:0] reached;
+  logic       fresh_live;
 
-  assign in_use = write_seen - read_pointer;
-
-  always_ff @(posedge read_clk) begin
-    for (int i = 0; i < 8; i++) begin
-      if (!read_rst_n || read_clear || (4'(3'(i) - read_pointer[2:0]) >= in_use)) begin
-        age[i] <= '0;
-        waited[i] <= '0;
-      end else begin
-        if (age_tick && age[i] != 2'd3) begin
-          age[i] <= age[i] + 2'd1;
-        end
-        if (wait_tick && waited[i] != 3'd7) begin
-          waited[i] <= waited[i] + 3'd1;
-        end
-      end
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      reached[i] = read_take && (read_pointer + 4'd1 == mark[i]);
     end
   end
 
-  assign read_age = age[read_pointer[2:0]];
-  assign read_wait = waited[read_pointer[2:0]];
+  assign fresh_live = (write_seen != read_pointer) && !(read_take && (read_pointer + 4'd1 == write_seen));
+
+  always_ff @(posedge read_clk) begin
+    if (!read_rst_n || read_clear) begin
+      mark_live <= '0;
+    end else if (age_tick) begin
+      mark_live <= {mark_live[1] && !reached[1], mark_live[0] && !reached[0], fresh_live};
+    end else begin
+      mark_live <= mark_live & ~reached;
+    end
+  end
+
+  always_ff @(posedge read_clk) begin
+    if (age_tick) begin
+      mark[0] <= write_seen;
+      mark[1] <= mark[0];
+      mark[2] <= mark[1];
+    end
+  end
+
+  assign read_held = mark_live[2:1];
 
 endmodule

@@ -79,8 +79,7 @@ module ec_port
   logic         fifo_valid;
   logic [61:0]  fifo_data;
   logic [3:0]   fifo_pointer;
-  logic [1:0]   fifo_age;
-  logic [2:0]   fifo_wait;
+  logic [1:0]   fifo_held;
   logic         fifo_take;
   logic         head_valid;
   logic [61:0]  head_data;
@@ -195,12 +194,10 @@ module ec_port
     .read_clear     (read_clear),
     .read_take      (fifo_take),
     .age_tick       (ref_wrap),
-    .wait_tick      (ref_counting),
     .read_valid     (fifo_valid),
     .read_data      (fifo_data),
     .read_pointer   (fifo_pointer),
-    .read_age       (fifo_age),
-    .read_wait      (fifo_wait),
+    .read_held      (fifo_held),
     .write_idle     (write_idle)
   );
 
@@ -211,8 +208,7 @@ module ec_port
     .fifo_valid   (fifo_valid),
     .fifo_data    (fifo_data),
     .fifo_pointer (fifo_pointer),
-    .fifo_age     (fifo_age),
-    .fifo_wait    (fifo_wait),
+    .fifo_held    (fifo_held),
     .fifo_take    (fifo_take),
     .read_clear   (read_clear),
     .pair_clear   (pair_clear),

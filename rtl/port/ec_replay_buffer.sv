@@ -10,8 +10,7 @@ module ec_replay_buffer #(
   input  logic             fifo_valid,
   input  logic [WIDTH-1:0] fifo_data,
   input  logic [3:0]       fifo_pointer,
-  input  logic [1:0]       fifo_age,
-  input  logic [2:0]       fifo_wait,
+  input  logic [1:0]       fifo_held,
   output logic             fifo_take,
 
   // reference stream, from the reference buffer
@@ -72,6 +71,8 @@ module ec_replay_buffer #(
   logic             fifo_aged;
   logic             fifo_ahead;
   logic             fifo_old;
+  logic [2:0]       fifo_wait;
+  logic             arrived_empty;
   logic             pairing_lost;
   logic             placed;
   logic             need_place;
@@ -153,17 +154,38 @@ module ec_replay_buffer #(
   assign fifo_symbol = fifo_data[SYMBOL_LSB +: 2];
   assign fifo_position = {fifo_symbol + offset, fifo_index};
   assign fifo_distance = ref_position - fifo_position;
-  assign fifo_fresh = (fifo_wait <= 3'd1);
+  assign fifo_fresh = arrived_empty && (fifo_wait <= 3'd1);
   assign fifo_aged = aged(fifo_distance);
   assign fifo_ahead = (fifo_distance[13:12] == 2'b11);
-  assign fifo_old = undecided || opened || (fifo_age == 2'd3) || fifo_aged;
+  // A tone that waited three reference symbols in the FIFO is old, and so is
+  // one that waited two and reads as ahead, since its distance has wrapped.
+  assign fifo_old = undecided || opened || fifo_held[1] || (fifo_held[0] && fifo_ahead) || fifo_aged;
 
   // A tone read at once that is old, or a tone still ahead after 6
   // references, shows that the count missed a symbol begin, as after a
   // withdrawn source. A tone is placed once.
-  assign pairing_lost = !placed && ((fifo_fresh && fifo_aged) || (fifo_ahead && fifo_wait >= 3'd6));
+  assign pairing_lost = !placed && !fifo_held[0] && ((fifo_fresh && fifo_aged) || (fifo_ahead && fifo_wait >= 3'd6));
   assign need_place = fifo_valid && ref_counted && !undecided && !opened && (!paired || pairing_lost);
   assign fifo_hold = need_place || placing || placing_q;
+
+  // References counted while the tone at the FIFO's read side waits there,
+  // and whether it arrived into an empty FIFO, so that its count starts at
+  // its arrival
+  always_ff @(posedge clk) begin
+    if (!rst_n || !fifo_valid || fifo_take) begin
+      fifo_wait <= '0;
+    end else if (ref_counting && fifo_wait != 3'd7) begin
+      fifo_wait <= fifo_wait + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !fifo_valid) begin
+      arrived_empty <= 1'b1;
+    end else if (fifo_take) begin
+      arrived_empty <= 1'b0;
+    end
+  end
 
   // Placement candidates. The last reference of the tone's index is the
   // earlier one, unless it came in the last few cycles, after the tone's
