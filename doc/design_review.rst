@@ -16,8 +16,8 @@ specification and its change list before the change was released, F-1 to F-5 fro
 the partition probe of release 1.4's RTL before its layout, G-1 to G-4 from runs of release 1.4 with
 plans that skip indices, which release 1.5 answers, P15-1 to P15-4 from the partition probe of release
 1.5's RTL before its layout and P15-5 and P15-6 from its testbench and sign-off, H-1 to H-4 from runs of
-release 1.5 with plans of a few subbands and with engine drops, which release 1.6 answers, and P16-1 from
-the partition probe of release 1.6's RTL before its layout. The specification and the interface
+release 1.5 with plans of a few subbands and with engine drops, which release 1.6 answers, and P16-1 and P16-2
+from the partition probe of release 1.6's RTL before its layout. The specification and the interface
 specification carry the
 resulting rules, and the last column names the run or test that covers each row.
 
@@ -724,7 +724,8 @@ resulting rules, and the last column names the run or test that covers each row.
        next tone read as old with its reference in the buffer.
      - high
      - The position comes from the offered count and the offset, not from a count between tones, and the
-       FIFO counts the reference symbols begun while each entry waits, so a tone held three is old.
+       FIFO keeps its write pointers at the last three reference symbol begins, so a tone held three is
+       old.
      - The probe's stall32 cases. Testbench part for input C.
    * - H-4
      - With the engine dropping the requests of 1,360 and 1,400 (subbands 0 and 1), the gain of subband 1
@@ -740,7 +741,15 @@ resulting rules, and the last column names the run or test that covers each row.
        FIFO's read side through a disable drain, took a reference counted after its transfer as the
        earlier candidate and set the offset a symbol ahead (probe enable16_l12, 1,592 errors).
      - high
-     - The FIFO counts the references each entry waits. Only a tone read within one reference of its
-       arrival is checked, a tone is placed once, and the placement counts the references that came
-       while its tone waited.
+     - Only a tone that arrived in an empty FIFO and was read within one reference is checked, a tone is
+       placed once, and the placement counts the references that came while its tone waited.
      - The probe's enable16 cases.
+   * - P16-2
+     - A tone taken just after a reference symbol began, at lead 4, and held through a stall of 3.5
+       symbols wrapped its distance after two more begins and read as ahead. The check of the pairing
+       took it for a lost pairing and placed it two symbols off, and 7 current tones after it passed
+       uncancelled (probe stall32_560).
+     - high
+     - A tone that waited two begins and reads as ahead is old, and no tone that waited two begins is
+       checked against its pairing.
+     - The probe's stall32 cases.

@@ -386,8 +386,8 @@ Port partition
                                    registers
    u_fifo        ``rx_clk`` and    8 x 62 bits ``{symbols, index, q, i}``, Gray pointers,
                  gated             crossings of ``write_open`` and of the write side closed,
-                                   references and reference symbols counted while each entry
-                                   waits
+                                   write pointers at the last three reference
+                                   symbol begins
    u_replay      gated             4 x 62 bits of tones in flight with their positions and
                                    old flags, issue, commit and limit slots, pairing offset,
                                    placement, head register
@@ -420,17 +420,21 @@ position of the first one since core reset, and the entries of the last 17 refer
 register of 4-bit entry numbers. Each entry keeps the upper 10 bits of its last reference's position,
 and its data with a valid flag that a write sets and a clear, or a reference counted without a write,
 resets. The rx side compares each offered index with the one before and writes its count of symbols
-modulo 4 into the FIFO with the tone. For each FIFO entry the read side counts the references (up to 7)
-and the reference symbols begun (up to 3) while it sees the entry in use. The replay buffer keeps the
+modulo 4 into the FIFO with the tone. The read side keeps the write pointers that it saw at the last three
+reference symbol begins, each until the reader reaches it, which tells how many begins the tone at the read
+side waited, up to 3. The replay buffer counts the references while a tone waits at the read side, and
+whether it arrived in an empty FIFO. It keeps the
 pairing offset, and gives each tone read from the FIFO the position of its count plus the offset
 (interface specification, Reference rule). It places a tone from the streams without an offset, and when
-a tone read within one reference of its arrival is old, or a tone is still ahead after 6 references. The
+a tone that arrived in an empty FIFO and was read within one reference is old, or a tone is still ahead
+after 6 references. The
 placement reads the tone's entry, its rank among the last 17 references and whether it was counted twice
 there, and watches the next references, holding the FIFO's read side until it decides. It keeps the
 position of the last tone with a position and whether that tone was ahead of its reference, and sets the
 open state that passes every tone uncancelled until core reset or an rx reset. A tone's old flag is set
 once the reference position has run 4096 past it, or once three reference symbols have begun while it
-waited in the FIFO, and checked in every cycle for the tones in flight. The head register carries the
+waited in the FIFO (two with a distance that has wrapped), and checked in every cycle for the tones in
+flight. The head register carries the
 position and the flag with the tone.
 
 For the tone ``t`` at the head, in the cycle it could be read, an old tone is read and passes
