@@ -7,11 +7,37 @@ partition ``ec_port`` and is instantiated once on the chip. Its ports, registers
 given in the interface specification, and its internal organisation in the specification. These notes
 give what the chip needs to place, clock, reset, test and supply the block.
 
-These notes describe release 1.5, release 1.4's function with the reference rule and the ages of queued
-gains and errors decided from what each port counts along its streams, and both levels laid out afresh
-(section Changes in release 1.5). Unless a table says otherwise, clock figures come from
+These notes describe release 1.6, release 1.5's function with each port pairing the symbols of its tone
+stream with its reference positions and each gain taking its own request's logged entry, and both levels
+laid out afresh (section Changes in release 1.6). Unless a table says otherwise, clock figures come from
 ``make clock-report`` and power and IR figures from the whole sign-off runs of each level, all in the
-clean ``make signoff`` of release 1.5 (runs/release.rst).
+clean ``make signoff`` of release 1.6 (runs/release.rst).
+
+Changes in release 1.6
+======================
+
+Release 1.6 has new base layers at both levels, built from synthesis with release 1.5's floorplans and
+outlines. The partition has one more pin, ``ref_dropped``, placed with the other reference pins on its
+north edge, and the top's pins are unchanged. Software and the chip see these changes (interface
+specification, sections Registers, Reference rule, Adaptation, Port enable and disable):
+
+.. table:: What release 1.6 changes for the chip
+
+   =============================== ===========================================================================
+   item                            change
+   =============================== ===========================================================================
+   ID                              reads 0x5EC4_0400: BASE_REVISION 0x04, METAL_REVISION 0x00
+   enables, rx resets and stalls   a port keeps the pairing of its tone symbols with its references through
+                                   a disable and a stall of any length, and after an rx reset places its
+                                   first tone after the last one, so no tone meets another symbol's reference
+                                   in plans of a few subbands
+   engine drops                    the error of a request that the engine dropped is dropped and counted,
+                                   and every gain pairs with its own error
+   disabled port                   its clock gate also opens for every gain beat and for the second cycle
+                                   after an update reference, so that it keeps its log of the engine's
+                                   requests
+   layout                          both levels new: GDS, the partition's LEF and its three timing views
+   =============================== ===========================================================================
 
 Changes in release 1.5
 ======================
