@@ -267,61 +267,13 @@ while {$moved} {
 }
 fix_in_row $leaf_root $leaf_x $top_row $orient
 
-# The gates lie in a few groups around the banks they clock. Each group
-# gets a buffer at its middle, found by a few rounds of nearest-center
-# grouping, so that the root drives a few long wires and not one to every
-# gate.
-set leaf_groups 4
-set centers {}
-foreach leaf [lrange $leaf_gates 0 [expr {$leaf_groups - 1}]] {
-  lappend centers [$leaf getLocation]
-}
-for {set round 0} {$round < 20} {incr round} {
-  set members [lrepeat $leaf_groups {}]
-  foreach leaf $leaf_gates {
-    lassign [$leaf getLocation] lx ly
-    set best 0
-    set best_distance {}
-    set index 0
-    foreach center $centers {
-      lassign $center cx cy
-      set distance [expr {abs($lx - $cx) + abs($ly - $cy)}]
-      if {$best_distance eq "" || $distance < $best_distance} {
-        set best $index
-        set best_distance $distance
-      }
-      incr index
-    }
-    lset members $best [concat [lindex $members $best] [list $leaf]]
-  }
-  set centers [lmap group $members center $centers {
-    if {[llength $group] == 0} {
-      set center
-    } else {
-      set sx 0
-      set sy 0
-      foreach leaf $group {
-        lassign [$leaf getLocation] lx ly
-        incr sx $lx
-        incr sy $ly
-      }
-      list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
-    }
-  }]
-}
-foreach group $members center $centers {
-  if {[llength $group] == 0} {
-    continue
-  }
-  lassign $center cx cy
-  set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R \
-    -load_pins [lmap leaf $group {get_pins "[$leaf getName]/CLK"}] \
-    -location [list [ord::dbu_to_microns $cx] [ord::dbu_to_microns $cy]] \
-    -buffer_name leaf_clock_group -net_name leaf_clock_group]
-  set_dont_touch $buffer
-  puts [format "clock: %d leaf gates on %s at %.1f %.1f um" [llength $group] [get_full_name $buffer] \
-    [ord::dbu_to_microns $cx] [ord::dbu_to_microns $cy]]
-}
+# The tree builder buffers the wires from the root to the gates, which lie
+# 85 to 120 um south of it, and balances each gate with the tree behind it.
+# Hand-placed group buffers at the gates' centers left about 40 ps of bare
+# wire on these branches at every corner, so leaf branches that met the
+# register tree at SS ran 18 ps late at FF, and over 1,300 paths from the
+# register tree into the banks took hold buffers.
+flow_clock_trees [list [[[$leaf_root findITerm Y] getNet] getName]] $clock_buffers $clock_skew $clock_slew
 set_dont_touch [get_cells [$leaf_root getName]]
 detailed_placement
 
@@ -439,10 +391,12 @@ report_clock_sinks cts_padded {ss ff}
 # The port delays follow the mean clock arrival, which the delay buffers
 # moved, so the constraints are read again before the repair.
 read_corner_modes [list func $sdc_func] {estimate_parasitics -placement}
-# Hold slack fell by up to 13 ps from these estimates to the extracted
-# routes, and the sign-off timer read up to 3 ps less than the flow on the
-# same routes, so hold is repaired with the sum of the two.
-set hold_margin 16
+# Hold slack fell by up to 8.2 ps from these estimates to the extracted
+# routes (release 1.5, reference inputs at SS; 6.3 ps at FF), and the
+# sign-off timer read up to 3 ps less than the flow on the same routes, so
+# hold is repaired with the sum of the two, rounded up. The routed repair
+# takes any end that falls further.
+set hold_margin 12
 repair_timing -setup
 flow_repair_hold $hold_margin
 detailed_placement
