@@ -11,9 +11,13 @@ proc flow_check_wiring {} {
   return [check_wiring]
 }
 
-# repair on extracted parasitics, routing and extracting again each round
+# Repair on extracted parasitics, routing and extracting again each round.
+# Its hold repair also pads only the ends that miss the margin: without
+# -hold_missed_only, ten ends of the partition that missed by up to 4.5 ps
+# took 388 buffers and left the worst at 10.4 ps over the margin.
 proc flow_repair_routed_timing {setup_margin hold_margin rules top_layer} {
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -hold_args [list -hold_missed_only] \
     -extract_args [list -ext_model_file $rules] -route_args [list -top_routing_layer $top_layer]
 }
 
