@@ -47,7 +47,9 @@ module ec_replay_buffer #(
   // issue_slot reads, commit_slot frees, limit is one past the youngest
   // tone taken from the FIFO; slots from issue_slot to limit are replays
   logic [WIDTH-1:0] entry [4];
+  logic [1:0]       entry_symbol [4];
   logic [13:0]      entry_position [4];
+  logic [1:0]       head_symbol;
   logic [3:0]       entry_old;
   logic [2:0]       limit;
   logic             replay;
@@ -306,10 +308,10 @@ module ec_replay_buffer #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int i = 0; i < 4; i++) begin
-        entry_position[i] <= '0;
+        entry_symbol[i] <= '0;
       end
     end else if (fifo_take) begin
-      entry_position[limit[1:0]] <= head_position;
+      entry_symbol[limit[1:0]] <= head_symbol;
     end
   end
 
@@ -318,6 +320,15 @@ module ec_replay_buffer #(
       entry[limit[1:0]] <= head_data;
     end
   end
+
+  // positions keep only their symbol, since their index is the tone's own
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      entry_position[i] = {entry_symbol[i], entry[i][INDEX_LSB +: 12]};
+    end
+  end
+
+  assign head_position = {head_symbol, head_data[INDEX_LSB +: 12]};
 
   // the head's old flag is taken as it stands in the cycle of the take
   logic [13:0] head_distance;
@@ -365,7 +376,7 @@ module ec_replay_buffer #(
       head_old <= replay ? entry_old[issue_slot[1:0]] : fifo_old;
     end
     head_data <= replay ? entry[issue_slot[1:0]] : fifo_data;
-    head_position <= replay ? entry_position[issue_slot[1:0]] : fifo_position;
+    head_symbol <= replay ? entry_symbol[issue_slot[1:0]] : fifo_position[13:12];
   end
 
   assign head_valid = (loaded_source == head_source)
