@@ -74,6 +74,9 @@ module ec_replay_buffer #(
   logic             fifo_ahead;
   logic             fifo_old;
   logic [2:0]       fifo_wait;
+  logic             head_from_fifo;
+  logic [13:0]      head_distance;
+  logic             head_old_now;
   logic             arrived_empty;
   logic             pairing_lost;
   logic             placed;
@@ -165,9 +168,14 @@ module ec_replay_buffer #(
 
   // A tone read at once that is old, or a tone still ahead after 6
   // references, shows that the count missed a symbol begin, as after a
-  // withdrawn source. A tone is placed once.
-  assign pairing_lost = !placed && !fifo_held[0] && ((fifo_fresh && fifo_aged) || (fifo_ahead && fifo_wait >= 3'd6));
-  assign need_place = fifo_valid && ref_counted && !undecided && !opened && (!paired || pairing_lost);
+  // withdrawn source. A tone is placed once. The check reads the head
+  // register, loaded from the FIFO in the cycle before, so that no FIFO word
+  // reaches the issue decision in the cycle it is read.
+  assign head_from_fifo = (loaded_source == head_source) && !replay;
+  assign pairing_lost = !placed && !fifo_held[0]
+                     && ((fifo_fresh && aged(head_distance)) || (head_distance[13:12] == 2'b11 && fifo_wait >= 3'd6));
+  assign need_place = new_tones && fifo_valid && head_from_fifo && ref_counted && !undecided && !opened
+                   && (!paired || pairing_lost);
   assign fifo_hold = need_place || placing || placing_q;
 
   // References counted while the tone at the FIFO's read side waits there,
@@ -203,7 +211,9 @@ module ec_replay_buffer #(
   assign later_now_position = ref_position;
   assign found_later = later_ok || (later_now && after_last(later_now_position));
   assign take_early_alone = early_ok && (last_valid ? !last_ahead : ref_young);
-  assign place_done = placing && (found_later || place_count == 3'd5 || take_early_alone);
+  // A tone that arrived behind others decides at once, so that a backlog
+  // left by one placement never waits again for each of its tones.
+  assign place_done = placing && (found_later || place_count == 3'd5 || take_early_alone || !arrived_empty);
   assign choose_later = found_later && (!early_ok || (last_valid && last_ahead));
   assign choose_early = early_ok && (!found_later || (last_valid ? !last_ahead : ref_young));
   assign chosen_symbol = choose_later ? (later_ok ? later_symbol : later_now_position[13:12]) : early_symbol;
@@ -331,8 +341,6 @@ module ec_replay_buffer #(
   assign head_position = {head_symbol, head_data[INDEX_LSB +: 12]};
 
   // the head's old flag is taken as it stands in the cycle of the take
-  logic [13:0] head_distance;
-  logic        head_old_now;
 
   assign head_distance = ref_position - head_position;
   assign head_old_now = head_old || aged(head_distance);
