@@ -1,0 +1,196 @@
+Testbench of release 1.6
+========================
+
+The bench of release 1.6 is the locked bench with the patches of releases 1.1, 1.3.1, 1.4 and 1.5 and then
+eco/tb_1.6.patch, copied to build/src/tb by ``make build/src/tb/done``. The patch brings the model to the
+interface specification of commit 4e9851d (sections References, Reference rule, Reference lead,
+Adaptation, Error queue drops and Port enable and disable) and adds four tests, each as the last part of
+an existing run and each from power-on, since the sign-off's design check allows 12 runs a bench. The
+bench's README in the patched copy describes the model and each part.
+
+.. table:: New parts
+
+   ======================= ================ ================================================================
+   part                    run              stimulus
+   ======================= ================ ================================================================
+   enable ahead            ``idle``         symbols of 16 tones, ADAPT at 0 after 6 symbols, port 1
+                                            disabled for 400 cycles and enabled as the references reach
+                                            index 0, at leads 12, 13, 14 and 15
+   reset behind            ``references``   symbols of 16 tones at leads -4 to -1, ADAPT at 0 after 6
+                                            symbols, two receive resets of 4 receive cycles a port, timed
+                                            so that the first tone taken is tone 0 and then tone 1 of the
+                                            next symbol
+   stalls of three symbols ``backpressure`` symbols of 32 tones at lead 4, adapting, ``clean0_ready`` at 0
+                                            for 560 cycles from reference 31 and for 525 cycles from
+                                            reference 27
+   gain log                ``converge``     symbols of 16 tones and 4 empty positions at lead 4, adapting,
+                                            13 symbols past the offset's wrap from 7 to 0
+   ======================= ================ ================================================================
+
+Every run was made with the simulator's ``UNIT_SIM`` command of tools/tools.mk (one thread a run), the
+bench's file list of the README's Running section and ``+period_ns=0.9765625``, four runs side by side.
+Seed 1 was used for all twelve runs on both RTLs, and seeds 2 and 3 for the references, idle,
+backpressure and converge runs on both. Release 1.5's RTL is that of commit 2528c32, run from a copy
+outside the tree with the same patched bench. The new RTL is that of commit 4e9851d.
+
+Model
+-----
+
+The model of release 1.5 chained each tone to the tone read before it and placed the first tone after a
+disable from the streams. It now keeps each port's pairing state, as the Reference rule has it: unpaired,
+paired with an offset, or open. A paired tone takes the symbols counted along its offered stream plus the
+offset, the offset survives a disable, and a core reset or an rx reset leaves the port unpaired. A
+placement takes the earlier and later candidates of the rule, drops those before the first reference and
+those not after the last tone placed or paired, and chooses by whether that tone was ahead of its
+reference. A tone is also old once three reference symbols began while it was in the FIFO.
+
+Three refinements followed from runs on release 1.5. A tone can be placed because it is fresh and old only
+if both hold at one read, a tone that may be old does not become the last tone paired, and offsets and
+positions run without the wrap of 16384. Without them the model let a held tone be placed without a
+candidate and then accepted release 1.5's uncancelled tones after the 525-cycle stall, and it let a tone
+held four symbols be cancelled with the reference of its index four symbols later.
+
+The model took every update as made with its own tone's gain and error already. That is now what the
+Adaptation section gives, and the error of a request that the engine dropped is dropped.
+
+Results of the new parts
+------------------------
+
+.. table:: New parts on both RTLs, seed 1
+
+   ======================= ====================================================================== =======================
+   part                    release 1.5 (2528c32), first failing lines                             4e9851d
+   ======================= ====================================================================== =======================
+   enable ahead            FAIL: ``port 1: symbol 11 tone 14 (subband 1) clean f746f633edf1, y     FAIL, the same lines
+                           10078235fbc8, 0 reference(s) possible, uncancelled allowed``, then
+                           ``enable ahead at lead 12: tone 14 cancelled, its reference came
+                           before the port opened``
+   reset behind            FAIL: ``port 0: symbol 9 tone 0 (subband 0) clean 4052faf046a6, y       PASS
+                           417bbae170ff, 0 reference(s) possible, uncancelled allowed, 2
+                           update(s) pending``
+   stall of 560 cycles     FAIL: ``port 0: symbol 6 tone 0 (subband 0) clean 1793bfab6ed4, y       FAIL: ``port 0: held
+                           11c514ae02c6, 0 reference(s) possible, uncancelled allowed``, ``held   tone 9 of 12 first
+                           tone 9 of 12 first valid at edge 141539, 97 cycles after clean_ready   valid at edge 144487,
+                           returned at 141442 (bound 41)``                                        55 cycles after
+                                                                                                  clean_ready returned
+                                                                                                  (bound 41)`` and
+                                                                                                  ``PORT0_UNCANCELLED
+                                                                                                  +15, expected the 11
+                                                                                                  held tones``
+   stall of 525 cycles     FAIL: ``port 0: symbol 9 tone 6 (subband 0) clean 34ee9d1f6b0e, y       PASS
+                           34ee9d1f6b0e, 1 reference(s) possible, uncancelled not allowed``, then
+                           ``PORT0_UNCANCELLED 22, model 11 to 11``
+   gain log                FAIL: ``port 1: symbol 10 tone 4 (subband 0) clean cb5c43bcbd10, y     PASS
+                           be09c6800000, 1 reference(s) possible, uncancelled not allowed, 2
+                           update(s) pending, model d84c00c5df4f``, then ``PORT0_UPDATES 24,
+                           model 20 to 20``
+   ======================= ====================================================================== =======================
+
+Seeds 2 and 3 give the same outcome for every part on both RTLs. On release 1.5 every other part of the
+four runs passes, and the first error of each run lies in its new part. The 525-cycle line above comes
+from a run with the display limit of 30 errors raised, since the 560-cycle phase fills it.
+
+Reset behind passes on the new RTL in all eight trials. The first tone after each reset is placed on the
+reference of its own index that follows it and leaves 35, 30, 25 and 20 cycles after its transfer at
+leads -4 to -1, cancelled. Release 1.5 placed it at the reference of its index in the symbol before, left
+it after 15 cycles cancelled with that reference, and chained the tones after it to it (338 tones flagged
+over the eight trials).
+
+The gain log passes on the new RTL. The engine dropped 2 requests at the wrap, as the model did, and every
+port counted PORTp_ERROR_DROP +2, PORTp_UPDATES +24 of 26, no gain drop and no uncancelled tone. On release
+1.5 the gain of subband 0 after the wrap took the log entry of the dropped request and paired with its
+error, PORTp_ERROR_DROP stayed 0, and the tones of subband 0 of symbol 10 differed from the model at every
+port (172 tones flagged).
+
+The 525-cycle stall passes on the new RTL: the 11 held tones behind the output register pass uncancelled,
+the last within the bound of 53 cycles, and the tones taken after the stall are cancelled. Release 1.5
+read the first tone taken after the stall, tone 6 of symbol 9, as old and passed it and the rest of its
+symbol uncancelled (PORT0_UNCANCELLED 22). In the 560-cycle stall release 1.5 held tone 0 of symbol 6
+until reference 0 of symbol 10 and cancelled it with that reference.
+
+Findings on the new RTL
+-----------------------
+
+Enable ahead fails on the new RTL at every lead, with values identical to release 1.5's. At lead 12 CTRL
+0x0D closes port 1 with tone 14 of symbol 6 at its FIFO's read side. The tone is no longer read, but
+``u_port1.u_replay.need_place`` rises at 78,777 ns (``fifo_position`` 8206, ``ref_position`` 12302, a
+distance of 4096) and the placement runs while the port is disabled. It takes the reference of index 14
+of symbol 7 as its earlier candidate and sets ``offset`` from 0 to 1, and the disable then discards the
+tone. After the enable every tone of port 1 is paired a symbol ahead and waits for the next symbol's
+reference of its index. The first tone, 14 of symbol 11, leaves cancelled with reference 14 of symbol 12
+34 cycles after its transfer, and 178 to 180 tones a lead differ from the model, with PORT1_UNCANCELLED +0.
+The interface specification (section Reference rule) keeps the offset through a disable and enable, and
+section Port enable and disable discards the tones in the FIFO, so a tone that is never read should not
+set it.
+
+The 560-cycle stall fails on the new RTL, and so does the part held past a symbol of release 1.5 (held
+tone 6 of 12 first valid 46 cycles after ``clean_ready`` returned, bound 29, then 6,063 tones lost at the
+source and PORT0_UNCANCELLED +1,526). ``ec_cdc_fifo`` clears the age of every entry with
+``4'(3'(i) - read_pointer[2:0]) >= in_use``. The difference is taken in 4 bits, so the entries below the
+read pointer are cleared in every cycle. In the 560-cycle stall the FIFO of port 0 held 8 tones with the
+read pointer at 4, the tick at 140,817 ns aged entries 4 to 7 only, and tone 0 of symbol 6 in entry 0 was
+read with age 0. It was then taken as fresh and old, placed without a candidate after 5 references and
+passed uncancelled, and each tone behind it waited for its own placement, 25 cycles apart. The section
+Reference rule makes such a tone old once three reference symbols begin while it is in the FIFO, and the
+section Back-pressure has the held tones leave one every 4 cycles.
+
+Both findings are kept as failing tests.
+
+Existing runs
+-------------
+
+.. table:: The twelve runs, seed 1 (seeds 1 to 3 for the four runs with new parts)
+
+   ================ ============================================== ===========================================
+   run              4e9851d                                        release 1.5 (2528c32)
+   ================ ============================================== ===========================================
+   workload         PASS                                           PASS
+   backpressure     FAIL in held past a symbol and the 560-cycle   FAIL in both stalls of three symbols
+                    stall, as above
+   resets           PASS                                           PASS
+   references       PASS                                           FAIL in reset behind
+   config           PASS                                           PASS
+   idle             FAIL in enable ahead                           FAIL in enable ahead
+   converge         PASS                                           FAIL in gain log
+   apb              PASS                                           PASS
+   drops            PASS                                           PASS
+   wrap             PASS                                           PASS
+   ready            PASS                                           PASS
+   ages             PASS                                           PASS
+   ================ ============================================== ===========================================
+
+Changed expectations
+--------------------
+
+- The status period check sends references 2048 and 4095 ahead of its tones. With a single reference of
+  another index the first tone's placement waits for 5 more references, which never come, and the check
+  failed with ``status renewal: port 0 kept tones`` in every run.
+- The uncancelled tone of the apb and ready runs is followed by 8 references of other indices, so its
+  placement finds no candidate and it passes uncancelled. The long streams of the apb and wrap runs start
+  with tone 2047 and its reference, which pair the port, and leave the next six positions without a tone
+  while its placement waits. Placed without a candidate, every tone of such a stream waited for 5
+  references and the wrap run ended at its watchdog.
+- After its core reset the config run skips the three tones whose references came before the reset.
+  Placed without a candidate, each waited for 5 references, every later tone found its reference more
+  than 16 references back, and ports 0 and 2 passed every tone uncancelled until the stream stopped.
+- The two fill cases of the drops run start with seven tones of indices 4089 to 4095. The first tone's
+  placement delayed the burst's tones past the overwrites at leads 1 and 1.5, which gave 1 and 3
+  uncancelled tones.
+
+No check was removed.
+
+Not tested
+----------
+
+- The gain log runs 13 symbols. Over 20 symbols the model's engine, with its rule of no second start of a
+  subband within 83 cycles, drops 6 requests and the RTL 5, on both RTLs, from the request of index 15 of
+  symbol 15. The interface specification does not state the engine's rule for a subband in flight, so the
+  plan stops before that point.
+- A placement with two candidates and nothing to choose, which leaves a port open, is in the model but no
+  part drives it.
+- The spec's own placement can keep a port from recovering. A tone placed without a candidate waits for 5
+  references, and when 3 or more tones wait behind it each later tone finds its reference more than 16
+  references back, so every tone passes uncancelled, 25 cycles apart, while the stream runs. The config
+  run met it after a core reset (above) and the held part met it after the FIFO's age was lost.
+- The new parts were run in the four-state simulator only. The sign-off's bench check runs the whole bench
+  in Verilator (below).
