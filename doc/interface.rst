@@ -258,7 +258,8 @@ have begun while it waited in the FIFO, and once two have begun and its distance
 it has then wrapped. A tone in flight that was old stays old, so a tone held through a stall of any length
 passes uncancelled.
 
-A tone is placed from the streams when the port holds no offset. It is also placed when it waited fewer
+Placements are made while the port reads new tones. A tone is placed from the streams when the port holds
+no offset. It is also placed when it waited fewer
 than two reference symbol begins in the FIFO and either arrived in an empty FIFO, was read within one
 reference and is old by its position, or is still ahead of ``latest`` after 6 references counted while it
 waited at the FIFO's read side. A tone is placed once. The last two cases arise when a source
@@ -271,7 +272,9 @@ the references of index ``t`` that the accepted leads allow (Reference lead):
   and the earlier is the one a symbol before it, provided entry ``t[3:0]`` was counted twice among the last
   17 references.
 - the later: the first reference of index ``t`` among the first 5 references counted while the tone waits
-  at the FIFO's read side, unless the last one is already the later candidate.
+  at the FIFO's read side, unless the last one is already the later candidate. Only a tone that arrived in
+  an empty FIFO waits for it. A tone that arrived behind others is decided at once from its entry, so the
+  tones queued behind a placement never wait in turn.
 
 A candidate that comes before the first reference counted since core reset, or not after the last tone
 with a position, is not taken. The tone waits at the FIFO's read side until its candidates are known.
