@@ -57,5 +57,7 @@ only the symbol of their position, since the index is the tone's own (94fae98).
 What was not done
 -----------------
 
-The leaf trees are still built from BUFx16f alone, and the fan-out limit of 24 in the flow is still set
-although neither Liberty nor the SDC limits fanout. Neither was tried here.
+The trials on release 1.5's layout (record Partition area after release 1.5) found that other leaf-tree
+buffers, other fan-out limits and placement densities each gave 0.1% or less, and that synthesis of the
+partition at high effort gave 0.4% more. Release 1.6 does not take the synthesis change, since its layout
+run had started when it was measured; the routed partition holds 55.7%, 0.3% inside the band.
