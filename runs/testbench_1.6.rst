@@ -111,6 +111,12 @@ until reference 0 of symbol 10 and cancelled it with that reference.
 Findings on the new RTL
 -----------------------
 
+The two findings below were made on commit 4e9851d and are mended in the RTL of release 1.6: a placement
+runs only while the port reads new tones and a tone is checked against its pairing only when it arrived in
+an empty FIFO and was read within one reference (commits 01db49c and 419027d), and the FIFO's per-entry
+ages gave way to its write pointers at the last three reference symbol begins (commit 3a057a5). Section
+Results on release 1.6's RTL gives the runs on the RTL that was laid out.
+
 Enable ahead fails on the new RTL at every lead, with values identical to release 1.5's. At lead 12 CTRL
 0x0D closes port 1 with tone 14 of symbol 6 at its FIFO's read side. The tone is no longer read, but
 ``u_port1.u_replay.need_place`` rises at 78,777 ns (``fifo_position`` 8206, ``ref_position`` 12302, a
@@ -178,6 +184,29 @@ Changed expectations
   uncancelled tones.
 
 No check was removed.
+
+Results on release 1.6's RTL
+----------------------------
+
+On commit d6fbaf6, whose RTL is release 1.6's, with the bench patch of that commit (ID 0x5EC4_0400), the
+twelve runs were made in the four-state simulator with seeds 1, 2 and 3, eight at a time. Every run
+passes with seeds 1 and 2, the four new parts included: enable ahead gives the first tone after each
+enable uncancelled and 9 to 11 tones of PORT1_UNCANCELLED a lead, as the model has it, and reset behind
+cancels the first tone after each reset 35, 30, 25 and 20 cycles after its transfer. With seed 3 the
+references run fails:
+
+::
+
+    ERROR 47242000: references: ENGINE_UPDATES 893, model 892 to 892
+    ERROR 47272000: references: ENGINE_REQ_DROP 26, model 27 to 27
+
+The same two lines come from release 1.5's RTL (commit 2528c32) with this bench and seed 3, so they lie
+in the model's engine, whose sequencer the engine runs differently at one request of that run, and not in
+the ports. The cause was not found, and the run stays in as a listed miss; a trial that let the model's
+engine rest 86 cycles after its last start instead of 83 gave the same lines and was not kept.
+
+The sign-off's bench check of the top on the same commit (``signoff run -j 4 signoff/soldotna_ec.toml
+--only lock,design,bench``, Verilator) passed 20 of 20 items in 1,492 s.
 
 Not tested
 ----------
