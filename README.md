@@ -10,27 +10,11 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The current release is 1.5: release 1.4's function with the symbol of each tone and the age of each queued gain and error decided from what the port has counted along its streams, laid out afresh at both levels with new base layers (ID 0x5EC4_0300). A port counts every reference at its pins, written or not, and the rx side counts the symbols of the offered tone stream, so plans that skip indices are served at every lead from -4 to 15 tone periods, the first tone after an enable whose reference came before the port opened passes uncancelled at once, and tones taken after a stall that made the source drop a symbol keep their place (interface specification, Reference rule). An error takes its age from its tone's position and a gain from a log of the update references written, so each gain pairs with its own error also in symbols of a few subbands (Adaptation). The partition pins, floorplans and outlines are release 1.4's, and every spare cell is unused.
+The current release is 1.6: release 1.5's function with each port pairing the symbols of its tone stream with its reference positions, and each gain taking its own request's entry in the port's log, laid out afresh at both levels with new base layers (ID 0x5EC4_0400). A port keeps the pairing through a disable and enable and through a stall of any length, places a tone from the streams only without a pairing (after core reset or an rx reset) or when a tone read at once shows the pairing lost, and then takes the reference of its index that the accepted leads allow, choosing between two by the side of the last tone placed, so after an enable, an rx reset or a long stall in plans of a few subbands no tone meets another symbol's reference (interface specification, Reference rule). The engine flags each update reference that it drops to the ports (`ref_dropped`, the partition's one new pin), a port logs only the requests that the engine takes, and so the error of a dropped request is dropped and counted and every gain pairs with its own error (Adaptation). The floorplans and outlines are release 1.5's, and every spare cell is unused.
 
-`make signoff` builds both levels from synthesis (floorplan, power grid, placement with scan and the spare modules, clock trees, routing, the routed repair and fill, the partition's views in one session a corner and the final equivalence), runs the floorplan and scan check, then the sign-off command on the partition and on the top, the clock report, the hand-off and the project's checks, and fails when any of them fails.
+The release run is `make -j2 signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=5` in a clean clone of commit eae0668 under /work, with `build/` an empty link under /var/cache and an empty HOME, started at 03:48 UTC; its sign-off runs had not finished when this was written, so no level of release 1.6 is signed off yet. The development build of the same layout inputs gave a routed partition utilization of 55.7% (`make outline-check`: PASS) and passed the sign-off's crossings, structure, size, slack and electrical checks of the partition and the bench check of the top (20 of 20, [runs/testbench_1.6.rst](runs/testbench_1.6.rst)).
 
-The figures below come from `make -j2 signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=6` in a clean clone of commit 1a53f5e, with `build/` an empty link under /var/cache and an empty HOME, at pinned thread counts (sign-off at 6 cores, the router at 4 threads), its sign-off of the top stopped by the machine's out-of-memory killer, and the sign-off command run again on both levels, with the clock report, the hand-off and the project's checks, in a second clean clone (run B, commit 59cbdd2) with the same routed layouts; its record is [runs/release.rst](runs/release.rst), which keeps the earlier releases too. Later commits add runs/signoff.csv as that run recorded it, records, documents, the layout pictures and this README; none of them changes a layout, a netlist, the RTL, a bench file that runs or an input of the sign-off command.
-
-Both levels are **signed off** in release 1.5: run B gave SIGNOFF PASS for the partition `ec_port` (28 checks) and for the top `soldotna_ec` (29), with the lock check passing, the clock report and the hand-off passed. The partition's mutant check counts its pin-level bench (86.7% of 30 drawn, 80.0% by the top-level bench alone, which a `--release` run would count). Of the project's checks 7 pass and the outline check fails: the routed partition fills 56.3% of its core, over the check's band of 45 to 56%, so `make signoff` as a whole reports that part failed and release 1.5 is not closed. The block draws 98.7 mW at the workload (at most 108.0) and holds 133,829 placed standard cells with its 2,595 spares, none used (at most 135,000).
-
-| level | verdict | checks passed | run |
-|---|---|---|---|
-| ec_port | SIGNOFF PASS | 28 | run B, sign-off of the clean build at commit 59cbdd2 |
-| soldotna_ec | SIGNOFF PASS | 29 | run B, sign-off of the clean build at commit 59cbdd2, after the partition's |
-| final netlists against synthesis | EQUIVALENT | both levels | `make equiv-final` in runs A and B |
-| project checks | 7 of 8 pass; the outline check fails (partition utilization 56.3% routed, band 45 to 56%) | flat timing, SLVT share, outline, IR sum, block cells, reset simulation, scan shift simulation, partition probe | `make checks` in run B |
-| clock report | PASS | every SS target | `make clock-report` in `make signoff` |
-
-Nothing stands in [signoff/pending](signoff/pending). What remains open or weak is listed under Open items below. `signoff run --release` was not run on release 1.5; it would not count the partition's pin-level bench (tests/port_stat), which the sign-off counts only outside a release.
-
-The sign-off's size check reads the locked limits' planned cells (22,000 for the partition, 18,000 for the top's own logic) and allows 1.5 times them: release 1.5 synthesizes to 22,448 / 20,791 cells, against 33,000 and 27,000.
-
-Earlier releases are rebuilt from their own commits: `make signoff-1.0` to `make signoff-1.4` clone commit 288d368, f13a599, eccab2c, e2536d2, 7c62603 or 06c1efd into `build/release-1.x` and run that commit's `make signoff`, which is the command that each release run ran from a clean clone ([runs/release.rst](runs/release.rst)). Release 1.3.1's metal-only change, its stage, change list, base check and bad cases stay in the tree outside release 1.5's build and CI and run at commit 7c62603; `make signoff-1.3.1` was not run since.
+Earlier releases are rebuilt from their own commits: `make signoff-1.0` to `make signoff-1.5` clone commit 288d368, f13a599, eccab2c, e2536d2, 7c62603, 06c1efd or 59cbdd2 into `build/release-1.x` and run that commit's `make signoff`, which is the command that each release run ran from a clean clone ([runs/release.rst](runs/release.rst)). Release 1.3.1's metal-only change, its stage, change list, base check and bad cases stay in the tree outside release 1.6's build and CI and run at commit 7c62603; `make signoff-1.3.1` was not run since.
 
 ## Targets and results
 
