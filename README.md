@@ -12,7 +12,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 The current release is 1.6: release 1.5's function with each port pairing the symbols of its tone stream with its reference positions, and each gain taking its own request's entry in the port's log, laid out afresh at both levels with new base layers (ID 0x5EC4_0400). A port keeps the pairing through a disable and enable and through a stall of any length, places a tone from the streams only without a pairing (after core reset or an rx reset) or when a tone read at once shows the pairing lost, and then takes the reference of its index that the accepted leads allow, choosing between two by the side of the last tone placed, so after an enable, an rx reset or a long stall in plans of a few subbands no tone meets another symbol's reference (interface specification, Reference rule). The engine flags each update reference that it drops to the ports (`ref_dropped`, the partition's one new pin), a port logs only the requests that the engine takes, and so the error of a dropped request is dropped and counted and every gain pairs with its own error (Adaptation). The floorplans and outlines are release 1.5's, and every spare cell is unused.
 
-The release run is `make -j2 signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=5` in a clean clone of commit eae0668 under /work, with `build/` an empty link under /var/cache and an empty HOME, started at 03:48 UTC; its sign-off runs had not finished when this was written, so no level of release 1.6 is signed off yet. The development build of the same layout inputs gave a routed partition utilization of 55.7% (`make outline-check`: PASS) and passed the sign-off's crossings, structure, size, slack and electrical checks of the partition and the bench check of the top (20 of 20, [runs/testbench_1.6.rst](runs/testbench_1.6.rst)).
+The release run is `make -j2 signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=5` in a clean clone of commit eae0668 under /work, with `build/` an empty link under /var/cache and an empty HOME, started at 03:48 UTC; its sign-off runs had not finished when this was written, so no level of release 1.6 is signed off yet. The development build of the same layout inputs gave a routed partition utilization of 55.7% (`make outline-check`: PASS) and passed the sign-off's crossings, structure and size checks of the partition and the bench check of the top (20 of 20, [runs/testbench_1.6.rst](runs/testbench_1.6.rst)).
 
 Earlier releases are rebuilt from their own commits: `make signoff-1.0` to `make signoff-1.5` clone commit 288d368, f13a599, eccab2c, e2536d2, 7c62603, 06c1efd or 59cbdd2 into `build/release-1.x` and run that commit's `make signoff`, which is the command that each release run ran from a clean clone ([runs/release.rst](runs/release.rst)). Release 1.3.1's metal-only change, its stage, change list, base check and bad cases stay in the tree outside release 1.6's build and CI and run at commit 7c62603; `make signoff-1.3.1` was not run since.
 
