@@ -62,30 +62,32 @@ COEF_WIDTH is 14 bits, which came nearest the planned partition size of the thre
 
 ## Open items
 
-- The routed partition fills 56.3% of its core, over the outline check's band of 45 to 56% (the requirements plan 54%), so `make outline-check` fails and with it the project's checks in `make signoff`. The outline is frozen at 81.54 x 163.08 um (13,298 of the 13,300 um2 allowed), and release 1.5's stream counts and log added about 1,300 placed cells a partition; the floorplan holds 53.3%.
-- The port decides a tone's symbol from what it has counted along both streams ([doc/interface.rst](doc/interface.rst), Reference rule), and some inputs still defeat it. A tone held for three symbols or more, and a source that withdraws `tone<p>_valid` for a whole symbol while tones wait in the FIFO, are not counted exactly. In a plan of 20 or fewer references a symbol, a tone placed from the streams more than 4 indices ahead of the references can find the previous symbol's reference of its index recent and be cancelled with it. A tone placed from the streams whose reference came more than 16 references before it is taken as ahead until it has waited while 16 more references were counted, and then passes uncancelled, so after a reset at a lead beyond 16 tone periods the source can lose tones meanwhile (13 in the first stimulus of the wrap run, which release 1.5's bench changed, [runs/testbench_1.5.rst](runs/testbench_1.5.rst)). The one-reference-per-symbol stimulus that release 1.4's bench met on its long uncancelled streams was not run again.
-- A gain takes the oldest logged update reference of its subband that is younger than 320 to 384 cycles. A request that the engine dropped is matched instead of the next one only when the next request of its subband comes within that time and no gain of another subband comes between them (symbols of one subband shorter than about 64 tone periods, with drops), and a gain whose update reference came before an enable can take a newer entry of its subband when that subband is requested again within about 250 cycles of the opening. The age of the log's entries rests on the engine's gain delay, about 250 cycles at most, which the specification states only for the coefficient write. Two entries that have both waited 3 symbols or more are compared by subband alone. A disabled port's clock gate opens for the cycle after each reference so that it keeps counting; the power of a disabled port was not measured.
+- Where the accepted leads hold two references of a tone's index (plans of fewer than 20 references a symbol, at 16 references leads -4 to -1 against 12 to 15 tone periods), the streams alone do not tell the tone's symbol ([doc/interface.rst](doc/interface.rst), Reference rule). A port keeps its pairing through a disable and a stall, and after an rx reset it takes the side of the last tone placed, so a lead that moved by a whole symbol during the reset is not seen. After core reset it takes the earlier reference while at most 16 references have been counted, and otherwise it passes every tone uncancelled and counted until the next core or rx reset. The bench's model has this open state, but no part drives it.
+- A source that withdraws `tone<p>_valid` across the begin of a symbol makes the rx side's count miss it. The port finds this only from a tone that arrived in an empty FIFO and was read within one reference and is old, or from a tone still ahead after 6 references. A loss that leaves the tone within the accepted leads, which the case above allows, goes unseen, and its tones would meet another symbol's reference. No test withdraws the source across a symbol.
+- A placement counts a reference of the tone's index that came in the 4 cycles before it began as later than the tone's transfer, and a tone that arrived behind others is placed at once from its entry, without waiting for a later reference. Such a tone whose reference comes after it (a negative lead) passes uncancelled and is counted. A plan of one index a symbol reads a repeated index as the same tone offered again.
+- The bench's references run with seed 3 counts one engine update more and one request drop fewer than its model, on release 1.5's RTL as on release 1.6's; the model's engine sequencer is not exact there and the cause was not found. The run stays in as a listed miss ([runs/testbench_1.6.rst](runs/testbench_1.6.rst)). The sign-off's bench runs and CI use seed 1.
+- A port logs every update request that the engine takes and expires an entry after 6 ticks of a 64-cycle count of its gated clock (320 to 384 cycles while it is enabled); the log is exact as long as the engine returns a gain for every request that it takes, which the engine's RTL does. A disabled port's clock gate opens for the cycle after each reference, the second cycle after each update reference and every gain beat; the power of a disabled port was not measured.
+- Synthesis of the partition at high effort took a further 0.4% off its routed utilization in a trial on release 1.5's RTL and is not part of release 1.6 ([runs/ec_port_area_1.5.rst](runs/ec_port_area_1.5.rst)).
 - In the disable drain a gain that reaches the port before its own error (the update tone still in the pipeline) is not queued, as the rule states, so that update is lost and the drain waits its 255 quiet cycles (probe case drain_gain_first).
 - `prdata`, `pslverr` and `irq` are their flip-flops ANDed with the register file's reset synchronizer, not flip-flops alone (interface specification, Pins).
-- The ages run's part B does not reach the pairing across symbols on release 1.3.1, so the bench shows fault 2 through its parts A and C; the probe's adapt_whole case covers the pairing at the partition. The ages run's bounds of 2 drops a trial at lead 4 and 3 gains at lead -1 rest on the observed gain delay, which the specification does not state ([runs/testbench_1.4.rst](runs/testbench_1.4.rst)).
 - The flow's timer gives the scan enable tree no slew while case analysis holds `scan_en`; the routed repair stage of each level judges and repairs the limits with `scan_en` free in the shift modes, and placement builds the tree by fanout alone.
 - The port's back-pressure contract is narrower than a consumer that is ready half of the time: `clean_ready` must be 1 in one of any 3 cycles, with one longer run of up to 16 cycles in 200 ([doc/interface.rst](doc/interface.rst), Back-pressure contract). The specification shows that no pipeline that keeps the 14-cycle bound from FIFO read to first `clean_valid` serves the wider case, so the RTL is unchanged ([runs/port_flow.rst](runs/port_flow.rst)).
 - A burst of update references at a lead of 2 tone periods or more overwrites the buffer entries of its own update tones, which pass uncancelled, so such a port loses those subbands' updates too; this is the reference buffer's reach, stated in the table of error drops, and not the error queue's. Between leads of 1.5 and 2 the outcome rests on the cycle of the lookup. Update references denser than the stated burst can still fill the error queue, whose oldest entry is then pushed out.
-- The references into the fan-out take their own clock branch, 30 ps early at SS, and hold buffers at FF, where the lead is only about 5 ps; release 1.3 counted 357 of them, and `make hold-breakdown` was not run on release 1.5 ([runs/spares.rst](runs/spares.rst), References into the fan-out).
-- The partition's port budgets count from the register nearest the mean clock arrival, chosen anew at each reading of the SDC, so the routed repair can read an input path against another register than sign-off does (R13-1, [runs/partition_timing_1.3.rst](runs/partition_timing_1.3.rst)). The fix described there, timing the repaired layout again with the SDC read anew and a class margin for the reference inputs, is not part of release 1.5, which lays out the mended RTL with the flow's margins unchanged. `make hold-classes` was not run on release 1.5 (R13-2 read the SRAM inputs 0.06 ps over their class's margin on release 1.3).
+- The references into the fan-out take their own clock branch, 30 ps early at SS, and hold buffers at FF, where the lead is only about 5 ps; release 1.3 counted 357 of them, and `make hold-breakdown` was not run on releases 1.5 and 1.6 ([runs/spares.rst](runs/spares.rst), References into the fan-out).
+- The partition's port budgets count from the register nearest the mean clock arrival, chosen anew at each reading of the SDC, so the routed repair can read an input path against another register than sign-off does (R13-1, [runs/partition_timing_1.3.rst](runs/partition_timing_1.3.rst)). The fix described there, timing the repaired layout again with the SDC read anew and a class margin for the reference inputs, is not part of releases 1.5 and 1.6, which lay out the mended RTL with the flow's margins of that reading. `make hold-classes` was not run on releases 1.5 and 1.6 (R13-2 read the SRAM inputs 0.06 ps over their class's margin on release 1.3).
 - No test generation was run on the block; the scan chains are checked by the floorplan and scan check and the scan shift simulation.
 - The sign-off's DRC runs the KLayout deck on a sample of the top's windows (200 of 999 at the top, 36 of 153 at the partition). Antenna rules are not judged on this kit. The strap pairs stand within a micron of each other beside their readers, not always in one row.
 - Drawn mutants that survive the benches at the partition: 12 (bank 0's SRAM enable stuck at 1, which adds reads while the bank is idle), 18 (the visit start without its commit pulse, which differs only before the first commit after a clear, when no error waits), 25 (bit 0 of a log entry's tick count in its compare with 6, which cannot change the result) and 26 (bit 25 of the zero operand that an uncancelled tone takes in place of its references, which moves that tone's output by the bit times port 1's coefficient). 17 and 20 are caught by the pin-level bench (tests/port_stat) and not by the top-level bench. 92 and 100 survive among the control mutants. None has a proof or a better test in this release; the readings above were not checked by simulation. At the top the survivors are 3 (the log gate's enable stuck at 1 in port 3), 6 (`mac_update` inverted in port 2), 11 (the snapshot crossing's `seen` stuck at 1, a survivor of releases 1.3.1 and 1.4 too) and 13 (`pwdata[18]` in DELTA's zero test), and 109 among the control mutants (`lookup_old` stuck at 0 in port 1); none has a better test or a proof in this release.
 - The top's repair for the SRAM write data, the covariance read data and the reference and gain buses (about 3,300 cells in release 1.3) follows from the floorplan and from one register a bit; a floorplan with paired SRAMs saved about 180 cells net and was not taken.
-- The top's leaf-level banks (status snapshot, covariance write data, counters, engine queue, about 1.4 mW) load in under 10% of cycles and are not gated; releases 1.4 and 1.5 change only the behaviours of their issues and leave the clock gating as it was (R12-4).
+- The top's leaf-level banks (status snapshot, covariance write data, counters, engine queue, about 1.4 mW) load in under 10% of cycles and are not gated; releases 1.4 to 1.6 change only the behaviours of their issues and leave the clock gating as it was (R12-4).
 - The testbench does not drive, with READY traced, `presetn` together with a core reset, `pclk` stopped across `presetn` or a core reset while `presetn` is asserted; no run pushes into a full error queue, and the reference pins move only in the references run ([runs/testbench_1.3.1.rst](runs/testbench_1.3.1.rst), Not tested). The new runs use seed 1 only, and the first load after `presetn` is resolved to 10 ns over 8 phases.
 - IR drop and power rest on the SRAM's typical view with its stated 2.5 mW, and SRAM timing on that view with a 10% derate, so both are estimates. Sign-off draws a hardened partition's current into its pins near their middle row, and the top's grid has an M6 pair across that row.
 - The hand-off has one SPEF a level, since the kit's extraction rules hold one model for every corner, and its extraction carries about 7% more capacitance than the sign-off's.
 - The workload's `update_cycles` figure is read from the update requests in the steady window, because engine completions are not visible at the pins; the engine's own unit test measured 40.0 cycles per completed update.
 - The trunk uses double spacing at the minimum width on M6 and M7, since the kit has no legal double width there.
-- Drawn mutants that survive are listed with their proofs or reasons in [runs/mutants.rst](runs/mutants.rst). Pair proofs on their units, run on release 1.2's RTL by `tests/mutants/survivors.sh`, show these invisible: at the partition 11, 19, 91 and 110, and at the top 7 and 99; they were not run again on the RTL of releases 1.4 and 1.5. Still without a proof: 98 at the partition, and the survivors of release 1.5's draws listed above.
+- Drawn mutants that survive are listed with their proofs or reasons in [runs/mutants.rst](runs/mutants.rst). Pair proofs on their units, run on release 1.2's RTL by `tests/mutants/survivors.sh`, show these invisible: at the partition 11, 19, 91 and 110, and at the top 7 and 99; they were not run again on the RTL of releases 1.4 to 1.6. Still without a proof: 98 at the partition, and the survivors of release 1.5's draws listed above.
 - ENGINE_UPDATES, PORTp_UPDATES, PORTp_GAIN_DROP and PORTp_ERROR_DROP are not taken through their wrap at 2^16, since they move at most once per 40-cycle engine slot; `+test=wrap` takes PORTp_UNCANCELLED and ENGINE_REQ_DROP through it.
-- Release 1.3.1's metal-only change, its stage, change list, base check and bad cases, and the partition's proofs against releases 1.1 and 1.2, stay in the tree outside release 1.5's build and CI; they run at commit 7c62603 (`make signoff-1.3.1`), which was not run since.
+- Release 1.3.1's metal-only change, its stage, change list, base check and bad cases, and the partition's proofs against releases 1.1 and 1.2, stay in the tree outside release 1.6's build and CI; they run at commit 7c62603 (`make signoff-1.3.1`), which was not run since.
 
 ## Building and testing
 
@@ -93,9 +95,9 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs, in four groups side by side, the testbench of release 1.5 (the locked bench with the patches of releases 1.1, 1.3.1, 1.4 and 1.5, from a copy in `build/src`) through the sign-off command at both levels with its mutants and line and branch coverage, the partition's flow through placement with its equivalence check, the early sign-off of both levels, the reference model's tests, the partition probe with its bad case, and the floorplan and scan check.
+It runs, in four groups side by side, the testbench of release 1.6 (the locked bench with the patches of releases 1.1, 1.3.1, 1.4, 1.5 and 1.6, from a copy in `build/src`) through the sign-off command at both levels with its mutants and line and branch coverage, the partition's flow through placement with its equivalence check, the early sign-off of both levels, the reference model's tests, the partition probe with its bad case, and the floorplan and scan check.
 
-`make signoff` builds release 1.5 from the committed files: synthesis of both levels and its proof against the RTL, floorplan, power grid, placement with scan and the spare modules, clock trees, routing, the routed repair (with slew and capacitance judged with `scan_en` free) and fill, the partition's views in one session a corner and both final netlists proved against their synthesized ones; then the floorplan and scan checks, the sign-off command on the partition and on the top, the clock report, the hand-off and the project's checks (`make checks`: flat timing, SLVT share, outline, IR sum, the block's placed cells with spares, four-state reset simulation, scan shift simulation, the partition probe), and it fails when any of them fails. `make checks-bad` shows each project check failing on its bad input (`make port-probe-bad` the probe on a head that decides on a stale position). `make handoff` writes the hand-off views into `build/handoff/` with a manifest, `make clock-report` the per-sink clock report, `make hold-breakdown` the top's added cells by kind and hold buffers by endpoint, and `make hold-classes` the flow's hold against a sign-off run's by path class and corner. `make final` and the stage targets build the layouts in `build/`. Results go to `build/`, which may be a link to a cache folder.
+`make signoff` builds release 1.6 from the committed files: synthesis of both levels and its proof against the RTL, floorplan, power grid, placement with scan and the spare modules, clock trees, routing, the routed repair (with slew and capacitance judged with `scan_en` free) and fill, the partition's views in one session a corner and both final netlists proved against their synthesized ones; then the floorplan and scan checks, the sign-off command on the partition and on the top, the clock report, the hand-off and the project's checks (`make checks`: flat timing, SLVT share, outline, IR sum, the block's placed cells with spares, four-state reset simulation, scan shift simulation, the partition probe), and it fails when any of them fails. `make checks-bad` shows each project check failing on its bad input (`make port-probe-bad` the probe on a log that keeps the requests the engine dropped). `make handoff` writes the hand-off views into `build/handoff/` with a manifest, `make clock-report` the per-sink clock report, `make hold-breakdown` the top's added cells by kind and hold buffers by endpoint, and `make hold-classes` the flow's hold against a sign-off run's by path class and corner. `make final` and the stage targets build the layouts in `build/`. Results go to `build/`, which may be a link to a cache folder.
 
 The project needs the `signoff` command installed on the machine, which is the project's sign-off, and the synthesis tool, the router, the simulator and the equivalence checker described in [tools/README.rst](tools/README.rst), together with OpenROAD, KLayout, Verilator and the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`). Python 3 with NumPy and pytest runs the reference model.
 
@@ -108,7 +110,7 @@ The project needs the `signoff` command installed on the machine, which is the p
 | model/ | the bit-exact reference model, a floating-point RLS and their tests |
 | constraints/ | SDC by level and mode |
 | flow/ | the layout flow: a small Tcl library (spare modules among it) and setup, floorplan, power grid, placement, clock, routing, routed repair and final scripts per level, and the metal-only ECO stage |
-| eco/ | the testbench patches of releases 1.1 (locked with the testbench), 1.3.1, 1.4 and 1.5, the metal-only change list of release 1.3.1 with release 1.3's manifest, the trial lists of release 1.3 and bad lists |
+| eco/ | the testbench patches of releases 1.1 (locked with the testbench), 1.3.1, 1.4, 1.5 and 1.6, the metal-only change list of release 1.3.1 with release 1.3's manifest, the trial lists of release 1.3 and bad lists |
 | tools/ | everything that names the synthesis tool, the router, the simulator or the equivalence checker |
 | scripts/ | the project's own checks and reports |
 | signoff/, designs/ | sign-off configurations with the locked limits, and the design descriptions |
