@@ -1167,10 +1167,19 @@ Releases
 ========
 
 Each release is signed off from a clean build of its commit, and an earlier release is rebuilt from its
-own commit (``make signoff-1.0`` to ``make signoff-1.4``), which clones the repository at that commit
+own commit (``make signoff-1.0`` to ``make signoff-1.5``), which clones the repository at that commit
 into a folder under build/ and runs its own ``make signoff``. Release 1.0 is commit 288d368, release 1.1
-commit f13a599, release 1.2 commit eccab2c, release 1.3 commit e2536d2, release 1.3.1 commit 7c62603 and
-release 1.4 commit 06c1efd.
+commit f13a599, release 1.2 commit eccab2c, release 1.3 commit e2536d2, release 1.3.1 commit 7c62603,
+release 1.4 commit 06c1efd and release 1.5 commit 59cbdd2.
+
+Release 1.6 lays out both levels afresh from synthesis, with new base layers (BASE_REVISION 0x04 and the
+metal revision at 0x00). Its function is release 1.5's with the symbols of the tone stream paired with
+the reference positions by an offset that a disable and a stall keep, placements from the streams only
+where the pairing is missing or lost, and a gain log that holds only the requests that the engine takes
+(interface specification, sections Reference rule and Adaptation). The partition gains the pin
+``ref_dropped`` among its reference pins and keeps its floorplan and outline. The partition's clock tree
+stage lets the tree builder carry the leaf root to the leaf gates, and the routed repair pads only the hold
+ends that miss its margin, which together bring the routed partition under the outline check's band.
 
 Release 1.5 lays out both levels afresh from synthesis, with new base layers (BASE_REVISION 0x03 and the
 metal revision at 0x00). Its function is release 1.4's with the symbol of a tone and the age of a queued
