@@ -1287,17 +1287,21 @@ status bit. The model tests below run with pytest in about 3 s.
    test=workload       sustained traffic at full rate on every port, vectors of the model, prints
                        ``FIGURE tone_cycles`` and ``FIGURE update_cycles``
    test=backpressure   ``clean_ready`` held low for long and random periods on each port;
-                       (release 1.5) ``clean0_ready`` at 0 for 22,000 cycles at lead -3
+                       (release 1.5) ``clean0_ready`` at 0 for 22,000 cycles at lead -3;
+                       (release 1.6) 560 and 525 cycles on symbols of 32 tones at lead 4
    test=resets         each reset alone and together, in mid-traffic, at its minimum length, an
                        access in the first cycle after release
    test=references     late, missing and early references, reference lead at its limit;
-                       (release 1.5) leads -4 to 15 on a plan of indices 0 to 63 and 4000 to 4095
+                       (release 1.5) leads -4 to 15 on a plan of indices 0 to 63 and 4000 to 4095;
+                       (release 1.6) rx resets at leads -4 to -1 on symbols of 16 tones
    test=config         offset, lambda, enable and adapt changed in mid-symbol, writes during resets
    test=idle           gaps in references and tones, a port disabled and enabled again;
-                       (release 1.5) a port opened at lead 10 as the references pass index 4002
+                       (release 1.5) a port opened at lead 10 as the references pass index 4002;
+                       (release 1.6) a port opened at leads 12 to 15 on symbols of 16 tones
    test=converge       random complex channel over many symbols, residual against the model;
                        (release 1.5) symbols of two subbands with four empty tone periods, then of
-                       three subbands
+                       three subbands; (release 1.6) the engine dropping requests at the offset's
+                       wrap in such symbols
    test=apb            every register, unmapped addresses, W1C against new events, interrupt;
                        (release 1.4) ``presetn`` asserted in reads and with ``pclk`` stopped, and the
                        first counter values after its release
@@ -1321,14 +1325,19 @@ pins between references in the references run. Release 1.4 counts the reference 
 the bench's model, and the long streams of uncancelled tones in the apb and wrap runs give each pass of
 indices 2048 to 4094 a reference 4095 of its own symbol ahead of it. Release 1.5 brings the model to the
 counts of every reference and of the offered tones and to the placement rules, and starts those long
-streams without references for their first 64 positions.
+streams without references for their first 64 positions. Release 1.6 brings it to the pairing of the
+Reference rule and to the log of the requests that the engine takes.
 
-The partition probe (``make port-probe``, tests/port_probe) drives ``ec_port`` alone in 51 cases of
+The partition probe (``make port-probe``, tests/port_probe) drives ``ec_port`` alone in 61 cases of
 stalls, skipping plans, pauses of either stream, first tones after a clear, ADAPT changes and disable
 drains, and checks every decision, pairing and drop against the true stream positions. Release 1.5 adds
 a plan of indices 0 to 63 and 4000 to 4095 at leads -4 to -1 and 15 and with a port opened at lead 10 as
 the references pass index 4002, a stall of more than a symbol at lead -3, and symbols of two and three
-subbands.
+subbands. Release 1.6 adds enables at leads 12 to 15 and rx resets at leads -4 to -1 on symbols of 16
+tones, stalls of 560 and 525 cycles on symbols of 32 tones, and the engine dropping both requests of every
+third symbol; a tone that passes uncancelled with its own reference in its entry is an error in these
+cases. The partition's pin-level bench (tests/port_stat), which its sign-off runs, gains two runs in which
+the engine drops requests.
 
 In release 1.1 every run also times the renewal of the status snapshot at ``irq`` against its stated
 range before it ends.
