@@ -185,6 +185,55 @@ Changed expectations
 
 No check was removed.
 
+Sign-off bench check
+--------------------
+
+The sign-off command was run on the worktree at commit fae7a9b with
+``signoff run -j 4 signoff/soldotna_ec.toml --only lock,design,bench --out build/signoff-bench``, after
+``make build/src/tb/done``. It builds the bench in Verilator 5.046 and runs it with seed 1.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 7 s
+   FAIL  bench        18 of 20 items passed, 1545 s
+           fail run/test=backpressure: BENCH FAIL, after: ERROR 96248000: port 0: held tone 6 of 12 first
+           valid at edge 98557, 46 cycles after clean_ready returned at 98511 (bound 29)
+           fail run/test=idle: BENCH FAIL, after: ERROR 79179000: port 1: symbol 11 tone 15 (subband 1)
+           clean d63c01b50d9f, y bbb458edf3f4, 0 reference(s) possible, uncancelled allowed
+   SIGNOFF FAIL soldotna_ec (not signed off): 2 passed; failed: bench
+
+The two failing runs fail in the parts above and nowhere else, so the findings hold in Verilator too. In
+Verilator port 1's first tone after the enable is tone 15 of symbol 11, one later than in the four-state
+simulator, with the same outcome. The command reports ``bench_tone_cycles=5``, ``bench_update_cycles=40``
+and ``bench_presetn_first_load_min_ns=82.2`` to ``_max_ns=98.4``, and notes that the runs took 45 s in
+all. Run one at a time from its build they take 37 s, the longest ages at 10.8 s and wrap at 8.5 s. The
+whole check took 25 min 47 s, most of it the C++ build with 4 jobs.
+
+A first attempt at commit c810fe1 failed every run at start-up with
+``build/src/tb/soldotna_ec_tb.sv:1986: Null pointer dereferenced``. The uncancelled tone's forked process waited on a local variable of the task
+that forked it, which the four-state simulator accepts. It now polls on ``core_clk``.
+
+Changed expectations
+--------------------
+
+- The status period check sends references 2048 and 4095 ahead of its tones. With a single reference of
+  another index the first tone's placement waits for 5 more references, which never come, and the check
+  failed with ``status renewal: port 0 kept tones`` in every run.
+- The uncancelled tone of the apb and ready runs is followed by 8 references of other indices, so its
+  placement finds no candidate and it passes uncancelled. The long streams of the apb and wrap runs start
+  with tone 2047 and its reference, which pair the port, and leave the next six positions without a tone
+  while its placement waits. Placed without a candidate, every tone of such a stream waited for 5
+  references and the wrap run ended at its watchdog.
+- After its core reset the config run skips the three tones whose references came before the reset.
+  Placed without a candidate, each waited for 5 references, every later tone found its reference more
+  than 16 references back, and ports 0 and 2 passed every tone uncancelled until the stream stopped.
+- The two fill cases of the drops run start with seven tones of indices 4089 to 4095. The first tone's
+  placement delayed the burst's tones past the overwrites at leads 1 and 1.5, which gave 1 and 3
+  uncancelled tones.
+
+No check was removed.
+
 Results on release 1.6's RTL
 ----------------------------
 
@@ -221,5 +270,5 @@ Not tested
   references, and when 3 or more tones wait behind it each later tone finds its reference more than 16
   references back, so every tone passes uncancelled, 25 cycles apart, while the stream runs. The config
   run met it after a core reset (above) and the held part met it after the FIFO's age was lost.
-- The new parts were run in the four-state simulator only. The sign-off's bench check runs the whole bench
-  in Verilator (below).
+- Release 1.5's RTL was run in the four-state simulator only. The new RTL was also run in Verilator, by the
+  sign-off's bench check (above), seed 1.
