@@ -188,7 +188,7 @@ No check was removed.
 Sign-off bench check
 --------------------
 
-The sign-off command was run on the worktree at commit fae7a9b with
+The sign-off command was run on a clone at the content of commit 33ff502 (RTL of 4e9851d) with
 ``signoff run -j 4 signoff/soldotna_ec.toml --only lock,design,bench --out build/signoff-bench``, after
 ``make build/src/tb/done``. It builds the bench in Verilator 5.046 and runs it with seed 1.
 
@@ -210,7 +210,7 @@ and ``bench_presetn_first_load_min_ns=82.2`` to ``_max_ns=98.4``, and notes that
 all. Run one at a time from its build they take 37 s, the longest ages at 10.8 s and wrap at 8.5 s. The
 whole check took 25 min 47 s, most of it the C++ build with 4 jobs.
 
-A first attempt at commit c810fe1 failed every run at start-up with
+A first attempt at commit 74abf75 failed every run at start-up with
 ``build/src/tb/soldotna_ec_tb.sv:1986: Null pointer dereferenced``. The uncancelled tone's forked process waited on a local variable of the task
 that forked it, which the four-state simulator accepts. It now polls on ``core_clk``.
 
