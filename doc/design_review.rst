@@ -17,7 +17,7 @@ the partition probe of release 1.4's RTL before its layout, G-1 to G-4 from runs
 plans that skip indices, which release 1.5 answers, P15-1 to P15-4 from the partition probe of release
 1.5's RTL before its layout and P15-5 and P15-6 from its testbench and sign-off, H-1 to H-4 from runs of
 release 1.5 with plans of a few subbands and with engine drops, which release 1.6 answers, and P16-1 and P16-2
-from the partition probe of release 1.6's RTL before its layout. The specification and the interface
+from the partition probe of release 1.6's RTL before its layout, and P16-3 and P16-4 from its testbench. The specification and the interface
 specification carry the
 resulting rules, and the last column names the run or test that covers each row.
 
@@ -753,3 +753,19 @@ resulting rules, and the last column names the run or test that covers each row.
      - A tone that waited two begins and reads as ahead is old, and no tone that waited two begins is
        checked against its pairing.
      - The probe's stall32 cases.
+   * - P16-3
+     - In the disable drain at lead 12, the tone left at the FIFO's read side aged while it was not read,
+       was taken for a lost pairing and placed on the next symbol's reference, and set the offset a
+       symbol ahead; the disable then discarded it, and every tone after the enable was cancelled with
+       the next symbol's reference (testbench, idle run, enable ahead).
+     - high
+     - Placements run only while the port reads new tones, and only a tone that arrived in an empty FIFO
+       and was read within one reference is checked against its pairing.
+     - Testbench, idle run, enable ahead. The probe's enable16 cases.
+   * - P16-4
+     - The FIFO cleared the age of every entry below its read pointer in every cycle, since the
+       difference was taken in 4 bits, so a tone held 3.5 symbols was read with age 0 and each tone
+       behind it waited for a placement of its own (testbench, backpressure run, 560-cycle stall).
+     - high
+     - The per-entry ages gave way to the write pointers at the last three reference symbol begins.
+     - Testbench, backpressure run, stalls of three symbols. The probe's stall32 cases.
