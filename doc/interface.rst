@@ -268,9 +268,8 @@ the references of index ``t`` that the accepted leads allow (Reference lead):
 
 - the earlier: the last reference counted of index ``t``, when entry ``t[3:0]`` records index ``t`` and
   at most 16 references have been counted after it. When that reference came while the tone waited at the
-  FIFO's read side, or within the 4 cycles before the placement began, it is the later candidate instead,
-  and the earlier is the one a symbol before it, provided entry ``t[3:0]`` was counted twice among the last
-  17 references.
+  FIFO's read side, it is the later candidate instead, and the earlier is the one a symbol before it,
+  provided entry ``t[3:0]`` was counted twice among the last 17 references.
 - the later: the first reference of index ``t`` among the first 5 references counted while the tone waits
   at the FIFO's read side, unless the last one is already the later candidate. Only a tone that arrived in
   an empty FIFO waits for it. A tone that arrived behind others is decided at once from its entry, so the

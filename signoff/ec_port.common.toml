@@ -109,12 +109,13 @@ max = 25800
 # The partition alone at its pins: symbols of two and three subbands, where
 # a gain comes back after the references have returned to its subband, with
 # gains 80 to 250 cycles after their update references, and runs in which the
-# engine drops both requests of every third symbol; every gain must pair with
-# its own error, and each dropped request's error must be dropped
+# engine drops both requests of every third symbol, or takes a request of
+# subband 0 and never answers it; every gain must pair with its own error, and
+# each dropped or lost request's error must be dropped
 # (stat_update, stat_gain_drop and stat_error_drop counted at the pins)
 [[extra_bench]]
 top = "stat_tb"
 files = ["tests/port_stat/stat_tb.sv"]
 plusargs = ["+latency=130", "+tones=24 +period=24", "+latency=80",
             "+tones=24 +period=24 +latency=250", "+tones=16 +period=20 +latency=250",
-            "+drops=3", "+drops=3 +latency=250"]
+            "+drops=3", "+drops=3 +latency=250", "+lost=3 +period=60 +symbols=30"]

@@ -95,7 +95,6 @@ module ec_replay_buffer #(
   logic             placing_q;
   logic             opened;
   logic [2:0]       place_count;
-  logic [2:0]       since_count;
   logic             counted_q;
   logic             early_ok;
   logic [1:0]       early_symbol;
@@ -198,12 +197,12 @@ module ec_replay_buffer #(
   end
 
   // Placement candidates. The last reference of the tone's index is the
-  // earlier one, unless it came in the last few cycles, after the tone's
-  // transfer, when it is the later one and the earlier is a symbol before
-  // it. Otherwise the later one is the first of the tone's index among the
-  // next 5 references.
+  // earlier one, unless it came while the tone waited at the read side,
+  // when it is the later one and the earlier is a symbol before it.
+  // Otherwise the later one is the first of the tone's index among the next
+  // 5 references.
   assign place_index = fifo_index;
-  assign recorded_late = place_recent && ((place_rank < 5'(fifo_wait)) || (place_rank == 5'd0 && since_count < 3'd4));
+  assign recorded_late = place_recent && (place_rank < 5'(fifo_wait));
   assign start_early = recorded_late ? {place_position[13:12] - 2'd1, place_position[11:0]} : place_position;
   assign start_early_ok = place_recent && (!recorded_late || place_twice)
                        && after_last(start_early) && !before_start(start_early);
@@ -220,10 +219,8 @@ module ec_replay_buffer #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      since_count <= 3'd7;
       counted_q <= 1'b0;
     end else begin
-      since_count <= ref_counting ? 3'd0 : since_count + 3'((since_count != 3'd7) ? 1 : 0);
       counted_q <= ref_counting;
     end
   end

@@ -409,9 +409,9 @@
         end_cycle = 5 * 3200 + 1000;
       end
       // the same plan at lead -4 to -1, an rx reset of 4 rx cycles as the references reach index 3
-      "rxrst16_m4", "rxrst16_m3", "rxrst16_m1": begin
+      "rxrst16_m4", "rxrst16_m3", "rxrst16_m1", "rxrst16_0": begin
         longint lead;
-        lead = (n == "rxrst16_m4") ? 4 : (n == "rxrst16_m3") ? 3 : 1;
+        lead = (n == "rxrst16_m4") ? 4 : (n == "rxrst16_m3") ? 3 : (n == "rxrst16_m1") ? 1 : 0;
         for (longint s = 0; s <= 3200; s++) gpos[s] = (s / 16) * 4096 + s % 16;
         refs(0, 3200, 5 * lead);
         tones(0, 3200, 0);

@@ -63,6 +63,18 @@ module stat_tb;
   // and flags each one a cycle after its reference.
   int     drops = 0;
   int     requests_dropped = 0;
+  // With `lost` set, the engine takes the request of subband 0 of every
+  // symbol that ends a group of `lost` but never returns its gain, so its
+  // logged entry must expire before the next gain of subband 0 comes. With
+  // `late` set, the tones from symbol `late` on come 17 tone periods later,
+  // past their references, and each must leave as it came.
+  int     lost = 0;
+  logic [11:0] gain_mask = 12'h0ff;
+  int     gain_scale = 1;
+  int     requests_lost = 0;
+  int     late = 0;
+  int     late_errors = 0;
+  int     late_checked = 0;
   int     tones = 16;
   int     period = 20;
   int     lead = 4;
@@ -106,6 +118,9 @@ module stat_tb;
         if ((idx % 8) == update_offset && drops > 0 && (c / 5 / period) % drops == drops - 1) begin
           dropped_next = 1;
           requests_dropped++;
+        end else if ((idx % 8) == update_offset && idx / 8 == 0 && lost > 0
+                     && (c / 5 / period) % lost == lost - 1) begin
+          requests_lost++;
         end else if ((idx % 8) == update_offset) begin
           requests.push_back('{idx / 8, c + latency});
           requests_made++;
@@ -117,7 +132,7 @@ module stat_tb;
       gain_valid <= 1;
       gain_beat <= 2'(beat);
       gain_subband <= 9'(beat_subband);
-      gain_data <= {24'(beat * 11 + beat_subband), 24'(beat * 7 + 3)} & {{12{1'b0}}, 12'h0ff, {12{1'b0}}, 12'h0ff};
+      gain_data <= {24'((beat * 11 + beat_subband) * gain_scale), 24'((beat * 7 + 3) * gain_scale)} & {{12{1'b0}}, gain_mask, {12{1'b0}}, gain_mask};
       beat <= (beat == 3) ? -1 : beat + 1;
     end else if (base >= 0 && requests.size() > 0 && requests[0].t <= c && c >= next_gain) begin
       beat_subband = requests[0].subband;
@@ -126,7 +141,7 @@ module stat_tb;
       gain_valid <= 1;
       gain_beat <= 0;
       gain_subband <= 9'(beat_subband);
-      gain_data <= {24'(beat_subband), 24'(3)} & {{12{1'b0}}, 12'h0ff, {12{1'b0}}, 12'h0ff};
+      gain_data <= {24'(beat_subband * gain_scale), 24'(3 * gain_scale)} & {{12{1'b0}}, gain_mask, {12{1'b0}}, gain_mask};
       beat <= 1;
     end
   end
@@ -138,6 +153,8 @@ module stat_tb;
     tone_valid <= 0;
     if (base >= 0) begin
       k = (cycle - base) / 5 - lead + 1;
+      // a pause of 17 tone periods, after which the stream goes on where it stopped
+      if (late > 0 && k >= longint'(late) * period) k = (k < longint'(late) * period + 17) ? -1 : k - 17;
       if (k >= 0 && k < longint'(symbols) * period) begin
         idx = index_at(k);
         if (idx >= 0) begin
@@ -148,6 +165,25 @@ module stat_tb;
         end
       end
     end
+  end
+
+  // tones taken, in order, and the data of each one that leaves uncancelled
+  logic [47:0] taken [$];
+  logic        valid_q = 0;
+
+  always @(posedge rx_clk) begin
+    if (tone_valid && tone_ready) taken.push_back({tone_q, tone_i});
+  end
+
+  always @(posedge core_clk) begin
+    if (clean_valid && !valid_q && taken.size() > 0) begin
+      if (stat_uncancelled && late > 0) begin
+        late_checked++;
+        if ({clean_q, clean_i} !== taken[0]) late_errors++;
+      end
+    end
+    if (clean_valid && clean_ready && taken.size() > 0) void'(taken.pop_front());
+    valid_q <= clean_valid && !clean_ready;
   end
 
   always @(posedge core_clk) begin
@@ -166,6 +202,10 @@ module stat_tb;
     void'($value$plusargs("latency=%d", latency));
     void'($value$plusargs("symbols=%d", symbols));
     void'($value$plusargs("drops=%d", drops));
+    void'($value$plusargs("lost=%d", lost));
+    void'($value$plusargs("late=%d", late));
+    void'($value$plusargs("gain_mask=%h", gain_mask));
+    void'($value$plusargs("gain_scale=%d", gain_scale));
     repeat (20) @(posedge core_clk);
     core_rst_n <= 1;
     rx_rst_n <= 1;
@@ -176,23 +216,29 @@ module stat_tb;
     // every request made its gain, and each pairs with its own error
     $display("stat_tb: %0d tones a symbol of %0d periods, lead %0d, gain latency %0d: %0d requests, %0d updates, %0d gain drops, %0d error drops, %0d uncancelled",
              tones, period, lead, latency, requests_made, updates, gain_drops, error_drops, uncancelled);
-    if (gain_drops != 0) begin
-      $display("stat_tb: %0d gains dropped, expected none", gain_drops);
-      errors++;
-    end
-    // the error of each dropped request is dropped when a newer gain comes
-    if (error_drops != requests_dropped) begin
-      $display("stat_tb: %0d errors dropped, expected %0d", error_drops, requests_dropped);
-      errors++;
-    end
-    // the last pair is written only once its visit ends, and no tone follows it
-    if (updates != requests_made - 1) begin
-      $display("stat_tb: %0d updates, expected %0d", updates, requests_made - 1);
-      errors++;
-    end
-    if (uncancelled != 0) begin
-      $display("stat_tb: %0d tones uncancelled, expected none", uncancelled);
-      errors++;
+    if (late > 0) begin
+      // past their references the tones leave uncancelled, with no update
+      $display("stat_tb: %0d uncancelled tones from symbol %0d on checked, %0d changed", late_checked, late, late_errors);
+      if (late_checked == 0 || late_errors != 0) errors++;
+    end else begin
+      if (gain_drops != 0) begin
+        $display("stat_tb: %0d gains dropped, expected none", gain_drops);
+        errors++;
+      end
+      // the error of each dropped or lost request is dropped when a newer gain comes
+      if (error_drops != requests_dropped + requests_lost) begin
+        $display("stat_tb: %0d errors dropped, expected %0d", error_drops, requests_dropped + requests_lost);
+        errors++;
+      end
+      // the last pair is written only once its visit ends, and no tone follows it
+      if (updates != requests_made - 1) begin
+        $display("stat_tb: %0d updates, expected %0d", updates, requests_made - 1);
+        errors++;
+      end
+      if (uncancelled != 0) begin
+        $display("stat_tb: %0d tones uncancelled, expected none", uncancelled);
+        errors++;
+      end
     end
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
