@@ -17,7 +17,8 @@ the partition probe of release 1.4's RTL before its layout, G-1 to G-4 from runs
 plans that skip indices, which release 1.5 answers, P15-1 to P15-4 from the partition probe of release
 1.5's RTL before its layout and P15-5 and P15-6 from its testbench and sign-off, H-1 to H-4 from runs of
 release 1.5 with plans of a few subbands and with engine drops, which release 1.6 answers, and P16-1 and P16-2
-from the partition probe of release 1.6's RTL before its layout, and P16-3 and P16-4 from its testbench. The specification and the interface
+from the partition probe of release 1.6's RTL before its layout, P16-3 and P16-4 from its testbench, and P16-5 from reading the placement
+against the Reference lead. The specification and the interface
 specification carry the
 resulting rules, and the last column names the run or test that covers each row.
 
@@ -769,3 +770,12 @@ resulting rules, and the last column names the run or test that covers each row.
      - high
      - The per-entry ages gave way to the write pointers at the last three reference symbol begins.
      - Testbench, backpressure run, stalls of three symbols. The probe's stall32 cases.
+   * - P16-5
+     - A reference of the tone's index counted in the 4 cycles before a placement began was taken as later
+       than the tone's transfer, so at a lead of 0 on 16 references a symbol the previous symbol's
+       reference of the index, at lead 16 and outside the accepted leads, became the earlier candidate and
+       a tie could choose it. Found by reading; no run showed it, since after an rx reset the order bound
+       excludes that reference.
+     - medium
+     - Only a reference counted while the tone waited at the FIFO's read side is later than its transfer.
+     - The probe's rxrst16 cases, lead 0 among them (passes with and without the change).

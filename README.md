@@ -63,8 +63,8 @@ COEF_WIDTH is 14 bits, which came nearest the planned partition size of the thre
 ## Open items
 
 - Where the accepted leads hold two references of a tone's index (plans of fewer than 20 references a symbol, at 16 references leads -4 to -1 against 12 to 15 tone periods), the streams alone do not tell the tone's symbol ([doc/interface.rst](doc/interface.rst), Reference rule). A port keeps its pairing through a disable and a stall, and after an rx reset it takes the side of the last tone placed, so a lead that moved by a whole symbol during the reset is not seen. After core reset it takes the earlier reference while at most 16 references have been counted, and otherwise it passes every tone uncancelled and counted until the next core or rx reset. The bench's model has this open state, but no part drives it.
-- A source that withdraws `tone<p>_valid` across the begin of a symbol makes the rx side's count miss it. The port finds this only from a tone that arrived in an empty FIFO and was read within one reference and is old, or from a tone still ahead after 6 references. A loss that leaves the tone within the accepted leads, which the case above allows, goes unseen, and its tones would meet another symbol's reference. No test withdraws the source across a symbol.
-- A placement counts a reference of the tone's index that came in the 4 cycles before it began as later than the tone's transfer, and a tone that arrived behind others is placed at once from its entry, without waiting for a later reference. Such a tone whose reference comes after it (a negative lead) passes uncancelled and is counted. A plan of one index a symbol reads a repeated index as the same tone offered again.
+- A source that withdraws `tone<p>_valid` across the begin of a symbol makes the rx side's count miss it. The port finds this from a tone that arrived in an empty FIFO, was read within one reference and is old, or from a tone still ahead after 6 references, and places that tone again (the bench's idle run withdraws port 1's source and resumes it at the current index). The same check takes a tone that is old because it comes more than a symbol of the plan after its reference for a lost count: after a pause of the tone stream that leaves its tones 21 tone periods behind their references in symbols of 20 tone periods, the port places them on the next symbol's references and cancels them with those. The partition's pin-level bench shows it with `+late=20`: BENCH FAIL, with none of the tones from symbol 20 on passing uncancelled, where each should leave as it came (304 did in a trial without the check of fresh old tones, which then failed the idle run's withdrawn source). The run is kept out of the sign-off's runs as a listed miss. A loss that leaves the tone within the accepted leads, which the case above allows, goes unseen.
+- A tone that arrived behind others is placed at once from its entry, without waiting for a later reference. Such a tone whose reference comes after it (a negative lead) passes uncancelled and is counted. A plan of one index a symbol reads a repeated index as the same tone offered again.
 - The bench's references run with seed 3 counts one engine update more and one request drop fewer than its model, on release 1.5's RTL as on release 1.6's; the model's engine sequencer is not exact there and the cause was not found. The run stays in as a listed miss ([runs/testbench_1.6.rst](runs/testbench_1.6.rst)). The sign-off's bench runs and CI use seed 1.
 - A port logs every update request that the engine takes and expires an entry after 6 ticks of a 64-cycle count of its gated clock (320 to 384 cycles while it is enabled); the log is exact as long as the engine returns a gain for every request that it takes, which the engine's RTL does. A disabled port's clock gate opens for the cycle after each reference, the second cycle after each update reference and every gain beat; the power of a disabled port was not measured.
 - Synthesis of the partition at high effort took a further 0.4% off its routed utilization in a trial on release 1.5's RTL and is not part of release 1.6 ([runs/ec_port_area_1.5.rst](runs/ec_port_area_1.5.rst)).
