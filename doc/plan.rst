@@ -1337,7 +1337,7 @@ subbands. Release 1.6 adds enables at leads 12 to 15 and rx resets at leads -4 t
 tones, stalls of 560 and 525 cycles on symbols of 32 tones, and the engine dropping both requests of every
 third symbol; a tone that passes uncancelled with its own reference in its entry is an error in these
 cases. The partition's pin-level bench (tests/port_stat), which its sign-off runs, gains two runs in which
-the engine drops requests.
+the engine drops requests and one in which it takes a request of subband 0 and never answers it.
 
 In release 1.1 every run also times the renewal of the status snapshot at ``irq`` against its stated
 range before it ends.

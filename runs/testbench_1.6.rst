@@ -257,6 +257,30 @@ engine rest 86 cycles after its last start instead of 83 gave the same lines and
 The sign-off's bench check of the top on the same commit (``signoff run -j 4 signoff/soldotna_ec.toml
 --only lock,design,bench``, Verilator) passed 20 of 20 items in 1,492 s.
 
+Partition benches
+-----------------
+
+The partition probe (``make port-probe``) gained 11 cases: enables at leads 12, 12 (20 cycles later), 13
+and 15 and rx resets at leads -4, -3, -1 and 0 on symbols of 16 tones, stalls of 560 cycles from index 31
+and 525 cycles from index 27 on symbols of 32 tones at lead 4, and symbols of 16 tones with four empty tone
+periods in which the engine drops both requests of every third symbol. In these cases a tone that passes
+uncancelled with its own reference in its entry is an error. On release 1.5's RTL (commit 2528c32, with the
+probe's bench not driving ``ref_dropped``, which that RTL lacks) the enable cases, rxrst16_m4, both stalls
+and drop16 fail (drop16 with 262 errors, the gain of subband 0 pairing with a dropped request's error),
+and rxrst16_m3 and rxrst16_m1 pass. On commit ecbd5c0 all 62 cases pass. ``make port-probe-bad`` now runs
+drop16 on a log that keeps the dropped requests and sees it fail.
+
+The partition's pin-level bench (tests/port_stat), run by the partition's sign-off, drives ``ref_dropped``
+and has three new options. ``+drops=N`` makes the engine drop both requests of every N-th symbol and
+expects each dropped request's error to be dropped; ``+lost=N`` makes it take the request of subband 0 of
+every N-th symbol and never answer it; ``+late=K`` pauses the tones for 17 tone periods at symbol K and
+expects every tone after it to leave uncancelled and unchanged. The sign-off runs ``+drops=3``,
+``+drops=3 +latency=250`` and ``+lost=3 +period=60 +symbols=30`` beside the five runs of release 1.5; all
+pass on commit ecbd5c0, and both drop runs fail on a log that keeps the dropped requests. ``+late=20``
+fails on commit ecbd5c0, as the README lists: the port takes the first tone after the pause, which is
+fresh and old, for a lost count and places the tones on the next symbol's references. It is not among the
+sign-off's runs.
+
 Not tested
 ----------
 
