@@ -267,7 +267,7 @@ periods in which the engine drops both requests of every third symbol. In these 
 uncancelled with its own reference in its entry is an error. On release 1.5's RTL (commit 2528c32, with the
 probe's bench not driving ``ref_dropped``, which that RTL lacks) the enable cases, rxrst16_m4, both stalls
 and drop16 fail (drop16 with 262 errors, the gain of subband 0 pairing with a dropped request's error),
-and rxrst16_m3 and rxrst16_m1 pass. On commit ecbd5c0 all 62 cases pass. ``make port-probe-bad`` now runs
+and rxrst16_m3, rxrst16_m1 and rxrst16_0 pass. On commit ecbd5c0 all 62 cases pass. ``make port-probe-bad`` now runs
 drop16 on a log that keeps the dropped requests and sees it fail.
 
 The partition's pin-level bench (tests/port_stat), run by the partition's sign-off, drives ``ref_dropped``
