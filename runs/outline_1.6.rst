@@ -23,6 +23,7 @@ commit.
    94fae98, positions by symbol      54.9%     55.96%    55.98%    399         24,988       n/a
    (scratch clone)
    d6fbaf6                           55.0%     55.7%     55.7%     230         24,820       22,359
+   ecbd5c0, release 1.6              55.1%     55.9%     55.9%     284         25,197       22,692
    ================================= ========= ========= ========= =========== ============ ===============
 
 Hold buffers are counted in the routed layout, and at the clock tree stage where marked. Logic cells
@@ -60,4 +61,7 @@ What was not done
 The trials on release 1.5's layout (record Partition area after release 1.5) found that other leaf-tree
 buffers, other fan-out limits and placement densities each gave 0.1% or less, and that synthesis of the
 partition at high effort gave 0.4% more. Release 1.6 does not take the synthesis change, since its layout
-run had started when it was measured; the routed partition holds 55.7%, 0.3% inside the band.
+run had started when it was measured. The last RTL change before the release (ecbd5c0, three registers and
+a compare fewer in the placement) gave 333 more cells at synthesis and 0.2% more routed, which shows how
+far one synthesis run lies from the next; the release's routed partition holds 55.94%, 0.06% inside the
+band.
