@@ -12,53 +12,62 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 The current release is 1.6: release 1.5's function with each port pairing the symbols of its tone stream with its reference positions, and each gain taking its own request's entry in the port's log, laid out afresh at both levels with new base layers (ID 0x5EC4_0400). A port keeps the pairing through a disable and enable and through a stall of any length, places a tone from the streams only without a pairing (after core reset or an rx reset) or when a tone read at once shows the pairing lost, and then takes the reference of its index that the accepted leads allow, choosing between two by the side of the last tone placed, so after an enable, an rx reset or a long stall in plans of a few subbands no tone meets another symbol's reference (interface specification, Reference rule). The engine flags each update reference that it drops to the ports (`ref_dropped`, the partition's one new pin), a port logs only the requests that the engine takes, and so the error of a dropped request is dropped and counted and every gain pairs with its own error (Adaptation). The floorplans and outlines are release 1.5's, and every spare cell is unused.
 
-The release run is `make -j2 signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=5` in a clean clone of commit eae0668 under /work, with `build/` an empty link under /var/cache and an empty HOME, started at 03:48 UTC; its sign-off runs had not finished when this was written, so no level of release 1.6 is signed off yet. The development build of the same layout inputs gave a routed partition utilization of 55.7% (`make outline-check`: PASS) and passed the sign-off's crossings, structure and size checks of the partition and the bench check of the top (20 of 20, [runs/testbench_1.6.rst](runs/testbench_1.6.rst)).
+The release run is a clean clone of commit ecbd5c0 under /work, with `build/` an empty link under /var/cache and an empty HOME, at pinned thread counts (the router at 4 threads, each sign-off at 6 cores): `make -j2 final views-ec_port equiv-final check-floorplan-ec_port check-floorplan-soldotna_ec build/src/tb/done`, then the sign-off command on the partition and on the top side by side with `--record`, the clock report and the hand-off, and `make checks` after them; its record is [runs/release.rst](runs/release.rst), which keeps the earlier releases too. Later commits add runs/signoff.csv as that run recorded it, records, documents, the layout pictures and this README; none of them changes a layout, a netlist, the RTL, a bench file that runs or an input of the sign-off command.
+
+Release 1.6 is **not signed off**. The partition's sign-off passed 27 checks and failed one, the mutant check: the benches caught 24 of 30 drawn mutants (80.0%, at least 85) and 14 of 20 control mutants (70.0%). The top's sign-off passed 27 checks and failed two: its mutant check (25 of 30, 83.3%; control 90.0%) and the levels check, since no passing run of the partition has judged its GDS. Of the project's checks 7 pass and the IR sum fails, because the top's run, without a passing partition run, leaves the partitions' power out of its own. The routed partition fills 55.9% of its core, inside the outline check's band of 45 to 56% (release 1.5: 56.3%). The block holds 133,749 placed standard cells with its spares, none used (at most 135,000).
+
+| level | verdict | checks passed | run |
+|---|---|---|---|
+| ec_port | SIGNOFF FAIL (mutants 80.0%, at least 85%) | 27 of 28 | release run, sign-off of the clean build at commit ecbd5c0 |
+| soldotna_ec | SIGNOFF FAIL (mutants 83.3%; levels) | 27 of 29 | release run, beside the partition's |
+| final netlists against synthesis | EQUIVALENT | both levels | `make equiv-final` in the release run |
+| project checks | 7 of 8 pass; the IR sum fails for want of the partitions' power in the top's run | flat timing, SLVT share, outline, IR sum, block cells, reset simulation, scan shift simulation, partition probe | `make checks` in the release run |
+| clock report | PASS | every SS target | `make clock-report` in the release run |
+
+Nothing stands in [signoff/pending](signoff/pending). What remains open or weak is listed under Open items below. `signoff run --release` was not run on release 1.6.
 
 Earlier releases are rebuilt from their own commits: `make signoff-1.0` to `make signoff-1.5` clone commit 288d368, f13a599, eccab2c, e2536d2, 7c62603, 06c1efd or 59cbdd2 into `build/release-1.x` and run that commit's `make signoff`, which is the command that each release run ran from a clean clone ([runs/release.rst](runs/release.rst)). Release 1.3.1's metal-only change, its stage, change list, base check and bad cases stay in the tree outside release 1.6's build and CI and run at commit 7c62603; `make signoff-1.3.1` was not run since.
 
 ## Targets and results
 
-Every figure comes from the clean `make signoff` of release 1.5 named above, unless the last column names another run (records in [runs/](runs/)). Release 1.4's figures are those of its own release run.
+Every figure comes from the release run of release 1.6 named above, unless the last column names another run (records in [runs/](runs/)). Release 1.5's figures are those of its own release run (run B).
 
-| target | limit | release 1.4 | release 1.5 | run |
+| target | limit | release 1.5 | release 1.6 | run |
 |---|---|---|---|---|
-| block power at the workload, TT | <= 108.0 mW | 97.1 mW | 98.7 mW | sign-off power of the top, each partition at its own run's power |
-| placed standard cells of the block, 4 partitions and the top, spares included | <= 135,000 | 128,638 (4 x 24,417 + 30,970), of them 2,595 spares | 133,829 (4 x 25,757 + 30,801), of them 2,595 spares, none used | `make block-cells` |
-| spare modules, partition / top | every cell within 20 / 30 um | 29 / 57, none used | 29 / 57, none used | reports/spares.txt of each level |
-| ID read | 0x5EC4_0300 | 0x5EC4_0200 | 0x5EC4_0300, ID[7:0] from straps | testbench |
-| plan of indices 0 to 63 and 4000 to 4095, leads -4 to 15 | every tone cancelled, none counted | 45, 30, 15 and 3 of 483 uncancelled at leads -4 to -1 | every tone cancelled at all 20 leads | testbench, test=references; `make port-probe` (jump cases) |
-| first tone after an enable whose reference came before the port opened | uncancelled at once, no tone lost at the source | waited 761 cycles, 145 tones lost, then met the next symbol's reference | uncancelled at once in 6 trials, none lost | testbench, test=idle; `make port-probe` (jump_enable cases) |
-| tones taken after a stall of more than a symbol, lead -3 | cancelled | 7 current tones uncancelled beside the 11 held | only the 11 held tones uncancelled | testbench, test=backpressure; `make port-probe` (stall_whole_m3) |
-| gains in symbols of two and three subbands | each pairs with its own error, no drop | ERROR_DROP +2, 14 of 16 updates | every update applied, no drop | testbench, test=converge; tests/port_stat in the partition's sign-off; `make port-probe` (short cases) |
-| a tone held past its reference's overwrite | uncancelled, counted once | all 12 held tones uncancelled | all held tones uncancelled | testbench, test=ages |
-| gains in the disable drain | only those whose error waits | no drop in four disables | no drop in four disables | testbench, test=ages |
-| `prdata`, `pslverr`, `irq` after `presetn`; first counter snapshot | 0 from the assertion; taken after the release | 0 from 1 ps after it; first load 82.2 to 98.5 ns | 0 from 1 ps after it; first load 82.2 to 98.4 ns | testbench, test=apb |
-| power at the workload, TT, partition | | 17.24 mW | 17.64 mW | sign-off power |
-| core_clk setup, worst mode and corner, partition / top | >= 0 | +58.9 / +36.7 ps | +35.3 / +39.1 ps | sign-off slack |
-| hold, worst corner, partition / top | >= 0 | +7.0 (SS) / +6.5 (FF) ps | +9.9 (SS) / +6.4 (FF) ps | sign-off slack |
-| flat timing across the hierarchy, func SS setup / FF hold | >= 0 | +25.6 / +8.6 ps (SS hold +32.1) | +27.2 / +8.6 ps (SS hold +22.2) | `make flat-timing` on the hand-off views |
-| core_clk insertion at every sink, SS, nominal | 480 to 580 ps | 492.5 to 542.4 ps (24,328 sinks) | 500.5 to 537.9 ps (25,320 sinks) | `make clock-report` |
-| core_clk skew block-wide / within a partition | 100 / 80 ps | 49.9 / 33.0 ps | 37.3 / 28.8 ps | `make clock-report` |
-| arrival spread at the six regional gates | 25 ps | 3.3 ps | 1.1 ps | `make clock-report` |
-| core_clk sinks behind the six gates | >= 95% | 96.55% | 96.47% | `make clock-report` |
-| rx_clk insertion / skew | < 350 / 80 ps | 163.7 / 35.0 ps | 161.8 / 18.9 ps | `make clock-report` |
-| SLVT share of cells | <= 35% | 6.3% | 4.5% (partition 5.4%, top 1.2%) | `make vt-share` |
-| partition outline and utilization | 1:2, routed utilization 45 to 56% | 81.54 x 163.08 um, 55.0% routed | 81.54 x 163.08 um, **56.3% routed (fails the band)**, 53.3% at the floorplan | `make outline-check`, sign-off |
+| block power at the workload, TT | <= 108.0 mW | 98.7 mW | 28.1 mW for the top's own cells and SRAMs; 98.0 mW with four partitions at 17.47 mW, summed by hand, since the top's run left them out | sign-off power of the top, each partition at its own run's power |
+| placed standard cells of the block, 4 partitions and the top, spares included | <= 135,000 | 133,829 (4 x 25,757 + 30,801), of them 2,595 spares, none used | 133,749 (4 x 25,617 + 31,281), of them 2,535 spares, none used | `make block-cells` |
+| spare modules, partition / top | every cell within 20 / 30 um | 29 / 57, none used | 28 / 57, none used | reports/spares.txt of each level, the hand-off |
+| ID read | 0x5EC4_0400 | 0x5EC4_0300 | 0x5EC4_0400, ID[7:0] from straps | testbench |
+| first tone after an enable at leads 12 to 15 on symbols of 16 tones | uncancelled, every later tone cancelled with its own reference | cancelled with the next symbol's reference, and every later tone a symbol ahead | tone after the enable uncancelled, later tones cancelled, at all four leads | testbench, test=idle; `make port-probe` (enable16 cases) |
+| first tone after an rx reset at leads -4 to -1 on symbols of 16 tones | cancelled with its own reference | cancelled with the previous symbol's reference, and the later tones too | cancelled with its own reference, 35 to 20 cycles after its transfer | testbench, test=references; `make port-probe` (rxrst16 cases) |
+| tones taken after stalls of 560 and 525 cycles on symbols of 32 tones | held tones uncancelled, later tones cancelled | a held tone cancelled with a reference four symbols later; after 525 cycles a symbol's tones uncancelled | held tones uncancelled, later tones cancelled | testbench, test=backpressure; `make port-probe` (stall32 cases) |
+| error of a request that the engine dropped | dropped and counted, every gain with its own error | a later gain paired with it | dropped and counted (PORTp_ERROR_DROP +2 at the offset's wrap), every other update applied | testbench, test=converge; tests/port_stat in the partition's sign-off; `make port-probe` (drop16) |
+| plan of indices 0 to 63 and 4000 to 4095, leads -4 to 15 | every tone cancelled, none counted | every tone cancelled at all 20 leads | every tone cancelled at all 20 leads | testbench, test=references; `make port-probe` (jump cases) |
+| a tone held past its reference's overwrite | uncancelled, counted once | all held tones uncancelled | all held tones uncancelled | testbench, test=ages and test=backpressure |
+| `prdata`, `pslverr`, `irq` after `presetn`; first counter snapshot | 0 from the assertion; taken after the release | 0 from 1 ps after it; first load 82.2 to 98.4 ns | 0 from 1 ps after it; first load 82.2 to 98.4 ns | testbench, test=apb |
+| power at the workload, TT, partition | | 17.64 mW | 17.47 mW | sign-off power |
+| core_clk setup, worst mode and corner, partition / top | >= 0 | +35.3 / +39.1 ps | +44.0 / +38.1 ps | sign-off slack |
+| hold, worst corner, partition / top | >= 0 | +9.9 / +6.4 ps | +6.9 / +7.9 ps | sign-off slack |
+| flat timing across the hierarchy, func SS setup / FF hold | >= 0 | +27.2 / +8.6 ps | +23.2 / +7.5 ps (SS hold +23.2) | `make flat-timing` on the hand-off views |
+| core_clk insertion at every sink, SS, nominal | 480 to 580 ps | 500.5 to 537.9 ps (25,320 sinks) | 495.4 to 547.9 ps (25,173 sinks) | `make clock-report` |
+| core_clk skew block-wide / within a partition | 100 / 80 ps | 37.3 / 28.8 ps | 52.5 / 34.2 ps | `make clock-report` |
+| arrival spread at the six regional gates | 25 ps | 1.1 ps | 2.5 ps | `make clock-report` |
+| core_clk sinks behind the six gates | >= 95% | 96.47% | 96.24% | `make clock-report` |
+| rx_clk insertion / skew | < 350 / 80 ps | 161.8 / 18.9 ps | 162.8 / 19.5 ps | `make clock-report` |
+| SLVT share of cells | <= 35% | 4.5% | 5.0% (partition 6.2%, top 0.8%) | `make vt-share` |
+| partition outline and utilization | 1:2, routed utilization 45 to 56% | 81.54 x 163.08 um, 56.3% routed (failed the band) | 81.54 x 163.08 um, 55.9% routed (55.94), 53.3% at the floorplan | `make outline-check`, sign-off |
 | die area, partition / top | 13,300 / 98,000 um2 | 13,298 / 97,978 um2 | 13,298 / 97,978 um2 | sign-off |
-| static IR drop, partition (VDD / VSS) | 0.8% | 0.21% / 0.41% | 0.28% / 0.49% | sign-off ir |
-| static IR drop, top with the partitions' power (VDD / VSS) | 1.7% | 0.82% / 0.90% | 0.71% / 0.86% | sign-off ir |
-| static IR drop, both levels summed (VDD / VSS) | 2.5% | 1.03% / 1.31% | 0.99% / 1.35% | `make ir-sum` |
+| static IR drop, both levels summed (VDD / VSS) | 2.5% | 0.99% / 1.35% | not summed (the check fails on its input); partition 0.54%, top 0.81% at the top's own power | `make ir-sum` |
 | DRC and LVS, both levels | no class beyond a stock block's | passed | passed | sign-off drc, lvs |
-| line / branch coverage, partition / top | 90% | 99.6 / 99.5%, 99.8 / 99.3% | 99.6 / 99.6%, 99.8 / 99.3% | sign-off coverage |
-| mutants caught, partition (all / control) | 85% / 70% | 90.0% / 85.0% | 86.7% / 90.0% (80.0% by the top-level bench alone) | sign-off mutants |
-| mutants caught, top (all / control) | 85% / 70% | 86.7% / 90.0% | 86.7% / 95.0% | sign-off mutants |
+| line / branch coverage, partition / top | 90% | 99.6 / 99.6%, 99.8 / 99.3% | 99.7 / 99.2%, 99.8 / 99.2% | sign-off coverage |
+| mutants caught, partition (all / control) | 85% / 70% | 86.7% / 90.0% | **80.0%** / 70.0% (76.7% / 70.0% by the top-level bench alone) | sign-off mutants |
+| mutants caught, top (all / control) | 85% / 70% | 86.7% / 95.0% | **83.3%** / 90.0% | sign-off mutants |
 | FIFO read to first clean_valid | <= 14 cycles | 12 cycles | 12 cycles, asserted in every run | testbench |
 | core cycles per cleaned tone / per subband update | <= 5.0 / 40.0 | 5 / 40 | 5 / 40 | testbench, test=workload |
-| error drops after a burst of update references | the interface specification's table | all 34 cases exact | all 34 cases exact | testbench, test=drops |
-| cells at synthesis, partition / top own | 33,000 / 27,000 (1.5 times the planned 22,000 / 18,000) | 21,055 / 20,818 | 22,448 / 20,791 | sign-off size |
-| CI time from a clean clone | aim 20 min | 24.4 min at lower priority beside the release run | 44.0 min (2,638 s, commit 59cbdd2, 10 passed), at lower priority beside three sign-off runs | [runs/ci.rst](runs/ci.rst) |
+| cells at synthesis, partition / top own | 33,000 / 27,000 (1.5 times the planned 22,000 / 18,000) | 22,448 / 20,791 | 22,690 / 21,073 | sign-off size |
+| CI time from a clean clone | aim 20 min | 44.0 min at lower priority beside three sign-off runs | CIROW | [runs/ci.rst](runs/ci.rst) |
 
-COEF_WIDTH is 14 bits, which came nearest the planned partition size of the three trial widths ([runs/synthesis.rst](runs/synthesis.rst)). The stream counts, placement and gain log of release 1.5 take about 1,100 cells a partition at synthesis and about 1,300 placed, so the partition's share of the block's 135,000 placed cells is 25,800 and the top's 31,800 (before 25,500 and 33,000).
+COEF_WIDTH is 14 bits, which came nearest the planned partition size of the three trial widths ([runs/synthesis.rst](runs/synthesis.rst)). The partition's share of the block's 135,000 placed cells is 25,800 and the top's 31,800; release 1.6's pairing, FIFO marks and log flag take about 240 cells a partition at synthesis, and its partition clock tree and routed hold repair took back more than that in the layout ([runs/outline_1.6.rst](runs/outline_1.6.rst)).
 
 ## Open items
 
@@ -77,7 +86,7 @@ COEF_WIDTH is 14 bits, which came nearest the planned partition size of the thre
 - The partition's port budgets count from the register nearest the mean clock arrival, chosen anew at each reading of the SDC, so the routed repair can read an input path against another register than sign-off does (R13-1, [runs/partition_timing_1.3.rst](runs/partition_timing_1.3.rst)). The fix described there, timing the repaired layout again with the SDC read anew and a class margin for the reference inputs, is not part of releases 1.5 and 1.6, which lay out the mended RTL with the flow's margins of that reading. `make hold-classes` was not run on releases 1.5 and 1.6 (R13-2 read the SRAM inputs 0.06 ps over their class's margin on release 1.3).
 - No test generation was run on the block; the scan chains are checked by the floorplan and scan check and the scan shift simulation.
 - The sign-off's DRC runs the KLayout deck on a sample of the top's windows (200 of 999 at the top, 36 of 153 at the partition). Antenna rules are not judged on this kit. The strap pairs stand within a micron of each other beside their readers, not always in one row.
-- Drawn mutants that survive the benches at the partition: 12 (bank 0's SRAM enable stuck at 1, which adds reads while the bank is idle), 18 (the visit start without its commit pulse, which differs only before the first commit after a clear, when no error waits), 25 (bit 0 of a log entry's tick count in its compare with 6, which cannot change the result) and 26 (bit 25 of the zero operand that an uncancelled tone takes in place of its references, which moves that tone's output by the bit times port 1's coefficient). 17 and 20 are caught by the pin-level bench (tests/port_stat) and not by the top-level bench. 92 and 100 survive among the control mutants. None has a proof or a better test in this release; the readings above were not checked by simulation. At the top the survivors are 3 (the log gate's enable stuck at 1 in port 3), 6 (`mac_update` inverted in port 2), 11 (the snapshot crossing's `seen` stuck at 1, a survivor of releases 1.3.1 and 1.4 too) and 13 (`pwdata[18]` in DELTA's zero test), and 109 among the control mutants (`lookup_old` stuck at 0 in port 1); none has a better test or a proof in this release.
+- The partition's mutant check fails release 1.6's sign-off: of 30 drawn mutants the benches catch 24 (80.0%, at least 85; 2 more proved equivalent), and of 20 control mutants 14 (70.0%). The survivors are 12 (bank 0's SRAM enable stuck at 1, extra reads that nothing samples), 19 (the visit start taken in every cycle), 22 and 23 (the placement's second-entry flag and rank, read only when a reference of the tone's index came while the tone waited at the read side), 27 (bit 0 of a log entry's tick count in a shift, which delays the expiry of an entry that only a request the engine never answers leaves) and 28 (bit 25 of an uncancelled tone's zero operand, whose coefficients are forced to zero, so it cannot show), and among the control mutants 91, 98, 100, 103, 104 and 105. These readings come from the RTL; mutants 27 and 28 written by hand into copies ran uncaught in the pin-level bench. None has a better test or a proof in this release, and a further sign-off run with better tests did not fit in the session ([runs/release.rst](runs/release.rst)). **83.3%** / 90.0%ITEM
 - The top's repair for the SRAM write data, the covariance read data and the reference and gain buses (about 3,300 cells in release 1.3) follows from the floorplan and from one register a bit; a floorplan with paired SRAMs saved about 180 cells net and was not taken.
 - The top's leaf-level banks (status snapshot, covariance write data, counters, engine queue, about 1.4 mW) load in under 10% of cycles and are not gated; releases 1.4 to 1.6 change only the behaviours of their issues and leave the clock gating as it was (R12-4).
 - The testbench does not drive, with READY traced, `presetn` together with a core reset, `pclk` stopped across `presetn` or a core reset while `presetn` is asserted; no run pushes into a full error queue, and the reference pins move only in the references run ([runs/testbench_1.3.1.rst](runs/testbench_1.3.1.rst), Not tested). The new runs use seed 1 only, and the first load after `presetn` is resolved to 10 ns over 8 phases.
