@@ -8,10 +8,12 @@ given in the interface specification, and its internal organisation in the speci
 give what the chip needs to place, clock, reset, test and supply the block.
 
 These notes describe release 1.6, release 1.5's function with each port pairing the symbols of its tone
-stream with its reference positions and each gain taking its own request's logged entry, and both levels
-laid out afresh (section Changes in release 1.6). Unless a table says otherwise, clock figures come from
-``make clock-report`` and power and IR figures from the whole sign-off runs of each level, all in the
-clean ``make signoff`` of release 1.6 (runs/release.rst).
+stream with its reference positions and each gain taking its own request's entry in the port's log, and
+both levels laid out afresh (section Changes in release 1.6). Release 1.6 is not signed off: its sign-off
+runs fail their mutant checks, and the top's its levels check (runs/release.rst, Release 1.6). Each table
+below names the release whose run gave it; release 1.6's clock report passed every target, with
+``core_clk`` reaching its 25,173 sinks in 495.4 to 547.9 ps at SS, 52.5 ps of skew block-wide and 34.2 ps
+within a partition, and release 1.6's partition draws 17.47 mW at the workload.
 
 Changes in release 1.6
 ======================
