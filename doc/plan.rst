@@ -1328,12 +1328,12 @@ counts of every reference and of the offered tones and to the placement rules, a
 streams without references for their first 64 positions. Release 1.6 brings it to the pairing of the
 Reference rule and to the log of the requests that the engine takes.
 
-The partition probe (``make port-probe``, tests/port_probe) drives ``ec_port`` alone in 61 cases of
+The partition probe (``make port-probe``, tests/port_probe) drives ``ec_port`` alone in 62 cases of
 stalls, skipping plans, pauses of either stream, first tones after a clear, ADAPT changes and disable
 drains, and checks every decision, pairing and drop against the true stream positions. Release 1.5 adds
 a plan of indices 0 to 63 and 4000 to 4095 at leads -4 to -1 and 15 and with a port opened at lead 10 as
 the references pass index 4002, a stall of more than a symbol at lead -3, and symbols of two and three
-subbands. Release 1.6 adds enables at leads 12 to 15 and rx resets at leads -4 to -1 on symbols of 16
+subbands. Release 1.6 adds enables at leads 12 to 15 and rx resets at leads -4 to 0 on symbols of 16
 tones, stalls of 560 and 525 cycles on symbols of 32 tones, and the engine dropping both requests of every
 third symbol; a tone that passes uncancelled with its own reference in its entry is an error in these
 cases. The partition's pin-level bench (tests/port_stat), which its sign-off runs, gains two runs in which
