@@ -68,15 +68,13 @@ Results of the new parts
    reset behind            FAIL: ``port 0: symbol 9 tone 0 (subband 0) clean 4052faf046a6, y       PASS
                            417bbae170ff, 0 reference(s) possible, uncancelled allowed, 2
                            update(s) pending``
-   stall of 560 cycles     FAIL: ``port 0: symbol 6 tone 0 (subband 0) clean 1793bfab6ed4, y       FAIL: ``port 0: held
-                           11c514ae02c6, 0 reference(s) possible, uncancelled allowed``, ``held   tone 9 of 12 first
-                           tone 9 of 12 first valid at edge 141539, 97 cycles after clean_ready   valid at edge 144487,
-                           returned at 141442 (bound 41)``                                        55 cycles after
-                                                                                                  clean_ready returned
-                                                                                                  (bound 41)`` and
-                                                                                                  ``PORT0_UNCANCELLED
-                                                                                                  +15, expected the 11
-                                                                                                  held tones``
+   stall of 560 cycles     FAIL: port 0: symbol 6 tone 0 (subband 0) clean 1793bfab6ed4, y        FAIL: held tone 9 of
+                           11c514ae02c6, 0 reference(s) possible, uncancelled allowed, and        12 first valid 55
+                           held tone 9 of 12 first valid at edge 141539, 97 cycles after          cycles after
+                           clean_ready returned at 141442 (bound 41)                              clean_ready returned
+                                                                                                  (bound 41), and
+                                                                                                  PORT0_UNCANCELLED +15
+                                                                                                  against 11 held tones
    stall of 525 cycles     FAIL: ``port 0: symbol 9 tone 6 (subband 0) clean 34ee9d1f6b0e, y       PASS
                            34ee9d1f6b0e, 1 reference(s) possible, uncancelled not allowed``, then
                            ``PORT0_UNCANCELLED 22, model 11 to 11``
