@@ -252,3 +252,15 @@ whole run                              2,638 s
 
 It took 44.0 minutes, over the aim of 20, at lower priority on an overloaded machine. No run on an idle
 machine was made for release 1.5.
+
+Release 1.6
+===========
+
+A clean clone of commit 8b20ad5 (the code of release 1.6's commit ecbd5c0, with later records) and an
+empty HOME ran ``.ci/run`` at nice 10 from 07:15 UTC, beside the last minutes of the release run's top
+sign-off and then on an idle machine. By 08:02 eight steps had passed (early-ec_port, early-soldotna_ec,
+place-ec_port, build/ec_port/equiv/place/pass, model-test, port-probe, port-probe-bad, check-floorplan),
+and both bench steps had passed their lock, design, bench and coverage checks; their mutant checks were
+still running when the session stopped, so the run has no total and no time. On the release run's draws,
+which these steps repeat, the mutant checks fail (partition 80.0%, top 83.3%, at least 85%), so the two
+bench steps are expected to fail and CI with them until the survivors have better tests or proofs.

@@ -65,13 +65,13 @@ Every figure comes from the release run of release 1.6 named above, unless the l
 | FIFO read to first clean_valid | <= 14 cycles | 12 cycles | 12 cycles, asserted in every run | testbench |
 | core cycles per cleaned tone / per subband update | <= 5.0 / 40.0 | 5 / 40 | 5 / 40 | testbench, test=workload |
 | cells at synthesis, partition / top own | 33,000 / 27,000 (1.5 times the planned 22,000 / 18,000) | 22,448 / 20,791 | 22,690 / 21,073 | sign-off size |
-| CI time from a clean clone | aim 20 min | 44.0 min at lower priority beside three sign-off runs | CIROW | [runs/ci.rst](runs/ci.rst) |
+| CI time from a clean clone | aim 20 min | 44.0 min at lower priority beside three sign-off runs | not finished: 8 of 10 steps passed, and both bench steps passed bench and coverage, with their mutant checks (which fail on the release run's draws) still running at the stop (commit 8b20ad5) | [runs/ci.rst](runs/ci.rst) |
 
 COEF_WIDTH is 14 bits, which came nearest the planned partition size of the three trial widths ([runs/synthesis.rst](runs/synthesis.rst)). The partition's share of the block's 135,000 placed cells is 25,800 and the top's 31,800; release 1.6's pairing, FIFO marks and log flag take about 240 cells a partition at synthesis, and its partition clock tree and routed hold repair took back more than that in the layout ([runs/outline_1.6.rst](runs/outline_1.6.rst)).
 
 ## Open items
 
-- Release 1.6 is not signed off. Both levels' mutant checks fail (partition 80.0% and top 83.3% of 30 drawn mutants, at least 85%), so the top's levels check fails with them, and the project's IR sum cannot be formed from the top's run; the survivors are listed below. Every other check of both sign-off runs, the clock report, the hand-off and the other seven project checks pass, the outline check among them (routed partition 55.94%).
+- Release 1.6 is not signed off, and CI fails with it, since its two bench steps run the same mutant checks. Both levels' mutant checks fail (partition 80.0% and top 83.3% of 30 drawn mutants, at least 85%), so the top's levels check fails with them, and the project's IR sum cannot be formed from the top's run; the survivors are listed below. Every other check of both sign-off runs, the clock report, the hand-off and the other seven project checks pass, the outline check among them (routed partition 55.94%).
 - Where the accepted leads hold two references of a tone's index (plans of fewer than 20 references a symbol, at 16 references leads -4 to -1 against 12 to 15 tone periods), the streams alone do not tell the tone's symbol ([doc/interface.rst](doc/interface.rst), Reference rule). A port keeps its pairing through a disable and a stall, and after an rx reset it takes the side of the last tone placed, so a lead that moved by a whole symbol during the reset is not seen. After core reset it takes the earlier reference while at most 16 references have been counted, and otherwise it passes every tone uncancelled and counted until the next core or rx reset. The bench's model has this open state, but no part drives it.
 - A source that withdraws `tone<p>_valid` across the begin of a symbol makes the rx side's count miss it. The port finds this from a tone that arrived in an empty FIFO, was read within one reference and is old, or from a tone still ahead after 6 references, and places that tone again (the bench's idle run withdraws port 1's source and resumes it at the current index). The same check takes a tone that is old because it comes more than a symbol of the plan after its reference for a lost count: after a pause of the tone stream that leaves its tones 21 tone periods behind their references in symbols of 20 tone periods, the port places them on the next symbol's references and cancels them with those. The partition's pin-level bench shows it with `+late=20`: BENCH FAIL, with none of the tones from symbol 20 on passing uncancelled, where each should leave as it came (304 did in a trial without the check of fresh old tones, which then failed the idle run's withdrawn source). The run is kept out of the sign-off's runs as a listed miss. A loss that leaves the tone within the accepted leads, which the case above allows, goes unseen.
 - A tone that arrived behind others is placed at once from its entry, without waiting for a later reference. Such a tone whose reference comes after it (a negative lead) passes uncancelled and is counted. A plan of one index a symbol reads a repeated index as the same tone offered again.
