@@ -112,10 +112,15 @@ max = 25800
 # engine drops both requests of every third symbol, or takes a request of
 # subband 0 and never answers it; every gain must pair with its own error, and
 # each dropped or lost request's error must be dropped
-# (stat_update, stat_gain_drop and stat_error_drop counted at the pins)
+# (stat_update, stat_gain_drop and stat_error_drop counted at the pins).
+# In the last run every request of every third symbol of five subbands is
+# lost, its update tones are skipped and both streams pause 30 tone periods,
+# so the next gain of subband 0 comes about 430 cycles after the lost request
+# of that subband and must find that entry gone from the log.
 [[extra_bench]]
 top = "stat_tb"
 files = ["tests/port_stat/stat_tb.sv"]
 plusargs = ["+latency=130", "+tones=24 +period=24", "+latency=80",
             "+tones=24 +period=24 +latency=250", "+tones=16 +period=20 +latency=250",
-            "+drops=3", "+drops=3 +latency=250", "+lost=3 +period=60 +symbols=30"]
+            "+drops=3", "+drops=3 +latency=250", "+lost=3 +period=60 +symbols=30",
+            "+tones=40 +period=40 +latency=80 +lost=3 +lost_subbands=5 +pause=30 +symbols=31 +skip_lost"]

@@ -67,8 +67,16 @@ module stat_tb;
   // symbol that ends a group of `lost` but never returns its gain, so its
   // logged entry must expire before the next gain of subband 0 comes. With
   // `late` set, the tones from symbol `late` on come 17 tone periods later,
-  // past their references, and each must leave as it came.
+  // past their references, and each must leave as it came. With
+  // `lost_subbands` set, every request of those subbands in such a symbol is
+  // lost, and with `pause` set both streams stop for `pause` tone periods
+  // after it, so that no newer update reference reaches the log meanwhile.
+  // With `skip_lost` set the source skips the update tones of the lost
+  // requests, which then leave no error behind.
   int     lost = 0;
+  int     lost_subbands = 1;
+  int     pause = 0;
+  bit     skip_lost = 0;
   logic [11:0] gain_mask = 12'h0ff;
   int     gain_scale = 1;
   int     requests_lost = 0;
@@ -98,28 +106,38 @@ module stat_tb;
     return (s < tones) ? int'(s) : -1;
   endfunction
 
+  // slot of the plan at a tone period of either stream, -1 in a pause
+  function automatic longint plan_slot(longint slot);
+    longint group, offset;
+    if (pause == 0 || lost == 0 || slot < 0) return slot;
+    group = slot / (longint'(lost) * period + pause);
+    offset = slot % (longint'(lost) * period + pause);
+    return (offset < longint'(lost) * period) ? group * lost * period + offset : -1;
+  endfunction
+
   bit dropped_next = 0;
 
   always @(posedge core_clk) begin
-    longint c;
+    longint c, p;
     int idx;
     cycle <= cycle + 1;
     c = cycle + 1 - base;
     ref_valid <= 0;
     ref_dropped <= dropped_next;
     dropped_next = 0;
-    if (base >= 0 && c >= 0 && c % 5 == 0 && c / 5 < longint'(symbols) * period) begin
-      idx = index_at(c / 5);
+    p = plan_slot(c / 5);
+    if (base >= 0 && c >= 0 && c % 5 == 0 && p >= 0 && p < longint'(symbols) * period) begin
+      idx = index_at(p);
       if (idx >= 0) begin
         ref_valid <= 1;
         ref_index <= 12'(idx);
         ref_data <= {32'(c * 32'h9e3779b1), 32'(c * 32'h85ebca6b), 32'(c ^ 32'hdeadbeef)} & {8{12'h7ff}};
         ref_update <= (idx % 8) == update_offset;
-        if ((idx % 8) == update_offset && drops > 0 && (c / 5 / period) % drops == drops - 1) begin
+        if ((idx % 8) == update_offset && drops > 0 && (p / period) % drops == drops - 1) begin
           dropped_next = 1;
           requests_dropped++;
-        end else if ((idx % 8) == update_offset && idx / 8 == 0 && lost > 0
-                     && (c / 5 / period) % lost == lost - 1) begin
+        end else if ((idx % 8) == update_offset && idx / 8 < lost_subbands && lost > 0
+                     && (p / period) % lost == lost - 1) begin
           requests_lost++;
         end else if ((idx % 8) == update_offset) begin
           requests.push_back('{idx / 8, c + latency});
@@ -152,11 +170,14 @@ module stat_tb;
     int idx;
     tone_valid <= 0;
     if (base >= 0) begin
-      k = (cycle - base) / 5 - lead + 1;
+      k = plan_slot((cycle - base) / 5 - lead + 1);
       // a pause of 17 tone periods, after which the stream goes on where it stopped
       if (late > 0 && k >= longint'(late) * period) k = (k < longint'(late) * period + 17) ? -1 : k - 17;
       if (k >= 0 && k < longint'(symbols) * period) begin
         idx = index_at(k);
+        if (skip_lost && lost > 0 && idx >= 0 && (idx % 8) == update_offset && idx / 8 < lost_subbands
+            && (k / period) % lost == lost - 1)
+          idx = -1;
         if (idx >= 0) begin
           tone_valid <= 1;
           tone_index <= 12'(idx);
@@ -203,6 +224,9 @@ module stat_tb;
     void'($value$plusargs("symbols=%d", symbols));
     void'($value$plusargs("drops=%d", drops));
     void'($value$plusargs("lost=%d", lost));
+    void'($value$plusargs("lost_subbands=%d", lost_subbands));
+    void'($value$plusargs("pause=%d", pause));
+    skip_lost = $test$plusargs("skip_lost");
     void'($value$plusargs("late=%d", late));
     void'($value$plusargs("gain_mask=%h", gain_mask));
     void'($value$plusargs("gain_scale=%d", gain_scale));
@@ -212,7 +236,8 @@ module stat_tb;
     wait (stat_ready === 1'b1);
     repeat (200) @(posedge core_clk);
     base = cycle + 1;
-    while (cycle - base < longint'(symbols) * period * 5 + 2000) @(posedge core_clk);
+    while (cycle - base < (longint'(symbols) * period + (lost > 0 ? symbols / lost * pause : 0)) * 5 + 2000)
+      @(posedge core_clk);
     // every request made its gain, and each pairs with its own error
     $display("stat_tb: %0d tones a symbol of %0d periods, lead %0d, gain latency %0d: %0d requests, %0d updates, %0d gain drops, %0d error drops, %0d uncancelled",
              tones, period, lead, latency, requests_made, updates, gain_drops, error_drops, uncancelled);
@@ -226,8 +251,9 @@ module stat_tb;
         errors++;
       end
       // the error of each dropped or lost request is dropped when a newer gain comes
-      if (error_drops != requests_dropped + requests_lost) begin
-        $display("stat_tb: %0d errors dropped, expected %0d", error_drops, requests_dropped + requests_lost);
+      if (error_drops != requests_dropped + (skip_lost ? 0 : requests_lost)) begin
+        $display("stat_tb: %0d errors dropped, expected %0d", error_drops,
+                 requests_dropped + (skip_lost ? 0 : requests_lost));
         errors++;
       end
       // the last pair is written only once its visit ends, and no tone follows it
