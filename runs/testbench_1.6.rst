@@ -279,6 +279,45 @@ fails on commit ecbd5c0, as the README lists: the port takes the first tone afte
 fresh and old, for a lost count and places the tones on the next symbol's references. It is not among the
 sign-off's runs.
 
+Log expiry run
+--------------
+
+The partition's sign-off drew 30 mutants, and release 1.6's runs caught 24 of them. One of the survivors
+stops the tick count of the gain log's entry 4 at an odd value, so an entry that reaches position 4
+before it is 320 cycles old never expires while it stays there. The pin bench has three new options to
+reach this case. ``+lost_subbands=N`` loses the requests of subbands below N in each symbol chosen by
+``+lost``, ``+pause=N`` stops both streams for N tone periods after that symbol, and ``+skip_lost`` makes
+the source skip the update tones of the lost requests, so that they leave no error in the queue.
+
+The new run is ``+tones=40 +period=40 +latency=80 +lost=3 +lost_subbands=5 +pause=30 +symbols=31
++skip_lost``. Each third symbol of five subbands loses all five requests. The four newer ones put the lost
+request of subband 0 in position 4 about 160 cycles after it was logged. The pause then holds the log
+still until subband 0's next request comes about 350 cycles after the lost one, and that request's gain
+comes about 430 cycles after it. By the Adaptation section the lost entry has expired by then, so the gain
+takes its own entry and pairs with its own error, with no gain or error dropped. With the mutant the gain
+takes the lost entry's age, one symbol older, and it is dropped with its error.
+
+.. table:: Log expiry run, seeds 1 to 3 with random reset values
+
+   ================== ==================================================================== ===========
+   RTL                counts                                                               result
+   ================== ==================================================================== ===========
+   release 1.6        105 requests, 104 updates, 0 gain drops, 0 error drops               BENCH PASS
+   mutant 27          94 updates, 10 gain drops, 10 error drops                            BENCH FAIL
+   mutants 19, 22, 23 the same counts as release 1.6                                       BENCH PASS
+   ================== ==================================================================== ===========
+
+A run simulates 10 us in about 0.04 s of wall time. The nine earlier runs give the same results as
+before, with ``+late=20`` still failing and kept out of the sign-off's list.
+
+Mutant 19 holds ``commit_valid`` at 1 in the start of a visit. The last committed subband and symbol
+follow the output register one cycle after each commit, and both are cleared with every queued error at
+a flush, so the two designs differ only before the first commit after a reset or a flush, when no error
+is queued. It is taken to be invisible at the pins and needs a proof. Mutants 22 and 23 change the
+earlier candidate of a placement only for a tone that waited at least two references at the FIFO's read
+side, or exactly one that was its own index's reference, and whose entry was counted twice among the
+last 17 references. No run of the pin bench places a tone that way, and none was added.
+
 Not tested
 ----------
 
