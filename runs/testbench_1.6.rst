@@ -318,6 +318,23 @@ earlier candidate of a placement only for a tone that waited at least two refere
 side, or exactly one that was its own index's reference, and whose entry was counted twice among the
 last 17 references. No run of the pin bench places a tone that way, and none was added.
 
+DELTA bits
+----------
+
+The apb run writes each DELTA bit alone (bits 0 to 22) and reads it back, then bit 23 alone, which lies
+outside the field, so the write is one of 0 and stores 1 (interface specification, Registers). Before
+this part the run wrote only all ones, 0 and 0x123456, and top mutant 13 (bit 18 held at 0 in the test
+of a zero write) survived. In a build of the top-level bench on the top's mutated RTL the run fails
+with mutant 13 and passes with none::
+
+    ERROR 3722000: DELTA bit 18 alone read 0x00000001, expected 0x00040000 (mask 0xffffffff)
+    test apb: 1 error(s), 0 bench, 1 APB, 0 model
+    BENCH FAIL
+
+The run takes 1.9 s with no mutant on. A part for top mutant 3 (port 3's log valid bits shifted in
+every cycle), a phase of subband 0 alone in the ages run, passed with the mutant on in the same build
+(seeds 1 to 3) and was not taken.
+
 Not tested
 ----------
 
