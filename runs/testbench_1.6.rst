@@ -331,9 +331,12 @@ with mutant 13 and passes with none::
     test apb: 1 error(s), 0 bench, 1 APB, 0 model
     BENCH FAIL
 
-The run takes 1.9 s with no mutant on. A part for top mutant 3 (port 3's log valid bits shifted in
-every cycle), a phase of subband 0 alone in the ages run, passed with the mutant on in the same build
-(seeds 1 to 3) and was not taken.
+The run takes 1.9 s with no mutant on. A part for top mutant 3 (in the mutated netlist, the valid bit of entry 2 of port 3's
+update reference log copies entry 1's in every cycle, so an entry taken by its gain comes back), a phase of
+subband 0 alone with 22 empty positions, passed with the mutant on in the same build, since each gain
+finds its entry at position 0 or 1, and was not taken. Two update references of one subband logged in a
+row and a third before the first gain, as the offset wrap from 7 to 0 gives, would reach entry 2; no such
+part was written.
 
 Not tested
 ----------
