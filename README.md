@@ -26,9 +26,9 @@ Release 1.6 is **not signed off**. The partition's sign-off passed 27 checks and
 
 ### After the release run
 
-Two bench additions followed the release run, each seen to catch one survivor of its draws in a build of the bench on the sign-off's mutated RTL (+signoff_mutant=N), and to pass with no mutant on (seeds 1 to 3 of the simulator's random start). The partition's pin-level bench has a run in which every request of every third symbol of five subbands goes unanswered, their update tones are skipped and both streams pause 30 tone periods, so the next gain of subband 0 comes about 430 cycles after the lost request and must find that entry gone from the log (interface specification, Adaptation); it catches partition mutant 27 (94 updates, 10 gain drops, 10 error drops, where the unmutated RTL gives 104, 0, 0). The top-level bench's apb run writes each DELTA bit alone and reads it back, and bit 23 alone, which stores 1; it catches top mutant 13 ("DELTA bit 18 alone read 0x00000001"). By these runs the partition's benches catch 25 of the 30 drawn mutants (needs 26) and the top's 26 of 30, so the partition stays short by one mutant and release 1.6 stays not signed off; neither level's sign-off was run again with the extended benches ([runs/testbench_1.6.rst](runs/testbench_1.6.rst), Log expiry run and DELTA bits). A further top-level part for top mutant 3 (a plan of subband 0 alone) did not catch it in that build and was not taken.
+Two bench additions followed the release run, each seen to catch one survivor of its draws in a build of the bench on the sign-off's mutated RTL (+signoff_mutant=N), and to pass with no mutant on (seeds 1 to 3 of the simulator's random start). The partition's pin-level bench has a run in which every request of every third symbol of five subbands goes unanswered, their update tones are skipped and both streams pause 30 tone periods, so the next gain of subband 0 comes about 430 cycles after the lost request and must find that entry gone from the log (interface specification, Adaptation); it catches partition mutant 27 (94 updates, 10 gain drops, 10 error drops, where the unmutated RTL gives 104, 0, 0). The top-level bench's apb run writes each DELTA bit alone and reads it back, and bit 23 alone, which stores 1; it catches top mutant 13 ("DELTA bit 18 alone read 0x00000001"). The sign-off's bench, coverage and mutant checks were then run on commit 0d84aa7 at each level (`signoff run -j 8` on the partition and `-j 6` on the top, `--only lock,design,bench,mutants,coverage`, 14:42 to 15:58 UTC): the partition's mutant check caught 25 of 30 (83.3%, at least 85; survivors 12, 19, 22, 23, 28) and failed, with bench and coverage (99.7% / 99.2%) passing; the top's caught 26 of 30 (86.7%; control 90.0%) and passed, with its bench (20 of 20) and coverage passing. So the partition stays one mutant short and release 1.6 stays not signed off; neither level's whole sign-off was run again ([runs/testbench_1.6.rst](runs/testbench_1.6.rst), Log expiry run and DELTA bits). A further top-level part for top mutant 3 (a plan of subband 0 alone) did not catch it in that build and was not taken.
 
-[signoff/pending](signoff/pending) holds one row, `ec_port:mutants:all`: the partition's mutant check is not met (25 of 30 by the single-mutant runs, at least 26). With it the partition's sign-off and CI's partition bench step end SIGNOFF OPEN instead of FAIL; OPEN is not signed off, and the row is removed once the check passes. What remains open or weak is listed under Open items below. `signoff run --release` was not run on release 1.6.
+[signoff/pending](signoff/pending) holds one row, `ec_port:mutants:all`: the partition's mutant check is not met (25 of 30 in the run on commit 0d84aa7, at least 26). With it the partition's sign-off and CI's partition bench step end SIGNOFF OPEN instead of FAIL; OPEN is not signed off, and the row is removed once the check passes. What remains open or weak is listed under Open items below. `signoff run --release` was not run on release 1.6.
 
 Earlier releases are rebuilt from their own commits: `make signoff-1.0` to `make signoff-1.5` clone commit 288d368, f13a599, eccab2c, e2536d2, 7c62603, 06c1efd or 59cbdd2 into `build/release-1.x` and run that commit's `make signoff`, which is the command that each release run ran from a clean clone ([runs/release.rst](runs/release.rst)). Release 1.3.1's metal-only change, its stage, change list, base check and bad cases stay in the tree outside release 1.6's build and CI and run at commit 7c62603; `make signoff-1.3.1` was not run since.
 
@@ -75,7 +75,7 @@ COEF_WIDTH is 14 bits, which came nearest the planned partition size of the thre
 
 ## Open items
 
-- Release 1.6 is not signed off. The partition's mutant check is one mutant short with the extended benches (25 of 30 by single-mutant runs) and stands as a pending row, so CI's partition bench step ends SIGNOFF OPEN; the top's levels check and the project's IR sum wait on a passing partition run. Both levels' mutant checks fail (partition 80.0% and top 83.3% of 30 drawn mutants, at least 85%), so the top's levels check fails with them, and the project's IR sum cannot be formed from the top's run; the survivors are listed below. Every other check of both sign-off runs, the clock report, the hand-off and the other seven project checks pass, the outline check among them (routed partition 55.94%).
+- Release 1.6 is not signed off. The partition's mutant check is one mutant short with the extended benches (25 of 30 in the run on commit 0d84aa7) and stands as a pending row, so CI's partition bench step ends SIGNOFF OPEN; the top's levels check and the project's IR sum wait on a passing partition run. Both levels' mutant checks fail (partition 80.0% and top 83.3% of 30 drawn mutants, at least 85%), so the top's levels check fails with them, and the project's IR sum cannot be formed from the top's run; the survivors are listed below. Every other check of both sign-off runs, the clock report, the hand-off and the other seven project checks pass, the outline check among them (routed partition 55.94%).
 - Where the accepted leads hold two references of a tone's index (plans of fewer than 20 references a symbol, at 16 references leads -4 to -1 against 12 to 15 tone periods), the streams alone do not tell the tone's symbol ([doc/interface.rst](doc/interface.rst), Reference rule). A port keeps its pairing through a disable and a stall, and after an rx reset it takes the side of the last tone placed, so a lead that moved by a whole symbol during the reset is not seen. After core reset it takes the earlier reference while at most 16 references have been counted, and otherwise it passes every tone uncancelled and counted until the next core or rx reset. The bench's model has this open state, but no part drives it.
 - A source that withdraws `tone<p>_valid` across the begin of a symbol makes the rx side's count miss it. The port finds this from a tone that arrived in an empty FIFO, was read within one reference and is old, or from a tone still ahead after 6 references, and places that tone again (the bench's idle run withdraws port 1's source and resumes it at the current index). The same check takes a tone that is old because it comes more than a symbol of the plan after its reference for a lost count: after a pause of the tone stream that leaves its tones 21 tone periods behind their references in symbols of 20 tone periods, the port places them on the next symbol's references and cancels them with those. The partition's pin-level bench shows it with `+late=20`: BENCH FAIL, with none of the tones from symbol 20 on passing uncancelled, where each should leave as it came (304 did in a trial without the check of fresh old tones, which then failed the idle run's withdrawn source). The run is kept out of the sign-off's runs as a listed miss. A loss that leaves the tone within the accepted leads, which the case above allows, goes unseen.
 - A tone that arrived behind others is placed at once from its entry, without waiting for a later reference. Such a tone whose reference comes after it (a negative lead) passes uncancelled and is counted. A plan of one index a symbol reads a repeated index as the same tone offered again.
@@ -91,7 +91,7 @@ COEF_WIDTH is 14 bits, which came nearest the planned partition size of the thre
 - The partition's port budgets count from the register nearest the mean clock arrival, chosen anew at each reading of the SDC, so the routed repair can read an input path against another register than sign-off does (R13-1, [runs/partition_timing_1.3.rst](runs/partition_timing_1.3.rst)). The fix described there, timing the repaired layout again with the SDC read anew and a class margin for the reference inputs, is not part of releases 1.5 and 1.6, which lay out the mended RTL with the flow's margins of that reading. `make hold-classes` was not run on releases 1.5 and 1.6 (R13-2 read the SRAM inputs 0.06 ps over their class's margin on release 1.3).
 - No test generation was run on the block; the scan chains are checked by the floorplan and scan check and the scan shift simulation.
 - The sign-off's DRC runs the KLayout deck on a sample of the top's windows (200 of 999 at the top, 36 of 153 at the partition). Antenna rules are not judged on this kit. The strap pairs stand within a micron of each other beside their readers, not always in one row.
-- The partition's mutant check fails release 1.6's sign-off: of 30 drawn mutants the benches catch 24 (80.0%, at least 85; 2 more proved equivalent), and of 20 control mutants 14 (70.0%). The survivors are 12 (bank 0's SRAM enable stuck at 1, extra reads that nothing samples), 19 (the visit start taken in every cycle), 22 and 23 (the placement's second-entry flag and rank, read only when a reference of the tone's index came while the tone waited at the read side), 27 (bit 0 of a log entry's tick count in a shift, which delays the expiry of an entry that only a request the engine never answers leaves) and 28 (bit 25 of an uncancelled tone's zero operand, whose coefficients are forced to zero, so it cannot show), and among the control mutants 91, 98, 100, 103, 104 and 105. These readings come from the RTL; mutants 27 and 28 written by hand into copies ran uncaught in the pin-level bench. After the release run the pin-level bench's log expiry run catches 27 in the mutated build, which leaves the check one mutant short; 19, 22 and 23 still have no better test, and 12 and 28 need proofs ([runs/release.rst](runs/release.rst), [runs/testbench_1.6.rst](runs/testbench_1.6.rst)). The top's survivors are 3 (the valid bit of entry 2 of port 3's update reference log copying entry 1's in every cycle, so a taken entry comes back), 6 (mac_update inverted in every cycle but stage 3, read at stage 6 after two inversions, so it cannot show), 11, 13 and 31; the apb run's DELTA bits now catch 13 in the mutated build.
+- The partition's mutant check fails release 1.6's sign-off: of 30 drawn mutants the benches catch 24 (80.0%, at least 85; 2 more proved equivalent), and of 20 control mutants 14 (70.0%). The survivors are 12 (bank 0's SRAM enable stuck at 1, extra reads that nothing samples), 19 (the visit start taken in every cycle), 22 and 23 (the placement's second-entry flag and rank, read only when a reference of the tone's index came while the tone waited at the read side), 27 (bit 0 of a log entry's tick count in a shift, which delays the expiry of an entry that only a request the engine never answers leaves) and 28 (bit 25 of an uncancelled tone's zero operand, whose coefficients are forced to zero, so it cannot show), and among the control mutants 91, 98, 100, 103, 104 and 105. These readings come from the RTL; mutants 27 and 28 written by hand into copies ran uncaught in the pin-level bench. After the release run the pin-level bench's log expiry run catches 27, and the check on commit 0d84aa7 caught 25 of 30, one short; 19, 22 and 23 still have no better test, and 12 and 28 need proofs ([runs/release.rst](runs/release.rst), [runs/testbench_1.6.rst](runs/testbench_1.6.rst)). The top's survivors are 3 (the valid bit of entry 2 of port 3's update reference log copying entry 1's in every cycle, so a taken entry comes back), 6 (mac_update inverted in every cycle but stage 3, read at stage 6 after two inversions, so it cannot show), 11, 13 and 31; the apb run's DELTA bits now catch 13, and the top's check on commit 0d84aa7 passed at 26 of 30.
 - The top's repair for the SRAM write data, the covariance read data and the reference and gain buses (about 3,300 cells in release 1.3) follows from the floorplan and from one register a bit; a floorplan with paired SRAMs saved about 180 cells net and was not taken.
 - The top's leaf-level banks (status snapshot, covariance write data, counters, engine queue, about 1.4 mW) load in under 10% of cycles and are not gated; releases 1.4 to 1.6 change only the behaviours of their issues and leave the clock gating as it was (R12-4).
 - The testbench does not drive, with READY traced, `presetn` together with a core reset, `pclk` stopped across `presetn` or a core reset while `presetn` is asserted; no run pushes into a full error queue, and the reference pins move only in the references run ([runs/testbench_1.3.1.rst](runs/testbench_1.3.1.rst), Not tested). The new runs use seed 1 only, and the first load after `presetn` is resolved to 10 ns over 8 phases.
