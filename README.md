@@ -28,7 +28,7 @@ Release 1.6 is **not signed off**. The partition's sign-off passed 27 checks and
 
 Two bench additions followed the release run, each seen to catch one survivor of its draws in a build of the bench on the sign-off's mutated RTL (+signoff_mutant=N), and to pass with no mutant on (seeds 1 to 3 of the simulator's random start). The partition's pin-level bench has a run in which every request of every third symbol of five subbands goes unanswered, their update tones are skipped and both streams pause 30 tone periods, so the next gain of subband 0 comes about 430 cycles after the lost request and must find that entry gone from the log (interface specification, Adaptation); it catches partition mutant 27 (94 updates, 10 gain drops, 10 error drops, where the unmutated RTL gives 104, 0, 0). The top-level bench's apb run writes each DELTA bit alone and reads it back, and bit 23 alone, which stores 1; it catches top mutant 13 ("DELTA bit 18 alone read 0x00000001"). The sign-off's bench, coverage and mutant checks were then run on commit 0d84aa7 at each level (`signoff run -j 8` on the partition and `-j 6` on the top, `--only lock,design,bench,mutants,coverage`, 14:42 to 15:58 UTC): the partition's mutant check caught 25 of 30 (83.3%, at least 85; survivors 12, 19, 22, 23, 28) and failed, with bench and coverage (99.7% / 99.2%) passing; the top's caught 26 of 30 (86.7%; control 90.0%) and passed, with its bench (20 of 20) and coverage passing. So the partition stays one mutant short and release 1.6 stays not signed off; neither level's whole sign-off was run again ([runs/testbench_1.6.rst](runs/testbench_1.6.rst), Log expiry run and DELTA bits). A further top-level part for top mutant 3 (a plan of subband 0 alone) did not catch it in that build and was not taken.
 
-[signoff/pending](signoff/pending) holds one row, `ec_port:mutants:all`: the partition's mutant check is not met (25 of 30 in the run on commit 0d84aa7, at least 26). With it the partition's sign-off and CI's partition bench step end SIGNOFF OPEN instead of FAIL; OPEN is not signed off, and the row is removed once the check passes. What remains open or weak is listed under Open items below. `signoff run --release` was not run on release 1.6.
+[signoff/pending](signoff/pending) holds one row, `ec_port:mutants:all`: the partition's mutant check is not met (25 of 30 in the run on commit 0d84aa7, at least 26). With it the partition's mutant check is reported open rather than failed, in a whole sign-off (SIGNOFF OPEN) and in CI's partition bench step (SIGNOFF PARTIAL, exit 0); neither is signed off, and the row is removed once the check passes. What remains open or weak is listed under Open items below. `signoff run --release` was not run on release 1.6.
 
 Earlier releases are rebuilt from their own commits: `make signoff-1.0` to `make signoff-1.5` clone commit 288d368, f13a599, eccab2c, e2536d2, 7c62603, 06c1efd or 59cbdd2 into `build/release-1.x` and run that commit's `make signoff`, which is the command that each release run ran from a clean clone ([runs/release.rst](runs/release.rst)). Release 1.3.1's metal-only change, its stage, change list, base check and bad cases stay in the tree outside release 1.6's build and CI and run at commit 7c62603; `make signoff-1.3.1` was not run since.
 
@@ -75,7 +75,7 @@ COEF_WIDTH is 14 bits, which came nearest the planned partition size of the thre
 
 ## Open items
 
-- Release 1.6 is not signed off. The partition's mutant check is one mutant short with the extended benches (25 of 30 in the run on commit 0d84aa7) and stands as a pending row, so CI's partition bench step ends SIGNOFF OPEN; the top's levels check and the project's IR sum wait on a passing partition run. Both levels' mutant checks fail (partition 80.0% and top 83.3% of 30 drawn mutants, at least 85%), so the top's levels check fails with them, and the project's IR sum cannot be formed from the top's run; the survivors are listed below. Every other check of both sign-off runs, the clock report, the hand-off and the other seven project checks pass, the outline check among them (routed partition 55.94%).
+- Release 1.6 is not signed off. The partition's mutant check is one mutant short with the extended benches (25 of 30 in the run on commit 0d84aa7) and stands as a pending row, so the mutant check of CI's partition bench step ends open (exit 0) rather than failed. In the release run both levels' mutant checks failed (partition 80.0% and top 83.3% of 30 drawn mutants, at least 85%), so the top's levels check failed with them, and the project's IR sum could not be formed from the top's run; the survivors are listed below. Every other check of both sign-off runs, the clock report, the hand-off and the other seven project checks pass, the outline check among them (routed partition 55.94%).
 - Where the accepted leads hold two references of a tone's index (plans of fewer than 20 references a symbol, at 16 references leads -4 to -1 against 12 to 15 tone periods), the streams alone do not tell the tone's symbol ([doc/interface.rst](doc/interface.rst), Reference rule). A port keeps its pairing through a disable and a stall, and after an rx reset it takes the side of the last tone placed, so a lead that moved by a whole symbol during the reset is not seen. After core reset it takes the earlier reference while at most 16 references have been counted, and otherwise it passes every tone uncancelled and counted until the next core or rx reset. The bench's model has this open state, but no part drives it.
 - A source that withdraws `tone<p>_valid` across the begin of a symbol makes the rx side's count miss it. The port finds this from a tone that arrived in an empty FIFO, was read within one reference and is old, or from a tone still ahead after 6 references, and places that tone again (the bench's idle run withdraws port 1's source and resumes it at the current index). The same check takes a tone that is old because it comes more than a symbol of the plan after its reference for a lost count: after a pause of the tone stream that leaves its tones 21 tone periods behind their references in symbols of 20 tone periods, the port places them on the next symbol's references and cancels them with those. The partition's pin-level bench shows it with `+late=20`: BENCH FAIL, with none of the tones from symbol 20 on passing uncancelled, where each should leave as it came (304 did in a trial without the check of fresh old tones, which then failed the idle run's withdrawn source). The run is kept out of the sign-off's runs as a listed miss. A loss that leaves the tone within the accepted leads, which the case above allows, goes unseen.
 - A tone that arrived behind others is placed at once from its entry, without waiting for a later reference. Such a tone whose reference comes after it (a negative lead) passes uncancelled and is counted. A plan of one index a symbol reads a repeated index as the same tone offered again.
