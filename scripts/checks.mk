@@ -289,3 +289,9 @@ port-probe-age-mutant:
 	  if [ $$status -ne 0 ] && grep -q '^FAIL drain ' $(PORT_PROBE_AGE)/probe.log; then \
 	    echo "port-probe-age-mutant: the mutant was caught"; else echo "port-probe-age-mutant: not caught (status $$status)"; exit 1; fi
 .PHONY: port-probe-age-mutant
+
+# Survey of withdrawn tone sources at the partition's pins (not a check: its
+# failing runs are listed misses in runs/testbench_1.7.rst)
+withdraw-sweep:
+	tests/port_stat/withdraw_sweep.sh $(BUILD)/withdraw_sweep
+.PHONY: withdraw-sweep

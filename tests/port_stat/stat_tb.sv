@@ -73,8 +73,19 @@ module stat_tb;
   // after it, so that no newer update reference reaches the log meanwhile.
   // With `skip_lost` set the source skips the update tones of the lost
   // requests, which then leave no error behind.
+  // With `withdraw` set, the source withdraws tone_valid for `withdraw_len`
+  // tone periods from plan slot `withdraw` on and then offers the tone of
+  // the current slot, as a live source may. The gain of each request whose
+  // update tone was not taken must be dropped (Error queue drops), and every
+  // other request must pair. With `lead_after` set as well, the tones
+  // after the withdrawal come at that lead, and with `ref_skew` set the
+  // references from slot `withdraw` on come that many core cycles later.
   int     lost = 0;
   int     lost_subbands = 1;
+  longint withdraw = -1;
+  int     withdraw_len = 0;
+  int     lead_after = 1000;
+  int     ref_skew = 0;
   int     pause = 0;
   bit     skip_lost = 0;
   logic [11:0] gain_mask = 12'h0ff;
@@ -96,6 +107,9 @@ module stat_tb;
 
   typedef struct { int subband; longint t; } request_t;
   request_t requests[$];
+  longint request_slots[$];
+  bit     update_taken [longint];
+  longint tone_slot = -1;
   longint next_gain = 0;
   int     beat = -1;
   int     beat_subband;
@@ -118,15 +132,19 @@ module stat_tb;
   bit dropped_next = 0;
 
   always @(posedge core_clk) begin
-    longint c, p;
+    longint c, cr, p;
     int idx;
     cycle <= cycle + 1;
     c = cycle + 1 - base;
     ref_valid <= 0;
     ref_dropped <= dropped_next;
     dropped_next = 0;
-    p = plan_slot(c / 5);
-    if (base >= 0 && c >= 0 && c % 5 == 0 && p >= 0 && p < longint'(symbols) * period) begin
+    // from slot `withdraw` on, the references may come `ref_skew` cycles later
+    cr = c;
+    if (withdraw >= 0 && ref_skew > 0 && c >= 0 && plan_slot(c / 5) >= withdraw)
+      cr = c - ref_skew;
+    p = plan_slot(cr / 5);
+    if (base >= 0 && cr >= 0 && cr % 5 == 0 && p >= 0 && p < longint'(symbols) * period) begin
       idx = index_at(p);
       if (idx >= 0) begin
         ref_valid <= 1;
@@ -141,6 +159,7 @@ module stat_tb;
           requests_lost++;
         end else if ((idx % 8) == update_offset) begin
           requests.push_back('{idx / 8, c + latency});
+          request_slots.push_back(p);
           requests_made++;
         end
       end
@@ -171,6 +190,9 @@ module stat_tb;
     tone_valid <= 0;
     if (base >= 0) begin
       k = plan_slot((cycle - base) / 5 - lead + 1);
+      if (withdraw >= 0 && lead_after != 1000
+          && plan_slot((cycle - base) / 5 - lead_after + 1) >= withdraw + withdraw_len)
+        k = plan_slot((cycle - base) / 5 - lead_after + 1);
       // a pause of 17 tone periods, after which the stream goes on where it stopped
       if (late > 0 && k >= longint'(late) * period) k = (k < longint'(late) * period + 17) ? -1 : k - 17;
       if (k >= 0 && k < longint'(symbols) * period) begin
@@ -178,8 +200,10 @@ module stat_tb;
         if (skip_lost && lost > 0 && idx >= 0 && (idx % 8) == update_offset && idx / 8 < lost_subbands
             && (k / period) % lost == lost - 1)
           idx = -1;
+        if (withdraw >= 0 && k >= withdraw && k < withdraw + withdraw_len) idx = -1;
         if (idx >= 0) begin
           tone_valid <= 1;
+          tone_slot <= k;
           tone_index <= 12'(idx);
           tone_i <= 24'(k * 24'h6d2b79);
           tone_q <= 24'(k ^ 24'h5a5a5a);
@@ -194,6 +218,7 @@ module stat_tb;
 
   always @(posedge rx_clk) begin
     if (tone_valid && tone_ready) taken.push_back({tone_q, tone_i});
+    if (tone_valid && tone_ready && (tone_index % 8) == update_offset) update_taken[tone_slot] = 1;
   end
 
   always @(posedge core_clk) begin
@@ -228,6 +253,10 @@ module stat_tb;
     void'($value$plusargs("pause=%d", pause));
     skip_lost = $test$plusargs("skip_lost");
     void'($value$plusargs("late=%d", late));
+    void'($value$plusargs("withdraw=%d", withdraw));
+    void'($value$plusargs("withdraw_len=%d", withdraw_len));
+    void'($value$plusargs("lead_after=%d", lead_after));
+    void'($value$plusargs("ref_skew=%d", ref_skew));
     void'($value$plusargs("gain_mask=%h", gain_mask));
     void'($value$plusargs("gain_scale=%d", gain_scale));
     repeat (20) @(posedge core_clk);
@@ -246,8 +275,11 @@ module stat_tb;
       $display("stat_tb: %0d uncancelled tones from symbol %0d on checked, %0d changed", late_checked, late, late_errors);
       if (late_checked == 0 || late_errors != 0) errors++;
     end else begin
-      if (gain_drops != 0) begin
-        $display("stat_tb: %0d gains dropped, expected none", gain_drops);
+      // requests whose update tone the source did not offer or the port did not take
+      int untaken = 0;
+      foreach (request_slots[i]) if (!update_taken.exists(request_slots[i])) untaken++;
+      if (gain_drops != untaken) begin
+        $display("stat_tb: %0d gains dropped, expected %0d (update tones not taken)", gain_drops, untaken);
         errors++;
       end
       // the error of each dropped or lost request is dropped when a newer gain comes
@@ -257,8 +289,8 @@ module stat_tb;
         errors++;
       end
       // the last pair is written only once its visit ends, and no tone follows it
-      if (updates != requests_made - 1) begin
-        $display("stat_tb: %0d updates, expected %0d", updates, requests_made - 1);
+      if (updates != requests_made - 1 - untaken) begin
+        $display("stat_tb: %0d updates, expected %0d", updates, requests_made - 1 - untaken);
         errors++;
       end
       if (uncancelled != 0) begin
