@@ -259,11 +259,14 @@ it has then wrapped. A tone in flight that was old stays old, so a tone held thr
 passes uncancelled.
 
 Placements are made while the port reads new tones. A tone is placed from the streams when the port holds
-no offset. It is also placed when it waited fewer
-than two reference symbol begins in the FIFO and either arrived in an empty FIFO, was read within one
-reference and is old by its position, or is still ahead of ``latest`` after 6 references counted while it
-waited at the FIFO's read side. A tone is placed once. The last two cases arise when a source
-withdrew ``tone<p>_valid`` across the begin of a symbol, which the count then misses. The candidates are
+no offset. It is also placed when it waited fewer than two reference symbol begins in the FIFO and either
+arrived in an empty FIFO, was read within one reference and is either old by its position or behind
+``latest`` with its entry still holding the data of its position from a reference that is not among the
+last 17 counted, or is still ahead of ``latest``
+after 6 references counted while it waited at the FIFO's read side. Its position is judged as the port
+takes it from the FIFO and again one cycle later, so a reference counted in between cannot move it from
+old to ahead unplaced. A tone is placed once. These cases arise when a source withdrew
+``tone<p>_valid`` across the begin of a symbol, which the count then misses. The candidates are
 the references of index ``t`` that the accepted leads allow (Reference lead):
 
 - the earlier: the last reference counted of index ``t``, when entry ``t[3:0]`` records index ``t`` and
@@ -537,7 +540,7 @@ error, and unused bits read 0. Read data is taken in the setup phase of the acce
    =========================== ================== ======== =======================================
    offset                      name               access   reset
    =========================== ================== ======== =======================================
-   0x000                       ID                 RO       0x5EC4_0400
+   0x000                       ID                 RO       0x5EC4_0500
    0x004                       CTRL               RW       0x0000_0000
    0x008                       UPDATE             RW       0x0000_0600
    0x00C                       DELTA              RW       0x0040_0000

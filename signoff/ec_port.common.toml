@@ -117,10 +117,19 @@ max = 25800
 # lost, its update tones are skipped and both streams pause 30 tone periods,
 # so the next gain of subband 0 comes about 430 cycles after the lost request
 # of that subband and must find that entry gone from the log.
+# In the two withdrawal runs the tone source withdraws tone_valid across
+# symbol begins of symbols of 24 references, which the rx side's count
+# misses, and every tone after it must still be cancelled: across three
+# begins with the references a core cycle later from then on, so that one is
+# counted between the FIFO's read and the head register's load, and across
+# one at a lead of -2 tone periods, where the first tone after it finds its
+# entry recording its position from a reference a symbol old.
 [[extra_bench]]
 top = "stat_tb"
 files = ["tests/port_stat/stat_tb.sv"]
 plusargs = ["+latency=130", "+tones=24 +period=24", "+latency=80",
             "+tones=24 +period=24 +latency=250", "+tones=16 +period=20 +latency=250",
             "+drops=3", "+drops=3 +latency=250", "+lost=3 +period=60 +symbols=30",
-            "+tones=40 +period=40 +latency=80 +lost=3 +lost_subbands=5 +pause=30 +symbols=31 +skip_lost"]
+            "+tones=40 +period=40 +latency=80 +lost=3 +lost_subbands=5 +pause=30 +symbols=31 +skip_lost",
+            "+tones=24 +period=24 +lead=0 +withdraw=243 +withdraw_len=92 +ref_skew=1",
+            "+tones=24 +period=24 +lead=-2 +withdraw=243 +withdraw_len=32"]

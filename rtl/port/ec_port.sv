@@ -105,6 +105,7 @@ module ec_port
   logic         place_recent;
   logic [4:0]   place_rank;
   logic         place_twice;
+  logic         place_valid;
   logic [13:0]  place_position;
   logic [1:0]   output_symbol;
   logic         lookup_hit;
@@ -221,6 +222,7 @@ module ec_port
     .place_recent (place_recent),
     .place_rank   (place_rank),
     .place_twice  (place_twice),
+    .place_valid  (place_valid),
     .place_position (place_position),
     .new_tones    (new_tones),
     .issue        (issue),
@@ -261,6 +263,7 @@ module ec_port
     .place_recent  (place_recent),
     .place_rank    (place_rank),
     .place_twice   (place_twice),
+    .place_valid   (place_valid),
     .place_position (place_position),
     .lookup_index  (lookup_index),
     .lookup_position (head_position),

@@ -30,6 +30,7 @@ module ec_ref_buffer (
   output logic        place_recent,
   output logic [4:0]  place_rank,
   output logic        place_twice,
+  output logic        place_valid,
   output logic [13:0] place_position,
 
   // lookup by tone position
@@ -225,6 +226,7 @@ module ec_ref_buffer (
   end
 
   assign place_position = {entry_position[place_entry], place_index[3:0]};
+  assign place_valid = entry_valid[place_entry];
 
   // Reference rule: the tone's distance is the position of the last
   // reference counted less the tone's own. From 4096 to 12287 the tone is

@@ -27,6 +27,7 @@ module ec_replay_buffer #(
   input  logic             place_recent,
   input  logic [4:0]       place_rank,
   input  logic             place_twice,
+  input  logic             place_valid,
   input  logic [13:0]      place_position,
 
   // issue control
@@ -77,6 +78,9 @@ module ec_replay_buffer #(
   logic             head_from_fifo;
   logic [13:0]      head_distance;
   logic             head_old_now;
+  logic             head_aged;
+  logic             fifo_stale;
+  logic             head_stale;
   logic             arrived_empty;
   logic             pairing_lost;
   logic             placed;
@@ -165,14 +169,22 @@ module ec_replay_buffer #(
   // one that waited two and reads as ahead, since its distance has wrapped.
   assign fifo_old = undecided || opened || fifo_held[1] || (fifo_held[0] && fifo_ahead) || fifo_aged;
 
-  // A tone read at once that is old, or a tone still ahead after 6
+  // A tone read at once that is old, or behind the last reference while its
+  // entry holds the data of its position from a reference older than the
+  // last 17 counted, which no accepted lead gives, or a tone still ahead after 6
   // references, shows that the count missed a symbol begin, as after a
   // withdrawn source. A tone is placed once. The check reads the head
   // register, loaded from the FIFO in the cycle before, so that no FIFO word
-  // reaches the issue decision in the cycle it is read.
+  // reaches the issue decision in the cycle it is read. A tone is old by its
+  // position when it was so as the head register took it, whose old flag
+  // then lets it pass, or when it is so now: a reference counted in between
+  // can move its distance from 12287 to 12288, where it reads as ahead.
+  assign fifo_stale = !fifo_ahead && !fifo_aged && (fifo_distance != 14'd0)
+                   && place_valid && (place_position == fifo_position) && !place_recent;
   assign head_from_fifo = (loaded_source == head_source) && !replay;
   assign pairing_lost = !placed && !fifo_held[0]
-                     && ((fifo_fresh && aged(head_distance)) || (head_distance[13:12] == 2'b11 && fifo_wait >= 3'd6));
+                     && ((fifo_fresh && (head_aged || head_stale || aged(head_distance)))
+                         || (head_distance[13:12] == 2'b11 && fifo_wait >= 3'd6));
   assign need_place = new_tones && fifo_valid && head_from_fifo && ref_counted && !undecided && !opened
                    && (!paired || pairing_lost);
   assign fifo_hold = need_place || placing || placing_q;
@@ -375,10 +387,14 @@ module ec_replay_buffer #(
       loaded_source <= '1;
       loaded_counted <= 1'b0;
       head_old <= 1'b0;
+      head_aged <= 1'b0;
+      head_stale <= 1'b0;
     end else begin
       loaded_source <= head_source;
       loaded_counted <= ref_counted;
       head_old <= replay ? entry_old[issue_slot[1:0]] : fifo_old;
+      head_aged <= fifo_aged;
+      head_stale <= fifo_stale;
     end
     head_data <= replay ? entry[issue_slot[1:0]] : fifo_data;
     head_symbol <= replay ? entry_symbol[issue_slot[1:0]] : fifo_position[13:12];
