@@ -7,13 +7,32 @@ partition ``ec_port`` and is instantiated once on the chip. Its ports, registers
 given in the interface specification, and its internal organisation in the specification. These notes
 give what the chip needs to place, clock, reset, test and supply the block.
 
-These notes describe release 1.6, release 1.5's function with each port pairing the symbols of its tone
-stream with its reference positions and each gain taking its own request's entry in the port's log, and
-both levels laid out afresh (section Changes in release 1.6). Release 1.6 is not signed off: its sign-off
-runs fail their mutant checks, and the top's its levels check (runs/release.rst, Release 1.6). Each table
-below names the release whose run gave it; release 1.6's clock report passed every target, with
-``core_clk`` reaching its 25,173 sinks in 495.4 to 547.9 ps at SS, 52.5 ps of skew block-wide and 34.2 ps
-within a partition, and release 1.6's partition draws 17.47 mW at the workload.
+These notes describe release 1.7, release 1.6's function with two more placements of a tone after a
+source withdrew ``tone<p>_valid`` across a symbol begin, and both levels laid out afresh (section Changes
+in release 1.7). Each table below names the release whose run gave it; the figures of release 1.7 stand
+in runs/release.rst (Release 1.7) and in the README, which says what is signed off.
+
+Changes in release 1.7
+======================
+
+Release 1.7 has new base layers at both levels, built from synthesis with release 1.6's floorplans,
+pins and outlines. Software and the chip see these changes (interface specification, sections Registers
+and Reference rule):
+
+.. table:: What release 1.7 changes for the chip
+
+   =============================== ===========================================================================
+   item                            change
+   =============================== ===========================================================================
+   ID                              reads 0x5EC4_0500: BASE_REVISION 0x05, METAL_REVISION 0x00
+   withdrawn tone sources          a tone that was old by its position as the port took it from the FIFO
+                                   is placed from the streams even when a reference counted one cycle later
+                                   makes it read as ahead, and a tone that would meet a reference older than
+                                   the last 17 counted is placed too; other withdrawals still leave tones
+                                   uncancelled or cancelled with another symbol's reference (README, Open
+                                   items)
+   layout                          both levels new: GDS, the partition's LEF and its three timing views
+   =============================== ===========================================================================
 
 Changes in release 1.6
 ======================

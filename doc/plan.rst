@@ -1167,10 +1167,17 @@ Releases
 ========
 
 Each release is signed off from a clean build of its commit, and an earlier release is rebuilt from its
-own commit (``make signoff-1.0`` to ``make signoff-1.5``), which clones the repository at that commit
+own commit (``make signoff-1.0`` to ``make signoff-1.6``), which clones the repository at that commit
 into a folder under build/ and runs its own ``make signoff``. Release 1.0 is commit 288d368, release 1.1
 commit f13a599, release 1.2 commit eccab2c, release 1.3 commit e2536d2, release 1.3.1 commit 7c62603,
-release 1.4 commit 06c1efd and release 1.5 commit 59cbdd2.
+release 1.4 commit 06c1efd, release 1.5 commit 59cbdd2 and release 1.6 commit ecbd5c0.
+
+Release 1.7 lays out both levels afresh from synthesis, with new base layers (BASE_REVISION 0x05 and the
+metal revision at 0x00). Its function is release 1.6's with two more placements of a tone from the streams,
+both after a source withdrew ``tone<p>_valid`` across a symbol begin: a tone that was old by its position
+in the cycle before its read, and a tone behind ``latest`` whose entry holds the data of its position from
+a reference older than the last 17 counted (interface specification, section Reference rule). The
+partition keeps its pins, floorplan and outline, and the flow is release 1.6's.
 
 Release 1.6 lays out both levels afresh from synthesis, with new base layers (BASE_REVISION 0x04 and the
 metal revision at 0x00). Its function is release 1.5's with the symbols of the tone stream paired with
