@@ -54,3 +54,5 @@ release 1.5 (run B),soldotna_ec,final,+39.1,0,+6.4,0,0,n/a,release.rst
 area changes after release 1.5 (release 1.5 RTL with high-effort synthesis; not in release 1.6),ec_port,final,+36.1,0,+9.3,0,0,7093,ec_port_area_1.5.rst
 release 1.6,ec_port,final,+44.0,0,+6.9,0,0,n/a,release.rst
 release 1.6,soldotna_ec,final,+38.1,0,+7.9,0,0,n/a,release.rst
+release 1.7,ec_port,final,+38.1,0,+7.4,0,0,n/a,release.rst
+release 1.7,soldotna_ec,final,+15.8,0,+6.2,0,0,n/a,release.rst

@@ -1,39 +1,39 @@
 name,figure,value
-ec_port,bench_presetn_counter_lag_ns,171.9
+ec_port,bench_presetn_counter_lag_ns,177.7
 ec_port,bench_presetn_first_load_max_ns,98.4
 ec_port,bench_presetn_first_load_min_ns,82.2
 ec_port,bench_presetn_last_zero_ns,78.4
 ec_port,bench_tone_cycles,5
 ec_port,bench_update_cycles,40
-ec_port,cell_area_um2,4336.28
+ec_port,cell_area_um2,4338.19
 ec_port,core_area_um2,12773.8
 ec_port,die_area_um2,13297.5
-ec_port,excepted_endpoints,438
+ec_port,excepted_endpoints,446
 ec_port,exceptions,13
-ec_port,hold_slack_ns,0.006882
+ec_port,hold_slack_ns,0.00741
 ec_port,max_delays_ns,0.9
 ec_port,period_ns,0.976562
-ec_port,power_mw,17.4726
-ec_port,setup_slack_ns,0.044013
-ec_port,synth_cells,22690
-ec_port,timed_endpoints,24342
-ec_port,wire_length_um,199530
-soldotna_ec,bench_presetn_counter_lag_ns,171.9
+ec_port,power_mw,17.5074
+ec_port,setup_slack_ns,0.038075
+ec_port,synth_cells,22480
+ec_port,timed_endpoints,24350
+ec_port,wire_length_um,194291
+soldotna_ec,bench_presetn_counter_lag_ns,177.7
 soldotna_ec,bench_presetn_first_load_max_ns,98.4
 soldotna_ec,bench_presetn_first_load_min_ns,82.2
 soldotna_ec,bench_presetn_last_zero_ns,78.4
 soldotna_ec,bench_tone_cycles,5
 soldotna_ec,bench_update_cycles,40
-soldotna_ec,cell_area_um2,4370.21
+soldotna_ec,cell_area_um2,4327.94
 soldotna_ec,core_area_um2,95262.2
 soldotna_ec,die_area_um2,97977.6
 soldotna_ec,excepted_endpoints,1440
 soldotna_ec,exceptions,13
-soldotna_ec,hold_slack_ns,0.007868
+soldotna_ec,hold_slack_ns,0.006193
 soldotna_ec,max_delays_ns,0.9
 soldotna_ec,period_ns,0.976562
-soldotna_ec,power_mw,28.1436
-soldotna_ec,setup_slack_ns,0.038057
-soldotna_ec,synth_cells,21073
+soldotna_ec,power_mw,27.9366
+soldotna_ec,setup_slack_ns,0.015822
+soldotna_ec,synth_cells,21129
 soldotna_ec,timed_endpoints,20904
-soldotna_ec,wire_length_um,344143
+soldotna_ec,wire_length_um,344038
