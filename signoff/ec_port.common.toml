@@ -83,8 +83,9 @@ to = ["u_replay.head_data", "u_replay.head_symbol", "u_replay.head_old", "u_repl
       "u_replay.paired", "u_replay.undecided", "u_replay.placing", "u_replay.placed", "u_replay.opened",
       "u_replay.early_ok", "u_replay.later_ok", "u_replay.early_symbol", "u_replay.later_symbol",
       "u_replay.last_position", "u_replay.last_ahead", "u_replay.head_ahead",
-      "u_replay.head_aged", "u_replay.head_stale"]
-reason = "FIFO words, written before the synchronized write pointer shows them and read only below it; the tone's position, old flag, its two placement flags and placement come from its index and symbol count in the same cycle"
+      "u_replay.head_aged", "u_replay.head_stale", "u_replay.head_crossed", "u_replay.head_reversed",
+      "u_replay.waited_ahead"]
+reason = "FIFO words, written before the synchronized write pointer shows them and read only below it; the tone's position, old flag, its placement flags and placement come from its index and symbol count in the same cycle"
 
 [[crossing]]
 scheme = "reset"

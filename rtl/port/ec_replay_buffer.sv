@@ -81,6 +81,11 @@ module ec_replay_buffer #(
   logic             head_aged;
   logic             fifo_stale;
   logic             head_stale;
+  logic             fifo_crossed;
+  logic             head_crossed;
+  logic             waited_ahead;
+  logic             fifo_reversed;
+  logic             head_reversed;
   logic             arrived_empty;
   logic             pairing_lost;
   logic             placed;
@@ -93,6 +98,10 @@ module ec_replay_buffer #(
   logic             last_old;
   logic             last_ahead;
   logic             head_ahead;
+  logic [2:0]       since_counted;
+  logic [1:0]       ref_symbol_q;
+  logic [4:0]       symbol_refs;
+  logic             short_plan;
 
   // placement
   logic             placing;
@@ -171,8 +180,8 @@ module ec_replay_buffer #(
 
   // A tone read at once that is old, or behind the last reference while its
   // entry holds the data of its position from a reference older than the
-  // last 17 counted, which no accepted lead gives, or a tone still ahead after 6
-  // references, shows that the count missed a symbol begin, as after a
+  // last 17 counted, which no accepted lead gives, or a tone still ahead after 5
+  // references as the 6th is counted, shows that the count missed a symbol begin, as after a
   // withdrawn source. A tone is placed once. The check reads the head
   // register, loaded from the FIFO in the cycle before, so that no FIFO word
   // reaches the issue decision in the cycle it is read. A tone is old by its
@@ -181,10 +190,25 @@ module ec_replay_buffer #(
   // can move its distance from 12287 to 12288, where it reads as ahead.
   assign fifo_stale = !fifo_ahead && !fifo_aged && (fifo_distance != 14'd0)
                    && place_valid && (place_position == fifo_position) && !place_recent;
+  // A tone read at once that finds its own reference at least two counted
+  // references behind it, after a tone that was ahead of its reference,
+  // may have crossed a symbol begin that the count missed, since a live
+  // source keeps its lead across a withdrawal. It is placed, and the
+  // placement then takes the side of that earlier tone. Only a plan of at
+  // most 20 references a symbol can hold a second candidate, and elsewhere
+  // the placement's wait for it would back up the FIFO.
+  assign fifo_crossed = short_plan && last_valid && last_ahead && !fifo_ahead && !fifo_aged && (fifo_distance != 14'd0)
+                     && place_valid && (place_position == fifo_position) && place_recent
+                     && (place_rank >= 5'd2);
+  // In the same way a tone read at once that reads as ahead, while its entry
+  // holds its index from the symbol before among the last 17 references and
+  // the last tone was behind its reference, is placed at once.
+  assign fifo_reversed = last_valid && !last_ahead && fifo_ahead && place_valid && place_recent
+                      && (place_position == {fifo_position[13:12] - 2'd1, fifo_position[11:0]});
   assign head_from_fifo = (loaded_source == head_source) && !replay;
   assign pairing_lost = !placed && !fifo_held[0]
-                     && ((fifo_fresh && (head_aged || head_stale || aged(head_distance)))
-                         || (head_distance[13:12] == 2'b11 && fifo_wait >= 3'd6));
+                     && ((fifo_fresh && (head_aged || head_stale || head_crossed || head_reversed || aged(head_distance)))
+                         || ((head_distance[13:12] == 2'b11 || waited_ahead) && fifo_wait >= 3'd6));
   assign need_place = new_tones && fifo_valid && head_from_fifo && ref_counted && !undecided && !opened
                    && (!paired || pairing_lost);
   assign fifo_hold = need_place || placing || placing_q;
@@ -197,6 +221,16 @@ module ec_replay_buffer #(
       fifo_wait <= '0;
     end else if (ref_counting && fifo_wait != 3'd7) begin
       fifo_wait <= fifo_wait + 3'd1;
+    end
+  end
+
+  // ahead after 5 references, so that a tone whose reference comes only as
+  // the 6th is placed too
+  always_ff @(posedge clk) begin
+    if (!rst_n || !fifo_valid || fifo_take) begin
+      waited_ahead <= 1'b0;
+    end else if (fifo_wait == 3'd5) begin
+      waited_ahead <= fifo_ahead;
     end
   end
 
@@ -306,6 +340,33 @@ module ec_replay_buffer #(
     end
   end
 
+  // references counted in the last whole reference symbol
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ref_symbol_q <= '0;
+      symbol_refs <= '0;
+      short_plan <= 1'b0;
+    end else begin
+      ref_symbol_q <= ref_position[13:12];
+      if (ref_position[13:12] != ref_symbol_q) begin
+        // the count holds the new symbol's first reference too
+        short_plan <= (symbol_refs <= 5'd21);
+        symbol_refs <= 5'd1;
+      end else if (ref_counting && symbol_refs != 5'd31) begin
+        symbol_refs <= symbol_refs + 5'd1;
+      end
+    end
+  end
+
+  // cycles since the last reference was counted
+  always_ff @(posedge clk) begin
+    if (!rst_n || ref_counting) begin
+      since_counted <= '0;
+    end else if (since_counted != 3'd7) begin
+      since_counted <= since_counted + 3'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_valid <= 1'b0;
@@ -316,8 +377,12 @@ module ec_replay_buffer #(
       last_valid <= 1'b1;
       last_position <= fifo_position;
       last_old <= 1'b0;
-      if (fifo_fresh) begin
-        last_ahead <= head_ahead || fifo_ahead;
+      // A tone read within a tone period of its own reference, with no later
+      // one counted, is at a lead of 0 or below, so it counts as ahead.
+      if (head_ahead || fifo_ahead || ((fifo_fresh || placed) && fifo_distance == 14'd0 && since_counted < 3'd5)) begin
+        last_ahead <= 1'b1;
+      end else if (fifo_fresh || placed) begin
+        last_ahead <= 1'b0;
       end
     end else begin
       last_old <= last_old || aged(ref_position - last_position);
@@ -389,12 +454,16 @@ module ec_replay_buffer #(
       head_old <= 1'b0;
       head_aged <= 1'b0;
       head_stale <= 1'b0;
+      head_crossed <= 1'b0;
+      head_reversed <= 1'b0;
     end else begin
       loaded_source <= head_source;
       loaded_counted <= ref_counted;
       head_old <= replay ? entry_old[issue_slot[1:0]] : fifo_old;
       head_aged <= fifo_aged;
       head_stale <= fifo_stale;
+      head_crossed <= fifo_crossed;
+      head_reversed <= fifo_reversed;
     end
     head_data <= replay ? entry[issue_slot[1:0]] : fifo_data;
     head_symbol <= replay ? entry_symbol[issue_slot[1:0]] : fifo_position[13:12];
