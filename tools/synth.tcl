@@ -41,7 +41,10 @@ if {$level eq "ec_port"} {
 set_keep_hierarchy -all -across -min_size 2000
 read_sdc -read_dir /opt/signoff constraints/${level}_func.sdc
 
-synthesize -effort medium -stages $out/stages
+# The partition at high effort: about 70 um2 less logic, which keeps its
+# routed utilization inside the outline's band. The top keeps medium.
+set effort [expr {$level eq "ec_port" ? "high" : "medium"}]
+synthesize -effort $effort -stages $out/stages
 write_netlist -flat -paths $out/$level.v
 write_register_record -flat $out/registers.tsv
 report_results > $out/results.txt
