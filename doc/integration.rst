@@ -7,10 +7,33 @@ partition ``ec_port`` and is instantiated once on the chip. Its ports, registers
 given in the interface specification, and its internal organisation in the specification. These notes
 give what the chip needs to place, clock, reset, test and supply the block.
 
-These notes describe release 1.7, release 1.6's function with two more placements of a tone after a
-source withdrew ``tone<p>_valid`` across a symbol begin, and both levels laid out afresh (section Changes
-in release 1.7). Each table below names the release whose run gave it; the figures of release 1.7 stand
-in runs/release.rst (Release 1.7) and in the README, which says what is signed off.
+These notes describe release 1.8, release 1.7's function with the placements that keep every tone off
+another symbol's reference after a source withdrew ``tone<p>_valid`` across a symbol begin, and both
+levels laid out afresh (section Changes in release 1.8). Each table below names the release whose run gave
+it; the figures of release 1.8 stand in runs/release.rst (Release 1.8) and in the README, which says what
+is signed off.
+
+Changes in release 1.8
+======================
+
+Release 1.8 has new base layers at both levels, built from synthesis with release 1.7's floorplans,
+pins and outlines. Software and the chip see these changes (interface specification, sections Registers
+and Reference rule):
+
+.. table:: What release 1.8 changes for the chip
+
+   =============================== ===========================================================================
+   item                            change
+   =============================== ===========================================================================
+   ID                              reads 0x5EC4_0600: BASE_REVISION 0x06, METAL_REVISION 0x00
+   withdrawn tone sources          in plans of up to 20 references a symbol, a tone after a withdrawal that
+                                   the rx count missed is placed on the side of the tones before it, so it
+                                   is cancelled with its own symbol's reference; a tone whose reference
+                                   comes only as the 6th while it waits is placed too
+   latency of a placed tone        up to 18 core cycles from its ``rx_clk`` edge to ``clean<p>_valid``
+                                   (interface specification, Cleaned tones)
+   layout                          both levels new: GDS, the partition's LEF and its three timing views
+   =============================== ===========================================================================
 
 Changes in release 1.7
 ======================

@@ -259,14 +259,25 @@ it has then wrapped. A tone in flight that was old stays old, so a tone held thr
 passes uncancelled.
 
 Placements are made while the port reads new tones. A tone is placed from the streams when the port holds
-no offset. It is also placed when it waited fewer than two reference symbol begins in the FIFO and either
-arrived in an empty FIFO, was read within one reference and is either old by its position or behind
-``latest`` with its entry still holding the data of its position from a reference that is not among the
-last 17 counted, or is still ahead of ``latest``
-after 6 references counted while it waited at the FIFO's read side. Its position is judged as the port
-takes it from the FIFO and again one cycle later, so a reference counted in between cannot move it from
-old to ahead unplaced. A tone is placed once. These cases arise when a source withdrew
-``tone<p>_valid`` across the begin of a symbol, which the count then misses. The candidates are
+no offset. With an offset, a tone that waited fewer than two reference symbol begins in the FIFO is placed
+in these cases, which arise when a source withdrew ``tone<p>_valid`` across the begin of a symbol and the
+count missed it:
+
+- it arrived in an empty FIFO, was read within one reference and is old by its position, or is behind
+  ``latest`` with its entry holding the data of its position from a reference that is not among the last
+  17 counted;
+- it arrived in an empty FIFO, was read within one reference, and is behind ``latest`` with its entry
+  holding the data of its position from a reference counted two or more references before ``latest``,
+  while the port's side (below) is ahead and the last whole reference symbol held at most 20 references,
+  since a live source keeps its lead across a withdrawal and only such a plan holds a second candidate;
+- it arrived in an empty FIFO, was read within one reference, and reads as ahead of ``latest`` while its
+  entry holds the data of its index from the symbol before among the last 17 references counted and the
+  port's side is behind;
+- it is still ahead of ``latest`` after 5 references counted while it waited at the FIFO's read side. It is
+  placed as the 6th is counted, even when that reference makes it current.
+
+Its position is judged as the port takes it from the FIFO and again one cycle later, so a reference counted
+in between cannot move it from old to ahead unplaced. A tone is placed once. The candidates are
 the references of index ``t`` that the accepted leads allow (Reference lead):
 
 - the earlier: the last reference counted of index ``t``, when entry ``t[3:0]`` records index ``t`` and
@@ -280,11 +291,13 @@ the references of index ``t`` that the accepted leads allow (Reference lead):
 
 A candidate that comes before the first reference counted since core reset, or not after the last tone
 with a position, is not taken. The tone waits at the FIFO's read side until its candidates are known.
-With one candidate the tone takes its position. With two, the port takes the later when the last tone
-that arrived in an empty FIFO and was read within one reference was ahead of its reference, and the
-earlier when that tone was not. Before any tone has a position, it takes the earlier while at most 16 references have been counted
-since core reset. A placed tone sets the offset. A tone with no candidate passes uncancelled and is counted, and the next tone
-is placed again. A tone with two candidates and nothing to choose between them passes uncancelled and is
+With one candidate the tone takes its position. With two, the port takes the later when its side is ahead
+and the earlier when it is behind. The side is ahead after a tone that waited at the FIFO's read side ahead
+of its reference, or that arrived in an empty FIFO and was read less than 5 cycles after its own reference
+was counted, with none counted after it. It is behind after any other tone that was placed, or arrived in
+an empty FIFO and was read within one reference, and other tones leave it as it was. Before any tone has a position, it
+takes the earlier while at most 16 references have been counted since core reset. A placed tone sets the
+offset. A tone with no candidate passes uncancelled and is counted, and the next tone is placed again. A tone with two candidates and nothing to choose between them passes uncancelled and is
 counted, and so does every later tone until core reset or an rx reset, since the streams leave their
 pairing open.
 
@@ -305,12 +318,13 @@ When a port issues tone ``t`` it looks up buffer entry ``t[3:0]``.
    ========================================================= =============================================
 
 A tone held in the port past the overwrite of its reference therefore passes uncancelled however long it
-waited, and never meets a later symbol's reference of its index. The first tones after an enable whose
-references came before the port opened find their entries without data and pass uncancelled at once. In a
-plan of fewer than 20 references a symbol the accepted leads can hold two references of one index (at 16
-references a symbol, leads from -4 to -1 against leads from 12 to 15 tone periods). Only a placement meets
-this case, and it takes the side of the last tone placed before it. After core reset the earlier candidate
-is taken while the references have just started, and otherwise the port passes its tones uncancelled.
+waited, and never meets a later symbol's reference of its index, unless a placement takes that reference
+(Ordering and collisions). The first tones after an enable whose references came before the port opened
+find their entries without data and pass uncancelled at once. In a plan of fewer than 20 references a
+symbol the accepted leads can hold two references of one index (at 16 references a symbol, leads from -4
+to -1 against leads from 12 to 15 tone periods). Only a placement meets this case, and it takes the port's
+side. After core reset the earlier candidate is taken while the references
+have just started, and otherwise the port passes its tones uncancelled.
 
 A tone that waits is issued in the cycle after its reference is written. A reference written in the same
 cycle as a lookup of the same entry is seen by the lookup in the next cycle. A tone that is replayed after
@@ -330,10 +344,11 @@ shrinks to match.
 
 The upper bound follows from the buffer. Reference ``t + 16`` is sampled ``5 (16 - D)`` cycles after
 tone ``t``'s transfer and written one cycle later, while tone ``t`` is read 3 to 5 cycles after its
-transfer, so ``D <= 15.2``. Beyond it the tones pass uncancelled and are counted. The lower bound follows
-from the FIFO. A tone that waits for its reference holds its entry, and with a lag of ``L`` tone periods
-about ``L + 3.4`` entries count as used from the rx side, so the FIFO is full near ``L = 4.6``. Beyond it
-``tone<p>_ready`` falls and the live source drops tones.
+transfer, so ``D <= 15.2``. Beyond it the tones pass uncancelled and are counted, except after a pause of
+the tone stream (Ordering and collisions). The lower bound follows from the FIFO. A tone that waits for
+its reference holds its entry, and with a lag of ``L`` tone periods about ``L + 3.4`` entries count as
+used from the rx side, so the FIFO is full near ``L = 4.6``. Beyond it ``tone<p>_ready`` falls and the
+live source drops tones.
 
 Cleaned tones
 =============
@@ -354,7 +369,8 @@ every tone in the port when ``core_rst_n`` is asserted, which are discarded.
 From a tone's last read to its first ``clean<p>_valid`` at most 14 core cycles pass, and every pass
 takes 12. A tone that reaches the output register while it is still occupied by an earlier tone is read
 again from the port's replay buffer, and the bound counts from that last read. Without a backlog a tone's
-``clean<p>_valid`` comes 15 to 17 core cycles after the ``rx_clk`` edge that transferred it.
+``clean<p>_valid`` comes 15 to 17 core cycles after the ``rx_clk`` edge that transferred it, and up to 18
+for a tone that is placed (Reference rule) and does not wait for a candidate.
 
 Back-pressure
 -------------
@@ -540,7 +556,7 @@ error, and unused bits read 0. Read data is taken in the setup phase of the acce
    =========================== ================== ======== =======================================
    offset                      name               access   reset
    =========================== ================== ======== =======================================
-   0x000                       ID                 RO       0x5EC4_0500
+   0x000                       ID                 RO       0x5EC4_0600
    0x004                       CTRL               RW       0x0000_0000
    0x008                       UPDATE             RW       0x0000_0600
    0x00C                       DELTA              RW       0x0040_0000
@@ -837,7 +853,9 @@ Ordering and collisions
    * - ``clean<p>_ready`` outside the back-pressure contract
      - ``tone<p>_ready`` falls and the source drops tones. No tone inside the port is lost or reordered.
    * - References leading tones by more than the accepted lead
-     - The affected tones pass uncancelled and are counted.
+     - The affected tones pass uncancelled and are counted. After a pause of the tone stream, a tone that
+       the Reference rule places takes the reference of its index that lies inside the accepted lead,
+       where there is one, and is cancelled with it. The tones after it follow that pairing.
    * - Tone squashed, and its reference overwritten before the replay
      - The replay passes the tone uncancelled and counts it once.
    * - APB access to an unmapped or unaligned address

@@ -426,11 +426,12 @@ side waited, up to 3. The replay buffer counts the references while a tone waits
 whether it arrived in an empty FIFO. It keeps the
 pairing offset, and gives each tone read from the FIFO the position of its count plus the offset
 (interface specification, Reference rule). It places a tone from the streams without an offset, and when
-a tone that arrived in an empty FIFO and was read within one reference is old, or a tone is still ahead
-after 6 references. The
+a tone that arrived in an empty FIFO and was read within one reference reads at a position that a missed
+symbol begin explains, or a tone is still ahead after 5 references. It counts the references of the last
+whole reference symbol, since only a plan of at most 20 references a symbol holds two candidates. The
 placement reads the tone's entry, its rank among the last 17 references and whether it was counted twice
 there, and watches the next references, holding the FIFO's read side until it decides. It keeps the
-position of the last tone with a position and whether that tone was ahead of its reference, and sets the
+position of the last tone with a position and the side of its lead, and sets the
 open state that passes every tone uncancelled until core reset or an rx reset. A tone's old flag is set
 once the reference position has run 4096 past it, or once three reference symbols have begun while it
 waited in the FIFO (two with a distance that has wrapped), and checked in every cycle for the tones in
@@ -469,9 +470,11 @@ low bits of each 16-bit bank field), so a narrower coefficient shrinks the multi
    ============== ==================================================================================
 
 No stage waits, so every pass takes exactly 12 cycles from read to first ``clean_valid``, 2 within the
-bound of 14. Without a backlog a tone is read 3 to 5 core cycles after its ``rx_clk`` transfer edge and
-reaches ``clean_valid`` 15 to 17 core cycles after it. The RTL assertion checks at each rising
-``clean_valid`` that the slot just committed was read within the last 14 cycles.
+bound of 14. Without a backlog a tone reaches ``clean_valid`` 15 to 17 core cycles after the ``rx_clk``
+edge that transferred it, and up to 18 for a tone that is placed (interface specification, Reference rule)
+and does not wait for a candidate. It is read 3 to 5 cycles after that edge, and a placed tone up to 6,
+because the placement holds the FIFO's read side while it judges the tone's position. The RTL assertion
+checks at each rising ``clean_valid`` that the slot just committed was read within the last 14 cycles.
 
 A tone that reaches the output register while ``clean_valid`` is 1 is squashed with every younger tone,
 including the cycle in which the consumer takes the previous tone. The squashed tones are read again in
@@ -1167,10 +1170,17 @@ Releases
 ========
 
 Each release is signed off from a clean build of its commit, and an earlier release is rebuilt from its
-own commit (``make signoff-1.0`` to ``make signoff-1.6``), which clones the repository at that commit
+own commit (``make signoff-1.0`` to ``make signoff-1.7``), which clones the repository at that commit
 into a folder under build/ and runs its own ``make signoff``. Release 1.0 is commit 288d368, release 1.1
 commit f13a599, release 1.2 commit eccab2c, release 1.3 commit e2536d2, release 1.3.1 commit 7c62603,
-release 1.4 commit 06c1efd, release 1.5 commit 59cbdd2 and release 1.6 commit ecbd5c0.
+release 1.4 commit 06c1efd, release 1.5 commit 59cbdd2, release 1.6 commit ecbd5c0 and release 1.7
+commit 24797d1.
+
+Release 1.8 lays out both levels afresh from synthesis, with new base layers (BASE_REVISION 0x06 and the
+metal revision at 0x00). Its function is release 1.7's with the placements that keep a tone off another
+symbol's reference after a source withdrew ``tone<p>_valid`` across a symbol begin in plans of up to 20
+references a symbol (interface specification, section Reference rule). The partition keeps its pins,
+floorplan and outline, and the flow is release 1.7's.
 
 Release 1.7 lays out both levels afresh from synthesis, with new base layers (BASE_REVISION 0x05 and the
 metal revision at 0x00). Its function is release 1.6's with two more placements of a tone from the streams,
