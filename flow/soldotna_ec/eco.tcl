@@ -84,7 +84,32 @@ proc net_pins {} {
   return $pins
 }
 
-if {$setup < $setup_margin || $hold < $hold_margin || $partition_hold < $partition_hold_margin || $limits > 0} {
+# Scan inputs into the partitions. The partitions' first scan registers
+# clock up to about 125 ps before the register that their budgets count
+# from, so flat timing read the top's half of such a path up to 7 ps short
+# at SS where the partitions' views showed it met. The buffers that carry a
+# scan input to a partition take the strongest size of their kind.
+set scan_buffers {}
+foreach cell [get_cells -filter "ref_name == ec_port"] {
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {![string match scan_in* [get_property $pin lib_pin_name]]} {
+      continue
+    }
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    while {[llength $driver] == 1 && [string match BUF* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      set buffer [get_cells -of_objects $driver]
+      if {[get_property $buffer ref_name] ne "BUFx6f_ASAP7_75t_R"} {
+        lappend scan_buffers [get_full_name $buffer]
+      }
+      set input [get_pins -of_objects $buffer -filter "direction == input"]
+      set driver [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+    }
+  }
+}
+puts "eco: [llength $scan_buffers] buffers on scan inputs into the partitions to resize"
+
+if {$setup < $setup_margin || $hold < $hold_margin || $partition_hold < $partition_hold_margin || $limits > 0
+    || [llength $scan_buffers] > 0} {
   set before [net_pins]
   foreach mode [flow_modes] {
     set_mode $mode
@@ -92,6 +117,9 @@ if {$setup < $setup_margin || $hold < $hold_margin || $partition_hold < $partiti
   }
   set_mode [lindex [flow_modes] 0]
   global_route -start_incremental
+  foreach buffer $scan_buffers {
+    replace_cell $buffer BUFx6f_ASAP7_75t_R
+  }
   if {$limits > 0} {
     repair_design
   }
