@@ -119,13 +119,20 @@ max = 25800
 # lost, its update tones are skipped and both streams pause 30 tone periods,
 # so the next gain of subband 0 comes about 430 cycles after the lost request
 # of that subband and must find that entry gone from the log.
-# In the two withdrawal runs the tone source withdraws tone_valid across
-# symbol begins of symbols of 24 references, which the rx side's count
+# In the first two withdrawal runs the tone source withdraws tone_valid
+# across symbol begins of symbols of 24 references, which the rx side's count
 # misses, and every tone after it must still be cancelled: across three
 # begins with the references a core cycle later from then on, so that one is
 # counted between the FIFO's read and the head register's load, and across
 # one at a lead of -2 tone periods, where the first tone after it finds its
 # entry recording its position from a reference a symbol old.
+# In the last run the source withdraws tone_valid for 16 tone periods from
+# tone 11 of a symbol of 16 references, at a lead of -3 tone periods, and
+# then offers tone 11 of the next symbol, whose begin the count misses. That
+# tone and every later one must wait for its own reference. A tone cancelled
+# with the previous symbol's reference hands its error to that symbol's
+# request, so the gains of the two requests whose update tones were
+# withdrawn are not dropped.
 [[extra_bench]]
 top = "stat_tb"
 files = ["tests/port_stat/stat_tb.sv"]
@@ -134,4 +141,5 @@ plusargs = ["+latency=130", "+tones=24 +period=24", "+latency=80",
             "+drops=3", "+drops=3 +latency=250", "+lost=3 +period=60 +symbols=30",
             "+tones=40 +period=40 +latency=80 +lost=3 +lost_subbands=5 +pause=30 +symbols=31 +skip_lost",
             "+tones=24 +period=24 +lead=0 +withdraw=243 +withdraw_len=92 +ref_skew=1",
-            "+tones=24 +period=24 +lead=-2 +withdraw=243 +withdraw_len=32"]
+            "+tones=24 +period=24 +lead=-2 +withdraw=243 +withdraw_len=32",
+            "+tones=16 +period=16 +lead=-3 +withdraw=171 +withdraw_len=16"]

@@ -67,7 +67,11 @@ module stat_tb;
   // symbol that ends a group of `lost` but never returns its gain, so its
   // logged entry must expire before the next gain of subband 0 comes. With
   // `late` set, the tones from symbol `late` on come 17 tone periods later,
-  // past their references, and each must leave as it came. With
+  // which at the default lead and period puts them 21 tone periods behind
+  // their own references and 1 behind the next symbol's reference of their
+  // index. Each must be cancelled with that next reference, so the
+  // requests of symbol `late` find no error. The references run one symbol
+  // longer, so that every tone taken finds its reference and leaves. With
   // `lost_subbands` set, every request of those subbands in such a symbol is
   // lost, and with `pause` set both streams stop for `pause` tone periods
   // after it, so that no newer update reference reaches the log meanwhile.
@@ -92,8 +96,6 @@ module stat_tb;
   int     gain_scale = 1;
   int     requests_lost = 0;
   int     late = 0;
-  int     late_errors = 0;
-  int     late_checked = 0;
   int     tones = 16;
   int     period = 20;
   int     lead = 4;
@@ -110,9 +112,16 @@ module stat_tb;
   longint request_slots[$];
   bit     update_taken [longint];
   longint tone_slot = -1;
+  longint ref_slot = -1;
   longint next_gain = 0;
   int     beat = -1;
   int     beat_subband;
+
+  // tone paired with the reference of a slot, -1 for none
+  function automatic longint paired_tone(longint slot);
+    if (late == 0 || slot < longint'(late) * period) return slot;
+    return (slot < longint'(late + 1) * period) ? -1 : slot - period;
+  endfunction
 
   function automatic int index_at(longint slot);
     longint s;
@@ -144,10 +153,11 @@ module stat_tb;
     if (withdraw >= 0 && ref_skew > 0 && c >= 0 && plan_slot(c / 5) >= withdraw)
       cr = c - ref_skew;
     p = plan_slot(cr / 5);
-    if (base >= 0 && cr >= 0 && cr % 5 == 0 && p >= 0 && p < longint'(symbols) * period) begin
+    if (base >= 0 && cr >= 0 && cr % 5 == 0 && p >= 0 && p < longint'(symbols + (late > 0 ? 1 : 0)) * period) begin
       idx = index_at(p);
       if (idx >= 0) begin
         ref_valid <= 1;
+        ref_slot <= p;
         ref_index <= 12'(idx);
         ref_data <= {32'(c * 32'h9e3779b1), 32'(c * 32'h85ebca6b), 32'(c ^ 32'hdeadbeef)} & {8{12'h7ff}};
         ref_update <= (idx % 8) == update_offset;
@@ -212,24 +222,16 @@ module stat_tb;
     end
   end
 
-  // tones taken, in order, and the data of each one that leaves uncancelled
-  logic [47:0] taken [$];
-  logic        valid_q = 0;
+  // tones taken and tones out
+  int tones_taken = 0, tones_out = 0;
 
   always @(posedge rx_clk) begin
-    if (tone_valid && tone_ready) taken.push_back({tone_q, tone_i});
+    if (tone_valid && tone_ready) tones_taken++;
     if (tone_valid && tone_ready && (tone_index % 8) == update_offset) update_taken[tone_slot] = 1;
   end
 
   always @(posedge core_clk) begin
-    if (clean_valid && !valid_q && taken.size() > 0) begin
-      if (stat_uncancelled && late > 0) begin
-        late_checked++;
-        if ({clean_q, clean_i} !== taken[0]) late_errors++;
-      end
-    end
-    if (clean_valid && clean_ready && taken.size() > 0) void'(taken.pop_front());
-    valid_q <= clean_valid && !clean_ready;
+    if (clean_valid && clean_ready) tones_out++;
   end
 
   always @(posedge core_clk) begin
@@ -242,6 +244,7 @@ module stat_tb;
   end
 
   initial begin
+    int untaken = 0;
     void'($value$plusargs("tones=%d", tones));
     void'($value$plusargs("period=%d", period));
     void'($value$plusargs("lead=%d", lead));
@@ -270,33 +273,31 @@ module stat_tb;
     // every request made its gain, and each pairs with its own error
     $display("stat_tb: %0d tones a symbol of %0d periods, lead %0d, gain latency %0d: %0d requests, %0d updates, %0d gain drops, %0d error drops, %0d uncancelled",
              tones, period, lead, latency, requests_made, updates, gain_drops, error_drops, uncancelled);
-    if (late > 0) begin
-      // past their references the tones leave uncancelled, with no update
-      $display("stat_tb: %0d uncancelled tones from symbol %0d on checked, %0d changed", late_checked, late, late_errors);
-      if (late_checked == 0 || late_errors != 0) errors++;
-    end else begin
-      // requests whose update tone the source did not offer or the port did not take
-      int untaken = 0;
-      foreach (request_slots[i]) if (!update_taken.exists(request_slots[i])) untaken++;
-      if (gain_drops != untaken) begin
-        $display("stat_tb: %0d gains dropped, expected %0d (update tones not taken)", gain_drops, untaken);
-        errors++;
-      end
-      // the error of each dropped or lost request is dropped when a newer gain comes
-      if (error_drops != requests_dropped + (skip_lost ? 0 : requests_lost)) begin
-        $display("stat_tb: %0d errors dropped, expected %0d", error_drops,
-                 requests_dropped + (skip_lost ? 0 : requests_lost));
-        errors++;
-      end
-      // the last pair is written only once its visit ends, and no tone follows it
-      if (updates != requests_made - 1 - untaken) begin
-        $display("stat_tb: %0d updates, expected %0d", updates, requests_made - 1 - untaken);
-        errors++;
-      end
-      if (uncancelled != 0) begin
-        $display("stat_tb: %0d tones uncancelled, expected none", uncancelled);
-        errors++;
-      end
+    // requests left without an error: no tone pairs with the reference, or the source did
+    // not offer the tone, or the port did not take it
+    foreach (request_slots[i]) if (!update_taken.exists(paired_tone(request_slots[i]))) untaken++;
+    if (gain_drops != untaken) begin
+      $display("stat_tb: %0d gains dropped, expected %0d (update tones not taken)", gain_drops, untaken);
+      errors++;
+    end
+    // the error of each dropped or lost request is dropped when a newer gain comes
+    if (error_drops != requests_dropped + (skip_lost ? 0 : requests_lost)) begin
+      $display("stat_tb: %0d errors dropped, expected %0d", error_drops,
+               requests_dropped + (skip_lost ? 0 : requests_lost));
+      errors++;
+    end
+    // the last pair is written only once its visit ends, and no tone follows it
+    if (updates != requests_made - 1 - untaken) begin
+      $display("stat_tb: %0d updates, expected %0d", updates, requests_made - 1 - untaken);
+      errors++;
+    end
+    if (uncancelled != 0) begin
+      $display("stat_tb: %0d tones uncancelled, expected none", uncancelled);
+      errors++;
+    end
+    if (late > 0 && tones_out != tones_taken) begin
+      $display("stat_tb: %0d of %0d tones taken left the port", tones_out, tones_taken);
+      errors++;
     end
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
