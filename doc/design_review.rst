@@ -779,3 +779,15 @@ resulting rules, and the last column names the run or test that covers each row.
      - medium
      - Only a reference counted while the tone waited at the FIFO's read side is later than its transfer.
      - The probe's rxrst16 cases, lead 0 among them (passes with and without the change).
+   * - P18-1
+     - In a plan of 16 references a symbol at lead -3, a source that withdrew ``tone<p>_valid`` for 16 tone
+       periods after tone 10 and resumed at tone 11 of the next symbol left the count a symbol short. The
+       tone read 13 references behind ``latest`` with its entry holding that index from the symbol
+       before, so no placement fired and it and every later tone were cancelled with the previous
+       symbol's reference.
+     - high
+     - In plans of at most 20 references a symbol, a tone read at once that reads two or more references
+       behind its own entry's reference while the port's side is ahead, or ahead while the side is
+       behind, is placed; the side also follows tones that waited ahead and placed tones.
+     - Testbench, idle run, withdrawal across a symbol begin. Partition bench, twelfth sign-off run. The
+       withdrawal survey's pairing check.
