@@ -143,3 +143,11 @@ plusargs = ["+latency=130", "+tones=24 +period=24", "+latency=80",
             "+tones=24 +period=24 +lead=0 +withdraw=243 +withdraw_len=92 +ref_skew=1",
             "+tones=24 +period=24 +lead=-2 +withdraw=243 +withdraw_len=32",
             "+tones=16 +period=16 +lead=-3 +withdraw=171 +withdraw_len=16"]
+
+# Tones resumed 5 tone periods ahead of their references after a withdrawal
+# in a plan of 24 references, with the references 2 cycles later from then
+# on: a tone still ahead after 5 references is placed as the 6th is counted.
+[[extra_bench]]
+top = "stat_tb"
+files = ["tests/port_stat/stat_tb.sv"]
+plusargs = ["+tones=24 +period=24 +lead=0 +withdraw=243 +withdraw_len=20 +lead_after=-5 +ref_skew=2"]
