@@ -5,19 +5,19 @@ ec_port,bench_presetn_first_load_min_ns,82.2
 ec_port,bench_presetn_last_zero_ns,78.4
 ec_port,bench_tone_cycles,5
 ec_port,bench_update_cycles,40
-ec_port,cell_area_um2,4338.19
+ec_port,cell_area_um2,4296.74
 ec_port,core_area_um2,12773.8
 ec_port,die_area_um2,13297.5
-ec_port,excepted_endpoints,446
+ec_port,excepted_endpoints,458
 ec_port,exceptions,13
-ec_port,hold_slack_ns,0.00741
+ec_port,hold_slack_ns,0.009312
 ec_port,max_delays_ns,0.9
 ec_port,period_ns,0.976562
-ec_port,power_mw,17.5074
-ec_port,setup_slack_ns,0.038075
-ec_port,synth_cells,22480
-ec_port,timed_endpoints,24350
-ec_port,wire_length_um,194291
+ec_port,power_mw,17.7351
+ec_port,setup_slack_ns,0.04107
+ec_port,synth_cells,21561
+ec_port,timed_endpoints,24406
+ec_port,wire_length_um,189834
 soldotna_ec,bench_presetn_counter_lag_ns,177.7
 soldotna_ec,bench_presetn_first_load_max_ns,98.4
 soldotna_ec,bench_presetn_first_load_min_ns,82.2
