@@ -151,3 +151,17 @@ plusargs = ["+latency=130", "+tones=24 +period=24", "+latency=80",
 top = "stat_tb"
 files = ["tests/port_stat/stat_tb.sv"]
 plusargs = ["+tones=24 +period=24 +lead=0 +withdraw=243 +withdraw_len=20 +lead_after=-5 +ref_skew=2"]
+
+# Start after core reset in a plan of 7 references in a symbol of 8 tone
+# periods: the source withdraws its first 10 tone periods and then offers
+# tones at a lead of 0, with the references 2 cycles later, so each tone's own
+# reference is counted while it waits at the FIFO's read side and its index's
+# reference a symbol before is the earlier candidate, inside the accepted
+# leads. With no tone placed and the references just started the port takes
+# the earlier (Interface specification, Reference rule, candidates): the
+# first symbol's tones pass uncancelled and every later tone pairs with the
+# reference of the symbol before.
+[[extra_bench]]
+top = "stat_tb"
+files = ["tests/port_stat/stat_tb.sv"]
+plusargs = ["+tones=7 +period=8 +lead=0 +withdraw=0 +withdraw_len=10 +ref_skew=2 +start_earlier"]

@@ -84,6 +84,17 @@ module stat_tb;
   // other request must pair. With `lead_after` set as well, the tones
   // after the withdrawal come at that lead, and with `ref_skew` set the
   // references from slot `withdraw` on come that many core cycles later.
+  // With `start_earlier` set as well, the run checks the start after core
+  // reset in a plan of fewer than 20 references a symbol (Interface
+  // specification, Reference rule): the source withdraws from slot 0, and its
+  // first tone's own reference is counted while the tone waits at the FIFO's
+  // read side (`ref_skew` of 2 or 3 cycles at lead 0), so the reference of its
+  // index a symbol before is the earlier candidate and its own the later. With
+  // no tone yet placed and few references counted the port takes the earlier:
+  // every tone taken in the first symbol offered finds its entry overwritten
+  // and passes uncancelled, and every later tone pairs with its index's
+  // reference of the symbol before. The last symbol's requests then have no
+  // tone, and neither update nor drop.
   int     lost = 0;
   int     lost_subbands = 1;
   longint withdraw = -1;
@@ -96,6 +107,9 @@ module stat_tb;
   int     gain_scale = 1;
   int     requests_lost = 0;
   int     late = 0;
+  bit     start_earlier = 0;
+  longint first_symbol = -1;
+  int     first_taken = 0;
   int     tones = 16;
   int     period = 20;
   int     lead = 4;
@@ -119,6 +133,7 @@ module stat_tb;
 
   // tone paired with the reference of a slot, -1 for none
   function automatic longint paired_tone(longint slot);
+    if (start_earlier) return slot + period;
     if (late == 0 || slot < longint'(late) * period) return slot;
     return (slot < longint'(late + 1) * period) ? -1 : slot - period;
   endfunction
@@ -227,6 +242,8 @@ module stat_tb;
 
   always @(posedge rx_clk) begin
     if (tone_valid && tone_ready) tones_taken++;
+    if (tone_valid && tone_ready && first_symbol < 0) first_symbol = tone_slot / period;
+    if (tone_valid && tone_ready && tone_slot / period == first_symbol) first_taken++;
     if (tone_valid && tone_ready && (tone_index % 8) == update_offset) update_taken[tone_slot] = 1;
   end
 
@@ -245,6 +262,7 @@ module stat_tb;
 
   initial begin
     int untaken = 0;
+    int unpaired = 0;
     void'($value$plusargs("tones=%d", tones));
     void'($value$plusargs("period=%d", period));
     void'($value$plusargs("lead=%d", lead));
@@ -256,6 +274,7 @@ module stat_tb;
     void'($value$plusargs("pause=%d", pause));
     skip_lost = $test$plusargs("skip_lost");
     void'($value$plusargs("late=%d", late));
+    start_earlier = $test$plusargs("start_earlier");
     void'($value$plusargs("withdraw=%d", withdraw));
     void'($value$plusargs("withdraw_len=%d", withdraw_len));
     void'($value$plusargs("lead_after=%d", lead_after));
@@ -275,7 +294,14 @@ module stat_tb;
              tones, period, lead, latency, requests_made, updates, gain_drops, error_drops, uncancelled);
     // requests left without an error: no tone pairs with the reference, or the source did
     // not offer the tone, or the port did not take it
-    foreach (request_slots[i]) if (!update_taken.exists(paired_tone(request_slots[i]))) untaken++;
+    // with `start_earlier`, a request whose tone is in the first symbol taken
+    // finds it uncancelled, and one whose tone lies past the stream has none
+    foreach (request_slots[i]) begin
+      longint pt;
+      pt = paired_tone(request_slots[i]);
+      if (start_earlier && pt >= longint'(symbols) * period) unpaired++;
+      else if (!update_taken.exists(pt) || (start_earlier && pt / period == first_symbol)) untaken++;
+    end
     if (gain_drops != untaken) begin
       $display("stat_tb: %0d gains dropped, expected %0d (update tones not taken)", gain_drops, untaken);
       errors++;
@@ -287,11 +313,15 @@ module stat_tb;
       errors++;
     end
     // the last pair is written only once its visit ends, and no tone follows it
-    if (updates != requests_made - 1 - untaken) begin
-      $display("stat_tb: %0d updates, expected %0d", updates, requests_made - 1 - untaken);
+    if (updates != requests_made - 1 - untaken - unpaired) begin
+      $display("stat_tb: %0d updates, expected %0d", updates, requests_made - 1 - untaken - unpaired);
       errors++;
     end
-    if (uncancelled != 0) begin
+    if (start_earlier && uncancelled != first_taken) begin
+      $display("stat_tb: %0d tones uncancelled, expected %0d (the first symbol's)", uncancelled, first_taken);
+      errors++;
+    end
+    if (!start_earlier && uncancelled != 0) begin
       $display("stat_tb: %0d tones uncancelled, expected none", uncancelled);
       errors++;
     end
