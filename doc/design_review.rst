@@ -791,3 +791,14 @@ resulting rules, and the last column names the run or test that covers each row.
        behind, is placed; the side also follows tones that waited ahead and placed tones.
      - Testbench, idle run, withdrawal across a symbol begin. Partition bench, twelfth sign-off run. The
        withdrawal survey's pairing check.
+   * - P18-2
+     - Partition mutant 23 (the placement's second-entry flag, inverted where the seventh reference back
+       matches) survived every bench, since no run placed a tone whose own reference came while it
+       waited in a plan where its index's reference of the symbol before was 7 references back. Found
+       by comparing the mutant bench's outputs with and without the mutant. The RTL meets the
+       specification there: after core reset the port takes the earlier candidate, and so pairs every
+       later tone with the symbol before's reference for the whole run.
+     - low
+     - None to the RTL: the start-up rule is the specification's. The case is listed open.
+     - Partition bench, ``+tones=7 +period=8 +lead=0 +withdraw=0 +withdraw_len=10 +ref_skew=2
+       +start_earlier``, a sign-off run (fails under mutant 23).

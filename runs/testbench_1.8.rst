@@ -77,6 +77,51 @@ a tone that reads as ahead while the side is behind, nor the placement at the 6t
 bench reaches either. The ID that the bench expects is 0x5EC4_0600, so apb and ready fail on release 1.7's
 RTL for that alone.
 
+Mutant survivors after the release run
+--------------------------------------
+
+The release run's partition mutant check caught 24 of 30 (survivors 12, 16, 20, 23, 24 and 30). Two
+pin-level runs join the partition's extra bench since, each run on the release run's mutant bench and on
+a copy of it built with the changed bench:
+
+- ``+tones=24 +period=24 +lead=0 +withdraw=243 +withdraw_len=20 +lead_after=-5 +ref_skew=2`` fails under
+  mutant 16 (the clear of the flag that places a tone still ahead after 5 references, inverted).
+- ``+tones=7 +period=8 +lead=0 +withdraw=0 +withdraw_len=10 +ref_skew=2 +start_earlier`` fails under
+  mutant 23 (the placement's second-entry flag, inverted where the seventh reference back matches). The
+  source starts after core reset with its first 10 tone periods withdrawn, in a plan of 7 references in
+  symbols of 8 tone periods, at a lead of 0 with the references 2 cycles later, so the first tone's own
+  reference is counted while it waits at the FIFO's read side and its index's reference a symbol before,
+  at a lead of about 8 tone periods, is the earlier candidate. With no tone placed and few references
+  counted the port takes the earlier (interface specification, Reference rule): the 5 tones of the first
+  symbol offered find their entries overwritten and pass uncancelled, and every later tone pairs with the
+  reference of the symbol before. ``+start_earlier`` makes the bench expect exactly that: uncancelled
+  tones equal to the first symbol's taken tones, requests paired with the next symbol's update tones, the
+  first request's gain dropped and the last one's left without a partner. The RTL passes it (5
+  uncancelled, 37 updates, 1 gain drop); mutant 23 takes the later candidate and fails it (1
+  uncancelled, 38 updates). The expectation holds where the first tone's own reference is counted while
+  it waits, here at reference skews of 2 and 3 cycles; at other skews the first tone has one candidate
+  and the option does not apply.
+
+The input was found by comparing the mutant bench's output with and without the mutant over 3,800
+start-up inputs (plans of 1 to 7 indices, also spaced 16 apart, leads -3 to 1, skews 0 to 4,
+withdrawals of 0 to 100 tone periods from slot 0) and 1,540 more near it; only plans of 7 references at
+skews 2 and 3 told mutant 23 apart.
+
+Mutant 24 (the placement's rank stuck at 1 where the last two counted references both hold the tone's
+entry) changes the port only when those two references share the entry, which needs indices 16 apart
+in a row or a plan of one index, and when the placement starts after exactly one reference counted at
+the read side. None of the 5,340 inputs above told it apart, nor 1,215 withdrawals in plans of 4 to 24 indices
+(leads -4 to 8, skews 0, 2 and 4, five lengths) on the mutant bench. A hand-made copy that set the rank
+to 1 at every match, more than the sign-off's mutant changes, failed 200 of those 1,215 on the RTL
+bench with its pairing monitor, through the check of a tone read two or more references behind its
+entry's reference, which the sign-off's mutant leaves intact. Mutants 12 (bank 0's SRAM enable stuck at 1), 20 (the visit start taken in every cycle)
+and 30 (bit 25 of an uncancelled tone's zero operand) change no pin that the reading of their logic here
+finds reachable: the extra reads of 12 are not sampled, 20 differs only before the first commit after a
+reset or flush, when no error is queued, and 30's operand meets coefficients forced to zero. None of the
+three has a proof; they stay survivors.
+
+With the two runs the check is to catch 26 of 30, the least it asks.
+
 Open
 ----
 
@@ -92,3 +137,8 @@ Open
   tone is cancelled with another symbol's reference there. Those runs are outside the survey.
 - The twelve runs of the top-level bench took about 49 s together on one core, over the 40 s that the
   sign-off asks of all runs; release 1.7's took 47 s on the same machine.
+- Under the start-up rule, a source that starts after core reset at a lead of 0 in a plan of fewer than
+  20 references a symbol, with its first tone's own reference counted while that tone waits, is paired
+  with the previous symbol's reference of each index for the whole run (266 of 273 tones in symbols of 16
+  tone periods, 266 of 271 in symbols of 8), since the port takes the earlier candidate while the
+  references have just started, as the specification states. Only a core or rx reset ends it.
