@@ -114,7 +114,12 @@ the read side. None of the 5,340 inputs above told it apart, nor 1,215 withdrawa
 (leads -4 to 8, skews 0, 2 and 4, five lengths) on the mutant bench. A hand-made copy that set the rank
 to 1 at every match, more than the sign-off's mutant changes, failed 200 of those 1,215 on the RTL
 bench with its pairing monitor, through the check of a tone read two or more references behind its
-entry's reference, which the sign-off's mutant leaves intact. Mutants 12 (bank 0's SRAM enable stuck at 1), 20 (the visit start taken in every cycle)
+entry's reference, which the sign-off's mutant leaves intact. Start-up inputs in plans with skipped
+indices do tell it apart (62 of 936 tried, plans such as indices 0 to 4, 20 and 21 in symbols of 8 tone
+periods, with the bench given an index skip for the purpose in a scratch copy): there the RTL takes the
+earlier candidate and then leaves the tones of the two indices that share an entry (4 and 20) uncancelled
+in every symbol, 81 of 271 tones, while the mutant takes each tone's own reference. The bench has no
+exact expectation for that outcome, so no run was added and mutant 24 stays a survivor. Mutants 12 (bank 0's SRAM enable stuck at 1), 20 (the visit start taken in every cycle)
 and 30 (bit 25 of an uncancelled tone's zero operand) change no pin that the reading of their logic here
 finds reachable: the extra reads of 12 are not sampled, 20 differs only before the first commit after a
 reset or flush, when no error is queued, and 30's operand meets coefficients forced to zero. None of the
