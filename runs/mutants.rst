@@ -496,3 +496,38 @@ the search finds ``lookup_passed`` differing five frames in, once the reference 
 stored reference. The pins allow that (references are taken only in cycles with ``ref_valid``, and the
 fan-out passes the index on in every cycle), but the locked testbench holds the index between
 references, so 16 is a gap of the testbench, listed in the README for its next revision, with PR-6.
+
+Release 1.8
+-----------
+
+Release 1.8's sign-off runs of the partition (a clean clone at commits 5b37d00 and 5ba2448) caught 26 of 30 drawn
+mutants and 15 of 20 in control logic. The runs added for survivors 16 and 23 are in the testbench
+record of release 1.8. The four survivors of the draw over all modules:
+
+.. table:: Partition survivors, release 1.8
+
+   ===== ============================================== ==============================================
+   no.   change                                         status
+   ===== ============================================== ==============================================
+   12    bank 0's SRAM enable stuck at 1                proved invisible at ``ec_coef_update``'s
+                                                        outputs with ``scan_en`` at 0 (pdr, 257 s)
+   20    the visit start taken in every cycle           no proof; differs only before the first commit
+                                                        after a reset or flush, with no error queued
+   24    the placement's rank stuck at 1 where the      visible in plans with skipped indices at
+         last two references share the tone's entry    start-up; no run expects that outcome yet
+   30    bit 25 of an uncancelled tone's zero operand   proved invisible at ``ec_cancel``'s outputs
+                                                        (dprove, 8 s)
+   ===== ============================================== ==============================================
+
+The two proofs are the ones of ``tests/mutants/survivors.sh`` (the same changes as release 1.2's
+partition mutants 11 and 19), run again on release 1.8's RTL at commit 5ba2448, and each bad patch
+gave a difference with the same settings (frames 1 and past the first flush). Of the script's other
+cases, the top's queue and ``mac_update`` proofs and the partition's ``commit_seen`` proof at
+``ec_port`` passed again with their bad patches failing, while four patches (``commit_seen`` at
+``ec_coef_update``, replay full, ``latest``) no longer apply to the RTL, so the script exits 1 on this
+RTL; the proofs were not rewritten. The tool's own proof gives a mutant about a minute, so these stay
+survivors in its count.
+
+The top's sign-off in the same release run, at commit 5ba2448, caught 26 of 30 (survivors 3, 6, 11
+and 31) and 18 of 20 in control logic (survivors 101 and 107). The first run at commit 5b37d00 gave the
+same figures at both levels.

@@ -24,16 +24,16 @@ soldotna_ec,bench_presetn_first_load_min_ns,82.2
 soldotna_ec,bench_presetn_last_zero_ns,78.4
 soldotna_ec,bench_tone_cycles,5
 soldotna_ec,bench_update_cycles,40
-soldotna_ec,cell_area_um2,4327.94
+soldotna_ec,cell_area_um2,4463.65
 soldotna_ec,core_area_um2,95262.2
 soldotna_ec,die_area_um2,97977.6
 soldotna_ec,excepted_endpoints,1440
 soldotna_ec,exceptions,13
-soldotna_ec,hold_slack_ns,0.006193
+soldotna_ec,hold_slack_ns,0.009136
 soldotna_ec,max_delays_ns,0.9
 soldotna_ec,period_ns,0.976562
-soldotna_ec,power_mw,27.9366
-soldotna_ec,setup_slack_ns,0.015822
-soldotna_ec,synth_cells,21129
+soldotna_ec,power_mw,99.2566
+soldotna_ec,setup_slack_ns,0.021946
+soldotna_ec,synth_cells,21097
 soldotna_ec,timed_endpoints,20904
-soldotna_ec,wire_length_um,344038
+soldotna_ec,wire_length_um,338255

@@ -122,10 +122,11 @@ in every symbol, 81 of 271 tones, while the mutant takes each tone's own referen
 exact expectation for that outcome, so no run was added and mutant 24 stays a survivor. Mutants 12 (bank 0's SRAM enable stuck at 1), 20 (the visit start taken in every cycle)
 and 30 (bit 25 of an uncancelled tone's zero operand) change no pin that the reading of their logic here
 finds reachable: the extra reads of 12 are not sampled, 20 differs only before the first commit after a
-reset or flush, when no error is queued, and 30's operand meets coefficients forced to zero. None of the
-three has a proof; they stay survivors.
+reset or flush, when no error is queued, and 30's operand meets coefficients forced to zero. The
+project's pair proofs show 12 and 30 invisible at their units on this RTL (Surviving mutants, Release
+1.8); 20 has no proof.
 
-With the two runs the check is to catch 26 of 30, the least it asks.
+With the two runs the partition's sign-off caught 26 of 30, the least it asks, in the release run.
 
 Open
 ----
