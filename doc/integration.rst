@@ -10,8 +10,8 @@ give what the chip needs to place, clock, reset, test and supply the block.
 These notes describe release 1.8, release 1.7's function with the placements that keep every tone off
 another symbol's reference after a source withdrew ``tone<p>_valid`` across a symbol begin, and both
 levels laid out afresh (section Changes in release 1.8). Each table below names the release whose run gave
-it; the figures of release 1.8 stand in runs/release.rst (Release 1.8) and in the README, which says what
-is signed off.
+it; the figures of release 1.8 stand in runs/release.rst (Release 1.8 and Release 1.8, sign-off) and in the
+README, which says what is signed off.
 
 Changes in release 1.8
 ======================
@@ -639,8 +639,8 @@ hold than in release 1.1.
 Open items
 ==========
 
-Both levels are signed off in release 1.3, and the sign-off's pending list (``signoff/pending``) is
-empty. The items that stay open are listed in the README. Those that concern the chip are the port's
+Both levels of release 1.8 are signed off (runs/release.rst, Release 1.8, sign-off), and the sign-off's
+pending list (``signoff/pending``) is empty. The items that stay open are listed in the README. Those that concern the chip are the port's
 back-pressure contract (interface specification, section Back-pressure contract), which asks the
 demodulator for ``clean_ready`` in one of any 3 cycles with one longer run of up to 16 cycles in 200, and
 the burst of update references at a lead of 2 tone periods or more, which overwrites the buffer entries
