@@ -71,6 +71,113 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 
+# cut enclosure at strap ends
+# The grid's via arrays fill the crossing of two straps to within a few nm of
+# its edges. A strap wide enough encloses each cut on its two long sides; one
+# no wider than the cut, as the straps that the grid adds beside the
+# partitions at the core's east edge, encloses it only along its length, and
+# where such a strap ends at a crossing its end cut is short of the kit's
+# enclosure on two opposite sides (ASAP7 design rule manual, tables of the
+# V4-V5, V6-V7 and V8-V9 rules). Such a strap end is moved out past the
+# cut by that enclosure. Table: metal, cut layer, enclosure in um.
+set cut_enclosures {
+  M4 V4 0.011  M5 V4 0.011  M5 V5 0.011  M6 V6 0.011  M7 V6 0.011
+  M7 V7 0.011  M8 V8 0.020  M9 V8 0.020
+}
+proc enclose_strap_ends {block table} {
+  set tech [ord::get_db_tech]
+  set moved 0
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    foreach swire [$net getSWires] {
+      # straps too narrow to enclose a cut across them
+      set narrow {}
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          continue
+        }
+        set metal [[$box getTechLayer] getName]
+        set vertical [expr {[$box getDY] > [$box getDX]}]
+        set across [expr {$vertical ? [$box getDX] : [$box getDY]}]
+        foreach {table_metal cut enclosure} $table {
+          if {$table_metal ne $metal} {
+            continue
+          }
+          set cut_width [[$tech findLayer $cut] getWidth]
+          set need [ord::microns_to_dbu $enclosure]
+          if {$across < $cut_width + 2 * $need} {
+            lappend narrow [list $box $cut $need $vertical]
+          }
+        }
+      }
+      if {![llength $narrow]} {
+        continue
+      }
+      # the cuts inside each of them, and the ends they need
+      set ends {}
+      foreach box [$swire getWires] {
+        if {![$box isVia]} {
+          continue
+        }
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$box getTechVia]
+        }
+        lassign [$box getViaXY] via_x via_y
+        foreach entry $narrow {
+          lassign $entry strap cut need vertical
+          if {[$box xMax] < [$strap xMin] || [$box xMin] > [$strap xMax] ||
+              [$box yMax] < [$strap yMin] || [$box yMin] > [$strap yMax]} {
+            continue
+          }
+          set key $strap
+          if {![dict exists $ends $key]} {
+            dict set ends $key [list [$strap xMin] [$strap yMin] [$strap xMax] [$strap yMax] $vertical]
+          }
+          lassign [dict get $ends $key] x0 y0 x1 y1
+          foreach shape [$via getBoxes] {
+            if {[[$shape getTechLayer] getName] ne $cut} {
+              continue
+            }
+            set cx0 [expr {$via_x + [$shape xMin]}]
+            set cy0 [expr {$via_y + [$shape yMin]}]
+            set cx1 [expr {$via_x + [$shape xMax]}]
+            set cy1 [expr {$via_y + [$shape yMax]}]
+            if {$cx0 < [$strap xMin] || $cx1 > [$strap xMax] || $cy0 < [$strap yMin] || $cy1 > [$strap yMax]} {
+              continue
+            }
+            if {$vertical} {
+              set y0 [expr {min($y0, $cy0 - $need)}]
+              set y1 [expr {max($y1, $cy1 + $need)}]
+            } else {
+              set x0 [expr {min($x0, $cx0 - $need)}]
+              set x1 [expr {max($x1, $cx1 + $need)}]
+            }
+          }
+          dict set ends $key [list $x0 $y0 $x1 $y1 $vertical]
+        }
+      }
+      dict for {strap end} $ends {
+        lassign $end x0 y0 x1 y1
+        if {$x0 == [$strap xMin] && $y0 == [$strap yMin] && $x1 == [$strap xMax] && $y1 == [$strap yMax]} {
+          continue
+        }
+        set layer [$strap getTechLayer]
+        puts [format "grid: %s strap on %s at (%.3f %.3f)-(%.3f %.3f) um extended to (%.3f %.3f)-(%.3f %.3f) um" \
+          $net_name [$layer getName] \
+          [ord::dbu_to_microns [$strap xMin]] [ord::dbu_to_microns [$strap yMin]] \
+          [ord::dbu_to_microns [$strap xMax]] [ord::dbu_to_microns [$strap yMax]] \
+          [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0] [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1]]
+        odb::dbSBox_destroy $strap
+        odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 STRIPE
+        incr moved
+      }
+    }
+  }
+  puts "grid: $moved strap ends moved for cut enclosure"
+}
+enclose_strap_ends $block $cut_enclosures
+
 # bump pads
 # A bar across the top and the bottom of each pad joins its straps. Pads are
 # clipped to the straps' ends, and a pad edge that would come near an end is
