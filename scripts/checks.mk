@@ -24,6 +24,8 @@ SOURCE_PREFIX ?=
 SRAM_MODEL = rtl/sram/fakeram_256x128.sv
 CELL_MODELS = $(CHECKS)/cells/kit_cells.v
 
+comma := ,
+
 # A check on a bad input must fail and name every fault: $(call expect_failure,NAME,COMMAND,PATTERNS)
 define expect_failure
 	@mkdir -p $(CHECKS)
@@ -35,10 +37,11 @@ define expect_failure
 endef
 
 .PHONY: checks checks-bad flat-timing vt-share outline-check ir-sum block-cells reset-sim scan-sim port-probe \
-  flat-timing-bad vt-share-bad outline-check-bad ir-sum-bad block-cells-bad reset-sim-bad scan-sim-bad port-probe-bad
+  via-enclosure flat-timing-bad vt-share-bad outline-check-bad ir-sum-bad block-cells-bad reset-sim-bad scan-sim-bad \
+  port-probe-bad via-enclosure-bad
 
 # every check runs, and the count decides
-CHECK_TARGETS = flat-timing vt-share outline-check ir-sum block-cells reset-sim scan-sim port-probe
+CHECK_TARGETS = flat-timing vt-share outline-check ir-sum block-cells reset-sim scan-sim port-probe via-enclosure
 checks checks-bad:
 	@passed=0; failed=0; \
 	for target in $(if $(filter checks-bad,$@),$(addsuffix -bad,$(CHECK_TARGETS)),$(CHECK_TARGETS)); do \
@@ -110,6 +113,39 @@ vt-share-bad:
 	  $(VT_SHARE) --partition tests/cases/vt_share_bad_parse/ec_port.def --top tests/cases/vt_share_bad_parse/soldotna_ec.def \
 	    --top-stage case --out $(CHECKS)/vt_share_bad_parse.txt,\
 	  "FAIL input: .*no threshold flavour")
+
+# via enclosure on two opposite sides, every cut of each level's GDS measured,
+# with the cut layers that each level's routing and grid must hold
+KLAYOUT_PYTHON = $(or $(PYTHON_EXE),python3)
+VIA_ENCLOSURE = $(KLAYOUT_PYTHON) scripts/via_enclosure.py
+PORT_GDS ?= $(PORT_LAYOUT)/final.gds
+TOP_GDS ?= $(TOP_LAYOUT)/final.gds
+
+via-enclosure:
+	@mkdir -p $(CHECKS)
+	$(VIA_ENCLOSURE) --gds $(PORT_GDS) --top ec_port --expect V2,V3,V4 --out $(CHECKS)/via_enclosure_ec_port.txt
+	$(VIA_ENCLOSURE) --gds $(TOP_GDS) --top soldotna_ec --expect V2,V3,V4,V5,V6,V7,V8 \
+	  --out $(CHECKS)/via_enclosure_soldotna_ec.txt
+
+via-enclosure-bad:
+	@mkdir -p $(CHECKS)
+	$(KLAYOUT_PYTHON) tests/cases/via_enclosure_bad.py --out $(CHECKS)/via_enclosure_bad.gds
+	$(call expect_failure,via_enclosure_bad,\
+	  $(VIA_ENCLOSURE) --gds $(CHECKS)/via_enclosure_bad.gds --top bad --expect V4$(comma)V6$(comma)V7 \
+	    --out $(CHECKS)/via_enclosure_bad.txt,\
+	  "V7.M7.EN.1 .*: 3 cuts. 1 break" "at (1.016. 0.020) um" "V6.M7.EN.2 .*: 2 cuts. 1 break" \
+	  "at (3.016. 0.026) um" "V4.M5.EN.2 .*: 1 cuts. 0 break" "FAIL. 2 cuts")
+	$(call expect_failure,via_enclosure_bad_empty,\
+	  $(VIA_ENCLOSURE) --gds $(CHECKS)/via_enclosure_bad.gds --top good --expect V4$(comma)V8 \
+	    --out $(CHECKS)/via_enclosure_bad_empty.txt,\
+	  "V8.M8.EN.1 .*: no cuts" "FAIL. no cuts on V8")
+	$(call expect_failure,via_enclosure_bad_cell,\
+	  $(VIA_ENCLOSURE) --gds $(CHECKS)/via_enclosure_bad.gds --top none --out $(CHECKS)/via_enclosure_bad_cell.txt,\
+	  "FAIL. no cell none")
+	@$(VIA_ENCLOSURE) --gds $(CHECKS)/via_enclosure_bad.gds --top good --expect V4,V6,V7 \
+	  --out $(CHECKS)/via_enclosure_good.txt > /dev/null \
+	  || { cat $(CHECKS)/via_enclosure_good.txt; echo "via-enclosure-bad: the cuts that meet the rules failed"; exit 1; }
+	@echo "via-enclosure-bad: the cell of cuts that meet the rules passed"
 
 # routed partition outline and utilization, the top's channels
 OUTLINE_CHECK = python3 scripts/outline_check.py
