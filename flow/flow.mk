@@ -239,6 +239,13 @@ doc/soldotna_ec.png: $(TOP_LAYOUT)/final.odb $(PORT_LAYOUT)/views/ec_port.lef $(
 	  PICTURE_RESOLUTION=0.6 QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init scripts/layout_picture.tcl \
 	  > $(BUILD)/pictures/readme.log 2>&1
 
+# the top's M6 to M8 where its east-edge VDD strap meets the first M8 strap,
+# committed with this rule as its generator; the picture of release 1.8 beside
+# it comes from the same rule run on that release's GDS (EDGE_GDS=...)
+EDGE_GDS ?= $(TOP_LAYOUT)/final.gds
+doc/via_enclosure_east_edge.png: $(EDGE_GDS) scripts/gds_window.py
+	$(or $(PYTHON_EXE),python3) scripts/gds_window.py --gds $(EDGE_GDS) --at 360.48,5.38 --size 0.3 --out $@
+
 # the routed partition's picture, committed with this rule as its generator
 doc/ec_port.png: $(PORT_LAYOUT)/final.odb scripts/layout_picture.tcl
 	@mkdir -p $(BUILD)/pictures
