@@ -7,11 +7,31 @@ partition ``ec_port`` and is instantiated once on the chip. Its ports, registers
 given in the interface specification, and its internal organisation in the specification. These notes
 give what the chip needs to place, clock, reset, test and supply the block.
 
-These notes describe release 1.8, release 1.7's function with the placements that keep every tone off
-another symbol's reference after a source withdrew ``tone<p>_valid`` across a symbol begin, and both
+These notes describe release 1.8.1, release 1.8 with one strap of the top's power grid mended (section
+Changes in release 1.8.1). Release 1.8 has release 1.7's function with the placements that keep every tone
+off another symbol's reference after a source withdrew ``tone<p>_valid`` across a symbol begin, and both
 levels laid out afresh (section Changes in release 1.8). Each table below names the release whose run gave
-it; the figures of release 1.8 stand in runs/release.rst (Release 1.8 and Release 1.8, sign-off) and in the
-README, which says what is signed off.
+it; the figures of release 1.8.1 stand in runs/release.rst (Release 1.8.1) and in the README, which says
+what is signed off.
+
+Changes in release 1.8.1
+========================
+
+Release 1.8.1 changes the top's GDS alone. The VDD strap of the layer's minimum width on M7 at the core's
+east edge, beside the partitions' row, is 7 nm longer at each end, so that its end V7 cuts have the kit's
+11 nm of M7 beyond them (runs/via_enclosure_1.8.1.rst). Every cell and every other wire of the top, the
+partition's GDS, LEF and timing views, and the RTL are release 1.8's.
+
+.. table:: What release 1.8.1 changes for the chip
+
+   =============================== ===========================================================================
+   item                            change
+   =============================== ===========================================================================
+   ID                              unchanged, 0x5EC4_0600: METAL_REVISION stays 0x00, so the ID does not
+                                   tell release 1.8 from 1.8.1
+   layout                          the top's GDS: one M7 strap of VDD at x = 360.464 um now runs from
+                                   y = 5.353 to 186.967 um (5.360 to 186.960 in release 1.8)
+   =============================== ===========================================================================
 
 Changes in release 1.8
 ======================
@@ -639,7 +659,7 @@ hold than in release 1.1.
 Open items
 ==========
 
-Both levels of release 1.8 are signed off (runs/release.rst, Release 1.8, sign-off), and the sign-off's
+Both levels of release 1.8.1 are signed off (runs/release.rst, Release 1.8.1), and the sign-off's
 pending list (``signoff/pending``) is empty. The items that stay open are listed in the README. Those that concern the chip are the port's
 back-pressure contract (interface specification, section Back-pressure contract), which asks the
 demodulator for ``clean_ready`` in one of any 3 cycles with one longer run of up to 16 cycles in 200, and

@@ -58,3 +58,5 @@ release 1.7,ec_port,final,+38.1,0,+7.4,0,0,n/a,release.rst
 release 1.7,soldotna_ec,final,+15.8,0,+6.2,0,0,n/a,release.rst
 release 1.8,ec_port,final,+41.1,0,+9.3,0,0,n/a,release.rst
 release 1.8,soldotna_ec,final,+21.9,0,+9.1,0,0,n/a,release.rst
+release 1.8.1,ec_port,final,+41.1,0,+9.3,0,0,n/a,release.rst
+release 1.8.1,soldotna_ec,final,+21.9,0,+9.1,0,0,n/a,release.rst

@@ -87,3 +87,6 @@ So the cells, their wires and every figure read from them before the GDS are rel
 - ``signoff run signoff/soldotna_ec.toml --only drc --seed 5`` on the new top: PASS, 3 of 3 items, the
   same 200 windows, 165,609 markers in the 15 rules that stock blocks break too, as before (1,736 s at
   4 cores beside the release run).
+- Release run (runs/release.rst, Release 1.8.1): ``make signoff`` in the clean clone of commit 56dfc0b,
+  both levels SIGNOFF PASS, their DRC in the default windows (200 of 999 at the top) and LVS among the
+  checks, and ``make checks`` 9 of 9 with the via enclosure check.

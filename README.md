@@ -10,54 +10,56 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The current release is 1.8: release 1.7's function with the placements that keep a tone off another symbol's reference after a source withdrew `tone<p>_valid` across a symbol begin that the rx count missed, laid out afresh at both levels with new base layers (ID 0x5EC4_0600). In plans of at most 20 references a symbol a tone read at once that reads two or more references behind its own entry's reference while the port's side is ahead, or ahead while the side is behind, is placed, and a tone still ahead after 5 references is placed as the 6th is counted ([doc/interface.rst](doc/interface.rst), Reference rule). The partition is synthesized at high effort, which brings its routed utilization to 55.6%, and the top's routed repair gives the buffers on scan inputs into the partitions their strongest size, which flat timing needed. The floorplans, pins and outlines are release 1.7's, and every spare cell is unused.
+The current release is 1.8.1: release 1.8 with one strap of the top's power grid mended. A VDD strap of M7's minimum width, which the grid lays at the top's east core edge beside the partitions' row, ended at the edges of the first and last M8 straps it crosses, so its two end V7 cuts had 4 nm of M7 beyond them where the kit asks 11 nm on two opposite sides (V7.M7.EN.1, at (360.464, 5.380) and (360.464, 186.940) um). The top's grid script now extends a strap too narrow to enclose its cuts across past its end cuts by the kit's enclosure, which moves that strap's ends by 7 nm ([runs/via_enclosure_1.8.1.rst](runs/via_enclosure_1.8.1.rst), pictures before and after in [doc/via_enclosure_east_edge_1.8.png](doc/via_enclosure_east_edge_1.8.png) and [doc/via_enclosure_east_edge.png](doc/via_enclosure_east_edge.png)). The top's placed, routed and final DEFs differ from release 1.8's in that strap alone; the RTL, the partition's layout and views, and the ID (0x5EC4_0600) are release 1.8's. The project's check `make via-enclosure` measures every via cut of both levels' GDS for enclosure on two opposite sides.
 
-Release 1.8 is **signed off**: one release run gave SIGNOFF PASS at both levels, and the clock report, the hand-off and the project's checks passed. It is a clean clone under /work, with `build/` an empty link under /var/cache and an empty HOME. `make -j2 final views-ec_port equiv-final check-floorplan-ec_port check-floorplan-soldotna_ec build/src/tb/done` built both layouts at commit 5b37d00 (routed DEFs identical to release 1.8's first release run and to the development build, both final netlists EQUIVALENT), and `make signoff SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record` passed the partition with its mutant check at 26 of 30, while the top failed only its placed-cell goal (32,477 against the project's share of 31,800). The shares of the block's 135,000 placed cells then moved to 25,000 a partition and 35,000 for the top (commit 5ba2448, the block at 130,337), and `make signoff SIGNOFF_CORES=14 SIGNOFF_FLAGS=--record` ran again at that commit on the same layouts: both levels SIGNOFF PASS (the partition 28 checks, the top 29 with levels), the clock report PASS, the hand-off 20 files and `make checks` 8 of 8, and the run exited 0 at 04:08 UTC. The record is [runs/release.rst](runs/release.rst) (Release 1.8, sign-off).
+Release 1.8.1 is **signed off**: one release run gave SIGNOFF PASS at both levels, and the clock report, the hand-off and the project's checks passed. It is a clean clone of commit 56dfc0b under /work, with `build/` an empty link under /var/cache and an empty HOME. `make -j2 final views-ec_port equiv-final check-floorplan-ec_port check-floorplan-soldotna_ec build/src/tb/done` built both layouts from 18:00 to 18:07 UTC on 2026-12-30 (both final netlists EQUIVALENT), and `make signoff SIGNOFF_CORES=14 SIGNOFF_FLAGS=--record` passed every part and exited 0 at 19:58: both levels SIGNOFF PASS (the partition 28 checks, the top 29 with levels), the clock report PASS, the hand-off 20 files (tree clean) and `make checks` 9 of 9, the via enclosure check among them. The record is [runs/release.rst](runs/release.rst) (Release 1.8.1).
 
 | level | verdict | checks passed | run |
 |---|---|---|---|
-| ec_port | SIGNOFF PASS | 28 (mutants 26 of 30) | release run, commit 5ba2448 |
-| soldotna_ec | SIGNOFF PASS | 29, levels among them | release run, commit 5ba2448 |
-| final netlists against synthesis | EQUIVALENT | both levels | release run's layouts, commit 5b37d00 |
-| project checks (`make checks`) | 8 of 8 PASS | flat timing, SLVT share, outline, IR sum, block cells, reset and scan simulations, partition probe | release run, commit 5ba2448 |
-| clock report | PASS | every SS target | release run, commit 5ba2448 |
+| ec_port | SIGNOFF PASS | 28 (mutants 26 of 30) | release run, commit 56dfc0b |
+| soldotna_ec | SIGNOFF PASS | 29, levels among them | release run, commit 56dfc0b |
+| final netlists against synthesis | EQUIVALENT | both levels | release run, commit 56dfc0b |
+| project checks (`make checks`) | 9 of 9 PASS | flat timing, SLVT share, outline, IR sum, block cells, reset and scan simulations, partition probe, via enclosure | release run, commit 56dfc0b |
+| via enclosure on two opposite sides, every cut of both GDS | PASS | top: 450,411 V7 cuts and every other layer, none short; partition: V2 to V4 | release run, commit 56dfc0b (`make via-enclosure`) |
+| clock report | PASS | every SS target | release run, commit 56dfc0b |
 
 The sign-off ran without `--release`, where only each level's own bench counts for mutants and coverage: the partition's own bench (the top-level bench, without the pin-level runs) catches 73.3% of its drawn mutants, under the 85% that binds there, so `signoff run --release` would fail at the partition and was not run.
 
-Earlier releases are rebuilt from their own commits: `make signoff-1.0` to `make signoff-1.7` clone commit 288d368, f13a599, eccab2c, e2536d2, 7c62603, 06c1efd, 59cbdd2, ecbd5c0 or 24797d1 into `build/release-1.x` and run that commit's `make signoff`, which is the command that each release run ran from a clean clone ([runs/release.rst](runs/release.rst)). Release 1.3.1's metal-only change, its stage, change list, base check and bad cases stay in the tree outside release 1.8's build and CI and run at commit 7c62603; `make signoff-1.3.1` was not run since.
+Earlier releases are rebuilt from their own commits: `make signoff-1.0` to `make signoff-1.8` clone commit 288d368, f13a599, eccab2c, e2536d2, 7c62603, 06c1efd, 59cbdd2, ecbd5c0, 24797d1 or 5ba2448 into `build/release-1.x` and run that commit's `make signoff`, which is the command that each release run ran from a clean clone ([runs/release.rst](runs/release.rst)). Release 1.3.1's metal-only change, its stage, change list, base check and bad cases stay in the tree outside release 1.8.1's build and CI and run at commit 7c62603; `make signoff-1.3.1` was not run since.
 
 ## Targets and results
 
-Every figure in the release 1.8 column comes from the release run of commits 5b37d00 and 5ba2448 named above, unless the last column names another run (records in [runs/](runs/)). Release 1.7's figures are those of its own release run (commits d1b6339 to 24797d1).
+Every figure in the release 1.8.1 column comes from the release run of commit 56dfc0b named above, unless the last column names another run or the row says it was not run (records in [runs/](runs/)). Release 1.8's figures are those of its own release run (commits 5b37d00 and 5ba2448), and the via enclosure row's of the layouts rebuilt from commit 226b9ad ([runs/via_enclosure_1.8.1.rst](runs/via_enclosure_1.8.1.rst)).
 
-| target | limit | release 1.7 | release 1.8 | run |
+| target | limit | release 1.8 | release 1.8.1 | run |
 |---|---|---|---|---|
-| block power at the workload, TT | <= 108.0 mW | 27.9 mW for the top's own cells and SRAMs; 97.97 mW with four partitions at 17.51 mW, summed by hand | 99.26 mW, each partition at its own run's 17.74 mW | sign-off power |
-| placed standard cells of the block, 4 partitions and the top, spares included | <= 135,000 | 132,388 (4 x 25,246 + 31,404), of them 2,595 spares, none used | 130,337 (4 x 24,465 + 32,477), of them 2,550 spares, none used | `make block-cells`; sign-off goals (shares of 25,000 a partition and 35,000 for the top) |
-| ID read | 0x5EC4_0600 | 0x5EC4_0500 | 0x5EC4_0600, ID[7:0] from straps | testbench |
-| a tone after a source withdrew `tone<p>_valid` across a symbol begin that the count missed, 16 references a symbol, lead -3 | cancelled with its own symbol's reference, as every later tone | tone 11 of the next symbol and every later tone cancelled with the previous symbol's reference | every tone cancelled with its own symbol's reference | testbench, test=idle; partition bench, twelfth run |
-| withdrawals of the survey (320: plans of 24, 16 and 8 references, leads 0, 2, -2, -3, skews 0 to 4, four lengths) | no tone cancelled with another symbol's reference | 114 runs with wrong pairings | none; 307 of 320 pass, 13 leave tones uncancelled | `make withdraw-sweep` |
-| tones after a pause of the tone stream that leaves them a symbol of the plan behind their references, symbols of 20 tone periods | cancelled with the next symbol's reference of their index (interface specification, table of unusual inputs) | so cancelled | so cancelled | partition bench `+late=20` |
-| power at the workload, TT, partition |  | 17.51 mW | 17.74 mW | sign-off power |
-| core_clk setup, worst mode and corner, partition / top | >= 0 | +38.1 / +15.8 ps | +41.1 / +21.9 ps | sign-off slack |
-| hold, worst corner, partition / top | >= 0 | +7.4 / +6.2 ps | +9.3 / +9.1 ps | sign-off slack |
-| flat timing across the hierarchy, func SS setup / FF hold | >= 0 | +3.4 / +6.5 ps | +1.0 / +6.3 ps | `make flat-timing` |
-| core_clk insertion at every sink, SS, nominal | 480 to 580 ps | 498.0 to 544.4 ps (25,181 sinks) | 493.0 to 565.6 ps (25,237 sinks) | `make clock-report` |
-| core_clk skew block-wide / within a partition | 100 / 80 ps | 46.4 / 27.1 ps | 72.5 / 29.3 ps | `make clock-report` |
-| arrival spread at the six regional gates | 25 ps | 2.1 ps | 7.0 ps | `make clock-report` |
-| core_clk sinks behind the six gates | >= 95% | 96.24% | 96.25% | `make clock-report` |
-| rx_clk insertion / skew | < 350 / 80 ps | 161.1 / 19.6 ps | 159.0 / 15.0 ps | `make clock-report` |
-| partition outline and utilization | 1:2, routed utilization 45 to 56% | 81.54 x 163.08 um, 56.0% routed | 81.54 x 163.08 um, 55.6% routed | `make outline-check` |
-| die area, partition / top | 13,300 / 98,000 um2 | 13,298 / 97,978 um2 | 13,298 / 97,978 um2 (floorplan unchanged) | sign-off |
-| static IR drop, both levels summed (VDD / VSS) | 2.5% | not summed; partition 0.52%, top 0.69% at the top's own power | 0.84 / 1.17% (partition 0.19 / 0.44%, top 0.65 / 0.73% at the block's 99.26 mW, SRAMs at 2.5 mW) | `make ir-sum` on both sign-off runs |
-| DRC and LVS, both levels | no class beyond a stock block's | passed | passed | sign-off drc, lvs |
-| line / branch coverage, partition / top | 90% | 99.7 / 99.2%, 99.8 / 99.2% | 99.7 / 99.6%, 99.8 / 99.2% | sign-off coverage |
-| mutants caught, partition (all / control) | 85% / 70% | **83.3%** / 70.0% | 86.7% / 75.0% (26 of 30; survivors 12, 20, 24, 30) | sign-off mutants |
-| mutants caught, top (all / control) | 85% / 70% | 86.7% / 90.0% | 86.7% / 90.0% (26 of 30; survivors 3, 6, 11, 31) | sign-off mutants |
+| block power at the workload, TT | <= 108.0 mW | 99.26 mW, each partition at its own run's 17.74 mW | 99.26 mW, each partition at its own run's 17.74 mW | sign-off power |
+| placed standard cells of the block, 4 partitions and the top, spares included | <= 135,000 | 130,337 (4 x 24,465 + 32,477), of them 2,550 spares, none used | 130,337 (4 x 24,465 + 32,477), of them 2,550 spares, none used | `make block-cells`; sign-off goals (shares of 25,000 a partition and 35,000 for the top) |
+| ID read | 0x5EC4_0600 | 0x5EC4_0600, ID[7:0] from straps | 0x5EC4_0600, ID[7:0] from straps | testbench |
+| a tone after a source withdrew `tone<p>_valid` across a symbol begin that the count missed, 16 references a symbol, lead -3 | cancelled with its own symbol's reference, as every later tone | every tone cancelled with its own symbol's reference | every tone cancelled with its own symbol's reference | testbench, test=idle; partition bench, twelfth run |
+| withdrawals of the survey (320: plans of 24, 16 and 8 references, leads 0, 2, -2, -3, skews 0 to 4, four lengths) | no tone cancelled with another symbol's reference | none; 307 of 320 pass, 13 leave tones uncancelled | not run again (RTL unchanged) | `make withdraw-sweep` |
+| tones after a pause of the tone stream that leaves them a symbol of the plan behind their references, symbols of 20 tone periods | cancelled with the next symbol's reference of their index (interface specification, table of unusual inputs) | so cancelled | not run again (RTL unchanged) | partition bench `+late=20` |
+| power at the workload, TT, partition |  | 17.74 mW | 17.74 mW | sign-off power |
+| core_clk setup, worst mode and corner, partition / top | >= 0 | +41.1 / +21.9 ps | +41.1 / +21.9 ps | sign-off slack |
+| hold, worst corner, partition / top | >= 0 | +9.3 / +9.1 ps | +9.3 / +9.1 ps | sign-off slack |
+| flat timing across the hierarchy, func SS setup / FF hold | >= 0 | +1.0 / +6.3 ps | +1.0 / +6.3 ps | `make flat-timing` |
+| core_clk insertion at every sink, SS, nominal | 480 to 580 ps | 493.0 to 565.6 ps (25,237 sinks) | 493.0 to 565.6 ps (25,237 sinks) | `make clock-report` |
+| core_clk skew block-wide / within a partition | 100 / 80 ps | 72.5 / 29.3 ps | 72.5 / 29.3 ps | `make clock-report` |
+| arrival spread at the six regional gates | 25 ps | 7.0 ps | 7.0 ps | `make clock-report` |
+| core_clk sinks behind the six gates | >= 95% | 96.25% | 96.25% | `make clock-report` |
+| rx_clk insertion / skew | < 350 / 80 ps | 159.0 / 15.0 ps | 159.0 / 15.0 ps | `make clock-report` |
+| partition outline and utilization | 1:2, routed utilization 45 to 56% | 81.54 x 163.08 um, 55.6% routed | 81.54 x 163.08 um, 55.6% routed | `make outline-check` |
+| die area, partition / top | 13,300 / 98,000 um2 | 13,298 / 97,978 um2 (floorplan unchanged) | 13,298 / 97,978 um2 (floorplan unchanged) | sign-off |
+| static IR drop, both levels summed (VDD / VSS) | 2.5% | 0.84 / 1.17% (partition 0.19 / 0.44%, top 0.65 / 0.73% at the block's 99.26 mW, SRAMs at 2.5 mW) | 0.84 / 1.17% (partition 0.19 / 0.44%, top 0.65 / 0.73% at the block's 99.26 mW, SRAMs at 2.5 mW) | `make ir-sum` on both sign-off runs |
+| DRC and LVS, both levels | no class beyond a stock block's | passed, DRC in the sampled windows | passed, DRC in the sampled windows (200 of 999 at the top, 36 of 153 at the partition) | sign-off drc, lvs |
+| via enclosure on two opposite sides, every cut of V2 to V8, both levels | the kit's figures, 11 nm for V7 by M7 | 2 V7 cuts at the top with 4 nm (V7.M7.EN.1), measured on the layout of commit 226b9ad | none short (top: 450,411 V7 cuts) | `make via-enclosure` |
+| line / branch coverage, partition / top | 90% | 99.7 / 99.6%, 99.8 / 99.2% | 99.7 / 99.6%, 99.8 / 99.2% | sign-off coverage |
+| mutants caught, partition (all / control) | 85% / 70% | 86.7% / 75.0% (26 of 30; survivors 12, 20, 24, 30) | 86.7% / 75.0% (26 of 30; survivors 12, 20, 24, 30) | sign-off mutants |
+| mutants caught, top (all / control) | 85% / 70% | 86.7% / 90.0% (26 of 30; survivors 3, 6, 11, 31) | 86.7% / 90.0% (26 of 30; survivors 3, 6, 11, 31) | sign-off mutants |
 | FIFO read to first clean_valid | <= 14 cycles | 12 cycles, asserted in every run | 12 cycles, asserted in every run | testbench |
 | core cycles per cleaned tone / per subband update | <= 5.0 / 40.0 | 5 / 40 | 5 / 40 | testbench, test=workload |
-| cells at synthesis, partition / top own | 33,000 / 27,000 | 22,480 / 21,129 | 21,561 (high effort) / 21,097 | sign-off size |
-| CI time from a clean clone | aim 20 min | not measured | not measured for this release | [runs/ci.rst](runs/ci.rst) |
+| cells at synthesis, partition / top own | 33,000 / 27,000 | 21,561 (high effort) / 21,097 | 21,561 (high effort) / 21,097 | sign-off size |
+| CI time from a clean clone | aim 20 min | not measured for this release | CI_TIME | [runs/ci.rst](runs/ci.rst) |
 
 COEF_WIDTH is 14 bits, which came nearest the planned partition size of the three trial widths ([runs/synthesis.rst](runs/synthesis.rst)). The partition's share of the block's 135,000 placed cells is 25,000 and the top's 35,000.
 
@@ -79,7 +81,8 @@ COEF_WIDTH is 14 bits, which came nearest the planned partition size of the thre
 - The references into the fan-out take their own clock branch, 30 ps early at SS, and hold buffers at FF, where the lead is only about 5 ps; release 1.3 counted 357 of them, and `make hold-breakdown` was not run on releases 1.5 and 1.6 ([runs/spares.rst](runs/spares.rst), References into the fan-out).
 - The partition's port budgets count from the register nearest the mean clock arrival, chosen anew at each reading of the SDC, so the routed repair can read an input path against another register than sign-off does (R13-1, [runs/partition_timing_1.3.rst](runs/partition_timing_1.3.rst)). The fix described there, timing the repaired layout again with the SDC read anew and a class margin for the reference inputs, is not part of releases 1.5 and 1.6, which lay out the mended RTL with the flow's margins of that reading. `make hold-classes` was not run on releases 1.5 and 1.6 (R13-2 read the SRAM inputs 0.06 ps over their class's margin on release 1.3).
 - No test generation was run on the block; the scan chains are checked by the floorplan and scan check and the scan shift simulation.
-- The sign-off's DRC runs the KLayout deck on a sample of the top's windows (200 of 999 at the top, 36 of 153 at the partition). Antenna rules are not judged on this kit. The strap pairs stand within a micron of each other beside their readers, not always in one row.
+- The sign-off's DRC runs the KLayout deck on a sample of each level's windows (200 of 999 at the top, 36 of 153 at the partition; `--seed` draws others). `make via-enclosure` measures the via enclosure rules on every cut of both levels ([runs/via_enclosure_1.8.1.rst](runs/via_enclosure_1.8.1.rst)); it leaves out the V1 rules, whose figures pair two enclosures, and V2 by M3, V5 by M6 and V7 by M8, for which the design rule manual gives no figure. Every other rule is judged only in the sampled windows. Antenna rules are not judged on this kit. The strap pairs stand within a micron of each other beside their readers, not always in one row.
+- Release 1.8.1 changes the top's M7 from release 1.8, but METAL_REVISION stays 0x00, so the ID (0x5EC4_0600) does not tell the two apart.
 - The top's repair for the SRAM write data, the covariance read data and the reference and gain buses (about 3,300 cells in release 1.3) follows from the floorplan and from one register a bit; a floorplan with paired SRAMs saved about 180 cells net and was not taken.
 - The top's leaf-level banks (status snapshot, covariance write data, counters, engine queue, about 1.4 mW) load in under 10% of cycles and are not gated; releases 1.4 to 1.6 change only the behaviours of their issues and leave the clock gating as it was (R12-4).
 - The testbench does not drive, with READY traced, `presetn` together with a core reset, `pclk` stopped across `presetn` or a core reset while `presetn` is asserted; no run pushes into a full error queue, and the reference pins move only in the references run ([runs/testbench_1.3.1.rst](runs/testbench_1.3.1.rst), Not tested). The new runs use seed 1 only, and the first load after `presetn` is resolved to 10 ns over 8 phases.
@@ -89,8 +92,8 @@ COEF_WIDTH is 14 bits, which came nearest the planned partition size of the thre
 - The trunk uses double spacing at the minimum width on M6 and M7, since the kit has no legal double width there.
 - Drawn mutants that survive are listed with their proofs or reasons in [runs/mutants.rst](runs/mutants.rst). Pair proofs on their units, run on release 1.2's RTL by `tests/mutants/survivors.sh`, show these invisible: at the partition 11, 19, 91 and 110, and at the top 7 and 99; they were not run again on the RTL of releases 1.4 to 1.8. Still without a proof: 98 at the partition, and the survivors of release 1.5's draws listed above.
 - ENGINE_UPDATES, PORTp_UPDATES, PORTp_GAIN_DROP and PORTp_ERROR_DROP are not taken through their wrap at 2^16, since they move at most once per 40-cycle engine slot; `+test=wrap` takes PORTp_UNCANCELLED and ENGINE_REQ_DROP through it.
-- Release 1.3.1's metal-only change, its stage, change list, base check and bad cases, and the partition's proofs against releases 1.1 and 1.2, stay in the tree outside release 1.8's build and CI; they run at commit 7c62603 (`make signoff-1.3.1`), which was not run since.
-- The top-level bench's twelve runs took 50 s together in the release run and the partition's 43 s with its extra bench, over the 40 s that the sign-off asks of all runs, which makes gate-level simulation and mutants slow. The bench's engine model drops other requests than the RTL on an 18-symbol run of the new idle part's plan, so that part runs 26 symbols, where both agree ([runs/testbench_1.8.rst](runs/testbench_1.8.rst)).
+- Release 1.3.1's metal-only change, its stage, change list, base check and bad cases, and the partition's proofs against releases 1.1 and 1.2, stay in the tree outside release 1.8.1's build and CI; they run at commit 7c62603 (`make signoff-1.3.1`), which was not run since.
+- The top-level bench's twelve runs took 41 s together in release 1.8.1's release run and the partition's 46 s with its extra bench, over the 40 s that the sign-off asks of all runs, which makes gate-level simulation and mutants slow. The bench's engine model drops other requests than the RTL on an 18-symbol run of the new idle part's plan, so that part runs 26 symbols, where both agree ([runs/testbench_1.8.rst](runs/testbench_1.8.rst)).
 
 ## Building and testing
 
@@ -98,9 +101,9 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs, in four groups side by side, the testbench of release 1.8 (the locked bench with the patches of releases 1.1, 1.3.1, 1.4, 1.5, 1.6, 1.7 and 1.8, from a copy in `build/src`) through the sign-off command at both levels with its mutants and line and branch coverage, the partition's flow through placement with its equivalence check, the early sign-off of both levels, the reference model's tests, the partition probe with its bad case, and the floorplan and scan check.
+It runs, in four groups side by side, the testbench of release 1.8.1 (the locked bench with the patches of releases 1.1, 1.3.1, 1.4, 1.5, 1.6, 1.7 and 1.8, from a copy in `build/src`) through the sign-off command at both levels with its mutants and line and branch coverage, the partition's flow through placement with its equivalence check, the early sign-off of both levels, the reference model's tests, the partition probe with its bad case, the via enclosure check's bad case, and the floorplan and scan check.
 
-`make signoff` builds release 1.8 from the committed files: synthesis of both levels and its proof against the RTL, floorplan, power grid, placement with scan and the spare modules, clock trees, routing, the routed repair (with slew and capacitance judged with `scan_en` free) and fill, the partition's views in one session a corner and both final netlists proved against their synthesized ones; then the floorplan and scan checks, the sign-off command on the partition and on the top, the clock report, the hand-off and the project's checks (`make checks`: flat timing, SLVT share, outline, IR sum, the block's placed cells with spares, four-state reset simulation, scan shift simulation, the partition probe), and it fails when any of them fails. `make checks-bad` shows each project check failing on its bad input (`make port-probe-bad` the probe on a log that keeps the requests the engine dropped). `make handoff` writes the hand-off views into `build/handoff/` with a manifest, `make clock-report` the per-sink clock report, `make hold-breakdown` the top's added cells by kind and hold buffers by endpoint, and `make hold-classes` the flow's hold against a sign-off run's by path class and corner. `make withdraw-sweep` runs the partition's pin-level bench on 320 withdrawals of the tone source with a monitor that names the reference each tone was cancelled with; it fails on any tone cancelled with another symbol's reference, and its other failing runs are listed misses ([runs/testbench_1.8.rst](runs/testbench_1.8.rst)). `make final` and the stage targets build the layouts in `build/`. Results go to `build/`, which may be a link to a cache folder.
+`make signoff` builds release 1.8.1 from the committed files: synthesis of both levels and its proof against the RTL, floorplan, power grid, placement with scan and the spare modules, clock trees, routing, the routed repair (with slew and capacitance judged with `scan_en` free) and fill, the partition's views in one session a corner and both final netlists proved against their synthesized ones; then the floorplan and scan checks, the sign-off command on the partition and on the top, the clock report, the hand-off and the project's checks (`make checks`: flat timing, SLVT share, outline, IR sum, the block's placed cells with spares, four-state reset simulation, scan shift simulation, the partition probe, the via enclosure of every cut of both levels' GDS), and it fails when any of them fails. `make checks-bad` shows each project check failing on its bad input (`make port-probe-bad` the probe on a log that keeps the requests the engine dropped). `make handoff` writes the hand-off views into `build/handoff/` with a manifest, `make clock-report` the per-sink clock report, `make hold-breakdown` the top's added cells by kind and hold buffers by endpoint, and `make hold-classes` the flow's hold against a sign-off run's by path class and corner. `make withdraw-sweep` runs the partition's pin-level bench on 320 withdrawals of the tone source with a monitor that names the reference each tone was cancelled with; it fails on any tone cancelled with another symbol's reference, and its other failing runs are listed misses ([runs/testbench_1.8.rst](runs/testbench_1.8.rst)). `make final` and the stage targets build the layouts in `build/`. Results go to `build/`, which may be a link to a cache folder.
 
 The project needs the `signoff` command installed on the machine, which is the project's sign-off, and the synthesis tool, the router, the simulator and the equivalence checker described in [tools/README.rst](tools/README.rst), together with OpenROAD, KLayout, Verilator and the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`). Python 3 with NumPy and pytest runs the reference model.
 
