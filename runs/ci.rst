@@ -34,6 +34,20 @@ check-floorplan                      2 s
 The top's bench step (bench, mutants and coverage of the whole design) sets
 the time; the other groups end within 7 minutes.
 
+Release 1.8.1
+=============
+
+A clean clone of commit 2fcccd9 (the code of release 1.8.1, the CI change for KLayout's module among it)
+ran ``.ci/run`` with an empty HOME and a bare environment (PATH, PYTHON_EXE, FLOW_HOME and PDK_ROOT) from
+20:28 UTC on 2026-12-30, on a machine idle but for it. Both bench steps ended SIGNOFF PARTIAL with their
+5 checks passed (the partition's mutants at 2,649 s, the top's at 2,702 s); the other nine steps, the via
+enclosure check's bad case among them (2 s), passed::
+
+    11 passed, 0 failed
+    ci exit 0 after 2713 s
+
+It took 45.2 minutes, over the aim of 20; the two bench steps' mutant checks take nearly all of it.
+
 Release 1.1
 -----------
 

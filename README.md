@@ -59,7 +59,7 @@ Every figure in the release 1.8.1 column comes from the release run of commit 56
 | FIFO read to first clean_valid | <= 14 cycles | 12 cycles, asserted in every run | 12 cycles, asserted in every run | testbench |
 | core cycles per cleaned tone / per subband update | <= 5.0 / 40.0 | 5 / 40 | 5 / 40 | testbench, test=workload |
 | cells at synthesis, partition / top own | 33,000 / 27,000 | 21,561 (high effort) / 21,097 | 21,561 (high effort) / 21,097 | sign-off size |
-| CI time from a clean clone | aim 20 min | not measured for this release | CI_TIME | [runs/ci.rst](runs/ci.rst) |
+| CI time from a clean clone | aim 20 min | not measured for this release | 45.2 min, 11 of 11 steps passed (CI of commit 2fcccd9) | [runs/ci.rst](runs/ci.rst) |
 
 COEF_WIDTH is 14 bits, which came nearest the planned partition size of the three trial widths ([runs/synthesis.rst](runs/synthesis.rst)). The partition's share of the block's 135,000 placed cells is 25,000 and the top's 35,000.
 
