@@ -34,20 +34,6 @@ check-floorplan                      2 s
 The top's bench step (bench, mutants and coverage of the whole design) sets
 the time; the other groups end within 7 minutes.
 
-Release 1.8.1
-=============
-
-A clean clone of commit 2fcccd9 (the code of release 1.8.1, the CI change for KLayout's module among it)
-ran ``.ci/run`` with an empty HOME and a bare environment (PATH, PYTHON_EXE, FLOW_HOME and PDK_ROOT) from
-20:28 UTC on 2026-12-30, on a machine idle but for it. Both bench steps ended SIGNOFF PARTIAL with their
-5 checks passed (the partition's mutants at 2,649 s, the top's at 2,702 s); the other nine steps, the via
-enclosure check's bad case among them (2 s), passed::
-
-    11 passed, 0 failed
-    ci exit 0 after 2713 s
-
-It took 45.2 minutes, over the aim of 20; the two bench steps' mutant checks take nearly all of it.
-
 Release 1.1
 -----------
 
@@ -278,3 +264,17 @@ and both bench steps had passed their lock, design, bench and coverage checks; t
 still running when the session stopped, so the run has no total and no time. On the release run's draws,
 which these steps repeat, the mutant checks fail (partition 80.0%, top 83.3%, at least 85%), so the two
 bench steps are expected to fail and CI with them until the survivors have better tests or proofs.
+
+Release 1.8.1
+=============
+
+A clean clone of commit 2fcccd9 (the code of release 1.8.1, the CI change for KLayout's module among it)
+ran ``.ci/run`` with an empty HOME and a bare environment (PATH, PYTHON_EXE, FLOW_HOME and PDK_ROOT) from
+20:28 UTC on 2026-12-30, on a machine idle but for it. Both bench steps ended SIGNOFF PARTIAL with their
+5 checks passed (the partition's mutants at 2,649 s, the top's at 2,702 s); the other nine steps, the via
+enclosure check's bad case among them (2 s), passed::
+
+    11 passed, 0 failed
+    ci exit 0 after 2713 s
+
+It took 45.2 minutes, over the aim of 20; the two bench steps' mutant checks take nearly all of it.
