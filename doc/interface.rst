@@ -285,9 +285,16 @@ the references of index ``t`` that the accepted leads allow (Reference lead):
   FIFO's read side, it is the later candidate instead, and the earlier is the one a symbol before it,
   provided entry ``t[3:0]`` was counted twice among the last 17 references.
 - the later: the first reference of index ``t`` among the first 5 references counted while the tone waits
-  at the FIFO's read side, unless the last one is already the later candidate. Only a tone that arrived in
-  an empty FIFO waits for it. A tone that arrived behind others is decided at once from its entry, so the
-  tones queued behind a placement never wait in turn.
+  at the FIFO's read side, and at most 18 core cycles after the tone reached it, unless the last one is
+  already the later candidate. The tone reaches the read side a fixed number of core cycles after the core
+  clock edge that follows its ``rx_clk`` edge, so this window holds exactly the references of a lead of -4
+  tone periods or more, and the tone decides 19 cycles after it reached the read side at the latest. Only
+  a tone that arrived in an empty FIFO waits for it, and only while it can come. It comes a reference
+  symbol after the earlier candidate, so the tone does not wait for it when ``w + N - r`` exceeds 5, with
+  ``r`` the references counted after the earlier candidate, ``N`` the references of the last whole
+  reference symbol (0 until the port has counted one) and ``w`` the references counted while the tone
+  waited before its placement began. A tone that arrived behind others is decided at once from its entry,
+  so the tones queued behind a placement never wait in turn.
 
 A candidate that comes before the first reference counted since core reset, or not after the last tone
 with a position, is not taken. The tone waits at the FIFO's read side until its candidates are known.
@@ -370,7 +377,8 @@ From a tone's last read to its first ``clean<p>_valid`` at most 14 core cycles p
 takes 12. A tone that reaches the output register while it is still occupied by an earlier tone is read
 again from the port's replay buffer, and the bound counts from that last read. Without a backlog a tone's
 ``clean<p>_valid`` comes 15 to 17 core cycles after the ``rx_clk`` edge that transferred it, and up to 18
-for a tone that is placed (Reference rule) and does not wait for a candidate.
+for a tone that is placed (Reference rule) and does not wait for a candidate. A placed tone that waits for
+its later candidate is read at most 21 core cycles after it reaches the FIFO's read side.
 
 Back-pressure
 -------------
@@ -556,7 +564,7 @@ error, and unused bits read 0. Read data is taken in the setup phase of the acce
    =========================== ================== ======== =======================================
    offset                      name               access   reset
    =========================== ================== ======== =======================================
-   0x000                       ID                 RO       0x5EC4_0600
+   0x000                       ID                 RO       0x5EC4_0700
    0x004                       CTRL               RW       0x0000_0000
    0x008                       UPDATE             RW       0x0000_0600
    0x00C                       DELTA              RW       0x0040_0000

@@ -84,7 +84,7 @@ to = ["u_replay.head_data", "u_replay.head_symbol", "u_replay.head_old", "u_repl
       "u_replay.early_ok", "u_replay.later_ok", "u_replay.early_symbol", "u_replay.later_symbol",
       "u_replay.last_position", "u_replay.last_ahead", "u_replay.head_ahead",
       "u_replay.head_aged", "u_replay.head_stale", "u_replay.head_crossed", "u_replay.head_reversed",
-      "u_replay.waited_ahead"]
+      "u_replay.waited_ahead", "u_replay.later_far"]
 reason = "FIFO words, written before the synchronized write pointer shows them and read only below it; the tone's position, old flag, its placement flags and placement come from its index and symbol count in the same cycle"
 
 [[crossing]]
@@ -167,3 +167,14 @@ plusargs = ["+tones=24 +period=24 +lead=0 +withdraw=243 +withdraw_len=20 +lead_a
 top = "stat_tb"
 files = ["tests/port_stat/stat_tb.sv"]
 plusargs = ["+tones=7 +period=8 +lead=0 +withdraw=0 +withdraw_len=10 +ref_skew=2 +start_earlier"]
+
+# A withdrawal of 16 tone periods at a lead of 0 in a plan of 16 references:
+# the first tone after it, tone 8 of the next symbol, is placed, and its
+# earlier candidate is its own reference, counted just before it. The later
+# one lies a symbol away, past the accepted lead, so the tone takes the
+# earlier at once; a wait for the later backs up the FIFO and the source
+# drops tones, which fails the run.
+[[extra_bench]]
+top = "stat_tb"
+files = ["tests/port_stat/stat_tb.sv"]
+plusargs = ["+tones=16 +period=16 +lead=0 +withdraw=168 +withdraw_len=16"]

@@ -45,6 +45,8 @@ module ec_replay_buffer #(
   output logic             pending
 );
 
+  localparam logic [4:0] LATER_CYCLES = 5'd19;
+
   // issue_slot reads, commit_slot frees, limit is one past the youngest
   // tone taken from the FIFO; slots from issue_slot to limit are replays
   logic [WIDTH-1:0] entry [4];
@@ -75,6 +77,7 @@ module ec_replay_buffer #(
   logic             fifo_ahead;
   logic             fifo_old;
   logic [2:0]       fifo_wait;
+  logic [4:0]       fifo_cycles;
   logic             head_from_fifo;
   logic [13:0]      head_distance;
   logic             head_old_now;
@@ -101,6 +104,7 @@ module ec_replay_buffer #(
   logic [2:0]       since_counted;
   logic [1:0]       ref_symbol_q;
   logic [4:0]       symbol_refs;
+  logic [4:0]       plan_refs;
   logic             short_plan;
 
   // placement
@@ -119,6 +123,8 @@ module ec_replay_buffer #(
   logic             found_later;
   logic             later_now;
   logic [13:0]      later_now_position;
+  logic             later_far;
+  logic             waited_long;
   logic             take_early_alone;
   logic             place_done;
   logic             choose_later;
@@ -224,6 +230,15 @@ module ec_replay_buffer #(
     end
   end
 
+  // cycles at the read side
+  always_ff @(posedge clk) begin
+    if (!rst_n || !fifo_valid || fifo_take) begin
+      fifo_cycles <= '0;
+    end else if (fifo_cycles != 5'd31) begin
+      fifo_cycles <= fifo_cycles + 5'd1;
+    end
+  end
+
   // ahead after 5 references, so that a tone whose reference comes only as
   // the 6th is placed too
   always_ff @(posedge clk) begin
@@ -255,10 +270,16 @@ module ec_replay_buffer #(
   assign later_now = counted_q && (ref_position[11:0] == fifo_index) && !later_ok && (place_count != 3'd5);
   assign later_now_position = ref_position;
   assign found_later = later_ok || (later_now && after_last(later_now_position));
-  assign take_early_alone = early_ok && (last_valid ? !last_ahead : ref_young);
+  // The later candidate is awaited only while it can come inside the
+  // accepted lead: a reference symbol after the earlier one, and counted
+  // within 18 cycles of the tone's arrival, which is a lead of -4 tone
+  // periods. A longer wait fills the FIFO, and the live source drops tones.
+  assign waited_long = arrived_empty && (fifo_cycles >= LATER_CYCLES);
+  assign take_early_alone = early_ok && (later_far || (last_valid ? !last_ahead : ref_young));
   // A tone that arrived behind others decides at once, so that a backlog
   // left by one placement never waits again for each of its tones.
-  assign place_done = placing && (found_later || place_count == 3'd5 || take_early_alone || !arrived_empty);
+  assign place_done = placing && (found_later || place_count == 3'd5 || take_early_alone || !arrived_empty
+                                  || waited_long);
   assign choose_later = found_later && (!early_ok || (last_valid && last_ahead));
   assign choose_early = early_ok && (!found_later || (last_valid ? !last_ahead : ref_young));
   assign chosen_symbol = choose_later ? (later_ok ? later_symbol : later_now_position[13:12]) : early_symbol;
@@ -280,6 +301,7 @@ module ec_replay_buffer #(
       early_ok <= 1'b0;
       later_ok <= 1'b0;
       place_count <= '0;
+      later_far <= 1'b0;
     end else begin
       placing_q <= placing;
       if (fifo_take) begin
@@ -291,6 +313,9 @@ module ec_replay_buffer #(
         place_count <= (fifo_wait > 3'd5) ? 3'd5 : fifo_wait;
         early_ok <= start_early_ok;
         later_ok <= recorded_late && after_last(place_position);
+        // the later is one whole symbol of references after the earlier
+        later_far <= start_early_ok && !recorded_late
+                  && ({1'b0, plan_refs} + ((fifo_wait > 3'd5) ? 6'd5 : {3'b0, fifo_wait}) > 6'd5 + {1'b0, place_rank});
       end else if (placing) begin
         if (place_done) begin
           placing <= 1'b0;
@@ -345,12 +370,14 @@ module ec_replay_buffer #(
     if (!rst_n) begin
       ref_symbol_q <= '0;
       symbol_refs <= '0;
+      plan_refs <= '0;
       short_plan <= 1'b0;
     end else begin
       ref_symbol_q <= ref_position[13:12];
       if (ref_position[13:12] != ref_symbol_q) begin
         // the count holds the new symbol's first reference too
         short_plan <= (symbol_refs <= 5'd21);
+        plan_refs <= (symbol_refs == 5'd0) ? 5'd0 : symbol_refs - 5'd1;
         symbol_refs <= 5'd1;
       end else if (ref_counting && symbol_refs != 5'd31) begin
         symbol_refs <= symbol_refs + 5'd1;

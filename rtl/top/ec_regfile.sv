@@ -31,7 +31,7 @@ module ec_regfile (
   input  logic        engine_req_drop
 );
 
-  localparam logic [23:0] ID_DEVICE = 24'h5EC4_06;
+  localparam logic [23:0] ID_DEVICE = 24'h5EC4_07;
   localparam logic [3:0]  LAMBDA_RESET = 4'd6;
   localparam logic [22:0] DELTA_RESET = 23'h40_0000;
   localparam int          COUNTERS = 18;
