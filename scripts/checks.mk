@@ -326,9 +326,10 @@ port-probe-age-mutant:
 	    echo "port-probe-age-mutant: the mutant was caught"; else echo "port-probe-age-mutant: not caught (status $$status)"; exit 1; fi
 .PHONY: port-probe-age-mutant
 
-# Survey of withdrawn tone sources at the partition's pins: a tone cancelled
-# with another symbol's reference fails it, other failing runs are listed
-# misses of the testbench record
+# Survey of withdrawn tone sources at the partition's pins, some resuming at
+# another lead. A tone cancelled with another symbol's reference, or dropped
+# at the source, fails it; other failing runs are listed misses of the
+# testbench record
 withdraw-sweep:
 	tests/port_stat/withdraw_sweep.sh $(BUILD)/withdraw_sweep
 .PHONY: withdraw-sweep

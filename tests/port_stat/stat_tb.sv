@@ -84,6 +84,10 @@ module stat_tb;
   // other request must pair. With `lead_after` set as well, the tones
   // after the withdrawal come at that lead, and with `ref_skew` set the
   // references from slot `withdraw` on come that many core cycles later.
+  // When `lead_after` is the larger lead, the references run one symbol longer
+  // without update references, so that a tone that a placement pairs with the
+  // next symbol's reference (Interface specification, Ordering and collisions)
+  // does not wait at the end of the run for a reference that never comes.
   // With `start_earlier` set as well, the run checks the start after core
   // reset in a plan of fewer than 20 references a symbol (Interface
   // specification, Reference rule): the source withdraws from slot 0, and its
@@ -100,6 +104,7 @@ module stat_tb;
   longint withdraw = -1;
   int     withdraw_len = 0;
   int     lead_after = 1000;
+  bit     lead_raised = 0;
   int     ref_skew = 0;
   int     pause = 0;
   bit     skip_lost = 0;
@@ -158,6 +163,7 @@ module stat_tb;
   always @(posedge core_clk) begin
     longint c, cr, p;
     int idx;
+    bit update;
     cycle <= cycle + 1;
     c = cycle + 1 - base;
     ref_valid <= 0;
@@ -168,21 +174,23 @@ module stat_tb;
     if (withdraw >= 0 && ref_skew > 0 && c >= 0 && plan_slot(c / 5) >= withdraw)
       cr = c - ref_skew;
     p = plan_slot(cr / 5);
-    if (base >= 0 && cr >= 0 && cr % 5 == 0 && p >= 0 && p < longint'(symbols + (late > 0 ? 1 : 0)) * period) begin
+    if (base >= 0 && cr >= 0 && cr % 5 == 0 && p >= 0
+        && p < longint'(symbols + (late > 0 || lead_raised ? 1 : 0)) * period) begin
       idx = index_at(p);
       if (idx >= 0) begin
+        update = (idx % 8) == update_offset && !(lead_raised && p >= longint'(symbols) * period);
         ref_valid <= 1;
         ref_slot <= p;
         ref_index <= 12'(idx);
         ref_data <= {32'(c * 32'h9e3779b1), 32'(c * 32'h85ebca6b), 32'(c ^ 32'hdeadbeef)} & {8{12'h7ff}};
-        ref_update <= (idx % 8) == update_offset;
-        if ((idx % 8) == update_offset && drops > 0 && (p / period) % drops == drops - 1) begin
+        ref_update <= update;
+        if (update && drops > 0 && (p / period) % drops == drops - 1) begin
           dropped_next = 1;
           requests_dropped++;
-        end else if ((idx % 8) == update_offset && idx / 8 < lost_subbands && lost > 0
+        end else if (update && idx / 8 < lost_subbands && lost > 0
                      && (p / period) % lost == lost - 1) begin
           requests_lost++;
-        end else if ((idx % 8) == update_offset) begin
+        end else if (update) begin
           requests.push_back('{idx / 8, c + latency});
           request_slots.push_back(p);
           requests_made++;
@@ -208,6 +216,15 @@ module stat_tb;
     end
   end
 
+  // core cycle count at the rx edges, modulo 5
+  int rx_phase = 0;
+
+  initial begin
+    @(posedge rx_clk);
+    @(posedge rx_clk);
+    rx_phase = int'(cycle % 5);
+  end
+
   // tones, one slot per rx edge
   always @(posedge rx_clk) begin
     longint k;
@@ -215,9 +232,13 @@ module stat_tb;
     tone_valid <= 0;
     if (base >= 0) begin
       k = plan_slot((cycle - base) / 5 - lead + 1);
-      if (withdraw >= 0 && lead_after != 1000
-          && plan_slot((cycle - base) / 5 - lead_after + 1) >= withdraw + withdraw_len)
-        k = plan_slot((cycle - base) / 5 - lead_after + 1);
+      // stop at slot `withdraw`, go on after the withdrawal at the new lead
+      if (withdraw >= 0 && lead_after != 1000) begin
+        if (plan_slot((cycle - base) / 5 - lead_after + 1) >= withdraw + withdraw_len)
+          k = plan_slot((cycle - base) / 5 - lead_after + 1);
+        else if (k >= withdraw)
+          k = -1;
+      end
       // a pause of 17 tone periods, after which the stream goes on where it stopped
       if (late > 0 && k >= longint'(late) * period) k = (k < longint'(late) * period + 17) ? -1 : k - 17;
       if (k >= 0 && k < longint'(symbols) * period) begin
@@ -251,6 +272,23 @@ module stat_tb;
     if (clean_valid && clean_ready) tones_out++;
   end
 
+  // tones dropped at the source
+  // The source is live from `base` on, well after both resets and the port's
+  // initialization, so from then on every tone offered and not taken is lost.
+  int     tones_dropped = 0;
+  longint first_dropped = -1;
+
+  function automatic bit below_lead();
+    return withdraw >= 0 && lead_after != 1000 && 5 * lead_after - ref_skew < -20;
+  endfunction
+
+  always @(posedge rx_clk) begin
+    if (base >= 0 && core_rst_n && rx_rst_n && tone_valid === 1'b1 && tone_ready !== 1'b1) begin
+      tones_dropped++;
+      if (first_dropped < 0) first_dropped = tone_slot;
+    end
+  end
+
   always @(posedge core_clk) begin
     if (base >= 0) begin
       if (stat_update) updates++;
@@ -279,6 +317,7 @@ module stat_tb;
     void'($value$plusargs("withdraw_len=%d", withdraw_len));
     void'($value$plusargs("lead_after=%d", lead_after));
     void'($value$plusargs("ref_skew=%d", ref_skew));
+    lead_raised = withdraw >= 0 && lead_after != 1000 && lead_after > lead;
     void'($value$plusargs("gain_mask=%h", gain_mask));
     void'($value$plusargs("gain_scale=%d", gain_scale));
     repeat (20) @(posedge core_clk);
@@ -286,6 +325,10 @@ module stat_tb;
     rx_rst_n <= 1;
     wait (stat_ready === 1'b1);
     repeat (200) @(posedge core_clk);
+    // Start the plan on a core cycle that holds an rx_clk edge, so that a lead
+    // is exact in tone periods. The port's start-up time differs by a cycle
+    // between simulators.
+    while ((cycle + 1) % 5 != rx_phase) @(posedge core_clk);
     base = cycle + 1;
     while (cycle - base < (longint'(symbols) * period + (lost > 0 ? symbols / lost * pause : 0)) * 5 + 2000)
       @(posedge core_clk);
@@ -324,6 +367,14 @@ module stat_tb;
     if (!start_earlier && uncancelled != 0) begin
       $display("stat_tb: %0d tones uncancelled, expected none", uncancelled);
       errors++;
+    end
+    // below a lead of -4 tone periods the FIFO fills and the source drops tones
+    // (Interface specification, Reference lead)
+    if (below_lead()) $display("stat_tb: %0d tones dropped at the source, allowed below a lead of -4", tones_dropped);
+    else $display("stat_tb: %0d tones dropped at the source", tones_dropped);
+    if (tones_dropped > 0) begin
+      $display("stat_tb: first tone dropped %0d:%0d", first_dropped / period, first_dropped % period);
+      if (!below_lead()) errors++;
     end
     if (late > 0 && tones_out != tones_taken) begin
       $display("stat_tb: %0d of %0d tones taken left the port", tones_out, tones_taken);
