@@ -19,7 +19,7 @@ $(1): FORCE
 endef
 
 # Release 1.3.1 changed release 1.3's routed top in metal alone. Its stage,
-# change list, checks and bad cases stay in the tree, outside release 1.8.1's
+# change list, checks and bad cases stay in the tree, outside release 1.9's
 # sign-off and CI, and run as a release at commit 7c62603 (make
 # signoff-1.3.1). Release 1.3's layouts are built again from its commit, by
 # the flow alone, in a clone under build/, and the metal-only ECO starts from
@@ -55,7 +55,7 @@ SIGNOFF = signoff
 SIGNOFF_CORES = 4
 BENCH_CHECKS = lock,design,bench,mutants,coverage
 
-.PHONY: all synth floorplan place cts route final equiv equiv-final bench early check-floorplan signoff signoff-1.8.1 signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.3.1 signoff-1.4 signoff-1.5 signoff-1.6 signoff-1.7 signoff-1.8 clean ci model-test FORCE bump-sources
+.PHONY: all synth floorplan place cts route final equiv equiv-final bench early check-floorplan signoff signoff-1.9 signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.3.1 signoff-1.4 signoff-1.5 signoff-1.6 signoff-1.7 signoff-1.8 signoff-1.8.1 clean ci model-test FORCE bump-sources
 FORCE:
 
 all: synth equiv final signoff
@@ -129,11 +129,11 @@ define signoff_release
 	echo "signoff: $$failed of $(words $(SIGNOFF_PARTS)) parts failed"; test $$failed -eq 0
 endef
 
-# release 1.8.1, laid out from the RTL; earlier releases build from their
+# release 1.9, laid out from the RTL; earlier releases build from their
 # commits below
-signoff: signoff-1.8.1
+signoff: signoff-1.9
 
-signoff-1.8.1: final views-ec_port equiv-final check-floorplan-ec_port check-floorplan-soldotna_ec $(TB_SRC)/tb/done
+signoff-1.9: final views-ec_port equiv-final check-floorplan-ec_port check-floorplan-soldotna_ec $(TB_SRC)/tb/done
 	$(call signoff_release,signoff/ec_port.toml,signoff/soldotna_ec.toml,)
 
 # Release 1.3's layouts, views and partition equivalence, from its commit.
@@ -175,10 +175,10 @@ base-check-bad: $(BASE_OUTPUTS)
 # takes runs/signoff.csv from that later commit, which the manifest then
 # lists as a change to the tree.
 RELEASE_COMMITS = 1.0=288d368 1.1=f13a599 1.2=eccab2c 1.3=e2536d2 1.3.1=7c62603 1.4=06c1efd 1.5=59cbdd2 1.6=ecbd5c0 \
-  1.7=24797d1 1.8=5ba2448
+  1.7=24797d1 1.8=5ba2448 1.8.1=56dfc0b
 RELEASE_RECORDS = 1.1=95ffdec 1.2=96a9bee 1.3=b0596bb 1.3.1=31276d4 1.4=ee05f1b 1.5=a42114a 1.6=a38d130 1.7=61d89e0 \
   1.8=18f85a4
-signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.3.1 signoff-1.4 signoff-1.5 signoff-1.6 signoff-1.7 signoff-1.8: signoff-%:
+signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.3.1 signoff-1.4 signoff-1.5 signoff-1.6 signoff-1.7 signoff-1.8 signoff-1.8.1: signoff-%:
 	@commit=$(patsubst $*=%,%,$(filter $*=%,$(RELEASE_COMMITS))); \
 	  record=$(patsubst $*=%,%,$(filter $*=%,$(RELEASE_RECORDS))); \
 	  rm -rf build/release-$* && \

@@ -7,12 +7,30 @@ partition ``ec_port`` and is instantiated once on the chip. Its ports, registers
 given in the interface specification, and its internal organisation in the specification. These notes
 give what the chip needs to place, clock, reset, test and supply the block.
 
-These notes describe release 1.8.1, release 1.8 with one strap of the top's power grid mended (section
-Changes in release 1.8.1). Release 1.8 has release 1.7's function with the placements that keep every tone
-off another symbol's reference after a source withdrew ``tone<p>_valid`` across a symbol begin, and both
-levels laid out afresh (section Changes in release 1.8). Each table below names the release whose run gave
-it; the figures of release 1.8.1 stand in runs/release.rst (Release 1.8.1) and in the README, which says
-what is signed off.
+These notes describe release 1.9, which has release 1.8's function with a placement that no longer
+holds the FIFO's read side until the live tone source drops tones, and both levels laid out afresh
+(section Changes in release 1.9). Each table below names the release whose run gave it; the figures of
+release 1.9 stand in runs/release.rst (Release 1.9) and in the README, which says what is signed off.
+
+Changes in release 1.9
+======================
+
+Release 1.9 has new base layers at both levels, built from synthesis with release 1.8.1's floorplans,
+pins, outlines and flow. Software and the chip see these changes (interface specification, sections
+Registers, Reference rule and Cleaned tones):
+
+.. table:: What release 1.9 changes for the chip
+
+   =============================== ===========================================================================
+   item                            change
+   =============================== ===========================================================================
+   ID                              reads 0x5EC4_0700: BASE_REVISION 0x07, METAL_REVISION 0x00
+   placed tones                    a tone placed after a withdrawal or a pause of the tone stream waits for a
+                                   later candidate only while one can come inside the accepted lead, and is
+                                   read at most 21 cycles after it reaches the FIFO's read side; a tone whose
+                                   later candidate lies a whole symbol away takes the earlier at once
+   layout                          both levels new: GDS, the partition's LEF and its three timing views
+   =============================== ===========================================================================
 
 Changes in release 1.8.1
 ========================

@@ -428,9 +428,11 @@ pairing offset, and gives each tone read from the FIFO the position of its count
 (interface specification, Reference rule). It places a tone from the streams without an offset, and when
 a tone that arrived in an empty FIFO and was read within one reference reads at a position that a missed
 symbol begin explains, or a tone is still ahead after 5 references. It counts the references of the last
-whole reference symbol, since only a plan of at most 20 references a symbol holds two candidates. The
-placement reads the tone's entry, its rank among the last 17 references and whether it was counted twice
-there, and watches the next references, holding the FIFO's read side until it decides. It keeps the
+whole reference symbol, since only a plan of at most 20 references a symbol holds two candidates and the
+later candidate comes a whole symbol of references after the earlier. The placement reads the tone's
+entry, its rank among the last 17 references and whether it was counted twice there, and watches the next
+references and the cycles the tone has waited at the read side, holding the FIFO's read side until it
+decides. It keeps the
 position of the last tone with a position and the side of its lead, and sets the
 open state that passes every tone uncancelled until core reset or an rx reset. A tone's old flag is set
 once the reference position has run 4096 past it, or once three reference symbols have begun while it
@@ -470,10 +472,9 @@ low bits of each 16-bit bank field), so a narrower coefficient shrinks the multi
    ============== ==================================================================================
 
 No stage waits, so every pass takes exactly 12 cycles from read to first ``clean_valid``, 2 within the
-bound of 14. Without a backlog a tone reaches ``clean_valid`` 15 to 17 core cycles after the ``rx_clk``
-edge that transferred it, and up to 18 for a tone that is placed (interface specification, Reference rule)
-and does not wait for a candidate. It is read 3 to 5 cycles after that edge, and a placed tone up to 6,
-because the placement holds the FIFO's read side while it judges the tone's position. The RTL assertion
+bound of 14, and a tone's latency from its ``rx_clk`` edge is its read's plus 12 (interface specification,
+Cleaned tones). A tone is read 3 to 5 cycles after that edge, and a placed tone that does not wait for a
+candidate up to 6, because the placement holds the FIFO's read side while it judges the tone's position. The RTL assertion
 checks at each rising ``clean_valid`` that the slot just committed was read within the last 14 cycles.
 
 A tone that reaches the output register while ``clean_valid`` is 1 is squashed with every younger tone,
@@ -1170,11 +1171,20 @@ Releases
 ========
 
 Each release is signed off from a clean build of its commit, and an earlier release is rebuilt from its
-own commit (``make signoff-1.0`` to ``make signoff-1.7``), which clones the repository at that commit
+own commit (``make signoff-1.0`` to ``make signoff-1.8.1``), which clones the repository at that commit
 into a folder under build/ and runs its own ``make signoff``. Release 1.0 is commit 288d368, release 1.1
 commit f13a599, release 1.2 commit eccab2c, release 1.3 commit e2536d2, release 1.3.1 commit 7c62603,
-release 1.4 commit 06c1efd, release 1.5 commit 59cbdd2, release 1.6 commit ecbd5c0 and release 1.7
-commit 24797d1.
+release 1.4 commit 06c1efd, release 1.5 commit 59cbdd2, release 1.6 commit ecbd5c0, release 1.7
+commit 24797d1, release 1.8 commit 5ba2448 and release 1.8.1 commit 56dfc0b.
+
+Release 1.9 lays out both levels afresh from synthesis, with new base layers (BASE_REVISION 0x07 and the
+metal revision at 0x00). Its function is release 1.8's with a placement that waits for a later candidate
+only while one can come inside the accepted lead (interface specification, section Reference rule), so
+that no placement holds the FIFO's read side until the live source drops tones. The partition keeps its
+pins, floorplan and outline, and the flow is release 1.8.1's.
+
+Release 1.8.1 is release 1.8 with one strap of the top's power grid extended past its end cuts. Its RTL,
+partition layout and ID are release 1.8's.
 
 Release 1.8 lays out both levels afresh from synthesis, with new base layers (BASE_REVISION 0x06 and the
 metal revision at 0x00). Its function is release 1.7's with the placements that keep a tone off another
