@@ -38,9 +38,9 @@ include tools/tools.mk
 -include flow/flow.mk
 
 # The testbench is the locked bench with the patches of releases 1.1, 1.3.1,
-# 1.4, 1.5, 1.6, 1.7 and 1.8 in turn, run from a copy.
+# 1.4, 1.5, 1.6, 1.7, 1.8 and 1.9 in turn, run from a copy.
 TB_SRC = build/src
-TB_PATCHES = eco/tb.patch eco/tb_1.3.1.patch eco/tb_1.4.patch eco/tb_1.5.patch eco/tb_1.6.patch eco/tb_1.7.patch eco/tb_1.8.patch
+TB_PATCHES = eco/tb.patch eco/tb_1.3.1.patch eco/tb_1.4.patch eco/tb_1.5.patch eco/tb_1.6.patch eco/tb_1.7.patch eco/tb_1.8.patch eco/tb_1.9.patch
 $(eval $(call content_stamp,$(TB_SRC)/stamps/tb.sha,$(TB_PATCHES) $(sort $(wildcard tb/*)),))
 $(TB_SRC)/tb/done: $(TB_SRC)/stamps/tb.sha
 	@rm -rf $(TB_SRC)/tb && mkdir -p $(TB_SRC)
