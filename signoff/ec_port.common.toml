@@ -101,14 +101,16 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
 
 # release 1.2's recovery targets: a partition's share of the block's
-# 135,000 placed cells, four partitions beside a top of at most 35,000.
+# 135,000 placed cells, four partitions beside a top of at most 33,800.
 # Release 1.5's stream counts added about 1,300 cells a partition, so the
 # shares moved from 25,500 and 33,000 to 25,800 and 31,800; release 1.8's
 # partition at high effort places about 24,500 and its top about 32,500, so
-# they moved again to 25,000 and 35,000, the block's total unchanged.
+# they moved again to 25,000 and 35,000. Release 1.9's partition places about
+# 25,100 and its top about 31,900, so they are 25,300 and 33,800, the block's
+# total unchanged.
 [[goal]]
 figure = "placed_cells"
-max = 25000
+max = 25300
 
 # The partition alone at its pins: symbols of two and three subbands, where
 # a gain comes back after the references have returned to its subband, with

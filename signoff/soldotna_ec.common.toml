@@ -82,11 +82,11 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 
 # release 1.2's recovery targets: block power at the workload (TT), each
 # partition at its own run's power, and the top's share of the block's
-# 135,000 placed cells beside four partitions of at most 25,000 each
+# 135,000 placed cells beside four partitions of at most 25,300 each
 [[goal]]
 figure = "power_mw"
 max = 108.0
 
 [[goal]]
 figure = "placed_cells"
-max = 35000
+max = 33800
