@@ -68,7 +68,8 @@ or when it cannot be judged.
    lead changes (846)            441 / 243 / 93       648 / 0 / 0
    ============================= ==================== ====================
 
-The three runs that still drop tones withdraw for 61 to 92 tone periods at a lead of 0 and miss three symbol
+``make withdraw-sweep`` at commit a2f21b6 gave release 1.9's row again, line for line, in 93 s, and exited
+1. The three runs that still drop tones withdraw for 61 to 92 tone periods at a lead of 0 and miss three symbol
 begins. The first tone then reads as ahead by a symbol, waits at the read side until 5 references are
 counted and is placed as the 6th is counted, which holds the read side for about 6 tone periods; 3 tones are
 dropped, as on release 1.8.1. That wait is the rule for a tone still ahead after 5 references, not the
@@ -127,6 +128,10 @@ Open
 
 - The three survey runs above, which drop 3 tones after a withdrawal across three symbol begins at a
   lead of 0.
+- In the references run's segment at a lead of -5 tone periods, below the accepted lead, ports 0 and 2 drop
+  64 tones each at the source on release 1.9's RTL against 1 on release 1.8.1's, since a placed tone there
+  finds no later candidate inside the window and the next tone is placed again. The segment allows loss at
+  the source and passes; the cause was not traced further.
 - The window for the later candidate is exact in simulation, where the FIFO's synchronizer has a fixed
   latency in core cycles. A synchronizer that resolves a cycle late in silicon moves the window by up to
   0.2 tone periods at the lead of -4.
