@@ -60,3 +60,5 @@ release 1.8,ec_port,final,+41.1,0,+9.3,0,0,n/a,release.rst
 release 1.8,soldotna_ec,final,+21.9,0,+9.1,0,0,n/a,release.rst
 release 1.8.1,ec_port,final,+41.1,0,+9.3,0,0,n/a,release.rst
 release 1.8.1,soldotna_ec,final,+21.9,0,+9.1,0,0,n/a,release.rst
+release 1.9,ec_port,final,+51.9,0,+8.6,0,0,n/a,release.rst
+release 1.9,soldotna_ec,final,+36.3,0,+8.2,0,0,n/a,release.rst
